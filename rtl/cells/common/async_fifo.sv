@@ -1,0 +1,145 @@
+// Dual-clock FIFO with Gray pointers, first-word fall-through and a two-sided reset
+module async_fifo #(
+  parameter int WIDTH      = 32,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                wr_clk,
+  input  logic                wr_rst_n,
+  input  logic                wr_valid,
+  output logic                wr_ready,
+  input  logic [WIDTH-1:0]    wr_data,
+  output logic                wr_in_reset,
+
+  input  logic                rd_clk,
+  input  logic                rd_rst_n,
+  output logic                rd_valid,
+  input  logic                rd_ready,
+  output logic [WIDTH-1:0]    rd_data,
+  output logic                rd_in_reset,
+  output logic [DEPTH_LOG2:0] rd_level
+);
+
+  localparam int AW = DEPTH_LOG2;
+
+  function automatic logic [AW:0] bin_to_gray(logic [AW:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [AW:0] gray_to_bin(logic [AW:0] g);
+    logic [AW:0] b;
+    b[AW] = g[AW];
+    for (int i = AW - 1; i >= 0; i--)
+      b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // reset handshake
+  logic wr_req, wr_eff, wr_clr, wr_ptr_clear;
+  logic rd_req, rd_eff, rd_clr, rd_ptr_clear;
+
+  fifo_reset_side wr_side (
+    .clk(wr_clk), .rst_n(wr_rst_n),
+    .far_req(rd_req), .far_eff(rd_eff), .far_clr(rd_clr),
+    .req(wr_req), .eff(wr_eff), .clr(wr_clr), .ptr_clear(wr_ptr_clear), .in_reset(wr_in_reset)
+  );
+
+  fifo_reset_side rd_side (
+    .clk(rd_clk), .rst_n(rd_rst_n),
+    .far_req(wr_req), .far_eff(wr_eff), .far_clr(wr_clr),
+    .req(rd_req), .eff(rd_eff), .clr(rd_clr), .ptr_clear(rd_ptr_clear), .in_reset(rd_in_reset)
+  );
+
+  // write side
+  logic [AW:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic        wr_full;
+  logic        wr_push;
+
+  sync_bits #(.WIDTH(AW+1)) rd_ptr_sync (
+    .clk(wr_clk), .rst_n(1'b1), .d(rd_gray), .q(rd_gray_at_wr)
+  );
+
+  assign wr_full  = (wr_gray == {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]});
+  assign wr_ready = !wr_full && !wr_in_reset;
+  assign wr_push  = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk)
+    if (wr_ptr_clear) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_push) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= bin_to_gray(wr_bin + 1'b1);
+    end
+
+  // storage
+  logic          mem_rd_en;
+  logic [AW-1:0] mem_rd_addr;
+  logic [WIDTH-1:0] mem_rd_data;
+
+  gen_sram_dc #(.WIDTH(WIDTH), .DEPTH(1 << AW)) storage (
+    .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_bin[AW-1:0]), .wr_data(wr_data),
+    .rd_clk(rd_clk), .rd_en(mem_rd_en), .rd_addr(mem_rd_addr), .rd_data(mem_rd_data)
+  );
+
+  // read side
+  logic [AW:0] rd_bin, rd_gray, wr_gray_at_rd;
+  logic        mem_empty;
+  logic        in_flight;
+  logic [1:0]  held;
+  logic [WIDTH-1:0] head, tail;
+  logic        pop;
+
+  sync_bits #(.WIDTH(AW+1)) wr_ptr_sync (
+    .clk(rd_clk), .rst_n(1'b1), .d(wr_gray), .q(wr_gray_at_rd)
+  );
+
+  assign mem_empty   = (rd_gray == wr_gray_at_rd);
+  assign pop         = rd_valid && rd_ready;
+  assign mem_rd_en   = !mem_empty && !rd_in_reset
+                       && ({1'b0, held} + {2'b0, in_flight} - {2'b0, pop} <= 3'd1);
+  assign mem_rd_addr = rd_bin[AW-1:0];
+
+  always_ff @(posedge rd_clk)
+    if (rd_ptr_clear) begin
+      rd_bin    <= '0;
+      rd_gray   <= '0;
+      in_flight <= 1'b0;
+    end else begin
+      in_flight <= mem_rd_en;
+      if (mem_rd_en) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= bin_to_gray(rd_bin + 1'b1);
+      end
+    end
+
+  // two-entry output queue behind the one-cycle read latency
+  always_ff @(posedge rd_clk)
+    if (rd_ptr_clear) begin
+      held <= 2'd0;
+    end else begin
+      case ({in_flight, pop})
+        2'b10: begin
+          if (held == 2'd0) head <= mem_rd_data;
+          else              tail <= mem_rd_data;
+          held <= held + 2'd1;
+        end
+        2'b01: begin
+          head <= tail;
+          held <= held - 2'd1;
+        end
+        2'b11: begin
+          if (held == 2'd1) head <= mem_rd_data;
+          else begin
+            head <= tail;
+            tail <= mem_rd_data;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+  assign rd_valid = (held != 2'd0) && !rd_in_reset;
+  assign rd_data  = head;
+  assign rd_level = (gray_to_bin(wr_gray_at_rd) - rd_bin) + {{(AW-1){1'b0}}, held} + {{AW{1'b0}}, in_flight};
+
+endmodule

@@ -1,0 +1,4 @@
+rtl/cells/fpga/gen_sram_1r1w.sv
+rtl/cells/fpga/gen_sram_dc.sv
+rtl/cells/fpga/gen_clock_gate.sv
+rtl/cells/fpga/gen_clock_div2.sv

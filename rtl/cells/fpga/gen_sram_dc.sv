@@ -1,0 +1,27 @@
+// Generic dual-clock SRAM, FPGA wrapper (block RAM by inference)
+module gen_sram_dc #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 512,
+  localparam int AW = (DEPTH > 1) ? $clog2(DEPTH) : 1
+) (
+  input  logic             wr_clk,
+  input  logic             wr_en,
+  input  logic [AW-1:0]    wr_addr,
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic             rd_clk,
+  input  logic             rd_en,
+  input  logic [AW-1:0]    rd_addr,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  always_ff @(posedge wr_clk)
+    if (wr_en)
+      mem[wr_addr] <= wr_data;
+
+  always_ff @(posedge rd_clk)
+    if (rd_en)
+      rd_data <= mem[rd_addr];
+
+endmodule

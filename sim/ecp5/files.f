@@ -1,0 +1,8 @@
+sim/ecp5/ECLKSYNCB.v
+sim/ecp5/CLKDIVF.v
+sim/ecp5/DELAYF.v
+sim/ecp5/DELAYG.v
+sim/ecp5/IDDRX2F.v
+sim/ecp5/IDDRX1F.v
+sim/ecp5/ODDRX1F.v
+sim/ecp5/EHXPLLL.v

@@ -1,0 +1,86 @@
+// Async FIFO: order, full/empty, and each side reset alone in mid-traffic
+module async_fifo_tb;
+
+  logic wr_clk = 0, rd_clk = 0;
+  logic wr_rst_n = 0, rd_rst_n = 0;
+  logic wr_valid, wr_ready, wr_in_reset;
+  logic rd_valid, rd_ready, rd_in_reset;
+  logic [31:0] wr_data, rd_data;
+  logic [4:0] rd_level;
+
+  always #3.7 wr_clk = ~wr_clk;
+  always #5.1 rd_clk = ~rd_clk;
+
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) dut (.*);
+
+  // write side: a sequence that restarts with an epoch tag after each reset
+  logic [15:0] wr_epoch = 0, wr_count = 0;
+  logic [15:0] rd_epoch_seen = 0, rd_expect = 0;
+  int errors = 0, received = 0;
+
+  assign wr_data = {wr_epoch, wr_count};
+
+  always_ff @(posedge wr_clk) begin
+    wr_valid <= ($urandom_range(0, 3) != 0);
+    if (wr_valid && wr_ready)
+      wr_count <= wr_count + 1;
+    if (wr_in_reset) begin
+      wr_count <= 0;
+      if (!$past(wr_in_reset)) wr_epoch <= wr_epoch + 1;
+    end
+  end
+
+  // read side: data of one epoch must arrive in order with no gap and no stale entry
+  always_ff @(posedge rd_clk) begin
+    rd_ready <= ($urandom_range(0, 2) != 0);
+    if (rd_valid && rd_ready) begin
+      received++;
+      if (rd_data[31:16] != rd_epoch_seen) begin
+        if (rd_data[31:16] < rd_epoch_seen || rd_data[15:0] != 0) begin
+          $display("epoch jump to %h with count %0d", rd_data[31:16], rd_data[15:0]);
+          errors++;
+        end
+        rd_epoch_seen <= rd_data[31:16];
+        rd_expect <= rd_data[15:0] + 1;
+      end else begin
+        if (rd_data[15:0] != rd_expect) begin
+          $display("order error: got %0d expected %0d", rd_data[15:0], rd_expect);
+          errors++;
+        end
+        rd_expect <= rd_data[15:0] + 1;
+      end
+    end
+  end
+
+  int transfers_in_reset = 0;
+  always @(posedge wr_clk) if (wr_valid && wr_ready && wr_in_reset) transfers_in_reset++;
+  always @(posedge rd_clk) if (rd_valid && rd_ready && rd_in_reset) transfers_in_reset++;
+
+  initial begin
+    repeat (5) @(posedge rd_clk);
+    wr_rst_n = 1; rd_rst_n = 1;
+    repeat (2000) @(posedge rd_clk);
+
+    // write side alone, then read side alone, then both, then a one-cycle pulse
+    @(posedge wr_clk); wr_rst_n = 0; repeat (3) @(posedge wr_clk); wr_rst_n = 1;
+    repeat (500) @(posedge rd_clk);
+    @(posedge rd_clk); rd_rst_n = 0; repeat (7) @(posedge rd_clk); rd_rst_n = 1;
+    repeat (500) @(posedge rd_clk);
+    #1 wr_rst_n = 0; rd_rst_n = 0; #40 wr_rst_n = 1; rd_rst_n = 1;
+    repeat (500) @(posedge rd_clk);
+    @(negedge wr_clk); wr_rst_n = 0; @(negedge wr_clk); wr_rst_n = 1;
+    repeat (2000) @(posedge rd_clk);
+
+    if (received < 2000) begin
+      $display("FAIL async_fifo_tb: only %0d words received", received);
+      $fatal(1);
+    end
+    if (errors != 0 || transfers_in_reset != 0) begin
+      $display("FAIL async_fifo_tb: %0d order errors, %0d transfers in reset", errors, transfers_in_reset);
+      $fatal(1);
+    end
+    $display("PASS async_fifo_tb (%0d words)", received);
+    $finish;
+  end
+
+endmodule
