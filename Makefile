@@ -1,0 +1,44 @@
+# kinabalu-proto build and test entry points
+PYTHON ?= python3
+export PYTHON
+SEED   ?= 1
+JOBS   ?= 6
+
+.PHONY: test lint synth pack lpf-check pnr seeds release model pins
+
+# CI entry: lint, model and unit tests, top-level test, synthesis and pack, constraint check, planted faults
+test:
+	$(PYTHON) scripts/run_checks.py tests/checks.txt --jobs $(JOBS)
+
+lint:
+	scripts/lint.sh
+
+pins:
+	$(PYTHON) scripts/pin_plan.py
+
+synth:
+	$(PYTHON) scripts/stage.py build/synth -- flow/synth.sh build/synth
+
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/synth/kinabalu_top.json \
+	  --lpf constraints/kinabalu.lpf --pack-only --log build/synth/pack.log
+
+lpf-check: synth
+	$(PYTHON) scripts/check_lpf.py
+
+# full-size place and route on the committed seed, outside CI
+pnr: synth
+	$(PYTHON) scripts/stage.py build/pnr/seed$(SEED) --also build/synth/kinabalu_top.json constraints/kinabalu.lpf -- \
+	  flow/pnr.sh build/pnr/seed$(SEED) $(SEED)
+	$(PYTHON) scripts/pnr_report.py build/pnr/seed$(SEED)
+
+# the committed seed and three others side by side
+seeds: synth
+	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed & done; wait
+
+release: seeds
+	ecppack --compress build/pnr/seed$(SEED)/kinabalu_top.config build/pnr/seed$(SEED)/kinabalu_top.bit
+
+# Murphi models of the frame ring, outside CI
+model:
+	formal/murphi/run.sh

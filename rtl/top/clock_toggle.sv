@@ -1,0 +1,17 @@
+// Divided toggle of a local clock, watched by a monitor in another domain
+module clock_toggle #(
+  parameter int DIVIDE_LOG2 = 1
+) (
+  input  logic clk,
+  output logic toggle
+);
+
+  logic [DIVIDE_LOG2-1:0] count = '0;
+
+  // no reset: the toggle must run whenever the clock does
+  always_ff @(posedge clk)
+    count <= count + 1'b1;
+
+  assign toggle = count[DIVIDE_LOG2-1];
+
+endmodule

@@ -1,0 +1,306 @@
+// Line-extraction prototype: sensor link in, four SDRAM channels, core, UDP profiles out
+//
+// Six clock domains meet here. Each has its own reset, asserted asynchronously and
+// released on its own clock; a domain whose far clock goes away is held in reset by a
+// monitor on mem_clk, and every FIFO between two domains carries the two-sided reset.
+module kinabalu_top
+  import kinabalu_pkg::*;
+#(
+  parameter int COLS         = FRAME_COLS,
+  parameter int ROWS         = FRAME_ROWS,
+  parameter int POR_CYCLES   = 65535,
+  parameter int SDCLK_COARSE = 0,
+  parameter int SDCLK_FINE   = 0
+) (
+  input  logic        clk_ref_25,
+  input  logic        rst_button_n,
+  output logic [3:0]  led,
+
+  // sensor head, LVDS P sides
+  input  logic        sensor_clk,
+  input  logic        sensor_frame,
+  input  logic [15:0] sensor_data,
+
+  // SDRAM channels
+  output logic        sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n,
+  output logic [1:0]  sdram_a_ba,
+  output logic [11:0] sdram_a_addr,
+  output logic [3:0]  sdram_a_dqm,
+  inout  wire  [31:0] sdram_a_dq,
+  output logic        sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n,
+  output logic [1:0]  sdram_b_ba,
+  output logic [11:0] sdram_b_addr,
+  output logic [3:0]  sdram_b_dqm,
+  inout  wire  [31:0] sdram_b_dq,
+  output logic        sdram_c_clk, sdram_c_cke, sdram_c_cs_n, sdram_c_ras_n, sdram_c_cas_n, sdram_c_we_n,
+  output logic [1:0]  sdram_c_ba,
+  output logic [11:0] sdram_c_addr,
+  output logic [3:0]  sdram_c_dqm,
+  inout  wire  [31:0] sdram_c_dq,
+  output logic        sdram_d_clk, sdram_d_cke, sdram_d_cs_n, sdram_d_ras_n, sdram_d_cas_n, sdram_d_we_n,
+  output logic [1:0]  sdram_d_ba,
+  output logic [11:0] sdram_d_addr,
+  output logic [3:0]  sdram_d_dqm,
+  inout  wire  [31:0] sdram_d_dq,
+
+  // RGMII
+  output logic        eth_txc,
+  output logic        eth_tx_ctl,
+  output logic [3:0]  eth_txd,
+  input  logic        eth_rxc,
+  input  logic        eth_rx_ctl,
+  input  logic [3:0]  eth_rxd,
+  output logic        eth_mdc,
+  inout  wire         eth_mdio,
+  output logic        eth_phy_rst_n,
+
+  // USB FIFO
+  input  logic        usb_clk,
+  inout  wire  [7:0]  usb_data,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n
+);
+
+  // ---------------------------------------------------------------- clocks
+  logic mem_clk, mem_sdclk, mem_locked;
+  logic core_clk, core_locked;
+  logic eth_clk, eth_txc_clk, eth_locked;
+  logic sensor_sclk, eth_rx_clk, host_clk;
+
+  pll_set #(.SDCLK_COARSE(SDCLK_COARSE), .SDCLK_FINE(SDCLK_FINE)) plls (
+    .clk_ref_25, .mem_clk, .mem_sdclk, .mem_locked, .core_clk, .core_locked,
+    .eth_clk, .eth_txc_clk, .eth_locked
+  );
+
+  assign host_clk = usb_clk;
+
+  // ---------------------------------------------------------------- resets
+  // Tests raise one of these to reset a single domain in mid-traffic
+  logic sensor_reset_request = 1'b0;
+  logic mem_reset_request    = 1'b0;
+  logic core_reset_request   = 1'b0;
+  logic eth_reset_request    = 1'b0;
+  logic host_reset_request   = 1'b0;
+
+  logic button_n, por_done;
+  logic [$clog2(POR_CYCLES + 1)-1:0] por_count = '0;
+
+  sync_bits #(.WIDTH(1)) button_sync (
+    .clk(clk_ref_25), .rst_n(1'b1), .d(rst_button_n), .q(button_n)
+  );
+
+  // power-on delay; no reset, the counter starts from its initial value
+  always_ff @(posedge clk_ref_25)
+    if (!button_n)
+      por_count <= '0;
+    else if (!por_done)
+      por_count <= por_count + 1'b1;
+
+  assign por_done = (por_count == $bits(por_count)'(POR_CYCLES));
+
+  logic sensor_hold, host_alive, eth_rx_alive;
+  logic sensor_rst_n, mem_rst_n, core_rst_n, eth_rst_n, host_rst_n, eth_rx_rst_n;
+
+  reset_sync mem_reset (
+    .clk(mem_clk), .rst_in_n(por_done && mem_locked && !mem_reset_request), .rst_out_n(mem_rst_n)
+  );
+  reset_sync core_reset (
+    .clk(core_clk), .rst_in_n(por_done && core_locked && !core_reset_request), .rst_out_n(core_rst_n)
+  );
+  reset_sync eth_reset (
+    .clk(eth_clk), .rst_in_n(por_done && eth_locked && !eth_reset_request), .rst_out_n(eth_rst_n)
+  );
+  reset_sync sensor_reset (
+    .clk(sensor_sclk), .rst_in_n(por_done && !sensor_hold && !sensor_reset_request), .rst_out_n(sensor_rst_n)
+  );
+  reset_sync host_reset (
+    .clk(host_clk), .rst_in_n(por_done && host_alive && !host_reset_request), .rst_out_n(host_rst_n)
+  );
+  reset_sync eth_rx_reset (
+    .clk(eth_rx_clk), .rst_in_n(por_done && eth_rx_alive), .rst_out_n(eth_rx_rst_n)
+  );
+
+  // far-clock monitors on mem_clk
+  logic host_toggle, eth_rx_toggle;
+
+  clock_toggle #(.DIVIDE_LOG2(4)) host_toggler (.clk(host_clk), .toggle(host_toggle));
+
+  clock_monitor host_monitor (
+    .clk(mem_clk), .rst_n(mem_rst_n), .toggle(host_toggle), .alive(host_alive)
+  );
+  clock_monitor eth_rx_monitor (
+    .clk(mem_clk), .rst_n(mem_rst_n), .toggle(eth_rx_toggle), .alive(eth_rx_alive)
+  );
+
+  // ---------------------------------------------------------------- configuration and status
+  core_cfg_t    core_cfg;
+  mem_cfg_t     mem_cfg;
+  sensor_cfg_t  sensor_cfg;
+  eth_cfg_t     eth_cfg;
+  core_stat_t   core_stat;
+  mem_stat_t    mem_stat;
+  sensor_stat_t sensor_stat;
+  eth_stat_t    eth_stat;
+
+  // ---------------------------------------------------------------- sensor link
+  logic          sensor_group_valid;
+  sensor_group_t sensor_group;
+  logic          sensor_clk_toggle, link_ok, link_fault;
+  logic          link_up, link_loss;
+  logic [15:0]   link_losses;
+
+  sensor_rx #(.COLS(COLS), .ROWS(ROWS)) sensor (
+    .sensor_clk_pad(sensor_clk), .sensor_frame_pad(sensor_frame), .sensor_data_pad(sensor_data),
+    .phy_rst(!por_done), .rst_n(sensor_rst_n), .cfg(sensor_cfg),
+    .sensor_clk(sensor_sclk), .clk_toggle(sensor_clk_toggle),
+    .grp_valid(sensor_group_valid), .grp_data(sensor_group),
+    .link_ok, .link_fault, .stat(sensor_stat)
+  );
+
+  link_monitor sensor_monitor (
+    .clk(mem_clk), .rst_n(mem_rst_n), .clk_toggle(sensor_clk_toggle),
+    .link_ok, .link_fault, .sensor_hold, .link_up, .link_loss, .losses(link_losses)
+  );
+
+  // sensor to mem
+  logic          bridge_in_valid, bridge_in_ready;
+  sensor_group_t bridge_in;
+
+  async_fifo #(.WIDTH($bits(sensor_group_t)), .DEPTH_LOG2(6)) sensor_fifo (
+    .wr_clk(sensor_sclk), .wr_rst_n(sensor_rst_n), .wr_valid(sensor_group_valid), .wr_ready(),
+    .wr_data(sensor_group), .wr_in_reset(),
+    .rd_clk(mem_clk), .rd_rst_n(mem_rst_n && !sensor_hold), .rd_valid(bridge_in_valid),
+    .rd_ready(bridge_in_ready), .rd_data(bridge_in), .rd_in_reset(), .rd_level()
+  );
+
+  // ---------------------------------------------------------------- frame store
+  logic [3:0]        ch_cmd_valid, ch_cmd_ready, ch_cmd_write;
+  logic [3:0][22:0]  ch_cmd_addr;
+  logic [3:0][9:0]   ch_cmd_len;
+  logic [3:0]        ch_wdata_valid, ch_wdata_ready, ch_rdata_valid, ch_rdata_ready, ch_wack, ch_ready;
+  logic [3:0][31:0]  ch_wdata, ch_rdata;
+
+  logic        core_fifo_valid, core_fifo_ready, core_fifo_wr_in_reset;
+  core_group_t core_fifo_in;
+
+  frame_bridge #(.COLS(COLS), .ROWS(ROWS)) bridge (
+    .clk(mem_clk), .rst_n(mem_rst_n), .cfg(mem_cfg), .link_up, .link_loss,
+    .in_valid(bridge_in_valid), .in_data(bridge_in), .in_ready(bridge_in_ready),
+    .out_ready(core_fifo_ready), .out_in_reset(core_fifo_wr_in_reset),
+    .out_valid(core_fifo_valid), .out_data(core_fifo_in),
+    .ch_cmd_ready, .ch_wdata_ready, .ch_rdata_valid, .ch_rdata, .ch_wack, .ch_ready,
+    .ch_cmd_valid, .ch_cmd_write, .ch_cmd_addr, .ch_cmd_len, .ch_wdata_valid, .ch_wdata,
+    .ch_rdata_ready, .stat(mem_stat)
+  );
+
+  sdram_port channel_a (
+    .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
+    .cmd_valid(ch_cmd_valid[0]), .cmd_write(ch_cmd_write[0]), .cmd_addr(ch_cmd_addr[0]), .cmd_len(ch_cmd_len[0]),
+    .wdata_valid(ch_wdata_valid[0]), .wdata(ch_wdata[0]), .rdata_ready(ch_rdata_ready[0]),
+    .cmd_ready(ch_cmd_ready[0]), .wdata_ready(ch_wdata_ready[0]), .rdata_valid(ch_rdata_valid[0]),
+    .rdata(ch_rdata[0]), .wack(ch_wack[0]), .ready(ch_ready[0]),
+    .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n), .sdram_ras_n(sdram_a_ras_n),
+    .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n), .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr),
+    .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq)
+  );
+
+  sdram_port channel_b (
+    .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
+    .cmd_valid(ch_cmd_valid[1]), .cmd_write(ch_cmd_write[1]), .cmd_addr(ch_cmd_addr[1]), .cmd_len(ch_cmd_len[1]),
+    .wdata_valid(ch_wdata_valid[1]), .wdata(ch_wdata[1]), .rdata_ready(ch_rdata_ready[1]),
+    .cmd_ready(ch_cmd_ready[1]), .wdata_ready(ch_wdata_ready[1]), .rdata_valid(ch_rdata_valid[1]),
+    .rdata(ch_rdata[1]), .wack(ch_wack[1]), .ready(ch_ready[1]),
+    .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n), .sdram_ras_n(sdram_b_ras_n),
+    .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n), .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr),
+    .sdram_dqm(sdram_b_dqm), .sdram_dq(sdram_b_dq)
+  );
+
+  sdram_port channel_c (
+    .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
+    .cmd_valid(ch_cmd_valid[2]), .cmd_write(ch_cmd_write[2]), .cmd_addr(ch_cmd_addr[2]), .cmd_len(ch_cmd_len[2]),
+    .wdata_valid(ch_wdata_valid[2]), .wdata(ch_wdata[2]), .rdata_ready(ch_rdata_ready[2]),
+    .cmd_ready(ch_cmd_ready[2]), .wdata_ready(ch_wdata_ready[2]), .rdata_valid(ch_rdata_valid[2]),
+    .rdata(ch_rdata[2]), .wack(ch_wack[2]), .ready(ch_ready[2]),
+    .sdram_clk(sdram_c_clk), .sdram_cke(sdram_c_cke), .sdram_cs_n(sdram_c_cs_n), .sdram_ras_n(sdram_c_ras_n),
+    .sdram_cas_n(sdram_c_cas_n), .sdram_we_n(sdram_c_we_n), .sdram_ba(sdram_c_ba), .sdram_addr(sdram_c_addr),
+    .sdram_dqm(sdram_c_dqm), .sdram_dq(sdram_c_dq)
+  );
+
+  sdram_port channel_d (
+    .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
+    .cmd_valid(ch_cmd_valid[3]), .cmd_write(ch_cmd_write[3]), .cmd_addr(ch_cmd_addr[3]), .cmd_len(ch_cmd_len[3]),
+    .wdata_valid(ch_wdata_valid[3]), .wdata(ch_wdata[3]), .rdata_ready(ch_rdata_ready[3]),
+    .cmd_ready(ch_cmd_ready[3]), .wdata_ready(ch_wdata_ready[3]), .rdata_valid(ch_rdata_valid[3]),
+    .rdata(ch_rdata[3]), .wack(ch_wack[3]), .ready(ch_ready[3]),
+    .sdram_clk(sdram_d_clk), .sdram_cke(sdram_d_cke), .sdram_cs_n(sdram_d_cs_n), .sdram_ras_n(sdram_d_ras_n),
+    .sdram_cas_n(sdram_d_cas_n), .sdram_we_n(sdram_d_we_n), .sdram_ba(sdram_d_ba), .sdram_addr(sdram_d_addr),
+    .sdram_dqm(sdram_d_dqm), .sdram_dq(sdram_d_dq)
+  );
+
+  // mem to core
+  logic        core_in_valid, core_in_ready, core_in_reset;
+  core_group_t core_in;
+
+  async_fifo #(.WIDTH($bits(core_group_t)), .DEPTH_LOG2(9)) core_fifo (
+    .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(core_fifo_valid), .wr_ready(core_fifo_ready),
+    .wr_data(core_fifo_in), .wr_in_reset(core_fifo_wr_in_reset),
+    .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_valid(core_in_valid), .rd_ready(core_in_ready),
+    .rd_data(core_in), .rd_in_reset(core_in_reset), .rd_level()
+  );
+
+  // ---------------------------------------------------------------- core
+  logic             prof_valid, prof_first, prof_last;
+  logic [10:0]      prof_column;
+  logic [3:0][15:0] prof_positions;
+  frame_hdr_t       prof_hdr;
+  logic [15:0]      profiles_dropped;
+
+  line_core #(.COLS(COLS), .ROWS(ROWS)) core (
+    .clk(core_clk), .rst_n(core_rst_n), .test_enable(1'b0), .cfg(core_cfg),
+    .in_valid(core_in_valid), .in_data(core_in), .in_reset(core_in_reset), .in_ready(core_in_ready),
+    .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last, .prof_hdr,
+    .stat(core_stat)
+  );
+
+  // ---------------------------------------------------------------- profile output
+  logic rx_link_good, rx_link_good_eth;
+
+  eth_rx_status eth_receive (
+    .eth_rxc, .eth_rx_ctl, .eth_rxd, .rst_n(eth_rx_rst_n),
+    .rx_clk(eth_rx_clk), .clk_toggle(eth_rx_toggle), .link_good(rx_link_good)
+  );
+
+  sync_bits #(.WIDTH(1)) rx_link_sync (
+    .clk(eth_clk), .rst_n(eth_rst_n), .d(rx_link_good && eth_rx_alive), .q(rx_link_good_eth)
+  );
+
+  profile_tx #(.COLS(COLS)) profile_out (
+    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last,
+    .prof_hdr, .core_dropped(profiles_dropped),
+    .eth_clk, .eth_txc_clk, .eth_rst_n, .cfg(eth_cfg), .rx_link_ok(rx_link_good_eth),
+    .eth_txc, .eth_tx_ctl, .eth_txd, .stat(eth_stat)
+  );
+
+  assign eth_mdc       = 1'b0;
+  assign eth_mdio      = 1'bz;
+  assign eth_phy_rst_n = por_done;
+
+  // ---------------------------------------------------------------- host access
+  // HOST_SECTION
+
+  // ---------------------------------------------------------------- board
+  logic [24:0] heartbeat;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      heartbeat <= '0;
+    else
+      heartbeat <= heartbeat + 1'b1;
+
+  assign led = {heartbeat[24], rx_link_good_eth, link_up, mem_stat.live_wait};
+
+endmodule
