@@ -98,7 +98,7 @@ package kinabalu_pkg;
     g2:          {18'd2403, 18'd10977, 18'd0},
     thresh:      16'd80,
     nymin:       16'h2000,
-    rank_weight: 8'd16
+    rank_weight: 8'd192
   };
 
   // mem domain configuration and status

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Core reference testbenches on one model case: run.sh <case> [hessian_front|line_core|all]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+case_name=$1
+units=${2:-all}
+cells=${CELLS:-asic}
+case_dir=$root/tests/cases/$case_name
+[ "$units" = all ] && units="hessian_front line_core"
+
+field() { awk -v key="$1" '$1 == key { print $2 }' "$case_dir/case.txt"; }
+
+status=0
+for unit in $units; do
+  if [ ! -f "$case_dir/case.txt" ]; then
+    echo "FAIL $unit:$case_name: no case.txt in $case_dir"
+    status=1
+    continue
+  fi
+  rows=$(field rows)
+  cols=$(field cols)
+  frames=$(field frames)
+
+  lists="rtl/core/front.f"
+  [ "$unit" = line_core ] && lists="$lists rtl/core/back.f"
+  sources=("$root/rtl/pkg/kinabalu_pkg.sv" "$root"/rtl/cells/$cells/*.sv "$root"/rtl/cells/common/*.sv)
+  missing=""
+  for list in $lists; do
+    if [ -f "$root/$list" ]; then
+      while read -r line; do
+        line=${line%%#*}
+        line=${line%%//*}
+        line=$(echo "$line" | xargs)
+        [ -n "$line" ] && sources+=("$root/$line")
+      done < "$root/$list"
+    else
+      missing="$missing $list"
+    fi
+  done
+  if [ -n "$missing" ]; then
+    echo "FAIL $unit:$case_name: missing file list$missing"
+    status=1
+    continue
+  fi
+  # the package may also sit in the unit lists
+  mapfile -t sources < <(printf '%s\n' "${sources[@]}" | awk '!seen[$0]++')
+
+  build=$root/build/core_ref/${unit}_${cols}x${rows}_$cells
+  mkdir -p "$build"
+  if ! verilator --binary --timing -Wno-fatal -j 2 --top-module "${unit}_tb" \
+       -GCOLS="$cols" -GROWS="$rows" -I"$root/tb/core_ref" --Mdir "$build/obj" -o sim \
+       "${sources[@]}" "$root/tb/core_ref/${unit}_tb.sv" > "$build/compile.log" 2>&1; then
+    echo "FAIL $unit:$case_name: compile error, see $build/compile.log"
+    grep -m 5 -E '%Error' "$build/compile.log"
+    status=1
+    continue
+  fi
+
+  runs=("+stall=0 +abort=0" "+stall=1 +abort=0 +seed=7")
+  [ "$frames" -ge 2 ] && runs+=("+stall=1 +abort=1 +seed=11")
+  for options in "${runs[@]}"; do
+    # shellcheck disable=SC2086
+    timeout 300 "$build/obj/sim" +case="$case_dir" +frames="$frames" +rows="$rows" +cols="$cols" $options > "$build/run.log" 2>&1
+    result=$(grep -m 1 -E '^(PASS|FAIL) ' "$build/run.log")
+    if [ -z "$result" ]; then
+      echo "FAIL $unit:$case_name: no result ($options), see $build/run.log"
+      tail -3 "$build/run.log"
+      status=1
+    else
+      echo "$result"
+      [[ $result == PASS* ]] || status=1
+    fi
+  done
+done
+exit $status
