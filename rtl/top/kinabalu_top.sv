@@ -9,8 +9,8 @@ module kinabalu_top
   parameter int COLS         = FRAME_COLS,
   parameter int ROWS         = FRAME_ROWS,
   parameter int POR_CYCLES   = 65535,
-  parameter int SDCLK_COARSE = 0,
-  parameter int SDCLK_FINE   = 0
+  parameter int SDCLK_COARSE = 1,          // mem_sdclk at 112.5 degrees, from the SDRAM budget
+  parameter int SDCLK_FINE   = 2
 ) (
   input  logic        clk_ref_25,
   input  logic        rst_button_n,
@@ -285,12 +285,83 @@ module kinabalu_top
     .eth_txc, .eth_tx_ctl, .eth_txd, .stat(eth_stat)
   );
 
-  assign eth_mdc       = 1'b0;
-  assign eth_mdio      = 1'bz;
+  // MDIO is not driven: the PHY strap defaults give gigabit full duplex
+  assign eth_mdc = 1'b0;
+
+  BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(eth_mdio));
   assign eth_phy_rst_n = por_done;
 
   // ---------------------------------------------------------------- host access
-  // HOST_SECTION
+  logic [7:0]  usb_data_out;
+  logic        usb_data_oe;
+  logic        host_alive_core;
+  logic        req_valid, req_ready, req_write, rsp_valid, rsp_ready;
+  logic [15:0] req_addr, host_timeouts, host_discards;
+  logic [31:0] req_wdata, rsp_data;
+  logic [7:0]  rsp_status;
+
+  logic [7:0] usb_data_in;
+
+  // explicit pad buffers, since the front end does not infer tristates
+  for (genvar i = 0; i < 8; i++) begin : usb_pad
+    BB buffer (.I(usb_data_out[i]), .T(!usb_data_oe), .O(usb_data_in[i]), .B(usb_data[i]));
+  end
+
+  sync_bits #(.WIDTH(1)) host_alive_sync (
+    .clk(core_clk), .rst_n(core_rst_n), .d(host_alive), .q(host_alive_core)
+  );
+
+  // the core side of the request FIFOs stays in reset while the USB clock is absent
+  host_bridge host (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n, .clk_toggle(),
+    .core_clk, .core_rst_n(core_rst_n && host_alive_core),
+    .req_valid, .req_ready, .req_write, .req_addr, .req_wdata,
+    .rsp_valid, .rsp_ready, .rsp_status, .rsp_data,
+    .cmd_timeouts(host_timeouts), .cmd_discards(host_discards)
+  );
+
+  mem_cfg_t     mem_cfg_core;
+  sensor_cfg_t  sensor_cfg_core;
+  eth_cfg_t     eth_cfg_core;
+  mem_stat_t    mem_stat_core;
+  sensor_stat_t sensor_stat_core;
+  eth_stat_t    eth_stat_core;
+  logic         mem_cfg_current, sensor_cfg_current, eth_cfg_current;
+
+  regfile registers (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .req_valid, .req_ready, .req_write, .req_addr, .req_wdata,
+    .rsp_valid, .rsp_ready, .rsp_status, .rsp_data,
+    .core_cfg, .mem_cfg(mem_cfg_core), .sensor_cfg(sensor_cfg_core), .eth_cfg(eth_cfg_core),
+    .mem_cfg_current, .sensor_cfg_current, .eth_cfg_current,
+    .core_stat, .buffer_dropped(profiles_dropped),
+    .mem_stat(mem_stat_core), .sensor_stat(sensor_stat_core), .eth_stat(eth_stat_core),
+    .host_timeouts, .host_discards
+  );
+
+  domain_link #(
+    .CFG_WIDTH($bits(mem_cfg_t)), .CFG_RESET(MEM_CFG_RESET), .STAT_WIDTH($bits(mem_stat_t))
+  ) mem_link (
+    .core_clk, .core_rst_n, .core_cfg(mem_cfg_core), .core_current(mem_cfg_current),
+    .core_stat(mem_stat_core), .clk(mem_clk), .rst_n(mem_rst_n), .cfg(mem_cfg), .stat(mem_stat)
+  );
+
+  domain_link #(
+    .CFG_WIDTH($bits(sensor_cfg_t)), .CFG_RESET(SENSOR_CFG_RESET), .STAT_WIDTH($bits(sensor_stat_t))
+  ) sensor_link (
+    .core_clk, .core_rst_n, .core_cfg(sensor_cfg_core), .core_current(sensor_cfg_current),
+    .core_stat(sensor_stat_core), .clk(sensor_sclk), .rst_n(sensor_rst_n), .cfg(sensor_cfg),
+    .stat(sensor_stat)
+  );
+
+  domain_link #(
+    .CFG_WIDTH($bits(eth_cfg_t)), .CFG_RESET(ETH_CFG_RESET), .STAT_WIDTH($bits(eth_stat_t))
+  ) eth_link (
+    .core_clk, .core_rst_n, .core_cfg(eth_cfg_core), .core_current(eth_cfg_current),
+    .core_stat(eth_stat_core), .clk(eth_clk), .rst_n(eth_rst_n), .cfg(eth_cfg), .stat(eth_stat)
+  );
 
   // ---------------------------------------------------------------- board
   logic [24:0] heartbeat;

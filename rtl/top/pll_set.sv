@@ -1,8 +1,8 @@
 // The three PLLs from the 25 MHz reference
 module pll_set #(
-  // mem_sdclk phase in VCO steps (1/5 of a mem_clk period) and eighths of a step
-  parameter int SDCLK_COARSE = 0,
-  parameter int SDCLK_FINE   = 0
+  // mem_sdclk phase in VCO periods (90 degrees of mem_clk) and eighths of one
+  parameter int SDCLK_COARSE = 1,
+  parameter int SDCLK_FINE   = 2
 ) (
   input  logic clk_ref_25,
   output logic mem_clk,
@@ -15,15 +15,15 @@ module pll_set #(
   output logic eth_locked
 );
 
-  // mem: 25 / 3 * 16 = 133.33 MHz, VCO 666.7 MHz
+  // mem: 25 / 3 * 16 = 133.33 MHz, VCO 533.3 MHz so that phase steps are 11.25 degrees
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
     .DPHASE_SOURCE("DISABLED"), .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(3), .CLKFB_DIV(16), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(2 + SDCLK_COARSE), .CLKOS_FPHASE(SDCLK_FINE)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(2 + SDCLK_COARSE), .CLKOS_FPHASE(SDCLK_FINE)
   ) mem_pll (
     .CLKI(clk_ref_25), .CLKFB(mem_clk), .CLKOP(mem_clk), .CLKOS(mem_sdclk), .CLKOS2(), .CLKOS3(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1),

@@ -56,10 +56,10 @@ module EHXPLLL #(
     vco_period = period_in * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
   endfunction
 
-  // phase of an output in VCO periods: coarse steps beyond (DIV-1)/2, fine steps of 1/8
+  // phase of an output in VCO periods: coarse steps beyond DIV/2, fine steps of 1/8
   function real phase_delay;
     input integer div, cphase, fphase;
-    phase_delay = vco_period(0) * ((cphase - (div - 1) / 2) + fphase / 8.0);
+    phase_delay = vco_period(0) * ((cphase - div / 2) + fphase / 8.0);
   endfunction
 
   initial begin

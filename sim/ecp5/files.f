@@ -6,3 +6,4 @@ sim/ecp5/IDDRX2F.v
 sim/ecp5/IDDRX1F.v
 sim/ecp5/ODDRX1F.v
 sim/ecp5/EHXPLLL.v
+sim/ecp5/io_cells.v

@@ -49,8 +49,10 @@ module async_fifo #(
     .req(rd_req), .eff(rd_eff), .clr(rd_clr), .ptr_clear(rd_ptr_clear), .in_reset(rd_in_reset)
   );
 
-  // write side
   logic [AW:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic [AW:0] rd_bin, rd_gray, wr_gray_at_rd;
+
+  // write side
   logic        wr_full;
   logic        wr_push;
 
@@ -82,7 +84,6 @@ module async_fifo #(
   );
 
   // read side
-  logic [AW:0] rd_bin, rd_gray, wr_gray_at_rd;
   logic        mem_empty;
   logic        in_flight;
   logic [1:0]  held;

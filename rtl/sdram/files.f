@@ -1,0 +1,3 @@
+rtl/sdram/sdram_channel.sv
+rtl/sdram/sdram_io.sv
+rtl/sdram/sdram_port.sv

@@ -1,0 +1,486 @@
+// SDRAM channel controller
+//
+// We drive one x32 SDR channel with burst length 1, so every word is its own
+// READ or WRITE and a burst can pause at any word for a refresh or for an ACTIVE
+// of the next command's bank. A write starts once all its data is in the write
+// FIFO and a read once the read FIFO has room for all of it, and commands run in
+// order. Each cycle the command is chosen from flags registered the cycle before,
+// so after a command that changes bank state or the queue head one cycle passes
+// without a decision.
+module sdram_channel #(
+  parameter int INIT_CYCLES    = 26_700,  // 200 us power-up wait
+  parameter int REFRESH_CYCLES = 1_024,   // 7.68 us
+  parameter int READ_DELAY     = 8        // READ decision to io_dq_in
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic        cmd_write,
+  input  logic [22:0] cmd_addr,
+  input  logic [9:0]  cmd_len,
+
+  input  logic        wdata_valid,
+  output logic        wdata_ready,
+  input  logic [31:0] wdata,
+
+  output logic        rdata_valid,
+  input  logic        rdata_ready,
+  output logic [31:0] rdata,
+
+  output logic        wack,
+  output logic        ready,
+
+  output logic        io_cke,
+  output logic        io_cs_n,
+  output logic        io_ras_n,
+  output logic        io_cas_n,
+  output logic        io_we_n,
+  output logic [1:0]  io_ba,
+  output logic [11:0] io_addr,
+  output logic [3:0]  io_dqm,
+  output logic [31:0] io_dq_out,
+  output logic        io_dq_oe,
+  input  logic [31:0] io_dq_in
+);
+
+  // part timing in mem_clk cycles of 7.5 ns
+  localparam logic [3:0] T_RCD = 4'd3;  // 18 ns
+  localparam logic [3:0] T_RP  = 4'd3;  // 18 ns
+  localparam logic [3:0] T_RAS = 4'd6;  // 42 ns
+  localparam logic [3:0] T_RRD = 4'd2;  // 12 ns
+  localparam logic [3:0] T_WR  = 4'd2;
+  localparam logic [3:0] T_RFC = 4'd9;  // 66 ns
+  localparam logic [3:0] T_MRD = 4'd2;
+  localparam int INIT_REFRESHES = 8;
+
+  // A WRITE must wait until the last read word has left the bus at the pins.
+  localparam logic [3:0] READ_TO_WRITE = 4'd5;
+
+  // Three register stages lie between a decision here and the SDRAM pins.
+  localparam int WACK_DELAY = 3 + int'(T_WR);
+
+  localparam logic [11:0] MODE_WORD = 12'h030;  // CL 3, sequential, burst length 1
+
+  localparam int WRITE_DEPTH = 1024;
+  localparam int READ_DEPTH  = 512;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int INIT_BITS   = $clog2(INIT_CYCLES + 1);
+
+  typedef enum logic [3:0] {
+    CMD_MODE      = 4'b0000,
+    CMD_REFRESH   = 4'b0001,
+    CMD_PRECHARGE = 4'b0010,
+    CMD_ACTIVE    = 4'b0011,
+    CMD_WRITE     = 4'b0100,
+    CMD_READ      = 4'b0101,
+    CMD_NOP       = 4'b0111,
+    CMD_INHIBIT   = 4'b1111
+  } sdram_cmd_e;
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] row;
+    logic [1:0]  bank;
+    logic [8:0]  column;
+    logic [9:0]  len;
+    logic        single;
+  } request_t;
+
+  // command queue, head in entry 0
+  request_t   queue [QUEUE_DEPTH];
+  logic [2:0] queue_count;
+  request_t   head;
+  // only the bank and row of the queued command are looked at
+  /* verilator lint_off UNUSEDSIGNAL */
+  request_t   next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       head_valid, next_valid, queue_push, queue_pop;
+  logic [2:0] queue_kept;
+
+  assign cmd_ready  = ready && (queue_count != 3'(QUEUE_DEPTH));
+  assign queue_push = cmd_valid && cmd_ready;
+  assign head       = queue[0];
+  assign next       = queue[1];
+  assign head_valid = (queue_count != 0);
+  assign next_valid = (queue_count > 1);
+  assign queue_kept = queue_count - 3'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && queue_kept == 3'(i))
+        queue[i] <= '{write: cmd_write, row: cmd_addr[22:11], bank: cmd_addr[10:9],
+                      column: cmd_addr[8:0], len: cmd_len, single: (cmd_len == 10'd1)};
+      else if (queue_pop && i < QUEUE_DEPTH - 1)
+        queue[i] <= queue[i + 1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      queue_count <= '0;
+    else
+      queue_count <= queue_kept + 3'(queue_push);
+  end
+
+  // write data FIFO, head word held in the SRAM output
+  logic [9:0]  wf_wr_addr, wf_rd_addr;
+  logic [10:0] wf_stored;
+  logic        wf_head_valid, wf_push, wf_pop, wf_rd_en;
+  logic [31:0] wf_head;
+  logic [10:0] wf_words, wf_words_up, wf_words_down;
+
+  assign wf_words_up   = wf_words + 11'd1;
+  assign wf_words_down = wf_words - 11'd1;
+
+  assign wdata_ready = ready && (wf_stored != 11'(WRITE_DEPTH));
+  assign wf_push     = wdata_valid && wdata_ready;
+  assign wf_rd_en    = (wf_stored != 0) && (!wf_head_valid || wf_pop);
+
+  gen_sram_1r1w #(.WIDTH(32), .DEPTH(WRITE_DEPTH)) write_buffer (
+    .clk     (clk),
+    .wr_en   (wf_push),
+    .wr_addr (wf_wr_addr),
+    .wr_data (wdata),
+    .rd_en   (wf_rd_en),
+    .rd_addr (wf_rd_addr),
+    .rd_data (wf_head)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wf_wr_addr    <= '0;
+      wf_rd_addr    <= '0;
+      wf_stored     <= '0;
+      wf_words      <= '0;
+      wf_head_valid <= 1'b0;
+    end else begin
+      if (wf_push)
+        wf_wr_addr <= wf_wr_addr + 10'd1;
+      if (wf_rd_en)
+        wf_rd_addr <= wf_rd_addr + 10'd1;
+      wf_stored     <= wf_stored + 11'(wf_push) - 11'(wf_rd_en);
+      // both neighbours are formed ahead so that the late pop only selects
+      if (wf_push && !wf_pop)
+        wf_words <= wf_words_up;
+      else if (wf_pop && !wf_push)
+        wf_words <= wf_words_down;
+      wf_head_valid <= wf_rd_en || (wf_head_valid && !wf_pop);
+    end
+  end
+
+  // read data FIFO, space reserved per command
+  logic [8:0]  rf_wr_addr, rf_rd_addr;
+  logic [9:0]  rf_stored;
+  logic [9:0]  rd_credit, credit_kept, credit_taken;
+  logic        rf_head_valid, rf_push, rf_pop, rf_rd_en;
+  logic [READ_DELAY-1:0] read_pipe;
+
+  assign rf_push     = read_pipe[READ_DELAY-1];
+  assign rf_pop      = rdata_valid && rdata_ready;
+  assign rf_rd_en    = (rf_stored != 0) && (!rf_head_valid || rf_pop);
+  assign rdata_valid = rf_head_valid;
+
+  gen_sram_1r1w #(.WIDTH(32), .DEPTH(READ_DEPTH)) read_buffer (
+    .clk     (clk),
+    .wr_en   (rf_push),
+    .wr_addr (rf_wr_addr),
+    .wr_data (io_dq_in),
+    .rd_en   (rf_rd_en),
+    .rd_addr (rf_rd_addr),
+    .rd_data (rdata)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rf_wr_addr    <= '0;
+      rf_rd_addr    <= '0;
+      rf_stored     <= '0;
+      rf_head_valid <= 1'b0;
+    end else begin
+      if (rf_push)
+        rf_wr_addr <= rf_wr_addr + 9'd1;
+      if (rf_rd_en)
+        rf_rd_addr <= rf_rd_addr + 9'd1;
+      rf_stored     <= rf_stored + 10'(rf_push) - 10'(rf_rd_en);
+      rf_head_valid <= rf_rd_en || (rf_head_valid && !rf_pop);
+    end
+  end
+
+  // bank state
+  logic [3:0]       bank_open;
+  logic [3:0][11:0] bank_row;
+  logic [3:0][3:0]  act_age, pre_age, wr_age;
+  logic [3:0]       act_any_age, rd_age;
+  logic [3:0]       busy;
+  logic [3:0]       pre_ok, act_ok;
+
+  // Flags are registered one cycle ahead, so every limit is compared less one.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pre_ok[b] = (act_age[b] >= T_RAS - 4'd1) && (wr_age[b] >= T_WR - 4'd1);
+      act_ok[b] = (pre_age[b] >= T_RP - 4'd1) && (act_any_age >= T_RRD - 4'd1);
+    end
+  end
+
+  // current command progress
+  logic       started, last_word;
+  logic [8:0] cur_column;
+  logic [9:0] cur_left;
+
+  // flags for the next cycle, from registered state only
+  logic       head_hit, next_hit, can_start;
+  logic data_ok_q, head_prep_q, next_prep_q, head_open_q, next_open_q;
+  logic any_open_q, all_pre_ok_q, all_rp_ok_q, settle_q, busy_zero_q;
+  logic free_q, refresh_go_q;
+
+  assign head_hit  = bank_open[head.bank] && (bank_row[head.bank] == head.row);
+  assign next_hit  = bank_open[next.bank] && (bank_row[next.bank] == next.row);
+  assign can_start = started || (head.write ? (wf_words >= 11'(head.len)) : (rd_credit >= head.len));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_ok_q    <= 1'b0;
+      head_prep_q  <= 1'b0;
+      next_prep_q  <= 1'b0;
+      head_open_q  <= 1'b0;
+      next_open_q  <= 1'b0;
+      any_open_q   <= 1'b0;
+      all_pre_ok_q <= 1'b0;
+      all_rp_ok_q  <= 1'b0;
+    end else begin
+      data_ok_q    <= head_valid && can_start && head_hit && (act_age[head.bank] >= T_RCD - 4'd1) &&
+                      (!head.write || (rd_age >= READ_TO_WRITE - 4'd1));
+      head_prep_q  <= head_valid && !head_hit &&
+                      (bank_open[head.bank] ? pre_ok[head.bank] : act_ok[head.bank]);
+      next_prep_q  <= next_valid && (next.bank != head.bank) && !next_hit &&
+                      (bank_open[next.bank] ? pre_ok[next.bank] : act_ok[next.bank]);
+      head_open_q  <= bank_open[head.bank];
+      next_open_q  <= bank_open[next.bank];
+      any_open_q   <= (bank_open != 0);
+      all_pre_ok_q <= &(pre_ok | ~bank_open);
+      all_rp_ok_q  <= (pre_age[0] >= T_RP - 4'd1) && (pre_age[1] >= T_RP - 4'd1) &&
+                      (pre_age[2] >= T_RP - 4'd1) && (pre_age[3] >= T_RP - 4'd1);
+    end
+  end
+
+  // init sequence and refresh requests
+  logic [INIT_BITS-1:0] init_timer;
+  logic [3:0]           init_step;
+  logic [10:0]          refresh_timer;
+  logic [1:0]           refresh_pending;
+  logic                 refresh_due;
+
+  assign refresh_due = ready && (refresh_timer == 11'(REFRESH_CYCLES - 1));
+
+  // command choice
+  sdram_cmd_e  cmd;
+  logic [1:0]  cmd_bank;
+  logic [11:0] cmd_address;
+  logic        cmd_all, issue_data, issue_last;
+
+  always_comb begin
+    cmd         = CMD_NOP;
+    cmd_bank    = head.bank;
+    cmd_address = head.row;
+    cmd_all     = 1'b0;
+    issue_data  = 1'b0;
+
+    if (!ready) begin
+      cmd = CMD_INHIBIT;
+      if (init_step == 4'd1) begin
+        cmd         = CMD_PRECHARGE;
+        cmd_all     = 1'b1;
+        cmd_address = 12'h400;
+      end else if (init_step >= 4'd2 && init_step < 4'(2 + INIT_REFRESHES)) begin
+        cmd = (busy_zero_q && !settle_q && all_rp_ok_q) ? CMD_REFRESH : CMD_NOP;
+      end else if (init_step == 4'(2 + INIT_REFRESHES)) begin
+        if (busy_zero_q) begin
+          cmd         = CMD_MODE;
+          cmd_bank    = 2'd0;
+          cmd_address = MODE_WORD;
+        end else begin
+          cmd = CMD_NOP;
+        end
+      end else if (init_step > 4'(2 + INIT_REFRESHES)) begin
+        cmd = CMD_NOP;
+      end
+    end else if (refresh_go_q) begin
+      if (any_open_q) begin
+        if (all_pre_ok_q) begin
+          cmd         = CMD_PRECHARGE;
+          cmd_all     = 1'b1;
+          cmd_address = 12'h400;
+        end
+      end else if (all_rp_ok_q) begin
+        cmd = CMD_REFRESH;
+      end
+    end else if (!free_q) begin
+      cmd = CMD_NOP;
+    end else if (next_prep_q) begin
+      cmd         = next_open_q ? CMD_PRECHARGE : CMD_ACTIVE;
+      cmd_bank    = next.bank;
+      cmd_address = next_open_q ? 12'h000 : next.row;
+    end else if (data_ok_q) begin
+      cmd         = head.write ? CMD_WRITE : CMD_READ;
+      cmd_address = {3'b000, cur_column};
+      issue_data  = 1'b1;
+    end else if (head_prep_q) begin
+      cmd         = head_open_q ? CMD_PRECHARGE : CMD_ACTIVE;
+      cmd_address = head_open_q ? 12'h000 : head.row;
+    end
+  end
+
+  // both credit sums are formed before the decision picks one
+  assign credit_kept  = rd_credit + 10'(rf_pop);
+  assign credit_taken = rd_credit + 10'(rf_pop) - head.len;
+
+  assign issue_last = issue_data && last_word;
+  assign queue_pop  = issue_last;
+  assign wf_pop     = issue_data && head.write;
+
+  // next values of the decision gates
+  logic       busy_zero_next, settle_next;
+  logic [1:0] pending_next;
+
+  assign busy_zero_next = (busy == 0) && (cmd != CMD_REFRESH) && (cmd != CMD_MODE);
+  assign settle_next    = queue_pop || (queue_push && queue_kept < 3'd2) ||
+                          (cmd != CMD_NOP && cmd != CMD_INHIBIT && !issue_data);
+  assign pending_next   = refresh_pending + 2'(refresh_due && refresh_pending != 2'd3) -
+                          2'(ready && cmd == CMD_REFRESH);
+
+  // controller state
+  logic [WACK_DELAY-1:0] wack_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready           <= 1'b0;
+      init_timer      <= '0;
+      init_step       <= '0;
+      refresh_timer   <= '0;
+      refresh_pending <= '0;
+      busy            <= '0;
+      busy_zero_q     <= 1'b1;
+      settle_q        <= 1'b0;
+      free_q          <= 1'b0;
+      refresh_go_q    <= 1'b0;
+      bank_open       <= '0;
+      bank_row        <= '0;
+      act_age         <= '1;
+      pre_age         <= '1;
+      wr_age          <= '1;
+      act_any_age     <= '1;
+      rd_age          <= '1;
+      started         <= 1'b0;
+      last_word       <= 1'b0;
+      cur_column      <= '0;
+      cur_left        <= '0;
+      rd_credit       <= 10'(READ_DEPTH);
+      read_pipe       <= '0;
+      wack_pipe       <= '0;
+    end else begin
+      // init steps
+      if (!ready) begin
+        if (init_step == 4'd0) begin
+          init_timer <= init_timer + 1'b1;
+          if (init_timer == INIT_BITS'(INIT_CYCLES - 1))
+            init_step <= 4'd1;
+        end else if (cmd == CMD_PRECHARGE || cmd == CMD_REFRESH || cmd == CMD_MODE) begin
+          init_step <= init_step + 4'd1;
+        end else if (init_step > 4'(2 + INIT_REFRESHES) && busy_zero_q) begin
+          ready <= 1'b1;
+        end
+      end
+
+      // refresh interval
+      if (ready)
+        refresh_timer <= (refresh_timer == 11'(REFRESH_CYCLES - 1)) ? '0 : refresh_timer + 11'd1;
+      refresh_pending <= pending_next;
+
+      // command spacing
+      if (cmd == CMD_REFRESH)
+        busy <= T_RFC - 4'd2;
+      else if (cmd == CMD_MODE)
+        busy <= T_MRD - 4'd2;
+      else if (busy != 0)
+        busy <= busy - 4'd1;
+      busy_zero_q  <= busy_zero_next;
+      settle_q     <= settle_next;
+
+      // A refresh waits for a quiet cycle, after which its flags also cover tWR.
+      free_q       <= ready && busy_zero_next && !settle_next && (pending_next == 0);
+      refresh_go_q <= ready && busy_zero_next && !settle_next && (pending_next != 0) && (cmd == CMD_NOP);
+
+      for (int b = 0; b < 4; b++) begin
+        if (act_age[b] != 4'hF) act_age[b] <= act_age[b] + 4'd1;
+        if (pre_age[b] != 4'hF) pre_age[b] <= pre_age[b] + 4'd1;
+        if (wr_age[b] != 4'hF)  wr_age[b]  <= wr_age[b] + 4'd1;
+      end
+      if (act_any_age != 4'hF) act_any_age <= act_any_age + 4'd1;
+      if (rd_age != 4'hF)      rd_age      <= rd_age + 4'd1;
+
+      case (cmd)
+        CMD_ACTIVE: begin
+          bank_open[cmd_bank] <= 1'b1;
+          bank_row[cmd_bank]  <= cmd_address;
+          act_age[cmd_bank]   <= 4'd1;
+          act_any_age         <= 4'd1;
+        end
+        CMD_PRECHARGE: begin
+          for (int b = 0; b < 4; b++) begin
+            if (cmd_all || cmd_bank == 2'(b)) begin
+              bank_open[b] <= 1'b0;
+              pre_age[b]   <= 4'd1;
+            end
+          end
+        end
+        CMD_WRITE: wr_age[cmd_bank] <= 4'd1;
+        CMD_READ:  rd_age <= 4'd1;
+        default: ;
+      endcase
+
+      // burst progress, loaded from the head while it has not started
+      if (issue_data) begin
+        started    <= !issue_last;
+        cur_column <= cur_column + 9'd1;
+        cur_left   <= cur_left - 10'd1;
+        last_word  <= (cur_left == 10'd2);
+      end else if (!started) begin
+        cur_column <= head.column;
+        cur_left   <= head.len;
+        last_word  <= head.single;
+      end
+
+      rd_credit <= (issue_data && !started && !head.write) ? credit_taken : credit_kept;
+
+      read_pipe <= {read_pipe[READ_DELAY-2:0], (cmd == CMD_READ)};
+      wack_pipe <= {wack_pipe[WACK_DELAY-2:0], (issue_last && head.write)};
+    end
+  end
+
+  assign wack = wack_pipe[WACK_DELAY-1];
+
+  // pin-side registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      io_cke    <= 1'b1;
+      {io_cs_n, io_ras_n, io_cas_n, io_we_n} <= CMD_INHIBIT;
+      io_ba     <= '0;
+      io_addr   <= '0;
+      io_dqm    <= '1;
+      io_dq_out <= '0;
+      io_dq_oe  <= 1'b0;
+    end else begin
+      io_cke <= 1'b1;
+      {io_cs_n, io_ras_n, io_cas_n, io_we_n} <= cmd;
+      io_ba    <= cmd_bank;
+      io_addr  <= cmd_address;
+      io_dqm   <= ready ? 4'h0 : 4'hF;
+      io_dq_oe <= (cmd == CMD_WRITE);
+      if (cmd == CMD_WRITE)
+        io_dq_out <= wf_head;
+    end
+  end
+
+endmodule

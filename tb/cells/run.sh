@@ -1,0 +1,14 @@
+#!/bin/sh
+# Cell testbenches: run.sh <testbench> [asic|fpga]
+set -eu
+tb=$1
+cells=${2:-asic}
+build=build/cells/${tb}_$cells
+mkdir -p "$build"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j 2 \
+  -f rtl/cells/$cells.f -f rtl/cells/common.f tb/cells/$tb.sv \
+  --top-module "$tb" -Mdir "$build/obj" -o sim > "$build/compile.log" 2>&1 \
+  || { echo "FAIL $tb: compile error, see $build/compile.log"; exit 1; }
+"$build/obj/sim" > "$build/run.log" 2>&1 || true
+grep -E '^(PASS|FAIL)' "$build/run.log" || { echo "FAIL $tb: no verdict"; tail -5 "$build/run.log"; exit 1; }
+grep -q '^PASS' "$build/run.log"
