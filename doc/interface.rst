@@ -1,0 +1,729 @@
+External interface
+==================
+
+The prototype is seen from outside through four interfaces. The sensor head sends frames on
+18 LVDS pairs, four SDRAM channels hold the frame store, each profile leaves as UDP datagrams
+on a gigabit RGMII PHY, and a host reads and writes registers through an FT232H-style USB
+FIFO. This document gives what is seen at the pins, in the registers and on the wire, with
+the outcome wherever two requests can meet on one register or resource. The sensor-head link
+format is our assumption about the head and is marked as such in the interface budget.
+
+Top-level ports
+---------------
+
+All pins belong to ``kinabalu_top``. LVDS inputs are listed by their P side only, and the N
+ball of each pair is implied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_ref_25``
+     - in
+     - 1
+     - 25 MHz board reference for the three PLLs and the power-on delay
+   * - ``rst_button_n``
+     - in
+     - 1
+     - push button, resets every domain
+   * - ``led``
+     - out
+     - 4
+     - [3] heartbeat, [2] Ethernet link good, [1] sensor link up, [0] live writing waits for a held capture
+   * - ``sensor_clk``
+     - in
+     - 1
+     - sensor link clock pair, 240 MHz DDR
+   * - ``sensor_frame``
+     - in
+     - 1
+     - sensor link frame pair, one control word per slot
+   * - ``sensor_data``
+     - in
+     - 16
+     - sensor link data lanes 0 to 15
+   * - ``sdram_<x>_clk``, ``_cke``, ``_cs_n``, ``_ras_n``, ``_cas_n``, ``_we_n``
+     - out
+     - 1 each
+     - SDRAM clock and command, channel x = a, b, c, d
+   * - ``sdram_<x>_ba``
+     - out
+     - 2
+     - SDRAM bank address
+   * - ``sdram_<x>_addr``
+     - out
+     - 12
+     - SDRAM row and column address
+   * - ``sdram_<x>_dqm``
+     - out
+     - 4
+     - SDRAM byte masks
+   * - ``sdram_<x>_dq``
+     - inout
+     - 32
+     - SDRAM data
+   * - ``eth_txc``
+     - out
+     - 1
+     - RGMII transmit clock, 125 MHz, 90 degrees after the data
+   * - ``eth_tx_ctl``
+     - out
+     - 1
+     - RGMII TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+   * - ``eth_txd``
+     - out
+     - 4
+     - RGMII data, low nibble on the rising edge
+   * - ``eth_rxc``
+     - in
+     - 1
+     - RGMII receive clock from the PHY (125, 25 or 2.5 MHz)
+   * - ``eth_rx_ctl``, ``eth_rxd``
+     - in
+     - 1, 4
+     - RGMII receive control and data, used for the in-band link status only
+   * - ``eth_mdc``
+     - out
+     - 1
+     - held low, management is not used
+   * - ``eth_mdio``
+     - inout
+     - 1
+     - released (high impedance)
+   * - ``eth_phy_rst_n``
+     - out
+     - 1
+     - PHY reset, released after the power-on delay
+   * - ``usb_clk``
+     - in
+     - 1
+     - 60 MHz CLKOUT of the USB FIFO, clocks the host domain
+   * - ``usb_data``
+     - inout
+     - 8
+     - FIFO data
+   * - ``usb_rxf_n``
+     - in
+     - 1
+     - low while the FIFO holds bytes from the host
+   * - ``usb_txe_n``
+     - in
+     - 1
+     - low while the FIFO has room for bytes to the host
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+     - out
+     - 1 each
+     - FIFO read strobe, write strobe and output enable
+   * - ``usb_siwu_n``
+     - out
+     - 1
+     - held high
+
+Host command protocol
+---------------------
+
+USB FIFO signalling
+~~~~~~~~~~~~~~~~~~~
+
+All USB FIFO pins are sampled and driven on the rising edge of ``usb_clk``. To read, the
+bridge drives ``usb_oe_n`` low for one clock, then holds ``usb_rd_n`` low as well, and takes
+a byte on every edge at which ``usb_rd_n`` and ``usb_rxf_n`` are both low. It releases both
+strobes as soon as it sees ``usb_rxf_n`` high. To write, it drives ``usb_data`` and holds
+``usb_wr_n`` low, and a byte counts as written on every edge at which ``usb_wr_n`` and
+``usb_txe_n`` are both low. The bridge never drives ``usb_data`` while ``usb_oe_n`` is low,
+and at least one clock passes between the two directions. ``usb_siwu_n`` is never asserted.
+
+Commands and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+Registers are 32 bits wide and have 16-bit word addresses. A command starts with the sync
+byte 0xA5. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Bytes
+   * - read
+     - 0xA5, 0x01, address[15:8], address[7:0]
+   * - write
+     - 0xA5, 0x02, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]
+
+Every command that reaches the register file gets exactly one response of six bytes, and
+responses leave in command order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - 0x5A
+   * - 1
+     - status: [7:4] opcode of the command (1 or 2), [3:2] zero, [1] write to a read-only register, ignored, [0] address not mapped
+   * - 2 to 5
+     - data[31:0], big-endian
+
+A read returns the register value. A write returns the value that the register holds after
+the write, so a write to a read-only register returns its unchanged value. An unmapped
+address returns 0 and a write to it has no effect. For example, writing 0x12345678 to
+``ETH_PORTS`` is sent as ``A5 02 00 36 12 34 56 78`` and answered with
+``5A 20 12 34 56 78``.
+
+Framing errors and the timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the parser hunts for a command, every byte other than 0xA5 is discarded and counted
+in ``HOST_ERRORS.discards``. An opcode other than 0x01 or 0x02 discards the command, is
+counted in the same field, and sends the parser back to hunting, starting with the byte
+after the bad opcode. Bytes inside a command are never taken as sync bytes, so data may
+contain 0xA5.
+
+Once a command has started, each of its bytes must arrive within 60,000 ``usb_clk`` cycles
+(1.0 ms) of the one before. Otherwise the partial command is discarded, counted in
+``HOST_ERRORS.timeouts``, and the parser hunts again. The timer only runs while the bridge
+is willing to read, so it is held while the register file side is in reset. A host that
+loses track of its own command stream should therefore wait at least 1 ms before it sends
+the next command. The limit is long against the 125 us microframe, in which a command split
+across two USB packets can stall, and short against any software retry.
+
+Flow control
+~~~~~~~~~~~~
+
+Up to four commands wait in the bridge on their way to the register file and up to four
+responses on their way back. While a response is waiting for ``usb_txe_n`` the bridge reads
+no more commands, so a host that stops reading responses stalls its own commands in the
+USB FIFO, and no command or response is lost. Nothing is read from the USB FIFO while the
+core or host domain is in reset.
+
+Register map
+------------
+
+Access is R (read-only) or RW. Fields narrower than 32 bits are right-aligned, unused bits
+read as zero and are ignored on write. Kernel taps are signed 18-bit values, sign-extended
+on read, and only bits [17:0] are taken on write. Counters are unsigned, count up from zero
+after their own domain's reset and wrap. All values are read through the core domain, and
+status registers are snapshots that are at most a few microseconds old.
+
+Identity and host link
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4B4E424C
+     - constant
+   * - 0x0001
+     - ``VERSION``
+     - R
+     - 0x00010000
+     - [31:16] major, [15:0] minor
+   * - 0x0002
+     - ``CFG_STATUS``
+     - R
+     - see text
+     - [0] mem, [1] sensor, [2] eth domain holds the current configuration, [31] all three
+   * - 0x0003
+     - ``HOST_ERRORS``
+     - R
+     - 0
+     - [31:16] timeouts, [15:0] discards (host domain counters)
+   * - 0x0004
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function, for link tests
+
+Core configuration
+~~~~~~~~~~~~~~~~~~
+
+The reset values are the sigma 1.0 kernels of ``CORE_CFG_RESET``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0010 to 0x0013
+     - ``G0_0`` to ``G0_3``
+     - RW
+     - 26152, 15862, 3539, 291
+     - smoothing taps 0 to 3, LSB 2^-16
+   * - 0x0014 to 0x0016
+     - ``G1_1`` to ``G1_3``
+     - RW
+     - 15927, 7108, 875
+     - first-derivative taps 1 to 3
+   * - 0x0017 to 0x0019
+     - ``G2_1`` to ``G2_3``
+     - RW
+     - 0, 10977, 2403
+     - second-derivative taps 1 to 3, the centre tap is derived
+   * - 0x001A
+     - ``THRESH``
+     - RW
+     - 80
+     - [15:0] candidate threshold on -r_nn, LSB 2^-4
+   * - 0x001B
+     - ``NYMIN``
+     - RW
+     - 0x2000
+     - [15:0] minimum \|n_y\|, LSB 2^-15
+   * - 0x001C
+     - ``RANK_WEIGHT``
+     - RW
+     - 192
+     - [7:0] score per pixel of distance, LSB 2^-4
+
+Mem, sensor and Ethernet configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0020
+     - ``MEM_MODE``
+     - RW
+     - 0
+     - [1:0] 0 idle, 1 live, 2 capture, 3 replay
+   * - 0x0021
+     - ``MEM_CAPTURE_COUNT``
+     - RW
+     - 409
+     - [8:0] frames to capture or replay, a write of 0 stores 1 and a write above 409 stores 409
+   * - 0x0022
+     - ``MEM_CONTROL``
+     - RW
+     - 0x2
+     - [0] replay loops, [1] a held capture is protected from live writing
+   * - 0x0028
+     - ``SENSOR_CONTROL``
+     - RW
+     - 0x1
+     - [0] receiver enabled
+   * - 0x0030
+     - ``MAC_SRC_HIGH``
+     - RW
+     - 0x024B
+     - [15:0] source MAC bits 47:32
+   * - 0x0031
+     - ``MAC_SRC_LOW``
+     - RW
+     - 0x50000001
+     - source MAC bits 31:0
+   * - 0x0032
+     - ``MAC_DST_HIGH``
+     - RW
+     - 0xFFFF
+     - [15:0] destination MAC bits 47:32
+   * - 0x0033
+     - ``MAC_DST_LOW``
+     - RW
+     - 0xFFFFFFFF
+     - destination MAC bits 31:0
+   * - 0x0034
+     - ``IP_SRC``
+     - RW
+     - 0xC0A8010A
+     - source IPv4 address (192.168.1.10)
+   * - 0x0035
+     - ``IP_DST``
+     - RW
+     - 0xC0A80101
+     - destination IPv4 address (192.168.1.1)
+   * - 0x0036
+     - ``ETH_PORTS``
+     - RW
+     - 0x138D138D
+     - [31:16] UDP source port, [15:0] UDP destination port (5005 each)
+   * - 0x0037
+     - ``ETH_CONTROL``
+     - RW
+     - 0x1
+     - [0] transmit enabled
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0100
+     - ``CORE_FRAMES_IN``
+     - R
+     - frames started at the core input
+   * - 0x0101
+     - ``CORE_FRAMES_ABORTED``
+     - R
+     - [15:0] frames cut off at the core input
+   * - 0x0102
+     - ``CORE_PROFILES_OUT``
+     - R
+     - profiles delivered by the core
+   * - 0x0103
+     - ``CORE_PROFILES_DROPPED``
+     - R
+     - [15:0] profiles dropped inside the core
+   * - 0x0104
+     - ``PROFILE_BUFFER_DROPPED``
+     - R
+     - [15:0] profiles refused by the profile buffer (both halves busy or buffer in reset)
+   * - 0x0110
+     - ``MEM_STATE``
+     - R
+     - [0] sensor link up, [1] live writing waits for a held capture, [2] capture held, [5:4] active mode, [11:8] SDRAM channels a to d ready, [24:16] frames captured
+   * - 0x0111
+     - ``MEM_FRAMES_COMMITTED``
+     - R
+     - frames committed to the ring
+   * - 0x0112
+     - ``MEM_FRAMES_DROPPED``
+     - R
+     - [15:0] frames dropped by the writer
+   * - 0x0113
+     - ``MEM_GAPS``
+     - R
+     - [15:0] frames lost to link loss
+   * - 0x0114
+     - ``MEM_LINK_LOSSES``
+     - R
+     - [15:0] sensor link losses
+   * - 0x0120
+     - ``SENSOR_STATE``
+     - R
+     - [0] receiver aligned
+   * - 0x0121
+     - ``SENSOR_DECODE_ERRORS``
+     - R
+     - [15:0] control words that failed to decode
+   * - 0x0122
+     - ``SENSOR_TRAINING_ERRORS``
+     - R
+     - [15:0] wrong training words in blanking
+   * - 0x0123
+     - ``SENSOR_ALIGNMENTS``
+     - R
+     - [15:0] completed alignments
+   * - 0x0124
+     - ``SENSOR_FRAMES_RECEIVED``
+     - R
+     - [15:0] frames received
+   * - 0x0130
+     - ``ETH_STATE``
+     - R
+     - [0] PHY reports a gigabit full-duplex link
+   * - 0x0131
+     - ``ETH_PROFILES_SENT``
+     - R
+     - profiles sent in full
+   * - 0x0132
+     - ``ETH_PROFILES_DROPPED``
+     - R
+     - [15:0] profiles dropped by the transmitter
+
+Every other address is unmapped. The range 0x0200 to 0x02FF is kept for the trace, which is
+not built in this release.
+
+Configuration delivery
+----------------------
+
+The register file in the core domain holds the only writable copy of every setting. The
+core reads its registers directly. The mem, sensor and eth domains each keep their own copy,
+which is sent to them in full whenever it differs from the copy last sent, after a core
+reset, and whenever the domain reports that it holds no copy. A domain holds no copy from
+its own reset until the first transfer after it arrives, and during that time it runs with
+the reset values. A transfer that cannot complete because its domain is in reset, or has
+lost its clock, stays pending and completes when the domain leaves reset.
+
+``CFG_STATUS`` bit n reads 1 only while domain n holds exactly the register values. It reads
+0 from the clock after a write to one of that domain's registers until the new copy has been
+acknowledged, which takes at most about 20 core clocks when the domain is running, and for
+as long as the domain is in reset. A host that needs to know that a setting has arrived writes it and
+then polls ``CFG_STATUS`` until the bit is set again. For example, after ``MEM_MODE`` is
+written while the mem domain is held in reset, ``CFG_STATUS`` reads 0x00000006 until that
+reset ends and 0x80000007 shortly after.
+
+When a setting takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Used from
+   * - ``G0_*``, ``G1_*``, ``G2_*``
+     - two core clocks after the write, also inside a frame, so the frame in progress mixes old and new taps
+   * - ``THRESH``, ``NYMIN``
+     - the next frame start at the core
+   * - ``RANK_WEIGHT``
+     - the next profile
+   * - ``MEM_*``
+     - the next frame boundary in the bridge, see Frame ring below
+   * - ``SENSOR_CONTROL``
+     - delivery to the sensor domain
+   * - ``MAC_*``, ``IP_*``, ``ETH_PORTS``, ``ETH_CONTROL``
+     - the next profile that starts transmission
+
+Each write is delivered on its own, so a field split over two registers (a MAC address) can
+reach the eth domain half written. A profile that starts between the two writes then goes
+to the mixed address. To change an address without that, clear ``ETH_CONTROL`` first and set
+it again afterwards, which drops the profiles in between.
+
+Profile datagrams
+-----------------
+
+Each profile of COLS columns leaves as COLS/128 UDP datagrams (16 at full size). Datagram d
+carries columns 128d to 128d+127, the datagrams of one profile leave in index order, and
+profiles leave in the order the core finished them. Every datagram is one Ethernet II frame.
+
+Frame layout
+~~~~~~~~~~~~
+
+Offsets count from the first byte of the destination MAC. All fields are big-endian except
+the FCS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+     - Value
+   * - 0
+     - 6
+     - destination MAC
+     - ``MAC_DST_*``
+   * - 6
+     - 6
+     - source MAC
+     - ``MAC_SRC_*``
+   * - 12
+     - 2
+     - ethertype
+     - 0x0800
+   * - 14
+     - 2
+     - version, IHL, DSCP, ECN
+     - 0x4500
+   * - 16
+     - 2
+     - total length
+     - 1068
+   * - 18
+     - 2
+     - identification
+     - datagram counter, see below
+   * - 20
+     - 2
+     - flags, fragment offset
+     - 0x4000 (DF)
+   * - 22
+     - 2
+     - TTL, protocol
+     - 64, 17
+   * - 24
+     - 2
+     - header checksum
+     - ones' complement of the header sum
+   * - 26
+     - 4
+     - source IP
+     - ``IP_SRC``
+   * - 30
+     - 4
+     - destination IP
+     - ``IP_DST``
+   * - 34
+     - 2
+     - UDP source port
+     - ``ETH_PORTS[31:16]``
+   * - 36
+     - 2
+     - UDP destination port
+     - ``ETH_PORTS[15:0]``
+   * - 38
+     - 2
+     - UDP length
+     - 1048
+   * - 40
+     - 2
+     - UDP checksum
+     - 0 (unused)
+   * - 42
+     - 1040
+     - UDP payload
+     - see below
+   * - 1082
+     - 4
+     - FCS
+     - CRC-32 of bytes 0 to 1081, least significant byte first
+
+The frame is 1,086 bytes. On the wire it follows seven 0x55 bytes and the delimiter 0xD5,
+and frames are separated by exactly 12 idle byte times within a profile and at least 12
+otherwise. A datagram therefore takes 1,106 byte times (8.85 us) and a full profile
+141.6 us.
+
+The identification field starts at 0 after an eth reset and goes up by one for every
+datagram that completes on the wire. A frame cut off by a reset does not advance it.
+
+Payload
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+     - Value
+   * - 0
+     - 2
+     - magic
+     - 0x4B50
+   * - 2
+     - 1
+     - version
+     - 1
+   * - 3
+     - 1
+     - mode
+     - frame header mode, zero-extended
+   * - 4
+     - 4
+     - seq
+     - frame sequence number
+   * - 8
+     - 2
+     - gaps
+     - gap count of the frame
+   * - 10
+     - 1
+     - flags
+     - frame header flags, zero-extended ([0] a gap precedes this frame)
+   * - 11
+     - 1
+     - index
+     - datagram index d
+   * - 12
+     - 2
+     - first_column
+     - 128d
+   * - 14
+     - 2
+     - column_count
+     - 128
+   * - 16
+     - 1024
+     - positions
+     - per column, the four positions in rank order, each s16 with LSB 2^-8 of a row, 0x8000 empty
+
+For example, the first payload bytes of datagram 2 of frame 7 in live mode without a gap are
+``4B 50 01 01 00 00 00 07 00 00 00 02 01 00 00 80``.
+
+Link and drops
+~~~~~~~~~~~~~~
+
+The transmitter sends only while the PHY reports a gigabit full-duplex link. Between
+received frames the PHY signals its state on RXD, and the link is taken as good after eight
+consecutive ``eth_rxc`` cycles report link up, 1000 Mb/s and full duplex. It is taken as
+down on the first cycle that reports otherwise, and while the receive domain is in reset,
+which is the case while ``eth_rxc`` is absent. ``ETH_STATE`` shows the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What leaves
+     - Counted in
+   * - first column of a profile arrives while both buffer halves are busy or the buffer is in reset
+     - nothing of that profile
+     - ``PROFILE_BUFFER_DROPPED``
+   * - link not good, or ``ETH_CONTROL[0]`` clear, when the profile would start
+     - nothing of that profile
+     - ``ETH_PROFILES_DROPPED``
+   * - link lost during a profile
+     - the datagram on the wire completes, the rest are not sent
+     - ``ETH_PROFILES_DROPPED``
+   * - profile sent in full
+     - all datagrams
+     - ``ETH_PROFILES_SENT``
+
+The buffer holds two profiles, one being sent and one waiting. A profile takes 141.6 us to
+send, far less than the 1,192 us in which the core produces the next, so at the core's rate
+the buffer never refuses a profile.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - host write against a hardware update of one register
+     - cannot happen, because no register is written by both. Configuration registers are written only by the host and status registers only by hardware. A host write to a status register is ignored and flagged in the response.
+   * - host read against a status update
+     - the read returns the snapshot before or after the update, never a mix of the two
+   * - two host commands
+     - executed strictly in the order their sync bytes arrived, one at a time
+   * - host write against a delivery in flight to the same domain
+     - the in-flight copy completes first and the newer copy follows, so the domain ends with the last value written and may see the earlier one for a few clocks
+   * - mode change against a frame in flight
+     - the new mode applies at the next frame boundary, and ``MEM_STATE[5:4]`` shows when it has taken effect
+   * - change into capture while the reader holds a slot
+     - the change waits until the reader releases its slot, so the captured frames are consecutive
+   * - live writer against the slot the reader holds
+     - the writer never writes that slot. The incoming frame is dropped and counted in ``MEM_FRAMES_DROPPED``.
+   * - live writing against a held capture
+     - a held capture is never overwritten. With up to 405 captured frames live writing uses the four slots after them, otherwise it waits with ``MEM_STATE[1]`` set until the capture is released.
+   * - new profile against both buffer halves busy
+     - the new profile is dropped whole, the profiles already in the buffer are sent unchanged
+   * - Ethernet settings written during a profile
+     - the profile in transmission keeps the settings it started with
+   * - core writer against the eth reader on one buffer half
+     - cannot happen. The core writes only a free half and the transmitter reads only a published one.
+
+Reset of one domain alone
+-------------------------
+
+Every crossing between two domains has a two-sided reset. A reset of either side empties it,
+and neither side transfers until both have left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset
+     - Seen from outside
+   * - host
+     - a partial command is lost, commands and responses in the bridge are lost, ``HOST_ERRORS`` returns to 0. The next command is taken as soon as the reset ends.
+   * - core
+     - all registers return to their reset values and every domain receives the reset copy again. Commands and responses in flight are lost without a response. Profiles in the buffer are lost, and a datagram on the wire ends with one byte carrying TX_ER, so the receiver discards it, and counts in ``ETH_PROFILES_DROPPED``.
+   * - eth
+     - the frame on the wire stops at once without a valid FCS, profiles in the buffer are lost, the eth counters and the IP identification return to 0, and the eth copy of the configuration is resent
+   * - eth receive
+     - the link is taken as down, so whole profiles are dropped and counted until it is good again
+   * - mem, sensor
+     - that domain runs with reset values until its copy of the configuration arrives a few clocks after the reset, ``CFG_STATUS`` shows the bit clear meanwhile, and its counters restart from 0

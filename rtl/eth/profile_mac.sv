@@ -1,0 +1,263 @@
+// Datagram builder and MAC for finished profiles
+//
+// Each profile in the buffer leaves as COLS/128 Ethernet frames, one byte per eth_clk, each made of
+// a 12-byte gap, the preamble, a 58-byte header (Ethernet, IPv4, UDP and the profile header), 1,024
+// bytes of positions and the FCS. The addresses and the frame header are latched when a profile
+// starts, so all datagrams of one profile agree. Without a gigabit link or with tx_enable clear the
+// profile is released unsent and counted, and a link lost mid-profile drops the rest of it.
+module profile_mac
+  import kinabalu_pkg::*;
+#(
+  parameter int COLS = 2048
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  eth_cfg_t         cfg,
+  input  logic             link_ok,
+
+  // profile buffer
+  input  logic             ready,
+  input  frame_hdr_t       hdr,
+  output logic             rd_en,
+  output logic [10:0]      rd_column,
+  input  logic [3:0][15:0] rd_data,
+  output logic             release_pulse,
+  input  logic             buffer_in_reset,
+
+  // byte stream to the RGMII pads
+  output logic             tx_en,
+  output logic             tx_er,
+  output logic [7:0]       tx_data,
+
+  output eth_stat_t        stat
+);
+
+  localparam int DATAGRAMS      = COLS / DGRAM_COLUMNS;
+  localparam int GAP_BYTES      = 12;
+  localparam int PREAMBLE_BYTES = 8;
+  localparam int HEADER_BYTES   = 14 + 20 + 8 + DGRAM_HEADER_BYTES;
+  localparam int DATA_BYTES     = DGRAM_COLUMNS * 8;
+  localparam logic [15:0] IP_LENGTH  = 16'(20 + 8 + DGRAM_PAYLOAD_BYTES);
+  localparam logic [15:0] UDP_LENGTH = 16'(8 + DGRAM_PAYLOAD_BYTES);
+
+  // Sum of the IPv4 header words that never change.
+  localparam logic [16:0] IP_FIXED_SUM = 17'h4500 + 17'(IP_LENGTH) + 17'h4000 + 17'h4011;
+
+  function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] data);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 0; i < 8; i++)
+      c = (c[0] ^ data[i]) ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
+    return c;
+  endfunction
+
+  // Positions go out in rank order, each big-endian.
+  function automatic logic [63:0] column_bytes(logic [3:0][15:0] positions);
+    return {positions[0], positions[1], positions[2], positions[3]};
+  endfunction
+
+  typedef enum logic [2:0] {
+    IDLE, GAP, PREAMBLE, HEADER, DATA, FCS, ABORT
+  } state_e;
+
+  state_e      state;
+  logic [10:0] count;
+  logic [3:0]  datagram;
+  logic [6:0]  rd_index;
+  /* verilator lint_off UNUSEDSIGNAL */  // tx_enable and slot are not sent
+  eth_cfg_t    active_cfg;
+  frame_hdr_t  active_hdr;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] ip_id;
+  logic [15:0] ip_checksum;
+  logic [HEADER_BYTES*8-1:0] header_shift;
+  logic [63:0] data_shift;
+  logic [31:0] crc;
+  logic [7:0]  stream_byte;
+  logic        last_datagram;
+  logic        in_frame;
+  logic        cut;
+  logic [31:0] profiles_sent;
+  logic [15:0] profiles_dropped;
+
+  assign last_datagram = (datagram == 4'(DATAGRAMS - 1));
+
+  // IPv4 header checksum
+  // The inputs are latched at least GAP_BYTES clocks before the header loads, so the
+  // four pipeline stages below have settled by then.
+  logic [17:0] sum_address;
+  logic [16:0] sum_fixed;
+  logic [18:0] sum_total;
+  logic [16:0] sum_fold;
+
+  always_ff @(posedge clk) begin
+    sum_address <= 18'(active_cfg.ip_src[31:16]) + 18'(active_cfg.ip_src[15:0])
+                 + 18'(active_cfg.ip_dst[31:16]) + 18'(active_cfg.ip_dst[15:0]);
+    sum_fixed   <= IP_FIXED_SUM + 17'(ip_id);
+    sum_total   <= 19'(sum_address) + 19'(sum_fixed);
+    sum_fold    <= 17'(sum_total[15:0]) + 17'(sum_total[18:16]);
+    ip_checksum <= ~(sum_fold[15:0] + 16'(sum_fold[16]));
+  end
+
+  // byte source
+  always_comb
+    case (state)
+      PREAMBLE: stream_byte = (count == 11'(PREAMBLE_BYTES - 1)) ? 8'hD5 : 8'h55;
+      HEADER:   stream_byte = header_shift[HEADER_BYTES*8-1 -: 8];
+      DATA:     stream_byte = data_shift[63:56];
+      FCS:      stream_byte = ~crc[7:0];
+      default:  stream_byte = 8'h00;
+    endcase
+
+  // A buffer reset mid-frame ends the frame with an error symbol so the receiver discards it.
+  assign in_frame = state inside {PREAMBLE, HEADER, DATA, FCS};
+  assign cut      = buffer_in_reset && (in_frame || state == GAP);
+
+  // buffer reads, one column ahead
+  always_comb begin
+    rd_en = 1'b0;
+    if (!cut)
+      case (state)
+        HEADER: rd_en = (count == 11'd0) || (count == 11'(HEADER_BYTES - 1));
+        DATA:   rd_en = (count[2:0] == 3'd7) && (count < 11'(DATA_BYTES - 16));
+        default: ;
+      endcase
+  end
+
+  assign rd_column = {datagram, rd_index};
+
+  // Retime the block RAM output, which has no output register. Every column is read at
+  // least eight clocks before it is loaded, so the extra stage costs nothing.
+  logic [3:0][15:0] column_word;
+
+  always_ff @(posedge clk)
+    column_word <= rd_data;
+
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state            <= IDLE;
+      count            <= '0;
+      datagram         <= '0;
+      rd_index         <= '0;
+      active_cfg       <= ETH_CFG_RESET;
+      active_hdr       <= '0;
+      ip_id            <= '0;
+      header_shift     <= '0;
+      data_shift       <= '0;
+      crc              <= '1;
+      release_pulse    <= 1'b0;
+      profiles_sent    <= '0;
+      profiles_dropped <= '0;
+    end else begin
+      release_pulse <= 1'b0;
+      count         <= count + 11'd1;
+
+      if (rd_en)
+        rd_index <= rd_index + 7'd1;
+
+      if (cut) begin
+        state            <= (state == GAP) ? IDLE : ABORT;
+        profiles_dropped <= profiles_dropped + 16'd1;
+      end else
+        case (state)
+          IDLE: begin
+            count    <= '0;
+            datagram <= '0;
+            if (ready && !release_pulse) begin
+              if (link_ok && cfg.tx_enable) begin
+                state      <= GAP;
+                active_cfg <= cfg;
+                active_hdr <= hdr;
+              end else begin
+                release_pulse    <= 1'b1;
+                profiles_dropped <= profiles_dropped + 16'd1;
+              end
+            end
+          end
+
+          GAP:
+            if (count == 11'(GAP_BYTES - 1)) begin
+              state        <= PREAMBLE;
+              count        <= '0;
+              rd_index     <= '0;
+              header_shift <= {
+                active_cfg.mac_dst, active_cfg.mac_src, 16'h0800,
+                8'h45, 8'h00, IP_LENGTH, ip_id, 16'h4000, 8'd64, 8'd17, ip_checksum,
+                active_cfg.ip_src, active_cfg.ip_dst,
+                active_cfg.port_src, active_cfg.port_dst, UDP_LENGTH, 16'h0000,
+                DGRAM_MAGIC, DGRAM_VERSION, 6'd0, active_hdr.mode, active_hdr.seq, active_hdr.gaps,
+                3'd0, active_hdr.flags, 4'd0, datagram, 5'd0, datagram, 7'd0, 16'(DGRAM_COLUMNS)
+              };
+            end
+
+          PREAMBLE: begin
+            crc <= '1;
+            if (count == 11'(PREAMBLE_BYTES - 1)) begin
+              state <= HEADER;
+              count <= '0;
+            end
+          end
+
+          HEADER: begin
+            crc          <= crc_byte(crc, stream_byte);
+            header_shift <= header_shift << 8;
+            if (count == 11'(HEADER_BYTES - 1)) begin
+              state      <= DATA;
+              count      <= '0;
+              data_shift <= column_bytes(column_word);
+            end
+          end
+
+          DATA: begin
+            crc        <= crc_byte(crc, stream_byte);
+            data_shift <= (count[2:0] == 3'd7) ? column_bytes(column_word) : data_shift << 8;
+            if (count == 11'(DATA_BYTES - 1)) begin
+              state <= FCS;
+              count <= '0;
+            end
+          end
+
+          FCS: begin
+            crc <= crc >> 8;
+            if (count == 11'd3) begin
+              count <= '0;
+              ip_id <= ip_id + 16'd1;
+              if (last_datagram) begin
+                state         <= IDLE;
+                release_pulse <= 1'b1;
+                profiles_sent <= profiles_sent + 32'd1;
+              end else if (!link_ok) begin
+                state            <= IDLE;
+                release_pulse    <= 1'b1;
+                profiles_dropped <= profiles_dropped + 16'd1;
+              end else begin
+                state    <= GAP;
+                datagram <= datagram + 4'd1;
+              end
+            end
+          end
+
+          ABORT: begin
+            state <= IDLE;
+          end
+
+          default: state <= IDLE;
+        endcase
+    end
+
+  assign stat = '{link_up: link_ok, profiles_sent: profiles_sent, profiles_dropped: profiles_dropped};
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tx_en   <= 1'b0;
+      tx_er   <= 1'b0;
+      tx_data <= '0;
+    end else begin
+      tx_en   <= in_frame;
+      tx_er   <= cut && in_frame;
+      tx_data <= stream_byte;
+    end
+
+endmodule

@@ -1,0 +1,3 @@
+rtl/host/domain_link.sv
+rtl/host/host_bridge.sv
+rtl/host/regfile.sv
