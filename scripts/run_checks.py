@@ -3,7 +3,7 @@
 import argparse
 import concurrent.futures
 import os
-import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -46,11 +46,15 @@ def run(check, log_dir):
     log = os.path.join(log_dir, name + ".log")
     start = time.time()
     with open(log, "w") as handle:
+        # own session, so a time-out ends the whole tree of the check
+        process = subprocess.Popen(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
+                                   stdin=subprocess.DEVNULL, start_new_session=True)
         try:
-            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout, stdin=subprocess.DEVNULL)
-            status = "pass" if result.returncode == 0 else f"exit {result.returncode}"
+            returncode = process.wait(timeout=timeout)
+            status = "pass" if returncode == 0 else f"exit {returncode}"
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             status = f"time-out after {timeout} s"
     return name, status, time.time() - start, log
 

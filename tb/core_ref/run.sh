@@ -46,7 +46,7 @@ for unit in $units; do
   # the package may also sit in the unit lists
   mapfile -t sources < <(printf '%s\n' "${sources[@]}" | awk '!seen[$0]++')
 
-  build=$root/build/core_ref/${unit}_${cols}x${rows}_$cells
+  build=$root/build/core_ref/${case_name}_${unit}_$cells
   mkdir -p "$build"
   if ! verilator --binary --timing -Wno-fatal -j 2 --top-module "${unit}_tb" \
        -GCOLS="$cols" -GROWS="$rows" -I"$root/tb/core_ref" --Mdir "$build/obj" -o sim \
