@@ -1,0 +1,111 @@
+// Line-extraction core: Hessian front, peak lanes and solver, with status counters
+module line_core
+  import kinabalu_pkg::*;
+#(
+  parameter int COLS = 2048,
+  parameter int ROWS = 128
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  core_cfg_t        cfg,
+
+  input  logic             in_valid,
+  input  core_group_t      in_data,
+  input  logic             in_reset,
+  output logic             in_ready,
+
+  output logic             prof_valid,
+  output logic [10:0]      prof_column,
+  output logic [3:0][15:0] prof_positions,
+  output logic             prof_first,
+  output logic             prof_last,
+  output frame_hdr_t       prof_hdr,
+  output core_stat_t       stat
+);
+
+  // front
+  logic                  h_valid;
+  logic [ROW_BITS-1:0]   h_row;
+  logic [8:0]            h_group;
+  logic                  h_first;
+  logic                  h_last;
+  frame_hdr_t            h_hdr;
+  logic                  h_abort;
+  logic [3:0][17:0]      h_rn;
+  logic [3:0][17:0]      h_lam;
+  logic [3:0][16:0]      h_ny;
+  logic [31:0]           frames_in;
+  logic [15:0]           frames_aborted;
+
+  hessian_front #(.COLS(COLS), .ROWS(ROWS)) u_front (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .cfg            (cfg),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_reset       (in_reset),
+    .in_ready       (in_ready),
+    .h_valid        (h_valid),
+    .h_row          (h_row),
+    .h_group        (h_group),
+    .h_first        (h_first),
+    .h_last         (h_last),
+    .h_hdr          (h_hdr),
+    .h_abort        (h_abort),
+    .h_rn           (h_rn),
+    .h_lam          (h_lam),
+    .h_ny           (h_ny),
+    .frames_in      (frames_in),
+    .frames_aborted (frames_aborted)
+  );
+
+  // lanes and solver
+  logic frame_dropped;
+
+  core_back #(.COLS(COLS), .ROWS(ROWS)) u_back (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .cfg            (cfg),
+    .h_valid        (h_valid),
+    .h_row          (h_row),
+    .h_group        (h_group),
+    .h_first        (h_first),
+    .h_last         (h_last),
+    .h_hdr          (h_hdr),
+    .h_abort        (h_abort),
+    .h_rn           (h_rn),
+    .h_lam          (h_lam),
+    .h_ny           (h_ny),
+    .prof_valid     (prof_valid),
+    .prof_column    (prof_column),
+    .prof_positions (prof_positions),
+    .prof_first     (prof_first),
+    .prof_last      (prof_last),
+    .prof_hdr       (prof_hdr),
+    .frame_dropped  (frame_dropped)
+  );
+
+  // status
+  logic [31:0] profiles_out;
+  logic [15:0] profiles_dropped;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      profiles_out     <= '0;
+      profiles_dropped <= '0;
+    end else begin
+      if (prof_valid && prof_last)
+        profiles_out <= profiles_out + 1'b1;
+      if (frame_dropped)
+        profiles_dropped <= profiles_dropped + 1'b1;
+    end
+
+  assign stat = '{frames_in:        frames_in,
+                  frames_aborted:   frames_aborted,
+                  profiles_out:     profiles_out,
+                  profiles_dropped: profiles_dropped};
+
+endmodule
