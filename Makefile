@@ -4,7 +4,7 @@ export PYTHON
 SEED   ?= 1
 JOBS   ?= 6
 
-.PHONY: test lint synth pack lpf-check pnr seeds release model pins
+.PHONY: test lint synth pack lpf-check pnr seeds release model pins crossings-test
 
 # CI entry: lint, model and unit tests, top-level test, synthesis and pack, constraint check, planted faults
 test:
@@ -30,7 +30,8 @@ lpf-check: synth
 pnr: synth
 	$(PYTHON) scripts/stage.py build/pnr/seed$(SEED) --also build/synth/kinabalu_top.json constraints/kinabalu.lpf -- \
 	  flow/pnr.sh build/pnr/seed$(SEED) $(SEED)
-	$(PYTHON) scripts/pnr_report.py build/pnr/seed$(SEED)
+	$(PYTHON) scripts/pnr_report.py build/pnr/seed$(SEED); status=$$?; \
+	$(PYTHON) scripts/check_crossings.py build/pnr/seed$(SEED) && exit $$status
 
 # the committed seed and three others side by side
 seeds: synth
@@ -38,6 +39,10 @@ seeds: synth
 
 release: seeds
 	ecppack --compress build/pnr/seed$(SEED)/kinabalu_top.config build/pnr/seed$(SEED)/kinabalu_top.bit
+
+# the crossing check on its own small designs
+crossings-test:
+	tb/crossings/run.sh
 
 # Murphi models of the frame ring, outside CI
 model:

@@ -10,4 +10,5 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json build/synth/kinabalu_top.json --lpf constraints/kinabalu.lpf \
   --placer static --seed "$seed" \
   --textcfg "$out/kinabalu_top.config" \
-  --report "$out/report.json" --log "$out/nextpnr.log" "$@"
+  --report "$out/report.json" --log "$out/nextpnr.log" \
+  --write "$out/routed.json" "$@"
