@@ -1,0 +1,411 @@
+// Link aligner, run after every reset of the sensor domain.
+// All 17 lanes step their DELAYF taps together, first in 16-tap and then in 2-tap steps, and at each
+// point every lane reads which word boundary holds a clean training pair. The first tap at which
+// that reading changes is a data edge, and the lane is parked half a bit away from it, where the
+// reading also gives its word boundary. The frame lane's blanking runs then pick each data lane's
+// whole-slot delay.
+module sensor_aligner
+  import kinabalu_pkg::*;
+#(
+  parameter int MEASURE_CYCLES = 440,      // a row plus a blanking period
+  parameter int SETTLE_CYCLES  = 24,
+  parameter int SEARCH_LIMIT   = 12000,    // 100 us at 120 MHz
+  parameter int HALF_BIT_TAPS  = 42,       // 1.04 ns at 25 ps a tap
+  parameter int RUN_LENGTH     = 4,
+  parameter int SLOT_RUNS      = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  enable,
+
+  // boundary readings from the gearboxes
+  input  logic                  reading_strobe,
+  input  logic [16:0]           found,
+  input  logic [16:0][3:0]      found_offset,
+
+  // slots from the deskew stage
+  input  logic                  slot_valid,
+  input  logic [4:0]            frame_code,      // BLANK, SOF, SOL, DATA, EOF
+  input  logic [15:0][4:0]      training,
+
+  output logic [16:0]           delay_loadn,
+  output logic [16:0]           delay_move,
+  output logic [16:0]           delay_direction,
+  output logic [16:0][3:0]      offset,
+  output logic [15:0][2:0]      slot_tap,
+  output logic                  aligned
+);
+
+  localparam int COARSE_POINTS = 8;
+  localparam int FINE_POINTS   = 8;
+  localparam logic DECREASE    = 1'b1;
+
+  typedef enum logic [3:0] {
+    ST_IDLE, ST_LOAD, ST_MOVE, ST_SETTLE, ST_MEASURE, ST_EVAL, ST_PLAN, ST_FILL, ST_SLOT, ST_DONE,
+    ST_FAIL
+  } state_e;
+
+  typedef enum logic [1:0] {PASS_COARSE, PASS_FINE, PASS_WORD} pass_e;
+
+  state_e      state;
+  pass_e       pass;
+  logic [2:0]  point;
+  logic [8:0]  timer;
+  logic [13:0] search_time;
+  logic [1:0]  step;
+  logic [2:0]  runs;
+  logic        prev_blank;
+  logic        run_started;
+
+  logic [16:0][6:0] tap;
+  logic [16:0][6:0] target;
+  logic [16:0][3:0] run_value;
+  logic [16:0][2:0] run_count;
+  logic [16:0]      done;
+  logic [16:0][3:0] base_value;
+  logic [16:0]      edge_found;
+  logic [16:0]      fine_done;
+  logic [16:0][2:0] hit;
+  logic [16:0][6:0] edge_tap;
+  logic [15:0][4:0] candidate;
+
+  // edge bookkeeping for the point just measured
+  logic [16:0]      differs;
+  logic [16:0]      next_edge_found;
+  logic [16:0][2:0] next_hit;
+  logic [16:0][6:0] next_edge_tap;
+  logic [2:0]       next_point;
+
+  assign next_point = point + 3'd1;
+
+  always_comb
+    for (int lane = 0; lane < 17; lane++) begin
+      differs[lane]         = !done[lane] || run_value[lane] != base_value[lane];
+      next_edge_found[lane] = edge_found[lane];
+      next_hit[lane]        = hit[lane];
+      next_edge_tap[lane]   = edge_tap[lane];
+
+      if (pass == PASS_COARSE) begin
+        if (point == 0) begin
+          next_edge_found[lane] = !done[lane];
+          next_hit[lane]        = '0;
+          next_edge_tap[lane]   = '0;
+        end else if (!edge_found[lane] && differs[lane]) begin
+          next_edge_found[lane] = 1'b1;
+          next_hit[lane]        = point;
+          next_edge_tap[lane]   = {point, 4'd0};
+        end
+      end else if (pass == PASS_FINE && hit[lane] != 0 && !fine_done[lane] && differs[lane])
+        next_edge_tap[lane] = {hit[lane] - 3'd1, point, 1'b0};
+    end
+
+  // Park half a bit from the edge, on whichever side stays inside the tap range. The result is
+  // registered and ST_PLAN waits a clock for it.
+  logic [16:0][6:0] center;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      center <= '0;
+    else
+      for (int lane = 0; lane < 17; lane++)
+        if (!edge_found[lane])
+          center[lane] <= 7'd64;
+        else if (int'(edge_tap[lane]) <= 127 - HALF_BIT_TAPS)
+          center[lane] <= edge_tap[lane] + 7'(HALF_BIT_TAPS);
+        else
+          center[lane] <= edge_tap[lane] - 7'(HALF_BIT_TAPS);
+
+  // slot search on the frame lane's blanking runs
+  logic             frame_blank;
+  logic             frame_valid;
+  logic [15:0][4:0] next_candidate;
+  logic             candidate_lost;
+  logic             candidate_unique;
+  logic [15:0][2:0] candidate_index;
+
+  logic             one_hot;
+
+  assign frame_blank = frame_code[0];
+  assign frame_valid = |frame_code;
+
+  always_comb begin
+    candidate_lost = 1'b0;
+    one_hot        = 1'b1;
+    for (int lane = 0; lane < 16; lane++) begin
+      next_candidate[lane] = frame_blank ? candidate[lane] & training[lane] : candidate[lane];
+      candidate_lost      |= next_candidate[lane] == '0;
+      one_hot             &= candidate[lane] inside {5'b00001, 5'b00010, 5'b00100, 5'b01000, 5'b10000};
+    end
+  end
+
+  // Candidates only change on a slot, at most every other clock, and never on the slot that ends a
+  // run, so the lock decision can use a registered copy of the one-hot test.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      candidate_unique <= 1'b0;
+      candidate_index  <= '0;
+    end else begin
+      candidate_unique <= one_hot;
+      for (int lane = 0; lane < 16; lane++) begin
+        candidate_index[lane] <= '0;
+        for (int d = 0; d < 5; d++)
+          if (candidate[lane][d])
+            candidate_index[lane] <= 3'(d);
+      end
+    end
+
+  // slot results, acted on a clock later
+  logic slot_checked;
+  logic slot_lost;
+  logic run_end;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_checked <= 1'b0;
+      slot_lost    <= 1'b0;
+      run_end      <= 1'b0;
+    end else begin
+      slot_checked <= slot_valid && state == ST_SLOT;
+      slot_lost    <= !frame_valid || candidate_lost;
+      run_end      <= !frame_blank && prev_blank && run_started;
+    end
+
+  // tap comparison, a clock behind the tap and target registers
+  logic [16:0] at_target;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      at_target <= '0;
+    else
+      for (int lane = 0; lane < 17; lane++)
+        at_target[lane] <= tap[lane] == target[lane];
+
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state       <= ST_IDLE;
+      pass        <= PASS_COARSE;
+      point       <= '0;
+      timer       <= '0;
+      search_time <= '0;
+      step        <= '0;
+      runs        <= '0;
+      prev_blank  <= 1'b1;
+      run_started <= 1'b0;
+      target      <= '0;
+      tap         <= '0;
+      run_value   <= '0;
+      run_count   <= '0;
+      done        <= '0;
+      base_value  <= '0;
+      edge_found  <= '0;
+      fine_done   <= '0;
+      hit         <= '0;
+      edge_tap    <= '0;
+      candidate   <= '1;
+      offset      <= '0;
+      slot_tap    <= '0;
+      aligned     <= 1'b0;
+      delay_loadn     <= '1;
+      delay_move      <= '0;
+      delay_direction <= '0;
+    end else begin
+      delay_loadn <= '1;
+      timer       <= timer + 9'd1;
+
+      if (state inside {ST_LOAD, ST_MOVE, ST_SETTLE, ST_MEASURE, ST_EVAL, ST_PLAN})
+        search_time <= search_time + 14'd1;
+
+      case (state)
+        ST_IDLE:
+          if (enable) begin
+            state <= ST_LOAD;
+            timer <= '0;
+          end
+
+        // taps back to zero
+        ST_LOAD: begin
+          delay_loadn <= '0;
+          tap         <= '0;
+          target      <= '0;
+          pass        <= PASS_COARSE;
+          point       <= '0;
+          if (timer == 9'd3) begin
+            delay_loadn <= '1;
+            state       <= ST_SETTLE;
+            timer       <= '0;
+          end
+        end
+
+        // one tap per four clocks, DIRECTION set up a clock ahead of MOVE
+        ST_MOVE: begin
+          step <= step + 2'd1;
+          case (step)
+            2'd0:
+              for (int lane = 0; lane < 17; lane++)
+                delay_direction[lane] <= (target[lane] < tap[lane]) ? DECREASE : !DECREASE;
+            2'd1:
+              if (&at_target) begin
+                state <= ST_SETTLE;
+                timer <= '0;
+              end else
+                delay_move <= ~at_target;
+            2'd2:
+              delay_move <= '0;
+            default:
+              for (int lane = 0; lane < 17; lane++)
+                if (!at_target[lane])
+                  tap[lane] <= (delay_direction[lane] == DECREASE) ? tap[lane] - 7'd1 : tap[lane] + 7'd1;
+          endcase
+        end
+
+        ST_SETTLE:
+          if (timer == 9'(SETTLE_CYCLES)) begin
+            state     <= ST_MEASURE;
+            timer     <= '0;
+            run_count <= '0;
+            done      <= '0;
+          end
+
+        // a lane is done after RUN_LENGTH equal readings in a row
+        ST_MEASURE: begin
+          if (reading_strobe)
+            for (int lane = 0; lane < 17; lane++)
+              if (!done[lane]) begin
+                if (!(found[lane] && found[16]))
+                  run_count[lane] <= '0;
+                else if (run_count[lane] != 0 && found_offset[lane] == run_value[lane]) begin
+                  run_count[lane] <= run_count[lane] + 3'd1;
+                  if (run_count[lane] == 3'(RUN_LENGTH - 1))
+                    done[lane] <= 1'b1;
+                end else begin
+                  run_value[lane] <= found_offset[lane];
+                  run_count[lane] <= 3'd1;
+                end
+              end
+          if (&done || timer == 9'(MEASURE_CYCLES))
+            state <= ST_EVAL;
+        end
+
+        // record edges, then plan the next point from the registered result
+        ST_EVAL: begin
+          edge_found <= next_edge_found;
+          hit        <= next_hit;
+          edge_tap   <= next_edge_tap;
+          state      <= ST_PLAN;
+          timer      <= '0;
+          if (pass == PASS_COARSE && point == 0) begin
+            base_value <= run_value;
+            fine_done  <= '0;
+          end
+          if (pass == PASS_FINE)
+            for (int lane = 0; lane < 17; lane++)
+              if (hit[lane] != 0 && differs[lane])
+                fine_done[lane] <= 1'b1;
+        end
+
+        ST_PLAN: if (timer == 9'd1) begin
+          step  <= '0;
+          state <= ST_MOVE;
+          case (pass)
+            PASS_COARSE:
+              if (point == 3'(COARSE_POINTS - 1)) begin
+                pass  <= PASS_FINE;
+                point <= 3'd1;
+                for (int lane = 0; lane < 17; lane++)
+                  if (hit[lane] != 0)
+                    target[lane] <= {hit[lane] - 3'd1, 4'd2};
+              end else begin
+                point <= next_point;
+                for (int lane = 0; lane < 17; lane++)
+                  target[lane] <= {next_point, 4'd0};
+              end
+
+            PASS_FINE:
+              if (point == 3'(FINE_POINTS - 1)) begin
+                pass   <= PASS_WORD;
+                target <= center;
+              end else begin
+                point <= next_point;
+                for (int lane = 0; lane < 17; lane++)
+                  if (hit[lane] != 0)
+                    target[lane] <= {hit[lane] - 3'd1, next_point, 1'b0};
+              end
+
+            default:
+              if (&done) begin
+                offset <= run_value;
+                state  <= ST_FILL;
+                timer  <= '0;
+              end else begin
+                state <= ST_FAIL;
+                timer <= '0;
+              end
+          endcase
+        end
+
+        // let the new boundaries reach the deskew lines
+        ST_FILL:
+          if (timer == 9'd31) begin
+            state       <= ST_SLOT;
+            candidate   <= '1;
+            prev_blank  <= 1'b1;
+            run_started <= 1'b0;
+            runs        <= '0;
+          end
+
+        // lock when every lane has one delay that kept training through a whole run
+        ST_SLOT: begin
+          if (slot_valid) begin
+            candidate  <= next_candidate;
+            prev_blank <= frame_blank;
+            if (frame_blank && !prev_blank)
+              run_started <= 1'b1;
+          end
+          if (slot_checked) begin
+            if (slot_lost) begin
+              state <= ST_FAIL;
+              timer <= '0;
+            end else if (run_end) begin
+              if (candidate_unique) begin
+                slot_tap <= candidate_index;
+                aligned  <= 1'b1;
+                state    <= ST_DONE;
+              end else if (runs == 3'(SLOT_RUNS - 1)) begin
+                state <= ST_FAIL;
+                timer <= '0;
+              end else
+                runs <= runs + 3'd1;
+            end
+          end
+        end
+
+        ST_DONE: ;
+
+        default: begin
+          if (timer == 9'd15) begin
+            state <= ST_LOAD;
+            timer <= '0;
+          end
+        end
+      endcase
+
+      // capped search
+      if (state inside {ST_LOAD, ST_MOVE, ST_SETTLE, ST_MEASURE, ST_EVAL, ST_PLAN} &&
+          search_time == 14'(SEARCH_LIMIT)) begin
+        state      <= ST_FAIL;
+        delay_move <= '0;
+        timer      <= '0;
+      end
+
+      if (state == ST_LOAD && timer == 9'd0)
+        search_time <= '0;
+
+      if (!enable) begin
+        state      <= ST_IDLE;
+        aligned    <= 1'b0;
+        delay_move <= '0;
+      end
+    end
+
+endmodule

@@ -1,0 +1,62 @@
+// Whole-slot delay per data lane, the frame lane fixed in the middle
+module sensor_deskew
+  import kinabalu_pkg::*;
+#(
+  parameter int DEPTH     = 5,
+  parameter int FRAME_TAP = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  slot_strobe,
+  input  logic [16:0][9:0]      word,            // [16] frame lane
+  input  logic [15:0][2:0]      tap,
+  output logic                  slot_valid,
+  output logic [4:0]            frame_code,      // BLANK, SOF, SOL, DATA, EOF
+  output logic [15:0][9:0]      data_word,
+  output logic [15:0]           data_training,
+  output logic [15:0][DEPTH-1:0] training          // per lane and tap
+);
+
+  logic [16:0][DEPTH-1:0][9:0] line;
+  logic [15:0][DEPTH-1:0]      line_training;
+  logic                        shifted;
+  logic [9:0]                  frame_word;
+
+  assign frame_word = line[16][FRAME_TAP];
+
+  // delay lines, [0] newest, each word tagged once on entry
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      line          <= '0;
+      line_training <= '0;
+    end else if (slot_strobe) begin
+      for (int lane = 0; lane < 17; lane++)
+        line[lane] <= {line[lane][DEPTH-2:0], word[lane]};
+      for (int lane = 0; lane < 16; lane++)
+        line_training[lane] <= {line_training[lane][DEPTH-2:0], word[lane] == LINK_TRAINING_WORD};
+    end
+
+  // selected slot
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      shifted    <= 1'b0;
+      slot_valid    <= 1'b0;
+      frame_code    <= '0;
+      data_word     <= '0;
+      data_training <= '0;
+      training      <= '0;
+    end else begin
+      shifted    <= slot_strobe;
+      slot_valid <= shifted;
+      if (shifted) begin
+        frame_code <= {frame_word == CTRL_EOF, frame_word == CTRL_DATA, frame_word == CTRL_SOL,
+                       frame_word == CTRL_SOF, frame_word == CTRL_BLANK};
+        for (int lane = 0; lane < 16; lane++) begin
+          data_word[lane]     <= line[lane][tap[lane]];
+          data_training[lane] <= line_training[lane][tap[lane]];
+          training[lane]      <= line_training[lane];
+        end
+      end
+    end
+
+endmodule

@@ -1,0 +1,171 @@
+// Receiver fabric behind the PHY, from 4-bit nibbles to 16-pixel groups
+module sensor_link
+  import kinabalu_pkg::*;
+#(
+  parameter int COLS = FRAME_COLS,
+  parameter int ROWS = FRAME_ROWS
+) (
+  input  logic             sensor_clk,
+  input  logic             phy_rst,
+  input  logic             rst_n,
+  input  sensor_cfg_t      cfg,
+  input  logic [16:0][3:0] nibble,
+  output logic [16:0]      delay_loadn,
+  output logic [16:0]      delay_move,
+  output logic [16:0]      delay_direction,
+  output logic             clk_toggle,
+  output logic             grp_valid,
+  output sensor_group_t    grp_data,
+  output logic             link_ok,
+  output logic             link_fault,
+  output sensor_stat_t     stat
+);
+
+  // Clock-alive toggle and statistics are cleared by phy_rst only, so they keep running through
+  // the link-loss resets. The release is safe because CLKDIVF holds sensor_clk while phy_rst is high.
+  logic [3:0] toggle_count;
+
+  always_ff @(posedge sensor_clk or posedge phy_rst)
+    if (phy_rst) begin
+      toggle_count <= '0;
+      clk_toggle   <= 1'b0;
+    end else begin
+      toggle_count <= toggle_count + 4'd1;
+      if (toggle_count == 4'hF)
+        clk_toggle <= !clk_toggle;
+    end
+
+  // slot timing, two words every five clocks, strobes decoded a clock ahead
+  logic [2:0] phase;
+  logic       pair_load;
+  logic       slot_strobe;
+  logic       second_word;
+  logic       reading_strobe;
+
+  always_ff @(posedge sensor_clk or negedge rst_n)
+    if (!rst_n) begin
+      phase          <= '0;
+      pair_load      <= 1'b0;
+      slot_strobe    <= 1'b0;
+      second_word    <= 1'b0;
+      reading_strobe <= 1'b0;
+    end else begin
+      phase          <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+      pair_load      <= phase == 3'd3;
+      slot_strobe    <= phase == 3'd4 || phase == 3'd1;
+      second_word    <= phase == 3'd1;
+      reading_strobe <= phase == 3'd4;
+    end
+
+  // gearboxes
+  logic [16:0]      found;
+  logic [16:0][3:0] found_offset;
+  logic [16:0][3:0] offset;
+  logic [16:0][9:0] word;
+
+  for (genvar lane = 0; lane < 17; lane++) begin : g_gearbox
+    sensor_gearbox gearbox (
+      .clk          (sensor_clk),
+      .rst_n        (rst_n),
+      .nibble       (nibble[lane]),
+      .pair_load    (pair_load),
+      .second_word  (second_word),
+      .offset       (offset[lane]),
+      .found        (found[lane]),
+      .found_offset (found_offset[lane]),
+      .word         (word[lane])
+    );
+  end
+
+  // lane-to-lane slot alignment
+  logic [15:0][2:0] slot_tap;
+  logic             slot_valid;
+  logic [4:0]       frame_code;
+  logic [15:0][9:0] data_word;
+  logic [15:0]      data_training;
+  logic [15:0][4:0] training;
+
+  sensor_deskew deskew (
+    .clk         (sensor_clk),
+    .rst_n       (rst_n),
+    .slot_strobe (slot_strobe),
+    .word        (word),
+    .tap         (slot_tap),
+    .slot_valid  (slot_valid),
+    .frame_code    (frame_code),
+    .data_word     (data_word),
+    .data_training (data_training),
+    .training      (training)
+  );
+
+  // alignment
+  logic aligned;
+
+  sensor_aligner aligner (
+    .clk             (sensor_clk),
+    .rst_n           (rst_n),
+    .enable          (cfg.rx_enable),
+    .reading_strobe  (reading_strobe),
+    .found           (found),
+    .found_offset    (found_offset),
+    .slot_valid      (slot_valid),
+    .frame_code      (frame_code),
+    .training        (training),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .offset          (offset),
+    .slot_tap        (slot_tap),
+    .aligned         (aligned)
+  );
+
+  // frame decode
+  logic decode_error;
+  logic training_error;
+  logic frame_done;
+
+  sensor_decoder #(
+    .COLS (COLS),
+    .ROWS (ROWS)
+  ) decoder (
+    .clk            (sensor_clk),
+    .rst_n          (rst_n),
+    .enable         (aligned),
+    .slot_valid     (slot_valid),
+    .frame_code     (frame_code),
+    .data_word      (data_word),
+    .data_training  (data_training),
+    .grp_valid      (grp_valid),
+    .grp_data       (grp_data),
+    .link_ok        (link_ok),
+    .link_fault     (link_fault),
+    .decode_error   (decode_error),
+    .training_error (training_error),
+    .frame_done     (frame_done)
+  );
+
+  // statistics
+  logic aligned_q;
+
+  always_ff @(posedge sensor_clk or negedge rst_n)
+    if (!rst_n)
+      aligned_q <= 1'b0;
+    else
+      aligned_q <= aligned;
+
+  always_ff @(posedge sensor_clk or posedge phy_rst)
+    if (phy_rst) begin
+      stat <= '0;
+    end else begin
+      stat.aligned <= link_ok;
+      if (decode_error)
+        stat.decode_errors <= stat.decode_errors + 16'd1;
+      if (training_error)
+        stat.training_errors <= stat.training_errors + 16'd1;
+      if (aligned && !aligned_q)
+        stat.alignments <= stat.alignments + 16'd1;
+      if (frame_done)
+        stat.frames_received <= stat.frames_received + 16'd1;
+    end
+
+endmodule

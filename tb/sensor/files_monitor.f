@@ -1,0 +1,3 @@
+rtl/cells/common/sync_bits.sv
+rtl/sensor/link_monitor.sv
+tb/sensor/tb_link_monitor.sv
