@@ -3,8 +3,8 @@ External interface
 
 The prototype is seen from outside through four interfaces. The sensor head sends frames on
 18 LVDS pairs, four SDRAM channels hold the frame store, each profile leaves as UDP datagrams
-on a gigabit RGMII PHY, and a host reads and writes registers through an FT232H-style USB
-FIFO. This document gives what is seen at the pins, in the registers and on the wire, with
+on a gigabit RGMII PHY, and a host reads and writes registers, the trace of core signals
+among them, through an FT232H-style USB FIFO. This document gives what is seen at the pins, in the registers and on the wire, with
 the outcome wherever two requests can meet on one register or resource. The sensor-head link
 format is our assumption about the head and is marked as such in the interface budget.
 
@@ -227,7 +227,7 @@ Identity and host link
    * - 0x0001
      - ``VERSION``
      - R
-     - 0x00010000
+     - 0x00010001
      - [31:16] major, [15:0] minor
    * - 0x0002
      - ``CFG_STATUS``
@@ -444,8 +444,8 @@ Status
      - R
      - [15:0] profiles dropped by the transmitter
 
-Every other address is unmapped. The range 0x0200 to 0x02FF is kept for the trace, which is
-not built in this release.
+The trace registers at 0x0200 to 0x021F are listed under Trace below. Every other address
+is unmapped.
 
 Configuration delivery
 ----------------------
@@ -675,6 +675,211 @@ The buffer holds two profiles, one being sent and one waiting. A profile takes 1
 send, far less than the 1,192 us in which the core produces the next, so at the core's rate
 the buffer never refuses a profile.
 
+Trace
+-----
+
+The trace records 256 bits of core signals (the probe) on every core clock into a ring of
+2,048 samples in the core domain. The ring is one ``gen_sram_1r1w`` of 2,048 x 256 bits,
+which the FPGA build places in 29 block RAMs of 2,048 x 9 bits. It is armed, triggered and
+read through registers 0x0200 to 0x021F, and its data reaches the host through the same
+request and response FIFOs as every other register.
+
+The architecture plan read the trace from the host domain through a dual-clock trace SRAM
+with its own handshake. We read it through the register file instead. That removes one
+crossing and the two-sided reset that it would need, and it costs nothing in practice,
+because the USB link limits the readout either way.
+
+Capture
+~~~~~~~
+
+A write of ``TRACE_CONTROL`` with the arm bit set starts a capture. From the next clock on,
+one sample is written per core clock, starting at address 0 and wrapping after 2047. The
+first sample that meets an enabled condition is the trigger sample, and its address is the
+write pointer at the trigger. The conditions are:
+
+* pattern, when ``TRACE_TRIGGER[0]`` is set and ``(probe[63:0] & mask) == (value & mask)``,
+  with the mask and value from ``TRACE_MASK_*`` and ``TRACE_VALUE_*``
+* event k, when ``TRACE_TRIGGER[8+k]`` is set and ``events[k]`` is high in the same clock as
+  the sample
+* force, when ``TRACE_CONTROL`` is written with the force bit set while the trace is armed.
+  The sample written in the clock that applies the write becomes the trigger sample.
+
+After the trigger sample, exactly P more samples are written, P being ``TRACE_POST_COUNT``
+as it was at the arm, and the capture stops (done). The record then holds the trigger sample,
+the P samples after it and up to 2047 - P samples before it. If the trigger comes sooner
+than that after the arm, the record keeps every sample since the arm and starts at address
+0. ``TRACE_RECORD`` gives the address of the oldest sample and the number of samples.
+
+For example, with the reset value P = 1024 and a trigger at address 1500 long after the
+arm, the record has 1,023 samples before the trigger, starts at address 477, ends at
+address 476 (1500 + 1024 - 2048) and holds 2,048 samples. With P = 100 and a trigger 300
+samples after the arm, the record starts at 0, the trigger sample is at 300 and the record
+holds 401 samples.
+
+Every field of a sample is taken in the same core clock, so the record shows the signals as
+they are in the core, and the pipeline delays between units appear as offsets between
+fields. The probe and the events pass through the same two register stages before the ring,
+so an event is always seen with the probe of its own clock.
+
+Readout
+~~~~~~~
+
+The host writes the oldest address to ``TRACE_INDEX`` and then reads ``TRACE_DATA_0`` to
+``TRACE_DATA_7`` once per sample. ``TRACE_DATA_w`` holds probe bits [32w+31:32w], and the
+read of ``TRACE_DATA_7`` moves ``TRACE_INDEX`` on to the next address (2047 wraps to 0). A
+record is therefore read with one index write and eight reads per sample. The ring is read only
+while no capture runs. During a capture the data windows keep the sample that was selected
+when it started, and they follow ``TRACE_INDEX`` again once it is done or stopped. The ring
+contents are undefined after power-up until the first capture.
+
+A full record is 16,384 reads. Each read is 10 bytes on the USB FIFO, 4 for the command and
+6 for the response, 163,840 bytes in all. With the reads streamed, the bridge takes
+13 ``usb_clk`` cycles (217 ns) per read, and the full record takes 3.6 ms (3,550 us in the
+trace testbench). This assumes that the USB side keeps up with 46 MB/s, and a slower host
+link stretches the readout in proportion. A host that waits for each response before it
+sends the next read pays a USB round trip per read instead, about 2 s for a record at one
+125 us microframe per read. The host software should therefore stream its reads.
+
+Trace registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0200
+     - ``TRACE_CONTROL``
+     - RW
+     - 0
+     - [0] arm, [1] force a trigger, [2] stop. The bits act on the write and read as 0.
+   * - 0x0201
+     - ``TRACE_STATUS``
+     - R
+     - 0
+     - [0] armed (capture running), [1] triggered, [2] done, [3] forced trigger, [4] pattern met at the trigger, [15:8] enabled events high at the trigger, [26:16] write pointer at the trigger
+   * - 0x0202
+     - ``TRACE_RECORD``
+     - R
+     - 0
+     - [10:0] address of the oldest sample, [27:16] samples in the record (1 to 2048). Reads 0 unless done.
+   * - 0x0203
+     - ``TRACE_POST_COUNT``
+     - RW
+     - 1024
+     - [10:0] samples written after the trigger sample, taken at the arm
+   * - 0x0204
+     - ``TRACE_TRIGGER``
+     - RW
+     - 0
+     - [0] pattern trigger enabled, [15:8] event k enabled by bit 8+k
+   * - 0x0208, 0x0209
+     - ``TRACE_MASK_LOW``, ``TRACE_MASK_HIGH``
+     - RW
+     - 0
+     - pattern mask for probe bits [31:0] and [63:32]
+   * - 0x020A, 0x020B
+     - ``TRACE_VALUE_LOW``, ``TRACE_VALUE_HIGH``
+     - RW
+     - 0
+     - pattern value for probe bits [31:0] and [63:32]
+   * - 0x0210
+     - ``TRACE_INDEX``
+     - RW
+     - 0
+     - [10:0] ring address shown in the data windows
+   * - 0x0218 to 0x021F
+     - ``TRACE_DATA_0`` to ``TRACE_DATA_7``
+     - R
+     - undefined
+     - probe bits [32w+31:32w] of the sample at ``TRACE_INDEX``
+
+The other addresses from 0x0200 to 0x02FF are unmapped. For example, to trigger when the
+Hessian front outputs row 64 of group 256 (columns 1024 to 1027), the host writes
+0xFFF00040 to ``TRACE_MASK_LOW``, 0x0000000F to ``TRACE_MASK_HIGH``, 0x04000040 to
+``TRACE_VALUE_LOW``, 0x00000008 to ``TRACE_VALUE_HIGH`` and 0x1 to ``TRACE_TRIGGER``, and
+then 0x1 to ``TRACE_CONTROL``.
+
+Probe layout
+~~~~~~~~~~~~
+
+The probe and the events are wired at the top level. The low 64 bits hold the flags,
+positions and a frame counter, so that the pattern trigger can select on any of them. Names
+are those of the core's unit boundaries, and ``core_in`` is the group at the read side of the
+mem-to-core FIFO. The candidate flags come from the peak lanes' merge stage and lag the
+``h_*`` fields of the same pixels by the lanes' pipeline depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - ``core_in_valid``
+   * - [1]
+     - ``core_in_ready``
+   * - [2], [3], [4]
+     - ``core_in.sof``, ``core_in.eof``, ``core_in.flush``
+   * - [5]
+     - ``core_in_reset``
+   * - [6], [7], [8], [9]
+     - ``h_valid``, ``h_first``, ``h_last``, ``h_abort``
+   * - [10], [11], [12]
+     - ``prof_valid``, ``prof_first``, ``prof_last``
+   * - [13]
+     - ``frame_dropped`` (a profile dropped inside the core)
+   * - [19:16]
+     - peak-lane candidate flags, bit 16 + j for lane j
+   * - [26:20]
+     - ``h_row``
+   * - [35:27]
+     - ``h_group``
+   * - [46:36]
+     - ``prof_column``
+   * - [63:48]
+     - ``frames_in[15:0]``
+   * - [103:64]
+     - ``core_in.pixels``, pixel j at [10j+73:10j+64]
+   * - [121:104]
+     - ``h_rn[0]``
+   * - [139:122]
+     - ``h_lam[0]``
+   * - [156:140]
+     - ``h_ny[0]``
+   * - [223:160]
+     - ``prof_positions``, rank r at [16r+175:16r+160]
+   * - [239:224]
+     - ``profiles_out[15:0]``
+   * - [255:240]
+     - ``frames_aborted``
+
+Bits 15:14, 47 and 159:157 are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Condition
+   * - 0
+     - a frame start taken at the core input (``core_in_valid``, ``core_in_ready`` and ``core_in.sof``)
+   * - 1
+     - ``h_abort``
+   * - 2
+     - ``core_in_reset``
+   * - 3
+     - first profile column (``prof_valid`` and ``prof_first``)
+   * - 4
+     - last profile column (``prof_valid`` and ``prof_last``)
+   * - 5
+     - ``frame_dropped``
+   * - 6
+     - first front output of a frame (``h_valid`` and ``h_first``)
+   * - 7
+     - any peak-lane candidate flag
+
 Where requests meet
 -------------------
 
@@ -684,7 +889,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - host write against a hardware update of one register
-     - cannot happen, because no register is written by both. Configuration registers are written only by the host and status registers only by hardware. A host write to a status register is ignored and flagged in the response.
+     - cannot happen, because no register is written by both. Configuration registers are written only by the host and status registers only by hardware. A host write to a status register is ignored and flagged in the response. ``TRACE_INDEX`` is advanced by hardware only on a host read of ``TRACE_DATA_7``, and host commands run one at a time.
    * - host read against a status update
      - the read returns the snapshot before or after the update, never a mix of the two
    * - two host commands
@@ -705,6 +910,26 @@ Where requests meet
      - the profile in transmission keeps the settings it started with
    * - core writer against the eth reader on one buffer half
      - cannot happen. The core writes only a free half and the transmitter reads only a published one.
+   * - trace arm while a capture runs, triggered or not
+     - the capture restarts at address 0 with the status cleared, and the samples of the abandoned capture are lost
+   * - trace arm while done
+     - a new capture starts and overwrites the record
+   * - trace force while not armed (idle, triggered or done)
+     - ignored
+   * - trace arm and force in one write
+     - the capture starts and its first sample (address 0) is the trigger sample
+   * - trace stop in any state, also with arm or force in the same write
+     - the trace goes idle, since stop wins over arm and force. The record is lost, and ``TRACE_STATUS`` and ``TRACE_RECORD`` read 0.
+   * - trace force in the same clock as a pattern or event
+     - one trigger, and ``TRACE_STATUS`` shows every cause that was met
+   * - ``TRACE_POST_COUNT`` written during a capture
+     - used from the next arm
+   * - ``TRACE_TRIGGER``, ``TRACE_MASK_*`` or ``TRACE_VALUE_*`` written during a capture
+     - used for the samples from two core clocks after the write. Because a pattern is written in four registers, the host sets it before the arm to avoid a trigger on a half-written pattern.
+   * - ``TRACE_INDEX`` written, or ``TRACE_DATA_7`` read, during a capture
+     - the index changes and the capture is not touched. The data windows show the new index once the capture is done or stopped.
+   * - trace readout against trace capture
+     - cannot meet, because the ring is read only while it is not being written
 
 Reset of one domain alone
 -------------------------
@@ -720,7 +945,7 @@ and neither side transfers until both have left reset.
    * - host
      - a partial command is lost, commands and responses in the bridge are lost, ``HOST_ERRORS`` returns to 0. The next command is taken as soon as the reset ends.
    * - core
-     - all registers return to their reset values and every domain receives the reset copy again. Commands and responses in flight are lost without a response. Profiles in the buffer are lost, and a datagram on the wire ends with one byte carrying TX_ER, so the receiver discards it, and counts in ``ETH_PROFILES_DROPPED``.
+     - all registers return to their reset values and every domain receives the reset copy again. Commands and responses in flight are lost without a response. Profiles in the buffer are lost, and a datagram on the wire ends with one byte carrying TX_ER, so the receiver discards it, and counts in ``ETH_PROFILES_DROPPED``. The trace goes idle with its reset settings, and its record is lost.
    * - eth
      - the frame on the wire stops at once without a valid FCS, profiles in the buffer are lost, the eth counters and the IP identification return to 0, and the eth copy of the configuration is resent
    * - eth receive

@@ -4,7 +4,8 @@
 // request is taken, and the response carries the register value read one clock later, so a
 // write is answered with the value it left behind. Configuration registers drive the core
 // copies directly and feed the domain links, while status registers are read-only snapshots
-// delivered by those links.
+// delivered by those links. Addresses 0x0200 to 0x02FF are passed to the trace, which
+// decodes its own offsets.
 module regfile
   import kinabalu_pkg::*;
 (
@@ -38,11 +39,20 @@ module regfile
   input  sensor_stat_t sensor_stat,
   input  eth_stat_t    eth_stat,
   input  logic [15:0]  host_timeouts,
-  input  logic [15:0]  host_discards
+  input  logic [15:0]  host_discards,
+
+  // trace window
+  output logic [7:0]   trace_addr,
+  output logic         trace_write,
+  output logic [31:0]  trace_wdata,
+  output logic         trace_read,
+  input  logic [31:0]  trace_rdata,
+  input  logic         trace_mapped,
+  input  logic         trace_writable
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4B4E424C;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   // register addresses
   localparam logic [15:0] A_ID              = 16'h0000;
@@ -101,8 +111,10 @@ module regfile
   logic [31:0] read_value;
   logic        mapped;
   logic        writable;
+  logic        trace_selected;
 
-  assign req_ready = step == WAIT;
+  assign req_ready      = step == WAIT;
+  assign trace_selected = addr[15:8] == 8'h02;
 
   // read mux
   always_comb begin
@@ -163,7 +175,14 @@ module regfile
       A_ETH_STATE:       read_value = 32'(eth_stat.link_up);
       A_ETH_SENT:        read_value = eth_stat.profiles_sent;
       A_ETH_DROPPED:     read_value = 32'(eth_stat.profiles_dropped);
-      default:           mapped = 1'b0;
+      default:
+        if (trace_selected) begin
+          read_value = trace_rdata;
+          mapped     = trace_mapped;
+          writable   = trace_writable;
+        end else begin
+          mapped = 1'b0;
+        end
     endcase
   end
 
@@ -213,6 +232,13 @@ module regfile
                        : (wdata > 32'(RING_SLOTS)) ? 9'(RING_SLOTS) : wdata[8:0];
 
   assign apply_write = step == APPLY && write && writable;
+
+  // The trace sees a write when it is applied and a read when it is answered, because a
+  // read of its last data window advances the sample index.
+  assign trace_addr  = addr[7:0];
+  assign trace_wdata = wdata;
+  assign trace_write = apply_write && trace_selected;
+  assign trace_read  = step == ANSWER && !write && trace_selected;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -51,7 +51,9 @@ module host_ooc
     .core_cfg, .mem_cfg, .sensor_cfg, .eth_cfg,
     .mem_cfg_current(cfg_current[0]), .sensor_cfg_current(cfg_current[1]), .eth_cfg_current(cfg_current[2]),
     .core_stat, .buffer_dropped, .mem_stat, .sensor_stat, .eth_stat,
-    .host_timeouts(cmd_timeouts), .host_discards(cmd_discards)
+    .host_timeouts(cmd_timeouts), .host_discards(cmd_discards),
+    .trace_addr(), .trace_write(), .trace_wdata(), .trace_read(), .trace_rdata('0), .trace_mapped(1'b0),
+    .trace_writable(1'b0)
   );
 
 endmodule

@@ -57,7 +57,9 @@ module host_tb;
     .core_cfg, .mem_cfg(mem_cfg_core), .sensor_cfg(sensor_cfg_core), .eth_cfg(eth_cfg_core),
     .mem_cfg_current(mem_current), .sensor_cfg_current(sensor_current), .eth_cfg_current(eth_current),
     .core_stat, .buffer_dropped, .mem_stat(mem_stat_core), .sensor_stat(sensor_stat_core),
-    .eth_stat(eth_stat_core), .host_timeouts(cmd_timeouts), .host_discards(cmd_discards)
+    .eth_stat(eth_stat_core), .host_timeouts(cmd_timeouts), .host_discards(cmd_discards),
+    .trace_addr(), .trace_write(), .trace_wdata(), .trace_read(), .trace_rdata('0), .trace_mapped(1'b0),
+    .trace_writable(1'b0)
   );
 
   domain_link #(.CFG_WIDTH($bits(mem_cfg_t)), .CFG_RESET(MEM_CFG_RESET), .STAT_WIDTH($bits(mem_stat_t))) mem_link (
@@ -176,7 +178,7 @@ module host_tb;
   // every register after reset, as the register map gives it
   task automatic check_reset_values();
     read_expect(16'h0000, 32'h4B4E424C);
-    read_expect(16'h0001, 32'h00010000);
+    read_expect(16'h0001, 32'h00010001);
     read_expect(16'h0004, 32'h0);
     for (int k = 0; k < 4; k++) read_expect(16'h0010 + 16'(k), sx18(CORE_CFG_RESET.g0[k]));
     for (int k = 1; k < 4; k++) read_expect(16'h0013 + 16'(k), sx18(CORE_CFG_RESET.g1[k]));
