@@ -1,0 +1,287 @@
+// Reader of frame_bridge
+//
+// The reader holds up to two committed slots: the head, which it unpacks toward
+// the core, and one read ahead. Each channel reads 256-word half rows of the
+// newest slot as long as at most 512 of its words are requested and not yet
+// taken, so the channel's own read buffer is never overrun. The unpacker takes
+// five words from channel G mod 4 for group G and sends them as four core groups.
+// A reset of the core FIFO drops the head if it was started, discards every
+// word still on its way, and gives the other slots back to be picked again.
+module bridge_reader
+  import kinabalu_pkg::*;
+#(
+  parameter int COLS = 2048,
+  parameter int ROWS = 128
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // slot selection, served by the ring
+  output logic              can_pick,
+  input  logic              pick,
+  input  logic [8:0]        pick_slot,
+  input  logic [1:0]        pick_mode,
+  input  logic [52:0]       meta,          // seq, gaps, flags; one clock after pick
+  output logic              release_head,  // head finished, mode below
+  output logic [1:0]        release_mode,
+  output logic              abort,
+  output logic              abort_started, // the head was started and is dropped
+  output logic [1:0]        held_count,
+  output logic [1:0][8:0]   held_slot,
+  output logic [1:0][1:0]   held_mode,
+
+  // read commands toward the arbiters
+  output logic [3:0]        cmd_valid,
+  output logic [3:0][22:0]  cmd_addr,
+  output logic [3:0][9:0]   cmd_len,
+  input  logic [3:0]        cmd_taken,
+
+  // channel read data
+  input  logic [3:0]        rdata_valid,
+  input  logic [3:0][31:0]  rdata,
+  output logic [3:0]        rdata_ready,
+
+  // core FIFO
+  output logic              out_valid,
+  output core_group_t       out_data,
+  input  logic              out_ready,
+  input  logic              out_in_reset,
+
+  output logic [15:0]       frames_aborted
+);
+
+  localparam int GROUPS      = COLS / 16 * ROWS;
+  localparam int GROUP_BITS  = $clog2(GROUPS);
+  localparam int WORDS       = 5 * GROUPS / 4;
+  localparam int CHUNK       = 256;
+  localparam int CHUNKS      = (WORDS + CHUNK - 1) / CHUNK;
+  localparam int LAST_CHUNK  = WORDS - CHUNK * (CHUNKS - 1);
+  localparam int CHUNK_BITS  = $clog2(CHUNKS + 1);
+
+  // held frames, index 0 is the head
+  logic [1:0]       frame_valid;
+  logic [1:0][8:0]  frame_slot;
+  logic [1:0][1:0]  frame_mode;
+  frame_hdr_t [1:0] frame_hdr;
+  logic             head_started;
+  logic             meta_load;
+  logic             meta_index;
+  logic             meta_target;
+  logic             head_done;
+  logic             aborting;
+
+  assign meta_target = meta_index && !head_done;
+  assign held_count = {1'b0, frame_valid[0]} + {1'b0, frame_valid[1]};
+  assign held_slot  = frame_slot;
+  assign held_mode  = frame_mode;
+
+  // read issue, per channel on the newest frame
+  logic [3:0][CHUNK_BITS-1:0] chunk;
+  logic [3:0][9:0]            outstanding;
+  logic [3:0][9:0]            discard;
+  logic                       newest;
+  logic                       all_issued;
+  logic [13:0]                newest_row;
+
+  assign newest     = frame_valid[1];
+  assign newest_row = {frame_slot[newest], 5'd0} + {2'd0, frame_slot[newest], 3'd0};
+
+  always_comb begin
+    all_issued = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (chunk[c] != CHUNK_BITS'(CHUNKS))
+        all_issued = 1'b0;
+      cmd_valid[c] = frame_valid[0] && chunk[c] != CHUNK_BITS'(CHUNKS)
+                     && outstanding[c] <= 10'(512 - CHUNK) && discard[c] == 10'd0 && !aborting;
+      cmd_addr[c]  = {newest_row + 14'(chunk[c] >> 1), chunk[c][0], 8'd0};
+      cmd_len[c]   = (chunk[c] == CHUNK_BITS'(CHUNKS - 1)) ? 10'(LAST_CHUNK) : 10'(CHUNK);
+    end
+  end
+
+  assign can_pick = !aborting && !out_in_reset && !frame_valid[1]
+                    && (!frame_valid[0] || all_issued);
+
+  // unpacker: five words of one channel make a 16-pixel group
+  logic [GROUP_BITS-1:0] assemble_group;
+  logic                  assemble_done;
+  logic [2:0]            assemble_word;
+  logic [127:0]          assemble_low;
+  logic [1:0]            assemble_channel;
+  logic                  take_word;
+
+  logic                  packed_valid;
+  logic [159:0]          packed_pixels;
+  logic                  packed_first, packed_last;
+  logic [1:0]            packed_part;
+  logic                  packed_full;
+  logic                  out_load;
+
+  assign assemble_channel = assemble_group[1:0];
+  assign packed_full      = packed_valid && !(out_load && packed_part == 2'd3);
+  assign take_word        = frame_valid[0] && !assemble_done && !aborting && !out_in_reset
+                            && discard[assemble_channel] == 10'd0 && rdata_valid[assemble_channel]
+                            && !(assemble_word == 3'd4 && packed_full);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      rdata_ready[c] = (discard[c] != 10'd0) || (take_word && assemble_channel == 2'(c));
+  end
+
+  // output register
+  assign out_load = packed_valid && (!out_valid || out_ready) && !aborting && !out_in_reset;
+  assign head_done = out_load && packed_part == 2'd3 && packed_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data  <= '0;
+    end else if (aborting || out_in_reset) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid          <= 1'b1;
+      out_data.pixels    <= packed_pixels[40*packed_part +: 40];
+      out_data.sof       <= packed_first && packed_part == 2'd0;
+      out_data.eof       <= packed_last && packed_part == 2'd3;
+      out_data.flush     <= packed_last && packed_part == 2'd3 && !frame_valid[1];
+      out_data.hdr       <= frame_hdr[0];
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  assign release_head = head_done;
+  assign release_mode = frame_mode[0];
+
+  // abort on the first clock the core FIFO reports reset
+  logic reset_seen;
+  assign aborting = out_in_reset && !reset_seen;
+  assign abort = aborting;
+  assign abort_started = aborting && frame_valid[0] && head_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen       <= 1'b0;
+      frame_valid      <= '0;
+      frame_slot       <= '0;
+      frame_mode       <= '0;
+      frame_hdr        <= '0;
+      head_started     <= 1'b0;
+      meta_load        <= 1'b0;
+      meta_index       <= 1'b0;
+      chunk            <= '0;
+      outstanding      <= '0;
+      discard          <= '0;
+      assemble_group   <= '0;
+      assemble_done    <= 1'b0;
+      assemble_word    <= '0;
+      assemble_low     <= '0;
+      packed_valid     <= 1'b0;
+      packed_pixels    <= '0;
+      packed_first     <= 1'b0;
+      packed_last      <= 1'b0;
+      packed_part      <= '0;
+      frames_aborted   <= '0;
+    end else begin
+      reset_seen <= out_in_reset;
+      meta_load  <= pick;
+
+      if (aborting) begin
+        // every word in flight is dropped, the held slots go back to the ring
+        for (int c = 0; c < 4; c++) begin
+          discard[c]     <= discard[c] + outstanding[c] - {9'd0, rdata_valid[c] && rdata_ready[c] && discard[c] != 10'd0};
+          outstanding[c] <= '0;
+          chunk[c]       <= '0;
+        end
+        frame_valid    <= '0;
+        head_started   <= 1'b0;
+        assemble_group <= '0;
+        assemble_done  <= 1'b0;
+        assemble_word  <= '0;
+        packed_valid   <= 1'b0;
+        if (frame_valid[0] && head_started)
+          frames_aborted <= frames_aborted + 16'd1;
+      end else begin
+        // credits and discards
+        for (int c = 0; c < 4; c++) begin
+          if (discard[c] != 10'd0) begin
+            if (rdata_valid[c])
+              discard[c] <= discard[c] - 10'd1;
+            outstanding[c] <= outstanding[c] + (cmd_valid[c] && cmd_taken[c] ? cmd_len[c] : 10'd0);
+          end else begin
+            outstanding[c] <= outstanding[c] + (cmd_valid[c] && cmd_taken[c] ? cmd_len[c] : 10'd0)
+                              - {9'd0, rdata_valid[c] && rdata_ready[c]};
+          end
+          if (cmd_valid[c] && cmd_taken[c])
+            chunk[c] <= chunk[c] + 1'b1;
+        end
+
+        // pick and header
+        if (pick) begin
+          meta_index <= frame_valid[0] && !head_done;
+          for (int c = 0; c < 4; c++)
+            chunk[c] <= '0;
+        end
+        // assembly
+        if (take_word) begin
+          if (assemble_word == 3'd4) begin
+            packed_valid   <= 1'b1;
+            packed_pixels  <= {rdata[assemble_channel], assemble_low};
+            packed_first   <= assemble_group == '0;
+            packed_last    <= assemble_group == GROUP_BITS'(GROUPS - 1);
+            packed_part    <= 2'd0;
+            assemble_word  <= 3'd0;
+            assemble_group <= assemble_group + 1'b1;
+            if (assemble_group == GROUP_BITS'(GROUPS - 1))
+              assemble_done <= 1'b1;
+          end else begin
+            assemble_low[32*assemble_word +: 32] <= rdata[assemble_channel];
+            assemble_word <= assemble_word + 3'd1;
+          end
+        end
+
+        if (out_load) begin
+          packed_part <= packed_part + 2'd1;
+          if (packed_part == 2'd3 && !(take_word && assemble_word == 3'd4))
+            packed_valid <= 1'b0;
+          if (packed_part == 2'd0 && packed_first)
+            head_started <= 1'b1;
+        end
+
+        // head finished, the read-ahead frame moves up
+        if (head_done) begin
+          head_started   <= 1'b0;
+          assemble_done  <= 1'b0;
+          assemble_group <= '0;
+        end
+
+        if (head_done && pick) begin
+          frame_valid   <= 2'b01 | {frame_valid[1], 1'b0};
+          frame_slot[0] <= frame_valid[1] ? frame_slot[1] : pick_slot;
+          frame_mode[0] <= frame_valid[1] ? frame_mode[1] : pick_mode;
+          frame_hdr[0]  <= frame_hdr[1];
+          frame_slot[1] <= pick_slot;
+          frame_mode[1] <= pick_mode;
+        end else if (head_done) begin
+          frame_valid   <= {1'b0, frame_valid[1]};
+          frame_slot[0] <= frame_slot[1];
+          frame_mode[0] <= frame_mode[1];
+          frame_hdr[0]  <= frame_hdr[1];
+        end else if (pick) begin
+          frame_valid[frame_valid[0]] <= 1'b1;
+          frame_slot[frame_valid[0]]  <= pick_slot;
+          frame_mode[frame_valid[0]]  <= pick_mode;
+        end
+
+        // the header lands one clock after the pick, in the place its frame has moved to
+        if (meta_load) begin
+          frame_hdr[meta_target].seq   <= meta[52:21];
+          frame_hdr[meta_target].gaps  <= meta[20:5];
+          frame_hdr[meta_target].flags <= meta[4:0];
+          frame_hdr[meta_target].mode  <= frame_mode[meta_index];
+          frame_hdr[meta_target].slot  <= frame_slot[meta_index];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,571 @@
+// Capture and replay bridge between the sensor link, four SDRAM channels and the core
+//
+// The writer decides at each frame start whether the frame is stored (live takes
+// every fourth frame, capture takes consecutive frames) and stripes its 16-pixel
+// groups round-robin over the four channel write queues. A slot commits once all
+// four queues have closed it, and its header goes into the metadata memory.
+// The reader plays committed slots in ring order (live) or slot order (replay)
+// and never holds more than two. The writer never opens a slot the reader holds,
+// a queued live slot or a slot of a held capture.
+module frame_bridge
+  import kinabalu_pkg::*;
+#(
+  parameter int COLS = 2048,
+  parameter int ROWS = 128
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  mem_cfg_t          cfg,
+  input  logic              link_up,
+  input  logic              link_loss,
+
+  input  logic              in_valid,
+  input  sensor_group_t     in_data,
+  output logic              in_ready,
+
+  input  logic              out_ready,
+  input  logic              out_in_reset,
+  output logic              out_valid,
+  output core_group_t       out_data,
+
+  input  logic [3:0]        ch_cmd_ready,
+  input  logic [3:0]        ch_wdata_ready,
+  input  logic [3:0]        ch_rdata_valid,
+  input  logic [3:0][31:0]  ch_rdata,
+  input  logic [3:0]        ch_wack,
+  input  logic [3:0]        ch_ready,
+  output logic [3:0]        ch_cmd_valid,
+  output logic [3:0]        ch_cmd_write,
+  output logic [3:0][22:0]  ch_cmd_addr,
+  output logic [3:0][9:0]   ch_cmd_len,
+  output logic [3:0]        ch_wdata_valid,
+  output logic [3:0][31:0]  ch_wdata,
+  output logic [3:0]        ch_rdata_ready,
+  output mem_stat_t         stat
+);
+
+  localparam int GROUPS     = COLS / 16 * ROWS;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int LIVE_LIMIT = RING_SLOTS - LIVE_RING_SLOTS;
+
+  localparam logic [1:0] KIND_DATA  = 2'd0;
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_END   = 2'd2;
+
+  // configuration
+  logic [8:0] capture_count;
+
+  always_comb begin
+    capture_count = cfg.capture_count;
+    if (capture_count == 9'd0)
+      capture_count = 9'd1;
+    else if (capture_count > 9'(RING_SLOTS))
+      capture_count = 9'(RING_SLOTS);
+  end
+
+  // ring state
+  logic [8:0]      captured;
+  logic            capture_started;
+  logic [8:0]      capture_next;
+  logic [3:0][8:0] live_queue;
+  logic [2:0]      live_count_queued;
+  logic [1:0]      live_held;
+  logic [8:0]      live_base;
+  logic            live_base_valid;
+  logic [1:0]      live_wp;
+  logic [1:0]      live_phase;
+  logic [1:0]      writer_mode;
+  logic [1:0]      reader_mode;
+  logic [8:0]      replay_next;
+
+  // commit record
+  logic            pending_valid;
+  logic [8:0]      pending_slot;
+  logic [1:0]      pending_mode;
+  logic [52:0]     pending_meta;
+
+  // reader view
+  logic            can_pick, pick, release_head, abort, abort_started;
+  logic [8:0]      pick_slot;
+  logic [1:0]      release_mode;
+  logic [1:0]      held_count;
+  logic [1:0][8:0] held_slot;
+  logic [1:0][1:0] held_mode;
+  logic [15:0]     frames_aborted;
+
+  function automatic logic held(input logic [8:0] slot);
+    return (held_count != 2'd0 && held_slot[0] == slot) || (held_count == 2'd2 && held_slot[1] == slot);
+  endfunction
+
+  // writer decision at a frame start
+  logic        entering;
+  logic [2:0]  live_queued_now;
+  logic [8:0]  base_now;
+  logic        base_ok;
+  logic [1:0]  wp_now;
+  logic [8:0]  live_slot;
+  logic        live_free;
+  logic        queued_hit;
+  logic        capture_start;
+  logic        take;
+  logic [8:0]  take_slot;
+  logic        all_ready;
+
+  // The ring arithmetic is registered one clock ahead of the decision to keep it off the
+  // in_ready path. The decision waits while captured or the mode differ from that copy.
+  logic [1:0] prep_mode;
+  logic [8:0] prep_captured;
+  logic       prep_entering;
+  logic       prep_base_ok;
+  logic [8:0] prep_base;
+  logic [1:0] prep_wp;
+  logic [8:0] prep_slot;
+  logic       prep_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_mode     <= MODE_IDLE;
+      prep_captured <= '0;
+      prep_entering <= 1'b0;
+      prep_base_ok  <= 1'b0;
+      prep_base     <= '0;
+      prep_wp       <= '0;
+      prep_slot     <= '0;
+    end else begin
+      prep_mode     <= cfg.mode;
+      prep_captured <= captured;
+      prep_entering <= cfg.mode != writer_mode;
+      prep_base_ok  <= !(cfg.capture_keep && captured != 9'd0 && captured > 9'(LIVE_LIMIT));
+      prep_base     <= base_now;
+      prep_wp       <= wp_now;
+      prep_slot     <= base_now + {7'd0, wp_now};
+    end
+  end
+
+  assign base_now   = (cfg.capture_keep && captured != 9'd0) ? captured : 9'd0;
+  assign wp_now     = (cfg.mode != writer_mode || !live_base_valid || live_base != base_now) ? 2'd0 : live_wp;
+  assign prep_stale = prep_captured != captured || prep_mode != cfg.mode;
+
+  assign all_ready = &ch_ready;
+  assign entering  = prep_entering;
+  assign base_ok   = prep_base_ok;
+  assign live_slot = prep_slot;
+  // stale live frames of an earlier live period are dropped on entry
+  assign live_queued_now = (entering && prep_mode == MODE_LIVE) ? {1'b0, live_held} : live_count_queued;
+
+  always_comb begin
+    queued_hit = 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (3'(i) < live_queued_now && live_queue[i] == live_slot)
+        queued_hit = 1'b1;
+  end
+
+  // a capture frame still committing keeps live out, or it could cut the capture under it
+  assign live_free = !held(live_slot) && !queued_hit
+                     && !(pending_valid && (pending_slot == live_slot || pending_mode != MODE_LIVE))
+                     && (live_queued_now + {2'd0, pending_valid}) < 3'(LIVE_RING_SLOTS);
+
+  assign capture_start = !capture_started && held_count == 2'd0 && !pending_valid;
+
+  always_comb begin
+    take      = 1'b0;
+    take_slot = live_slot;
+    case (prep_mode)
+      MODE_LIVE: begin
+        take = all_ready && base_ok && (entering ? 1'b1 : live_phase == 2'd0) && live_free;
+      end
+      MODE_CAPTURE: begin
+        take_slot = capture_start ? 9'd0 : capture_next;
+        take = all_ready && (capture_started || capture_start) && take_slot < capture_count;
+      end
+      default: ;
+    endcase
+  end
+
+  // writer
+  typedef enum logic [2:0] {W_IDLE, W_START, W_DATA, W_END, W_DECIDE} writer_state_e;
+  writer_state_e         writer_state;
+  logic [8:0]            writer_slot;
+  logic [1:0]            frame_mode;
+  logic [GROUP_BITS-1:0] writer_group;
+  logic                  end_abandon;
+  logic [31:0]           seq;
+  logic [31:0]           frame_seq;
+  logic [15:0]           gaps;
+  logic                  gap_flag;
+  logic                  drop_flag;
+  logic [15:0]           frames_dropped;
+  logic [31:0]           frames_committed;
+  logic                  live_wait;
+
+  logic [3:0]            stage_valid, stage_ready;
+  logic [1:0]            stage_kind;
+  logic [159:0]          stage_data;
+  logic [3:0]            queue_closed;
+  logic                  commit;
+  logic                  sof_seen, data_cut, group_to_queue, decide;
+  logic [1:0]            group_channel;
+
+  // row marks are not needed, the group count places every group
+  logic unused_eol;
+  assign unused_eol = in_data.eol;
+
+  assign sof_seen       = in_valid && in_data.sof && !in_data.abort;
+  assign group_channel  = writer_group[1:0];
+  assign decide         = writer_state == W_DECIDE && sof_seen && link_up && !prep_stale;
+  assign data_cut       = !link_up || link_loss || (in_valid && (in_data.abort || (in_data.sof && writer_group != '0)));
+  assign group_to_queue = writer_state == W_DATA && !data_cut && in_valid && stage_ready[group_channel];
+
+  always_comb begin
+    stage_valid = '0;
+    stage_kind  = KIND_DATA;
+    stage_data  = in_data.pixels;
+    in_ready    = 1'b0;
+    case (writer_state)
+      W_IDLE: in_ready = !(sof_seen && link_up);
+      W_DECIDE: in_ready = decide && !take;
+      W_START: begin
+        stage_valid = {4{&stage_ready}};
+        stage_kind  = KIND_START;
+        stage_data  = {151'd0, writer_slot};
+      end
+      W_DATA: begin
+        in_ready = group_to_queue || (in_valid && in_data.abort);
+        stage_valid[group_channel] = group_to_queue;
+      end
+      W_END: begin
+        stage_valid = {4{&stage_ready && (end_abandon || !pending_valid)}};
+        stage_kind  = KIND_END;
+        stage_data  = {159'd0, end_abandon};
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_state     <= W_IDLE;
+      writer_slot      <= '0;
+      frame_mode       <= MODE_IDLE;
+      writer_group     <= '0;
+      end_abandon      <= 1'b0;
+      writer_mode      <= MODE_IDLE;
+      seq              <= '0;
+      frame_seq        <= '0;
+      gaps             <= '0;
+      gap_flag         <= 1'b0;
+      drop_flag        <= 1'b0;
+      frames_dropped   <= '0;
+      live_phase       <= '0;
+      live_wait        <= 1'b0;
+      pending_valid    <= 1'b0;
+      pending_slot     <= '0;
+      pending_mode     <= MODE_IDLE;
+      pending_meta     <= '0;
+    end else begin
+      if (link_loss) begin
+        gaps     <= gaps + 16'd1;
+        gap_flag <= 1'b1;
+      end
+      // the count restarts whenever the link is down, so the first whole frame after it returns is kept
+      if (!link_up)
+        live_phase <= '0;
+
+      case (writer_state)
+        W_IDLE: begin
+          if (sof_seen && link_up)
+            writer_state <= W_DECIDE;
+        end
+
+        W_DECIDE: begin
+          if (!(sof_seen && link_up)) begin
+            writer_state <= W_IDLE;
+          end else if (decide) begin
+            seq         <= seq + 32'd1;
+            frame_seq   <= seq;
+            writer_mode <= prep_mode;
+            live_wait   <= prep_mode == MODE_LIVE && !base_ok;
+            if (prep_mode == MODE_LIVE)
+              live_phase <= (entering ? 2'd0 : live_phase) + 2'd1;
+            if (take) begin
+              writer_slot  <= take_slot;
+              frame_mode   <= prep_mode;
+              writer_group <= '0;
+              writer_state <= W_START;
+            end else begin
+              writer_state <= W_IDLE;
+              if (prep_mode == MODE_LIVE && (entering || live_phase == 2'd0)) begin
+                frames_dropped <= frames_dropped + 16'd1;
+                drop_flag      <= 1'b1;
+              end
+            end
+          end
+        end
+
+        W_START: begin
+          if (&stage_ready)
+            writer_state <= W_DATA;
+        end
+
+        W_DATA: begin
+          if (data_cut) begin
+            end_abandon  <= 1'b1;
+            writer_state <= W_END;
+          end else if (group_to_queue) begin
+            writer_group <= writer_group + 1'b1;
+            if (in_data.eof || writer_group == GROUP_BITS'(GROUPS - 1)) begin
+              end_abandon  <= !(in_data.eof && writer_group == GROUP_BITS'(GROUPS - 1));
+              writer_state <= W_END;
+            end
+          end
+        end
+
+        W_END: begin
+          if (stage_valid[0]) begin
+            writer_state <= W_IDLE;
+            if (end_abandon) begin
+              live_phase     <= '0;
+              frames_dropped <= frames_dropped + 16'd1;
+              drop_flag      <= 1'b1;
+            end else begin
+              pending_valid <= 1'b1;
+              pending_slot  <= writer_slot;
+              pending_mode  <= frame_mode;
+              pending_meta  <= {frame_seq, gaps, 3'd0, drop_flag, gap_flag};
+              gap_flag      <= link_loss;
+              drop_flag     <= 1'b0;
+            end
+            end_abandon <= 1'b0;
+          end
+        end
+
+        default: writer_state <= W_IDLE;
+      endcase
+
+      if (commit)
+        pending_valid <= 1'b0;
+    end
+  end
+
+  // commit after every channel has closed the slot
+  assign commit = pending_valid && &queue_closed;
+
+  // ring
+  logic       pick_live;
+  logic [8:0] replay_slot;
+  logic       replay_ready;
+  logic [8:0] abort_replay;
+
+  assign replay_slot  = (replay_next >= captured && cfg.replay_loop) ? 9'd0 : replay_next;
+  assign replay_ready = replay_slot < captured;
+  assign pick_live    = reader_mode == MODE_LIVE;
+  // The pick is prepared a clock ahead and dropped if the ring moved in that clock.
+  logic       pick_ready;
+  logic [8:0] pick_captured, pick_replay_next;
+  logic [2:0] pick_queued;
+  logic [1:0] pick_held;
+  logic       pick_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_ready       <= 1'b0;
+      pick_slot        <= '0;
+      pick_captured    <= '0;
+      pick_replay_next <= '0;
+      pick_queued      <= '0;
+      pick_held        <= '0;
+    end else begin
+      pick_ready       <= can_pick && all_ready && reader_mode == cfg.mode
+                          && ((pick_live && {1'b0, live_held} < live_count_queued)
+                              || (reader_mode == MODE_REPLAY && replay_ready));
+      pick_slot        <= pick_live ? live_queue[live_held] : replay_slot;
+      pick_captured    <= captured;
+      pick_replay_next <= replay_next;
+      pick_queued      <= live_count_queued;
+      pick_held        <= live_held;
+    end
+  end
+
+  assign pick_stale = pick_captured != captured || pick_replay_next != replay_next
+                      || pick_queued != live_count_queued || pick_held != live_held
+                      || reader_mode != cfg.mode;
+  assign pick = pick_ready && can_pick && !pick_stale;
+
+  always_comb begin
+    // after an abort, replay resumes at the first slot not yet started
+    abort_replay = replay_next;
+    if (held_count != 2'd0 && abort_started && held_mode[0] == MODE_REPLAY)
+      abort_replay = held_slot[0] + 9'd1;
+    if (abort_started) begin
+      if (held_count == 2'd2 && held_mode[1] == MODE_REPLAY)
+        abort_replay = held_slot[1];
+    end else if (held_count != 2'd0 && held_mode[0] == MODE_REPLAY) begin
+      abort_replay = held_slot[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured          <= '0;
+      capture_started   <= 1'b0;
+      capture_next      <= '0;
+      live_queue        <= '0;
+      live_count_queued <= '0;
+      live_held         <= '0;
+      live_base         <= '0;
+      live_base_valid   <= 1'b0;
+      live_wp           <= '0;
+      reader_mode       <= MODE_IDLE;
+      replay_next       <= '0;
+      frames_committed  <= '0;
+    end else begin
+      // writer side, at a frame start
+      if (decide) begin
+        if (prep_mode != MODE_CAPTURE)
+          capture_started <= 1'b0;
+        if (prep_mode == MODE_LIVE) begin
+          live_base_valid <= base_ok;
+          live_base       <= prep_base;
+          live_wp         <= prep_wp;
+          if (take) begin
+            live_wp <= prep_wp + 2'd1;
+            // a released capture is given up as a whole once live writes into it
+            if (live_slot < captured)
+              captured <= '0;
+          end
+        end else if (prep_mode == MODE_CAPTURE && capture_start) begin
+          capture_started   <= 1'b1;
+          capture_next      <= '0;
+          captured          <= '0;
+        end
+      end
+      if (writer_state == W_END && stage_valid[0] && !end_abandon && frame_mode == MODE_CAPTURE)
+        capture_next <= capture_next + 9'd1;
+
+      // commit
+      if (commit) begin
+        frames_committed <= frames_committed + 32'd1;
+        if (pending_mode == MODE_CAPTURE)
+          captured <= captured + 9'd1;
+      end
+
+      // reader side
+      if (can_pick && reader_mode != cfg.mode) begin
+        reader_mode <= cfg.mode;
+        if (cfg.mode == MODE_REPLAY)
+          replay_next <= '0;
+      end
+      if (pick && !pick_live)
+        replay_next <= pick_slot + 9'd1;
+
+      if (abort) begin
+        live_held   <= '0;
+        replay_next <= abort_replay;
+      end else begin
+        live_held <= live_held + {1'b0, pick && pick_live}
+                     - {1'b0, release_head && release_mode == MODE_LIVE};
+      end
+
+      // live queue: push on commit, pop on release or on an aborted head
+      begin
+        logic pop_live, push_live;
+        logic [2:0] n;
+        pop_live  = (release_head && release_mode == MODE_LIVE)
+                    || (abort && abort_started && held_mode[0] == MODE_LIVE);
+        push_live = commit && pending_mode == MODE_LIVE;
+        n = live_count_queued;
+        if (decide && entering && prep_mode == MODE_LIVE)
+          n = {1'b0, live_held};
+        if (decide && prep_mode == MODE_CAPTURE && capture_start)
+          n = '0;
+        if (pop_live) begin
+          for (int i = 0; i < 3; i++)
+            live_queue[i] <= live_queue[i+1];
+          n = n - 3'd1;
+        end
+        if (push_live) begin
+          live_queue[n[1:0]] <= pending_slot;
+          n = n + 3'd1;
+        end
+        live_count_queued <= n;
+      end
+    end
+  end
+
+  // metadata memory: seq, gaps, flags per slot
+  logic [52:0] meta_q;
+
+  gen_sram_1r1w #(.WIDTH(53), .DEPTH(512)) meta_ram (
+    .clk(clk),
+    .wr_en(commit), .wr_addr(pending_slot), .wr_data(pending_meta),
+    .rd_en(pick), .rd_addr(pick_slot), .rd_data(meta_q)
+  );
+
+  // channel write queues
+  logic [3:0]       write_cmd_valid, write_cmd_taken;
+  logic [3:0][22:0] write_cmd_addr;
+  logic [3:0][9:0]  write_cmd_len;
+  logic [3:0]       read_cmd_valid, read_cmd_taken;
+  logic [3:0][22:0] read_cmd_addr;
+  logic [3:0][9:0]  read_cmd_len;
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    bridge_write_queue write_queue (
+      .clk(clk), .rst_n(rst_n),
+      .stage_valid(stage_valid[c]), .stage_kind(stage_kind), .stage_data(stage_data),
+      .stage_ready(stage_ready[c]),
+      .cmd_valid(write_cmd_valid[c]), .cmd_addr(write_cmd_addr[c]), .cmd_len(write_cmd_len[c]),
+      .cmd_taken(write_cmd_taken[c]),
+      .wdata_valid(ch_wdata_valid[c]), .wdata(ch_wdata[c]), .wdata_ready(ch_wdata_ready[c]),
+      .wack(ch_wack[c]),
+      .closed(queue_closed[c]), .release_close(commit)
+    );
+
+    bridge_cmd_arbiter arbiter (
+      .clk(clk), .rst_n(rst_n),
+      .write_valid(write_cmd_valid[c]), .write_addr(write_cmd_addr[c]), .write_len(write_cmd_len[c]),
+      .write_taken(write_cmd_taken[c]),
+      .read_valid(read_cmd_valid[c]), .read_addr(read_cmd_addr[c]), .read_len(read_cmd_len[c]),
+      .read_taken(read_cmd_taken[c]),
+      .cmd_valid(ch_cmd_valid[c]), .cmd_write(ch_cmd_write[c]), .cmd_addr(ch_cmd_addr[c]),
+      .cmd_len(ch_cmd_len[c]), .cmd_ready(ch_cmd_ready[c])
+    );
+  end
+
+  // reader
+  bridge_reader #(.COLS(COLS), .ROWS(ROWS)) reader (
+    .clk(clk), .rst_n(rst_n),
+    .can_pick(can_pick), .pick(pick), .pick_slot(pick_slot), .pick_mode(reader_mode), .meta(meta_q),
+    .release_head(release_head), .release_mode(release_mode),
+    .abort(abort), .abort_started(abort_started),
+    .held_count(held_count), .held_slot(held_slot), .held_mode(held_mode),
+    .cmd_valid(read_cmd_valid), .cmd_addr(read_cmd_addr), .cmd_len(read_cmd_len), .cmd_taken(read_cmd_taken),
+    .rdata_valid(ch_rdata_valid), .rdata(ch_rdata), .rdata_ready(ch_rdata_ready),
+    .out_valid(out_valid), .out_data(out_data), .out_ready(out_ready), .out_in_reset(out_in_reset),
+    .frames_aborted(frames_aborted)
+  );
+
+  // status
+  logic [15:0] link_losses;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      link_losses <= '0;
+    else if (link_loss)
+      link_losses <= link_losses + 16'd1;
+  end
+
+  always_comb begin
+    stat.link_up          = link_up;
+    stat.live_wait        = live_wait;
+    stat.capture_held     = cfg.capture_keep && captured != 9'd0;
+    stat.captured_frames  = captured;
+    stat.gaps             = gaps;
+    stat.frames_committed = frames_committed;
+    stat.frames_dropped   = frames_dropped + frames_aborted;
+    stat.link_losses      = link_losses;
+    stat.channel_ready    = ch_ready;
+    stat.mode_active      = writer_mode;
+  end
+
+endmodule

@@ -1,0 +1,21 @@
+#!/bin/bash
+# Build the frame_bridge testbench once and run every scenario
+set -u
+cd "$(dirname "$0")/../.."
+out=build/frame_bridge/sim
+mkdir -p $out
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
+  --top-module tb_frame_bridge -Mdir $out/obj \
+  rtl/pkg/kinabalu_pkg.sv rtl/cells/asic/gen_sram_1r1w.sv $(cat rtl/bridge/files.f) \
+  tb/bridge/channel_model.sv tb/bridge/tb_frame_bridge.sv > $out/build.log 2>&1 || { cat $out/build.log; echo "FAIL tb_frame_bridge: build"; exit 1; }
+
+status=0
+for test in ${TESTS:-live_basic capture_replay live_recovery capture_live_replay replay_to_idle \
+            replay_to_capture core_reset mem_reset capture_commit_live ring_relocation}; do
+  timeout 120 $out/obj/Vtb_frame_bridge +TEST=$test > $out/$test.log 2>&1
+  line=$(grep -E "^(PASS|FAIL) " $out/$test.log | tail -1)
+  [ -n "$line" ] || line="FAIL tb_frame_bridge_$test: no result"
+  echo "$line"
+  case "$line" in PASS*) ;; *) status=1 ;; esac
+done
+exit $status

@@ -1,0 +1,467 @@
+// frame_bridge unit testbench, one scenario per run (+TEST=<name>)
+module tb_frame_bridge;
+  import kinabalu_pkg::*;
+
+  localparam int COLS   = 2048;
+  localparam int ROWS   = 8;
+  localparam int GROUPS = COLS / 16 * ROWS;
+  localparam int CORE_GROUPS = 4 * GROUPS;
+  localparam int CORE_FIFO_DEPTH = 16;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #3.75 clk = ~clk;
+
+  string test_name;
+  int    errors = 0;
+
+  task automatic fail(input string message);
+    $display("error at %0t: %s", $time, message);
+    errors++;
+  endtask
+
+  // dut
+  mem_cfg_t           cfg;
+  logic               link_up, link_loss;
+  logic               in_valid, in_ready;
+  sensor_group_t      in_data;
+  logic               out_ready, out_in_reset, out_valid;
+  core_group_t        out_data;
+  logic [3:0]         ch_cmd_ready, ch_wdata_ready, ch_rdata_valid, ch_wack, ch_ready;
+  logic [3:0][31:0]   ch_rdata;
+  logic [3:0]         ch_cmd_valid, ch_cmd_write, ch_wdata_valid, ch_rdata_ready;
+  logic [3:0][22:0]   ch_cmd_addr;
+  logic [3:0][9:0]    ch_cmd_len;
+  logic [3:0][31:0]   ch_wdata;
+  mem_stat_t          stat;
+  int                 channel_errors [4];
+
+  frame_bridge #(.COLS(COLS), .ROWS(ROWS)) dut (.*);
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    channel_model #(.SEED(c + 1)) channel (
+      .clk(clk), .rst_n(rst_n),
+      .cmd_valid(ch_cmd_valid[c]), .cmd_write(ch_cmd_write[c]), .cmd_addr(ch_cmd_addr[c]),
+      .cmd_len(ch_cmd_len[c]), .cmd_ready(ch_cmd_ready[c]),
+      .wdata_valid(ch_wdata_valid[c]), .wdata(ch_wdata[c]), .wdata_ready(ch_wdata_ready[c]),
+      .rdata_valid(ch_rdata_valid[c]), .rdata(ch_rdata[c]), .rdata_ready(ch_rdata_ready[c]),
+      .wack(ch_wack[c]), .ready(ch_ready[c]), .errors(channel_errors[c])
+    );
+  end
+
+  // pixel pattern, the frame number sits in the first three pixels
+  function automatic logic [9:0] pixel_value(input int frame, input int group, input int k);
+    logic [31:0] h;
+    if (group == 0 && k < 3)
+      return 10'((frame >> (10 * k)) & 1023);
+    h = 32'(frame) * 32'h9E3779B1 ^ 32'(group) * 32'h85EBCA77 ^ 32'(k) * 32'hC2B2AE3D;
+    h = h ^ (h >> 15);
+    return h[9:0];
+  endfunction
+
+  // sensor source and the sensor-to-mem FIFO
+  sensor_group_t sensor_fifo [$];
+  int  source_frame = 0;
+  int  source_group = 0;
+  int  source_gap = 0;
+  int  source_pace = 0;
+  bit  source_on = 1'b0;
+  int  sensor_fifo_peak = 0;
+
+  assign in_valid = sensor_fifo.size() != 0 && link_up;
+  assign in_data  = (sensor_fifo.size() != 0) ? sensor_fifo[0] : '0;
+
+  always @(posedge clk) begin
+    if (in_valid && in_ready)
+      void'(sensor_fifo.pop_front());
+    if (source_on && link_up) begin
+      // one group every three clocks, a short blank between frames
+      if (source_gap > 0) begin
+        source_gap--;
+      end else if (source_pace == 0) begin
+        sensor_group_t g;
+        g.abort = 1'b0;
+        g.sof   = source_group == 0;
+        g.eol   = (source_group % (COLS / 16)) == COLS / 16 - 1;
+        g.eof   = source_group == GROUPS - 1;
+        for (int k = 0; k < 16; k++)
+          g.pixels[10*k +: 10] = pixel_value(source_frame, source_group, k);
+        sensor_fifo.push_back(g);
+        if (source_group == GROUPS - 1) begin
+          source_group = 0;
+          source_frame++;
+          source_gap = 200;
+        end else begin
+          source_group++;
+        end
+      end
+      source_pace = (source_pace + 1) % 3;
+    end
+    if (sensor_fifo.size() > sensor_fifo_peak)
+      sensor_fifo_peak = sensor_fifo.size();
+  end
+
+  // core side: a 16-entry FIFO drained at 55/133 of the mem clock
+  typedef struct {
+    int          frame;
+    frame_hdr_t  hdr;
+    bit          flush;
+    bit          complete;
+  } delivered_t;
+
+  core_group_t core_fifo [$];
+  delivered_t  delivered [$];
+  int  sink_credit = 0;
+  int  sink_index = 0;
+  int  sink_frame = -1;
+  frame_hdr_t sink_hdr;
+  bit  sink_in_frame = 1'b0;
+  bit  sink_promised = 1'b0;
+  int  bubbles = 0;
+  bit  sink_started = 1'b0;
+  bit  core_reset = 1'b0;
+  bit  sink_hold = 1'b0;
+
+  assign out_ready    = core_fifo.size() < CORE_FIFO_DEPTH && !core_reset;
+  assign out_in_reset = core_reset;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      core_fifo.delete();
+      if (sink_in_frame) begin
+        delivered.push_back('{sink_frame, sink_hdr, 1'b0, 1'b0});
+      end
+      sink_in_frame = 1'b0;
+      sink_promised = 1'b0;
+    end else begin
+      if (out_valid && out_ready)
+        core_fifo.push_back(out_data);
+      if (!sink_hold)
+        sink_credit += 55;
+      if (sink_credit >= 133) begin
+        sink_credit -= 133;
+        if (core_fifo.size() == 0) begin
+          if (sink_in_frame || sink_promised)
+            bubbles++;
+        end else begin
+          core_group_t g;
+          g = core_fifo.pop_front();
+          check_group(g);
+        end
+      end
+    end
+  end
+
+  task automatic check_group(input core_group_t g);
+    int group, part;
+    if (g.sof) begin
+      if (sink_in_frame) begin
+        fail("sof inside a frame");
+        delivered.push_back('{sink_frame, sink_hdr, 1'b0, 1'b0});
+      end
+      sink_in_frame = 1'b1;
+      sink_promised = 1'b0;
+      sink_index = 0;
+      sink_hdr = g.hdr;
+      sink_frame = int'(g.pixels[9:0]) | int'(g.pixels[19:10]) << 10 | int'(g.pixels[29:20]) << 20;
+    end else if (!sink_in_frame) begin
+      fail("group outside a frame");
+      return;
+    end
+    group = sink_index / 4;
+    part  = sink_index % 4;
+    for (int j = 0; j < 4; j++)
+      if (g.pixels[10*j +: 10] != pixel_value(sink_frame, group, 4 * part + j))
+        fail($sformatf("pixel mismatch frame %0d group %0d", sink_frame, group));
+    if (g.eof != (sink_index == CORE_GROUPS - 1))
+      fail($sformatf("eof at core group %0d", sink_index));
+    if (g.flush && !g.eof)
+      fail("flush without eof");
+    sink_index++;
+    if (g.eof) begin
+      delivered.push_back('{sink_frame, sink_hdr, g.flush, 1'b1});
+      sink_in_frame = 1'b0;
+      sink_promised = !g.flush;
+    end
+  endtask
+
+  // ownership: no write command into a slot the reader holds, no live write into a held capture
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && ch_cmd_valid[c] && ch_cmd_ready[c] && ch_cmd_write[c]) begin
+        int slot;
+        slot = int'(ch_cmd_addr[c][22:9]) / 40;
+        for (int i = 0; i < 2; i++)
+          if (dut.reader.frame_valid[i] && int'(dut.reader.frame_slot[i]) == slot)
+            fail($sformatf("write into slot %0d held by the reader", slot));
+      end
+    end
+    if (rst_n && dut.commit && dut.pending_mode == MODE_CAPTURE && dut.pending_slot != dut.captured)
+      fail("capture committed out of order");
+    if (rst_n && int'(dut.writer_state) == 1 && dut.frame_mode == MODE_LIVE
+        && cfg.capture_keep && dut.writer_slot < dut.captured)
+      fail("live frame opened inside a held capture");
+  end
+
+  // helpers
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic set_cfg(input logic [1:0] mode, input int count, input bit loop, input bit keep);
+    @(negedge clk);
+    cfg.mode = mode;
+    cfg.capture_count = 9'(count);
+    cfg.replay_loop = loop;
+    cfg.capture_keep = keep;
+  endtask
+
+  task automatic wait_delivered(input int n, input int limit);
+    int start = delivered.size();
+    int waited = 0;
+    while (delivered.size() < start + n && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (delivered.size() < start + n)
+      fail($sformatf("only %0d of %0d frames delivered", delivered.size() - start, n));
+  endtask
+
+  task automatic wait_frames_sent(input int n);
+    int target = source_frame + n;
+    while (source_frame < target) @(posedge clk);
+  endtask
+
+  task automatic lose_link(input int down_cycles);
+    @(negedge clk);
+    link_loss = 1'b1;
+    link_up = 1'b0;
+    @(negedge clk);
+    link_loss = 1'b0;
+    sensor_fifo.delete();
+    // the head restarts with a fresh frame when the link returns
+    source_group = 0;
+    source_gap = 0;
+    source_frame++;
+    cycles(down_cycles);
+    @(negedge clk);
+    link_up = 1'b1;
+  endtask
+
+  task automatic wait_group(input int group);
+    while (source_group != group) @(posedge clk);
+  endtask
+
+  localparam int FRAME_CLOCKS = 3 * GROUPS + 200;
+
+  // scenarios
+  task automatic run_live_basic();
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    source_on = 1'b1;
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    for (int i = 0; i < delivered.size(); i++) begin
+      if (delivered[i].frame % 4 != 0) fail($sformatf("live delivered frame %0d", delivered[i].frame));
+      if (delivered[i].hdr.seq != 32'(delivered[i].frame)) fail("seq does not match the frame");
+      if (!delivered[i].flush) fail("live frame without flush");
+      if (delivered[i].hdr.mode != MODE_LIVE) fail("header mode");
+    end
+  endtask
+
+  task automatic capture_frames(input int count);
+    set_cfg(MODE_CAPTURE, count, 1'b0, 1'b1);
+    source_on = 1'b1;
+    while (stat.captured_frames != 9'(count)) @(posedge clk);
+  endtask
+
+  task automatic run_capture_replay();
+    int first;
+    capture_frames(3);
+    set_cfg(MODE_REPLAY, 3, 1'b1, 1'b1);
+    first = delivered.size();
+    wait_delivered(9, 40 * FRAME_CLOCKS);
+    for (int i = first; i < delivered.size(); i++) begin
+      if (int'(delivered[i].hdr.slot) != (i - first) % 3) fail("replay out of slot order");
+      if (i > first && delivered[i].hdr.slot != 0 && delivered[i].frame != delivered[i-1].frame + 1)
+        fail("captured frames not consecutive");
+      if (delivered[i].flush) fail("flush in looping replay");
+    end
+    if (bubbles != 0) fail($sformatf("%0d bubbles toward the core in replay", bubbles));
+    $display("replay: %0d frames, %0d bubbles, sensor FIFO peak %0d", delivered.size() - first, bubbles, sensor_fifo_peak);
+  endtask
+
+  // link loss in each of the four live frame positions: the first whole frame after recovery is kept
+  task automatic run_live_recovery();
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    source_on = 1'b1;
+    for (int position = 0; position < 4; position++) begin
+      int first_after, deadline;
+      while (int'(dut.live_phase) != (position + 1) % 4 || source_group != GROUPS / 2) @(posedge clk);
+      lose_link(100);
+      first_after = source_frame;
+      deadline = 0;
+      while (!(delivered.size() != 0 && delivered[$].frame >= first_after) && deadline < 6 * FRAME_CLOCKS) begin
+        @(posedge clk);
+        deadline++;
+      end
+      if (delivered.size() == 0 || delivered[$].frame != first_after)
+        fail($sformatf("loss in position %0d: first frame after recovery not delivered", position));
+      else if (delivered[$].hdr.flags[0] != 1'b1)
+        fail("gap flag missing after a loss");
+    end
+    if (stat.link_losses != 16'd4 || stat.gaps != 16'd4) fail("loss counters");
+  endtask
+
+  // a held capture is never overwritten by live, and replay afterwards plays it
+  task automatic run_capture_live_replay();
+    int first;
+    capture_frames(2);
+    set_cfg(MODE_LIVE, 2, 1'b0, 1'b1);
+    first = delivered.size();
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    for (int i = first; i < delivered.size(); i++)
+      if (delivered[i].hdr.slot < 2) fail("live used a capture slot");
+    set_cfg(MODE_REPLAY, 2, 1'b0, 1'b1);
+    first = delivered.size();
+    wait_delivered(2, 10 * FRAME_CLOCKS);
+    for (int i = first; i < delivered.size(); i++)
+      if (int'(delivered[i].hdr.slot) != i - first || delivered[i].hdr.mode != MODE_REPLAY)
+        fail("replay after live does not play the capture");
+    if (delivered[$].flush != 1'b1) fail("last replayed frame without flush");
+  endtask
+
+  // replay with loop changed to idle right after an eof: the promised frame still follows, then flush
+  task automatic run_replay_to_idle();
+    capture_frames(2);
+    set_cfg(MODE_REPLAY, 2, 1'b1, 1'b1);
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    while (!(out_valid && out_ready && out_data.eof)) @(posedge clk);
+    set_cfg(MODE_IDLE, 2, 1'b1, 1'b1);
+    cycles(4 * FRAME_CLOCKS);
+    if (sink_promised || sink_in_frame) fail("core left waiting for a frame after replay stopped");
+    if (!delivered[$].flush) fail("last frame before idle without flush");
+  endtask
+
+  // replay into capture waits for the reader, captured frames stay consecutive
+  task automatic run_replay_to_capture();
+    int first;
+    capture_frames(2);
+    set_cfg(MODE_REPLAY, 2, 1'b1, 1'b1);
+    wait_delivered(2, 20 * FRAME_CLOCKS);
+    set_cfg(MODE_CAPTURE, 3, 1'b0, 1'b1);
+    while (stat.captured_frames != 9'd3 || dut.capture_next != 9'd3) @(posedge clk);
+    set_cfg(MODE_REPLAY, 3, 1'b0, 1'b1);
+    first = delivered.size();
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    for (int i = first + 1; i < delivered.size(); i++)
+      if (delivered[i].frame != delivered[i-1].frame + 1) fail("new capture not consecutive");
+  endtask
+
+  // core reset in mid-replay: the started frame is dropped, the next one arrives whole
+  task automatic run_core_reset();
+    int resumed;
+    capture_frames(3);
+    set_cfg(MODE_REPLAY, 3, 1'b1, 1'b1);
+    wait_delivered(2, 20 * FRAME_CLOCKS);
+    while (sink_index != CORE_GROUPS / 3) @(posedge clk);
+    @(negedge clk);
+    core_reset = 1'b1;
+    cycles(30);
+    @(negedge clk);
+    core_reset = 1'b0;
+    resumed = delivered.size();
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    for (int i = resumed; i < delivered.size(); i++)
+      if (!delivered[i].complete) fail("incomplete frame after core reset");
+    if (dut.reader.frames_aborted != 16'd1) fail("aborted frame count");
+  endtask
+
+  // mem reset alone in mid-capture and mid-live, configuration resent after it
+  task automatic run_mem_reset();
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    source_on = 1'b1;
+    wait_delivered(1, 12 * FRAME_CLOCKS);
+    wait_group(GROUPS / 3);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset = 1'b1;
+    cycles(5);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset = 1'b0;
+    cfg = MEM_CFG_RESET;
+    // access in the first clock after reset: the source keeps sending
+    cycles(40);
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    wait_delivered(2, 16 * FRAME_CLOCKS);
+    if (!delivered[$].complete) fail("frame after mem reset incomplete");
+  endtask
+
+  // capture of one frame still committing when live starts with the capture released
+  task automatic run_capture_commit_live();
+    set_cfg(MODE_CAPTURE, 3, 1'b0, 1'b0);
+    source_on = 1'b1;
+    while (!(dut.pending_valid && dut.pending_mode == MODE_CAPTURE && dut.capture_next == 9'd2)) @(posedge clk);
+    set_cfg(MODE_LIVE, 3, 1'b0, 1'b0);
+    wait_delivered(2, 16 * FRAME_CLOCKS);
+    for (int i = 0; i < delivered.size(); i++)
+      if (!delivered[i].complete) fail("incomplete live frame");
+  endtask
+
+  // released capture: the live ring moves to slot 0 while frames wait at its old place
+  task automatic run_ring_relocation();
+    capture_frames(1);
+    set_cfg(MODE_LIVE, 1, 1'b0, 1'b1);
+    // the core stalls so that live frames pile up at the old place of the ring
+    sink_hold = 1'b1;
+    while (dut.live_count_queued != 3'd4) @(posedge clk);
+    set_cfg(MODE_LIVE, 1, 1'b0, 1'b0);
+    wait_frames_sent(12);
+    sink_hold = 1'b0;
+    wait_delivered(6, 30 * FRAME_CLOCKS);
+    if (stat.frames_dropped == 16'd0) fail("full ring did not drop frames");
+    for (int i = 1; i < delivered.size(); i++)
+      if (delivered[i].frame <= delivered[i-1].frame) fail("live frames out of order");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("TEST=%s", test_name))
+      test_name = "live_basic";
+    cfg = MEM_CFG_RESET;
+    link_up = 1'b1;
+    link_loss = 1'b0;
+    cycles(5);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycles(50);
+
+    case (test_name)
+      "live_basic":         run_live_basic();
+      "capture_replay":     run_capture_replay();
+      "live_recovery":      run_live_recovery();
+      "capture_live_replay": run_capture_live_replay();
+      "replay_to_idle":     run_replay_to_idle();
+      "replay_to_capture":  run_replay_to_capture();
+      "core_reset":         run_core_reset();
+      "mem_reset":          run_mem_reset();
+      "capture_commit_live": run_capture_commit_live();
+      "ring_relocation":    run_ring_relocation();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    cycles(100);
+    for (int c = 0; c < 4; c++)
+      errors += channel_errors[c];
+    if (errors == 0)
+      $display("PASS tb_frame_bridge_%s", test_name);
+    else
+      $display("FAIL tb_frame_bridge_%s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+  initial begin
+    #200ms;
+    $display("FAIL tb_frame_bridge_%s: time-out", test_name);
+    $fatal(1);
+  end
+
+endmodule
