@@ -51,12 +51,13 @@ reader's position instead of the live position) and was corrected there.
 |---|---|---|---|---|
 | modes_ring_follows | 4,737,984 | 25,774,694 | 110 s | no error |
 | link_loss | 8,740,452 | 48,139,598 | 201 s | no error |
-| modes_live_waits | | | | not completed, see below |
-| core_reset | | | | not completed, see below |
-| mem_reset | | | | not completed, see below |
+| modes_live_waits | 8,711,344 | 42,277,778 | 187 s | no error |
+| core_reset | 1,981,680 | 11,246,508 | 46 s | no error |
+| mem_reset | 346,812 | 1,801,048 | 8 s | no error |
 
-The three runs marked not completed were stopped when the time for this work ran out, and
-`formal/murphi/run.sh` has not yet been run end to end. A second model of the commit pipeline (the
+The last three rows come from a later run of `make model` end to end (all five configurations
+in sequence, two threads each, 530 s in all), which printed PASS for each. The first two rows are
+from single runs before it; the end-to-end run gave 104 s and 185 s for them. A second model of the commit pipeline (the
 four queues closing a slot, the pending commit record and the writer's check of it, cycle by cycle)
 was not written. That pipeline is covered only by the unit testbench, whose assertions check that a
 capture commits in slot order and that no write command reaches a slot the reader holds.
