@@ -1,0 +1,152 @@
+Design review table
+===================
+
+Each row is a failing case found by working a concrete example through the plan, with the fix
+taken and the test or run that covers it. Rows R1 to R12 come from the review of the plan before
+design work started. Rows S1 to S6 come from a second review of the plan. Rows D1 onward were
+found while the design was built. Status is passing, failing, partial or planned, as of the
+commit named in the README.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run, status
+   * - R1
+     - A reset of one side of an async FIFO leaves the Gray pointers apart. With both pointers at 10 in a 16-entry FIFO, a host-side reset makes the core see 22 entries and execute old register writes again.
+     - high
+     - Every async FIFO and pointer handshake has a two-sided reset (``fifo_reset_side``). Each side clears its pointers only after it sees the far side in reset, and neither side transfers until both have left it. A side whose far clock is absent holds the FIFO in reset.
+     - ``cells_async_fifo_asic`` and ``_fpga`` (each side reset alone in mid-traffic, then traffic again), passing. ``sdram_reset``, ``host_units`` and ``eth_units`` reset each of their domains alone in mid-traffic with an access in the first cycle after, passing. Top level: ``tb_top_reset_<domain>_alone``, TOP_STATUS.
+   * - R2
+     - A change into capture overwrites the slot the reader holds. Replay of three slots with looping, then capture: the writer fills slot 0 in 385 us while the reader holds it for 1,192 us.
+     - high
+     - The writer never writes a slot the reader holds, in any mode. A change into capture waits until the reader releases its slot.
+     - Murphi frame-ring model (``make model``), RING_STATUS. ``tb_top_mode_change_held_slot``, TOP_STATUS.
+   * - R3
+     - The SDRAM read capture was an unlisted crossing and would have been bounded against the wrong limit.
+     - high
+     - ``mem_clk`` captures read data in the I/O registers. The interface budget (SDRAM interface budget) puts ``mem_sdclk`` at 112.5 degrees with no input delay, and the SDRAM model drives data only inside the valid window.
+     - ``sdram_random`` at the slow board corner and ``sdram_random_fast_corner``, passing. The same test at 225 degrees fails with 25,847 read mismatches.
+   * - R4
+     - The position formula put slanted lines in the wrong row and listed them twice (0.20 px RMS at 45 degrees, 41% of columns doubled), and the float64 reference shared the fault.
+     - medium
+     - y = row - r_n / (r_nn n_y). The candidate test is \|4 r_n\| <= \|3 r_nn n_y\| with a minimum \|n_y\|. The model also scores against the generator's true row.
+     - Accuracy run (bias under 0.002 px at every angle from 0 to 60 degrees), ``test_slanted_line_gives_one_candidate``, passing.
+   * - R5
+     - Replay at 839 frames/s has 18 clocks of slack a frame, so one bubble per row or an empty-FIFO flush misses the rate.
+     - medium
+     - The frame header travels beside the pixels. Only the bridge's flush bit starts a flush. The core takes four pixels every clock across rows and frames.
+     - ``core_ref_*`` plain runs require ``in_ready`` high on every clock of back-to-back frames, CORE_STATUS. A full-length Verilator replay run counting clocks per frame is planned.
+   * - R6
+     - Link alignment after a loss could cost a whole frame and recovery could pass 1 ms.
+     - medium
+     - The receiver runs a full alignment after every loss (see S5), at most 75 us with frames running, with the delay search capped at 100 us. The head is assumed to train for 150 us to 215 us after its clock starts. Recovery ends at the first committed frame, at most 854 us with the head running and 929 us after a head swap with 150 us of training.
+     - Sensor unit tests with a head swap, SENSOR_STATUS. ``tb_top_link_loss``, TOP_STATUS.
+   * - R7
+     - Only the sensor clock was monitored. A USB cable pulled mid-command left the parser misaligned, a pulled Ethernet cable froze the link status, and a 100 Mb/s link got gigabit data.
+     - medium
+     - Monitors on ``mem_clk`` hold the host and PHY receive domains in reset while their clocks are absent. Host commands have a sync byte and a 1 ms inter-byte timeout. The MAC sends only at gigabit full duplex and drops and counts profiles otherwise.
+     - ``host_units`` (timeout, stray bytes), ``eth_units`` (100 Mb/s, half duplex, RXC stopped and restarted), passing. ``tb_top_host_clock_stop``, ``tb_top_eth_rx_clock_stop``, ``tb_top_phy_100m``, TOP_STATUS.
+   * - R8
+     - Configuration copies diverged after a reset of one domain.
+     - medium
+     - Each domain gets its whole configuration again when it leaves reset, retried until acknowledged, and a status bit per domain shows whether it holds the current copy.
+     - ``host_units`` (mem, sensor and eth reset alone, delivery cut by a reset), passing. ``tb_top_reset_<domain>_alone``, TOP_STATUS.
+   * - R9
+     - A wrong FREQUENCY or a LOCATE moved within its bank passed lint, simulation, synthesis and packing.
+     - medium
+     - ``scripts/check_lpf.py`` checks the LPF against the pin, bank and clock tables and the package in CI.
+     - ``lpf_check``, and planted fault F01 (a LOCATE moved within bank 2), caught.
+   * - R10
+     - Live mode overwrote a held capture of 409 slots.
+     - low
+     - Live mode never overwrites a held capture. With up to 405 captured frames the live ring follows the capture; with more, live writing waits with a status flag until the host clears ``capture_keep``.
+     - Murphi frame-ring model, RING_STATUS. ``tb_top_capture_live_replay``, TOP_STATUS.
+   * - R11
+     - An unsigned 7.9 position could not hold a crossing above row 0.
+     - low
+     - Signed 16-bit positions with 8 fractional bits, 0x8000 for empty.
+     - ``core_halfrow`` case (lines at -0.3 and ROWS - 0.7) through ``core_ref_halfrow``, CORE_STATUS.
+   * - R12
+     - The multiplier count did not match its own derivation.
+     - low
+     - A zero-sum second-derivative kernel gives 27 products a pixel, 108 in the lanes.
+     - Synthesis utilization (see the README): 113 MULT18X18D, the lanes' 108 plus one per peak lane and one in the solver.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run, status
+   * - S1
+     - A line half-way between two rows gives no candidate in either row. With sigma 1 kernels and a sigma 1 line at row 60.5 the Newton step overshoots to 0.58 px, so the 0.5 window rejects both rows, and the float64 reference loses the same columns.
+     - high
+     - The window is widened to 0.75 px (\|4 r_n\| <= \|3 r_nn n_y\|), and where adjacent rows of a column both qualify only the stronger is kept, the upper row on a tie.
+     - ``test_half_row_line_gives_one_candidate`` and the accuracy run (2,048 of 2,048 columns), passing. ``core_ref_halfrow``, CORE_STATUS.
+   * - S2
+     - The routed-delay check passed Gray pointers whose bits arrive out of order: a per-bit bound of one destination period lets bit 0 arrive 14 ns after bit 3 while the pointer steps every 7.5 ns.
+     - medium
+     - The crossing check also bounds the spread of routed delays within each Gray bus by one source period.
+     - ``scripts/check_crossings.py`` on the full place and route, CROSSING_STATUS.
+   * - S3
+     - A fully received frame lost its last rows when the next frame was cut off, because only a flush bit may start a flush.
+     - medium
+     - The core completes the previous frame's remaining rows whenever its input frame is cut off (``in_reset`` or an early sof). The bridge clears flush on an eof only when it already holds the next slot, which it then always plays, so no flush token is needed.
+     - ``core_ref_*`` stall-and-abort runs, CORE_STATUS. Bridge tests, BRIDGE_STATUS.
+   * - S4
+     - Link loss with the sensor clock still running had no way back, because a receiver held in reset decodes nothing.
+     - medium
+     - On decode loss with a live clock the link monitor pulses the receiver reset and the receiver realigns, ignoring control-word errors until alignment ends, and retries until it succeeds.
+     - Sensor unit tests, SENSOR_STATUS.
+   * - S5
+     - A lost data pair was not detected and its frames were committed as good.
+     - medium
+     - Every data lane's training words are checked in each row's blanking, including the blanking after the last row. The last group of a frame is released only after that check, and an abort is sent instead when it fails. The delay search always runs after a loss.
+     - Sensor unit tests with an open lane, SENSOR_STATUS.
+   * - S6
+     - In live mode, recovery could take 2 ms because the writer skipped three more frames after the link returned.
+     - medium
+     - The four-frame count restarts when the link returns, so the first complete frame is written.
+     - Bridge tests with the loss in each of the four frame positions, BRIDGE_STATUS.
+
+Found during design
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run, status
+   * - D1
+     - The solver needs 8 core clocks a column (16,384 a frame) and must finish a frame before the lanes finish the next. Frames shorter than 32 rows arrive faster than that.
+     - low
+     - Full-size frames take 65,536 clocks, so the rate is unaffected. Short test frames must keep at least 32 rows of period. Otherwise a frame that finds both list banks busy is not kept, and its profile is dropped and counted in ``CORE_PROFILES_DROPPED``.
+     - SHORT_FRAME_STATUS
+   * - D2
+     - The plan's 48-bit list entry cannot hold row, strength, r_n and r_nn n_y at the precision the solver needs.
+     - low
+     - Entries are 59 bits. The lists take more block RAM than the estimate, within the device.
+     - Synthesis utilization.
+   * - D3
+     - A reset of the mem domain re-initializes the SDRAM (200 us), which breaks refresh for that time, so the stored frames are lost.
+     - low
+     - Accepted: a mem reset already abandons the ring state. The capture is lost with it and the status says so.
+     - ``sdram_reset``, passing.

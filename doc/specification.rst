@@ -1,0 +1,1243 @@
+Line-extraction prototype specification
+=======================================
+
+The prototype takes 2,048 x 128 frames of 10-bit pixels from a sensor head at 2,600 frames/s,
+keeps them in four SDR SDRAM channels, and runs the line-extraction core of our profile-sensor
+ASIC on them at 55 MHz and four pixels a clock. For each column of a frame the core reports up to
+four line positions, ranked against the previous profile, and each profile leaves as UDP
+datagrams on a gigabit RGMII link. A host reaches the registers through a USB FIFO bridge.
+
+A frame passes through four units. The receiver (``sensor_rx``, 120 MHz) turns the 18 LVDS pairs
+into 16-pixel groups. The capture and replay bridge (``frame_bridge``, ``mem_clk`` at 133.33 MHz)
+stripes the groups over four SDRAM channels (``sdram_port``), keeps a ring of frame slots, and
+plays committed frames to the core as 4-pixel groups. The core (``line_core``, ``core_clk`` at
+55 MHz) turns each frame into a profile, and ``profile_tx`` sends it on ``eth_clk`` (125 MHz).
+The core is written as the ASIC team writes it, on generic SRAM, clock-gate and clock-divider
+cells, and the FPGA build maps those cells to block RAM and clock enables.
+
+Pins, clocks and registers are specified in the pin and bank plan, the clock and reset plan and
+the External interface. Frame sizes are the parameters ``COLS`` (2,048, a multiple of 128) and
+``ROWS`` (128, down to 8 for short test frames).
+
+Sensor-head link
+----------------
+
+The link format is our assumption about the sensor head. It is not taken from a head datasheet,
+and a real head must be checked against this table before it is connected, because the receiver
+depends on all of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Assumed value
+   * - Pairs
+     - clock pair, frame pair and data lanes 0 to 15
+   * - Clock
+     - 240 MHz with data on both edges, so 480 Mb/s per lane
+   * - Word
+     - 10 bits, MSB first, one word per lane in each slot (20.83 ns, 48 Mslot/s)
+   * - Row
+     - COLS/16 data slots followed by 16 blanking slots (144 slots or 3.0 us at full width)
+   * - Data slot i
+     - lane k carries pixel 16i + k of the row, unsigned 0 to 1023
+   * - Frame lane
+     - ``CTRL_SOF`` (0x02F) in data slot 0 of row 0, ``CTRL_SOL`` (0x057) in data slot 0 of rows 1
+       to ROWS-1, ``CTRL_EOF`` (0x09B) in the last data slot of row ROWS-1, ``CTRL_DATA`` (0x079)
+       in the other data slots and ``CTRL_BLANK`` (0x3E0) in blanking slots and between frames.
+       Any other word is a decode error.
+   * - Blanking slot
+     - all data lanes send ``LINK_TRAINING_WORD`` (0x3E0), whose ten rotations are distinct
+   * - Between frames
+     - whole blanking rows
+   * - Skew
+     - each lane has a static offset of up to 10 bit periods (20.8 ns) either side of the frame
+       lane. The head sends all lanes slot-aligned.
+   * - Head start-up
+     - after its clock starts, a head sends only training words for 150 us to 215 us
+
+A full frame takes 128 rows of 144 slots, which is 384 us. At 2,600 frames/s a frame period is 384.6
+us, so the head needs no blanking rows between full-size frames. The skew limit comes from the
+deskew lines of the receiver, which reach two slots either way, and the start-up window from the
+link-loss recovery budget below.
+
+Sensor receiver
+---------------
+
+The clock pair enters on PCLKT7_0 and drives ECLKSYNCB, which gives the 240 MHz edge clock.
+CLKDIVF divides it by two into ``sensor_clk``, the clock of the whole sensor domain. Each of the
+17 word lanes goes through a DELAYF in user-defined mode (25 ps a tap) and an IDDRX2F, which hands
+over four bits on each ``sensor_clk`` edge. ALIGNWD stays low on all primitives because we find
+the word boundary in the fabric.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Block
+     - Job
+   * - ``sensor_phy``
+     - ECLKSYNCB, CLKDIVF, 17 DELAYF and 17 IDDRX2F
+   * - ``sensor_gearbox`` (x17)
+     - keeps the last 29 bits, cuts two 10-bit words every five clocks at the lane's boundary
+       (0 to 9) and reports at which boundary a clean pair of training words sits
+   * - ``sensor_deskew``
+     - five-slot delay line per lane. The frame lane is read at slot 2 and each data lane at the
+       slot (0 to 4) chosen for it.
+   * - ``sensor_aligner``
+     - delay search, word alignment and slot alignment
+   * - ``sensor_decoder``
+     - frame-lane sequence check, training check and group output
+   * - ``sensor_link``
+     - everything behind the PHY, with the clock-alive toggle and the statistics
+
+Slots leave the gearboxes on two fixed phases of a five-clock cycle (2.5 clocks a slot). The phases
+are the same for all lanes, so one slot strobe serves them all.
+
+Alignment
+~~~~~~~~~
+
+Alignment starts whenever the sensor domain leaves reset with ``cfg.rx_enable`` set. Clearing
+``rx_enable`` stops it and aborts an open frame. The aligner works on training words only, so it
+runs the same way on a head still in its start-up training and on a head that is sending frames,
+where only the 16 blanking slots of each row can be used. It keeps nothing from an earlier
+alignment.
+
+In the delay search all 17 lanes step their taps together. At each tap a lane reads the boundary at
+which its history holds two training words in a row. Data lanes count a reading only while the
+frame lane also reads training, so pixels that happen to look like training are ignored. A reading
+is accepted after four equal readings in a row (eight slots). If no such run appears within 440
+clocks (one row plus one blanking period), the lane is unstable at that tap.
+
+Inside an eye the boundary reading stays the same as the tap grows, and it changes at a data edge.
+We look for the first change in three steps:
+
+#. Coarse pass over taps 0, 16, ..., 112. The reading at tap 0 is the reference, and the first
+   tap that differs from it (or is unstable) puts the edge in the 16 taps before that tap. An
+   unstable reference puts the edge at tap 0.
+#. Fine pass over that interval in 2-tap steps, per lane. The first step that differs from the
+   reference is the edge.
+#. The lane is parked 42 taps (half a bit) past the edge, or 42 taps before it when that would pass
+   tap 127. A lane with no edge over 112 taps is parked at tap 64.
+
+Taps move by one every four clocks, with DIRECTION set a clock ahead of the MOVE pulse. After a move
+the aligner waits 24 clocks before it reads, so that the history holds only bits taken at the new
+tap.
+
+The boundary read at the parked tap becomes the word boundary of the lane. Because the ten
+rotations of 0x3E0 are distinct, that reading is unique. A lane without a stable reading here
+starts the search over.
+
+After word alignment a lane can still be one or two slots early or late. For each data lane we keep
+five candidate delays, and in each slot in which the frame lane shows ``CTRL_BLANK`` a candidate
+survives only if the lane shows the training word at that delay. When a blanking run has been seen
+from its first slot to its end and each lane has one candidate left, the delays are taken and the
+link is up. A pixel equal to 0x3E0 next to the blanking can keep two candidates alive for one row,
+and the next run then decides. The search restarts after eight runs without a decision, when a lane
+has no candidate left, or when a frame word is not a control code.
+
+Note that the slot search needs a data row, because all delays look alike during pure training. A
+head that is only training brings the link up at the end of its first data row.
+
+With frames running, each tap can take a whole row, which gives the worst case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Clocks
+     - Time
+   * - 16 readings (8 coarse, 7 fine, 1 word), each 24 + 440 clocks
+     - 7,424
+     - 61.9 us
+   * - Tap moves, at most 300 steps of 4 clocks
+     - 1,200
+     - 10.0 us
+   * - Slot alignment, at most one row
+     - 360
+     - 3.0 us
+   * - Total
+     - 8,984
+     - 74.9 us
+
+The delay search and word alignment are capped at 12,000 clocks (100 us). An attempt that passes
+the cap fails and the search starts over, until one succeeds.
+
+Decoding
+~~~~~~~~
+
+Once aligned, the decoder follows the frame lane slot by slot. It waits for ``CTRL_SOF``, then
+expects ``CTRL_DATA`` up to the last data slot of each row, 16 ``CTRL_BLANK`` slots, ``CTRL_SOL`` on
+the next row, and ``CTRL_EOF`` in the last data slot of row ROWS-1. Between frames any of the five
+codes is accepted, so the decoder can start in the middle of a frame and skip to the next frame
+start.
+
+Each data slot of a frame gives one group (``sensor_group_t``), with lane k as pixel k. Groups leave
+at most every second clock and cannot be held back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Set on
+   * - ``sof``
+     - the group of data slot 0 in row 0
+   * - ``eol``
+     - the last group of each row
+   * - ``eof``
+     - the last group of the frame, which also has ``eol``
+   * - ``abort``
+     - a group without pixels that closes a frame cut off by an error
+
+The training check runs in each blanking slot while the link is aligned, including the blanking
+rows between frames, and all data lanes must show 0x3E0 there. This is how we find a lost data
+pair, because pixel words cannot be checked. The last group of a frame is held back until the 16
+blanking slots after the last row have passed the check, so it leaves 16 slots (333 ns) late. If
+the check fails, an abort group goes out instead and the frame is not committed.
+
+The receiver counts decode errors, training-check failures that were not also decode errors,
+completed alignments and frames whose ``eof`` group was released (the ``SENSOR_*`` registers). These
+statistics and the clock-alive toggle are cleared only by ``phy_rst``, the power-on reset that also
+resets CLKDIVF and the IDDRX2F, so they survive the link-loss resets. Releasing ``phy_rst``
+asynchronously is safe because CLKDIVF holds ``sensor_clk`` low while ``phy_rst`` is high.
+
+Frame store
+-----------
+
+A 16-pixel group packs into 160 bits with pixel k at bits [10k+9:10k], and word w (0 to 4) is bits
+[32w+31:32w]. Groups are numbered G = row x COLS/16 + i in frame order. Group G goes to channel
+G mod 4 (channels 0 to 3 are SDRAM channels a to d), where it is the local group L = G div 4 and
+fills words 5L to 5L+4 of the slot.
+
+A full frame has 16,384 groups, so each channel holds 4,096 groups or 20,480 words of it. That is
+40 SDRAM rows of 512 words, and slot s starts at linear row 40s in all four channels. A channel of
+256 Mbit has 16,384 rows, which gives 409 slots in 16,360 rows. A 410th slot would need rows 16,360
+to 16,399, and only 24 rows are left. Short frames use the start of the same slot. For example,
+COLS = 2048 and ROWS = 8 give 1,280 words a channel, which is two full rows and half of a third.
+
+The SDRAM word address is {R[13:0], column[8:0]}, with R the linear row. The channel takes the
+bank from R[1:0], the row address from R[13:2] and the column from the low nine bits, so
+consecutive rows of a slot sit in different banks. A slot is written in order, so word n of slot s
+in a channel sits at linear row 40s + n div 512 and column n mod 512.
+
+Each channel is one x32 SDR part at 133.33 MHz with CAS latency 3 and burst length 1, so each word
+takes one READ or WRITE command, and a burst can pause at any word for a refresh or for an ACTIVE of
+the next command's bank. Refresh comes every 1,024 clocks (7.68 us). A write starts once all its
+data are in the 1,024-word write FIFO, and a read once the 512-word read FIFO has room for all of
+it. Commands run in order from a queue of four, and ``wack`` pulses once a write command has all its
+data written and tWR met. After reset the channel waits 200 us, refreshes eight times, and then
+raises ``ready``. Read data are captured by ``mem_clk`` in the I/O registers with ``mem_sdclk`` at
+112.5 degrees, as derived in the SDRAM interface timing budget.
+
+Capture and replay bridge
+-------------------------
+
+The bridge is a writer, four channel write queues, four command arbiters, a reader and the ring
+state with a metadata memory.
+
+Write path
+~~~~~~~~~~
+
+At each frame start the writer decides whether to store the frame (see Modes below). If it does,
+it puts a start marker holding the slot into all four write queues and then sends each group to
+queue G mod 4, which writes its five words into a 512-word queue memory one a clock. After the last
+group it puts an end marker into all four queues. A frame that is cut off gets an end marker
+flagged as abandoned. That happens on link loss, on an abort group, and on a frame start or end at
+the wrong group count.
+
+Each queue drains into the write FIFO of its channel and issues a write command once the 512 words
+of a row have been pushed, or at an end marker for the part row that is left. At a normal end marker
+the queue waits until all write commands it issued are acknowledged by ``wack`` and then raises
+``closed``. The slot commits in the clock in which all four queues are closed, which also releases
+them. A commit writes the frame header into the metadata memory and makes the slot visible to the
+reader. Only one frame can wait for its commit, so the writer holds a second normal end marker
+until the first has committed. A commit takes a few microseconds of a 384 us frame, so this does
+not stall the link in practice.
+
+An abandoned end marker only issues the part row. The slot is not committed and the next stored
+frame reuses it. The channel executes commands in order, so the new frame's words land after the
+abandoned ones.
+
+Each channel has a command arbiter, which registers one command at a time and alternates between
+the write queue and the reader when both wait.
+
+Read path
+~~~~~~~~~
+
+The reader holds at most two slots. One is the head, which it is unpacking, and the other is read
+ahead. It picks a new slot once all four channels have issued all reads of the newest slot it holds.
+Each channel then reads that slot in half rows of 256 words (the last one shorter for short frames).
+A read is issued only while at most 256 words of that channel are requested and not yet taken, so at
+most 512 words are outstanding and the channel's read FIFO cannot overrun.
+
+The unpacker takes the five words of group G from channel G mod 4 and sends the group as four core
+groups, pixel j of core group m being column 4m + j. The first core group of a frame carries
+``sof`` and the frame header, the last carries ``eof``, and ``flush`` is set with ``eof`` when the
+reader holds no second slot at that moment. The unpacker gives four core groups in five clocks,
+about twice the rate at which the core takes them.
+
+Frame header
+~~~~~~~~~~~~
+
+The header (``frame_hdr_t``) travels beside the pixels to the profile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Content
+   * - ``seq``
+     - count of frame starts seen by the writer since the mem reset, taken at this frame's start
+   * - ``gaps``
+     - count of link losses since the mem reset, taken at the frame's end
+   * - ``mode``
+     - mode in which the reader played the slot (live or replay)
+   * - ``slot``
+     - slot number
+   * - ``flags[0]``
+     - a link loss happened since the previous committed frame
+   * - ``flags[1]``
+     - a frame was dropped or abandoned since the previous committed frame
+
+Modes
+~~~~~
+
+The mode comes from ``MEM_MODE``. The writer samples it at each frame start, and the reader when it
+holds no read-ahead slot and has issued all reads of its head, so a change takes effect at a frame
+boundary on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Writer
+     - Reader
+   * - Idle
+     - drops frames
+     - picks nothing
+   * - Live
+     - stores every fourth frame into a ring of four slots
+     - plays committed ring slots in commit order, one at a time
+   * - Capture
+     - stores consecutive frames into slots 0 to N-1 (N from ``MEM_CAPTURE_COUNT``, 1 to 409)
+     - picks nothing
+   * - Replay
+     - drops frames
+     - plays the captured slots 0 to captured-1 in order, from slot 0 again if ``replay_loop`` is
+       set
+
+Ring rules
+~~~~~~~~~~
+
+These rules hold in all modes and are the ones the ring model checks.
+
+#. A slot commits only after all four channels have acknowledged its last write. The reader picks
+   committed slots only, so a partial frame cannot reach the core.
+#. The writer never opens a slot the reader holds (head or read ahead), a live slot queued for the
+   reader, or the slot waiting for its commit (design review R2).
+#. A change into capture starts the capture only at a frame start at which the reader holds nothing
+   and no commit is pending. Frames before that are dropped, so the captured frames stay
+   consecutive (R2). Starting a capture discards the old capture and all queued live slots.
+#. A capture is held while ``capture_keep`` is set and at least one frame is captured, and live
+   mode does not write into a held capture (R10). With up to 405 captured frames the live ring takes
+   the four slots after the capture. With more, live drops each frame and sets ``live_wait`` until
+   ``capture_keep`` is cleared. Once the capture is released, the ring moves to slot 0, and the
+   capture is given up as a whole when live writes into it.
+#. Live takes a frame when the count of live frame starts is a multiple of four. The count restarts
+   on entering live, while the link is down and after an abandoned frame, so the first whole frame
+   after the link returns is always stored.
+#. A live frame is dropped and counted in ``MEM_FRAMES_DROPPED`` when its slot is not free or the
+   ring already holds four frames, counting the one waiting to commit.
+#. While a capture frame waits for its commit, live stores nothing.
+#. On entering live, committed live slots of an earlier live period that the reader does not hold
+   are dropped, so live does not play an old frame first.
+#. ``flush`` is clear on an ``eof`` only when the reader already holds the next slot. The reader
+   gives up a held slot only on a reset of the core FIFO, so the core is not left waiting for a frame
+   start that does not come.
+
+For example, take a looping replay of three slots and a change to capture. The reader holds slot 0
+for 1,192 us while the writer would fill it within 385 us. By rule 3 the capture waits for the
+reader to finish its slot and starts at the next frame start after that. As a second example,
+capture 409 frames with ``capture_keep`` set and change to live. Live sets ``live_wait`` and stores
+nothing, and a later replay still plays the 409 captured frames.
+
+Groups that arrive from the sensor FIFO while ``link_up`` is low are dropped, and no slot is
+opened or picked until all four channels report ``ready``. ``MEM_CAPTURE_COUNT`` values of 0 and
+above 409 are taken as 1 and 409. ``MEM_FRAMES_DROPPED`` counts live frames not stored, abandoned
+frames and frames aborted toward the core, and ``MEM_STATE`` shows the held capture, its length, the
+channels' ``ready`` bits and the mode that the writer last sampled.
+
+The ring model
+~~~~~~~~~~~~~~
+
+We checked the ring in Murphi (``make model``) before the bridge RTL was written. The model has
+two channels, three slots, a live ring of two that takes every second frame, link loss, all four
+modes with looping replay, ``capture_keep`` toggled at any time, and a reset of the mem or core
+domain alone. It checks ownership, data (the reader takes only committed slots, and each word it
+reads was written by the frame that owns the slot), order, that a pending core tail always has a
+frame behind it, write and read accounting, and that the bridge settles once its environment stops.
+
+Two counterexamples changed the design. In the first, a capture frame was still waiting for its
+commit when live, with the capture released, wrote slot 0 and gave up the capture, so the pending
+frame then committed past the end of the capture. Rule 7 fixes it. In the second, clearing
+``capture_keep`` moved the live ring to slot 0 while frames still waited at its old place, and one
+more live frame overran the ring. The occupancy check of rule 6 fixes it.
+
+The model also settled the flush bit. The reader picks its next slot before the head's ``eof``
+leaves and then always plays it, so a change from looping replay to idle just after a frame's last
+group still sends the held frame, and its ``eof`` carries ``flush``. No separate flush token is
+needed. A mem reset just after one row of the next frame cuts that frame off at the core, which
+then flushes the tail of the previous frame on ``in_reset``.
+
+To finish within five minutes the model runs in five configurations, so link loss, core reset and
+mem reset are each checked alone and not together. Replay is left out of the link-loss run, the
+reset runs start from a held capture and leave out capture mode, and the live-waits run leaves out
+idle and link loss. Frames are abstracted to one write and one read command a channel, the core
+FIFO is folded into the core, and header contents and pixel data are not modelled. All five
+configurations finish without an error, 530 s for the five in sequence, and the frame ring model
+record has their state counts. The commit pipeline (the four queues closing a slot, the pending
+commit and the writer's check of it) has no cycle model and is covered by the unit testbench only,
+whose assertions check that a capture commits in slot order and that no write command reaches a
+slot the reader holds.
+
+Line-extraction core
+--------------------
+
+The core smooths and differentiates each frame with seven-tap Gaussian-derivative kernels, finds
+the ridge normal of each pixel from its Hessian, keeps the pixels through which a bright line
+passes, and solves the subpixel row of the line in each column. The positions of a column are then
+ranked against the first-ranked position of the previous profile.
+
+Lane j of the front takes pixel 4m+j of core group m. The front accepts a group on each clock,
+across row and frame ends. Output row r of a frame is computed while input row r+3 enters, so the
+last three rows of a frame ride on the first rows of the next frame. When the ``eof`` group carries
+``flush``, the front inserts the missing steps itself and takes no input while it does. A frame
+that arrives during a flush waits in the FIFO. The frame header travels beside the pixels, so a
+frame takes 65,536 core clocks at full size and replay runs at 839.2 frames/s.
+
+A frame that is cut off, by ``in_reset`` or by a frame start before its ``eof``, is dropped and
+counted in ``CORE_FRAMES_ABORTED``. The front still completes the
+remaining rows of the previous frame with a flush, so a whole frame is not lost with its successor.
+
+The peak lanes keep the four strongest candidates of each column in two list banks that alternate
+by frame, and the solver reads the finished bank while the lanes fill the other. The solver runs on
+the divide-by-two clock and spends one divided clock on each of the four list slots of a column,
+which is 8 core clocks a column.
+
+Each step below is exact integer arithmetic. The NumPy model (``model/kinabalu_model/fixed.py``)
+and the RTL must give identical bits, and the test vectors in ``tests/cases`` are made by the model.
+
+Notation
+~~~~~~~~
+
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity. Rounding is half up,
+``round(x, s) = (x + 2^(s-1)) >>> s``. ``sat_N`` clamps to the signed N-bit range and ``satu_N`` to
+``[0, 2^N - 1]``. Products and sums are exact before the stated rounding. Columns are the x axis
+and rows the y axis, with rows increasing downward.
+
+Number formats
+~~~~~~~~~~~~~~
+
+======================  ======  ===========  =========================================
+Quantity                Type    LSB          Notes
+======================  ======  ===========  =========================================
+pixel                   u10     1
+kernel tap              s18     2^-16        programmable, ``core_cfg_t``
+v0, v1, v2              s16     2^-4         vertical pass
+rx, ry, rxx, rxy, ryy   s18     2^-4         horizontal pass
+CORDIC x, y, px, py     s24                  ``CORDIC_WIDTH``, no wrap for legal inputs
+angle z, a              u16     2^-16 turn   arithmetic modulo 2^16
+lam (r_nn)              s18     2^-4         eigenvalue of larger magnitude
+ny (n_y)                s17     2^-15        row component of the unit normal
+rn (r_n)                s18     2^-4         gradient along the normal
+strength                u16     2^-4         ``satu_16(-lam)``
+pn                      s18     2^-4         ``r_nn n_y``
+position                s16     2^-8 row     0 is the centre of row 0, 0x8000 is empty
+thresh                  u16     2^-4         candidate needs ``lam <= -thresh``
+nymin                   u16     2^-15        candidate needs ``|ny| >= nymin``
+rank_weight             u8      2^-4         score lost per row of distance
+======================  ======  ===========  =========================================
+
+Kernels
+~~~~~~~
+
+One programmable set of kernels serves both passes. G0 is the smoothing kernel, G1 the first
+derivative and G2 the second derivative. Only one side of each kernel is stored, because G0 and G2
+are symmetric and G1 is antisymmetric. The centre tap of G2 is ``-2 (G2[1] + G2[2] + G2[3])``, so G2
+has zero sum and a flat background gives no curvature. That centre tap is implied and not stored.
+
+The kernels are normalized so that G0 sums to one, G1 gives 1 on a unit ramp
+(``2 sum k G1[k] = 1``) and G2 gives 1 on ``k^2 / 2`` (``sum k^2 G2[k] = 1``). The reset values are
+the sampled Gaussian and its derivatives for sigma 1.0, rounded to 2^-16, with G0[0] and G1[1]
+adjusted so that the first two sums are exact. ``fixed.quantized_kernels(sigma)`` gives the taps
+for another sigma.
+
+=====  ======  ======  ========
+Tap    G0      G1      G2
+=====  ======  ======  ========
+0      26152           (-26760)
+1      15862   15927   0
+2      3539    7108    10977
+3      291     875     2403
+=====  ======  ======  ========
+
+G2[1] is zero because the second derivative of a Gaussian crosses zero at one sigma.
+
+Borders replicate. A row index outside the frame is clamped to ``[0, ROWS-1]`` and a column index to
+``[0, COLS-1]``. A frame does not borrow rows from its neighbours, even when frames follow each
+other without a flush.
+
+Derivative passes
+~~~~~~~~~~~~~~~~~
+
+The vertical pass works on each column, with ``p_d`` the pixel ``d`` rows below the output row:
+
+.. code-block:: text
+
+   s0 = G0[0] p_0 + sum_k G0[k] (p_-k + p_+k)
+   s1 = sum_k G1[k] (p_+k - p_-k)
+   s2 = sum_k G2[k] (p_-k + p_+k - 2 p_0)
+   v0, v1, v2 = sat_16(round(s, 12))
+
+The horizontal pass works on each row, with ``vN_d`` the vertical result ``d`` columns to the right:
+
+.. code-block:: text
+
+   rx  = sat_18(round(sum_k G1[k] (v0_+k - v0_-k), 16))
+   ry  = sat_18(round(G0[0] v1_0 + sum_k G0[k] (v1_-k + v1_+k), 16))
+   rxx = sat_18(round(sum_k G2[k] (v0_-k + v0_+k - 2 v0_0), 16))
+   rxy = sat_18(round(sum_k G1[k] (v1_+k - v1_-k), 16))
+   ryy = sat_18(round(G0[0] v2_0 + sum_k G0[k] (v2_-k + v2_+k), 16))
+
+All sums run over k = 1..3. Note that ry is the vertical derivative smoothed horizontally. The
+multiplier operands fit the MULT18X18D, because a pre-sum of two s16 values is s17, the second
+difference is s18 and the taps are s18. Symmetry leaves 10 vertical and 17 horizontal products, 27
+a pixel and 108 for the four lanes. With 10-bit pixels and the reset kernels none of the
+saturations is reached (the largest ``|v0|`` is 16,368 and the largest ``|rxx|`` about 13,400), but
+they stay in the definition for other kernels.
+
+Eigen lane
+~~~~~~~~~~
+
+The Hessian ``[[rxx, rxy], [rxy, ryy]]`` has eigenvalues ``(S +- R) / 2`` with ``S = rxx + ryy`` and
+``R = sqrt(X^2 + Y^2)``, ``X = rxx - ryy``, ``Y = 2 rxy``. The angle of ``(X, Y)`` is twice the
+angle of the eigenvector of ``(S + R) / 2``. The lane finds it with a 12-step vectoring CORDIC,
+picks the eigenvalue of larger magnitude, and turns the gradient onto its eigenvector with a 12-step
+rotation CORDIC.
+
+Vectoring starts from ``x = X <<< 2``, ``y = Y <<< 2``, ``z = 0``. When ``x < 0`` the vector is
+first turned by 90 degrees, to ``(y, -x, 0x4000)`` if ``y >= 0`` and to ``(-y, x, 0xC000)``
+otherwise. Each step ``i = 0..11`` then does
+
+.. code-block:: text
+
+   if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+   else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+with both new values taken from the old ``x`` and ``y``. The step angles, in units of 2^-16 turn,
+are
+
+.. code-block:: text
+
+   A = 8192 4836 2555 1297 651 326 163 81 41 20 10 5
+
+After the steps ``x`` holds ``R`` times the CORDIC gain (1.6468) at LSB 2^-6. The lane forms
+
+.. code-block:: text
+
+   R2    = (x * 39797) >>> 16                 39797 = 2^16 / gain (CORDIC_KINV)
+   sgn   = +1 if S >= 0 else -1
+   lam   = sat_18(((S <<< 2) + sgn R2) >>> 3)
+   theta = ((z >> 1) + (sgn < 0 ? 0x4000 : 0)) mod 2^16
+
+``z >> 1`` is a logical shift of the 16-bit angle, so ``theta`` is the eigenvector angle in ``[0,
+180)`` degrees, turned by 90 degrees when the negative eigenvalue is the larger one. It is folded
+into ``t`` in ``[-16384, 16384]`` (plus or minus 90 degrees) by taking it as signed and adding or
+subtracting 32768 (180 degrees) when it falls outside.
+
+The rotation starts from ``a = t``, ``(cx, cy) = (19898, 0)`` and ``(px, py) = (rx <<< 2, ry <<<
+2)``. 19898 is 2^15 divided by the gain (``CORDIC_UNIT``), so the unit vector comes out at LSB
+2^-15. Each step, with ``d = +1`` if ``a >= 0`` and ``-1`` otherwise, does
+
+.. code-block:: text
+
+   cx, cy = cx - d (cy >>> i), cy + d (cx >>> i)
+   px, py = px + d (py >>> i), py - d (px >>> i)
+   a      = a - d A[i]
+
+so ``(cx, cy)`` turns to the normal ``n = (cos t, sin t)`` and ``px`` becomes ``rx n_x + ry n_y``
+times the gain. The outputs are
+
+.. code-block:: text
+
+   ny = sat_17(cy)
+   rn = sat_18((px * 39797) >>> 18)
+
+At 45 degrees ``cy`` reaches 32768, which is why ``ny`` is 17 bits wide.
+
+Candidate test
+~~~~~~~~~~~~~~
+
+Along the normal the ridge lies at ``t = -r_n / r_nn`` from the pixel centre (one Newton step on the
+profile across the line). Moving along the line back to the pixel column shifts the row by
+``t_y = -r_n / (r_nn n_y)``. A pixel is a candidate when all three terms hold:
+
+.. code-block:: text
+
+   lam <= -thresh
+   |ny| >= nymin
+   (|rn| <<< 17) <= 3 |P|        with P = lam * ny (exact)
+
+The first term selects bright lines. The second rejects lines steeper than about 75 degrees
+(``nymin`` 0x2000 is 0.25), where ``t_y`` would grow without bound. The third is ``|4 r_n| <= |3
+r_nn n_y|``, that is ``|t_y| <= 0.75``, tested without a division. A candidate gives a list entry
+(``peak_entry_t``, 59 bits) with ``row``, ``strength = satu_16(-lam)``, ``rn`` and ``pn = sat_18(P
+>>> 15)``.
+
+A window of 0.5 pixel looks natural, because any line crosses some row within half a pixel. It
+fails because one Newton step on a Gaussian overshoots. Take a line whose section has sigma ``w``.
+After the sigma 1 kernels the section has variance ``s^2 = w^2 + 1``, and from a pixel at distance
+``u`` from the line centre the step is
+
+.. code-block:: text
+
+   t = u s^2 / (s^2 - u^2)
+
+For a line half-way between two rows (``u = 0.5``) both rows see
+
+==============  ==========  ==========
+Section sigma   Step        Overshoot
+==============  ==========  ==========
+0 (thin)        0.667       0.167
+0.5             0.625       0.125
+1.0             0.571       0.071
+2.0             0.526       0.026
+==============  ==========  ==========
+
+With a window of 0.5 neither row would take the line, and the column would lose it. The window of
+0.75 holds the worst case (0.667) with margin for noise, and the solver clamps its offset at the
+same 0.75 (192 at LSB 2^-8).
+
+For example, a horizontal line of section sigma 1 at row 60.5 gives ``lam = -3801`` on rows 60 and
+61, with ``t_y = +0.561`` on row 60 and ``-0.561`` on row 61, so both rows are candidates. The
+7-tap kernels make the step a little shorter than the 0.571 of the continuous Gaussian.
+
+The wider window lets one line qualify on two rows, but not on rows two apart, because no point
+lies within 0.75 of both. So the peak lane merges candidates on consecutive rows of a column into
+one entry before it reaches the list and keeps the stronger, the upper row on a tie. In the example
+the two strengths are equal, so row 60 is kept and the column reports 60.559. The error of 0.059
+row is the overshoot of the Newton step and is shared with the float64 reference.
+
+Peak lists
+~~~~~~~~~~
+
+Each column has one pending entry and a list of up to four entries sorted by strength. Both are
+empty at row 0. Rows are taken in order 0..ROWS-1:
+
+=========================  ==========================================================================
+Case                       Action
+=========================  ==========================================================================
+candidate, pending held    the new entry replaces the pending one only if its strength is greater
+no candidate, pending      the pending entry is inserted into the list and cleared
+candidate, none pending    the new entry becomes pending
+after row ROWS-1           a pending entry is inserted and cleared
+=========================  ==========================================================================
+
+An insert places the entry after each entry of greater or equal strength, and a fifth entry, the
+last after the insert, is dropped. Equal strengths therefore keep their row order, and a new entry
+that ties with the fourth is the one dropped. Each column's state is read and written once per row,
+COLS/4 steps apart, so the four-stage update pipeline cannot read an entry that it is still
+writing.
+
+Solver and ranking
+~~~~~~~~~~~~~~~~~~
+
+The entries ``k = 0..n-1`` of a finished list are solved in strength order:
+
+.. code-block:: text
+
+   off = 0 if pn == 0 else trunc_div(-rn * 256, pn)     quotient truncated toward zero
+   off = clamp(off, -192, 192)
+   y   = row * 256 + off
+
+This is ``y = row - r_n / (r_nn n_y)`` in row units. ``y`` runs from -192 to 32,704, so it cannot
+take the empty code 0x8000. A line crossing at row -0.3 is reported near -77 (0xFFB3).
+
+Each entry is then scored against ``yprev``, the rank-0 position of the same column in the previous
+profile:
+
+.. code-block:: text
+
+   score = strength                                                    if yprev is empty
+   score = strength - ((rank_weight * min(|y - yprev|, 65535)) >>> 8)  otherwise
+
+The entries are sorted by score, highest first, and equal scores keep their list order. The profile
+column holds the positions in that order, with 0x8000 for missing ranks, and its rank-0 position
+becomes the new ``yprev`` (0x8000 for an empty column). ``yprev`` is all empty after a core reset. A
+frame that is cut off produces no profile and leaves ``yprev`` unchanged.
+
+The reset ``rank_weight`` of 192 costs 12 units of ``lam`` per row of distance. We chose it on
+synthetic sequences in which reflections reach 1.5 times the brightness of the line. There the true
+line is ranked first in 99.36% of reflection columns, against 90.77% with a weight of 16, at which
+strength alone decides too often. A larger weight makes a line that really moves several rows
+between frames lose more easily to a reflection near its old position. The figures are in the
+accuracy run record, which also gives 0.0032 px RMS between the fixed-point core and the float64
+reference against the 0.05 px target.
+
+When settings take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Setting
+     - Taken
+   * - ``G0_*``, ``G1_*``, ``G2_*``
+     - the front copies the kernels from the register file on each clock, so a write is used two
+       core clocks later, also inside a frame. The frame in progress then mixes old and new taps.
+   * - ``THRESH``, ``NYMIN``
+     - latched when the front outputs the first pixel of a frame (row 0, group 0) and held for the
+       whole frame. That is about three rows after the frame's first group enters the core.
+   * - ``RANK_WEIGHT``
+     - latched when the solver starts a frame's lists and held for the whole profile
+
+Short frames
+~~~~~~~~~~~~
+
+The solver needs 8 x COLS core clocks a frame, and a frame enters in ROWS x COLS/4 clocks, so
+frames of fewer than 32 rows can arrive faster than the solver drains them. A bank is busy from its
+frame's first output pixel until the solver has read it. A frame whose first output pixel finds
+both banks busy is not kept, and its profile is dropped and counted in
+``CORE_PROFILES_DROPPED``. At full size a frame takes 65,536 clocks against 16,384 in the solver.
+
+Profiles and datagrams
+----------------------
+
+A profile has COLS columns of four positions in rank order. Each position is a signed 16-bit value
+with 8 fractional bits, in row units with 0 at the centre of row 0, and 0x8000 marks an empty entry.
+A signed format is needed because a line at row 0 can cross above the pixel centre (down to
+-0.75). At full size a profile is 16 KiB.
+
+The core hands a profile to ``profile_tx`` as one column at most every 8 core clocks, with no
+backpressure. ``profile_tx`` writes it into one half of a dual-clock buffer, publishes it after the
+last column, and sends it as COLS/128 UDP datagrams (16 at full size). Datagram d carries columns
+128d to 128d+127. Its 1,040-byte payload starts with a 16-byte header, followed by the four
+positions of each column in rank order. All fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 20 58
+
+   * - Offset
+     - Bytes
+     - Field
+     - Value
+   * - 0
+     - 2
+     - magic
+     - 0x4B50
+   * - 2
+     - 1
+     - version
+     - 1
+   * - 3
+     - 1
+     - mode
+     - frame header mode (1 live, 3 replay)
+   * - 4
+     - 4
+     - seq
+     - frame header ``seq``
+   * - 8
+     - 2
+     - gaps
+     - frame header ``gaps``
+   * - 10
+     - 1
+     - flags
+     - frame header ``flags``
+   * - 11
+     - 1
+     - index
+     - d
+   * - 12
+     - 2
+     - first_column
+     - 128d
+   * - 14
+     - 2
+     - column_count
+     - 128
+
+The Ethernet, IPv4 and UDP framing, the addresses and the drop counters are in the External
+interface, Profile datagrams, and the register map is in its section Register map. The transmitter
+sends only at gigabit full duplex, as reported in-band by the PHY, and otherwise drops and counts
+whole profiles.
+
+Generic cells
+-------------
+
+The core is built on the single-clock SRAM, the clock gate and the divider. The FIFOs and the
+profile buffer use the dual-clock SRAM, and the shell uses the same SRAM cells as the core, so all
+memories go through the same two wrappers. Each cell has an ASIC behavioural model in
+``rtl/cells/asic`` and an FPGA wrapper with the same module name and ports in ``rtl/cells/fpga``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cell
+     - Contract
+   * - ``gen_sram_1r1w #(WIDTH, DEPTH)``
+     - ``rd_data`` is valid the clock after ``rd_en`` and holds until the next ``rd_en``. A read and
+       a write of one address in one clock are not allowed. The ASIC model reports them and returns
+       X. Contents are undefined after power-up.
+   * - ``gen_sram_dc #(WIDTH, DEPTH)``
+     - the same rules with separate ``wr_clk`` and ``rd_clk`` and a read latency of one ``rd_clk``.
+       A word is read only after its write has been seen through the pointer crossing of its user.
+   * - ``gen_clock_gate``
+     - ``enable`` and ``test_enable`` are sampled for the next rising edge of ``clk`` and must come
+       from flops on ``clk``. Registers behind the gate are written as
+       ``always_ff @(posedge gated_clk) if (gated_en)``. ``test_enable`` forces the clock on.
+   * - ``gen_clock_div2``
+     - ``div_clk`` gives every second edge of ``clk``. Registers are written as
+       ``always_ff @(posedge div_clk) if (div_en)``. The first active edge after reset release is
+       the second ``clk`` edge in both flows.
+
+The ASIC clock gate latches ``enable | test_enable`` while ``clk`` is low and drives ``gated_clk =
+clk & latch`` with ``gated_en`` tied high. The FPGA wrapper passes ``clk`` through and drives
+``gated_en = enable | test_enable``. The ASIC divider gates ``clk`` with a latched phase flop and
+ties ``div_en`` high, and the FPGA wrapper passes ``clk`` with ``div_en`` high on every second
+cycle. In both flows a register therefore loads on the same ``clk`` edges, so a design that keeps
+the contract gives the same profile stream bit for bit.
+
+Three points keep it that way in the core:
+
+* Nothing samples ``gated_clk`` or ``div_clk`` as data. State that must change without a step, such
+  as the valid bits that drop a cut-off frame in the front, runs on the free clock.
+* Solver results cross to ``core_clk`` through a toggle and a one-clock ``prof_valid``. In the ASIC
+  the divided edges are a subset of the ``core_clk`` edges, so this is a synchronous path. In the
+  FPGA, where ``div_clk`` is ``core_clk``, all solver paths are timed as one cycle and no multicycle
+  path is assumed.
+* No memory user relies on read-during-write data, which the block RAM and the ASIC model give
+  differently. The front skips a line-buffer write that would meet a read of the same address after
+  a restart, the solver writes a column's ``yprev`` about three columns after reading it, the peak
+  lists are read and written a row apart, and the FIFOs read only words whose write pointer has
+  crossed.
+
+The core reference cases run with either cell set (``CELLS=asic``, the default there, or
+``CELLS=fpga``), and the top-level testbench runs the FPGA wrappers by default and the ASIC models
+with ``CELLS=asic``. Each run compares the profiles with the model bit for bit.
+
+Rates and buffers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 28 16
+
+   * - Path
+     - Need
+     - Capacity
+     - Headroom
+   * - Sensor link, raw
+     - 2,048 x 128 x 10 bit x 2,600/s = 6.82 Gb/s
+     - 16 x 480 Mb/s = 7.68 Gb/s
+     - 12.7%
+   * - Sensor link, data slots
+     - 6.82 Gb/s
+     - 7.68 Gb/s x 128/144 = 6.83 Gb/s
+     - 0.16%
+   * - Capture writes
+     - 327,680 B x 2,600/s = 852 MB/s
+     -
+     -
+   * - Replay reads
+     - 327,680 B x 839.2/s = 275 MB/s
+     -
+     -
+   * - SDRAM, four channels
+     - 852 + 275 = 1,127 MB/s
+     - 4 x 533 = 2,133 MB/s raw, 1,493 MB/s at 70%
+     - 32% at 70%
+   * - SDRAM, one channel
+     - 282 MB/s
+     - 533 MB/s raw, 373 MB/s at 70%
+     - 32% at 70%
+   * - Core
+     - 262,144 pixels at 4 a clock = 65,536 clocks a frame
+     - 55 MHz gives 839.2 frames/s
+     - 18 clocks a frame at 839 frames/s
+   * - Solver
+     - 2,048 columns x 8 clocks = 16,384 clocks a frame
+     - 65,536 clocks a frame
+     - factor 4
+   * - Profile output
+     - 16 datagrams x 1,106 byte times = 141.6 us a profile
+     - 1,192 us between profiles
+     - factor 8.4
+
+A frame stored packed is 2,048 x 128 x 10 / 8 = 327,680 bytes. The sum of 1,127 MB/s is the live
+case, in which the writer fills a slot at the full link rate while the reader plays the previous
+frame. Capture only writes and replay only reads. In the channel's pattern test, three row writes
+to one row read keep the data bus busy on 96.5% of the clocks, which is 515 MB/s a channel, so the
+70% figure is conservative. The slack of 18 clocks a frame in replay is why we allow no bubble in
+the core input there (design review R5). A datagram takes 1,106 byte times
+because the 1,040-byte payload carries 46 bytes of Ethernet, IPv4 and UDP framing, an 8-byte
+preamble and a 12-byte gap.
+
+A channel holds 409 frames, 157 ms at 2,600 frames/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Buffer
+     - Size
+     - Sizing
+   * - Sensor-to-mem FIFO
+     - 64 groups of 164 bits
+     - 1.33 us of the link at 48 Mgroups/s. It covers the few clocks the writer spends on the start
+       marker of a frame. Behind it each channel can fall 1,536 words (25.6 us of the link) behind
+       before the writer stalls.
+   * - Bridge write queue
+     - 512 words a channel
+     - one SDRAM row, drained into the channel write FIFO
+   * - Channel write FIFO
+     - 1,024 words
+     - two rows, so a row can fill while the previous one is written
+   * - Channel read FIFO
+     - 512 words
+     - the reader keeps at most 512 words a channel outstanding
+   * - Channel read-ahead
+     - 256 to 512 words a channel
+     - 14.9 to 29.8 us at the replay rate, against about 4.5 us that a channel spends on a write row
+       and a refresh
+   * - Mem-to-core FIFO
+     - 512 core groups of 107 bits
+     - 9.3 us of core input on top of the read-ahead. The next slot's reads start before the head's
+       last group leaves, so a frame boundary costs no bubble.
+   * - Line buffers
+     - six rows a lane
+     - the vertical 7-tap pass
+   * - Peak lists
+     - two banks of COLS columns x 4 entries
+     - the solver reads one frame while the lanes fill the next
+   * - Profile buffer
+     - two halves of 2,048 x 64 bits
+     - a profile takes 141.6 us to send and the core delivers one at most every 1,192 us, so a half
+       is free whenever a profile starts
+   * - Host FIFOs
+     - four commands and four responses
+     - the bridge stops reading the USB FIFO while a response waits
+
+The sensor FIFO cannot hold the link back, so its write side ignores ``wr_ready``. A group lost to a
+full FIFO would make the frame's group count wrong, and the writer then abandons the frame instead
+of committing it.
+
+Live latency
+~~~~~~~~~~~~
+
+Live latency runs from the last pixel of a frame on the link to the last bit of its profile on
+RGMII, against the 2 ms limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - ``eof`` group held for the blanking check, 16 slots
+     - 0.3 us
+   * - Sensor FIFO, last part row, ``wack`` and commit (allowance)
+     - 10 us
+   * - Reader start and FIFO fill (allowance)
+     - 5 us
+   * - Core intake, 65,536 clocks
+     - 1,191.6 us
+   * - Flush of the last three rows, 1,536 steps and 41 to empty the front, and the peak lanes
+     - 28.8 us
+   * - Solver, 16,384 clocks and about 20 of pipeline
+     - 298.3 us
+   * - Profile on the wire, 16 datagrams
+     - 141.6 us
+   * - Total
+     - 1,675.6 us
+
+The margin is 324 us. The architecture plan counted 10 us for the last datagram and reached 1,545
+us, but the transmitter starts a profile only when it is complete in the buffer, so all 16 datagrams
+follow the solver.
+
+Link loss
+---------
+
+A sensor head may be swapped at any time. A lost link must cost only the partial frame, and the
+design recovers within 1 ms without a core reset.
+
+The receiver knows two kinds of loss. A lost clock stops the sensor domain, so only the mem domain
+can see it. A decode loss (a word that is not a control code, a code out of sequence, or a failed
+training check) happens with the clock running and is seen by the decoder. On a decode loss the
+decoder sends one abort group if a frame is open, raises ``link_fault`` and drops ``link_ok``. It
+then sends nothing until the sensor domain is reset.
+
+``link_monitor`` runs on ``mem_clk`` and reads ``clk_toggle``, ``link_ok`` and ``link_fault``
+through two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Result
+   * - no ``clk_toggle`` edge for 267 clocks (2 us)
+     - clock lost, ``sensor_hold`` held high
+   * - four edges in a row while lost, each within 2 us
+     - clock back, ``sensor_hold`` released
+   * - ``link_fault`` rises while the clock is alive
+     - ``sensor_hold`` pulsed for 16 clocks (120 ns)
+   * - clock alive, no pulse, ``link_ok`` high and ``link_fault`` low
+     - ``link_up`` high
+   * - ``link_up`` falls
+     - one-clock ``link_loss`` pulse, ``losses`` counts up (wrapping at 16 bits)
+
+``clk_toggle`` toggles every 16 ``sensor_clk`` cycles, so a running clock gives an edge every 133 ns
+and the 2 us limit is 15 missing edges. The fault pulse is edge-triggered, so a fault that stays up
+pulses the reset only once. The top level drives the sensor domain reset and the sensor side of the
+sensor-to-mem FIFO from ``sensor_hold``, asserted at once and released on ``sensor_clk``. After the
+reset the receiver runs the full alignment again whatever the cause, because a swapped head needs
+new taps and word boundaries.
+
+Note that a lost clock leaves no abort group, because the sensor domain has no clock to send it. The
+bridge therefore drops its open frame on ``link_loss`` in both cases. On a decode loss the abort
+group and the FIFO reset race, and the abort group may be flushed before the bridge reads it. Either
+way the open frame does not get its ``eof``. The bridge abandons the slot, counts the loss in
+``gaps``, restarts the live count, and sets ``flags[0]`` in the header of the next committed frame.
+The core goes on with the frames already committed.
+
+Recovery ends when the first complete frame after the link returns is committed. We count from the
+moment the pairs are good again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Head kept running
+     - Head swapped
+   * - Alignment
+     - 75 us
+     - during the training
+   * - First usable frame starts
+     - 459.6 us
+     - 534.6 us
+   * - Its ``eof`` leaves after the blanking check
+     - 843.9 us
+     - 918.9 us
+   * - Commit
+     - 853.9 us
+     - 928.9 us
+
+With the clock running, the alignment takes at most 75 us and the next frame starts within 384.6 us.
+After a head swap the new head trains for 150 us. The delay search finishes during the training, but
+the slot search waits for the first data row, and the frame of that row cannot be used because its
+``sof`` group was sent before the receiver was aligned. A head that trains for longer adds the
+difference, which is why the assumed start-up window ends at 215 us (994 us at commit). Both cases
+meet 1 ms. The architecture plan's 885 us assumed that the aligner keeps its taps across a loss and
+spends 105 us. The receiver searches afresh after each loss instead, which covers a swapped head and
+fits the budget.
+
+Reset of one domain alone
+-------------------------
+
+Each domain has a separate reset, asserted asynchronously and released on the domain's clock. The
+causes are listed in the clock and reset plan. All crossings have a two-sided reset, so a reset on
+either side empties it, and neither side transfers until both sides have left reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 32 26
+
+   * - Domain
+     - Lost
+     - Seen by the other domains
+     - Traffic resumes
+   * - sensor
+     - the alignment, the frame being received and the sensor-to-mem FIFO. The DELAYF taps keep
+       their values until the next search loads them, and the statistics are kept.
+     - ``link_up`` falls and the bridge treats it as a link loss (see Link loss). ``CFG_STATUS[1]``
+       reads 0 until the sensor copy of the configuration is back.
+     - at the first frame start after a new alignment (16 us at least, 75 us at most with frames
+       running)
+   * - mem
+     - the ring, the capture and the SDRAM contents (refresh stops for the 200 us power-up wait),
+       the mode and the counters. Frame sequence numbers restart at 0.
+     - the core sees ``in_reset``, drops the frame it is receiving and flushes the last whole frame,
+       whose profile still leaves. The link and clock monitors run on ``mem_clk``, so the sensor
+       domain is held in reset until four clock edges arrive and then realigns, and the host and PHY
+       receive domains are held in reset until their first toggle edge (under 1 us), which loses a
+       host command in progress.
+     - once the channels report ``ready`` 200 us after the reset, at the next frame start. The mode
+       applies when the register file has sent the configuration again.
+   * - core
+     - all registers (all settings return to their reset values, ``MEM_MODE`` to idle), the frames in
+       the core, both list banks, ``yprev``, the profile buffer, host commands and responses in
+       flight (no response), and the trace record
+     - the reader drops its head if it was started (counted as aborted), discards read words in
+       flight and gives back its other slot. It picks again after the reset, in live from the oldest
+       queued slot and in replay from the first slot not yet started. A datagram on the wire ends
+       with a byte carrying TX_ER and its profile is counted in ``ETH_PROFILES_DROPPED``. The mem,
+       sensor and eth domains receive the reset copies, so the bridge returns to idle.
+     - the core takes the next frame start once both sides of its FIFO have left reset. Live or
+       replay resumes when the host sets ``MEM_MODE`` again. The first profile after the reset is
+       ranked on strength alone.
+   * - eth
+     - the frame on the wire, which stops without a valid FCS, the profiles in the buffer, the eth
+       counters and the IP identification
+     - a profile whose first column arrives while the buffer is in reset is dropped and counted in
+       ``PROFILE_BUFFER_DROPPED``. ``CFG_STATUS[2]`` reads 0 until the eth copy is back.
+     - with the first profile that starts after both sides of the buffer have left reset
+   * - eth_rx
+     - the link status, which reads down
+     - profiles that would start are dropped whole and counted in ``ETH_PROFILES_DROPPED``. A
+       datagram already on the wire completes and the rest of its profile is dropped.
+     - with the first profile that starts after eight ``eth_rxc`` cycles have reported gigabit full
+       duplex
+   * - host
+     - a partial command, commands and responses in the bridge, and ``HOST_ERRORS``
+     - the core side of the request and response FIFOs is held in reset with it. The registers keep
+       their values.
+     - the next command after the reset ends
+
+No port accepts a transfer while the logic behind it is in reset (design review R1, R7 and R8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - Held off by
+   * - async FIFOs (sensor to mem, mem to core, host pair)
+     - ``wr_ready`` and ``rd_valid`` are low while either side is in reset or clearing
+   * - core input
+     - ``in_ready`` is low during reset, in the first clock after it and while ``in_reset`` is high
+   * - bridge input
+     - the read side of the sensor FIFO is held in reset with ``sensor_hold``, and groups that arrive
+       while ``link_up`` is low are dropped
+   * - SDRAM ports
+     - ``cmd_ready`` and ``wdata_ready`` stay low until ``ready``, and the bridge opens and picks no
+       slot before all four channels are ready
+   * - profile buffer
+     - the core side refuses a profile start while the buffer is in reset, and the eth side sees no
+       published profile
+   * - configuration and status
+     - a copy for a domain in reset stays pending and is delivered after the reset. The domain runs
+       on its reset values meanwhile, and ``CFG_STATUS`` shows it.
+   * - USB FIFO
+     - nothing is read while the core or host domain is in reset
+   * - RGMII transmit
+     - no frame starts while the link is not good
+
+Verification
+------------
+
+Core
+~~~~
+
+The model writes each case into ``tests/cases/core_<name>``, and ``tb/core_ref/run.sh <case>`` runs
+the ``hessian_front`` and ``line_core`` testbenches on it, plain, with stalls, and with stalls and
+cut-off frames. Each hex file starts with a comment line that marks it as generated. The frames of a
+case are processed in order from a core reset, so later profiles depend on the ``yprev`` left by
+earlier ones.
+
+=================  =========================================================================
+File               Content
+=================  =========================================================================
+case.txt           generator command, rows, cols, frame count, configuration
+cfg.hex            ``core_cfg_t`` as one packed hex word
+frame_<n>.hex      pixels in raster order, one 3-digit word a line
+hessian_<n>.hex    ``rn lam ny`` per pixel in raster order (18, 18 and 17-bit two's complement)
+lists_<n>.hex      per column, the count and then four entries ``row strength rn pn`` (unused 0)
+profile_<n>.hex    per column, ranks 0 to 3 as four s16 words, rank 0 leftmost
+=================  =========================================================================
+
+Sensor receiver
+~~~~~~~~~~~~~~~
+
+The unit testbenches drive the pads with serial bits, from a built-in source or from the shared
+sensor-head model. Each lane has a separate skew of up to 7.5 ns (3.6 bit periods), and the skews
+change on a head swap. Pixel values are a function of frame, row, slot and lane, and lane 0 of the
+first group carries the frame number, so the checker knows each expected pixel. A pixel error is
+only reported against a frame that ends with ``eof``, because a lost lane is caught at the next
+blanking. The testbench brings a DELAYF model that queues its events, because an always block
+with an intra-assignment delay loses any pulse shorter than the delay under Verilator. The lane
+skews are modelled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - Checks
+   * - ``sensor_rx`` (ROWS 8)
+     - bring-up, two clean frames, a bad control word in mid-frame, a data pair lost for 20 us in
+       mid-frame, a pair lost in the blanking after the last row (1,023 groups then one abort, no
+       ``eof``), a head swap with the clock running, and a head swap after 30 us without clock
+   * - ``sensor_rx_live_loss`` (ROWS 128)
+     - bad control word in row 64 with frames running, first complete frame within 990 us
+   * - ``sensor_rx_head_swap`` (ROWS 128)
+     - clock gone for 30 us in row 64, new skews, 150 us of training, first complete frame within
+       990 us of the clock's return
+   * - ``sensor_rx_head`` (ROWS 8)
+     - the shared sensor-head model with 120 ppm drift and skews of 1 to 5 ns: a corrupted frame
+       word, a data lane open for 20 us, and a head swap with 30 us without clock and 150 us of
+       training, each followed by a complete frame within 990 us
+   * - ``link_monitor``
+     - hold until the clock runs, a 1.9 us toggle period is not a loss, loss declared 2 us after the
+       last edge, one loss per event, the fault pulse length, a held fault pulses once
+
+Frame ring
+~~~~~~~~~~
+
+Each counterexample of the ring model and each ring case of the design review is a scenario of the
+bridge unit testbench (``tb/bridge/run.sh``, scenario names below). The frame ring model record
+lists the matching top-level tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Scenario
+     - Case
+   * - ``capture_commit_live``
+     - first counterexample, capture with ``capture_keep`` clear and live while the last capture
+       frame commits
+   * - ``ring_relocation``
+     - second counterexample, a capture of one held, the core stalled until four live frames wait,
+       then ``capture_keep`` cleared
+   * - ``replay_to_idle``
+     - looping replay changed to idle just after a frame's last group, the held frame follows with
+       ``flush``
+   * - ``replay_to_capture``
+     - looping replay of two, then a capture of three, consecutive and with no held slot written
+       (R2)
+   * - ``capture_live_replay``
+     - capture, live and replay in that order, and replay plays the capture (R10)
+   * - ``live_recovery``
+     - link loss in each of the four live frame positions, the first whole frame after it is stored
+   * - ``core_reset``, ``mem_reset``
+     - a reset of one domain in mid-traffic
+
+What is not yet run
+~~~~~~~~~~~~~~~~~~~
+
+The commit pipeline of the bridge has no cycle model, as noted under The ring model. The
+full-length runs that show the replay rate (65,536 core clocks a frame over eight or more frames),
+the live latency and the link-loss recovery at ROWS 128 through the whole design are not yet run.
+The top-level testbench checks the live latency against 2 ms with short frames only, so the latency
+budget above is derived and not measured.
