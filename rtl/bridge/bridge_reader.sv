@@ -77,24 +77,35 @@ module bridge_reader
 
   // read issue, per channel on the newest frame
   logic [3:0][CHUNK_BITS-1:0] chunk;
+  logic [3:0]                 chunk_last, chunk_end;
+  logic [3:0][13:0]           read_row;
+  logic [3:0]                 issue, issue_ok;
   logic [3:0][9:0]            outstanding;
   logic [3:0][9:0]            discard;
-  logic                       newest;
+  logic [3:0]                 discard_none;
   logic                       all_issued;
-  logic [13:0]                newest_row;
+  logic [13:0]                pick_row;
 
-  assign newest     = frame_valid[1];
-  assign newest_row = {frame_slot[newest], 5'd0} + {2'd0, frame_slot[newest], 3'd0};
+  assign pick_row   = {pick_slot, 5'd0} + {2'd0, pick_slot, 3'd0};
+  assign all_issued = &chunk_end;
+
+  // A read command is offered from a flop, one clock after its conditions hold, and not in
+  // the clock after it was taken. The credit check only gets safer in that clock.
+  logic [3:0][9:0] discard_next;
 
   always_comb begin
-    all_issued = 1'b1;
+    for (int c = 0; c < 4; c++)
+      discard_next[c] = aborting ? discard[c] + outstanding[c]
+                                 : discard[c] - {9'd0, rdata_valid[c] && !discard_none[c]};
+  end
+
+  always_comb begin
     for (int c = 0; c < 4; c++) begin
-      if (chunk[c] != CHUNK_BITS'(CHUNKS))
-        all_issued = 1'b0;
-      cmd_valid[c] = frame_valid[0] && chunk[c] != CHUNK_BITS'(CHUNKS)
-                     && outstanding[c] <= 10'(512 - CHUNK) && discard[c] == 10'd0 && !aborting;
-      cmd_addr[c]  = {newest_row + 14'(chunk[c] >> 1), chunk[c][0], 8'd0};
-      cmd_len[c]   = (chunk[c] == CHUNK_BITS'(CHUNKS - 1)) ? 10'(LAST_CHUNK) : 10'(CHUNK);
+      issue_ok[c]  = frame_valid[0] && !chunk_end[c] && outstanding[c] <= 10'(512 - CHUNK)
+                     && discard_none[c] && !(issue[c] && cmd_taken[c]);
+      cmd_valid[c] = issue[c] && !aborting;
+      cmd_addr[c]  = {read_row[c], chunk[c][0], 8'd0};
+      cmd_len[c]   = chunk_last[c] ? 10'(LAST_CHUNK) : 10'(CHUNK);
     end
   end
 
@@ -113,18 +124,16 @@ module bridge_reader
   logic [159:0]          packed_pixels;
   logic                  packed_first, packed_last;
   logic [1:0]            packed_part;
-  logic                  packed_full;
   logic                  out_load;
 
   assign assemble_channel = assemble_group[1:0];
-  assign packed_full      = packed_valid && !(out_load && packed_part == 2'd3);
   assign take_word        = frame_valid[0] && !assemble_done && !aborting && !out_in_reset
-                            && discard[assemble_channel] == 10'd0 && rdata_valid[assemble_channel]
-                            && !(assemble_word == 3'd4 && packed_full);
+                            && discard_none[assemble_channel] && rdata_valid[assemble_channel]
+                            && !(assemble_word == 3'd4 && packed_valid);
 
   always_comb begin
     for (int c = 0; c < 4; c++)
-      rdata_ready[c] = (discard[c] != 10'd0) || (take_word && assemble_channel == 2'(c));
+      rdata_ready[c] = (!discard_none[c] && !aborting) || (take_word && assemble_channel == 2'(c));
   end
 
   // output register
@@ -152,15 +161,29 @@ module bridge_reader
   assign release_head = head_done;
   assign release_mode = frame_mode[0];
 
-  // abort on the first clock the core FIFO reports reset
-  logic reset_seen;
-  assign aborting = out_in_reset && !reset_seen;
+  // abort on the second clock the core FIFO reports reset, from a flop. The first clock only
+  // holds off the output, the unpacker and the pick.
+  logic reset_q;
   assign abort = aborting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q  <= 1'b0;
+      aborting <= 1'b0;
+    end else begin
+      reset_q  <= out_in_reset;
+      aborting <= out_in_reset && !reset_q;
+    end
+  end
   assign abort_started = aborting && frame_valid[0] && head_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_seen       <= 1'b0;
+      issue            <= '0;
+      chunk_last       <= {4{CHUNKS == 1}};
+      chunk_end        <= '0;
+      read_row         <= '0;
+      discard_none     <= '1;
       frame_valid      <= '0;
       frame_slot       <= '0;
       frame_mode       <= '0;
@@ -182,15 +205,20 @@ module bridge_reader
       packed_part      <= '0;
       frames_aborted   <= '0;
     end else begin
-      reset_seen <= out_in_reset;
       meta_load  <= pick;
+      issue      <= issue_ok & {4{!aborting}};
+      for (int c = 0; c < 4; c++) begin
+        discard[c]      <= discard_next[c];
+        discard_none[c] <= discard_next[c] == 10'd0;
+      end
 
       if (aborting) begin
         // every word in flight is dropped, the held slots go back to the ring
         for (int c = 0; c < 4; c++) begin
-          discard[c]     <= discard[c] + outstanding[c] - {9'd0, rdata_valid[c] && rdata_ready[c] && discard[c] != 10'd0};
           outstanding[c] <= '0;
           chunk[c]       <= '0;
+          chunk_last[c]  <= CHUNKS == 1;
+          chunk_end[c]   <= 1'b0;
         end
         frame_valid    <= '0;
         head_started   <= 1'b0;
@@ -203,23 +231,30 @@ module bridge_reader
       end else begin
         // credits and discards
         for (int c = 0; c < 4; c++) begin
-          if (discard[c] != 10'd0) begin
-            if (rdata_valid[c])
-              discard[c] <= discard[c] - 10'd1;
+          if (!discard_none[c]) begin
             outstanding[c] <= outstanding[c] + (cmd_valid[c] && cmd_taken[c] ? cmd_len[c] : 10'd0);
           end else begin
             outstanding[c] <= outstanding[c] + (cmd_valid[c] && cmd_taken[c] ? cmd_len[c] : 10'd0)
                               - {9'd0, rdata_valid[c] && rdata_ready[c]};
           end
-          if (cmd_valid[c] && cmd_taken[c])
-            chunk[c] <= chunk[c] + 1'b1;
+          if (cmd_valid[c] && cmd_taken[c]) begin
+            chunk[c]      <= chunk[c] + 1'b1;
+            chunk_last[c] <= chunk[c] == CHUNK_BITS'(CHUNKS - 2);
+            chunk_end[c]  <= chunk_last[c];
+            if (chunk[c][0])
+              read_row[c] <= read_row[c] + 14'd1;
+          end
         end
 
         // pick and header
         if (pick) begin
           meta_index <= frame_valid[0] && !head_done;
-          for (int c = 0; c < 4; c++)
-            chunk[c] <= '0;
+          for (int c = 0; c < 4; c++) begin
+            chunk[c]      <= '0;
+            chunk_last[c] <= CHUNKS == 1;
+            chunk_end[c]  <= 1'b0;
+            read_row[c]   <= pick_row;
+          end
         end
         // assembly
         if (take_word) begin

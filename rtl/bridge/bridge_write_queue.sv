@@ -84,18 +84,24 @@ module bridge_write_queue (
   logic        head_pending, head_valid, pop;
   logic [33:0] head;
   logic [9:0]  stored;
+  logic        stored_any;
+  logic        space_now, space_on_pop;
 
+  // stored counts the words not yet read from the queue memory, kept apart from level so
+  // that the read enable only sees flops
   assign head_valid = buffered != 2'd0;
   assign head       = buffer_0;
-  assign stored     = level - {8'd0, buffered} - {9'd0, head_pending};
-  assign mem_rd     = stored != 10'd0
-                      && ({1'b0, buffered} + {2'd0, head_pending} < 3'd2 + {2'd0, pop});
+  assign space_now    = buffered == 2'd0 || (buffered == 2'd1 && !head_pending);
+  assign space_on_pop = (buffered == 2'd1 && head_pending) || (buffered == 2'd2 && !head_pending);
+  assign mem_rd       = stored_any && (space_now || (space_on_pop && pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr       <= '0;
       rd_ptr       <= '0;
       level        <= '0;
+      stored       <= '0;
+      stored_any   <= 1'b0;
       head_pending <= 1'b0;
       buffered     <= '0;
       buffer_0     <= '0;
@@ -105,7 +111,9 @@ module bridge_write_queue (
         wr_ptr <= wr_ptr + 9'd1;
       if (mem_rd)
         rd_ptr <= rd_ptr + 9'd1;
-      level <= level + {9'd0, push} - {9'd0, pop};
+      level      <= level + {9'd0, push} - {9'd0, pop};
+      stored     <= stored + {9'd0, push} - {9'd0, mem_rd};
+      stored_any <= push || (stored != 10'd0 && !(stored == 10'd1 && mem_rd));
       head_pending <= mem_rd;
 
       if (pop)
@@ -123,22 +131,24 @@ module bridge_write_queue (
   // drain
   logic [13:0] row;
   logic [9:0]  row_words;
+  logic        row_empty;
   logic        cmd_pending;
   logic [9:0]  outstanding;
+  logic        wack_seen;
   logic        is_data, is_start, is_end, is_abandon;
+  logic        end_ready;
 
   assign is_data    = head_valid && head[33:32] == KIND_DATA;
   assign is_start   = head_valid && head[33:32] == KIND_START;
   assign is_end     = head_valid && head[33:32] == KIND_END;
   assign is_abandon = head[0];
+  assign end_ready  = is_end && !cmd_pending && row_empty;
 
   assign wdata_valid = is_data && !cmd_pending;
   assign wdata       = head[31:0];
   assign cmd_valid   = cmd_pending;
   assign cmd_addr    = {row, 9'd0};
   assign cmd_len     = row_words;
-  assign closed      = is_end && !is_abandon && !cmd_pending && row_words == 10'd0
-                       && outstanding == 10'd0;
 
   always_comb begin
     pop = 1'b0;
@@ -146,7 +156,7 @@ module bridge_write_queue (
       pop = 1'b1;
     else if (is_data)
       pop = wdata_valid && wdata_ready;
-    else if (is_end && !cmd_pending && row_words == 10'd0)
+    else if (end_ready)
       pop = is_abandon || (closed && release_close);
   end
 
@@ -154,25 +164,34 @@ module bridge_write_queue (
     if (!rst_n) begin
       row         <= '0;
       row_words   <= '0;
+      row_empty   <= 1'b1;
       cmd_pending <= 1'b0;
       outstanding <= '0;
+      wack_seen   <= 1'b0;
+      closed      <= 1'b0;
     end else begin
-      outstanding <= outstanding + {9'd0, cmd_valid && cmd_taken} - {9'd0, wack};
+      wack_seen   <= wack;
+      outstanding <= outstanding + {9'd0, cmd_valid && cmd_taken} - {9'd0, wack_seen};
+      // closed is a flop, so a slot closes one clock after its last wack
+      closed      <= end_ready && !is_abandon && outstanding == 10'd0 && !pop;
 
       if (cmd_pending) begin
         if (cmd_taken) begin
           cmd_pending <= 1'b0;
           row_words   <= '0;
+          row_empty   <= 1'b1;
           row         <= row + 14'd1;
         end
       end else if (is_start) begin
         row       <= {head[8:0], 5'd0} + {2'd0, head[8:0], 3'd0};
         row_words <= '0;
+        row_empty <= 1'b1;
       end else if (is_data && wdata_ready) begin
         row_words <= row_words + 10'd1;
+        row_empty <= 1'b0;
         if (row_words == 10'd511)
           cmd_pending <= 1'b1;
-      end else if (is_end && row_words != 10'd0) begin
+      end else if (is_end && !row_empty) begin
         cmd_pending <= 1'b1;
       end
     end

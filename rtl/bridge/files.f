@@ -1,3 +1,4 @@
+rtl/bridge/bridge_skid.sv
 rtl/bridge/bridge_cmd_arbiter.sv
 rtl/bridge/bridge_write_queue.sv
 rtl/bridge/bridge_reader.sv

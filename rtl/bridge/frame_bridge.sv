@@ -52,11 +52,25 @@ module frame_bridge
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_END   = 2'd2;
 
-  // configuration
+  // configuration, sampled once at the input
+  mem_cfg_t   cfg_q, cfg_prev;
+  logic       cfg_moved;
   logic [8:0] capture_count;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_q     <= MEM_CFG_RESET;
+      cfg_prev  <= MEM_CFG_RESET;
+      cfg_moved <= 1'b0;
+    end else begin
+      cfg_q     <= cfg;
+      cfg_prev  <= cfg_q;
+      cfg_moved <= cfg_q != cfg_prev;
+    end
+  end
+
   always_comb begin
-    capture_count = cfg.capture_count;
+    capture_count = cfg_q.capture_count;
     if (capture_count == 9'd0)
       capture_count = 9'd1;
     else if (capture_count > 9'(RING_SLOTS))
@@ -98,6 +112,9 @@ module frame_bridge
   endfunction
 
   // writer decision at a frame start
+  typedef enum logic [2:0] {W_IDLE, W_START, W_DATA, W_END, W_DECIDE} writer_state_e;
+  writer_state_e writer_state;
+
   logic        entering;
   logic [2:0]  live_queued_now;
   logic [8:0]  base_now;
@@ -111,42 +128,57 @@ module frame_bridge
   logic [8:0]  take_slot;
   logic        all_ready;
 
-  // The ring arithmetic is registered one clock ahead of the decision to keep it off the
-  // in_ready path. The decision waits while captured or the mode differ from that copy.
+  // The decision takes four clocks. The live ring base is registered in the first, the rest
+  // of the ring arithmetic in the second, take in the third, and the fourth acts on it. Commits and picks are held off while the writer
+  // decides, so the ring can only shrink under a decision in flight (release or abort), which
+  // errs toward dropping. A configuration change restarts the count.
+  logic [1:0] decide_step;
+  logic       freeze;
+  logic       take_q;
+  logic [8:0] take_slot_q;
   logic [1:0] prep_mode;
-  logic [8:0] prep_captured;
   logic       prep_entering;
   logic       prep_base_ok;
   logic [8:0] prep_base;
   logic [1:0] prep_wp;
   logic [8:0] prep_slot;
-  logic       prep_stale;
+  logic [8:0] base_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prep_mode     <= MODE_IDLE;
-      prep_captured <= '0;
       prep_entering <= 1'b0;
       prep_base_ok  <= 1'b0;
       prep_base     <= '0;
       prep_wp       <= '0;
       prep_slot     <= '0;
+      take_q        <= 1'b0;
+      take_slot_q   <= '0;
+      base_q        <= '0;
     end else begin
-      prep_mode     <= cfg.mode;
-      prep_captured <= captured;
-      prep_entering <= cfg.mode != writer_mode;
-      prep_base_ok  <= !(cfg.capture_keep && captured != 9'd0 && captured > 9'(LIVE_LIMIT));
-      prep_base     <= base_now;
+      base_q        <= base_now;
+      take_q        <= take;
+      take_slot_q   <= take_slot;
+      prep_mode     <= cfg_q.mode;
+      prep_entering <= cfg_q.mode != writer_mode;
+      prep_base_ok  <= !(cfg_q.capture_keep && captured != 9'd0 && captured > 9'(LIVE_LIMIT));
+      prep_base     <= base_q;
       prep_wp       <= wp_now;
-      prep_slot     <= base_now + {7'd0, wp_now};
+      prep_slot     <= base_q + {7'd0, wp_now};
     end
   end
 
-  assign base_now   = (cfg.capture_keep && captured != 9'd0) ? captured : 9'd0;
-  assign wp_now     = (cfg.mode != writer_mode || !live_base_valid || live_base != base_now) ? 2'd0 : live_wp;
-  assign prep_stale = prep_captured != captured || prep_mode != cfg.mode;
+  assign base_now   = (cfg_q.capture_keep && captured != 9'd0) ? captured : 9'd0;
+  assign wp_now     = (cfg_q.mode != writer_mode || !live_base_valid || live_base != base_q) ? 2'd0 : live_wp;
+  assign freeze = writer_state == W_DECIDE;
 
-  assign all_ready = &ch_ready;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      all_ready <= 1'b0;
+    else
+      all_ready <= &ch_ready;
+  end
+
   assign entering  = prep_entering;
   assign base_ok   = prep_base_ok;
   assign live_slot = prep_slot;
@@ -183,8 +215,6 @@ module frame_bridge
   end
 
   // writer
-  typedef enum logic [2:0] {W_IDLE, W_START, W_DATA, W_END, W_DECIDE} writer_state_e;
-  writer_state_e         writer_state;
   logic [8:0]            writer_slot;
   logic [1:0]            frame_mode;
   logic [GROUP_BITS-1:0] writer_group;
@@ -198,56 +228,80 @@ module frame_bridge
   logic [31:0]           frames_committed;
   logic                  live_wait;
 
-  logic [3:0]            stage_valid, stage_ready;
-  logic [1:0]            stage_kind;
-  logic [159:0]          stage_data;
+  logic [3:0]            stage_ready;
   logic [3:0]            queue_closed;
-  logic                  commit;
+  logic                  commit, commit_q;
   logic                  sof_seen, data_cut, group_to_queue, decide;
-  logic [1:0]            group_channel;
+  logic                  load_start, load_end, bus_free;
+  logic                  group_first, group_last;
+  logic [3:0]            bus_valid;
+  logic [1:0]            bus_kind;
+  logic [159:0]          bus_data;
+
+  // sensor FIFO input slice, emptied while the link is down
+  logic          group_valid, group_ready;
+  sensor_group_t group;
+
+  bridge_skid #(.WIDTH($bits(sensor_group_t))) input_slice (
+    .clk(clk), .rst_n(rst_n), .clear(!link_up),
+    .in_valid(in_valid), .in_data(in_data), .in_ready(in_ready),
+    .out_valid(group_valid), .out_data(group), .out_ready(group_ready)
+  );
 
   // row marks are not needed, the group count places every group
   logic unused_eol;
-  assign unused_eol = in_data.eol;
+  assign unused_eol = group.eol;
 
-  assign sof_seen       = in_valid && in_data.sof && !in_data.abort;
-  assign group_channel  = writer_group[1:0];
-  assign decide         = writer_state == W_DECIDE && sof_seen && link_up && !prep_stale;
-  assign data_cut       = !link_up || link_loss || (in_valid && (in_data.abort || (in_data.sof && writer_group != '0)));
-  assign group_to_queue = writer_state == W_DATA && !data_cut && in_valid && stage_ready[group_channel];
+  assign sof_seen       = group_valid && group.sof && !group.abort;
+  assign decide         = writer_state == W_DECIDE && decide_step == 2'd3 && !cfg_moved && sof_seen && link_up;
+  assign data_cut       = !link_up || link_loss || (group_valid && (group.abort || (group.sof && !group_first)));
+  assign bus_free       = bus_valid == '0;
+  assign load_start     = writer_state == W_START && bus_free;
+  assign group_to_queue = writer_state == W_DATA && !data_cut && group_valid && bus_free;
+  assign load_end       = writer_state == W_END && bus_free && (end_abandon || !pending_valid);
 
   always_comb begin
-    stage_valid = '0;
-    stage_kind  = KIND_DATA;
-    stage_data  = in_data.pixels;
-    in_ready    = 1'b0;
+    group_ready = 1'b0;
     case (writer_state)
-      W_IDLE: in_ready = !(sof_seen && link_up);
-      W_DECIDE: in_ready = decide && !take;
-      W_START: begin
-        stage_valid = {4{&stage_ready}};
-        stage_kind  = KIND_START;
-        stage_data  = {151'd0, writer_slot};
-      end
-      W_DATA: begin
-        in_ready = group_to_queue || (in_valid && in_data.abort);
-        stage_valid[group_channel] = group_to_queue;
-      end
-      W_END: begin
-        stage_valid = {4{&stage_ready && (end_abandon || !pending_valid)}};
-        stage_kind  = KIND_END;
-        stage_data  = {159'd0, end_abandon};
-      end
+      W_IDLE:   group_ready = !(sof_seen && link_up);
+      W_DECIDE: group_ready = decide && !take_q;
+      W_DATA:   group_ready = group_to_queue || (group_valid && group.abort);
       default: ;
     endcase
+  end
+
+  // staging bus toward the four queues
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid <= '0;
+      bus_kind  <= KIND_DATA;
+      bus_data  <= '0;
+    end else if (load_start) begin
+      bus_valid <= 4'hF;
+      bus_kind  <= KIND_START;
+      bus_data  <= {151'd0, writer_slot};
+    end else if (group_to_queue) begin
+      bus_valid <= 4'b0001 << writer_group[1:0];
+      bus_kind  <= KIND_DATA;
+      bus_data  <= group.pixels;
+    end else if (load_end) begin
+      bus_valid <= 4'hF;
+      bus_kind  <= KIND_END;
+      bus_data  <= {159'd0, end_abandon};
+    end else begin
+      bus_valid <= bus_valid & ~stage_ready;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writer_state     <= W_IDLE;
+      decide_step      <= '0;
       writer_slot      <= '0;
       frame_mode       <= MODE_IDLE;
       writer_group     <= '0;
+      group_first      <= 1'b1;
+      group_last       <= 1'b0;
       end_abandon      <= 1'b0;
       writer_mode      <= MODE_IDLE;
       seq              <= '0;
@@ -273,11 +327,17 @@ module frame_bridge
 
       case (writer_state)
         W_IDLE: begin
+          decide_step <= '0;
           if (sof_seen && link_up)
             writer_state <= W_DECIDE;
         end
 
         W_DECIDE: begin
+          if (cfg_moved)
+            decide_step <= '0;
+          else if (decide_step != 2'd3)
+            decide_step <= decide_step + 2'd1;
+
           if (!(sof_seen && link_up)) begin
             writer_state <= W_IDLE;
           end else if (decide) begin
@@ -287,10 +347,12 @@ module frame_bridge
             live_wait   <= prep_mode == MODE_LIVE && !base_ok;
             if (prep_mode == MODE_LIVE)
               live_phase <= (entering ? 2'd0 : live_phase) + 2'd1;
-            if (take) begin
-              writer_slot  <= take_slot;
+            if (take_q) begin
+              writer_slot  <= take_slot_q;
               frame_mode   <= prep_mode;
               writer_group <= '0;
+              group_first  <= 1'b1;
+              group_last   <= GROUPS == 1;
               writer_state <= W_START;
             end else begin
               writer_state <= W_IDLE;
@@ -303,7 +365,7 @@ module frame_bridge
         end
 
         W_START: begin
-          if (&stage_ready)
+          if (load_start)
             writer_state <= W_DATA;
         end
 
@@ -313,15 +375,17 @@ module frame_bridge
             writer_state <= W_END;
           end else if (group_to_queue) begin
             writer_group <= writer_group + 1'b1;
-            if (in_data.eof || writer_group == GROUP_BITS'(GROUPS - 1)) begin
-              end_abandon  <= !(in_data.eof && writer_group == GROUP_BITS'(GROUPS - 1));
+            group_first  <= 1'b0;
+            group_last   <= writer_group == GROUP_BITS'(GROUPS - 2);
+            if (group.eof || group_last) begin
+              end_abandon  <= !(group.eof && group_last);
               writer_state <= W_END;
             end
           end
         end
 
         W_END: begin
-          if (stage_valid[0]) begin
+          if (load_end) begin
             writer_state <= W_IDLE;
             if (end_abandon) begin
               live_phase     <= '0;
@@ -348,7 +412,15 @@ module frame_bridge
   end
 
   // commit after every channel has closed the slot
-  assign commit = pending_valid && &queue_closed;
+  // the queues see the commit a clock later and drop their end markers then
+  assign commit = pending_valid && &queue_closed && !freeze;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      commit_q <= 1'b0;
+    else
+      commit_q <= commit;
+  end
 
   // ring
   logic       pick_live;
@@ -356,8 +428,11 @@ module frame_bridge
   logic       replay_ready;
   logic [8:0] abort_replay;
 
-  assign replay_slot  = (replay_next >= captured && cfg.replay_loop) ? 9'd0 : replay_next;
-  assign replay_ready = replay_slot < captured;
+  // one compare serves both the wrap and the ready test
+  logic replay_inside;
+  assign replay_inside = replay_next < captured;
+  assign replay_slot   = (!replay_inside && cfg_q.replay_loop) ? 9'd0 : replay_next;
+  assign replay_ready  = replay_inside || (cfg_q.replay_loop && captured != 9'd0);
   assign pick_live    = reader_mode == MODE_LIVE;
   // The pick is prepared a clock ahead and dropped if the ring moved in that clock.
   logic       pick_ready;
@@ -375,7 +450,7 @@ module frame_bridge
       pick_queued      <= '0;
       pick_held        <= '0;
     end else begin
-      pick_ready       <= can_pick && all_ready && reader_mode == cfg.mode
+      pick_ready       <= can_pick && all_ready && reader_mode == cfg_q.mode
                           && ((pick_live && {1'b0, live_held} < live_count_queued)
                               || (reader_mode == MODE_REPLAY && replay_ready));
       pick_slot        <= pick_live ? live_queue[live_held] : replay_slot;
@@ -388,8 +463,8 @@ module frame_bridge
 
   assign pick_stale = pick_captured != captured || pick_replay_next != replay_next
                       || pick_queued != live_count_queued || pick_held != live_held
-                      || reader_mode != cfg.mode;
-  assign pick = pick_ready && can_pick && !pick_stale;
+                      || reader_mode != cfg_q.mode;
+  assign pick = pick_ready && can_pick && !pick_stale && !freeze;
 
   always_comb begin
     // after an abort, replay resumes at the first slot not yet started
@@ -439,7 +514,7 @@ module frame_bridge
           captured          <= '0;
         end
       end
-      if (writer_state == W_END && stage_valid[0] && !end_abandon && frame_mode == MODE_CAPTURE)
+      if (load_end && !end_abandon && frame_mode == MODE_CAPTURE)
         capture_next <= capture_next + 9'd1;
 
       // commit
@@ -450,9 +525,9 @@ module frame_bridge
       end
 
       // reader side
-      if (can_pick && reader_mode != cfg.mode) begin
-        reader_mode <= cfg.mode;
-        if (cfg.mode == MODE_REPLAY)
+      if (can_pick && reader_mode != cfg_q.mode) begin
+        reader_mode <= cfg_q.mode;
+        if (cfg_q.mode == MODE_REPLAY)
           replay_next <= '0;
       end
       if (pick && !pick_live)
@@ -509,16 +584,25 @@ module frame_bridge
   logic [3:0][22:0] read_cmd_addr;
   logic [3:0][9:0]  read_cmd_len;
 
+  logic [3:0]       read_data_valid, read_data_ready;
+  logic [3:0][31:0] read_data;
+
   for (genvar c = 0; c < 4; c++) begin : g_channel
+    logic        queue_wdata_valid, queue_wdata_ready;
+    logic [31:0] queue_wdata;
+    logic        arbiter_cmd_valid, arbiter_cmd_ready, arbiter_cmd_write;
+    logic [22:0] arbiter_cmd_addr;
+    logic [9:0]  arbiter_cmd_len;
+
     bridge_write_queue write_queue (
       .clk(clk), .rst_n(rst_n),
-      .stage_valid(stage_valid[c]), .stage_kind(stage_kind), .stage_data(stage_data),
+      .stage_valid(bus_valid[c]), .stage_kind(bus_kind), .stage_data(bus_data),
       .stage_ready(stage_ready[c]),
       .cmd_valid(write_cmd_valid[c]), .cmd_addr(write_cmd_addr[c]), .cmd_len(write_cmd_len[c]),
       .cmd_taken(write_cmd_taken[c]),
-      .wdata_valid(ch_wdata_valid[c]), .wdata(ch_wdata[c]), .wdata_ready(ch_wdata_ready[c]),
+      .wdata_valid(queue_wdata_valid), .wdata(queue_wdata), .wdata_ready(queue_wdata_ready),
       .wack(ch_wack[c]),
-      .closed(queue_closed[c]), .release_close(commit)
+      .closed(queue_closed[c]), .release_close(commit_q)
     );
 
     bridge_cmd_arbiter arbiter (
@@ -527,12 +611,36 @@ module frame_bridge
       .write_taken(write_cmd_taken[c]),
       .read_valid(read_cmd_valid[c]), .read_addr(read_cmd_addr[c]), .read_len(read_cmd_len[c]),
       .read_taken(read_cmd_taken[c]),
-      .cmd_valid(ch_cmd_valid[c]), .cmd_write(ch_cmd_write[c]), .cmd_addr(ch_cmd_addr[c]),
-      .cmd_len(ch_cmd_len[c]), .cmd_ready(ch_cmd_ready[c])
+      .cmd_valid(arbiter_cmd_valid), .cmd_write(arbiter_cmd_write), .cmd_addr(arbiter_cmd_addr),
+      .cmd_len(arbiter_cmd_len), .cmd_ready(arbiter_cmd_ready)
+    );
+
+    // port slices, placed toward the channel's own corner
+    bridge_skid #(.WIDTH(34)) cmd_slice (
+      .clk(clk), .rst_n(rst_n), .clear(1'b0),
+      .in_valid(arbiter_cmd_valid), .in_data({arbiter_cmd_write, arbiter_cmd_addr, arbiter_cmd_len}),
+      .in_ready(arbiter_cmd_ready),
+      .out_valid(ch_cmd_valid[c]), .out_data({ch_cmd_write[c], ch_cmd_addr[c], ch_cmd_len[c]}),
+      .out_ready(ch_cmd_ready[c])
+    );
+
+    bridge_skid #(.WIDTH(32)) wdata_slice (
+      .clk(clk), .rst_n(rst_n), .clear(1'b0),
+      .in_valid(queue_wdata_valid), .in_data(queue_wdata), .in_ready(queue_wdata_ready),
+      .out_valid(ch_wdata_valid[c]), .out_data(ch_wdata[c]), .out_ready(ch_wdata_ready[c])
+    );
+
+    bridge_skid #(.WIDTH(32)) rdata_slice (
+      .clk(clk), .rst_n(rst_n), .clear(1'b0),
+      .in_valid(ch_rdata_valid[c]), .in_data(ch_rdata[c]), .in_ready(ch_rdata_ready[c]),
+      .out_valid(read_data_valid[c]), .out_data(read_data[c]), .out_ready(read_data_ready[c])
     );
   end
 
   // reader
+  logic        core_valid, core_ready;
+  core_group_t core_data;
+
   bridge_reader #(.COLS(COLS), .ROWS(ROWS)) reader (
     .clk(clk), .rst_n(rst_n),
     .can_pick(can_pick), .pick(pick), .pick_slot(pick_slot), .pick_mode(reader_mode), .meta(meta_q),
@@ -540,9 +648,16 @@ module frame_bridge
     .abort(abort), .abort_started(abort_started),
     .held_count(held_count), .held_slot(held_slot), .held_mode(held_mode),
     .cmd_valid(read_cmd_valid), .cmd_addr(read_cmd_addr), .cmd_len(read_cmd_len), .cmd_taken(read_cmd_taken),
-    .rdata_valid(ch_rdata_valid), .rdata(ch_rdata), .rdata_ready(ch_rdata_ready),
-    .out_valid(out_valid), .out_data(out_data), .out_ready(out_ready), .out_in_reset(out_in_reset),
+    .rdata_valid(read_data_valid), .rdata(read_data), .rdata_ready(read_data_ready),
+    .out_valid(core_valid), .out_data(core_data), .out_ready(core_ready), .out_in_reset(out_in_reset),
     .frames_aborted(frames_aborted)
+  );
+
+  // core FIFO output slice, emptied while the FIFO is in reset
+  bridge_skid #(.WIDTH($bits(core_group_t))) core_slice (
+    .clk(clk), .rst_n(rst_n), .clear(out_in_reset),
+    .in_valid(core_valid), .in_data(core_data), .in_ready(core_ready),
+    .out_valid(out_valid), .out_data(out_data), .out_ready(out_ready)
   );
 
   // status
@@ -558,7 +673,7 @@ module frame_bridge
   always_comb begin
     stat.link_up          = link_up;
     stat.live_wait        = live_wait;
-    stat.capture_held     = cfg.capture_keep && captured != 9'd0;
+    stat.capture_held     = cfg_q.capture_keep && captured != 9'd0;
     stat.captured_frames  = captured;
     stat.gaps             = gaps;
     stat.frames_committed = frames_committed;

@@ -18,6 +18,7 @@
   int    seed;
   int    case_rows;
   int    case_cols;
+  int    frame_spacing = 0;
   bit    failed = 1'b0;
 
   core_cfg_t cfg;
@@ -154,6 +155,8 @@
       end
 
       send_frame(f, SEQ_FULL + f, 0, flush);
+      if (f < frames - 1)
+        repeat (frame_spacing) @(negedge clk);
     end
     source_done = 1'b1;
   endtask

@@ -122,6 +122,10 @@ module line_core_tb
     test_name = test_label("line_core");
     load_expected();
 
+    // The solver takes 8 clocks a column, so frames shorter than that are spaced out;
+    // back to back they would find both list banks busy and be dropped by design.
+    frame_spacing = (8 * COLS + 128 > GROUPS) ? 8 * COLS + 128 - GROUPS : 0;
+
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);

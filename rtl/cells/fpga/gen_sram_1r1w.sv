@@ -13,7 +13,9 @@ module gen_sram_1r1w #(
   output logic [WIDTH-1:0] rd_data
 );
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  // The contract forbids a read and a write of one address in one cycle, so no
+  // bypass is wanted: without this yosys adds about 50 LUTs and 80 flops per block.
+  (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
   always_ff @(posedge clk) begin
     if (wr_en)
