@@ -4,8 +4,8 @@ set -eu
 mkdir -p build/lint
 status=0
 for cells in asic fpga; do
-  if verilator --lint-only -Wall --top-module kinabalu_top flow/lint.vlt \
-       -f rtl/cells/$cells.f -f rtl/design.f -f sim/ecp5/files.f \
+  if verilator --lint-only -Wall --timescale 1ns/1ps --top-module kinabalu_top flow/lint.vlt \
+       flow/ecp5_blackboxes.sv -f rtl/cells/$cells.f -f rtl/design.f \
        > build/lint/$cells.log 2>&1; then
     echo "lint $cells: clean"
   else

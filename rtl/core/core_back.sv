@@ -31,7 +31,8 @@ module core_back
   output logic                   prof_first,
   output logic                   prof_last,
   output frame_hdr_t             prof_hdr,
-  output logic                   frame_dropped
+  output logic                   frame_dropped,
+  output logic [3:0]             candidate
 );
 
   // bank control
@@ -110,7 +111,8 @@ module core_back
       .solve_rd_en    (list_rd_en[lane]),
       .solve_rd_addr  (list_rd_addr),
       .solve_bank     (list_bank),
-      .solve_rd_data  (list_rd_data[lane])
+      .solve_rd_data  (list_rd_data[lane]),
+      .candidate      (candidate[lane])
     );
   end
 

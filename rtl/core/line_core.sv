@@ -21,20 +21,24 @@ module line_core
   output logic             prof_first,
   output logic             prof_last,
   output frame_hdr_t       prof_hdr,
-  output core_stat_t       stat
+  output core_stat_t       stat,
+
+  // trace taps
+  output logic             h_valid,
+  output logic [6:0]       h_row,
+  output logic [8:0]       h_group,
+  output logic             h_first,
+  output logic             h_last,
+  output logic             h_abort,
+  output logic [3:0][17:0] h_rn,
+  output logic [3:0][17:0] h_lam,
+  output logic [3:0][16:0] h_ny,
+  output logic [3:0]       candidate,
+  output logic             frame_dropped
 );
 
   // front
-  logic                  h_valid;
-  logic [ROW_BITS-1:0]   h_row;
-  logic [8:0]            h_group;
-  logic                  h_first;
-  logic                  h_last;
   frame_hdr_t            h_hdr;
-  logic                  h_abort;
-  logic [3:0][17:0]      h_rn;
-  logic [3:0][17:0]      h_lam;
-  logic [3:0][16:0]      h_ny;
   logic [31:0]           frames_in;
   logic [15:0]           frames_aborted;
 
@@ -62,7 +66,6 @@ module line_core
   );
 
   // lanes and solver
-  logic frame_dropped;
 
   core_back #(.COLS(COLS), .ROWS(ROWS)) u_back (
     .clk            (clk),
@@ -85,7 +88,8 @@ module line_core
     .prof_first     (prof_first),
     .prof_last      (prof_last),
     .prof_hdr       (prof_hdr),
-    .frame_dropped  (frame_dropped)
+    .frame_dropped  (frame_dropped),
+    .candidate      (candidate)
   );
 
   // status

@@ -35,7 +35,8 @@ module peak_lane
   input  logic               solve_rd_en,
   input  logic [AW-1:0]      solve_rd_addr,
   input  logic               solve_bank,
-  output peak_list_t         solve_rd_data
+  output peak_list_t         solve_rd_data,
+  output logic               candidate
 );
 
   localparam int LIST_BITS    = $bits(peak_list_t);
@@ -318,5 +319,8 @@ module peak_lane
     if (solve_rd_en && lane_rd[solve_bank])
       $error("peak_lane %m: lane and solver read list bank %0d together", solve_bank);
 `endif
+
+  // trace tap
+  assign candidate = merge_valid && merge_candidate;
 
 endmodule

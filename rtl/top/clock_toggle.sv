@@ -6,7 +6,9 @@ module clock_toggle #(
   output logic toggle
 );
 
+  /* verilator lint_off PROCASSINIT */
   logic [DIVIDE_LOG2-1:0] count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // no reset: the toggle must run whenever the clock does
   always_ff @(posedge clk)

@@ -9,6 +9,7 @@ module kinabalu_top
   parameter int COLS         = FRAME_COLS,
   parameter int ROWS         = FRAME_ROWS,
   parameter int POR_CYCLES   = 65535,
+  parameter int SDRAM_INIT_CYCLES = 26_700,  // 200 us power-up wait
   parameter int SDCLK_COARSE = 1,          // mem_sdclk at 112.5 degrees, from the SDRAM budget
   parameter int SDCLK_FINE   = 2
 ) (
@@ -87,7 +88,9 @@ module kinabalu_top
   logic host_reset_request   = 1'b0;
 
   logic button_n, por_done;
+  /* verilator lint_off PROCASSINIT */  // starts from its configured value, no reset exists yet
   logic [$clog2(POR_CYCLES + 1)-1:0] por_count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   sync_bits #(.WIDTH(1)) button_sync (
     .clk(clk_ref_25), .rst_n(1'b1), .d(rst_button_n), .q(button_n)
@@ -151,7 +154,6 @@ module kinabalu_top
   sensor_group_t sensor_group;
   logic          sensor_clk_toggle, link_ok, link_fault;
   logic          link_up, link_loss;
-  logic [15:0]   link_losses;
 
   sensor_rx #(.COLS(COLS), .ROWS(ROWS)) sensor (
     .sensor_clk_pad(sensor_clk), .sensor_frame_pad(sensor_frame), .sensor_data_pad(sensor_data),
@@ -163,7 +165,7 @@ module kinabalu_top
 
   link_monitor sensor_monitor (
     .clk(mem_clk), .rst_n(mem_rst_n), .clk_toggle(sensor_clk_toggle),
-    .link_ok, .link_fault, .sensor_hold, .link_up, .link_loss, .losses(link_losses)
+    .link_ok, .link_fault, .sensor_hold, .link_up, .link_loss, .losses()
   );
 
   // sensor to mem
@@ -197,7 +199,7 @@ module kinabalu_top
     .ch_rdata_ready, .stat(mem_stat)
   );
 
-  sdram_port channel_a (
+  sdram_port #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) channel_a (
     .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
     .cmd_valid(ch_cmd_valid[0]), .cmd_write(ch_cmd_write[0]), .cmd_addr(ch_cmd_addr[0]), .cmd_len(ch_cmd_len[0]),
     .wdata_valid(ch_wdata_valid[0]), .wdata(ch_wdata[0]), .rdata_ready(ch_rdata_ready[0]),
@@ -208,7 +210,7 @@ module kinabalu_top
     .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq)
   );
 
-  sdram_port channel_b (
+  sdram_port #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) channel_b (
     .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
     .cmd_valid(ch_cmd_valid[1]), .cmd_write(ch_cmd_write[1]), .cmd_addr(ch_cmd_addr[1]), .cmd_len(ch_cmd_len[1]),
     .wdata_valid(ch_wdata_valid[1]), .wdata(ch_wdata[1]), .rdata_ready(ch_rdata_ready[1]),
@@ -219,7 +221,7 @@ module kinabalu_top
     .sdram_dqm(sdram_b_dqm), .sdram_dq(sdram_b_dq)
   );
 
-  sdram_port channel_c (
+  sdram_port #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) channel_c (
     .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
     .cmd_valid(ch_cmd_valid[2]), .cmd_write(ch_cmd_write[2]), .cmd_addr(ch_cmd_addr[2]), .cmd_len(ch_cmd_len[2]),
     .wdata_valid(ch_wdata_valid[2]), .wdata(ch_wdata[2]), .rdata_ready(ch_rdata_ready[2]),
@@ -230,7 +232,7 @@ module kinabalu_top
     .sdram_dqm(sdram_c_dqm), .sdram_dq(sdram_c_dq)
   );
 
-  sdram_port channel_d (
+  sdram_port #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) channel_d (
     .clk(mem_clk), .sdclk(mem_sdclk), .rst_n(mem_rst_n),
     .cmd_valid(ch_cmd_valid[3]), .cmd_write(ch_cmd_write[3]), .cmd_addr(ch_cmd_addr[3]), .cmd_len(ch_cmd_len[3]),
     .wdata_valid(ch_wdata_valid[3]), .wdata(ch_wdata[3]), .rdata_ready(ch_rdata_ready[3]),
@@ -259,11 +261,47 @@ module kinabalu_top
   frame_hdr_t       prof_hdr;
   logic [15:0]      profiles_dropped;
 
+  logic             h_valid, h_first, h_last, h_abort, frame_dropped;
+  logic [6:0]       h_row;
+  logic [8:0]       h_group;
+  /* verilator lint_off UNUSEDSIGNAL */  // the trace takes lane 0 only
+  logic [3:0][17:0] h_rn, h_lam;
+  logic [3:0][16:0] h_ny;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]       candidate;
+
   line_core #(.COLS(COLS), .ROWS(ROWS)) core (
     .clk(core_clk), .rst_n(core_rst_n), .test_enable(1'b0), .cfg(core_cfg),
     .in_valid(core_in_valid), .in_data(core_in), .in_reset(core_in_reset), .in_ready(core_in_ready),
     .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last, .prof_hdr,
-    .stat(core_stat)
+    .stat(core_stat),
+    .h_valid, .h_row, .h_group, .h_first, .h_last, .h_abort, .h_rn, .h_lam, .h_ny, .candidate, .frame_dropped
+  );
+
+  // ---------------------------------------------------------------- trace
+  logic [255:0] trace_probe;
+  logic [7:0]   trace_events;
+  logic [7:0]   trace_addr;
+  logic         trace_write, trace_read, trace_mapped, trace_writable;
+  logic [31:0]  trace_wdata, trace_rdata;
+
+  assign trace_probe = {
+    core_stat.frames_aborted, core_stat.profiles_out[15:0], prof_positions, 3'd0,
+    h_ny[0], h_lam[0], h_rn[0], core_in.pixels,
+    core_stat.frames_in[15:0], 1'b0, prof_column, h_group, h_row, candidate, 2'd0,
+    frame_dropped, prof_last, prof_first, prof_valid, h_abort, h_last, h_first, h_valid,
+    core_in_reset, core_in.flush, core_in.eof, core_in.sof, core_in_ready, core_in_valid
+  };
+
+  assign trace_events = {
+    |candidate, h_valid && h_first, frame_dropped, prof_valid && prof_last, prof_valid && prof_first,
+    core_in_reset, h_abort, core_in_valid && core_in_ready && core_in.sof
+  };
+
+  trace core_trace (
+    .clk(core_clk), .rst_n(core_rst_n), .probe(trace_probe), .events(trace_events),
+    .reg_addr(trace_addr), .reg_write(trace_write), .reg_wdata(trace_wdata), .reg_read(trace_read),
+    .reg_rdata(trace_rdata), .reg_mapped(trace_mapped), .reg_writable(trace_writable)
   );
 
   // ---------------------------------------------------------------- profile output
@@ -338,7 +376,8 @@ module kinabalu_top
     .mem_cfg_current, .sensor_cfg_current, .eth_cfg_current,
     .core_stat, .buffer_dropped(profiles_dropped),
     .mem_stat(mem_stat_core), .sensor_stat(sensor_stat_core), .eth_stat(eth_stat_core),
-    .host_timeouts, .host_discards
+    .host_timeouts, .host_discards,
+    .trace_addr, .trace_write, .trace_wdata, .trace_read, .trace_rdata, .trace_mapped, .trace_writable
   );
 
   domain_link #(
