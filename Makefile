@@ -28,10 +28,14 @@ lpf-check: synth
 
 # full-size place and route on the committed seed, outside CI
 pnr: synth
-	$(PYTHON) scripts/stage.py build/pnr/seed$(SEED) --also build/synth/kinabalu_top.json constraints/kinabalu.lpf -- \
-	  flow/pnr.sh build/pnr/seed$(SEED) $(SEED)
-	$(PYTHON) scripts/pnr_report.py build/pnr/seed$(SEED); status=$$?; \
-	$(PYTHON) scripts/check_crossings.py build/pnr/seed$(SEED) && exit $$status
+	run=build/pnr/seed$(SEED); \
+	$(PYTHON) scripts/stage.py $$run --also build/synth/kinabalu_top.json constraints/kinabalu.lpf -- \
+	  flow/pnr.sh $$run $(SEED); status=$$?; \
+	$(PYTHON) scripts/pnr_report.py $$run || status=1; \
+	$(PYTHON) scripts/check_crossings.py $$run || status=1; \
+	PICTURE_OUT=$$run/placement.png nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+	  --json $$run/routed.json --run scripts/placement_picture.py > $$run/picture.log 2>&1 || status=1; \
+	exit $$status
 
 # the committed seed and three others side by side
 seeds: synth
