@@ -235,6 +235,7 @@ module hessian_front
     if (start)
       header[~in_epoch] <= group.hdr;
 
+  // parked start of frame
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       held_valid <= 1'b0;

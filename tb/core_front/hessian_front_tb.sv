@@ -346,7 +346,7 @@ module hessian_front_tb;
   end
 
   initial begin
-    #50ms;
+    repeat (300000) @(posedge clk);
     fail("time-out");
     $fatal(1);
   end
