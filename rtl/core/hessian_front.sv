@@ -252,7 +252,6 @@ module hessian_front
   logic stage0_clk;
   logic stage0_en;
   logic [CORE_LANES-1:0][PIXEL_BITS-1:0] stage0_pixels;
-  logic [6:0][2:0] stage0_taps;
 
   gen_clock_gate u_stage0_gate (
     .clk         (clk),
@@ -265,7 +264,6 @@ module hessian_front
   always_ff @(posedge stage0_clk)
     if (stage0_en) begin
       stage0_pixels <= load_input ? group.pixels : '0;
-      stage0_taps   <= step_from_input ? tap_selects(input_row) : tap_selects(tail_row);
       stage0_tag    <= '{epoch: step_epoch, row: step_row, group: step_group};
     end
 
@@ -323,10 +321,29 @@ module hessian_front
   logic [CORE_LANES-1:0][DERIV_BITS-1:0] rx, ry, rxx, rxy, ryy;
 
   for (genvar j = 0; j < CORE_LANES; j++) begin : g_deriv
+    // Each lane gets its own copy of the advance flop, which keeps the clock-gate
+    // enable of one lane local; a single copy spanned all four lanes' DSP rows.
+    logic advance_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        advance_copy <= 1'b0;
+      else
+        advance_copy <= load;
+
+    // tap selects, also one copy per lane
+    logic [6:0][2:0] taps_copy;
+
+    (* keep *)
+    always_ff @(posedge stage0_clk)
+      if (stage0_en)
+        taps_copy <= step_from_input ? tap_selects(input_row) : tap_selects(tail_row);
+
     deriv_lane #(.COLS(COLS)) u_deriv (
       .clk            (clk),
       .test_enable    (test_enable),
-      .advance        (advance),
+      .advance        (advance_copy),
       .g0             (g0),
       .g1             (g1),
       .g2             (g2),
@@ -335,7 +352,7 @@ module hessian_front
       .buffer_wr_en   (buffer_wr_en),
       .buffer_wr_addr (buffer_wr_addr),
       .pixel          (stage0_pixels[j]),
-      .tap_select     (stage0_taps),
+      .tap_select     (taps_copy),
       .vert_next      (vert_next[j]),
       .vert_cur       (vert_cur[j]),
       .vert_prev      (vert_prev[j]),
@@ -369,10 +386,19 @@ module hessian_front
 
   // eigen lanes
   for (genvar j = 0; j < CORE_LANES; j++) begin : g_eigen
+    logic advance_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        advance_copy <= 1'b0;
+      else
+        advance_copy <= load;
+
     eigen_lane u_eigen (
       .clk         (clk),
       .test_enable (test_enable),
-      .advance     (advance),
+      .advance     (advance_copy),
       .rx          (rx[j]),
       .ry          (ry[j]),
       .rxx         (rxx[j]),
