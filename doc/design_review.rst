@@ -28,7 +28,7 @@ Review of the plan
      - A change into capture overwrites the slot the reader holds. Replay of three slots with looping, then capture: the writer fills slot 0 in 385 us while the reader holds it for 1,192 us.
      - high
      - The writer never writes a slot the reader holds, in any mode. A change into capture waits until the reader releases its slot.
-     - Murphi frame-ring model (``make model``), RING_STATUS. ``tb_top_mode_change_held_slot``, TOP_STATUS.
+     - Murphi frame-ring model (``make model``), passing (five configurations). ``tb_top_mode_change_held_slot``, TOP_STATUS.
    * - R3
      - The SDRAM read capture was an unlisted crossing and would have been bounded against the wrong limit.
      - high
@@ -43,12 +43,12 @@ Review of the plan
      - Replay at 839 frames/s has 18 clocks of slack a frame, so one bubble per row or an empty-FIFO flush misses the rate.
      - medium
      - The frame header travels beside the pixels. Only the bridge's flush bit starts a flush. The core takes four pixels every clock across rows and frames.
-     - ``core_ref_*`` plain runs require ``in_ready`` high on every clock of back-to-back frames, CORE_STATUS. A full-length Verilator replay run counting clocks per frame is planned.
+     - ``core_ref_*`` plain runs and ``tb_frame_bridge_capture_replay`` require no bubble into the core across back-to-back frames, passing. A full-length Verilator replay run counting core clocks per full-size frame has not been run.
    * - R6
      - Link alignment after a loss could cost a whole frame and recovery could pass 1 ms.
      - medium
      - The receiver runs a full alignment after every loss (see S5), at most 75 us with frames running, with the delay search capped at 100 us. The head is assumed to train for 150 us to 215 us after its clock starts. Recovery ends at the first committed frame, at most 854 us with the head running and 929 us after a head swap with 150 us of training.
-     - Sensor unit tests with a head swap, SENSOR_STATUS. ``tb_top_link_loss``, TOP_STATUS.
+     - Sensor unit tests with a head swap, passing (``sensor_units``). ``tb_top_link_loss``, TOP_STATUS.
    * - R7
      - Only the sensor clock was monitored. A USB cable pulled mid-command left the parser misaligned, a pulled Ethernet cable froze the link status, and a 100 Mb/s link got gigabit data.
      - medium
@@ -68,12 +68,12 @@ Review of the plan
      - Live mode overwrote a held capture of 409 slots.
      - low
      - Live mode never overwrites a held capture. With up to 405 captured frames the live ring follows the capture; with more, live writing waits with a status flag until the host clears ``capture_keep``.
-     - Murphi frame-ring model, RING_STATUS. ``tb_top_capture_live_replay``, TOP_STATUS.
+     - Murphi frame-ring model, passing (five configurations). ``tb_top_capture_live_replay``, TOP_STATUS.
    * - R11
      - An unsigned 7.9 position could not hold a crossing above row 0.
      - low
      - Signed 16-bit positions with 8 fractional bits, 0x8000 for empty.
-     - ``core_halfrow`` case (lines at -0.3 and ROWS - 0.7) through ``core_ref_halfrow``, CORE_STATUS.
+     - ``core_halfrow`` case (lines at -0.3 and ROWS - 0.7) through ``core_ref_halfrow``, passing.
    * - R12
      - The multiplier count did not match its own derivation.
      - low
@@ -96,7 +96,7 @@ Second review of the plan
      - A line half-way between two rows gives no candidate in either row. With sigma 1 kernels and a sigma 1 line at row 60.5 the Newton step overshoots to 0.58 px, so the 0.5 window rejects both rows, and the float64 reference loses the same columns.
      - high
      - The window is widened to 0.75 px (\|4 r_n\| <= \|3 r_nn n_y\|), and where adjacent rows of a column both qualify only the stronger is kept, the upper row on a tie.
-     - ``test_half_row_line_gives_one_candidate`` and the accuracy run (2,048 of 2,048 columns), passing. ``core_ref_halfrow``, CORE_STATUS.
+     - ``test_half_row_line_gives_one_candidate`` and the accuracy run (2,048 of 2,048 columns), passing. ``core_ref_halfrow``, passing.
    * - S2
      - The routed-delay check passed Gray pointers whose bits arrive out of order: a per-bit bound of one destination period lets bit 0 arrive 14 ns after bit 3 while the pointer steps every 7.5 ns.
      - medium
@@ -106,22 +106,22 @@ Second review of the plan
      - A fully received frame lost its last rows when the next frame was cut off, because only a flush bit may start a flush.
      - medium
      - The core completes the previous frame's remaining rows whenever its input frame is cut off (``in_reset`` or an early sof). The bridge clears flush on an eof only when it already holds the next slot, which it then always plays, so no flush token is needed.
-     - ``core_ref_*`` stall-and-abort runs, CORE_STATUS. Bridge tests, BRIDGE_STATUS.
+     - ``core_ref_*`` stall-and-abort runs, passing. Bridge tests, passing (``bridge_units``).
    * - S4
      - Link loss with the sensor clock still running had no way back, because a receiver held in reset decodes nothing.
      - medium
      - On decode loss with a live clock the link monitor pulses the receiver reset and the receiver realigns, ignoring control-word errors until alignment ends, and retries until it succeeds.
-     - Sensor unit tests, SENSOR_STATUS.
+     - Sensor unit tests, passing (``sensor_units``).
    * - S5
      - A lost data pair was not detected and its frames were committed as good.
      - medium
      - Every data lane's training words are checked in each row's blanking, including the blanking after the last row. The last group of a frame is released only after that check, and an abort is sent instead when it fails. The delay search always runs after a loss.
-     - Sensor unit tests with an open lane, SENSOR_STATUS.
+     - Sensor unit tests with an open lane, passing (``sensor_units``).
    * - S6
      - In live mode, recovery could take 2 ms because the writer skipped three more frames after the link returned.
      - medium
      - The four-frame count restarts when the link returns, so the first complete frame is written.
-     - Bridge tests with the loss in each of the four frame positions, BRIDGE_STATUS.
+     - Bridge tests with the loss in each of the four frame positions, passing (``bridge_units``).
 
 Found during design
 -------------------
@@ -136,10 +136,10 @@ Found during design
      - Fix or reason for none
      - Covering test or run, status
    * - D1
-     - The solver needs 8 core clocks a column (16,384 a frame) and must finish a frame before the lanes finish the next. Frames shorter than 32 rows arrive faster than that.
+     - The solver needs 8 core clocks a column (16,384 a frame) and must finish a frame before the lanes finish the next. Back-to-back frames of 32 rows or fewer arrive faster than that.
      - low
-     - Full-size frames take 65,536 clocks, so the rate is unaffected. Short test frames must keep at least 32 rows of period. Otherwise a frame that finds both list banks busy is not kept, and its profile is dropped and counted in ``CORE_PROFILES_DROPPED``.
-     - SHORT_FRAME_STATUS
+     - Full-size frames take 65,536 clocks, so the rate is unaffected. Back-to-back test frames need more than 32 rows, because the solver's pipeline adds to its 16,384 clocks. Otherwise a frame that finds both list banks busy is not kept, and its profile is dropped and counted in ``CORE_PROFILES_DROPPED``.
+     - ``tb_top_capture_replay_rows32`` fails for this reason and is listed as a known miss. ``tb_top_capture_replay`` at 40 rows passes.
    * - D2
      - The plan's 48-bit list entry cannot hold row, strength, r_n and r_nn n_y at the precision the solver needs.
      - low
@@ -150,3 +150,28 @@ Found during design
      - low
      - Accepted: a mem reset already abandons the ring state. The capture is lost with it and the status says so.
      - ``sdram_reset``, passing.
+   * - D4
+     - A dual-clock trace memory read from ``host_clk`` adds a crossing and a second copy of the probe timing, for a readout that is rare and slow anyway.
+     - low
+     - The trace memory stays in the core domain and is read through the register path (about 3.6 ms for a full readout when commands are streamed).
+     - ``host_units`` (trace test, every bit of a full record compared), passing.
+   * - D5
+     - In the first full-size placement the clock-gate enable of all eight Hessian lanes was one net with about 23,000 flop enables spanning the DSP rows, the most congested net on the device.
+     - medium
+     - One advance flop and one tap-select register per lane, kept apart in synthesis.
+     - Full place and route, see the README.
+   * - D6
+     - The frame bridge and the SDRAM channel miss the out-of-context aim of a third above ``mem_clk`` (135.9 to 140.6 MHz and 166 to 174 MHz against 178 MHz).
+     - medium
+     - Open. The remaining bridge paths are mostly routing behind wide fan-outs (the slot pick, the input slice enables). See the bridge run record.
+     - ``frame_bridge`` and ``sdram_channel`` out-of-context runs, failing.
+   * - D7
+     - The sensor FIFO's ``wr_ready`` is not watched, so an overflow is not counted as such.
+     - low
+     - None yet. The writer still sees a wrong group count and abandons the frame, so no damaged frame is committed.
+     - Not covered by a test.
+   * - D8
+     - Found by the commit-pipeline model: the frame-start decision could fire in the clock after a mode change with the slot chosen for the old mode, so the writer opened the slot the reader had just picked and a torn frame reached the core.
+     - high
+     - The decision waits while the configuration has just moved (``cfg_moved``). The ring update now uses the same registered decision as the writer, where a combinational copy could clear a released capture with nothing written into it.
+     - ``make model`` (commit-pipeline configurations, and the race kept as a planted fault that must fire), passing. Top-level tests ``tb_top_decide_cfg_race_live`` and ``tb_top_decide_cfg_race_capture`` are not written.

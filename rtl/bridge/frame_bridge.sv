@@ -502,10 +502,11 @@ module frame_bridge
           live_base_valid <= base_ok;
           live_base       <= prep_base;
           live_wp         <= prep_wp;
-          if (take) begin
+          // the registered decision, the same one the writer acts on
+          if (take_q) begin
             live_wp <= prep_wp + 2'd1;
             // a released capture is given up as a whole once live writes into it
-            if (live_slot < captured)
+            if (take_slot_q < captured)
               captured <= '0;
           end
         end else if (prep_mode == MODE_CAPTURE && capture_start) begin
