@@ -73,31 +73,33 @@ module sdram_io #(
   );
 
   // control and address output registers
-  // CKE and DQM stay high through reset and the power-up wait
-  (* keep *) OFS1P3BX cke_reg (.PD(rst), .D(stage_cke), .SP(1'b1), .SCLK(clk), .Q(sdram_cke));
-  (* keep *) OFS1P3BX cs_reg  (.PD(rst), .D(stage_cmd[3]), .SP(1'b1), .SCLK(clk), .Q(sdram_cs_n));
-  (* keep *) OFS1P3BX ras_reg (.PD(rst), .D(stage_cmd[2]), .SP(1'b1), .SCLK(clk), .Q(sdram_ras_n));
-  (* keep *) OFS1P3BX cas_reg (.PD(rst), .D(stage_cmd[1]), .SP(1'b1), .SCLK(clk), .Q(sdram_cas_n));
-  (* keep *) OFS1P3BX we_reg  (.PD(rst), .D(stage_cmd[0]), .SP(1'b1), .SCLK(clk), .Q(sdram_we_n));
+  // The pad registers have no reset of their own and take the stage's reset values at the next
+  // edge. A reset asserted between edges would otherwise move CS# or DQ inside the SDRAM's hold
+  // window. Configuration starts them at 1 (CKE, commands, DQM, DQ off) or 0 (address, data).
+  (* keep *) OFS1P3BX cke_reg (.PD(1'b0), .D(stage_cke), .SP(1'b1), .SCLK(clk), .Q(sdram_cke));
+  (* keep *) OFS1P3BX cs_reg  (.PD(1'b0), .D(stage_cmd[3]), .SP(1'b1), .SCLK(clk), .Q(sdram_cs_n));
+  (* keep *) OFS1P3BX ras_reg (.PD(1'b0), .D(stage_cmd[2]), .SP(1'b1), .SCLK(clk), .Q(sdram_ras_n));
+  (* keep *) OFS1P3BX cas_reg (.PD(1'b0), .D(stage_cmd[1]), .SP(1'b1), .SCLK(clk), .Q(sdram_cas_n));
+  (* keep *) OFS1P3BX we_reg  (.PD(1'b0), .D(stage_cmd[0]), .SP(1'b1), .SCLK(clk), .Q(sdram_we_n));
 
   for (genvar i = 0; i < 2; i++) begin : g_ba
-    (* keep *) OFS1P3DX ba_reg (.CD(rst), .D(stage_ba[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_ba[i]));
+    (* keep *) OFS1P3DX ba_reg (.CD(1'b0), .D(stage_ba[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_ba[i]));
   end
 
   for (genvar i = 0; i < 12; i++) begin : g_addr
-    (* keep *) OFS1P3DX addr_reg (.CD(rst), .D(stage_addr[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_addr[i]));
+    (* keep *) OFS1P3DX addr_reg (.CD(1'b0), .D(stage_addr[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_addr[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_dqm
-    (* keep *) OFS1P3BX dqm_reg (.PD(rst), .D(stage_dqm[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_dqm[i]));
+    (* keep *) OFS1P3BX dqm_reg (.PD(1'b0), .D(stage_dqm[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_dqm[i]));
   end
 
   // data pins, each with its own output, tristate and input register
   for (genvar i = 0; i < 32; i++) begin : g_dq
     logic out_q, off_q, pad_in, capture_in, in_q;
 
-    (* keep *) OFS1P3DX out_reg (.CD(rst), .D(stage_dq[i]), .SP(1'b1), .SCLK(clk), .Q(out_q));
-    (* keep *) OFS1P3BX off_reg (.PD(rst), .D(stage_dq_off), .SP(1'b1), .SCLK(clk), .Q(off_q));
+    (* keep *) OFS1P3DX out_reg (.CD(1'b0), .D(stage_dq[i]), .SP(1'b1), .SCLK(clk), .Q(out_q));
+    (* keep *) OFS1P3BX off_reg (.PD(1'b0), .D(stage_dq_off), .SP(1'b1), .SCLK(clk), .Q(off_q));
 
     BB pad (.I(out_q), .T(off_q), .O(pad_in), .B(sdram_dq[i]));
 

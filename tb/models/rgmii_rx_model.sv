@@ -44,6 +44,17 @@ module rgmii_rx_model
     if (errors <= REPORT_LIMIT) $display("%t rgmii_rx_model: ERROR %s", $realtime, message);
   endtask
 
+  // While a test resets the transmitter or drops the link on purpose, a frame cut short, with
+  // TX_ER or a bad FCS, a profile that stops early and a restarted IP identification are
+  // counted here instead of as errors.
+  bit allow_cut  = 0;
+  int cut_frames = 0;
+  int cut_profiles = 0;
+  bit frame_cut  = 0;
+
+  // A reset of the transmitter's domain restarts the IP identification at the next datagram
+  bit id_may_restart = 0;
+
   // Transmit pin timing against TXC
   realtime data_changed = -1.0e9;
   realtime clock_edge   = -1.0e9;
@@ -85,9 +96,11 @@ module rgmii_rx_model
       if (!in_frame) begin
         if (idle_bytes < MIN_IFG) error($sformatf("inter-frame gap of %0d bytes", idle_bytes));
         in_frame = 1;
+        frame_cut = 0;
         frame_bytes.delete();
       end
-      if (tx_er) error("TX_ER inside a frame");
+      if (tx_er && allow_cut) frame_cut = 1;
+      else if (tx_er) error("TX_ER inside a frame");
       frame_bytes.push_back({eth_txd, low_nibble});
     end else begin
       if (in_frame) begin
@@ -135,6 +148,14 @@ module rgmii_rx_model
     int          index;
 
     frames++;
+    if (allow_cut && (frame_cut || frame_bytes.size() != FRAME_BYTES ||
+                      crc32(8, frame_bytes.size() - 12) !=
+                      {frame_bytes[$], frame_bytes[$ - 1], frame_bytes[$ - 2], frame_bytes[$ - 3]})) begin
+      $display("%t rgmii_rx_model: frame of %0d bytes cut off", $realtime, frame_bytes.size());
+      cut_frames++;
+      last_id = -1;
+      return;
+    end
     if (frame_bytes.size() != FRAME_BYTES) begin
       error($sformatf("frame of %0d bytes, expected %0d", frame_bytes.size(), FRAME_BYTES));
       return;
@@ -159,8 +180,9 @@ module rgmii_rx_model
     if (frame_bytes[ip] != 8'h45)       error($sformatf("version/IHL %h", frame_bytes[ip]));
     if (frame_bytes[ip + 1] != 8'h00)   error("DSCP/ECN not zero");
     if (get16(ip + 2) != 16'd1068)      error($sformatf("IP total length %0d", get16(ip + 2)));
-    if (last_id >= 0 && get16(ip + 4) != 16'(last_id + 1))
+    if (last_id >= 0 && get16(ip + 4) != 16'(last_id + 1) && !((allow_cut || id_may_restart) && get16(ip + 4) == 16'd0))
       error($sformatf("IP identification %0d after %0d", get16(ip + 4), last_id));
+    if (get16(ip + 4) == 16'd0) id_may_restart = 0;
     last_id = int'(get16(ip + 4));
     if (get16(ip + 6) != 16'h4000)      error($sformatf("IP flags/fragment %h", get16(ip + 6)));
     if (frame_bytes[ip + 8] != 8'd64)   error($sformatf("TTL %0d", frame_bytes[ip + 8]));
@@ -192,7 +214,8 @@ module rgmii_rx_model
 
     // Profile assembly, datagrams arrive in index order
     if (index == 0) begin
-      if (next_index != 0) error($sformatf("profile %0d cut after %0d datagrams", open_seq, next_index));
+      if (next_index != 0 && allow_cut) cut_profiles++;
+      else if (next_index != 0) error($sformatf("profile %0d cut after %0d datagrams", open_seq, next_index));
       open_seq   = get32(pay + 4);
       open_mode  = frame_bytes[pay + 3];
       open_gaps  = get16(pay + 8);

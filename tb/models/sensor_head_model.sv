@@ -1,4 +1,4 @@
-// Sensor head with lane skew, drift and faults (call load_frames() first, frames follow the training time)
+// Sensor head with lane skew, drift and faults (load_frames() takes a case folder, frames follow the training time)
 `timescale 1ns/1ps
 
 module sensor_head_model
@@ -55,11 +55,11 @@ module sensor_head_model
 
   // Test controls
 
-  task automatic load_frames(input string pattern, input int count);
+  task automatic load_frames(input string folder, input int count);
     logic [11:0] buffer [ROWS * COLS];
     pixels = new[count * ROWS * COLS];
     for (int f = 0; f < count; f++) begin
-      string path = $sformatf(pattern, f);
+      string path = $sformatf("%s/frame_%0d.hex", folder, f);
       $readmemh(path, buffer);
       for (int i = 0; i < ROWS * COLS; i++) pixels[f * ROWS * COLS + i] = buffer[i][9:0];
     end
@@ -97,6 +97,14 @@ module sensor_head_model
     #(off_time);
     randomize_skews(seed, SKEW_MAX, SKEW_OFFSET);
     running = 1;
+  endtask
+
+  // Frame numbering starts again at case frame 0, for a head whose first frame only brought the link up
+  task automatic clear_counts();
+    frames_started = 0;
+    frames_sent    = 0;
+    frames_cut     = 0;
+    eof_times.delete();
   endtask
 
   task automatic corrupt_words(input int lane, input int count);
@@ -170,9 +178,11 @@ module sensor_head_model
     ring_period[index] = period;
     slots_posted++;
 
-    // A stop inside the slot cuts it at the next bit
+    // A stop inside the slot cuts it at the next bit. Each wait runs to an absolute time, because
+    // a relative delay is rounded to the time precision and the rounding would pile up with drift.
     for (int b = 0; b < 10; b++) begin
-      #(period);
+      realtime bit_end = ring_time[index] + (b + 1) * period;
+      if (bit_end > $realtime) #(bit_end - $realtime);
       if (!running) begin
         for (int l = b + 1; l < 10; l++)
           for (int lane = 0; lane < LANES; lane++) ring_words[index][lane][9 - l] = ring_words[index][lane][9 - b];

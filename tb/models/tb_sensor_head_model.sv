@@ -52,6 +52,7 @@ module tb_sensor_head_model;
 
   initial begin
     int errors = 0;
+    int drift_errors = 0;
     int frames = 0;
     void'($value$plusargs("bad=%d", bad));
     #5000;
@@ -78,9 +79,25 @@ module tb_sensor_head_model;
       frames++;
     end
 
+    // Long training run at -300 ppm, where a drifting bit period must not pile up rounding
     if (bad == 0) begin
-      if (frames >= 2 && errors == 0) $display("PASS tb_sensor_head_model");
-      else $display("FAIL tb_sensor_head_model: %0d frames decoded, %0d word errors", frames, errors);
+      int first [17];
+      head.frames_enabled = 0;
+      #2000;
+      for (int l = 0; l < 17; l++) first[l] = words[l].size();
+      head.set_ppm(-300.0);
+      #400000;
+      for (int l = 0; l < 17; l++) begin
+        if (words[l].size() < first[l] + 15000) errors++;
+        for (int i = first[l]; i < words[l].size(); i++)
+          if (words[l][i] != LINK_TRAINING_WORD) drift_errors++;
+      end
+    end
+
+    if (bad == 0) begin
+      if (frames >= 2 && errors == 0 && drift_errors == 0) $display("PASS tb_sensor_head_model");
+      else $display("FAIL tb_sensor_head_model: %0d frames decoded, %0d word errors, %0d under drift",
+                    frames, errors, drift_errors);
     end else begin
       if (frames < 2 || errors != 0) $display("PASS tb_sensor_head_model_bad%0d (caught: %0d word errors)", bad, errors);
       else $display("FAIL tb_sensor_head_model_bad%0d: planted fault not caught", bad);

@@ -4,7 +4,7 @@
 Each received profile must equal the model's profile of one case frame, given the
 previous received profile's rank-0 positions as yprev. Where the testbench noted that
 profiles may have been dropped behind the core, up to two unseen profiles may lie in
-between. After a noted core reset, yprev starts empty.
+between, also before the first one. After a noted core reset, yprev starts empty.
 """
 
 import argparse
@@ -80,11 +80,12 @@ def main():
     matched = []
     for n, path in enumerate(received):
         profile = read_profile(path)
-        starts = [empty] if previous is None or n in resets else [previous[:, 0]]
-        if n in drops and previous is not None:
+        base = empty if previous is None or n in resets else previous[:, 0]
+        starts = [base]
+        if n in drops:
             for depth in (1, 2):
                 for chain in itertools.product(range(count), repeat=depth):
-                    yprev = previous[:, 0]
+                    yprev = base
                     for j in chain:
                         yprev = model(frames[j], yprev)[:, 0]
                     starts.append(yprev)

@@ -1,17 +1,26 @@
 #!/usr/bin/env bash
-# Build the top-level testbench with Verilator and run the named tests (all when none are named).
-# CELLS=asic runs the core on the ASIC cell models instead of the FPGA wrappers.
+# Top-level testbench: run.sh [--build] [test ...], the list for the frame height when none are named.
+# CELLS=asic or fpga picks the cell set, ROWS the frame height and its case (16, 32 or 40), and
+# VFLAGS adds Verilator options (for example -G overrides).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cells=${CELLS:-fpga}
-build=$root/build/tb_top/$cells
+rows=${ROWS:-16}
+vflags=${VFLAGS:-}
+case_name=top_sequence
+[ "$rows" -ne 16 ] && case_name=top_sequence_rows$rows
+tag=$cells-rows$rows
+[ -n "$vflags" ] && tag=$tag-$(echo "$vflags" | md5sum | cut -c1-8)
+vflags="-GROWS=$rows $vflags"
+build=$root/build/tb_top/$tag
 mkdir -p "$build"
 cd "$root"
 
-all_tests=(
+# Back-to-back replay needs frames of at least 32 rows (solver time), so the replay tests
+# form their own list for ROWS 40
+short_tests=(
   tb_top_live_basic
-  tb_top_capture_replay
   tb_top_stalls
   tb_top_lane_errors
   tb_top_link_loss
@@ -22,39 +31,78 @@ all_tests=(
   tb_top_reset_eth_alone
   tb_top_reset_eth_rx_alone
   tb_top_reset_host_alone
-  tb_top_mode_change_held_slot
-  tb_top_capture_live_replay
   tb_top_host_clock_stop
   tb_top_eth_rx_clock_stop
   tb_top_phy_100m
+  tb_top_capture_commit_live
+  tb_top_live_recovery
 )
-if [ $# -gt 0 ]; then tests=("$@"); else tests=("${all_tests[@]}"); fi
+replay_tests=(
+  tb_top_capture_replay
+  tb_top_mode_change_held_slot
+  tb_top_capture_live_replay
+  tb_top_replay_to_idle
+  tb_top_core_reset
+  tb_top_mem_reset_after_row
+  tb_top_replay_to_capture
+)
+build_only=0
+if [ "${1:-}" = --build ]; then build_only=1; shift; fi
+if [ $# -gt 0 ]; then tests=("$@")
+elif [ "$rows" -ge 32 ]; then tests=("${replay_tests[@]}")
+else tests=("${short_tests[@]}"); fi
 
-# File list in compile order, each unit list once
-lists=(rtl/cells/common.f "rtl/cells/$cells.f" sim/ecp5/files.f rtl/sensor/files.f rtl/bridge/files.f
-       rtl/sdram/files.f rtl/core/files.f rtl/core/front.f rtl/core/back.f rtl/eth/files.f rtl/host/files.f
-       rtl/top/files.f)
+# File list in compile order, each file once
+expand() {
+  grep -v '^\s*\(#\|//\|$\)' "$1" | while read -r line; do
+    case $line in
+      -f\ *) expand "${line#-f }" ;;
+      *) echo "$line" ;;
+    esac
+  done
+}
 {
   echo rtl/pkg/kinabalu_pkg.sv
-  for list in "${lists[@]}"; do
-    [ -f "$list" ] && grep -v '^\s*\(#\|//\|$\)' "$list"
-  done
+  expand rtl/cells/common.f
+  expand "rtl/cells/$cells.f"
+  expand sim/ecp5/files.f
+  expand rtl/design.f
   echo tb/models/sdram_model.sv
   echo tb/models/sensor_head_model.sv
   echo tb/models/rgmii_rx_model.sv
   echo tb/models/usb_fifo_model.sv
   echo tb/top/tb_top.sv
-} | awk '!seen[$0]++' > "$build/files.f"
+} | awk '!seen[$0]++' > "$build/files.new"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module tb_top -Itb/top -Irtl/pkg --build-jobs 2 -O2 \
-  -Mdir "$build/obj" -o tb_top -f "$build/files.f" > "$build/build.log" 2>&1
-if [ ! -x "$build/obj/tb_top" ] || grep -q '^%Error' "$build/build.log"; then
+# One build per cell set, shared by parallel runs and redone only when a source or option changes.
+# A short output split keeps each C++ file small, which cuts the compile time far more than it
+# costs at run time.
+stamp=$( (cat "$build/files.new" | xargs cat tb/top/*.svh; echo "$vflags") | md5sum | cut -d' ' -f1)
+(
+  flock 9
+  if [ "$(cat "$build/stamp" 2>/dev/null)" != "$stamp" ] || [ ! -x "$build/obj/tb_top" ]; then
+    mv "$build/files.new" "$build/files.f"
+    rm -f "$build/stamp"
+    start=$SECONDS
+    # shellcheck disable=SC2086
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module tb_top -Itb/top -Irtl/pkg --build-jobs "${BUILD_JOBS:-3}" --output-split 4000 \
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $vflags \
+      -Mdir "$build/obj" -o tb_top -f "$build/files.f" > "$build/build.log" 2>&1
+    if [ -x "$build/obj/tb_top" ] && ! grep -q '^%Error' "$build/build.log"; then
+      echo "$stamp" > "$build/stamp"
+      echo "built tb_top ($tag) in $((SECONDS - start)) s"
+    fi
+  fi
+) 9> "$build/lock"
+
+if [ ! -f "$build/stamp" ]; then
   grep '^%Error' "$build/build.log" | head -20
   for test in "${tests[@]}"; do echo "FAIL $test: testbench does not build"; done
   echo "0 passed, ${#tests[@]} failed"
   exit 1
 fi
+[ "$build_only" -eq 1 ] && exit 0
 
 passed=0
 failed=0
@@ -62,7 +110,9 @@ for test in "${tests[@]}"; do
   log=$build/$test.log
   rm -rf "${build:?}/$test"
   mkdir -p "$build/$test"
-  timeout "${TEST_TIMEOUT:-900}" "$build/obj/tb_top" +test="$test" +dump="$build/$test" > "$log" 2>&1
+  start=$SECONDS
+  timeout "${TEST_TIMEOUT:-900}" "$build/obj/tb_top" +test="$test" +case="tests/cases/$case_name" \
+    +dump="$build/$test" > "$log" 2>&1
   result=$(grep -E "^(PASS|FAIL) $test\b" "$log" | tail -1)
   if [ -z "$result" ]; then
     result="FAIL $test: no result line ($(tail -n 3 "$log" | tr '\n' ' '))"
@@ -70,12 +120,12 @@ for test in "${tests[@]}"; do
 
   # every dumped profile must also be the model's profile of some case frame
   if [[ $result == PASS* ]]; then
-    if ! check=$(python3 tb/top/check_profiles.py --case tests/cases/top_sequence --received "$build/$test" 2>&1); then
+    if ! check=$(python3 tb/top/check_profiles.py --case "tests/cases/$case_name" --received "$build/$test" 2>&1); then
       result="FAIL $test: $(echo "$check" | tail -1)"
     fi
     echo "$check" >> "$log"
   fi
-  echo "$result"
+  echo "$result ($((SECONDS - start)) s)"
   case $result in
     PASS*) passed=$((passed + 1)) ;;
     *)     failed=$((failed + 1)) ;;

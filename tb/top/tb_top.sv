@@ -8,10 +8,13 @@ module tb_top;
   parameter int  ROWS       = 16;
   parameter int  POR_CYCLES = 100;
   parameter int  BLANK_ROWS = 17;
-  // SDRAM board flight times, FPGA pin to SDRAM ball
-  parameter real SDRAM_BOARD_CLK = 0.0;
-  parameter real SDRAM_BOARD_CMD = 0.0;
-  parameter real SDRAM_BOARD_DQ  = 0.0;
+  // Short SDRAM power-up wait, the controller's own wait is kept a little longer than the model's
+  parameter real SDRAM_POWERUP     = 2000.0;
+  parameter int  SDRAM_INIT_CYCLES = 400;
+  // Board delays, FPGA pin to SDRAM ball, slow corner of the SDRAM interface budget
+  parameter real SDRAM_BOARD_CLK = 5.0;
+  parameter real SDRAM_BOARD_CMD = 5.0;
+  parameter real SDRAM_BOARD_DQ  = 0.7;
 
   localparam int CASE_FRAMES = 4;
 
@@ -40,7 +43,7 @@ module tb_top;
   wire [3:0][3:0]  sd_dqm;
   wire [31:0]      sd_dq_a, sd_dq_b, sd_dq_c, sd_dq_d;
 
-  kinabalu_top #(.COLS(COLS), .ROWS(ROWS), .POR_CYCLES(POR_CYCLES)) dut (
+  kinabalu_top #(.COLS(COLS), .ROWS(ROWS), .POR_CYCLES(POR_CYCLES), .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES)) dut (
     .clk_ref_25, .rst_button_n, .led,
     .sensor_clk, .sensor_frame, .sensor_data,
     .sdram_a_clk(sd_clk[0]), .sdram_a_cke(sd_cke[0]), .sdram_a_cs_n(sd_cs_n[0]), .sdram_a_ras_n(sd_ras_n[0]),
@@ -65,8 +68,8 @@ module tb_top;
 
   // Tristate nets cannot be array elements in Verilator, so the four channels are written out
 `define TB_SDRAM(index, letter) \
-  sdram_model #(.NAME(`"sdram_``letter`"), .BOARD_CLK(SDRAM_BOARD_CLK), .BOARD_CMD(SDRAM_BOARD_CMD), \
-                .BOARD_DQ(SDRAM_BOARD_DQ)) sdram_``letter ( \
+  sdram_model #(.NAME(`"sdram_``letter`"), .T_POWERUP(SDRAM_POWERUP), .BOARD_CLK(SDRAM_BOARD_CLK), \
+                .BOARD_CMD(SDRAM_BOARD_CMD), .BOARD_DQ(SDRAM_BOARD_DQ)) sdram_``letter ( \
     .sdram_clk(sd_clk[index]), .sdram_cke(sd_cke[index]), .sdram_cs_n(sd_cs_n[index]), .sdram_ras_n(sd_ras_n[index]), \
     .sdram_cas_n(sd_cas_n[index]), .sdram_we_n(sd_we_n[index]), .sdram_ba(sd_ba[index]), .sdram_addr(sd_addr[index]), \
     .sdram_dqm(sd_dqm[index]), .sdram_dq(sd_dq_``letter));
@@ -81,6 +84,24 @@ module tb_top;
 
   usb_fifo_model usb (
     .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n);
+
+  // Two-state simulation starts every flop at zero with no reset edge, so the domain resets are
+  // pulsed once at time zero, as the global set/reset does at the end of configuration.
+  initial begin
+    force dut.sensor_rst_n = 1'b1;
+    force dut.mem_rst_n    = 1'b1;
+    force dut.core_rst_n   = 1'b1;
+    force dut.eth_rst_n    = 1'b1;
+    force dut.host_rst_n   = 1'b1;
+    force dut.eth_rx_rst_n = 1'b1;
+    #1;
+    release dut.sensor_rst_n;
+    release dut.mem_rst_n;
+    release dut.core_rst_n;
+    release dut.eth_rst_n;
+    release dut.host_rst_n;
+    release dut.eth_rx_rst_n;
+  end
 
   // Result bookkeeping
   string test_name;
@@ -101,6 +122,10 @@ module tb_top;
     if (sdram_violations() != 0) fail($sformatf("%0d SDRAM timing violations", sdram_violations()));
     if (phy.errors != 0)         fail($sformatf("%0d RGMII frame errors", phy.errors));
     if (usb.errors != 0)         fail($sformatf("%0d USB FIFO protocol errors", usb.errors));
+    $display("frame store: %0d slots checked, %0d with wrong pixels", store_frames_checked, store_frames_bad);
+    if (store_frames_bad != 0) fail($sformatf("%0d committed slots hold wrong pixels", store_frames_bad));
+    $display("core input: %0d frames checked, %0d with wrong pixels", core_frames_checked, core_frames_bad);
+    if (core_frames_bad != 0) fail($sformatf("%0d frames reached the core with wrong pixels", core_frames_bad));
     if (failure == "") $display("PASS %s", test_name);
     else               $display("FAIL %s: %s", test_name, failure);
     $finish;
@@ -116,7 +141,7 @@ module tb_top;
       $readmemh($sformatf("%s/profile_%0d.hex", case_dir, k), profile_buffer);
       expected[k] = profile_buffer;
     end
-    head.load_frames({case_dir, "/frame_%0d.hex"}, CASE_FRAMES);
+    head.load_frames(case_dir, CASE_FRAMES);
   endtask
 
   task automatic dump_profile(input int number, input logic [15:0] positions [], input int unsigned seq,
@@ -135,6 +160,145 @@ module tb_top;
     #(duration);
     if (phy.profiles != earlier) fail($sformatf("%0d unexpected profiles", phy.profiles - earlier));
   endtask
+
+  // Core input check
+  // Every frame that reaches the core input is compared with the four case frames, so that a
+  // wrong profile can be told apart from wrong pixels upstream of the core.
+  int core_frames_checked = 0;
+  int core_frames_bad     = 0;
+  int core_column         = 0;
+  int core_row            = 0;
+  int core_wrong [CASE_FRAMES];
+  int core_first_wrong [CASE_FRAMES];
+  logic [9:0] core_first_got [CASE_FRAMES];
+  bit core_in_frame       = 0;
+  logic [9:0] core_pixels [ROWS * COLS];
+  bit core_last_flush     = 0;
+  int core_groups         = 0;
+  int unsigned core_seq;
+
+  always @(posedge dut.core_clk)
+    if (dut.core_in_valid && dut.core_in_ready && head.frame_files > 0) begin
+      if (dut.core_in.sof) begin
+        core_in_frame = 1;
+        core_seq      = dut.core_in.hdr.seq;
+        core_row      = 0;
+        core_column   = 0;
+        for (int k = 0; k < CASE_FRAMES; k++) core_wrong[k] = 0;
+        for (int k = 0; k < CASE_FRAMES; k++) core_first_wrong[k] = -1;
+      end
+      core_groups++;
+      if (core_in_frame) begin
+        for (int k = 0; k < CASE_FRAMES; k++)
+          for (int j = 0; j < 4; j++)
+            if (core_row < ROWS && dut.core_in.pixels[10 * j +: 10] != head.pixels[(k * ROWS + core_row) * COLS + core_column + j]) begin
+              if (core_wrong[k] == 0) begin
+                core_first_wrong[k] = core_row * COLS + core_column + j;
+                core_first_got[k]   = dut.core_in.pixels[10 * j +: 10];
+              end
+              core_wrong[k]++;
+            end
+        if (core_row < ROWS)
+          for (int j = 0; j < 4; j++) core_pixels[core_row * COLS + core_column + j] = dut.core_in.pixels[10 * j +: 10];
+        core_column += 4;
+        if (core_column == COLS) begin
+          core_column = 0;
+          core_row++;
+        end
+        if (dut.core_in.eof) begin
+          // a declaration's initializer runs once in a static block, so best is set here
+          int best;
+          best = 0;
+          for (int k = 1; k < CASE_FRAMES; k++) if (core_wrong[k] < core_wrong[best]) best = k;
+          core_frames_checked++;
+          core_last_flush = dut.core_in.flush;
+          if (core_wrong[best] != 0 || core_row != ROWS) begin
+            core_frames_bad++;
+            $display("%t core input: frame seq %0d has %0d wrong pixels against case frame %0d, %0d rows",
+                     $realtime, core_seq, core_wrong[best], best, core_row);
+            if (core_first_wrong[best] >= 0)
+              $display("  first at row %0d column %0d: %h, expected %h", core_first_wrong[best] / COLS,
+                       core_first_wrong[best] % COLS, core_first_got[best],
+                       head.pixels[best * ROWS * COLS + core_first_wrong[best]]);
+            if (dump_dir != "" && core_row == ROWS) $writememh($sformatf("%s/core_bad_%0d.hex", dump_dir, core_seq), core_pixels);
+          end
+          core_in_frame = 0;
+        end
+      end
+    end
+
+  // Frame store check
+  // Each slot is compared with the case frames when it commits, which tells a fault in the
+  // write path from one in the read path.
+  int store_frames_checked = 0;
+  int store_frames_bad     = 0;
+
+  function automatic logic [31:0] store_word(input int channel, input int unsigned address);
+    logic [13:0] row = 14'(address >> 9);
+    logic [8:0]  column = 9'(address);
+    case (channel)
+      0:       return sdram_a.peek(row[1:0], row[13:2], column);
+      1:       return sdram_b.peek(row[1:0], row[13:2], column);
+      2:       return sdram_c.peek(row[1:0], row[13:2], column);
+      default: return sdram_d.peek(row[1:0], row[13:2], column);
+    endcase
+  endfunction
+
+  task automatic check_store_slot(input int slot);
+    int wrong [CASE_FRAMES];
+    int first_wrong [CASE_FRAMES];
+    int best = 0;
+    for (int k = 0; k < CASE_FRAMES; k++) begin
+      wrong[k] = 0;
+      first_wrong[k] = -1;
+    end
+    for (int g = 0; g < ROWS * COLS / 16; g++) begin
+      logic [159:0] group_bits;
+      for (int w = 0; w < 5; w++) begin
+        int n = 5 * (g / 4) + w;
+        group_bits[32 * w +: 32] = store_word(g % 4, 32'(((40 * slot + n / 512) << 9) | (n % 512)));
+      end
+      for (int k = 0; k < CASE_FRAMES; k++)
+        for (int p = 0; p < 16; p++)
+          if (group_bits[10 * p +: 10] !== head.pixels[k * ROWS * COLS + 16 * g + p]) begin
+            if (wrong[k] == 0) first_wrong[k] = 16 * g + p;
+            wrong[k]++;
+          end
+    end
+    for (int k = 1; k < CASE_FRAMES; k++) if (wrong[k] < wrong[best]) best = k;
+    store_frames_checked++;
+    if (wrong[best] != 0) begin
+      store_frames_bad++;
+      $display("%t frame store: slot %0d has %0d wrong pixels against case frame %0d, first at row %0d column %0d",
+               $realtime, slot, wrong[best], best, first_wrong[best] / COLS, first_wrong[best] % COLS);
+    end
+  endtask
+
+  always @(posedge dut.mem_clk)
+    if (dut.mem_rst_n && dut.bridge.commit && head.frame_files > 0) check_store_slot(int'(dut.bridge.pending_slot));
+
+  // Ring ownership, as in the bridge unit testbench: no write command into a slot the reader
+  // holds, captures commit in slot order, and live opens no slot inside a held capture
+  int ring_errors = 0;
+
+  task automatic ring_error(input string reason);
+    ring_errors++;
+    if (ring_errors <= 5) fail(reason);
+  endtask
+
+  always @(posedge dut.mem_clk)
+    if (dut.mem_rst_n) begin
+      for (int c = 0; c < 4; c++)
+        if (dut.ch_cmd_valid[c] && dut.ch_cmd_ready[c] && dut.ch_cmd_write[c])
+          for (int i = 0; i < 2; i++)
+            if (dut.bridge.reader.frame_valid[i] && int'(dut.bridge.reader.frame_slot[i]) == int'(dut.ch_cmd_addr[c][22:9]) / 40)
+              ring_error($sformatf("write into slot %0d held by the reader", dut.bridge.reader.frame_slot[i]));
+      if (dut.bridge.commit && dut.bridge.pending_mode == MODE_CAPTURE && dut.bridge.pending_slot != dut.bridge.captured)
+        ring_error("capture committed out of order");
+      if (int'(dut.bridge.writer_state) == 1 && dut.bridge.frame_mode == MODE_LIVE && dut.mem_cfg.capture_keep
+          && dut.bridge.writer_slot < dut.bridge.captured)
+        ring_error("live frame opened inside a held capture");
+    end
 
   // Host register access
   `include "tb_top_host.svh"
@@ -161,7 +325,7 @@ module tb_top;
 
   `include "tb_top_tests.svh"
 
-  // Test selection
+  // Start
   initial begin
     realtime timeout_us = 20000.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "tb_top_live_basic";
@@ -178,8 +342,22 @@ module tb_top;
     join_none
 
     load_case();
-    run_test();
-    finish_test();
+
+    // Planted pixel error, to see the frame store and core input checks fail once
+    if ($test$plusargs("plant_pixel_error"))
+      fork
+        begin
+          wait (head.frames_started >= 5);
+          #(5000.0);
+          head.corrupt_words(3, 1);
+        end
+      join_none
+
+    if (!known_test(test_name)) begin
+      fail("unknown test");
+      finish_test();
+    end
+    test_started = 1;
   end
 
 endmodule

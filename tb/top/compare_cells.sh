@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Runs one top-level test on the ASIC cell models and on the FPGA wrappers and compares the
+# received profile streams bit for bit: compare_cells.sh [test]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+test=${1:-tb_top_live_basic}
+rows=${ROWS:-16}
+name=tb_top_cells_match
+
+status=0
+for cells in asic fpga; do
+  CELLS=$cells "$root/tb/top/run.sh" "$test" || status=1
+done
+if [ "$status" -ne 0 ]; then
+  echo "FAIL $name: $test did not pass on both cell sets"
+  exit 1
+fi
+
+asic=$root/build/tb_top/asic-rows$rows/$test
+fpga=$root/build/tb_top/fpga-rows$rows/$test
+count=$(find "$asic" -name 'received_*.hex' | wc -l)
+if [ "$count" -eq 0 ]; then
+  echo "FAIL $name: no profiles received"
+  exit 1
+fi
+for file in "$asic"/received_*.hex; do
+  if ! cmp -s "$file" "$fpga/$(basename "$file")"; then
+    echo "FAIL $name: $(basename "$file") differs between the ASIC and FPGA cells"
+    exit 1
+  fi
+done
+if [ "$(find "$fpga" -name 'received_*.hex' | wc -l)" -ne "$count" ]; then
+  echo "FAIL $name: the two runs received different numbers of profiles"
+  exit 1
+fi
+echo "PASS $name: $count profiles of $test identical"
