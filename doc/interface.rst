@@ -4,9 +4,10 @@ External interface
 The prototype is seen from outside through four interfaces. The sensor head sends frames on
 18 LVDS pairs, four SDRAM channels hold the frame store, each profile leaves as UDP datagrams
 on a gigabit RGMII PHY, and a host reads and writes registers, the trace of core signals
-among them, through an FT232H-style USB FIFO. This document gives what is seen at the pins, in the registers and on the wire, with
-the outcome wherever two requests can meet on one register or resource. The sensor-head link
-format is our assumption about the head and is marked as such in the interface budget.
+among them, through an FT232H-style USB FIFO. This document gives what is seen at the pins,
+in the registers and on the wire, with the outcome wherever two requests can meet on one
+register or resource. The sensor-head link format is our assumption about the head, and its
+timing is derived, with the assumed figures marked, in the sensor-head link timing budget.
 
 Top-level ports
 ---------------
@@ -204,9 +205,17 @@ Register map
 
 Access is R (read-only) or RW. Fields narrower than 32 bits are right-aligned, unused bits
 read as zero and are ignored on write. Kernel taps are signed 18-bit values, sign-extended
-on read, and only bits [17:0] are taken on write. Counters are unsigned, count up from zero
-after their own domain's reset and wrap. All values are read through the core domain, and
-status registers are snapshots that are at most a few microseconds old.
+on read, and only bits [17:0] are taken on write. Counters are unsigned and wrap. They start
+from zero after a reset of their own domain, except the ``SENSOR_*`` counters, which are
+cleared only by the power-on delay (``phy_rst``, also started by the reset button) and keep
+counting across link losses and sensor resets.
+
+All values are read through the core domain. Status registers are snapshots sent by their
+domain, at most a few microseconds old while that domain runs. While a domain is in reset or
+its clock is absent, its snapshot is not refreshed and keeps the last value sent. For example,
+``SENSOR_STATE[0]`` can still read 1 while the sensor clock is gone, so the link state is read
+from ``MEM_STATE[0]``. After a core reset every snapshot reads 0 until its domain has sent
+the next one.
 
 Identity and host link
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +318,8 @@ Mem, sensor and Ethernet configuration
      - ``MEM_CAPTURE_COUNT``
      - RW
      - 409
-     - [8:0] frames to capture or replay, a write of 0 stores 1 and a write above 409 stores 409
+     - [8:0] frames to capture, a write of 0 stores 1 and a write above 409 stores 409. Replay
+       plays the frames actually captured (``MEM_STATE[24:16]``), not this count.
    * - 0x0022
      - ``MEM_CONTROL``
      - RW
@@ -394,7 +404,7 @@ Status
    * - 0x0110
      - ``MEM_STATE``
      - R
-     - [0] sensor link up, [1] live writing waits for a held capture, [2] capture held, [5:4] active mode, [11:8] SDRAM channels a to d ready, [24:16] frames captured
+     - [0] sensor link up, [1] live writing waits for a held capture, [2] capture held, [5:4] mode taken by the writer at the last frame start, [11:8] SDRAM channels a to d ready, [24:16] frames captured
    * - 0x0111
      - ``MEM_FRAMES_COMMITTED``
      - R
@@ -402,15 +412,15 @@ Status
    * - 0x0112
      - ``MEM_FRAMES_DROPPED``
      - R
-     - [15:0] frames dropped by the writer
+     - [15:0] live frames not stored, frames abandoned by the writer and frames aborted toward the core
    * - 0x0113
      - ``MEM_GAPS``
      - R
-     - [15:0] frames lost to link loss
+     - [15:0] sensor link losses, the count carried in the ``gaps`` field of the frame headers
    * - 0x0114
      - ``MEM_LINK_LOSSES``
      - R
-     - [15:0] sensor link losses
+     - [15:0] sensor link losses, the same events as ``MEM_GAPS``
    * - 0x0120
      - ``SENSOR_STATE``
      - R
@@ -462,9 +472,9 @@ lost its clock, stays pending and completes when the domain leaves reset.
 0 from the clock after a write to one of that domain's registers until the new copy has been
 acknowledged, which takes at most about 20 core clocks when the domain is running, and for
 as long as the domain is in reset. A host that needs to know that a setting has arrived writes it and
-then polls ``CFG_STATUS`` until the bit is set again. For example, after ``MEM_MODE`` is
-written while the mem domain is held in reset, ``CFG_STATUS`` reads 0x00000006 until that
-reset ends and 0x80000007 shortly after.
+then polls ``CFG_STATUS`` until the bit is set again. For example, with no sensor head
+connected the sensor domain is held in reset, so ``CFG_STATUS`` reads 0x00000005 whatever
+the host writes, and 0x80000007 a few microseconds after a head's clock starts.
 
 When a setting takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,11 +487,15 @@ When a setting takes effect
    * - ``G0_*``, ``G1_*``, ``G2_*``
      - two core clocks after the write, also inside a frame, so the frame in progress mixes old and new taps
    * - ``THRESH``, ``NYMIN``
-     - the next frame start at the core
+     - latched when the front outputs the first pixel of a frame (row 0, columns 0 to 3) and held
+       for the whole frame. That is about three rows after the frame's first group enters the
+       core (1,536 core clocks at full width, plus the front pipeline), so a write in those first
+       rows still applies to the frame.
    * - ``RANK_WEIGHT``
-     - the next profile
+     - latched when the solver starts reading a frame's lists and held for the whole profile
    * - ``MEM_*``
-     - the next frame boundary in the bridge, see Frame ring below
+     - the next frame start on the writer side and the next slot picked on the reader side, as
+       given in the specification, section Capture and replay bridge
    * - ``SENSOR_CONTROL``
      - delivery to the sensor domain
    * - ``MAC_*``, ``IP_*``, ``ETH_PORTS``, ``ETH_CONTROL``
@@ -658,6 +672,9 @@ which is the case while ``eth_rxc`` is absent. ``ETH_STATE`` shows the result.
    * - Case
      - What leaves
      - Counted in
+   * - first output pixel of a frame finds both list banks of the core busy
+     - nothing of that profile
+     - ``CORE_PROFILES_DROPPED``
    * - first column of a profile arrives while both buffer halves are busy or the buffer is in reset
      - nothing of that profile
      - ``PROFILE_BUFFER_DROPPED``
@@ -674,6 +691,16 @@ which is the case while ``eth_rxc`` is absent. ``ETH_STATE`` shows the result.
 The buffer holds two profiles, one being sent and one waiting. A profile takes 141.6 us to
 send, far less than the 1,192 us in which the core produces the next, so at the core's rate
 the buffer never refuses a profile.
+
+The core itself drops profiles when frames follow each other too closely. The solver reads
+a frame's lists in 8 x COLS core clocks, and a list bank stays busy from the frame's first
+output pixel until the solver has read it. Two banks alternate, so the period between frame
+starts at the core must exceed 8 x COLS clocks by the few clocks of lane tail and solver
+start. A frame takes ROWS x COLS/4 clocks at the core input, so back-to-back frames of 32 rows
+or fewer lose profiles by design. For example, at COLS 2,048 a 32-row frame takes 16,384
+clocks, exactly the solver's time, so a run of them drops profiles, while 33 rows (16,896
+clocks) leave 512 clocks to spare. A full-size frame takes 65,536 clocks against the
+solver's 16,384, a margin of more than 49,000 clocks.
 
 Trace
 -----
@@ -897,7 +924,7 @@ Where requests meet
    * - host write against a delivery in flight to the same domain
      - the in-flight copy completes first and the newer copy follows, so the domain ends with the last value written and may see the earlier one for a few clocks
    * - mode change against a frame in flight
-     - the new mode applies at the next frame boundary, and ``MEM_STATE[5:4]`` shows when it has taken effect
+     - the new mode applies at the next frame boundary on each side of the bridge, and ``MEM_STATE[5:4]`` shows the mode that the writer took at its last frame start
    * - change into capture while the reader holds a slot
      - the change waits until the reader releases its slot, so the captured frames are consecutive
    * - live writer against the slot the reader holds
@@ -942,13 +969,50 @@ and neither side transfers until both have left reset.
 
    * - Domain reset
      - Seen from outside
-   * - host
-     - a partial command is lost, commands and responses in the bridge are lost, ``HOST_ERRORS`` returns to 0. The next command is taken as soon as the reset ends.
+   * - sensor
+     - the alignment and the frame being received are lost. If the link was up, the bridge takes
+       the reset as a link loss, abandons the open slot and counts it in ``MEM_GAPS`` and
+       ``MEM_LINK_LOSSES``. The receiver aligns again (16 us at least, 75 us at most with frames
+       running) and traffic resumes at the next frame start after that. The ``SENSOR_*`` counters
+       are kept. ``CFG_STATUS[1]`` reads 0 until the sensor copy of the configuration is back.
+   * - mem
+     - the ring, any capture, the SDRAM contents (refresh stops for the 200 us power-up wait) and
+       the ``MEM_*`` counters are lost, and frame sequence numbers restart at 0. The mem domain
+       runs idle until its copy of the configuration arrives, and the mode in ``MEM_MODE`` applies
+       again at the first frame start after the channels are ready, 200 us after the reset. A
+       replay then has nothing to play. The core drops the frame it is receiving and flushes the
+       last whole frame, whose profile still leaves.
+
+       The link and clock monitors run on ``mem_clk`` and restart with it, so three more domains
+       are reset for a short time. The sensor domain is held in reset until four clock-toggle
+       edges arrive and then realigns, within the 200 us wait and without counting a link loss.
+       The host domain is held in reset until its first toggle edge (under 1 us), so a command in
+       progress and the commands and responses in the bridge are lost, and ``HOST_ERRORS``
+       returns to 0. The PHY receive domain is held in reset just as briefly, with the outcome of
+       the eth receive row.
    * - core
-     - all registers return to their reset values and every domain receives the reset copy again. Commands and responses in flight are lost without a response. Profiles in the buffer are lost, and a datagram on the wire ends with one byte carrying TX_ER, so the receiver discards it, and counts in ``ETH_PROFILES_DROPPED``. The trace goes idle with its reset settings, and its record is lost.
+     - every register returns to its reset value, because the register file is in the core
+       domain. ``MEM_MODE`` goes back to idle, so live or replay stops until the host writes
+       ``MEM_MODE`` again, and any other setting that differed from its reset value must be
+       written again too. Every domain receives the reset copy of its configuration. The
+       ``CORE_*`` counters and ``PROFILE_BUFFER_DROPPED`` restart from 0, and the other status
+       registers read 0 until their domain sends its next snapshot.
+
+       Commands and responses in flight are lost without a response. The frames in the core and
+       the profiles in the buffer are lost. A datagram on the wire ends with a byte carrying
+       TX_ER, so the receiver discards it, and its profile is counted in
+       ``ETH_PROFILES_DROPPED``. The trace goes idle with its reset settings and its record is
+       lost. A held capture stays in the SDRAM and can be replayed once ``MEM_MODE`` is set
+       again. The first profile after the reset is ranked on strength alone.
    * - eth
-     - the frame on the wire stops at once without a valid FCS, profiles in the buffer are lost, the eth counters and the IP identification return to 0, and the eth copy of the configuration is resent
+     - the frame on the wire stops at once without a valid FCS, profiles in the buffer are lost,
+       the eth counters and the IP identification return to 0, and the eth copy of the
+       configuration is resent
    * - eth receive
-     - the link is taken as down, so whole profiles are dropped and counted until it is good again
-   * - mem, sensor
-     - that domain runs with reset values until its copy of the configuration arrives a few clocks after the reset, ``CFG_STATUS`` shows the bit clear meanwhile, and its counters restart from 0
+     - the link is taken as down. A datagram already on the wire completes, the rest of its
+       profile is dropped, and whole profiles are dropped until the link is good again, all
+       counted in ``ETH_PROFILES_DROPPED``.
+   * - host
+     - a partial command and the commands and responses in the bridge are lost, and
+       ``HOST_ERRORS`` returns to 0. The registers keep their values. The next command is taken
+       as soon as the reset ends.

@@ -711,7 +711,7 @@ Short frames
 ~~~~~~~~~~~~
 
 The solver needs 8 x COLS core clocks a frame, and a frame enters in ROWS x COLS/4 clocks, so
-frames of fewer than 32 rows can arrive faster than the solver drains them. A bank is busy from its
+frames of 32 rows or fewer arrive faster than the solver drains them. A bank is busy from its
 frame's first output pixel until the solver has read it. A frame whose first output pixel finds
 both banks busy is not kept, and its profile is dropped and counted in
 ``CORE_PROFILES_DROPPED``. At full size a frame takes 65,536 clocks against 16,384 in the solver.

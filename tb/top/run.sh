@@ -17,7 +17,7 @@ build=$root/build/tb_top/$tag
 mkdir -p "$build"
 cd "$root"
 
-# Back-to-back replay needs frames of at least 32 rows (solver time), so the replay tests
+# Back-to-back replay needs frames of more than 32 rows (solver time), so the replay tests
 # form their own list for ROWS 40
 short_tests=(
   tb_top_live_basic
