@@ -30,8 +30,6 @@ module sdram_io #(
   inout  wire  [31:0] sdram_dq
 );
 
-  logic rst;
-  assign rst = !rst_n;
 
   // fabric stage toward the pads
   logic        stage_cke;
@@ -112,7 +110,7 @@ module sdram_io #(
       assign capture_in = pad_in;
     end
 
-    (* keep *) IFS1P3DX in_reg (.CD(rst), .D(capture_in), .SP(1'b1), .SCLK(clk), .Q(in_q));
+    (* keep *) IFS1P3DX in_reg (.CD(1'b0), .D(capture_in), .SP(1'b1), .SCLK(clk), .Q(in_q));
 
     assign stage_dq_in[i] = in_q;
   end

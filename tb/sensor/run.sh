@@ -2,6 +2,7 @@
 # Build and run the sensor receiver testbenches from the repository root
 set -e
 out=build/sensor
+mkdir -p $out
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
   -f tb/sensor/files.f --Mdir $out/tb_short -o tb_sensor_rx
