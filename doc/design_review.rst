@@ -23,12 +23,12 @@ Review of the plan
      - A reset of one side of an async FIFO leaves the Gray pointers apart. With both pointers at 10 in a 16-entry FIFO, a host-side reset makes the core see 22 entries and execute old register writes again.
      - high
      - Every async FIFO and pointer handshake has a two-sided reset (``fifo_reset_side``). Each side clears its pointers only after it sees the far side in reset, and neither side transfers until both have left it. A side whose far clock is absent holds the FIFO in reset.
-     - ``cells_async_fifo_asic`` and ``_fpga`` (each side reset alone in mid-traffic, then traffic again), passing. ``sdram_reset``, ``host_units`` and ``eth_units`` reset each of their domains alone in mid-traffic with an access in the first cycle after, passing. Top level: ``tb_top_reset_<domain>_alone``, TOP_STATUS.
+     - ``cells_async_fifo_asic`` and ``_fpga`` (each side reset alone in mid-traffic, then traffic again), passing. ``sdram_reset``, ``host_units`` and ``eth_units`` reset each of their domains alone in mid-traffic with an access in the first cycle after, passing. Top level: ``tb_top_reset_<domain>_alone`` for sensor, mem, core, eth, eth_rx and host, passing.
    * - R2
      - A change into capture overwrites the slot the reader holds. Replay of three slots with looping, then capture: the writer fills slot 0 in 385 us while the reader holds it for 1,192 us.
      - high
      - The writer never writes a slot the reader holds, in any mode. A change into capture waits until the reader releases its slot.
-     - Murphi frame-ring model (``make model``), passing (five configurations). ``tb_top_mode_change_held_slot``, TOP_STATUS.
+     - Murphi frame-ring model (``make model``), passing (five configurations). ``tb_top_mode_change_held_slot`` and ``tb_top_replay_to_capture``, passing (the first outside CI, for its length).
    * - R3
      - The SDRAM read capture was an unlisted crossing and would have been bounded against the wrong limit.
      - high
@@ -48,17 +48,17 @@ Review of the plan
      - Link alignment after a loss could cost a whole frame and recovery could pass 1 ms.
      - medium
      - The receiver runs a full alignment after every loss (see S5), at most 75 us with frames running, with the delay search capped at 100 us. The head is assumed to train for 150 us to 215 us after its clock starts. Recovery ends at the first committed frame, at most 854 us with the head running and 929 us after a head swap with 150 us of training.
-     - Sensor unit tests with a head swap, passing (``sensor_units``). ``tb_top_link_loss``, TOP_STATUS.
+     - Sensor unit tests with a head swap, passing (``sensor_units``). ``tb_top_link_loss`` (recovery 307 and 352 us) and ``tb_top_live_recovery``, passing.
    * - R7
      - Only the sensor clock was monitored. A USB cable pulled mid-command left the parser misaligned, a pulled Ethernet cable froze the link status, and a 100 Mb/s link got gigabit data.
      - medium
      - Monitors on ``mem_clk`` hold the host and PHY receive domains in reset while their clocks are absent. Host commands have a sync byte and a 1 ms inter-byte timeout. The MAC sends only at gigabit full duplex and drops and counts profiles otherwise.
-     - ``host_units`` (timeout, stray bytes), ``eth_units`` (100 Mb/s, half duplex, RXC stopped and restarted), passing. ``tb_top_host_clock_stop``, ``tb_top_eth_rx_clock_stop``, ``tb_top_phy_100m``, TOP_STATUS.
+     - ``host_units`` (timeout, stray bytes), ``eth_units`` (100 Mb/s, half duplex, RXC stopped and restarted), passing. ``tb_top_host_clock_stop``, ``tb_top_eth_rx_clock_stop``, ``tb_top_phy_100m``, passing.
    * - R8
      - Configuration copies diverged after a reset of one domain.
      - medium
      - Each domain gets its whole configuration again when it leaves reset, retried until acknowledged, and a status bit per domain shows whether it holds the current copy.
-     - ``host_units`` (mem, sensor and eth reset alone, delivery cut by a reset), passing. ``tb_top_reset_<domain>_alone``, TOP_STATUS.
+     - ``host_units`` (mem, sensor and eth reset alone, delivery cut by a reset), passing. ``tb_top_reset_<domain>_alone``, passing.
    * - R9
      - A wrong FREQUENCY or a LOCATE moved within its bank passed lint, simulation, synthesis and packing.
      - medium
@@ -68,7 +68,7 @@ Review of the plan
      - Live mode overwrote a held capture of 409 slots.
      - low
      - Live mode never overwrites a held capture. With up to 405 captured frames the live ring follows the capture; with more, live writing waits with a status flag until the host clears ``capture_keep``.
-     - Murphi frame-ring model, passing (five configurations). ``tb_top_capture_live_replay``, TOP_STATUS.
+     - Murphi frame-ring model, passing (five configurations). ``tb_top_capture_live_replay``, passing (outside CI, for its length).
    * - R11
      - An unsigned 7.9 position could not hold a crossing above row 0.
      - low
@@ -101,12 +101,12 @@ Second review of the plan
      - The routed-delay check passed Gray pointers whose bits arrive out of order: a per-bit bound of one destination period lets bit 0 arrive 14 ns after bit 3 while the pointer steps every 7.5 ns.
      - medium
      - The crossing check also bounds the spread of routed delays within each Gray bus by one source period.
-     - ``scripts/check_crossings.py`` on the full place and route, CROSSING_STATUS.
+     - ``crossings_check`` on the check's own test designs (a Gray bit pulled across the die fails), passing. Not yet run on the full design, which has not been routed.
    * - S3
      - A fully received frame lost its last rows when the next frame was cut off, because only a flush bit may start a flush.
      - medium
      - The core completes the previous frame's remaining rows whenever its input frame is cut off (``in_reset`` or an early sof). The bridge clears flush on an eof only when it already holds the next slot, which it then always plays, so no flush token is needed.
-     - ``core_ref_*`` stall-and-abort runs, passing. Bridge tests, passing (``bridge_units``).
+     - ``core_ref_*`` stall-and-abort runs, ``tb_top_mem_reset_after_row`` and ``tb_top_replay_to_idle``, passing. Bridge tests, passing (``bridge_units``).
    * - S4
      - Link loss with the sensor clock still running had no way back, because a receiver held in reset decodes nothing.
      - medium
@@ -121,7 +121,7 @@ Second review of the plan
      - In live mode, recovery could take 2 ms because the writer skipped three more frames after the link returned.
      - medium
      - The four-frame count restarts when the link returns, so the first complete frame is written.
-     - Bridge tests with the loss in each of the four frame positions, passing (``bridge_units``).
+     - Bridge tests with the loss in each of the four frame positions (``bridge_units``) and ``tb_top_live_recovery``, passing.
 
 Found during design
 -------------------
@@ -159,7 +159,7 @@ Found during design
      - In the first full-size placement the clock-gate enable of all eight Hessian lanes was one net with about 23,000 flop enables spanning the DSP rows, the most congested net on the device.
      - medium
      - One advance flop and one tap-select register per lane, kept apart in synthesis.
-     - Full place and route, see the README.
+     - Full place and route, not yet routed to completion (see the README).
    * - D6
      - The frame bridge and the SDRAM channel miss the out-of-context aim of a third above ``mem_clk`` (135.9 to 140.6 MHz and 166 to 174 MHz against 178 MHz).
      - medium

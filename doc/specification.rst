@@ -400,10 +400,17 @@ reset runs start from a held capture and leave out capture mode, and the live-wa
 idle and link loss. Frames are abstracted to one write and one read command a channel, the core
 FIFO is folded into the core, and header contents and pixel data are not modelled. All five
 configurations finish without an error, 530 s for the five in sequence, and the frame ring model
-record has their state counts. The commit pipeline (the four queues closing a slot, the pending
-commit and the writer's check of it) has no cycle model and is covered by the unit testbench only,
-whose assertions check that a capture commits in slot order and that no write command reaches a
-slot the reader holds.
+record has their state counts.
+
+A second model steps the commit pipeline cycle by cycle: the four queues closing a slot, the
+pending commit and the writer's check of it, the four-clock frame-start decision and the reader's
+pick register, at two channels and three slots with single-word frames. It found that a decision
+could fire in the clock after a mode change with the slot chosen for the old mode, so the writer
+opened the slot the reader had just picked. The decision now waits while ``cfg_moved`` is high,
+and the ring update uses the writer's registered decision (``take_q``) rather than a
+combinational copy. The model leaves out core and mem resets, metadata, abort groups, idle mode
+and core stalls, and its link-loss configuration steps both channels together to stay under five
+minutes.
 
 Line-extraction core
 --------------------
@@ -1236,8 +1243,7 @@ lists the matching top-level tests.
 What is not yet run
 ~~~~~~~~~~~~~~~~~~~
 
-The commit pipeline of the bridge has no cycle model, as noted under The ring model. The
-full-length runs that show the replay rate (65,536 core clocks a frame over eight or more frames),
+The full-length runs that show the replay rate (65,536 core clocks a frame over eight or more frames),
 the live latency and the link-loss recovery at ROWS 128 through the whole design are not yet run.
 The top-level testbench checks the live latency against 2 ms with short frames only, so the latency
 budget above is derived and not measured.

@@ -1,0 +1,114 @@
+# kinabalu-proto
+
+FPGA prototype of the line-extraction subsystem of a laser-triangulation profile-sensor ASIC,
+on one Lattice LFE5U-85F, speed grade 8, CABGA756.
+
+The design receives 2,048 x 128 frames of 10-bit pixels from the sensor head over 16 LVDS lanes
+at 480 Mb/s, stores them in four x32 SDR SDRAM channels at 133.33 MHz, and runs a Steger-style
+ridge detector at 55 MHz and four pixels a clock: seven-tap Gaussian-derivative Hessian,
+eigen-direction by CORDIC, subpixel offset along the normal, and a ranking of up to four peaks per
+column against the previous profile. Each 16 KiB profile leaves as 16 UDP datagrams over gigabit
+RGMII. Registers sit behind a 60 MHz USB FIFO bridge.
+
+The core is written as the ASIC team would write it, on generic SRAM, clock-gate and
+clock-divider cells (`rtl/cells/asic`), and the FPGA wrappers (`rtl/cells/fpga`) map them to block
+RAM and clock enables.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: package, generic cells, sensor receiver, frame bridge, SDRAM channels, core, profile output, host access, top level |
+| `sim/ecp5/` | behavioural models of the ECP5 I/O primitives and PLL, for simulation only |
+| `model/` | bit-exact NumPy model of the core, float64 reference, frame generator, datagram encoder |
+| `tb/` | unit testbenches, verification models and the top-level testbench |
+| `formal/murphi/` | Murphi models of the frame ring (`make model`) |
+| `constraints/` | pin, bank and clock tables and the generated LPF |
+| `flow/`, `scripts/` | synthesis and place-and-route scripts, checks |
+| `doc/` | specification, interface, pin plan, clocks and resets, review table |
+| `runs/` | records of the runs that decided something |
+| `tests/cases/` | generated test vectors (`model/gen_cases.py`) |
+
+## Build and test
+
+The test command is
+
+    make test
+
+It lints the RTL with Verilator, runs the model's pytest suite, the unit testbenches and the
+top-level testbench, synthesizes the whole design with Yosys for the LFE5U-85F and packs it with
+nextpnr-ecp5, checks the LPF against the pin, bank and clock tables, and runs the planted-fault
+check. `.ci/run` installs what it needs and calls it. The tools used are Yosys 0.69 with
+`read_slang`, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5.046 and Python 3 with NumPy
+and pytest.
+
+Outside CI:
+
+| Command | Does |
+|---|---|
+| `make pnr SEED=1` | full-size place and route on the committed seed (`--placer static`), with the report summary |
+| `make seeds` | seeds 1 to 4 side by side |
+| `make release` | the four seeds and the bitstream pack |
+| `make model` | the Murphi models of the frame ring (rumur from apt) |
+| `python3 model/accuracy.py` | the accuracy run |
+
+`build/` is a scratch folder. Stages are redone when the content of their inputs changes.
+
+## Status
+
+Test results come from `make test` through `.ci/run` on a clean clone of commit 6d051db with an
+empty HOME: 51 checks passed, none failed, one known miss, in 16 min 23 s on this machine's 15
+cores. Place-and-route figures come from commits 4aec262 and fb0189b as `runs/full_pnr.md` names
+them. Other figures name the run record in `runs/` that holds their command and report lines.
+
+| Area | State | Figures, run |
+|---|---|---|
+| Accuracy, fixed point against float64 | met | 0.0032 px RMS against 0.05 px, 504 full-size frames (`runs/accuracy.md`) |
+| True line ranked first in reflection columns | met | 99.36% against 98% (`runs/accuracy.md`) |
+| Core against the model, bit for bit | met | all eight core cases, hessian front and line core, plain, stalled and cut-off input (`core_ref_*`, `core_front_units`, `core_back_units`) |
+| Top level against the model, bit for bit | met | 20 top-level tests in CI: live mode, replay at 40 rows, stalls, lane errors, link loss (recovery 307 and 352 us against 1 ms), clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY and five ring cases; three longer ones pass outside CI (`tb/top/`) |
+| ASIC cell models against FPGA wrappers | met | identical profile streams at the top level (`tb_top_live_basic_cells`) and in the core unit tests |
+| Frame ring model check | met | message model in five configurations and commit-pipeline model in four, no error; two planted faults each fire (`runs/murphi.md`, `make model`) |
+| Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
+| Out-of-context timing, a third above each clock | met for the hessian front, peak lanes and solver, profile output, host access, trace, sensor fabric; not met for the bridge and the SDRAM channel | see the table below |
+| Full-size place and route | not met: placed, routing not converged | the design places at 61% of the logic cells, 72% of the multipliers and 69% of the block RAM; router1 still had 57,845 overused wires after 111 minutes; placer estimate `core_clk` 50.8 to 56.1 MHz, `mem_clk` 81.9 MHz, `eth_clk` 89.8 MHz (`runs/full_pnr.md`) |
+| CI run time | 16 min 23 s | clean clone of 6d051db |
+
+Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 and 2):
+
+| Unit | Aim | Fmax | LUT4 + CCU2C cells | EBR | MULT18X18D | Record |
+|---|---|---|---|---|---|---|
+| `hessian_front` (4 deriv + 4 eigen lanes) | 73 MHz | 81.9 / 86.4 MHz | 25,703 | 8 | 108 | `runs/hessian_front_ooc.md` |
+| `peak_lane` x4 + `solve_rank` | 73 MHz | 101.9 MHz | 8,722 | 66 | 5 | `runs/line_core_back_ooc.md` |
+| `sensor_link` (fabric behind the PHY) | 160 MHz | 177.9 / 177.7 MHz | 4,594 + 395 | 0 | 0 | `runs/sensor_rx_ooc.md` |
+| `frame_bridge` | 178 MHz | 135.9 / 138.5 MHz | 3,778 | 6 | 0 | `runs/frame_bridge_ooc.md` |
+| `sdram_channel` | 178 MHz | 169.8 / 171.4 MHz | 885 | 3 | 0 | `runs/sdram_ooc.md` |
+| `profile_tx` stream | 167 MHz (eth), 73 MHz (core) | 192.1 / 185.2, 220.6 / 213.1 MHz | 795 | 16 | 0 | `runs/profile_tx_ooc.md` |
+| `host_bridge` + `regfile` | 80 MHz (host), 73 MHz (core) | 176.7 / 168.2, 153.3 / 153.8 MHz | 1,136 | 0 | 0 | `runs/host_ooc.md` |
+| `regfile` + `trace` | 73 MHz | 95.4 / 95.8 MHz | 1,449 | 29 | 0 | `runs/trace_ooc.md` |
+
+
+## Known issues
+
+Missed targets, failing tests and parts not yet built, each with its reason.
+
+1. **The full-size place and route has not completed.** The design places, but routing with router1 did not converge in the session (57,845 overused wires left after 111 minutes on the committed seed), because the Hessian lanes' 108 multipliers and their adder trees congest the three DSP rows. There is therefore no routed Fmax, no hold figure and no bitstream. The placer's estimate misses `mem_clk` (81.9 against 133.33 MHz) and `eth_clk` (89.8 against 125 MHz), so those clocks are expected to fail once routed. Next steps are in `runs/full_pnr.md`.
+2. **The frame bridge misses its out-of-context aim**: 135.9 and 138.5 MHz on seeds 1 and 2 against 178 MHz (a third above `mem_clk`). The remaining paths are mostly routing behind wide fan-outs (the reader's slot pick, the input slice enables). `runs/frame_bridge_ooc.md`.
+3. **The SDRAM channel misses its out-of-context aim**: 166 to 174 MHz on four seeds against 178 MHz; `sdram_port` in a pinned harness reached 133.6 to 143.5 MHz. `runs/sdram_ooc.md`.
+4. **Utilization is above the estimate**: 51,061 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about twice its 2,500-LUT estimate (per-lane boundary shifters and search), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
+5. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design, because the solver needs 16,384 core clocks a frame plus its pipeline (review row D1). `tb_top_capture_replay_rows32` fails for this reason and is kept as a listed known miss. Full-size frames have 49,000 clocks of margin.
+6. **Release checks not yet run**: the full-length Verilator runs for the 839 frames/s replay rate, the live latency and the link-loss recovery at full size; line coverage (target 90%); the smoke test on the synthesized netlist; and the four-state Icarus run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). Seeds 3 and 4 of the place and route have not been run.
+7. **Top-level tests outside CI**: `tb_top_live_recovery` (300 s), `tb_top_mode_change_held_slot` (288 s) and `tb_top_capture_live_replay` (269 s) pass but are too long for the CI budget and are run by hand (`ROWS=16 tb/top/run.sh tb_top_live_recovery`, `ROWS=40 tb/top/run.sh ...`). `tb_top_ring_relocation` and `tb_top_live_wait` are not written at the top level (covered by the bridge unit bench), nor are `tb_top_decide_cfg_race_live` and `_capture` from the commit-pipeline model (review row D8). The ASIC-cell comparison at the top level covers `tb_top_live_basic` only.
+8. **Crossing check on the full design**: `scripts/check_crossings.py` works on its own test designs (`crossings_check` in CI) but has not run on the full design, which has not been routed.
+9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, and its link-loss configuration steps both channels together to stay under five minutes. `runs/murphi.md`.
+10. **Known weaknesses found by reading and probing, not yet fixed**:
+    - the sensor FIFO's `wr_ready` is not watched, so an overflow is not counted as such (the writer still abandons the frame; review row D7);
+    - `MEM_GAPS` and `MEM_LINK_LOSSES` are the same counter, and `SENSOR_STATE[0]` keeps its last value while the sensor clock is gone (use `MEM_STATE[0]`);
+    - the aligner parks each lane 42 taps from the first edge it finds instead of centring between two edges, which costs margin on one side (`doc/sensor_link_budget.rst`);
+    - a mem reset restarts the clock monitors and so briefly resets the PHY-receive domain, which can cost one profile;
+    - if the head sends no frame during a replay, a change back to capture is seen only at the next frame start and extends the old capture;
+    - SDRAM contents are lost on a mem reset (review row D3);
+    - `tb/cells/async_fifo_tb.sv` does not check `rd_level`, and the reset-handshake ordering it relies on (pointers cleared only after the far side is seen in reset) is a physical hazard that an RTL simulation cannot show;
+    - the sensor interface figures (DELAYF tap delay, eye width, jitter) and the SDRAM board figures are assumed and have not been measured.
+11. **Not built**: the 8-bit line width per peak planned for a later release.
+
