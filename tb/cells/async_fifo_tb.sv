@@ -20,8 +20,30 @@ module async_fifo_tb;
 
   assign wr_data = {wr_epoch, wr_count};
 
+  // occupancy as the testbench counts it, and holds for a quiet check of rd_level
+  int pushed = 0, popped = 0, level_errors = 0;
+  bit writer_hold = 0, reader_hold = 0;
+
+  always @(posedge wr_clk)
+    if (wr_in_reset) pushed = 0;
+    else if (wr_valid && wr_ready) pushed++;
+
+  always @(posedge rd_clk)
+    if (rd_in_reset) popped = 0;
+    else if (rd_valid && rd_ready) popped++;
+
+  // rd_level may lag the writes by the pointer synchronizer, never lead them
+  int settled = 0;
+  always @(negedge rd_clk) begin
+    settled = (wr_in_reset || rd_in_reset) ? 0 : settled + 1;
+    if (settled > 8 && int'(rd_level) > pushed - popped) begin
+      $display("rd_level %0d above occupancy %0d", rd_level, pushed - popped);
+      level_errors++;
+    end
+  end
+
   always_ff @(posedge wr_clk) begin
-    wr_valid <= ($urandom_range(0, 3) != 0);
+    wr_valid <= !writer_hold && ($urandom_range(0, 3) != 0);
     if (wr_valid && wr_ready)
       wr_count <= wr_count + 1;
     if (wr_in_reset) begin
@@ -32,7 +54,7 @@ module async_fifo_tb;
 
   // read side: data of one epoch must arrive in order with no gap and no stale entry
   always_ff @(posedge rd_clk) begin
-    rd_ready <= ($urandom_range(0, 2) != 0);
+    rd_ready <= !reader_hold && ($urandom_range(0, 2) != 0);
     if (rd_valid && rd_ready) begin
       received++;
       if (rd_data[31:16] != rd_epoch_seen) begin
@@ -61,6 +83,17 @@ module async_fifo_tb;
     wr_rst_n = 1; rd_rst_n = 1;
     repeat (2000) @(posedge rd_clk);
 
+    // both sides quiet: rd_level must equal the occupancy
+    writer_hold = 1; reader_hold = 1;
+    repeat (20) @(posedge rd_clk);
+    @(negedge rd_clk);
+    if (int'(rd_level) != pushed - popped) begin
+      $display("quiet rd_level %0d, occupancy %0d", rd_level, pushed - popped);
+      level_errors++;
+    end
+    writer_hold = 0; reader_hold = 0;
+    repeat (500) @(posedge rd_clk);
+
     // write side alone, then read side alone, then both, then a one-cycle pulse
     @(posedge wr_clk); wr_rst_n = 0; repeat (3) @(posedge wr_clk); wr_rst_n = 1;
     repeat (500) @(posedge rd_clk);
@@ -75,8 +108,9 @@ module async_fifo_tb;
       $display("FAIL async_fifo_tb: only %0d words received", received);
       $fatal(1);
     end
-    if (errors != 0 || transfers_in_reset != 0) begin
-      $display("FAIL async_fifo_tb: %0d order errors, %0d transfers in reset", errors, transfers_in_reset);
+    if (errors != 0 || transfers_in_reset != 0 || level_errors != 0) begin
+      $display("FAIL async_fifo_tb: %0d order errors, %0d transfers in reset, %0d level errors",
+               errors, transfers_in_reset, level_errors);
       $fatal(1);
     end
     $display("PASS async_fifo_tb (%0d words)", received);

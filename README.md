@@ -108,7 +108,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     - a mem reset restarts the clock monitors and so briefly resets the PHY-receive domain, which can cost one profile;
     - if the head sends no frame during a replay, a change back to capture is seen only at the next frame start and extends the old capture;
     - SDRAM contents are lost on a mem reset (review row D3);
-    - `tb/cells/async_fifo_tb.sv` does not check `rd_level`, and the reset-handshake ordering it relies on (pointers cleared only after the far side is seen in reset) is a physical hazard that an RTL simulation cannot show;
+    - the async FIFO's reset-handshake ordering (pointers cleared only after the far side is seen in reset) guards a physical hazard that an RTL simulation cannot show, so removing it passes `async_fifo_tb`; its `rd_level` is checked only as an upper bound in traffic and exactly when quiet, so dropping the in-flight word from it passes too;
     - the sensor interface figures (DELAYF tap delay, eye width, jitter) and the SDRAM board figures are assumed and have not been measured.
 11. **Not built**: the 8-bit line width per peak planned for a later release.
 
