@@ -10,6 +10,10 @@ rows=${ROWS:-16}
 vflags=${VFLAGS:-}
 case_name=top_sequence
 [ "$rows" -ne 16 ] && case_name=top_sequence_rows$rows
+if [ ! -f "$root/tests/cases/$case_name/case.txt" ]; then
+  echo "FAIL tb_top: no case tests/cases/$case_name for ROWS=$rows"
+  exit 1
+fi
 tag=$cells-rows$rows
 [ -n "$vflags" ] && tag=$tag-$(echo "$vflags" | md5sum | cut -c1-8)
 vflags="-GROWS=$rows $vflags"
