@@ -56,8 +56,8 @@ Outside CI:
 
 ## Status
 
-Test results come from `make test` through `.ci/run` on a clean clone of commit 6d051db with an
-empty HOME: 51 checks passed, none failed, one known miss, in 16 min 23 s on this machine's 15
+Test results come from `make test` through `.ci/run` on a clean clone of commit 5a3135d with an
+empty HOME: 51 checks passed, none failed, one known miss, in 16 min 48 s on this machine's 15
 cores. Place-and-route figures come from commits 4aec262 and fb0189b as `runs/full_pnr.md` names
 them. Other figures name the run record in `runs/` that holds their command and report lines.
 
@@ -72,7 +72,7 @@ them. Other figures name the run record in `runs/` that holds their command and 
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
 | Out-of-context timing, a third above each clock | met for the hessian front, peak lanes and solver, profile output, host access, trace, sensor fabric; not met for the bridge and the SDRAM channel | see the table below |
 | Full-size place and route | not met: placed, routing not converged | the design places at 61% of the logic cells, 72% of the multipliers and 69% of the block RAM; router1 still had 57,845 overused wires after 111 minutes; placer estimate `core_clk` 50.8 to 56.1 MHz, `mem_clk` 81.9 MHz, `eth_clk` 89.8 MHz (`runs/full_pnr.md`) |
-| CI run time | 16 min 23 s | clean clone of 6d051db |
+| CI run time | 16 min 48 s | clean clone of 5a3135d |
 
 Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 and 2):
 
