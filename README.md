@@ -71,7 +71,7 @@ them. Other figures name the run record in `runs/` that holds their command and 
 | Frame ring model check | met | message model in five configurations and commit-pipeline model in four, no error; two planted faults each fire (`runs/murphi.md`, `make model`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
 | Out-of-context timing, a third above each clock | met for the hessian front, peak lanes and solver, profile output, host access, trace, sensor fabric; not met for the bridge and the SDRAM channel | see the table below |
-| Full-size place and route | not met: placed, routing not converged | the design places at 61% of the logic cells, 72% of the multipliers and 69% of the block RAM; router1 still had 57,845 overused wires after 111 minutes; placer estimate `core_clk` 50.8 to 56.1 MHz, `mem_clk` 81.9 MHz, `eth_clk` 89.8 MHz (`runs/full_pnr.md`) |
+| Full-size place and route | not met: placed, routing not converged | the design places at 61% of the logic cells, 72% of the multipliers and 69% of the block RAM; router1 still had 48,684 overused wires after 144 minutes; placer estimate `core_clk` 50.8 to 56.1 MHz, `mem_clk` 81.9 MHz, `eth_clk` 89.8 MHz (`runs/full_pnr.md`) |
 | CI run time | 16 min 48 s | clean clone of 5a3135d |
 
 Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 and 2):
@@ -92,7 +92,7 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **The full-size place and route has not completed.** The design places, but routing with router1 did not converge in the session (57,845 overused wires left after 111 minutes on the committed seed), because the Hessian lanes' 108 multipliers and their adder trees congest the three DSP rows. There is therefore no routed Fmax, no hold figure and no bitstream. The placer's estimate misses `mem_clk` (81.9 against 133.33 MHz) and `eth_clk` (89.8 against 125 MHz), so those clocks are expected to fail once routed. Next steps are in `runs/full_pnr.md`.
+1. **The full-size place and route has not completed.** The design places, but routing with router1 had not converged when the run was stopped (48,684 overused wires left after 144 minutes on the committed seed), because the Hessian lanes' 108 multipliers and their adder trees congest the three DSP rows. There is therefore no routed Fmax, no hold figure and no bitstream. The placer's estimate misses `mem_clk` (81.9 against 133.33 MHz) and `eth_clk` (89.8 against 125 MHz), so those clocks are expected to fail once routed. Next steps are in `runs/full_pnr.md`.
 2. **The frame bridge misses its out-of-context aim**: 135.9 and 138.5 MHz on seeds 1 and 2 against 178 MHz (a third above `mem_clk`). The remaining paths are mostly routing behind wide fan-outs (the reader's slot pick, the input slice enables). `runs/frame_bridge_ooc.md`.
 3. **The SDRAM channel misses its out-of-context aim**: 166 to 174 MHz on four seeds against 178 MHz; `sdram_port` in a pinned harness reached 133.6 to 143.5 MHz. `runs/sdram_ooc.md`.
 4. **Utilization is above the estimate**: 51,061 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about twice its 2,500-LUT estimate (per-lane boundary shifters and search), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).

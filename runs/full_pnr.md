@@ -13,10 +13,10 @@ make pnr SEED=1        # flow/synth.sh, then flow/pnr.sh: --placer static --seed
 
 | Run | Netlist | Placer, router | Placement | Routing | Result |
 |---|---|---|---|---|---|
-| A | 4aec262 | static, router1, seed 1 | about 21 min, SA refinement 496 s | not converged: 231,333 overused wires at the start, 137,732 after 29 min, 87,568 after 67 min, 57,845 after 111 min, when the session ended | no routed design, no timing |
-| A2 | 4aec262 | static, router1, seed 2 | about 21 min, SA refinement 539 s | not converged: 111,104 overused after 109 min | no routed design |
+| A | 4aec262 | static, router1, seed 1 | about 21 min, SA refinement 496 s | not converged: 231,333 overused wires at the start, 137,732 after 29 min, 87,568 after 67 min, 57,845 after 111 min, 48,684 after 144 min, when the run was stopped | no routed design, no timing |
+| A2 | 4aec262 | static, router1, seed 2 | about 21 min, SA refinement 539 s | not converged: 106,318 overused after 143 min | no routed design |
 | B | fb0189b | static, seed 1, `--no-route` | 14 min | not run | placement picture, placer timing estimate |
-| C | fb0189b | static, router1, seed 1 | about 13 min, SA refinement 512 s | not converged: 101,784 overused after 66 min | no routed design |
+| C | fb0189b | static, router1, seed 1 | about 13 min, SA refinement 512 s | not converged: 101,784 overused after 66 min, 77,120 after 99 min | no routed design |
 
 Before these, a trial of an earlier netlist (frame bridge not yet written, read-write bypass logic
 behind every block RAM) ran router1 for 90 minutes, stopped by its time-out with about 59,000 wires
@@ -86,6 +86,7 @@ Info:     200000 |    34844     165155 |   20   980 |    164509|       2.79    1
 Info:     400000 |    78889     319810 |  155   845 |    111122|      10.79    2677.36|
 Info:     600000 |   134831     460763 |  369   631 |     68122|      22.25    5886.02|
 Info:     651000 |   151197     494210 |  142   858 |     57845|       8.04    6679.20|
+Info:     723000 |   174575     542078 |  396   588 |     48684|      11.34    8616.16|
 ```
 
 Router2 heat map by net, third iteration, on run A's netlist (net, congestion):
@@ -106,7 +107,7 @@ unit and reference tests pass unchanged.
 
 ## Result
 
-No run finished routing within the session, so there is no routed Fmax, no hold figure, no
+No run finished routing before it was stopped, so there is no routed Fmax, no hold figure, no
 crossing check on the full design and no bitstream. The bar of one full-size place and route is
 not met. What the runs do show:
 
@@ -118,7 +119,8 @@ not met. What the runs do show:
   timed alone, but the mem domain also misses out of context (the frame bridge at 136 to 141 MHz
   against a 178 MHz aim), so `mem_clk` will fail when routed.
 - Routing is limited by congestion on the DSP rows. The router cleared about 3,800 overused wires a minute in
-  its first ten minutes and about 800 a minute in its last quarter hour.
+  its first ten minutes about 800 a minute after 100 minutes, and about 280 a minute
+  after 140 minutes.
 
 ## What comes next
 
@@ -127,6 +129,6 @@ not met. What the runs do show:
    eigen lanes' pipeline by taking two CORDIC iterations a stage, which 55 MHz allows.
 2. Pipeline the mem domain toward the four SDRAM corners (a register slice at the channel end of
    every bridge port) and the bridge's slot pick, then time `mem_clk` again.
-3. Give the full route its own time: at run A's last rate the 57,845 remaining wires need at
-   least another 70 minutes with router1, and the rate was still falling.
+3. Give the full route its own time: at run A's last rate the 48,684 remaining wires need
+   about three more hours with router1, and the rate was still falling.
 
