@@ -1,5 +1,9 @@
 #!/bin/sh
 # Place and route the synthesized top; usage: flow/pnr.sh OUT_DIR SEED [extra nextpnr options]
+#
+# --pre-place binds the derivative lanes' multipliers and the peak lanes' list
+# block RAM to fixed sites (flow/floorplan.py). Without it router1 did not
+# converge in 144 minutes and router2 stalled (runs/full_pnr.md).
 set -eu
 out=$1
 seed=$2
@@ -9,6 +13,7 @@ mkdir -p "$out"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json build/synth/kinabalu_top.json --lpf constraints/kinabalu.lpf \
   --placer static --seed "$seed" \
+  --pre-place flow/floorplan.py \
   --textcfg "$out/kinabalu_top.config" \
   --report "$out/report.json" --log "$out/nextpnr.log" \
   --write "$out/routed.json" "$@"
