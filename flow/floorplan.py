@@ -1,23 +1,19 @@
-# Floorplan for nextpnr-ecp5 (--pre-place): multipliers and peak-list block RAM
+# Floorplan for nextpnr-ecp5 (--pre-place): the derivative lanes' multipliers
 #
-# Multipliers. Left to itself the placer scatters each derivative lane's 27
-# multipliers along the whole width of two DSP rows, so every lane's operand and
-# product buses cross the die and the DSP rows overflow. Lane j gets the j-th
-# quarter of the DSP sites in rows 34 and 58 (13 a row), vertical products first.
-# Rows 34 and 58 hold 104 sites for 108 lane multipliers, so each lane's last
-# product and the peak lanes' multipliers are left to the placer.
+# Left to itself the placer scatters each derivative lane's 27 multipliers along
+# the whole width of two DSP rows, so every lane's operand and product buses cross
+# the die and the DSP rows overflow. Lane j gets the j-th quarter of the DSP sites
+# in rows 34 and 58 (13 a row), vertical products first. Rows 34 and 58 hold 104
+# sites for 108 lane multipliers, so each lane's last product and the peak lanes'
+# multipliers are left to the placer.
 #
-# Peak-list block RAM. Each peak lane reads and writes a 239-bit list entry per
-# column from 14 list blocks and 2 pending blocks. Placed by the placer, these
-# sit in the block RAM row between the two DSP rows, inside the Hessian lanes, and
-# their buses are then the most congested nets of the design. Each peak lane gets
-# 16 neighbouring sites in one half of block RAM row 70 or 82, below the Hessian
-# lanes: bank 0, then the pending blocks, then bank 1.
+# Binding the peak lanes' list block RAM as well (16 sites a lane in block RAM
+# rows 70 and 82) routed faster but cost eth_clk and core_clk their margin, so the
+# block RAM is left to the placer (runs/full_pnr.md, runs F and E4).
 import re
 
 LANES = 4
 DSP_ROWS = (34, 58)
-EBR_ROWS = (70, 82)
 
 
 def sites_by_row(bel_type, rows):
@@ -61,34 +57,4 @@ for lane in range(LANES):
         raise RuntimeError("floorplan: lane %d has %d multipliers" % (lane, len(cells)))
     bound_dsp += bind(zip(quarters[lane], cells))
 
-# peak-list block RAM
-ebr = sites_by_row("DP16KD", EBR_ROWS)
-halves = []
-for y in EBR_ROWS:
-    half = len(ebr[y]) // 2
-    halves += [ebr[y][:half], ebr[y][half:]]
-
-
-def ram_order(name):
-    found = re.search(r"u_lane\.(g_bank\[(\d)\]\.u_list|u_pending)\.mem\.0\.(\d+)", name)
-    group = 1 if found.group(2) is None else 2 * int(found.group(2))
-    return (group, int(found.group(3)))
-
-
-rams = [[] for _ in range(LANES)]
-for name, cell in ctx.cells:
-    found = re.search(r"g_lane\[(\d)\]\.u_lane\.(g_bank\[\d\]\.u_list|u_pending)\.mem\.", name)
-    if cell.type == "DP16KD" and found:
-        rams[int(found.group(1))].append((ram_order(name), cell))
-
-bound_ebr = 0
-for lane in range(LANES):
-    cells = [cell for _, cell in sorted(rams[lane], key=lambda item: item[0])]
-    sites = halves[lane]
-    if len(cells) != 16 or len(sites) < len(cells):
-        raise RuntimeError("floorplan: lane %d has %d list blocks for %d sites" % (lane, len(cells), len(sites)))
-    start = (len(sites) - len(cells)) // 2
-    bound_ebr += bind(zip(sites[start:start + len(cells)], cells))
-
-print("floorplan: %d multipliers bound in rows %s, %d peak-list block RAMs in rows %s"
-      % (bound_dsp, DSP_ROWS, bound_ebr, EBR_ROWS))
+print("floorplan: %d multipliers bound in rows %s" % (bound_dsp, DSP_ROWS))

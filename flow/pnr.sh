@@ -1,9 +1,9 @@
 #!/bin/sh
 # Place and route the synthesized top; usage: flow/pnr.sh OUT_DIR SEED [extra nextpnr options]
 #
-# --pre-place binds the derivative lanes' multipliers and the peak lanes' list
-# block RAM to fixed sites (flow/floorplan.py). Without it router1 did not
-# converge in 144 minutes and router2 stalled (runs/full_pnr.md).
+# --pre-place binds the derivative lanes' multipliers lane by lane to fixed DSP
+# sites (flow/floorplan.py). Without it router1 did not converge in 144 minutes
+# and router2 stalled (runs/full_pnr.md).
 set -eu
 out=$1
 seed=$2
