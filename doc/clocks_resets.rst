@@ -86,6 +86,14 @@ three-flop synchronizer on its own clock. The conditions are:
      - power-on delay, or no ``eth_rx_clk`` toggle seen for 2 us
 
 The power-on delay counts 65,535 reference cycles (2.6 ms) after the button is released.
+The sensor PHY has a reset of its own, ``phy_rst``, which is ``!por_done``: the power-on
+delay alone. It holds the CLKDIVF that makes ``sensor_sclk``, the 17 IDDRX2F, and the
+receiver's clock-alive toggle and statistics, which therefore keep counting through
+link-loss resets. It is released without a synchronizer on ``sensor_sclk``; the design
+relies on the CLKDIVF holding ``sensor_sclk`` while ``phy_rst`` is high, which is safe only
+if the release reaches the IDDRX2F and the flops before it reaches the CLKDIVF. Nothing in
+the flow constrains that order, and the routed crossing check fails these paths (review
+row D10, ``runs/full_pnr.md``).
 The clock monitors run on ``mem_clk``. Each watched clock drives a free-running toggle
 divided by 16 (host) or by 2 (PHY receive clock, which can be as slow as 2.5 MHz), and
 the monitor declares the clock absent after 267 ``mem_clk`` cycles (2 us) without an
@@ -152,6 +160,10 @@ Crossings
      - any
      - reset of the far side of each FIFO
      - ``fifo_reset_side`` request, clear and effect levels, two-flop synchronizers
+   * - reference
+     - sensor
+     - ``phy_rst`` to the CLKDIVF, the IDDRX2F and the receiver's toggle and statistics
+     - none: release ordered only by the CLKDIVF holding ``sensor_sclk``; fails the routed check (review row D10)
 
 Gray-coded pointers need more than a bound on each bit. A pointer can step once per
 source clock, so the routed delays of its bits must also differ by less than one source

@@ -101,7 +101,7 @@ Second review of the plan
      - The routed-delay check passed Gray pointers whose bits arrive out of order: a per-bit bound of one destination period lets bit 0 arrive 14 ns after bit 3 while the pointer steps every 7.5 ns.
      - medium
      - The crossing check also bounds the spread of routed delays within each Gray bus by one source period.
-     - ``crossings_check`` on the check's own test designs (a Gray bit pulled across the die fails), passing. Not yet run on the full design, which has not been routed.
+     - ``crossings_check`` on the check's own test designs (a Gray bit pulled across the die fails), passing. On the full design (seed 1 of the full place and route, ``runs/full_pnr.md``) every Gray bus is within its spread bound (largest spread 1.18 ns); the check as a whole fails there for the sensor PHY reset (row D10).
    * - S3
      - A fully received frame lost its last rows when the next frame was cut off, because only a flush bit may start a flush.
      - medium
@@ -159,12 +159,12 @@ Found during design
      - In the first full-size placement the clock-gate enable of all eight Hessian lanes was one net with about 23,000 flop enables spanning the DSP rows, the most congested net on the device.
      - medium
      - One advance flop and one tap-select register per lane, kept apart in synthesis.
-     - Full place and route, not yet routed to completion (see the README).
+     - Full place and route, routed on seeds 1 and 3 (``runs/full_pnr.md``). In router2's congestion map at iteration 4 of run E1 the advance copies sum to 294 for the four derivative lanes and 136 for the three eigen-lane copies, of 36,824.
    * - D6
      - The frame bridge and the SDRAM channel miss the out-of-context aim of a third above ``mem_clk`` (135.9 to 140.6 MHz and 166 to 174 MHz against 178 MHz).
      - medium
      - Open. The remaining bridge paths are mostly routing behind wide fan-outs (the slot pick, the input slice enables). See the bridge run record.
-     - ``frame_bridge`` and ``sdram_channel`` out-of-context runs, failing.
+     - ``frame_bridge`` and ``sdram_channel`` out-of-context runs, failing. In the full place and route ``mem_clk`` reaches 111.71 and 110.41 MHz on seeds 1 and 3 against 133.33 MHz, failing (``runs/full_pnr.md``).
    * - D7
      - The sensor FIFO's ``wr_ready`` is not watched, so an overflow is not counted as such.
      - low
@@ -175,3 +175,13 @@ Found during design
      - high
      - The decision waits while the configuration has just moved (``cfg_moved``). The ring update now uses the same registered decision as the writer, where a combinational copy could clear a released capture with nothing written into it.
      - ``make model`` (commit-pipeline configurations, and the race kept as a planted fault that must fire), passing. Top-level tests ``tb_top_decide_cfg_race_live`` and ``tb_top_decide_cfg_race_capture`` are not written.
+   * - D9
+     - The full design would not finish routing: router1 still had 48,684 overused wires after 144 minutes and router2 stalled near 18,000. The placer scattered each Hessian lane's 27 multipliers along the whole width of two DSP rows, so the lanes' operand and product buses crossed the die over their own adder trees.
+     - high
+     - ``flow/floorplan.py`` (``--pre-place``) binds lane j's multipliers to the j-th quarter of DSP rows 34 and 58. Router1 then finishes in 32 minutes. Binding the peak lanes' list block RAM as well routed faster but cost ``eth_clk`` and ``core_clk`` their margin, so it is not used.
+     - ``make seeds`` (``runs/full_pnr.md``): seeds 1 and 3 routed, passing for routing; seeds 2 and 4 still routing after an hour, stopped. ``mem_clk`` misses (row D6).
+   * - D10
+     - The sensor PHY reset ``phy_rst`` (``!por_done``, a decode of the power-on counter on ``clk_ref_25``) clears the 17 IDDRX2F and the receiver's clock-alive toggle and statistics with no release on ``sensor_sclk``. It is safe only if the release reaches all of them before the CLKDIVF, which holds ``sensor_sclk`` while in reset; nothing constrains that order.
+     - medium
+     - None yet. In seed 1 the order holds by about 0.8 ns (8.89 ns to the CLKDIVF against at most 8.08 ns to an IDDRX2F). Planned: a ``sensor_sclk`` reset synchronizer for the toggle and statistics and one registered start-up sequence for the IDDRX2F and CLKDIVF resets.
+     - Routed crossing check on the full design, failing (19 groups, ``runs/full_pnr.md``).

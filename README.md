@@ -46,7 +46,7 @@ Outside CI:
 
 | Command | Does |
 |---|---|
-| `make pnr SEED=1` | full-size place and route on the committed seed (`--placer static`), with the report summary |
+| `make pnr SEED=1` | full-size place and route on the committed seed (`--placer static`, multiplier floorplan, router1, about 47 minutes), with the report summary, the routed crossing check and the placement picture; it exits non-zero while a clock or a crossing fails |
 | `make seeds` | seeds 1 to 4 side by side |
 | `make release` | the four seeds and the bitstream pack |
 | `make model` | the Murphi models of the frame ring (rumur from apt) |
@@ -56,10 +56,11 @@ Outside CI:
 
 ## Status
 
-Test results come from `make test` through `.ci/run` on a clean clone of commit 5a3135d with an
-empty HOME: 51 checks passed, none failed, one known miss, in 16 min 48 s on this machine's 15
-cores. Place-and-route figures come from commits 4aec262 and fb0189b as `runs/full_pnr.md` names
-them. Other figures name the run record in `runs/` that holds their command and report lines.
+Test results come from `make test` through `.ci/run` on a clean clone of commit 4f04a47 with an
+empty HOME: 51 checks passed, none failed, one known miss, in 16 min 16 s on this machine's 15
+cores, with three place-and-route runs going beside it. Later commits change only the documentation
+and the run records. Place-and-route figures come from `make seeds` at commit 4f04a47 (`runs/full_pnr.md`).
+Other figures name the run record in `runs/` that holds their command and report lines.
 
 | Area | State | Figures, run |
 |---|---|---|
@@ -71,8 +72,10 @@ them. Other figures name the run record in `runs/` that holds their command and 
 | Frame ring model check | met | message model in five configurations and commit-pipeline model in four, no error; two planted faults each fire (`runs/murphi.md`, `make model`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
 | Out-of-context timing, a third above each clock | met for the hessian front, peak lanes and solver, profile output, host access, trace, sensor fabric; not met for the bridge and the SDRAM channel | see the table below |
-| Full-size place and route | not met: placed, routing not converged | the design places at 61% of the logic cells, 72% of the multipliers and 69% of the block RAM; router1 still had 48,684 overused wires after 144 minutes; placer estimate `core_clk` 50.8 to 56.1 MHz, `mem_clk` 81.9 MHz, `eth_clk` 89.8 MHz (`runs/full_pnr.md`) |
-| CI run time | 16 min 48 s | clean clone of 5a3135d |
+| Full-size place and route | met: placed and routed | 61% of the logic cells, 54% of the flops, 69% of the block RAM, 72% of the multipliers; seed 1 routes in 32 min (47 min in all) with the multiplier floorplan; seed 3 routes too, seeds 2 and 4 were stopped still routing after an hour; ecppack packs seed 1 into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
+| Routed timing, every clock | not met: `mem_clk` | seed 1: `mem_clk` 111.71 MHz against 133.33; `sensor_sclk` 149.90 against 120, `core_clk` 68.62 against 55, `eth_clk` 130.11 against 125, `eth_rx_clk`, `host_clk` and `clk_ref_25` met with room; no hold violation (`runs/full_pnr.md`) |
+| Routed crossing check, full design | not met | seed 1: 59 crossing groups pass, every Gray bus within its spread bound; 19 fail, all from the unsynchronized sensor PHY reset (`runs/full_pnr.md`, review row D10) |
+| CI run time | 16 min 16 s | clean clone of 4f04a47 |
 
 Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 and 2):
 
@@ -92,16 +95,17 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **The full-size place and route has not completed.** The design places, but routing with router1 had not converged when the run was stopped (48,684 overused wires left after 144 minutes on the committed seed), because the Hessian lanes' 108 multipliers and their adder trees congest the three DSP rows. There is therefore no routed Fmax, no hold figure and no bitstream. The placer's estimate misses `mem_clk` (81.9 against 133.33 MHz) and `eth_clk` (89.8 against 125 MHz), so those clocks are expected to fail once routed. Next steps are in `runs/full_pnr.md`.
+1. **`mem_clk` misses in the routed design**: 111.71 MHz against 133.33 MHz on seed 1 (110.41 MHz on seed 3, where `eth_clk` also misses, at 124.10 MHz). The worst path runs from the core FIFO's reset synchronizer through the bridge's reset test, slot take and slot pick to channel 3's write queue: nine LUT levels and 7.30 ns of routing, 2.95 ns of it from the pick to the lower-right channel. The fix is to pipeline the slot pick and put a register slice at the channel end of each bridge port (review row D6). `eth_clk` meets with 0.31 ns of slack on seed 1 and misses by 0.06 ns on seed 3 (the profile buffer's read data into the MAC). `runs/full_pnr.md`.
 2. **The frame bridge misses its out-of-context aim**: 135.9 and 138.5 MHz on seeds 1 and 2 against 178 MHz (a third above `mem_clk`). The remaining paths are mostly routing behind wide fan-outs (the reader's slot pick, the input slice enables). `runs/frame_bridge_ooc.md`.
 3. **The SDRAM channel misses its out-of-context aim**: 166 to 174 MHz on four seeds against 178 MHz; `sdram_port` in a pinned harness reached 133.6 to 143.5 MHz. `runs/sdram_ooc.md`.
-4. **Utilization is above the estimate**: 51,061 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about twice its 2,500-LUT estimate (per-lane boundary shifters and search), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
+4. **Utilization is above the estimate**: 51,038 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about twice its 2,500-LUT estimate (per-lane boundary shifters and search), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
 5. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design, because the solver needs 16,384 core clocks a frame plus its pipeline (review row D1). `tb_top_capture_replay_rows32` fails for this reason and is kept as a listed known miss. Full-size frames have 49,000 clocks of margin.
-6. **Release checks not yet run**: the full-length Verilator runs for the 839 frames/s replay rate, the live latency and the link-loss recovery at full size; line coverage (target 90%); the smoke test on the synthesized netlist; and the four-state Icarus run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). Seeds 3 and 4 of the place and route have not been run.
+6. **Release checks not yet run**: the full-length Verilator runs for the 839 frames/s replay rate, the live latency and the link-loss recovery at full size; line coverage (target 90%); the smoke test on the synthesized netlist; and the four-state Icarus run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
 7. **Top-level tests outside CI**: `tb_top_live_recovery` (300 s), `tb_top_mode_change_held_slot` (288 s) and `tb_top_capture_live_replay` (269 s) pass but are too long for the CI budget and are run by hand (`ROWS=16 tb/top/run.sh tb_top_live_recovery`, `ROWS=40 tb/top/run.sh ...`). `tb_top_ring_relocation` and `tb_top_live_wait` are not written at the top level (covered by the bridge unit bench), nor are `tb_top_decide_cfg_race_live` and `_capture` from the commit-pipeline model (review row D8). The ASIC-cell comparison at the top level covers `tb_top_live_basic` only.
-8. **Crossing check on the full design**: `scripts/check_crossings.py` works on its own test designs (`crossings_check` in CI) but has not run on the full design, which has not been routed.
-9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, and its link-loss configuration steps both channels together to stay under five minutes. `runs/murphi.md`.
-10. **Known weaknesses found by reading and probing, not yet fixed**:
+8. **The routed crossing check fails on the full design**: 59 groups pass and 19 fail on seed 1. All 19 are the sensor PHY reset `phy_rst` (`!por_done`, decoded from the power-on counter on `clk_ref_25`), which clears the 17 IDDRX2F and the receiver's clock-alive toggle and statistics with no release on `sensor_sclk`. The design relies on the CLKDIVF holding `sensor_sclk` while the reset is high; that is safe only if the release reaches those registers before the CLKDIVF, which holds on seed 1 by about 0.8 ns but is not constrained (review row D10, `doc/clocks_resets.rst`).
+9. **Routing depends on the seed**: with the committed flow seeds 1 and 3 route in 29 and 46 minutes, but seeds 2 and 4 still had 139,447 and 135,920 of about 231,000 overused wires after an hour and were stopped. The floorplan fixes only the derivative lanes' multipliers; the rest of the placement is the placer's. `runs/full_pnr.md`.
+10. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, and its link-loss configuration steps both channels together to stay under five minutes. `runs/murphi.md`.
+11. **Known weaknesses found by reading and probing, not yet fixed**:
     - the sensor FIFO's `wr_ready` is not watched, so an overflow is not counted as such (the writer still abandons the frame; review row D7);
     - `MEM_GAPS` and `MEM_LINK_LOSSES` are the same counter, and `SENSOR_STATE[0]` keeps its last value while the sensor clock is gone (use `MEM_STATE[0]`);
     - the aligner parks each lane 42 taps from the first edge it finds instead of centring between two edges, which costs margin on one side (`doc/sensor_link_budget.rst`);
@@ -110,5 +114,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     - SDRAM contents are lost on a mem reset (review row D3);
     - the async FIFO's reset-handshake ordering (pointers cleared only after the far side is seen in reset) guards a physical hazard that an RTL simulation cannot show, so removing it passes `async_fifo_tb`; its `rd_level` is checked only as an upper bound in traffic and exactly when quiet, so dropping the in-flight word from it passes too;
     - the sensor interface figures (DELAYF tap delay, eye width, jitter) and the SDRAM board figures are assumed and have not been measured.
-11. **Not built**: the 8-bit line width per peak planned for a later release.
+12. **Not built**: the 8-bit line width per peak planned for a later release.
 

@@ -1,134 +1,217 @@
 # Full-size place and route
 
 The whole design at full frame size (COLS 2048, ROWS 128), synthesized with
-`synth_ecp5 -nowidelut` and placed and routed with nextpnr-ecp5 on the LFE5U-85F,
+`synth_ecp5 -nowidelut` and placed and routed with nextpnr-ecp5 0.11.1 on the LFE5U-85F,
 speed grade 8, CABGA756, with the committed LPF and no allow-fail or allow-unconstrained
 option.
 
 ```
 make pnr SEED=1        # flow/synth.sh, then flow/pnr.sh: --placer static --seed 1
+                       # --pre-place flow/floorplan.py, router1
+make seeds             # seeds 1 to 4 side by side
 ```
 
-## Runs
+The figures below come from `make seeds` at commit 4f04a47. The netlist of that commit
+(`build/synth/kinabalu_top.json`, SHA-256 b19645a5...) is byte for byte the one the
+exploratory runs D to G used, which were made from the RTL of fe9d4f2 with the same
+synthesis script; 4f04a47 changes only the place-and-route flow.
 
-| Run | Netlist | Placer, router | Placement | Routing | Result |
-|---|---|---|---|---|---|
-| A | 4aec262 | static, router1, seed 1 | about 21 min, SA refinement 496 s | not converged: 231,333 overused wires at the start, 137,732 after 29 min, 87,568 after 67 min, 57,845 after 111 min, 48,684 after 144 min, when the run was stopped | no routed design, no timing |
-| A2 | 4aec262 | static, router1, seed 2 | about 21 min, SA refinement 539 s | not converged: 106,318 overused after 143 min | no routed design |
-| B | fb0189b | static, seed 1, `--no-route` | 14 min | not run | placement picture, placer timing estimate |
-| C | fb0189b | static, router1, seed 1 | about 13 min, SA refinement 512 s | not converged: 101,784 overused after 66 min, 77,120 after 99 min | no routed design |
+## Result
 
-Before these, a trial of an earlier netlist (frame bridge not yet written, read-write bypass logic
-behind every block RAM) ran router1 for 90 minutes, stopped by its time-out with about 59,000 wires
-still overused, and router2 on the same netlist stalled near 18,000 overused wires from its
-seventh iteration on. The block RAM bypass was removed (about 50 LUTs and 80 flops a block) before
-run A.
+The design places and routes completely on seeds 1 and 3; seeds 2 and 4 were still routing after
+an hour and were stopped. On the committed seed 1 every clock but `mem_clk` meets its
+constraint, and nextpnr reports no hold violation.
+
+Seed 1, routed (`build/pnr/seed1/summary.md`, written by `scripts/pnr_report.py`):
+
+| Clock | Constraint (MHz) | Achieved (MHz) | Slack (ns) | Result |
+|---|---|---|---|---|
+| `sensor_sclk` | 120.00 | 149.90 | 1.66 | met |
+| `mem_clk` | 133.33 | 111.71 | -1.45 | **missed** |
+| `core_clk` | 55.00 | 68.62 | 3.61 | met |
+| `eth_clk` | 125.00 | 130.11 | 0.31 | met |
+| `eth_rx_clk` | 125.00 | 396.35 | 5.48 | met |
+| `host_clk` | 60.00 | 166.86 | 10.67 | met |
+| `clk_ref_25` | 25.00 | 256.61 | 36.10 | met |
+
+`sensor_eclk` (240 MHz), `mem_sdclk` and `eth_txc_clk` have no register-to-register path
+in the fabric: the edge clock only drives the IDDRX2F and the CLKDIVF, and the other two are
+forwarded through ODDRX1F. nextpnr prints its hold-violation count only when it is not zero;
+the routed reports of seeds 1 and 3 have none.
+
+Seeds 1 to 4 (`make seeds`, run side by side):
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossing check |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 297 s | routed in 1,763 s | 149.90 | **111.71** | 68.62 | 130.11 | 396.35 | 166.86 | 256.61 | none | 59 pass, 19 fail |
+| 2 | 479 s | stopped after 3,671 s, 139,447 overused of 230,916 at the start | | | | | | | | | |
+| 3 | 211 s | routed in 2,785 s | 148.06 | **110.41** | 68.51 | **124.10** | 377.93 | 159.85 | 305.90 | none | 59 pass, 19 fail |
+| 4 | 351 s | stopped after 3,807 s, 135,920 overused of 231,275 at the start | | | | | | | | | |
+
+Fmax in MHz, missed figures in bold. Seed 1 repeats run E4 exactly (same placement and routing
+checksums, 0x361f8f15 and 0x83f33b4a); its router time differs (1,763 against 1,942 s) only with
+the load of the machine. Seeds 2 and 4 started routing with the same overuse as the others (about 231,000 wires) but
+cleared it several times slower: after an hour they still had 136,000 to 139,000, where seed 1 had
+finished in 29 minutes. At their rate they needed hours more, and they were stopped to land this
+record. Seed 3 misses `eth_clk` by 0.06 ns (the profile buffer's read data into the MAC's
+column word, 8.06 ns against 8.00 ns) and `mem_clk` on the bridge reader's discard chain (9.06 ns).
+In seed 3 the same 19 crossing groups fail, 17 of them also over the 8.33 ns period bound; the
+worst reset path to an IDDRX2F is 9.46 ns against 10.09 ns to the CLKDIVF.
+
+Run time of seed 1 alone (run E4, the same placement and routing) on this machine, one core:
+46 min 55 s wall in all, of which 399 s simulated-annealing refinement and 1,942 s routing;
+packing, the static placer's analytic phase, timing and writing take the other 8 minutes.
+2.1 GB resident. Router1 started with 231,801 overused wires and
+reached none after 515,682 arc routes:
+
+```
+Info:       1000 |      650        349 |  650   349 |    231801|      13.46      13.46|
+Info:     240000 |    43393     194692 |  101   899 |    107458|       1.82     571.81|
+Info:     420000 |    87749     323730 |  327   673 |     31129|       5.85    1318.54|
+Info:     515682 |   119589     384948 |   25   527 |         0|       1.77    1941.60|
+Info: Routing complete.
+Info: Router1 time 1941.60s
+```
 
 ## Utilization against the estimate
 
-From the nextpnr log of run B (the synthesis of run A differs by the per-lane enable copies
-only).
+Seed 1, from the nextpnr log (seed 3 uses the same cells).
 
 | Resource | Used | Device | Share | Estimate |
 |---|---|---|---|---|
-| TRELLIS_COMB (LUT4 and carry halves) | 51,061 | 83,640 | 61% | 48,800 LUTs |
-| TRELLIS_FF | 44,761 | 83,640 | 53% | |
+| TRELLIS_COMB (LUT4 and carry halves) | 51,038 | 83,640 | 61% | 48,800 LUTs |
+| TRELLIS_FF | 44,761 | 83,640 | 54% | |
 | DP16KD | 144 | 208 | 69% | 134 |
 | MULT18X18D | 113 | 156 | 72% | 116 (requirements), 112 (plan) |
 | TRELLIS_IO | 278 (296 balls with the LVDS complements) | 365 | 76% | about 295 |
+| IOLOGIC, SIOLOGIC | 148, 104 | 224, 141 | 66%, 74% | |
 | EHXPLLL | 3 | 4 | | 3 |
 | global clocks (DCCA) | 9 | 56 | | 9 |
 
-The multipliers are the lanes' 108 (27 a pixel), one per peak lane for r_nn n_y and one in the
-solver for the score. The block RAM is over the estimate because a list entry is 59 bits, not
-48 (16 a peak lane instead of 12), the bridge uses 6 instead of 4 and the SDRAM channels use
-1,024-word write FIFOs.
+The multipliers are the Hessian lanes' 108 (27 a pixel), one per peak lane for r_nn n_y and one
+in the solver for the score. The block RAM is over the estimate because a list entry is 59 bits,
+not 48 (16 blocks a peak lane instead of 12), the bridge uses 6 instead of 4 and the SDRAM
+channels use 1,024-word write FIFOs.
+
+## Worst paths
+
+From the routed timing report of seed 1.
+
+- `mem_clk`, 8.95 ns against 7.50 ns, **missed**. From the core FIFO's write-side reset
+  synchronizer through the bridge's reset test, slot take and slot pick to a clock enable in
+  channel 3's write queue: nine LUT levels, 1.65 ns of logic and 7.30 ns of routing. The longest
+  hop, 2.95 ns, crosses from the pick at tile (68,18) to channel 3's queue at (102,40). This is
+  the bridge's slot pick that misses its out-of-context aim (136 to 141 MHz alone,
+  `runs/frame_bridge_ooc.md`), made longer by the distance to the lower-right channel.
+  ```
+  Info:   clk-to-q  0.40  0.40 Source core_fifo.wr_side.far_req_sync_TRELLIS_FF_Q.Q
+  Info:    routing  0.79  2.85 Net core_fifo_wr_in_reset (77,25) -> (75,21)
+  Info:    routing  2.95  8.19 Net bridge.live_held_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C[3] (68,18) -> (102,40)
+  Info: 1.65 ns logic, 7.30 ns routing
+  ERROR: Max frequency for clock                  '$glbnet$mem_clk': 111.71 MHz (FAIL at 133.33 MHz)
+  ```
+- `eth_clk`, 7.69 ns against 8.00 ns: from the profile buffer's release synchronizer into its
+  read-enable logic.
+- `core_clk`, 14.57 ns against 18.18 ns: the Hessian front's input-reset and hold decode (15 LUT
+  and carry levels) into the write enable of lane 0's line buffer, whose last hop is 2.44 ns.
+- `sensor_sclk`, 6.67 ns against 8.33 ns: the aligner's candidate index into its one-hot select.
+
+## Crossing check on the full design
+
+`scripts/check_crossings.py build/pnr/seed1` found 78 crossing groups and 24 block RAMs with
+their two ports on different clocks (no fabric path). 59 groups pass: 42 synchronizers, every
+Gray bus within its spread bound (the largest spread 1.18 ns), 7 reset synchronizers, 7
+handshake bundles and 3 storage reads. **19 fail**, all for one cause: the sensor PHY reset
+`phy_rst` is `!por_done`, a four-LUT decode of the power-on counter on `clk_ref_25`, and it
+clears the 17 IDDRX2F (`lands on IOLOGIC.LSR`) and the receiver's clock-alive toggle and
+statistics (`asynchronous reset from another domain`) without a synchronizer on `sensor_sclk`:
+
+```
+FAIL  unmatched clk_ref_25 -> sensor_sclk  sensor.link.stat  65 bits  max 6.55 ns (limit 8.33)  4 LUT levels  from por_count  [asynchronous reset from another domain]
+FAIL  unmatched clk_ref_25 -> sensor_sclk  sensor_frame$tr_io$IOL  1 bit  max 8.08 ns (limit 8.33)  4 LUT levels  from por_count  [lands on IOLOGIC.LSR]
+crossings: 59 passed, 19 failed
+```
+
+The RTL argues that the release is safe because the CLKDIVF holds `sensor_sclk` while `phy_rst`
+is high, so no `sensor_sclk` edge can meet a register still leaving reset. That holds only if
+the release reaches every IDDRX2F and flop before it reaches the CLKDIVF. In seed 1 the divider's
+reset path is 8.89 ns (nextpnr's path report, `clk_ref_25` to `sensor.phy.eclk_divider.RST`)
+against at most 8.08 ns to an IDDRX2F by the crossing check's estimate, so the order holds here
+by about 0.8 ns, but nothing in the flow constrains it. The check is right to fail it. The fix is
+to give these registers a release on `sensor_sclk` (a reset synchronizer for the toggle and
+statistics) and to drive the IDDRX2F and CLKDIVF resets from one register with a start-up
+sequence, then run the check again.
 
 ## Placement
 
 ![placement](full_pnr_placement.png)
 
-Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame bridge
-dark blue, SDRAM channels light blue, profile output green, trace yellow, host bridge and
-register file grey. The Hessian front fills most of the lower two thirds of the die, along the
-three DSP rows. The picture is of run B's placement (`--no-route`, same settings as run C).
+Seed 1. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
+bridge dark blue, SDRAM channels light blue, profile output green, trace yellow, host bridge and
+register file grey. Y runs down; the white rows are the DSP rows (tile rows 10, 34 and 58) and
+the block RAM rows (22, 46, 70 and 82). The Hessian lanes fill the middle and lower part of the
+die around DSP rows 34 and 58, each lane in its own quarter of those rows; the peak lanes sit
+in the lower left.
 
-The placer's timing estimate for run B:
+## Runs that decided the flow
 
-```
-Info: Max frequency for clock              '$glbnet$sensor_sclk': 144.13 MHz (PASS at 120.00 MHz)
-Info: Max frequency for clock    '$glbnet$usb_clk$TRELLIS_IO_IN': 145.33 MHz (PASS at 60.00 MHz)
-Info: Max frequency for clock    '$glbnet$eth_rxc$TRELLIS_IO_IN': 265.39 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock                  '$glbnet$eth_clk': 89.76 MHz (FAIL at 125.00 MHz)
-Info: Max frequency for clock                 '$glbnet$core_clk': 50.82 MHz (FAIL at 55.00 MHz)
-Info: Max frequency for clock '$glbnet$clk_ref_25$TRELLIS_IO_IN': 273.82 MHz (PASS at 25.00 MHz)
-Info: Max frequency for clock                  '$glbnet$mem_clk': 81.92 MHz (FAIL at 133.33 MHz)
-```
+| Run | Netlist | Placer, floorplan, router | Routing | Result |
+|---|---|---|---|---|
+| A | 4aec262 | static, none, router1, seed 1 | 231,333 overused at the start, 48,684 after 144 min, stopped | no routed design |
+| A2 | 4aec262 | static, none, router1, seed 2 | 106,318 overused after 143 min, stopped | no routed design |
+| B | fb0189b | static, none, `--no-route`, seed 1 | not run | placement picture, placer estimate |
+| C | fb0189b | static, none, router1, seed 1 | 77,120 overused after 99 min, stopped | no routed design |
+| D | b19645a5 | static, none, router2 (3 threads), seed 1 | 77,279, 47,943, 32,836, 25,165, 21,100, 19,322, 18,219, 17,831 at iterations 1 to 8, stopped | no routed design |
+| E1 | b19645a5 | static, multipliers, router2, seed 1 | fell to 5,734 at iteration 13, then rose to 8,557 at iteration 24, stopped | no routed design |
+| E2 | b19645a5 | static, multipliers, router2, seed 2 | 27,915 at iteration 4, stopped to free a core | no routed design |
+| E3 | b19645a5 | static, multipliers, router2, seed 3 | fell to 5,894 at iteration 20, then rose to 6,735 at iteration 24, stopped | no routed design |
+| E4 | b19645a5 | static, multipliers, router1, seed 1 | none left after 1,942 s | **routed**; `mem_clk` 111.71 MHz missed, all other clocks met |
+| F1 | b19645a5 | static, multipliers and peak-list RAM, router2, seed 1 | fell to 424 at iteration 38, then rose to 1,704 at iteration 78, stopped | no routed design |
+| F3 | b19645a5 | static, multipliers and peak-list RAM, router2, seed 3 | fell to 461 at iteration 39, then rose to 2,018 at iteration 67, stopped | no routed design |
+| F1r | b19645a5 | static, multipliers and peak-list RAM, router1, seed 1 | none left after 1,351 s | routed; `eth_clk` 114.27, `core_clk` 55.39, `mem_clk` 109.13 MHz |
+| F3r | b19645a5 | static, multipliers and peak-list RAM, router1, seed 3 | none left after 1,406 s | routed; `eth_clk` 115.73, `core_clk` 58.56, `mem_clk` 103.56 MHz |
+| G1 to G4 | b19645a5 (4f04a47) | static, multipliers, router1, seeds 1 to 4 | G1 and G3 routed, G2 and G4 stopped after an hour (seed table) | the committed flow; G1 repeats E4 exactly |
 
-## Routing congestion
+Runs A to C are from earlier netlists; their details stand in the history of this file. D to G
+are on the netlist of 4f04a47.
 
-The first full routing (run A) converged slowly. After 90 minutes about 59,000 wires were
-still overused. A run with router2 and its heat map on the same placement showed where:
+**Cause (runs A to D).** Left to itself the placer scatters each Hessian lane's 27 multipliers
+along the whole width of DSP rows 34 and 58 (49 multipliers in row 34, 52 in row 58 and 12 in row 10,
+each lane's spread over the full die width), so every lane's operand and product buses cross the
+die on top of the lanes' adder trees. That count and router2's heat map come from an earlier run
+with the same settings and the heat map on, whose placer estimate and overuse figures run D
+repeats exactly; the heat map put the congestion on the DSP rows and the block RAM row between
+them. Router2 stalled near 18,000 overused wires, as it had on an earlier netlist.
 
-- By position, the congestion sits on the rows of the three DSP rows and the block RAM row
-  between them (tile rows 33 to 38, 45 to 48 and 55 to 62), where the Hessian lanes' 108
-  multipliers and their adder trees are placed.
-- By net, the worst was `core.u_front.advance` (congestion 797, against 199 for the next): the
-  clock-gate enable of all eight Hessian lanes, one net to about 23,000 flop enables. The
-  requirements name this hazard: in the core the converted clock gates become high-fanout
-  enables.
+**Fix (run E).** `flow/floorplan.py`, run by `--pre-place`, binds lane j's multipliers to the
+j-th quarter of rows 34 and 58 (13 sites a row; vertical products first), 104 of the 108; each
+lane's last product and the five back-end multipliers are left to the placer. The placer's
+`core_clk` estimate rose from 52.8 to 62.6 MHz, router2's least overuse fell to a third of run D's,
+and router1 finished.
 
-Excerpts. Router1 progress of run A (iterations, overused wires, seconds):
+**What was left (E1 heat map).** At router2's iteration 4 of run E1 the congestion map summed
+to 36,824: the peak lanes' nets 11,731, the derivative lanes' 8,023, the rest of the Hessian front
+4,188 (the coefficient broadcast `g0` to `g2` 1,551 of it), the eigen lanes' 3,145, and the clock-gate
+enable copies 294 for the four derivative lanes and 136 for the three eigen-lane copies. At iteration 17 the congestion summed to
+12,380, of which 7,737 on the peak lanes' nets (`list_rd_data` 2,127, `write_list` 747,
+`merge_list` 584, `next_pending` 442), whose 64 list blocks the placer had put in block RAM row
+46 between the two DSP rows. Binding each peak lane's 16 blocks to one half of rows 70 or 82
+(run F) cut that iteration's total to 2,788 (peak lanes 1,329) and router1's time by about 30%,
+but timing got worse: `eth_clk` missed (114 and 116 MHz) and `core_clk` fell to 55.4 and 58.6 MHz.
+On seed 1 the worst paths were the same kinds as in run E4, longer: the Hessian front's hold
+decode into lane 0's line buffer (18.06 ns) and the profile output's checksum enable behind the
+buffer's request synchronizer (8.75 ns). The committed flow binds the multipliers only.
 
-```
-Info:       1000 |      422        577 |  422   577 |    231333|      19.31      19.31|
-Info:     200000 |    34844     165155 |   20   980 |    164509|       2.79    1026.71|
-Info:     400000 |    78889     319810 |  155   845 |    111122|      10.79    2677.36|
-Info:     600000 |   134831     460763 |  369   631 |     68122|      22.25    5886.02|
-Info:     651000 |   151197     494210 |  142   858 |     57845|       8.04    6679.20|
-Info:     723000 |   174575     542078 |  396   588 |     48684|      11.34    8616.16|
-```
-
-Router2 heat map by net, third iteration, on run A's netlist (net, congestion):
-
-```
-core.u_front.advance,797
-host_alive_sync.stage_TRELLIS_FF_DI_Q_LUT4_C_D_LUT4_D_Z,199
-core.u_back.g_lane[0].u_lane.gated_en,151
-core.u_front.stage0_taps[3],88
-```
-
-The same map by position sums to 71,916, with its peaks in tile rows 33 to 38 (DSP row),
-45 to 48 (block RAM row) and 55 to 62 (DSP row).
-
-The fix in commit fb0189b gives each lane its own advance flop and its own tap-select
-register (kept apart with `keep`), so no enable net spans more than one lane. The core
-unit and reference tests pass unchanged.
-
-## Result
-
-No run finished routing before it was stopped, so there is no routed Fmax, no hold figure, no
-crossing check on the full design and no bitstream. The bar of one full-size place and route is
-not met. What the runs do show:
-
-- The whole design fits: 61% of the logic cells, 53% of the flops, 69% of the block RAM and 72%
-  of the multipliers, with all 278 ports placed on their balls and every clock constrained.
-- The placer's estimate misses `mem_clk` (81.9 against 133.33 MHz) and `eth_clk` (89.8 against
-  125 MHz) by a wide margin and `core_clk` (50.8 against 55 MHz) narrowly. In run A's placement
-  `core_clk` was estimated at 56.1 MHz. The placer's estimate has been pessimistic on the units
-  timed alone, but the mem domain also misses out of context (the frame bridge at 136 to 141 MHz
-  against a 178 MHz aim), so `mem_clk` will fail when routed.
-- Routing is limited by congestion on the DSP rows. The router cleared about 3,800 overused wires a minute in
-  its first ten minutes about 800 a minute after 100 minutes, and about 280 a minute
-  after 140 minutes.
+**Router2.** In runs E and F router2 cleared overuse quickly for 13 to 39 iterations and then
+diverged, the overuse climbing again from one iteration to the next; run D was stopped at
+iteration 8, when its overuse fell by 2% an iteration. Router1, slower at first, kept falling to
+zero on the same placements, so the flow uses router1.
 
 ## What comes next
 
-1. Reduce the wiring into the DSP rows: sum each kernel's products in the DSP blocks (MULT18X18D
-   into ALU54B cascades, 78 of which are unused) instead of fabric adder trees, and halve the
-   eigen lanes' pipeline by taking two CORDIC iterations a stage, which 55 MHz allows.
-2. Pipeline the mem domain toward the four SDRAM corners (a register slice at the channel end of
-   every bridge port) and the bridge's slot pick, then time `mem_clk` again.
-3. Give the full route its own time: at run A's last rate the 48,684 remaining wires need
-   about three more hours with router1, and the rate was still falling.
-
+1. `mem_clk`: pipeline the bridge's slot pick and put a register slice at the channel end of each
+   bridge port, toward the four SDRAM corners, then time it again in context.
+2. The sensor PHY reset: a `sensor_sclk` release for the toggle and statistics and one start-up
+   sequence for the IDDRX2F and CLKDIVF resets, so the crossing check passes.
+3. `eth_clk` has 0.31 ns of slack on seed 1; a register stage on the profile buffer's read enable
+   would give it room.
