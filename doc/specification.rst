@@ -1243,7 +1243,7 @@ lists the matching top-level tests.
 What is not yet run
 ~~~~~~~~~~~~~~~~~~~
 
-The full-length runs that show the replay rate (65,536 core clocks a frame over eight or more frames),
-the live latency and the link-loss recovery at ROWS 128 through the whole design are not yet run.
-The top-level testbench checks the live latency against 2 ms with short frames only, so the latency
-budget above is derived and not measured.
+At ROWS 128 through the whole design, ``tb_top_live_basic`` and ``tb_top_capture_replay`` run
+outside CI (``runs/top_full_frame.md``): the live latency is at most 1,665.2 us against the derived
+1,675.6 us above, and four replayed frames leave 1,191 to 1,192 us apart. The replay rate over
+eight or more frames and the link-loss recovery at ROWS 128 are not yet run.

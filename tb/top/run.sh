@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Top-level testbench: run.sh [--build] [test ...], the list for the frame height when none are named.
-# CELLS=asic or fpga picks the cell set, ROWS the frame height and its case (16, 32 or 40), and
+# CELLS=asic or fpga picks the cell set, ROWS the frame height and its case (16, 32, 40 or 128), and
 # VFLAGS adds Verilator options (for example -G overrides).
 set -u
 

@@ -103,16 +103,32 @@
 
   // Live latency of profile k is taken from the last frame of group k that ended before it. The bridge
   // may have taken an earlier frame of the group, so this can read low by up to three frame periods.
+  // Profile k is of one of the head's frames k * frame_repeat to k * frame_repeat + frame_repeat - 1,
+  // which all carry case frame k (its content is checked against the model). Measured from the first
+  // of them, the figure is an upper bound on the latency, whichever of the copies the design took;
+  // measured from the last copy that ended before the profile, it is a lower bound.
   task automatic check_live_latency();
-    realtime worst = 0.0;
+    realtime most = 0.0;
+    realtime least = 0.0;
+    int      repeat_count = head.frame_repeat;
     foreach (profile_times[k]) begin
-      realtime frame_end = 0.0;
+      realtime first_end = 0.0;
+      realtime last_end = 0.0;
       foreach (head.eof_times[i])
-        if (i / 4 == k && head.eof_times[i] < profile_times[k]) frame_end = head.eof_times[i];
-      if (frame_end > 0.0 && profile_times[k] - frame_end > worst) worst = profile_times[k] - frame_end;
+        if (i / repeat_count == k && head.eof_times[i] < profile_times[k]) begin
+          if (first_end == 0.0) first_end = head.eof_times[i];
+          last_end = head.eof_times[i];
+        end
+      if (first_end == 0.0) begin
+        fail($sformatf("profile %0d left before any frame of its case frame ended", k));
+        continue;
+      end
+      if (profile_times[k] - first_end > most) most = profile_times[k] - first_end;
+      if (profile_times[k] - last_end > least) least = profile_times[k] - last_end;
     end
-    $display("live latency %.1f us, last pixel to last datagram", worst / US);
-    if (worst > 2 * MS) fail($sformatf("live latency %.1f us over 2 ms", worst / US));
+    $display("live latency at most %.1f us and at least %.1f us, last pixel to last datagram",
+             most / US, least / US);
+    if (most > 2 * MS) fail($sformatf("live latency up to %.1f us, over 2 ms", most / US));
   endtask
 
   // Tests

@@ -67,7 +67,7 @@ Other figures name the run record in `runs/` that holds their command and report
 | Accuracy, fixed point against float64 | met | 0.0032 px RMS against 0.05 px, 504 full-size frames (`runs/accuracy.md`) |
 | True line ranked first in reflection columns | met | 99.36% against 98% (`runs/accuracy.md`) |
 | Core against the model, bit for bit | met | all eight core cases, hessian front and line core, plain, stalled and cut-off input (`core_ref_*`, `core_front_units`, `core_back_units`) |
-| Top level against the model, bit for bit | met | 20 top-level tests in CI: live mode, replay at 40 rows, stalls, lane errors, link loss (recovery 307 and 352 us against 1 ms), clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY and five ring cases; three longer ones pass outside CI (`tb/top/`) |
+| Top level against the model, bit for bit | met | 20 top-level tests in CI: live mode, replay at 40 rows, stalls, lane errors, link loss (recovery 307 and 352 us against 1 ms), clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY and five ring cases; three longer ones pass outside CI (`tb/top/`); at full frame size (ROWS 128) live mode and capture and replay pass outside CI, live latency at most 1,665.2 us against 2 ms, replay at 839 frames/s (`runs/top_full_frame.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams at the top level (`tb_top_live_basic_cells`) and in the core unit tests |
 | Frame ring model check | met | message model in five configurations and commit-pipeline model in four, no error; two planted faults each fire (`runs/murphi.md`, `make model`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
@@ -100,7 +100,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 3. **The SDRAM channel misses its out-of-context aim**: 166 to 174 MHz on four seeds against 178 MHz; `sdram_port` in a pinned harness reached 133.6 to 143.5 MHz. `runs/sdram_ooc.md`.
 4. **Utilization is above the estimate**: 51,038 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about twice its 2,500-LUT estimate (per-lane boundary shifters and search), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
 5. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design, because the solver needs 16,384 core clocks a frame plus its pipeline (review row D1). `tb_top_capture_replay_rows32` fails for this reason and is kept as a listed known miss. Full-size frames have 49,000 clocks of margin.
-6. **Release checks not yet run**: the full-length Verilator runs for the 839 frames/s replay rate, the live latency and the link-loss recovery at full size; line coverage (target 90%); the smoke test on the synthesized netlist; and the four-state Icarus run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
+6. **Release checks not yet run**: the full-size Verilator runs for the replay rate over eight or more frames (four frames were run, `runs/top_full_frame.md`) and the link-loss recovery; line coverage (target 90%); the smoke test on the synthesized netlist; and the four-state Icarus run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
 7. **Top-level tests outside CI**: `tb_top_live_recovery` (300 s), `tb_top_mode_change_held_slot` (288 s) and `tb_top_capture_live_replay` (269 s) pass but are too long for the CI budget and are run by hand (`ROWS=16 tb/top/run.sh tb_top_live_recovery`, `ROWS=40 tb/top/run.sh ...`). `tb_top_ring_relocation` and `tb_top_live_wait` are not written at the top level (covered by the bridge unit bench), nor are `tb_top_decide_cfg_race_live` and `_capture` from the commit-pipeline model (review row D8). The ASIC-cell comparison at the top level covers `tb_top_live_basic` only.
 8. **The routed crossing check fails on the full design**: 59 groups pass and 19 fail on seed 1. All 19 are the sensor PHY reset `phy_rst` (`!por_done`, decoded from the power-on counter on `clk_ref_25`), which clears the 17 IDDRX2F and the receiver's clock-alive toggle and statistics with no release on `sensor_sclk`. The design relies on the CLKDIVF holding `sensor_sclk` while the reset is high; that is safe only if the release reaches those registers before the CLKDIVF, which holds on seed 1 by about 0.8 ns but is not constrained (review row D10, `doc/clocks_resets.rst`).
 9. **Routing depends on the seed**: with the committed flow seeds 1 and 3 route in 29 and 46 minutes, but seeds 2 and 4 still had 139,447 and 135,920 of about 231,000 overused wires after an hour and were stopped. The floorplan fixes only the derivative lanes' multipliers; the rest of the placement is the placer's. `runs/full_pnr.md`.
