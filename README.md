@@ -56,9 +56,9 @@ Outside CI:
 
 ## Status
 
-Test results come from `make test` through `.ci/run` on a clean clone of commit 4f04a47 with an
-empty HOME: 51 checks passed, none failed, one known miss, in 16 min 16 s on this machine's 15
-cores, with three place-and-route runs going beside it. Later commits change only the documentation
+Test results come from `make test` through `.ci/run` on a clean clone of commit 5e32afd with an
+empty HOME: 51 checks passed, none failed, one known miss, in 16 min 33 s on this machine's 15
+cores, with a full-size top-level comparison running beside it. Later commits change only the documentation
 and the run records. Place-and-route figures come from `make seeds` at commit 4f04a47 (`runs/full_pnr.md`).
 Other figures name the run record in `runs/` that holds their command and report lines.
 
@@ -68,14 +68,14 @@ Other figures name the run record in `runs/` that holds their command and report
 | True line ranked first in reflection columns | met | 99.36% against 98% (`runs/accuracy.md`) |
 | Core against the model, bit for bit | met | all eight core cases, hessian front and line core, plain, stalled and cut-off input (`core_ref_*`, `core_front_units`, `core_back_units`) |
 | Top level against the model, bit for bit | met | 20 top-level tests in CI: live mode, replay at 40 rows, stalls, lane errors, link loss (recovery 307 and 352 us against 1 ms), clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY and five ring cases; three longer ones pass outside CI (`tb/top/`); at full frame size (ROWS 128) live mode and capture and replay pass outside CI, live latency at most 1,665.2 us against 2 ms, replay at 839 frames/s (`runs/top_full_frame.md`) |
-| ASIC cell models against FPGA wrappers | met | identical profile streams at the top level (`tb_top_live_basic_cells`) and in the core unit tests |
+| ASIC cell models against FPGA wrappers | met | identical profile streams at the top level (`tb_top_live_basic_cells`) and in the core unit tests; at full frame size too, outside CI (`runs/top_full_frame.md`) |
 | Frame ring model check | met | message model in five configurations and commit-pipeline model in four, no error; two planted faults each fire (`runs/murphi.md`, `make model`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
 | Out-of-context timing, a third above each clock | met for the hessian front, peak lanes and solver, profile output, host access, trace, sensor fabric; not met for the bridge and the SDRAM channel | see the table below |
 | Full-size place and route | met: placed and routed | 61% of the logic cells, 54% of the flops, 69% of the block RAM, 72% of the multipliers; seed 1 routes in 32 min (47 min in all) with the multiplier floorplan; seed 3 routes too, seeds 2 and 4 were stopped still routing after an hour; ecppack packs seed 1 into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
 | Routed timing, every clock | not met: `mem_clk` | seed 1: `mem_clk` 111.71 MHz against 133.33; `sensor_sclk` 149.90 against 120, `core_clk` 68.62 against 55, `eth_clk` 130.11 against 125, `eth_rx_clk`, `host_clk` and `clk_ref_25` met with room; no hold violation (`runs/full_pnr.md`) |
 | Routed crossing check, full design | not met | seed 1: 59 crossing groups pass, every Gray bus within its spread bound; 19 fail, all from the unsynchronized sensor PHY reset (`runs/full_pnr.md`, review row D10) |
-| CI run time | 16 min 16 s | clean clone of 4f04a47 |
+| CI run time | 16 min 33 s | clean clone of 5e32afd |
 
 Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 and 2):
 

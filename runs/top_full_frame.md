@@ -52,7 +52,17 @@ bound. It now reports both and fails on the upper bound. Seen to fail: with the 
 0.1 ms, `tb/top/run.sh tb_top_live_basic` (ROWS 16) failed with `live latency up to 622.6 us`;
 with 2 ms it passes at ROWS 16 (at most 622.6 us, at least 325.6 us) and at ROWS 128.
 
+## ASIC cells against FPGA wrappers
+
+```
+ROWS=128 TEST_TIMEOUT=7200 tb/top/compare_cells.sh tb_top_live_basic
+```
+
+runs `tb_top_live_basic` at ROWS 128 on the ASIC cell models (build 214 s, run 565 s) and on the
+FPGA wrappers (449 s) and compares the received profiles: `PASS tb_top_cells_match: 4 profiles of
+tb_top_live_basic identical`.
+
 ## Not run
 
-The replay rate over eight or more frames, the link-loss recovery at ROWS 128, and the ASIC cell
-set at ROWS 128.
+The replay rate over eight or more frames, the link-loss recovery at ROWS 128, and
+`tb_top_capture_replay` on the ASIC cell set at ROWS 128.
