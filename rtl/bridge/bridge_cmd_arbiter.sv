@@ -20,12 +20,21 @@ module bridge_cmd_arbiter (
   input  logic        cmd_ready
 );
 
-  logic free, last_write;
+  logic free, last_write, read_just_taken;
 
-  // the command is held in a register, so the requesters may change theirs at any time
+  // The command is held in a register, so the requesters may change theirs at any time. The
+  // reader withdraws a taken read a clock late, so a read is never taken in the clock after
+  // a read take.
   assign free        = !cmd_valid || cmd_ready;
   assign write_taken = free && write_valid && (!read_valid || !last_write);
-  assign read_taken  = free && read_valid && !write_taken;
+  assign read_taken  = free && read_valid && !read_just_taken && !write_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_just_taken <= 1'b0;
+    else
+      read_just_taken <= read_taken;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

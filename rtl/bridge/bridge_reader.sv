@@ -89,8 +89,11 @@ module bridge_reader
   assign pick_row   = {pick_slot, 5'd0} + {2'd0, pick_slot, 3'd0};
   assign all_issued = &chunk_end;
 
-  // A read command is offered from a flop, one clock after its conditions hold, and not in
-  // the clock after it was taken. The credit check only gets safer in that clock.
+  // A read command is offered from a flop, one clock after its conditions hold. The arbiters
+  // sit with their channels, so the reader sees a take only through took_command, a clock
+  // late: the chunk moves on then, nothing is offered while took_command is set, and the
+  // arbiter refuses the offer still standing in the clock after its take. The credit check
+  // only gets safer in those clocks.
   logic [3:0] drop;
 
   assign drop = rdata_valid & ~discard_none;
@@ -104,7 +107,7 @@ module bridge_reader
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       issue_ok[c]  = frame_valid[0] && !chunk_end[c] && outstanding[c] <= 10'(512 - CHUNK)
-                     && discard_none[c] && !(issue[c] && cmd_taken[c]) && !took_command[c];
+                     && discard_none[c] && !took_command[c];
       cmd_valid[c] = issue[c] && !aborting;
       cmd_addr[c]  = {read_row[c], chunk[c][0], 8'd0};
       cmd_len[c]   = chunk_last[c] ? 10'(LAST_CHUNK) : 10'(CHUNK);
@@ -277,7 +280,7 @@ module bridge_reader
         for (int c = 0; c < 4; c++) begin
           outstanding[c] <= outstanding[c] + (took_command[c] ? took_length[c] : 10'd0)
                             - {9'd0, took_word[c]};
-          if (cmd_valid[c] && cmd_taken[c]) begin
+          if (took_command[c]) begin
             chunk[c]      <= chunk[c] + 1'b1;
             chunk_last[c] <= chunk[c] == CHUNK_BITS'(CHUNKS - 2);
             chunk_end[c]  <= chunk_last[c];

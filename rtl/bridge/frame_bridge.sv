@@ -449,16 +449,25 @@ module frame_bridge
     end
   end
 
-  // commit after every channel has closed the slot
-  // the queues see the commit a clock later and drop their end markers then
-  assign commit = pending_valid && &queue_closed && !freeze;
+  // Commit after every channel has closed the slot. The queues sit near their channels, so
+  // each channel's closed flag is registered here before the four are combined, and each
+  // queue sees the commit a clock later through its own copy of the commit flop
+  // (g_channel[c].release_copy), then drops its end marker. A flag still high from the slot
+  // just committed is masked in the commit clock and the one after, until the queue's own
+  // closed has fallen.
+  logic [3:0] closed_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      commit_q <= 1'b0;
-    else
-      commit_q <= commit;
+    if (!rst_n) begin
+      closed_seen <= '0;
+      commit_q    <= 1'b0;
+    end else begin
+      closed_seen <= queue_closed & ~{4{commit || commit_q}};
+      commit_q    <= commit;
+    end
   end
+
+  assign commit = pending_valid && &closed_seen && !freeze;
 
   // ring
   logic       pick_live;
@@ -646,6 +655,16 @@ module frame_bridge
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic        queue_wdata_valid, queue_wdata_ready;
+    logic        release_copy;
+
+    // this channel's copy of commit_q, placed with its queue
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        release_copy <= 1'b0;
+      else
+        release_copy <= commit;
+
     logic [31:0] queue_wdata;
     logic        arbiter_cmd_valid, arbiter_cmd_ready, arbiter_cmd_write;
     logic [22:0] arbiter_cmd_addr;
@@ -659,7 +678,7 @@ module frame_bridge
       .cmd_taken(write_cmd_taken[c]),
       .wdata_valid(queue_wdata_valid), .wdata(queue_wdata), .wdata_ready(queue_wdata_ready),
       .wack(port_wack[c]),
-      .closed(queue_closed[c]), .release_close(commit_q)
+      .closed(queue_closed[c]), .release_close(release_copy)
     );
 
     bridge_cmd_arbiter arbiter (

@@ -372,9 +372,20 @@ module sdram_channel #(
     end
   end
 
-  // both credit sums are formed before the decision picks one
-  assign credit_kept  = rd_credit + 10'(rf_pop);
-  assign credit_taken = rd_credit + 10'(rf_pop) - head.len;
+  // Both credit sums are formed before the decision picks one. A word taken from the read
+  // buffer returns its credit a clock late, from a flop: the read buffer's head sits with the
+  // bridge port, the credit with the command logic, and the late return only holds a read
+  // back.
+  logic rf_pop_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rf_pop_q <= 1'b0;
+    else
+      rf_pop_q <= rf_pop;
+
+  assign credit_kept  = rd_credit + 10'(rf_pop_q);
+  assign credit_taken = rd_credit + 10'(rf_pop_q) - head.len;
 
   assign issue_last = issue_data && last_word;
   assign queue_pop  = issue_last;
