@@ -255,6 +255,7 @@ module frame_bridge
   logic [3:0]            queue_closed;
   logic                  commit, commit_q;
   logic                  sof_seen, data_cut, group_to_queue, decide;
+  logic                  decide_ready, drop_now;
   logic                  load_start, load_end, bus_free;
   logic                  group_first, group_last;
   logic [3:0]            bus_valid;
@@ -276,7 +277,7 @@ module frame_bridge
   assign unused_eol = group.eol;
 
   assign sof_seen       = group_valid && group.sof && !group.abort;
-  assign decide         = writer_state == W_DECIDE && decide_step == 3'd4 && !cfg_moved && sof_seen && link_up;
+  assign decide         = decide_ready && !cfg_moved && link_up;
   assign data_cut       = !link_up || link_loss || (group_valid && (group.abort || (group.sof && !group_first)));
   assign bus_free       = bus_valid == '0;
   assign load_start     = writer_state == W_START && bus_free;
@@ -291,6 +292,17 @@ module frame_bridge
       W_DATA:   group_ready = group_to_queue || (group_valid && group.abort);
       default: ;
     endcase
+  end
+
+  // The decision clock comes from a flop: W_DECIDE with the count at its end and the frame
+  // start still there. Nothing pops the input slice while the writer decides, and a link
+  // that was up at the last edge has not cleared it, so the start is still at its head.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      decide_ready <= 1'b0;
+    else
+      decide_ready <= writer_state == W_DECIDE && decide_step >= 3'd3 && !cfg_moved
+                      && sof_seen && link_up && !decide;
   end
 
   // staging bus toward the four queues
@@ -343,6 +355,7 @@ module frame_bridge
       gap_open         <= 1'b0;
       drop_flag        <= 1'b0;
       frames_dropped   <= '0;
+      drop_now         <= 1'b0;
       live_phase       <= '0;
       live_wait        <= 1'b0;
       pending_valid    <= 1'b0;
@@ -356,6 +369,11 @@ module frame_bridge
         if (!gap_open)
           gaps <= gaps + 16'd1;
       end
+      // a dropped frame is counted a clock later
+      drop_now <= 1'b0;
+      if (drop_now)
+        frames_dropped <= frames_dropped + 16'd1;
+
       // losses with no frame start between them make one gap
       if (writer_state == W_IDLE && sof_seen && link_up)
         gap_open <= 1'b0;
@@ -395,8 +413,8 @@ module frame_bridge
             end else begin
               writer_state <= W_IDLE;
               if (prep_mode == MODE_LIVE && (entering || live_phase == 2'd0)) begin
-                frames_dropped <= frames_dropped + 16'd1;
-                drop_flag      <= 1'b1;
+                drop_now  <= 1'b1;
+                drop_flag <= 1'b1;
               end
             end
           end
@@ -427,7 +445,7 @@ module frame_bridge
             writer_state <= W_IDLE;
             if (end_abandon) begin
               live_phase     <= '0;
-              frames_dropped <= frames_dropped + 16'd1;
+              drop_now       <= 1'b1;
               drop_flag      <= 1'b1;
             end else begin
               pending_valid <= 1'b1;

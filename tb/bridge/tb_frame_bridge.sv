@@ -210,6 +210,15 @@ module tb_frame_bridge;
       fail("live frame opened inside a held capture");
   end
 
+  // registered decodes against the expressions they stand for
+  always @(posedge clk) begin
+    if (rst_n && dut.decide != (int'(dut.writer_state) == 4 && dut.decide_step == 3'd4 && !dut.cfg_moved
+                                && dut.sof_seen && dut.link_up))
+      fail("decision clock differs from its decode");
+    if (rst_n && dut.commit && !(&dut.queue_closed))
+      fail("commit while a queue is not closed");
+  end
+
   // helpers
   task automatic cycles(input int n);
     repeat (n) @(posedge clk);
