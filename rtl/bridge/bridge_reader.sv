@@ -108,7 +108,7 @@ module bridge_reader
     for (int c = 0; c < 4; c++) begin
       issue_ok[c]  = frame_valid[0] && !chunk_end[c] && outstanding[c] <= 10'(512 - CHUNK)
                      && discard_none[c] && !took_command[c];
-      cmd_valid[c] = issue[c] && !aborting;
+      cmd_valid[c] = issue[c];
       cmd_addr[c]  = {read_row[c], chunk[c][0], 8'd0};
       cmd_len[c]   = chunk_last[c] ? 10'(LAST_CHUNK) : 10'(CHUNK);
     end
@@ -242,7 +242,8 @@ module bridge_reader
       frames_aborted   <= '0;
     end else begin
       meta_load  <= pick;
-      issue      <= issue_ok & {4{!aborting}};
+      // the offer is withdrawn in the abort clock, which is known a clock ahead
+      issue      <= issue_ok & {4{!aborting && !(out_in_reset && !reset_q)}};
       // The abort clock only loads the count and holds discard_none low. Its sum is zero only
       // when no word is on its way, so none can arrive in the clock after.
       for (int c = 0; c < 4; c++) begin

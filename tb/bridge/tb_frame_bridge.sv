@@ -215,6 +215,8 @@ module tb_frame_bridge;
     if (rst_n && dut.decide != (int'(dut.writer_state) == 4 && dut.decide_step == 3'd4 && !dut.cfg_moved
                                 && dut.sof_seen && dut.link_up))
       fail("decision clock differs from its decode");
+    if (rst_n && dut.reader.aborting && dut.reader.cmd_valid != '0)
+      fail("read offered in the abort clock");
     if (rst_n && dut.commit && !(&dut.queue_closed))
       fail("commit while a queue is not closed");
   end
