@@ -1,4 +1,5 @@
 rtl/cells/asic/gen_sram_1r1w.sv
 rtl/cells/asic/gen_sram_dc.sv
+rtl/cells/asic/gen_sram_dc_registered.sv
 rtl/cells/asic/gen_clock_gate.sv
 rtl/cells/asic/gen_clock_div2.sv

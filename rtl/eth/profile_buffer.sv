@@ -115,14 +115,15 @@ module profile_buffer
   assign store_wr_en   = prof_valid && (prof_first ? start_ok : filling && !core_in_reset);
   assign store_wr_addr = {written[0], prof_column[CB-1:0]};
 
-  gen_sram_dc #(.WIDTH(64), .DEPTH(2 << CB)) store (
+  gen_sram_dc_registered #(.WIDTH(64), .DEPTH(2 << CB)) store (
     .wr_clk(core_clk), .wr_en(store_wr_en), .wr_addr(store_wr_addr), .wr_data(prof_positions),
     .rd_clk(eth_clk), .rd_en(store_rd_en), .rd_addr(store_rd_addr), .rd_data(store_rd_data)
   );
 
-  // The read request and the read data are each registered beside the block RAM,
-  // so rd_data follows rd_en by three clocks. The block RAM output alone takes
-  // more than half an eth_clk period, and the enable reaches all 16 blocks.
+  // The read request is registered before the store and the read data after its own output
+  // register, so rd_data follows rd_en by four clocks. An unregistered block RAM output takes
+  // more than half an eth_clk period, the 16 blocks can be placed far from the MAC, and the
+  // enable reaches all of them, so each of these routes runs from a flop to a flop.
   always_ff @(posedge eth_clk) begin
     store_rd_en   <= rd_en;
     store_rd_addr <= {sent[0], rd_column[CB-1:0]};

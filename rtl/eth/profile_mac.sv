@@ -126,7 +126,7 @@ module profile_mac
 
   assign rd_column = {datagram, rd_index};
 
-  // The buffer returns a column three clocks after rd_en and column_word adds one
+  // The buffer returns a column four clocks after rd_en and column_word adds one
   // more. Every column is read eight clocks before it is loaded, so the stages
   // cost no throughput.
   logic [3:0][15:0] column_word;

@@ -44,18 +44,20 @@ module eth_link_tb;
     return 16'(seq * 1000 + column * 4 + rank) ^ 16'h8001;
   endfunction
 
+  // The inputs change on the falling edge. Verilator makes these assignments blocking, so on the
+  // rising edge they would race the flops that sample them.
   task automatic feed_profile(int seq);
     for (int c = 0; c < COLS; c++) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       prof_valid  <= 1;
       prof_column <= 11'(c);
       prof_first  <= (c == 0);
       prof_last   <= (c == COLS - 1);
       prof_hdr    <= '{seq: 32'(seq), gaps: 16'd2, mode: 2'd1, slot: 9'd0, flags: 5'd1};
       for (int k = 0; k < 4; k++) prof_positions[k] <= position(seq, c, k);
-      @(posedge core_clk);
+      @(negedge core_clk);
       prof_valid <= 0;
-      repeat (6) @(posedge core_clk);
+      repeat (6) @(negedge core_clk);
     end
   endtask
 

@@ -47,9 +47,11 @@ module profile_tx_tb;
     return h;
   endfunction
 
+  // The inputs change on the falling edge. Verilator makes these assignments blocking, so on the
+  // rising edge they would race the flops that sample them.
   task automatic feed_profile(int seq, int spacing);
     for (int c = 0; c < COLS; c++) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       prof_valid  <= 1;
       prof_column <= 11'(c);
       prof_first  <= (c == 0);
@@ -57,12 +59,12 @@ module profile_tx_tb;
       prof_hdr    <= header_of(seq);
       for (int k = 0; k < 4; k++) prof_positions[k] <= position(seq, c, k);
       if (spacing > 1) begin
-        @(posedge core_clk);
+        @(negedge core_clk);
         prof_valid <= 0;
-        repeat (spacing - 2) @(posedge core_clk);
+        repeat (spacing - 2) @(negedge core_clk);
       end
     end
-    @(posedge core_clk);
+    @(negedge core_clk);
     prof_valid <= 0;
   endtask
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# profile_tx and eth_rx_status unit tests with the ASIC cell models and the FPGA wrappers
+# profile store, profile_tx and eth_rx_status unit tests with the ASIC cell models and the FPGA wrappers
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -25,6 +25,7 @@ run() {
 }
 
 for cells in asic fpga; do
+  run profile_store_tb "$cells" tb/eth/profile_store_tb.sv
   run profile_tx_tb "$cells" tb/eth/profile_tx_tb.sv
   run eth_link_tb "$cells" tb/models/rgmii_rx_model.sv tb/eth/eth_link_tb.sv
 done
