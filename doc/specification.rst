@@ -850,10 +850,11 @@ whole profiles.
 Generic cells
 -------------
 
-The core is built on the single-clock SRAM, the clock gate and the divider. The FIFOs and the
-profile buffer use the dual-clock SRAM, and the shell uses the same SRAM cells as the core, so all
-memories go through the same two wrappers. Each cell has an ASIC behavioural model in
-``rtl/cells/asic`` and an FPGA wrapper with the same module name and ports in ``rtl/cells/fpga``.
+The core is built on the single-clock SRAM, the clock gate and the divider. The FIFOs use the
+dual-clock SRAM and the profile buffer its registered form, and the shell uses the same SRAM cells
+as the core, so all memories go through the same three wrappers. Each cell has an ASIC behavioural
+model in ``rtl/cells/asic`` and an FPGA wrapper with the same module name and ports in
+``rtl/cells/fpga``.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +869,11 @@ memories go through the same two wrappers. Each cell has an ASIC behavioural mod
    * - ``gen_sram_dc #(WIDTH, DEPTH)``
      - the same rules with separate ``wr_clk`` and ``rd_clk`` and a read latency of one ``rd_clk``.
        A word is read only after its write has been seen through the pointer crossing of its user.
+   * - ``gen_sram_dc_registered #(WIDTH, DEPTH)``
+     - the rules of ``gen_sram_dc`` with a read latency of two ``rd_clk``. The word read with
+       ``rd_en`` holds until the word of the next ``rd_en`` replaces it. The FPGA wrapper
+       instantiates DP16KD blocks with the port B output register on (``REGMODE_B`` ``OUTREG``),
+       because yosys maps inferred block RAM without it. ``DEPTH`` is at most 16,384.
    * - ``gen_clock_gate``
      - ``enable`` and ``test_enable`` are sampled for the next rising edge of ``clk`` and must come
        from flops on ``clk``. Registers behind the gate are written as

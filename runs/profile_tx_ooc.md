@@ -111,10 +111,83 @@ flop beside it (5.07 and 5.13 ns), which is the DP16KD's clock-to-output plus on
 the floor for a block RAM read without the output register. An intermediate netlist with only the
 first two changes gave 183.25 and 198.65 MHz; its seed 1 path was the header enable decode.
 
+## Third change: the block RAM output register
+
+The second change did not settle `eth_clk` in the full-size design. On seed 3 of run K
+(`runs/full_pnr.md`) it missed at 110.22 MHz, again from the block RAM into the flop that
+captures its read data, which the placer had put at the other side of the die:
+
+```
+Info:   clk-to-q  4.26  4.26 Source profile_out.stream.buffer.store.mem.0.10.DOB1
+Info:    routing  4.81  9.07 Net profile_out.stream.buffer.store_rd_data[41] (91,46) -> (8,20)
+Info:                          Sink profile_out.stream.buffer.rd_data_TRELLIS_FF_Q_10.M
+```
+
+The 4.26 ns is the DP16KD without its output register. Yosys 0.69 cannot give us the register
+by inference. Its ECP5 block RAM map sets `REGMODE_A` and `REGMODE_B` to `NOREG` on every
+inferred block, and its memory mapper has no rule that moves a following flop into the block.
+So we added a cell, `gen_sram_dc_registered`, with the ports of `gen_sram_dc` and a read latency
+of two clocks. The FPGA wrapper instantiates the DP16KD blocks itself with `REGMODE_B = "OUTREG"`,
+`CEB` on `rd_en` and `OCEB` tied high, and the ASIC model reads into a word register and then
+into `rd_data`. The profile buffer uses it and keeps its own `rd_data` flop behind it, so the
+long hop now runs from the block's output register to a fabric flop with no logic between.
+`rd_data` follows `rd_en` by four clocks and `column_word` by five. The MAC reads each column
+eight clocks before it loads it, so three clocks are still spare and no datagram byte moves.
+
+We ran the commands above at c2b0898 (before) and at 9b61a31 (after), seeds 1 and 2. For the
+second run the yosys file list has `rtl/cells/fpga/DP16KD.sv rtl/cells/fpga/gen_sram_dc_registered.sv`
+in place of `rtl/cells/fpga/gen_sram_dc.sv`. nextpnr also wrote an SDF file
+(`--sdf build/profile_tx/routed_sN.sdf`), which leaves the result unchanged, and the block RAM
+paths below are its clock-to-output plus the route into `rd_data`. Every DP16KD of the profile
+buffer now has its output register in the synthesized netlist (none had it before), and its
+clock-to-output falls from 4.26 to 0.72 ns:
+
+```
+$ grep -c '"REGMODE_B": "OUTREG"' build/profile_tx/profile_stream.json
+16
+$ grep -m1 'IOPATH CLKB DOB' build/profile_tx/routed_s1.sdf
+        (IOPATH CLKB DOB9 (679:698:718) (679:698:718))
+```
+
+| `profile_stream` | Before (c2b0898), seed 1 | Before, seed 2 | After (9b61a31), seed 1 | After, seed 2 |
+|---|---|---|---|---|
+| LUT4 (Yosys) | 649 | 649 | 646 | 646 |
+| TRELLIS_FF | 1,161 | 1,161 | 1,161 | 1,161 |
+| TRELLIS_COMB (nextpnr) | 985 | 985 | 982 | 982 |
+| DP16KD | 16 | 16 | 16 | 16 |
+| Fmax `eth_clk` (target 167 MHz) | 190.80 MHz | 198.33 MHz | 202.92 MHz | 191.90 MHz |
+| Fmax `core_clk` (target 73 MHz) | 219.83 MHz | 213.77 MHz | 199.44 MHz | 208.68 MHz |
+| Worst block RAM to `rd_data` | 5.18 ns | 5.04 ns | 1.60 ns | 1.75 ns |
+| Worst `eth_clk` path | count decode into a `stat` enable (5.24 ns) | block RAM to its capture flop (5.04 ns) | IPv4 checksum adder (4.93 ns) | count and state decode into a flop (5.21 ns) |
+
+The block RAM paths are now 0.72 ns of clock-to-output and at most 1.03 ns of route, so they
+have left the top of the list on both seeds. The `eth_clk` figure itself moves with the placement
+of the MAC logic (seed 2 fell by 6.4 MHz on a path that the change does not touch) and stays above
+the target. The worst `core_clk` path is the buffer's write enable into the blocks on both seeds
+(5.01 and 4.79 ns, against 4.55 and 4.68 ns before into the header RAM and the blocks), with more
+than 2.5 times the target left. The enable reaches only `WEA` of the 16 blocks, with `CEA` tied
+high as in the inferred mapping. Taken alone, the seed 3 route of run K would
+become 0.72 + 4.81 = 5.53 ns against 8 ns, but the full-size design has not been placed and
+routed again, so whether `eth_clk` now meets on seeds 3 and 4 is still open.
+
+At 9b61a31 `scripts/lint.sh`, `make pack` (16 of the design's 144 DP16KD have `REGMODE_B`
+`OUTREG`, all in the profile buffer) and `tb/eth/run.sh` pass. The latter includes a new
+`profile_store_tb`, which reads the cell at random on both cell sets at the buffer's geometry and
+at the x18 and x9 block widths, and fails when the output register is off or two data pins are
+swapped. The DP16KD model first lost the last column of a profile in `eth_link_tb`, because
+Verilator makes the testbench's non-blocking assignments in an initial block blocking, and the
+model sampled them in a different order from the buffer's flops. Both eth testbenches now drive
+the profile inputs on the falling edge. `tb_top_live_basic` passes on both cell sets with
+identical profiles, and so do `tb_top_reset_eth_alone` and `tb_top_phy_100m`. The rest of the
+CI list, coverage and the full-size run were not repeated.
+
 ## Not checked here
 
 The six ODDRX1F cells and the forwarded TXC are timed only in the full-chip run, where the
-RGMII output budget also belongs. nextpnr reports the crossings between `core_clk` and
+RGMII output budget also belongs. The DP16KD simulation model (`rtl/cells/fpga/DP16KD.sv`) is
+ours, written from the pin mapping that yosys uses for inferred blocks, and it covers only the
+modes of `gen_sram_dc_registered`. The output register has not been checked against a vendor
+model or on a board. nextpnr reports the crossings between `core_clk` and
 `eth_clk` (the reset handshake, the publish counts, the frame header and the dual-clock RAM)
 as ordinary paths of about 1.5 ns. They are bounded by the crossing-delay check of the
 full-chip flow and not here.
