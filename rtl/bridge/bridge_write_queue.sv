@@ -78,24 +78,25 @@ module bridge_write_queue (
     .rd_en(mem_rd), .rd_addr(rd_ptr), .rd_data(mem_q)
   );
 
-  // two-entry head buffer keeps one entry a clock flowing past the read latency
-  logic [1:0]  buffered;
-  logic [33:0] buffer_0, buffer_1;
-  logic        head_pending, head_valid, pop;
-  logic [33:0] head;
-  logic [9:0]  stored;
-  logic        stored_any;
-  logic        popped;
-  logic        space_now, space_on_pop;
+  // Three-entry head buffer. The queue memory is read whenever the buffer has room for the word
+  // in flight and this one, so the read enable sees only flops and the drain's pop never reaches
+  // the memory or its counters. Three entries keep one word a clock flowing past the read
+  // latency.
+  logic [1:0]       buffered;
+  logic [2:0][33:0] buffer;
+  logic             head_pending, head_valid, pop;
+  logic [33:0]      head;
+  logic [9:0]       stored;
+  logic             stored_any;
+  logic             popped;
+  logic [1:0]       fill_index;
 
-  // stored counts the words not yet read from the queue memory, kept apart from level so
-  // that the read enable only sees flops. level takes each pop a clock late, which can only
-  // hold off a push near a full queue.
+  // stored counts the words not yet read from the queue memory, kept apart from level. level
+  // takes each pop a clock late, which can only hold off a push near a full queue.
   assign head_valid = buffered != 2'd0;
-  assign head       = buffer_0;
-  assign space_now    = buffered == 2'd0 || (buffered == 2'd1 && !head_pending);
-  assign space_on_pop = (buffered == 2'd1 && head_pending) || (buffered == 2'd2 && !head_pending);
-  assign mem_rd       = stored_any && (space_now || (space_on_pop && pop));
+  assign head       = buffer[0];
+  assign mem_rd     = stored_any && !(buffered == 2'd3 || (buffered == 2'd2 && head_pending));
+  assign fill_index = buffered - 2'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,8 +108,7 @@ module bridge_write_queue (
       stored_any   <= 1'b0;
       head_pending <= 1'b0;
       buffered     <= '0;
-      buffer_0     <= '0;
-      buffer_1     <= '0;
+      buffer       <= '0;
     end else begin
       if (push)
         wr_ptr <= wr_ptr + 9'd1;
@@ -120,13 +120,11 @@ module bridge_write_queue (
       stored_any <= push || (stored != 10'd0 && !(stored == 10'd1 && mem_rd));
       head_pending <= mem_rd;
 
-      if (pop)
-        buffer_0 <= buffer_1;
-      if (head_pending) begin
-        if (buffered == 2'd0 || (buffered == 2'd1 && pop))
-          buffer_0 <= mem_q;
-        else
-          buffer_1 <= mem_q;
+      for (int i = 0; i < 3; i++) begin
+        if (head_pending && fill_index == 2'(i))
+          buffer[i] <= mem_q;
+        else if (pop && i < 2)
+          buffer[i] <= buffer[i+1];
       end
       buffered <= buffered + {1'b0, head_pending} - {1'b0, pop};
     end

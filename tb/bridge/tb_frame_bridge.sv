@@ -217,6 +217,11 @@ module tb_frame_bridge;
       fail("decision clock differs from its decode");
     if (rst_n && dut.reader.aborting && dut.reader.cmd_valid != '0)
       fail("read offered in the abort clock");
+    if (rst_n && (dut.g_channel[0].write_queue.head_pending && dut.g_channel[0].write_queue.fill_index == 2'd3
+                  || dut.g_channel[1].write_queue.head_pending && dut.g_channel[1].write_queue.fill_index == 2'd3
+                  || dut.g_channel[2].write_queue.head_pending && dut.g_channel[2].write_queue.fill_index == 2'd3
+                  || dut.g_channel[3].write_queue.head_pending && dut.g_channel[3].write_queue.fill_index == 2'd3))
+      fail("write queue head buffer overflow");
     if (rst_n && dut.commit && !(&dut.queue_closed))
       fail("commit while a queue is not closed");
   end
