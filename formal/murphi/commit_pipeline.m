@@ -5,6 +5,7 @@ const
   CAPTURE_COUNT: 1;
   LOOP: true;
   LINK_LOSS: false;
+  LOSS_LIMIT: 1;           -- link losses in one run
   MODES_OFF: 0;            -- modes the host never sets, as a bit mask
   KEEP_FIXED: false;       -- capture_keep stays set
   CORE_STALLS: false;      -- the core FIFO may refuse a group
@@ -12,6 +13,8 @@ const
   CHANNEL_SKEW: true;      -- the channels execute commands independently
   NO_ACK_WAIT: false;      -- planted fault, a queue closes without waiting for its wacks
   CFG_MOVED_GATE: true;    -- false: the decision may act while cfg_moved is set
+  CLOSED_MASK: true;       -- false: closed_seen is not masked in the commit clock and the one after
+  READ_TAKE_GATE: true;    -- false: the arbiter may take a read in the clock after a read take
 
   SLOTS: 3;
   RING: 2;                 -- LIVE_RING_SLOTS, scaled down from 4
@@ -108,6 +111,7 @@ type
     -- sensor input slice and link
     link_up: boolean;
     link_loss: boolean;
+    losses: 0..LOSS_LIMIT;
     group_valid: boolean;
     group_pos: group_t;
 
@@ -134,7 +138,7 @@ type
     group_first: boolean;
     group_last: boolean;
     end_abandon: boolean;
-    writer_mode: mode_t;
+    writer_live: boolean;    -- writer_mode is LIVE, the other modes act alike here
     live_phase: 0..LIVE_EVERY-1;
 
     -- staging bus
@@ -145,7 +149,8 @@ type
     pending_valid: boolean;
     pending_slot: slot_t;
     pending_mode: mode_t;
-    commit_q: boolean;
+    closed_seen: array [channel_t] of boolean;
+    commit_q: boolean;       -- also each queue's release_copy
 
     -- ring
     captured: count_t;
@@ -183,6 +188,8 @@ type
     held_mode: array [0..1] of mode_t;
     read_slot: array [channel_t] of slot_t;
     issue: array [channel_t] of boolean;
+    took_command: array [channel_t] of boolean;   -- also the arbiter's read_just_taken
+    took_word: array [channel_t] of boolean;
     chunk_end: array [channel_t] of boolean;
     read_outstanding: array [channel_t] of 0..READ_DEPTH;
     assemble_group: group_t;
@@ -225,7 +232,7 @@ end;
 
 function wp_now(): ring_t;
 begin
-  if s.q_mode != s.writer_mode | !s.live_base_valid | s.live_base != s.base_q then return 0; endif;
+  if !s.writer_live | !s.live_base_valid | s.live_base != s.base_q then return 0; endif;
   return s.live_wp;
 end;
 
@@ -409,6 +416,7 @@ startstate "reset"
 
   s.link_up := true;
   s.link_loss := false;
+  s.losses := 0;
   s.group_valid := false;
   s.group_pos := 0;
 
@@ -420,15 +428,15 @@ startstate "reset"
   s.start_q := false;
 
   s.writer_state := W_IDLE;
-  s.decide_step := 0;
   s.group_first := true;
   s.group_last := false;
   s.end_abandon := false;
-  s.writer_mode := IDLE;
+  s.writer_live := false;
   s.live_phase := 0;
   for c: channel_t do s.bus_valid[c] := false; endfor;
 
   s.pending_valid := false;
+  for c: channel_t do s.closed_seen[c] := false; endfor;
   s.commit_q := false;
 
   s.captured := 0;
@@ -436,9 +444,6 @@ startstate "reset"
   undefine s.capture_next;
   s.live_count_queued := 0;
   s.live_held := 0;
-  s.live_base := 0;
-  s.live_base_valid := false;
-  s.live_wp := 0;
   s.reader_mode := IDLE;
   undefine s.replay_next;
   s.pick_ready := false;
@@ -466,6 +471,8 @@ startstate "reset"
     s.channel[c].rn := 0;
     for i: slot_t do s.channel[c].memory[i] := false; endfor;
     s.issue[c] := false;
+    s.took_command[c] := false;
+    s.took_word[c] := false;
     s.chunk_end[c] := false;
     s.read_outstanding[c] := 0;
   endfor;
@@ -507,9 +514,10 @@ rule "host toggles keep" !KEEP_FIXED ==>
   s.cfg_keep := !s.cfg_keep;
 endrule;
 
-rule "link drops" LINK_LOSS & s.link_up ==>
+rule "link drops" LINK_LOSS & s.link_up & s.losses < LOSS_LIMIT ==>
   s.link_up := false;
   s.link_loss := true;
+  s.losses := s.losses + 1;
 endrule;
 
 rule "link returns" LINK_LOSS & !s.link_up & !s.link_loss ==>
@@ -519,9 +527,25 @@ endrule;
 
 -- one mem clock
 
+-- An input that cannot change the next state is held at one value, so that no clock is
+-- expanded twice. Without skew, step0 steps every channel that has a command.
+function offer_matters(): boolean;
+begin
+  return s.link_up & (!s.group_valid | s.group_pos = GROUPS - 1);
+end;
+
+function steps_matter(step0: boolean; step1: boolean): boolean;
+begin
+  if CHANNEL_SKEW then
+    return (!step0 | s.channel[0].n > 0) & (!step1 | s.channel[1].n > 0);
+  endif;
+  return !step1 & (!step0 | exists c: channel_t do s.channel[c].n > 0 endexists);
+end;
+
 ruleset offer: boolean; step0: boolean; step1: boolean; core_ready: boolean do
-rule "clock" (CORE_STALLS | core_ready) & (CHANNEL_SKEW | step0 = step1)
-             & (offer | ((SENSOR_GAPS & s.group_pos = 0) | s.group_valid | !s.link_up)) ==>
+rule "clock" (CORE_STALLS | core_ready) & (core_ready | s.out_valid)
+             & (offer | ((SENSOR_GAPS & s.group_pos = 0) | s.group_valid | !s.link_up))
+             & (!offer | offer_matters()) & steps_matter(step0, step1) ==>
   var n: state_t;
 
   -- writer signals
@@ -550,7 +574,7 @@ rule "clock" (CORE_STALLS | core_ready) & (CHANNEL_SKEW | step0 = step1)
   var played_slot, appended_slot: slot_t;
 begin
   step[0] := step0;
-  step[1] := step1;
+  step[1] := CHANNEL_SKEW ? step1 : step0;
 
   -- writer, combinational
   freeze := s.writer_state = W_DECIDE;
@@ -595,7 +619,7 @@ begin
     mem_rd[c] := stored > 0 & s.queue[c].buffered + (s.queue[c].head_pending ? 1 : 0) < 2 + (pop[c] ? 1 : 0);
   endfor;
 
-  all_closed := forall c: channel_t do s.queue[c].closed endforall;
+  all_closed := forall c: channel_t do s.closed_seen[c] endforall;
   commit := s.pending_valid & all_closed & !freeze;
 
   -- arbiters, combinational
@@ -605,13 +629,13 @@ begin
     channel_take[c] := s.far[c].valid & s.channel[c].n < COMMAND_DEPTH;
     free[c] := !s.arbiter[c].valid | cmd_ready[c];
     write_taken[c] := free[c] & s.queue[c].cmd_pending & (!s.issue[c] | !s.arbiter[c].last_write);
-    read_taken[c] := free[c] & s.issue[c] & !write_taken[c];
+    read_taken[c] := free[c] & s.issue[c] & !(READ_TAKE_GATE & s.took_command[c]) & !write_taken[c];
   endfor;
 
   -- reader, combinational
   for c: channel_t do
     issue_ok[c] := s.frame_valid[0] & !s.chunk_end[c] & s.read_outstanding[c] <= READ_CREDIT
-                   & !(s.issue[c] & read_taken[c]);
+                   & !s.took_command[c];
   endfor;
   out_load := s.packed_valid & (!s.out_valid | core_ready);
   channel := s.assemble_group;
@@ -648,7 +672,7 @@ begin
   n.base_q := base_now();
   n.prep_mode := s.q_mode;
   if s.q_mode = LIVE then
-    n.prep_entering := s.q_mode != s.writer_mode;
+    n.prep_entering := !s.writer_live;
     n.prep_base_ok := !(s.q_keep & s.captured != 0 & s.captured > LIVE_LIMIT);
     n.prep_base := s.base_q;
     n.prep_wp := wp_now();
@@ -677,8 +701,10 @@ begin
 
   switch s.writer_state
     case W_IDLE:
-      n.decide_step := 0;
-      if sof_seen & s.link_up then n.writer_state := W_DECIDE; endif;
+      if sof_seen & s.link_up then
+        n.writer_state := W_DECIDE;
+        n.decide_step := 0;
+      endif;
 
     case W_DECIDE:
       if s.cfg_moved then
@@ -690,7 +716,7 @@ begin
       if !(sof_seen & s.link_up) then
         n.writer_state := W_IDLE;
       elsif decide then
-        n.writer_mode := s.prep_mode;
+        n.writer_live := s.prep_mode = LIVE;
         if s.prep_mode = LIVE then
           n.live_phase := ((s.prep_entering ? 0 : s.live_phase) + 1) % LIVE_EVERY;
         endif;
@@ -747,11 +773,33 @@ begin
       endif;
   endswitch;
 
+  -- The decision registers act only in the fifth clock of a decision, through values computed
+  -- in its first four, so they are held at their reset values while the writer is not deciding.
+  if n.writer_state != W_DECIDE then
+    undefine n.decide_step;
+    n.cfg_moved := false;
+    n.base_q := 0;
+    n.prep_mode := IDLE;
+    undefine n.prep_entering;
+    undefine n.prep_base_ok;
+    undefine n.prep_base;
+    undefine n.prep_wp;
+    undefine n.prep_slot;
+    n.slot_busy := true;
+    n.capture_start_q := false;
+    n.start_q := false;
+    n.take_q := false;
+    undefine n.take_slot_q;
+  endif;
+
   if commit then
     n.pending_valid := false;
     undefine n.pending_slot;
     undefine n.pending_mode;
   endif;
+  for c: channel_t do
+    n.closed_seen[c] := s.queue[c].closed & !(CLOSED_MASK & (commit | s.commit_q));
+  endfor;
   n.commit_q := commit;
 
   -- staging bus
@@ -943,8 +991,13 @@ begin
   -- reader, read issue and credits
   for c: channel_t do
     n.issue[c] := issue_ok[c];
-    n.read_outstanding[c] := s.read_outstanding[c] + (read_taken[c] ? 1 : 0) - (rdata_ready[c] ? 1 : 0);
-    if read_taken[c] then n.chunk_end[c] := true; endif;
+    n.took_command[c] := read_taken[c];
+    n.took_word[c] := rdata_ready[c];
+    n.read_outstanding[c] := s.read_outstanding[c] + (s.took_command[c] ? 1 : 0) - (s.took_word[c] ? 1 : 0);
+    if s.took_command[c] then
+      n.chunk_end[c] := true;
+      undefine n.read_slot[c];
+    endif;
     if pick then
       n.chunk_end[c] := false;
       n.read_slot[c] := s.pick_target;
@@ -1045,6 +1098,11 @@ begin
     if s.prep_mode != CAPTURE then
       n.capture_started := false;
       undefine n.capture_next;
+    endif;
+    if s.prep_mode != LIVE then
+      undefine n.live_base_valid;
+      undefine n.live_base;
+      undefine n.live_wp;
     endif;
     if s.prep_mode = LIVE then
       n.live_base_valid := s.prep_base_ok;

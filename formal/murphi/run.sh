@@ -74,13 +74,19 @@ check frame_ring mem_reset            CORE_RESET=false MEM_RESET=true  LINK_LOSS
 check commit_pipeline commit_live            MODES_OFF=13
 check commit_pipeline commit_live_capture    MODES_OFF=9  KEEP_FIXED=true CAPTURE_COUNT=1 SENSOR_GAPS=false CHANNEL_SKEW=false
 check commit_pipeline commit_capture_replay  MODES_OFF=3  KEEP_FIXED=true CAPTURE_COUNT=2 SENSOR_GAPS=false
-check commit_pipeline commit_link_loss       MODES_OFF=13 KEEP_FIXED=true LINK_LOSS=true SENSOR_GAPS=false CHANNEL_SKEW=false
+check commit_pipeline commit_link_loss       MODES_OFF=13 KEEP_FIXED=true LINK_LOSS=true LOSS_LIMIT=5 SENSOR_GAPS=false CHANNEL_SKEW=false
+check commit_pipeline commit_link_loss_skew  MODES_OFF=13 KEEP_FIXED=true LINK_LOSS=true LOSS_LIMIT=3 SENSOR_GAPS=false
 
-# planted faults: no wack wait, and the decision acting while cfg_moved is set, which shows as
-# either of the two ownership failures the race causes (which comes first depends on the search)
+# planted faults: no wack wait, the decision acting while cfg_moved is set, which shows as
+# either of the two ownership failures the race causes (which comes first depends on the search),
+# closed_seen left unmasked after a commit, and a read taken again in the clock after its take
 check_fault commit_pipeline commit_fault_no_ack "commit before every channel wrote the frame" \
   MODES_OFF=13 KEEP_FIXED=true NO_ACK_WAIT=true
 check_fault commit_pipeline commit_fault_cfg_moved "live queue holds committed slots|live opens a slot of the held capture" \
   MODES_OFF=9 KEEP_FIXED=true CAPTURE_COUNT=1 CFG_MOVED_GATE=false
+check_fault commit_pipeline commit_fault_closed_mask "commit before every channel wrote the frame" \
+  MODES_OFF=13 KEEP_FIXED=true CLOSED_MASK=false
+check_fault commit_pipeline commit_fault_read_again "read word of another slot|read buffer overrun" \
+  MODES_OFF=13 KEEP_FIXED=true READ_TAKE_GATE=false
 
 exit $status
