@@ -89,25 +89,54 @@ take too long there).
 A single `clock` rule computes every combinational signal from the current state and writes each
 register's next value into a copy, as the RTL's `always_ff` blocks do. Its parameters are the inputs
 of that clock: whether the link offers a frame start, whether each channel executes its head command,
-and whether the core takes the output group. Host writes (mode, `capture_keep`) and link loss are
-separate rules, so they land between any two edges. The model was first written against the files
-of 08:40 to 08:42, which is where the counterexample came from, and then followed `rtl/bridge` as it
-stood at 08:54 (below). It now follows commit 7fbbca1: the pick acts a clock after its decision, each
-port has its two slices and the channel its own command queue, `wack` passes the extra flop, the
-frame-start decision takes five clocks with registered slot tests, the ring update uses the
-registered capture start (`start_q`) and decision (`take_q`, `take_slot_q`), and leaving capture
-clears `capture_started` at once. Three RTL details are not in it: the capture room test is
-combinational in the model where the RTL registers it (`capture_room`, stable for the whole
-decision), the pointer buffers in front of the writer and the reader, and the unpacker's word
-buffer. The model's unpacker takes words straight from the channel's read buffer.
+and whether the core takes the output group. An input that cannot change the next state (an offer
+that the input slice cannot take, a step of a channel with no command, or the core's ready while
+nothing waits for it) is held at one value, so that no clock is expanded twice. Host writes (mode,
+`capture_keep`) and link loss are separate rules, so they land between any two edges.
 
-| File | Time modelled | Earlier version |
+The model was first written against the files of 08:40 to 08:42, which is where the counterexample
+came from. It then followed `rtl/bridge` as it stood at 08:54 and at commit 7fbbca1, where the pick
+acts a clock after its decision, each port has its two slices and the channel its own command queue,
+`wack` passes the extra flop, the frame-start decision takes five clocks with registered slot tests,
+the ring update uses the registered capture start (`start_q`) and decision (`take_q`,
+`take_slot_q`), and leaving capture clears `capture_started` at once. It now follows the bridge RTL
+of commit c2b0898 register by register for the parts it models. That commit changed four things,
+and the model has all of them:
+
+- Each channel's `closed` is registered at the centre (`closed_seen`) before the four are combined,
+  and the registered flag is masked in the commit clock and the one after, so a slot commits a clock
+  later than before.
+- Each write queue releases its end marker on its own copy of `commit_q`
+  (`g_channel[c].release_copy`).
+- The reader moves its chunk on `took_command`, a clock after the arbiter's take, and offers nothing
+  while `took_command` is set. `issue_ok` no longer has the `!(issue && cmd_taken)` term.
+- The arbiter refuses a read in the clock after a read take (`read_just_taken`).
+
+The model keeps one flop for `commit_q` and the four `release_copy` flops, and one for the reader's
+`took_command` and the arbiter's `read_just_taken`, because each group loads the same value on every
+clock. The reader's credit now also counts each command and each word a clock late (`took_command`,
+`took_word`), which the RTL already did at 7fbbca1 and the earlier model did not.
+
+| File | Modelled at | Change in c2b0898 |
 |---|---|---|
-| frame_bridge.sv | 08:54:31 | 08:41:47 |
-| bridge_write_queue.sv | 08:46:17 | 08:40:53 |
-| bridge_reader.sv | 08:49:59 | 08:42:18 |
-| bridge_cmd_arbiter.sv | 08:16:18 | same |
-| bridge_skid.sv | 08:40:43 | same |
+| frame_bridge.sv | c2b0898 | `closed_seen`, `release_copy` |
+| bridge_write_queue.sv | c2b0898 | none (`release_close` now comes from `release_copy`) |
+| bridge_reader.sv | c2b0898 | chunk moves on `took_command`, `issue_ok` without the take term |
+| bridge_cmd_arbiter.sv | c2b0898 | `read_just_taken` |
+| bridge_skid.sv | c2b0898 | none |
+| sdram_channel.sv | not modelled | read credit returned from `rf_pop_q` |
+
+Four RTL details are not in the model. The capture room test is combinational in the model, where
+the RTL registers it (`capture_room`, stable for the whole decision). The pointer buffers in front
+of the writer and the reader and the unpacker's word buffer are left out, so the model's unpacker
+takes words straight from the channel's read buffer. The SDRAM channel's own read credit is not
+modelled either. The model's channel executes a read on any clock the environment picks, and its
+two-word read buffer is checked for overrun, so the bridge's credit alone must keep it from
+overrunning. The credit that c2b0898 returns a clock late (`rf_pop_q`) can only hold a read back,
+which the environment already does when the channels step independently, so the model needs
+nothing for it. In the RTL every word that the channel's credit still counts is also counted by the
+reader's, and both credits are 512 words, so we expect the late return never to stall a read there
+either. The model does not check this.
 
 ## What is in the model
 
@@ -115,21 +144,23 @@ buffer. The model's unpacker takes words straight from the channel's read buffer
 |---|---|
 | Configuration | `cfg_q`, `cfg_prev`, `cfg_moved` (mode and `capture_keep`) |
 | Frame start decision | `decide_step` (five clocks), `base_q`, `prep_mode`, `prep_entering`, `prep_base_ok`, `prep_base`, `prep_wp`, `prep_slot`, the registered slot tests (one `slot_busy` bit for held, queued, pending and ring full), `capture_start`, `start_q`, `take_q`, `take_slot_q` |
-| Writer | `writer_state`, `writer_slot`, `frame_mode`, `writer_group`, `group_first`, `group_last`, `end_abandon`, `writer_mode`, `live_phase`, staging bus |
-| Commit record | `pending_valid`, `pending_slot`, `pending_mode`, `commit_q` |
+| Writer | `writer_state`, `writer_slot`, `frame_mode`, `writer_group`, `group_first`, `group_last`, `end_abandon`, `writer_mode` (only whether it is live), `live_phase`, staging bus |
+| Commit record | `pending_valid`, `pending_slot`, `pending_mode`, `closed_seen` (a bit a channel), `commit_q` (also each queue's `release_copy`) |
 | Ring | `captured`, `capture_started`, `capture_next`, `live_queue`, `live_count_queued`, `live_held`, `live_base`, `live_base_valid`, `live_wp`, `reader_mode`, `replay_next` |
 | Pick register | `pick_ready`, `pick_slot`, `pick_captured`, `pick_replay_next`, `pick_queued`, `pick_held`, and the pick that acts a clock after its decision (`pick`, `pick_target`) |
 | Write queue, per channel | stage register, queue entries, `buffered`, `head_pending`, `row`, `row_words`, `cmd_pending`, `outstanding`, `wack_seen`, `closed` |
-| Arbiter and port slices | `cmd_valid`, command, `last_write`, the bridge-end and channel-end slices (each an output entry and a spare, `in_ready = !spare_valid`) |
+| Arbiter and port slices | `cmd_valid`, command, `last_write`, `read_just_taken` (the reader's `took_command`), the bridge-end and channel-end slices (each an output entry and a spare, `in_ready = !spare_valid`) |
 | Channel | its own four-entry command queue, whose head executes on a clock the environment picks, `wack` one clock later and the `wack` flop at the channel end of the port, read words in a two-word buffer |
-| Reader | `frame_valid`, `frame_slot`, `frame_mode`, read address, `issue`, `chunk_end`, `outstanding`, `assemble_group`, `assemble_done`, `packed_valid`, `packed_first`, `packed_last`, output register |
+| Reader | `frame_valid`, `frame_slot`, `frame_mode`, read address, `issue`, `took_command`, `took_word`, `chunk_end`, `outstanding`, `assemble_group`, `assemble_done`, `packed_valid`, `packed_first`, `packed_last`, output register |
 
 Stalls and bypasses are the RTL's own: `freeze` holds commits and pick decisions during the decision,
 a pick decision is held off in the clock in which a pick acts, the reader's mode does not change while
-a pick is in flight, leaving capture clears `capture_started` at once,
-`cfg_moved` restarts it, a second normal end marker waits for the commit while an abandoned one
-passes, queues release their end markers on `commit_q`, a full queue stalls the staging bus, the
-arbiter alternates, the read credit holds off issue, and a pick is dropped when `pick_stale` is set.
+a pick is in flight, leaving capture clears `capture_started` at once, `cfg_moved` restarts the
+decision, a second normal end marker waits for the commit while an abandoned one passes, a channel's
+`closed` reaches the commit a clock late and is masked in the commit clock and the one after, queues
+release their end markers on `commit_q`, a full queue stalls the staging bus, the arbiter alternates
+and refuses a read in the clock after a read take, the reader offers no read while `took_command` is
+set, the read credit holds off issue, and a pick is dropped when `pick_stale` is set.
 
 ## Checks
 
@@ -166,17 +197,27 @@ starts, and older entries are then dropped, because entering live skips stale fr
   cannot fire.
 - Idle fields are undefined: the prep registers outside live, `capture_next` outside a capture,
   `replay_next` outside replay, the pick register when `pick_ready` is clear, `take_slot_q` when
-  `take_q` is clear, empty queue, slice and bus entries, the group marks outside a frame, and the
-  checker bits of slots that are neither committed nor being written. Without this a first
-  version ran past five minutes at 2.45 million states.
+  `take_q` is clear, `decide_step` outside a decision, the read address once its read is taken, the
+  live ring position (`live_base`, `live_base_valid`, `live_wp`) while the writer is not in live,
+  empty queue, slice and bus entries, the group marks outside a frame, and the checker bits of slots
+  that are neither committed nor being written. Without this a first version ran past five minutes
+  at 2.45 million states.
+- The decision registers (`cfg_moved`, `base_q`, the prep registers, `slot_busy`, `capture_start`,
+  `start_q`, `take_q` and `take_slot_q`) are held at their reset values while the writer is not
+  deciding. The writer and the ring act on them only in the fifth clock of a decision, and no path
+  from them to that clock is longer than four flops, so the values they hold then were computed
+  during the decision. Their values outside a decision never reach it, and keeping them only
+  multiplied the states.
+- Only whether `writer_mode` is live reaches the decision (`prep_entering` and the live write
+  pointer), so the model keeps that one bit.
 
 ## Counterexample
 
 In the 08:41 version the decision took three clocks and `decide` did not look at `cfg_moved`.
 Because `cfg_moved` is itself a flop behind `cfg_q` and `cfg_prev`, it rises one clock after
 `prep_mode` has already changed. In that clock `decide` could fire with `prep_mode` of the new mode
-and `take_q`, `take_slot_q` computed for the old one. The trace below comes from the current model
-with the gate taken out (37,758 states, 4 s), and the 08:41 version fails the same way one clock
+and `take_q`, `take_slot_q` computed for the old one. The trace below comes from the model as it then
+stood, with the gate taken out (37,758 states, 4 s), and the 08:41 version fails the same way one clock
 sooner. A live frame is committed to slot 0 and queued, and the next frame start is decided while
 `cfg_q.mode` is capture:
 
@@ -201,26 +242,47 @@ keep the old behaviour as the planted fault `commit_fault_cfg_moved` (`CFG_MOVED
 
 ## A second finding
 
-The ring update acts on the combinational `take` in the decision clock, while the writer acts on
-`take_q` from the clock before. A release of the reader's head during the freeze makes `take` 1 while
-`take_q` is 0. With an assertion that the two agree, the live run fails at 36,765 states. The
-writer drops the frame and counts it, but `live_wp` advances and, with a released capture below
-the ring, `captured` is cleared although no live frame was written into it. Ownership, data and
-order still hold, so the model does not keep this assertion. Using `take_q` and `take_slot_q` in
-the ring update would make the two halves agree.
+In the 08:54 version the ring update acted on the combinational `take` in the decision clock, while
+the writer acted on `take_q` from the clock before. A release of the reader's head during the freeze
+made `take` 1 while `take_q` was 0. With an assertion that the two agree, the live run failed at
+36,765 states. The writer dropped the frame and counted it, but `live_wp` advanced and, with a
+released capture below the ring, `captured` was cleared although no live frame was written into it. Ownership, data and
+order still held, so the model does not keep this assertion. The ring update has since used `take_q`
+and `take_slot_q`, so the two halves agree.
 
 ## Configurations and what they leave out
 
-No single run finished within five minutes, so the pipeline model runs in four configurations.
-Rumur's liveness pass after the search is the slow part for the larger ones, which is why the last
-two make both channels execute on the same clocks.
+No single run finishes within five minutes, so the pipeline model runs in five configurations.
+Rumur's liveness pass after the search is the slow part for the larger ones, because it runs on one
+thread and expands every state whose liveness is still open. That is why two of them make both
+channels execute on the same clocks, and the two link-loss runs bound the number of losses.
 
 | Configuration | Environment | Left out |
 |---|---|---|
 | commit_live | live, `capture_keep` toggled, idle clocks between frames, channels independent | idle, capture, replay, link loss |
 | commit_live_capture | live and capture, capture of one held, frames back to back, channels together | idle, replay, `capture_keep` cleared, channel skew |
 | commit_capture_replay | capture of two and looping replay, frames back to back, channels independent | idle, live |
-| commit_link_loss | live with link loss, frames back to back, channels together | idle, capture, replay, channel skew |
+| commit_link_loss | live, up to five link losses, frames back to back, channels together | idle, capture, replay, channel skew, a sixth loss |
+| commit_link_loss_skew | live, up to three link losses, frames back to back, channels independent | idle, capture, replay, a fourth loss |
+
+A loss can come between any two clocks, and the link then stays down for any number of clocks. Each
+further loss allowed roughly doubles the link-loss run, and with no bound the search passed 9.3
+million states in 366 s and was stopped (before the decision registers were held, see below). One
+loss is already enough for a write of the abandoned frame to be on its way when its slot is opened
+again, which is the case the data check's stale marking is for. With the channels together:
+
+| Losses allowed | States | Rules fired | Time |
+|---|---|---|---|
+| 1 | 14,427 | 21,355 | 1 s |
+| 2 | 48,589 | 79,211 | 4 s |
+| 3 | 112,829 | 198,979 | 10 s |
+| 4 | 222,768 | 426,037 | 23 s |
+| 5 | 404,799 | 833,155 | 40 s |
+| 6 | 704,165 | 1,537,869 | 89 s |
+| 7 | 1,193,620 | 2,726,065 | 165 s |
+
+These runs are at adbee16, five from `make model` and the others alone. We take five, which leaves
+room under the limit on a loaded machine.
 
 Every run leaves out the core reset and the reader's abort path, the mem reset, the metadata memory
 and header, the status counters and `live_wait`, abort groups and early frame starts (the link
@@ -231,10 +293,22 @@ returns at a frame start), a change of `capture_count`, replay without looping, 
 
 | Run | Change | Caught by |
 |---|---|---|
-| commit_fault_no_ack | `closed` ignores `outstanding`, so a queue closes before its wacks | `commit before every channel wrote the frame`, 89 states |
-| commit_fault_cfg_moved | `decide` ignores `cfg_moved` | `live queue holds committed slots`, 37,758 states |
+| commit_fault_no_ack | `closed` ignores `outstanding`, so a queue closes before its wacks (`NO_ACK_WAIT`) | `commit before every channel wrote the frame`, 104 states |
+| commit_fault_cfg_moved | `decide` ignores `cfg_moved` (`CFG_MOVED_GATE` false) | `live opens a slot of the held capture`, 65,925 states |
+| commit_fault_closed_mask | `closed_seen` is not masked in the commit clock and the one after (`CLOSED_MASK` false) | `commit before every channel wrote the frame`, 2,527 states |
+| commit_fault_read_again | the arbiter may take a read in the clock after a read take (`READ_TAKE_GATE` false) | `read word of another slot`, 8,109 states |
 
-## Results
+The unmasked `closed_seen` does allow a wrong commit in the model's environment. Slot 0 commits in
+clock C while the writer waits in W_END with the next live frame (slot 1), whose words are still in
+the queues. In C+1 the queues drop slot 0's end markers on `commit_q`, and the writer loads slot 1's
+end marker because `pending_valid` has fallen. In C+2 `pending_valid` is set for slot 1, and without
+the mask `closed_seen` still holds the queues' `closed` from C+1, so slot 1 commits while its start
+markers are at the queue heads. With the mask `closed_seen` is clear in C+1 and C+2, and it rises
+again only from slot 1's own `closed`. Without the arbiter's gate, the read that the reader still
+offers in the clock after its take is taken a second time, and the unpacker later takes the extra
+word as part of the next frame.
+
+## Results of the first pipeline model
 
 `formal/murphi/run.sh` was run end to end (eleven runs, two threads each). The first four runs of the
 pipeline model passed. `commit_link_loss`, with the channels independent, finished its search at
@@ -320,7 +394,75 @@ simulations:
 | commit_fault_cfg_moved | 73,169 | 10 s | fault caught |
 
 The frame ring model's five configurations now pass with the change that ends a capture run on
-a mode write. Two commit-pipeline configurations run past five minutes since the command path is
-modelled as built, so `make model` exits non-zero. They have to be cut down (for example fewer
-ring slots, or the link-loss configuration with one channel stepping at a time) before they count
-as checked; that is not done.
+a mode write. Two commit-pipeline configurations ran past five minutes once the command path was
+modelled as built, so `make model` exited non-zero. They are cut down in the next section.
+
+## Cutting the pipeline model down at c2b0898
+
+Adding the RTL of c2b0898 made the pipeline runs larger again. commit_live grew from 167,292 to
+198,268 states and took 129 s alone, and commit_capture_replay and commit_link_loss had already run
+past 300 s at 14ccc3b. Most of the time went into Rumur's liveness pass, which runs on one thread
+and expands every open state again, so we cut both the states and the clocks expanded from each
+state. No check was dropped, and the limit stays at 300 s.
+
+1. Clock inputs that cannot change the next state are held at one value, and more idle fields are
+   undefined (`decide_step` outside a decision, the read address once its read is taken, the live
+   ring position outside live). commit_live kept its 198,268 states but fired 575,330 rules instead
+   of 1,784,550 and took 35 s. commit_capture_replay passed with 1,095,258 states in 169 s, while
+   commit_link_loss was past 9.3 million states at 366 s and was stopped.
+2. The decision registers are held at their reset values outside a decision, and `writer_mode` is
+   kept as one bit. commit_capture_replay came down to 690,180 states in 119 s.
+3. Link losses are bounded, five with the channels together and three in a new configuration with
+   the channels independent.
+
+The figures of the steps come from single runs of the uncommitted model while it was being changed,
+two runs side by side. The table compares the committed models.
+
+| Run | 14ccc3b (RTL of 7fbbca1) | adbee16 (RTL of c2b0898) |
+|---|---|---|
+| commit_live | 167,292 states, 100 s | 158,168 states, 24 s |
+| commit_live_capture | 898,030 states, 167 s | 479,660 states, 39 s |
+| commit_capture_replay | over 300 s | 690,180 states, 106 s |
+| commit_link_loss | over 300 s (losses unbounded) | 404,799 states, 40 s (five losses) |
+| commit_link_loss_skew | not a configuration | 281,017 states, 32 s (three losses) |
+
+The model found no counterexample in the RTL of c2b0898. Each of the four planted faults is
+caught, among them the new `closed_seen` mask and the arbiter's read take gate.
+
+## `make model` at adbee16
+
+`formal/murphi/run.sh` was run end to end at commit adbee16 (fifteen runs, two threads each, one
+after the other) on a machine shared with other simulations, with a load average between about 6
+and 23. It took 1,340 s including the builds, printed PASS for every run and exited 0. The frame
+ring model is unchanged since 14ccc3b.
+
+```
+PASS modes_live_waits: 8078764 states, 39081414 rules fired (171 s)
+PASS commit_capture_replay: 690180 states, 2226647 rules fired (106 s)
+PASS commit_link_loss: 404799 states, 833155 rules fired (40 s)
+PASS commit_fault_closed_mask: caught "commit before every channel wrote the frame" (2527 states, 4149 rules fired, 0 s)
+```
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| modes_ring_follows | 4,651,648 | 25,331,294 | 97 s | no error |
+| modes_live_waits | 8,078,764 | 39,081,414 | 171 s | no error |
+| link_loss | 8,800,716 | 48,466,724 | 173 s | no error |
+| core_reset | 1,981,680 | 11,246,508 | 45 s | no error |
+| mem_reset | 346,812 | 1,801,048 | 8 s | no error |
+| commit_live | 158,168 | 433,360 | 24 s | no error |
+| commit_live_capture | 479,660 | 1,076,447 | 39 s | no error |
+| commit_capture_replay | 690,180 | 2,226,647 | 106 s | no error |
+| commit_link_loss | 404,799 | 833,155 | 40 s | no error |
+| commit_link_loss_skew | 281,017 | 585,381 | 32 s | no error |
+| commit_fault_no_ack | 104 | 124 | 0 s | fault caught |
+| commit_fault_cfg_moved | 65,925 | 157,610 | 1 s | fault caught (`live opens a slot of the held capture`) |
+| commit_fault_closed_mask | 2,527 | 4,149 | 0 s | fault caught |
+| commit_fault_read_again | 8,109 | 18,901 | 1 s | fault caught |
+
+The state counts of the planted faults vary from run to run, because the two threads reach the
+error in a different order. A run of only the pipeline configurations just before gave 1,535 states for
+commit_fault_closed_mask and 58,952 for commit_fault_cfg_moved. The slowest runs are still the
+frame ring's modes_live_waits and link_loss, at 171 s and 173 s here and up to 228 s in earlier
+records under load. The claim that the SDRAM channel's late credit return never stalls a read in the
+RTL is not checked by either model.
