@@ -367,6 +367,51 @@ load than run J. The committed floorplan still leaves the bands out, because wit
 committed seed never got through placement; binding the port flops to fixed sites instead of a
 region would keep the gain without the legaliser's search, and is the next step for the flow.
 
+## Run L: cross-channel paths registered, `make seeds` at b9bf450
+
+The worst `mem_clk` paths of run K combined one channel's state with another's through the
+bridge's centre. Three changes took them apart (c2b0898, b9bf450):
+
+- each channel's `closed` flag is registered at the centre before the commit combines the four,
+  and each write queue gets its own copy of the commit flop (`release_copy`, kept apart by
+  `keep`), so the commit no longer reaches from one corner into another queue's pop;
+- the reader sees an arbiter's read take only through `took_command`, a clock late, and the
+  arbiter refuses the offer still standing in the clock after a take;
+- the SDRAM channel returns read credit from a flop (`rf_pop_q`), which took the read buffer's
+  head out of the credit adder (4.16 ns of routing inside channel c on run K seed 1);
+- the frame-start decision clock comes from a flop (`decide_ready`) and the dropped-frame count
+  takes a registered event, after the out-of-context bridge showed those decodes at 7 ns.
+
+`make seeds` at b9bf450 (netlist SHA-256 73fca092...), multipliers bound, on a machine shared
+with a CI run and the model checks (load 7 to 12 on 15 cores).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 476 s | routed in 2,530 s | 132.50 | **109.27** | 76.95 | **117.27** | 311.82 | 163.35 | 239.92 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | 378 s | routed in 4,235 s | 121.17 | **102.73** | 77.36 | 126.10 | 230.95 | 145.20 | 271.37 | none | 65 pass, 0 fail | 265 of 265 |
+| 3 | 593 s | routed in 1,794 s | 131.70 | **111.94** | 80.04 | 142.33 | 339.33 | 154.80 | 267.09 | none | 65 pass, 0 fail | 265 of 265 |
+| 4 | 467 s | stopped after 2,533 s with 155,553 overused wires | | | | | | | | | | |
+
+The cross-channel paths are gone from the top of the list. On all three routed seeds the worst
+`mem_clk` path now stays inside one write queue: the drain's pop fed the queue memory's read
+enable, and the read enable fed the stored-word counter, ten logic levels with the queue spread
+over 20 tiles.
+
+```
+seed 3: g_channel[3].write_queue head flop (68,48) -> wdata_slice.in_valid -> pop (87,47)
+        -> 1.34 ns -> mem_rd (67,48) -> stored counter carry chain ... 8.93 ns, 7.50 allowed
+seed 1: g_channel[1].write_queue, the same path (73,12) -> (96,12) -> (71,14) ... 9.15 ns
+seed 2: g_channel[3].write_queue, the same path (48,74) -> (84,75) -> (45,73) ... 9.73 ns
+```
+
+Seed 2 also keeps only 1% of slack on `sensor_sclk` (121.17 MHz): its worst path runs through the
+aligner's state and delay decode, eight logic levels with 4.7 ns of routing.
+
+`eth_clk` misses on seed 1 and keeps 0.06 ns on seed 2, on the profile buffer's block RAM output
+as before; this netlist predates the output-register fix (9b61a31). Seed 4 routed far slower than the others from the
+start (155,609 overused wires at 217,000 arcs, where seeds 1 and 3 had 64,000 and 42,000 at
+374,000 and 364,000) and was stopped to free its core for run M.
+
 ## What comes next
 
 1. `mem_clk`: register each channel's status at the bridge's centre before the commit and the
