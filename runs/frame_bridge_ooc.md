@@ -25,6 +25,10 @@ of the synthesized netlist, and CCU2C carry cells are not in the LUT4 figure.
 | 12 | slot tests registered (five-clock decision), bus data loads whenever the bus is empty | 3,899 | 4,826 | 6 | 0 | 153.4 MHz | 154.6 MHz |
 | 13 | word buffer in front of the unpacker | 3,966 | 4,901 | 6 | 0 | 152.1 MHz | 143.6 MHz |
 | 14 | write queue level takes pops a clock late, bridge fixes for capture restart and gap count | 3,971 | 4,906 | 6 | 0 | 162.2 MHz | 158.0 MHz |
+| 15 | each channel's closed flag registered at the centre, per-queue commit copies, read takes seen a clock late (c2b0898) | 3,974 | 4,917 | 6 | 0 | 143.0 MHz | 147.7 MHz |
+| 16 | decision clock from a flop, dropped frames counted from a registered event (b9bf450) | 3,966 | 4,919 | 6 | 0 | 158.1 MHz | 166.2 MHz |
+| 17 | read offers straight from the issue flops (a8bc030) | 3,963 | 4,919 | 6 | 0 | 155.5 MHz | 161.6 MHz |
+| 18 | three-entry write queue head buffer, memory read from flops (eb2af6d) | 3,966 | 5,055 | 6 | 0 | 154.8 MHz | 171.3 MHz |
 
 Run 14 is the committed RTL, with 413 CCU2C cells. Runs 1 to 7 were made with an
 earlier build of the tools; run 8 repeats run 7's RTL with the tools of runs 9 to 14, and it is the
@@ -149,10 +153,36 @@ allows because it refuses writes while in reset. A pick takes effect a clock aft
 and no pick is decided during the five clocks of a frame-start decision. A read command is offered
 at most every third clock on a channel, against one every 256 words needed.
 
+## Runs 15 to 18
+
+Runs 15 to 18 serve the full design, where the four write queues, arbiters and port slices sit
+near their channels at the corners and only the centre is shared (`runs/full_pnr.md`, runs L and
+M). Out of context the whole bridge is placed in one cluster, so these runs show whether the
+centre got slower, not what the full design gains. Each run passed `tb/bridge/run.sh` (15
+scenarios) first, and the bridge bench gained assertions for each re-timing: the registered
+decision clock equals its decode, no commit happens while a queue is not closed, no read is offered
+in the abort clock, and no word lands in a full head buffer. Each assertion was seen to fail on a
+planted change (the decision count one clock early, `closed_seen` forced high, the abort gate
+replaced by an offer in the abort clock, and the head buffer's room test without the word in
+flight); the planted changes are not committed.
+
+Run 15 ended in the frame-start decode (writer state, decision count and the input slice's head)
+feeding the live queue update and the dropped-frame counter's enable, 6.99 and 6.77 ns. Run 16 took
+the decision clock from a flop and the counter from a registered event; its seed 2 then ended in
+the reader's abort gate in front of every arbiter, 6.02 ns, which run 17 moved into the issue flops.
+Runs 17 and 18 end in the live queue update behind the abort and the core FIFO's reset (6.43 and
+6.46 ns), and run 18's seed 2 in the write queue's block RAM output into its head buffer (4.26 ns
+clock to output, 5.84 ns in all).
+
+```
+run 18 seed 1: ERROR: Max frequency for clock 'clk': 154.75 MHz (FAIL at 178.00 MHz)
+run 18 seed 2: ERROR: Max frequency for clock 'clk': 171.29 MHz (FAIL at 178.00 MHz)
+```
+
 ## Not met or not checked
 
-178 MHz is not met. The committed RTL gives 162.2 and 158.0 MHz on seeds 1 and 2, and the best
-figure of runs 9 to 14 is 166.2 MHz (run 11, seed 1). The seeds differ by up to 16 MHz on one
+178 MHz is not met. The committed RTL (run 18) gives 154.8 and 171.3 MHz on seeds 1 and 2, and
+the best figure of all runs is 171.3 MHz (run 18, seed 2). The seeds differ by up to 17 MHz on one
 netlist, and about three quarters of every remaining path is routing. The remaining paths no
 longer run from one unit into another across the bridge. They end in the live queue update, which
 folds the entry on a live decision, the capture start, a release or abort pop and a commit push into

@@ -96,6 +96,31 @@ credit from the queue head's length, 1.29 ns logic and 3.97 ns routing.
 
 Seeds 3 and 4 of 1eba71f and the pinned harness were not run again.
 
+## Read credit from a flop (c2b0898)
+
+In the full design (run K, seed 1) the worst `mem_clk` path ran inside channel c, from the read
+buffer's head flop through `rf_pop` into the credit adder, with 4.16 ns of routing between the two
+(`runs/full_pnr.md`). The credit now takes each word a clock late from `rf_pop_q`. A late return can
+only hold a read back. Out of context, the same commands on seeds 1 to 4, before (0d51608) and after
+(c2b0898), with the tools of run L:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 0d51608 | 179.21 MHz | 189.75 MHz | 187.72 MHz | 180.54 MHz |
+| c2b0898 | 176.27 MHz | 169.61 MHz | 189.86 MHz | 173.82 MHz |
+
+Three of four seeds now miss the 178 MHz aim by up to 5%, so the change costs out of context what
+it gains in the full design. The worst paths after it are not in the credit. They run from
+`ready` and the decision flags through the bank decode into the command address and the command
+queue's enable, six logic levels:
+
+```
+c2b0898 seed 2: settle_next flop (70,49) -> bank_active decode -> cmd register CE (70,44), 5.90 ns
+c2b0898 seed 1: ready (68,42) -> bank_active decode -> cmd_address -> io_addr flop DI, 5.67 ns
+```
+
+In runs L and M the channel was not on the worst `mem_clk` path of any routed seed.
+
 ## What failed or was not checked
 
 The figures in this paragraph are for the RTL before 1eba71f, with the earlier tools. The 178 MHz
