@@ -79,6 +79,7 @@ module profile_mac
   logic        cut;
   logic [31:0] profiles_sent;
   logic [15:0] profiles_dropped;
+  logic        drop_now;
 
   assign last_datagram = (datagram == 4'(DATAGRAMS - 1));
 
@@ -147,16 +148,22 @@ module profile_mac
       release_pulse    <= 1'b0;
       profiles_sent    <= '0;
       profiles_dropped <= '0;
+      drop_now         <= 1'b0;
     end else begin
       release_pulse <= 1'b0;
       count         <= count + 11'd1;
+
+      // a dropped profile is counted a clock later, off the buffer's ready decode
+      drop_now <= 1'b0;
+      if (drop_now)
+        profiles_dropped <= profiles_dropped + 16'd1;
 
       if (rd_en)
         rd_index <= rd_index + 7'd1;
 
       if (cut) begin
         state            <= (state == GAP) ? IDLE : ABORT;
-        profiles_dropped <= profiles_dropped + 16'd1;
+        drop_now <= 1'b1;
       end else
         case (state)
           IDLE: begin
@@ -168,8 +175,8 @@ module profile_mac
                 active_cfg <= cfg;
                 active_hdr <= hdr;
               end else begin
-                release_pulse    <= 1'b1;
-                profiles_dropped <= profiles_dropped + 16'd1;
+                release_pulse <= 1'b1;
+                drop_now      <= 1'b1;
               end
             end
           end
@@ -208,9 +215,9 @@ module profile_mac
                 release_pulse <= 1'b1;
                 profiles_sent <= profiles_sent + 32'd1;
               end else if (!link_ok) begin
-                state            <= IDLE;
-                release_pulse    <= 1'b1;
-                profiles_dropped <= profiles_dropped + 16'd1;
+                state         <= IDLE;
+                release_pulse <= 1'b1;
+                drop_now      <= 1'b1;
               end else begin
                 state    <= GAP;
                 datagram <= datagram + 4'd1;
