@@ -15,12 +15,14 @@ const
   CFG_MOVED_GATE: true;    -- false: the decision may act while cfg_moved is set
   CLOSED_MASK: true;       -- false: closed_seen is not masked in the commit clock and the one after
   READ_TAKE_GATE: true;    -- false: the arbiter may take a read in the clock after a read take
+  FLIGHT_ROOM: true;       -- false: the queue memory read leaves out the word in flight
 
   SLOTS: 3;
   RING: 2;                 -- LIVE_RING_SLOTS, scaled down from 4
   LIVE_LIMIT: 1;           -- SLOTS - RING
   CHANNELS: 2;
-  GROUPS: 2;               -- one group a channel, each group one word
+  GROUPS: 2;               -- one group a channel
+  GROUP_WORDS: 2;          -- queue words a group, pushed on consecutive clocks
   LIVE_EVERY: 2;           -- scaled down from 4
   QUEUE_DEPTH: 4;          -- write queue entries a channel
   COMMAND_DEPTH: 4;        -- the channel's own command queue
@@ -59,15 +61,16 @@ type
   end;
 
   queue_t: record
-    stage_valid: boolean;
+    stage_left: 0..GROUP_WORDS;
     stage: entry_t;
     n: 0..QUEUE_DEPTH;
+    popped: boolean;         -- the queue level takes each pop a clock late
     entry: array [0..QUEUE_DEPTH-1] of entry_t;
-    buffered: 0..2;
+    buffered: 0..3;
     head_pending: boolean;
     row_slot: slot_t;
     row_fresh: boolean;
-    row_words: 0..1;
+    row_words: 0..GROUP_WORDS;
     cmd_pending: boolean;
     outstanding: 0..12;      -- arbiter, both slices, channel queue and the wack flops
     wack_seen: boolean;
@@ -116,6 +119,7 @@ type
     group_pos: group_t;
 
     -- decision pipeline
+    decide_ready: boolean;
     base_q: count_t;
     prep_mode: mode_t;
     prep_entering: boolean;
@@ -341,7 +345,7 @@ begin
 
   for c: channel_t do
     s.channel[c].memory[slot] := false;
-    if s.queue[c].stage_valid then
+    if s.queue[c].stage_left > 0 then
       if s.queue[c].stage.kind = K_START & s.queue[c].stage.slot = slot then s.queue[c].stage.fresh := false; endif;
     endif;
     for i: 0..QUEUE_DEPTH-1 do
@@ -420,6 +424,7 @@ startstate "reset"
   s.group_valid := false;
   s.group_pos := 0;
 
+  s.decide_ready := false;
   s.base_q := 0;
   s.prep_mode := IDLE;
   s.take_q := false;
@@ -450,8 +455,9 @@ startstate "reset"
   s.pick_q := false;
 
   for c: channel_t do
-    s.queue[c].stage_valid := false;
+    s.queue[c].stage_left := 0;
     s.queue[c].n := 0;
+    s.queue[c].popped := false;
     s.queue[c].buffered := 0;
     s.queue[c].head_pending := false;
     s.queue[c].row_words := 0;
@@ -579,7 +585,9 @@ begin
   -- writer, combinational
   freeze := s.writer_state = W_DECIDE;
   sof_seen := s.group_valid & s.group_pos = 0;
-  decide := s.writer_state = W_DECIDE & s.decide_step = 4 & !(CFG_MOVED_GATE & s.cfg_moved) & sof_seen & s.link_up;
+  decide := s.decide_ready & !(CFG_MOVED_GATE & s.cfg_moved) & s.link_up;
+  assert decide = (s.writer_state = W_DECIDE & s.decide_step = 4 & !(CFG_MOVED_GATE & s.cfg_moved) & sof_seen & s.link_up)
+    "decision clock differs from its decode";
   data_cut := s.writer_state = W_DATA & (!s.link_up | s.link_loss | (s.group_valid & s.group_pos = 0 & !s.group_first));
   bus_free := forall c: channel_t do !s.bus_valid[c] endforall;
   load_start := s.writer_state = W_START & bus_free;
@@ -599,8 +607,8 @@ begin
 
   -- write queues, combinational
   for c: channel_t do
-    stage_ready[c] := !s.queue[c].stage_valid;
-    push[c] := s.queue[c].stage_valid & s.queue[c].n < QUEUE_DEPTH;
+    stage_ready[c] := s.queue[c].stage_left = 0;
+    push[c] := s.queue[c].stage_left > 0 & s.queue[c].n + (s.queue[c].popped ? 1 : 0) < QUEUE_DEPTH;
     head_valid[c] := s.queue[c].buffered > 0;
     is_data[c] := head_valid[c] & s.queue[c].entry[0].kind = K_DATA;
     is_start[c] := head_valid[c] & s.queue[c].entry[0].kind = K_START;
@@ -616,7 +624,11 @@ begin
       pop[c] := false;
     endif;
     stored := s.queue[c].n - s.queue[c].buffered - (s.queue[c].head_pending ? 1 : 0);
-    mem_rd[c] := stored > 0 & s.queue[c].buffered + (s.queue[c].head_pending ? 1 : 0) < 2 + (pop[c] ? 1 : 0);
+    if FLIGHT_ROOM then
+      mem_rd[c] := stored > 0 & !(s.queue[c].buffered = 3 | (s.queue[c].buffered = 2 & s.queue[c].head_pending));
+    else
+      mem_rd[c] := stored > 0 & s.queue[c].buffered != 3;
+    endif;
   endfor;
 
   all_closed := forall c: channel_t do s.closed_seen[c] endforall;
@@ -664,6 +676,7 @@ begin
   n.cfg_moved := s.q_mode != s.prev_mode | s.q_keep != s.prev_keep;
 
   -- decision pipeline
+  n.decide_ready := s.writer_state = W_DECIDE & s.decide_step >= 3 & !s.cfg_moved & sof_seen & s.link_up & !decide;
   if s.prep_mode = LIVE then n.slot_busy := live_busy_now(); else n.slot_busy := true; endif;
   n.capture_start_q := capture_start();
   n.start_q := s.capture_start_q;
@@ -833,6 +846,9 @@ begin
     for c: channel_t do
       assert s.channel[c].memory[s.pending_slot] "commit before every channel wrote the frame";
     endfor;
+    for c: channel_t do
+      assert s.queue[c].closed "commit while a queue is not closed";
+    endfor;
     assert !held(s.pending_slot) "commit of a held slot";
     n.committed[s.pending_slot] := true;
     if s.pending_mode = CAPTURE then
@@ -844,11 +860,11 @@ begin
   -- write queues
   for c: channel_t do
     if s.bus_valid[c] & stage_ready[c] then
-      n.queue[c].stage_valid := true;
+      n.queue[c].stage_left := s.bus.kind = K_DATA ? GROUP_WORDS : 1;
       n.queue[c].stage := s.bus;
     elsif push[c] then
-      n.queue[c].stage_valid := false;
-      undefine n.queue[c].stage;
+      n.queue[c].stage_left := s.queue[c].stage_left - 1;
+      if s.queue[c].stage_left = 1 then undefine n.queue[c].stage; endif;
     endif;
 
     -- queue memory and head buffer, oldest entry first
@@ -864,6 +880,10 @@ begin
       k := k + 1;
     endif;
     n.queue[c].n := k;
+    n.queue[c].popped := pop[c];
+    if s.queue[c].head_pending then
+      assert s.queue[c].buffered - (pop[c] ? 1 : 0) < 3 "write queue head buffer overflow";
+    endif;
     n.queue[c].buffered := s.queue[c].buffered + (s.queue[c].head_pending ? 1 : 0) - (pop[c] ? 1 : 0);
     n.queue[c].head_pending := mem_rd[c];
 
@@ -888,8 +908,8 @@ begin
       n.queue[c].row_fresh := s.queue[c].entry[0].fresh;
       n.queue[c].row_words := 0;
     elsif is_data[c] then
-      assert s.queue[c].row_words = 0 "more than one word a channel";
-      n.queue[c].row_words := 1;
+      assert s.queue[c].row_words < GROUP_WORDS "more than one group a channel";
+      n.queue[c].row_words := s.queue[c].row_words + 1;
     elsif is_end[c] & s.queue[c].row_words != 0 then
       n.queue[c].cmd_pending := true;
     endif;

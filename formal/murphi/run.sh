@@ -79,7 +79,8 @@ check commit_pipeline commit_link_loss_skew  MODES_OFF=13 KEEP_FIXED=true LINK_L
 
 # planted faults: no wack wait, the decision acting while cfg_moved is set, which shows as
 # either of the two ownership failures the race causes (which comes first depends on the search),
-# closed_seen left unmasked after a commit, and a read taken again in the clock after its take
+# closed_seen left unmasked after a commit, a read taken again in the clock after its take, and
+# a queue memory read that leaves out the word in flight
 check_fault commit_pipeline commit_fault_no_ack "commit before every channel wrote the frame" \
   MODES_OFF=13 KEEP_FIXED=true NO_ACK_WAIT=true
 check_fault commit_pipeline commit_fault_cfg_moved "live queue holds committed slots|live opens a slot of the held capture" \
@@ -88,5 +89,7 @@ check_fault commit_pipeline commit_fault_closed_mask "commit before every channe
   MODES_OFF=13 KEEP_FIXED=true CLOSED_MASK=false
 check_fault commit_pipeline commit_fault_read_again "read word of another slot|read buffer overrun" \
   MODES_OFF=13 KEEP_FIXED=true READ_TAKE_GATE=false
+check_fault commit_pipeline commit_fault_flight_room "write queue head buffer overflow" \
+  MODES_OFF=13 KEEP_FIXED=true FLIGHT_ROOM=false
 
 exit $status
