@@ -456,20 +456,53 @@ mem reset are each checked alone and not together. Replay is left out of the lin
 reset runs start from a held capture and leave out capture mode, and the live-waits run leaves out
 idle and link loss. Frames are abstracted to one write and one read command a channel, the core
 FIFO is folded into the core, and header contents and pixel data are not modelled. All five
-configurations finish without an error, 530 s for the five in sequence, and the frame ring model
-record has their state counts.
+configurations finish without an error (``make model`` at commit 0d40232, 449 s of checking for
+the five in sequence), and the frame ring model record has their state counts.
 
-A second model steps the commit pipeline cycle by cycle: the four queues closing a slot, the
-pending commit and the writer's check of it, the five-clock frame-start decision with its
-registered slot tests, the reader's pick register and the pick that takes effect a clock after its
-decision, and each port's two slices and the channel's own four-entry command queue, at two
-channels and three slots with single-word frames. It found that a decision
-could fire in the clock after a mode change with the slot chosen for the old mode, so the writer
-opened the slot the reader had just picked. The decision now waits while ``cfg_moved`` is high,
-and the ring update uses the writer's registered decision (``take_q``) rather than a
-combinational copy. The model leaves out core and mem resets, metadata, abort groups, idle mode
-and core stalls, and its link-loss configuration steps both channels together to stay under five
-minutes.
+A second model steps the commit pipeline one ``mem_clk`` edge at a time and follows the bridge RTL
+register by register: the four queues closing a slot, each with its three-entry head buffer, the
+pending commit and the registered ``closed`` flags, the five-clock frame-start decision with its
+registered slot tests and decision flop, the reader's pick register and the pick that takes effect
+a clock after its decision, the read issue flops and credits, and each port's two slices and the
+channel's own four-entry command queue. It has two channels and three slots, and a frame is two
+groups, one a channel, of two queue words each. It found that a decision could fire in the clock
+after a mode change with the slot chosen for the old mode, so the writer opened the slot the reader
+had just picked. The decision now waits while ``cfg_moved`` is high, and the ring update uses the
+writer's registered decision (``take_q``) rather than a combinational copy.
+
+The commit pipeline model runs in the five configurations below, each of which must finish within
+five minutes on two threads. Link loss grows the search fastest, so the number of losses is bounded,
+at five when both channels execute on the same clocks and three when they execute independently.
+Every configuration leaves out idle mode, core and mem resets with the reader's abort path,
+metadata, status counters, abort groups, a change of ``capture_count``, replay without looping and
+core stalls. Five planted faults (a queue that closes before its wacks, a decision that ignores
+``cfg_moved``, ``closed_seen`` left unmasked after a commit, a read taken twice, and a queue memory
+read that leaves out the word in flight) must each be caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Configuration
+     - Environment
+     - Also left out
+   * - ``commit_live``
+     - live, ``capture_keep`` toggled, idle clocks between frames, channels independent
+     - capture, replay, link loss
+   * - ``commit_live_capture``
+     - live and capture, capture of one held, frames back to back, channels together
+     - replay, ``capture_keep`` cleared, link loss, channel skew
+   * - ``commit_capture_replay``
+     - capture of two and looping replay, ``capture_keep`` set, frames back to back, channels
+       independent
+     - live, ``capture_keep`` cleared, link loss
+   * - ``commit_link_loss``
+     - live, ``capture_keep`` set, up to five link losses, frames back to back, channels together
+     - capture, replay, channel skew, a sixth loss
+   * - ``commit_link_loss_skew``
+     - live, ``capture_keep`` set, up to three link losses, frames back to back, channels
+       independent
+     - capture, replay, a fourth loss
 
 Line-extraction core
 --------------------

@@ -99,9 +99,8 @@ came from. It then followed `rtl/bridge` as it stood at 08:54 and at commit 7fbb
 acts a clock after its decision, each port has its two slices and the channel its own command queue,
 `wack` passes the extra flop, the frame-start decision takes five clocks with registered slot tests,
 the ring update uses the registered capture start (`start_q`) and decision (`take_q`,
-`take_slot_q`), and leaving capture clears `capture_started` at once. It now follows the bridge RTL
-of commit c2b0898 register by register for the parts it models. That commit changed four things,
-and the model has all of them:
+`take_slot_q`), and leaving capture clears `capture_started` at once. It then followed the bridge
+RTL of commit c2b0898, which changed four things:
 
 - Each channel's `closed` is registered at the centre (`closed_seen`) before the four are combined,
   and the registered flag is masked in the commit clock and the one after, so a slot commits a clock
@@ -114,51 +113,113 @@ and the model has all of them:
 
 The model keeps one flop for `commit_q` and the four `release_copy` flops, and one for the reader's
 `took_command` and the arbiter's `read_just_taken`, because each group loads the same value on every
-clock. The reader's credit now also counts each command and each word a clock late (`took_command`,
-`took_word`), which the RTL already did at 7fbbca1 and the earlier model did not.
+clock. The reader's credit also counts each command and each word a clock late (`took_command`,
+`took_word`), which the RTL already did at 7fbbca1.
 
-| File | Modelled at | Change in c2b0898 |
+The model now follows the bridge RTL of commit 2685182 register by register for the parts it
+models. Three commits changed the bridge after c2b0898:
+
+- b9bf450 takes the decision clock from a flop. `decide_ready` is loaded in W_DECIDE when
+  `decide_step` is 3 or more, `cfg_moved` is clear, the frame start is at the head of the input
+  slice, the link is up and `decide` is low, and `decide` becomes `decide_ready && !cfg_moved &&
+  link_up`. The model has the flop. The same commit counts dropped frames from a registered event
+  (`drop_now`), and the status counters are not in the model.
+- a8bc030 offers a read straight from the issue flop (`cmd_valid = issue`). The issue flops clear
+  themselves in the abort clock instead, because that clock is known one clock ahead
+  (`out_in_reset && !reset_q`).
+- eb2af6d gives each write queue a three-entry head buffer. The queue memory is read whenever the
+  buffer has room for the word in flight and the new one (`mem_rd = stored_any && !(buffered == 3
+  || (buffered == 2 && head_pending))`), and a word lands at `fill_index = buffered - pop`. The model
+  has the new read enable and the buffer of three, and it checks that no word lands in a full head
+  buffer (`write queue head buffer overflow`, the bench assertion's name).
+
+The decision flop is an exact re-timing of the old decode, so the model would not need it. It adds
+no states, though, because it is set exactly when the writer is in W_DECIDE with the count at 4, so
+the model has it and asserts every clock that `decide` equals the decode (`decision clock differs
+from its decode`). The argument runs both ways. If `decide_ready` is set at clock t, then at t-1 the
+writer was in W_DECIDE with the frame start at the slice head, the link up, `cfg_moved` clear and
+`decide` low. The writer therefore stays in W_DECIDE, `decide_step` goes from 3 to 4 or stays at 4,
+and the slice keeps its head, because in W_DECIDE only `decide && !take_q` pops it and it is cleared
+only while the link is down. So at t the writer is in W_DECIDE with `decide_step` at 4 and
+`sof_seen` set. Conversely, the writer is in W_DECIDE with `decide_step` at 4 at clock t only if at
+t-1 it was in W_DECIDE with the count at 3 or 4 and `cfg_moved` clear, because W_IDLE enters with
+the count at 0 and a move clears it. It stayed only if `sof_seen && link_up` held and `decide` was
+low, and those are the terms that load `decide_ready`. Both are 0 out of reset. With `!cfg_moved &&
+link_up` applied to both, `decide` equals the old decode on every clock. The bridge testbench
+asserts the same every clock (`decision clock differs from its decode` in
+`tb/bridge/tb_frame_bridge.sv`). In the planted fault `commit_fault_cfg_moved` only the `decide`
+term is dropped, and the flop keeps its own `!cfg_moved`, so the fault is the old decode without its
+gate, as before.
+
+The read offer of a8bc030 is an exact re-timing too, and the model does not show it. `aborting` at
+clock t is `out_in_reset && !reset_q` at t-1, so the new issue flop is the old one with
+`!aborting` of its own clock applied, which is exactly the old `cmd_valid = issue && !aborting`.
+`issue` drives nothing but `cmd_valid`, so every arbiter sees the same offer on every clock. The
+model has no core reset, so `aborting` is never set in it and both forms are the `issue <=
+issue_ok` it already had. The bench asserts that no read is offered in the abort clock (`read
+offered in the abort clock`).
+
+For the head buffer the model keeps each queue as one list of entries, oldest first, with `buffered`
+and `head_pending` counting the entries in the buffer and the one in flight from the memory, so the
+buffer's three registers are the first entries of the list. `stored_any` then equals, on every
+clock, whether any entry is left behind those. The queue's `level`, which takes each pop a clock
+late and so can hold off a push near a full queue, is now in the model too (`popped`). It was left
+out before. A group is now two queue words, pushed on consecutive clocks as the RTL pushes its five.
+With one-word groups the stage pushes at most every other clock, the memory read keeps up, and the
+room test cannot matter. In a trial of the uncommitted model with one-word groups, the planted fault
+that leaves out the word in flight ran without an error (54,633 states, two link losses, channels
+together). With two words it is caught in the live configuration.
+
+The bridge testbench also asserts that no commit happens while a queue is not closed, and the model
+now checks the same at the commit (`commit while a queue is not closed`). `tb/bridge/run.sh` at
+0d40232 (the RTL of 2685182) passed all fifteen scenarios with the four new assertions active.
+
+| File | Modelled at | Change since c2b0898 |
 |---|---|---|
-| frame_bridge.sv | c2b0898 | `closed_seen`, `release_copy` |
-| bridge_write_queue.sv | c2b0898 | none (`release_close` now comes from `release_copy`) |
-| bridge_reader.sv | c2b0898 | chunk moves on `took_command`, `issue_ok` without the take term |
-| bridge_cmd_arbiter.sv | c2b0898 | `read_just_taken` |
-| bridge_skid.sv | c2b0898 | none |
-| sdram_channel.sv | not modelled | read credit returned from `rf_pop_q` |
+| frame_bridge.sv | 2685182 | `decide_ready` (in the model), `drop_now` (status counter, not in the model) |
+| bridge_write_queue.sv | 2685182 | three-entry head buffer, `mem_rd` from flops, `fill_index` |
+| bridge_reader.sv | 2685182 | `cmd_valid = issue`, issue flops cleared in the abort clock (no abort in the model) |
+| bridge_cmd_arbiter.sv | 2685182 | none |
+| bridge_skid.sv | 2685182 | none |
+| sdram_channel.sv | not modelled | none |
 
-Four RTL details are not in the model. The capture room test is combinational in the model, where
-the RTL registers it (`capture_room`, stable for the whole decision). The pointer buffers in front
-of the writer and the reader and the unpacker's word buffer are left out, so the model's unpacker
-takes words straight from the channel's read buffer. The SDRAM channel's own read credit is not
-modelled either. The model's channel executes a read on any clock the environment picks, and its
-two-word read buffer is checked for overrun, so the bridge's credit alone must keep it from
-overrunning. The credit that c2b0898 returns a clock late (`rf_pop_q`) can only hold a read back,
-which the environment already does when the channels step independently, so the model needs
-nothing for it. In the RTL every word that the channel's credit still counts is also counted by the
-reader's, and both credits are 512 words, so we expect the late return never to stall a read there
-either. The model does not check this.
+Besides the scaling described below, five RTL details are not in the model. The capture room test
+is combinational in the model, where the RTL registers it (`capture_room`, stable for the whole
+decision). The pointer buffers in front of the writer and the reader and the unpacker's word buffer
+are left out, so the model's unpacker takes words straight from the channel's read buffer. The core
+reset is left out and with it the reader's abort path, so the issue flops' clear in the abort clock
+is never exercised. The status counters, `drop_now` among them, are left out. The SDRAM channel's
+own read credit is not modelled either. The model's channel executes a read on any clock the
+environment picks, and its two-word read buffer is checked for overrun, so the bridge's credit
+alone must keep it from overrunning. The credit that c2b0898 returns a clock late (`rf_pop_q`) can
+only hold a read back, which the environment already does when the channels step independently,
+so the model needs nothing for it. In the RTL every word that the channel's credit still counts is
+also counted by the reader's, and both credits are 512 words, so we expect the late return never to
+stall a read there either. The model does not check this.
 
 ## What is in the model
 
 | Part | Registers |
 |---|---|
 | Configuration | `cfg_q`, `cfg_prev`, `cfg_moved` (mode and `capture_keep`) |
-| Frame start decision | `decide_step` (five clocks), `base_q`, `prep_mode`, `prep_entering`, `prep_base_ok`, `prep_base`, `prep_wp`, `prep_slot`, the registered slot tests (one `slot_busy` bit for held, queued, pending and ring full), `capture_start`, `start_q`, `take_q`, `take_slot_q` |
+| Frame start decision | `decide_step` (five clocks), `decide_ready`, `base_q`, `prep_mode`, `prep_entering`, `prep_base_ok`, `prep_base`, `prep_wp`, `prep_slot`, the registered slot tests (one `slot_busy` bit for held, queued, pending and ring full), `capture_start`, `start_q`, `take_q`, `take_slot_q` |
 | Writer | `writer_state`, `writer_slot`, `frame_mode`, `writer_group`, `group_first`, `group_last`, `end_abandon`, `writer_mode` (only whether it is live), `live_phase`, staging bus |
 | Commit record | `pending_valid`, `pending_slot`, `pending_mode`, `closed_seen` (a bit a channel), `commit_q` (also each queue's `release_copy`) |
 | Ring | `captured`, `capture_started`, `capture_next`, `live_queue`, `live_count_queued`, `live_held`, `live_base`, `live_base_valid`, `live_wp`, `reader_mode`, `replay_next` |
 | Pick register | `pick_ready`, `pick_slot`, `pick_captured`, `pick_replay_next`, `pick_queued`, `pick_held`, and the pick that acts a clock after its decision (`pick`, `pick_target`) |
-| Write queue, per channel | stage register, queue entries, `buffered`, `head_pending`, `row`, `row_words`, `cmd_pending`, `outstanding`, `wack_seen`, `closed` |
+| Write queue, per channel | stage register and `stage_left`, queue entries, `popped` (the lagged `level`), `buffered` (up to three), `head_pending`, `row`, `row_words`, `cmd_pending`, `outstanding`, `wack_seen`, `closed` |
 | Arbiter and port slices | `cmd_valid`, command, `last_write`, `read_just_taken` (the reader's `took_command`), the bridge-end and channel-end slices (each an output entry and a spare, `in_ready = !spare_valid`) |
 | Channel | its own four-entry command queue, whose head executes on a clock the environment picks, `wack` one clock later and the `wack` flop at the channel end of the port, read words in a two-word buffer |
-| Reader | `frame_valid`, `frame_slot`, `frame_mode`, read address, `issue`, `took_command`, `took_word`, `chunk_end`, `outstanding`, `assemble_group`, `assemble_done`, `packed_valid`, `packed_first`, `packed_last`, output register |
+| Reader | `frame_valid`, `frame_slot`, `frame_mode`, read address, `issue` (also `cmd_valid`), `took_command`, `took_word`, `chunk_end`, `outstanding`, `assemble_group`, `assemble_done`, `packed_valid`, `packed_first`, `packed_last`, output register |
 
 Stalls and bypasses are the RTL's own: `freeze` holds commits and pick decisions during the decision,
 a pick decision is held off in the clock in which a pick acts, the reader's mode does not change while
 a pick is in flight, leaving capture clears `capture_started` at once, `cfg_moved` restarts the
 decision, a second normal end marker waits for the commit while an abandoned one passes, a channel's
 `closed` reaches the commit a clock late and is masked in the commit clock and the one after, queues
-release their end markers on `commit_q`, a full queue stalls the staging bus, the arbiter alternates
+release their end markers on `commit_q`, a full queue stalls the staging bus and its level sees a pop
+a clock late, the queue memory is read only while the head buffer has room for the word in flight
+and the new one, the arbiter alternates
 and refuses a read in the clock after a read take, the reader offers no read while `took_command` is
 set, the read credit holds off issue, and a pick is dropped when `pick_stale` is set.
 
@@ -169,10 +230,11 @@ set, the read credit holds off issue, and a pick is dropped when `pick_stale` is
 | writer opens a slot the reader holds, or the slot waiting to commit, or a slot outside the ring | ownership | decision clock |
 | live opens a slot of the held capture | ownership | decision clock |
 | write into a held slot, write into a committed slot | ownership | clock in which the channel executes the write |
-| commit before every channel wrote the frame | data | commit clock |
+| commit before every channel wrote the frame, commit while a queue is not closed | data | commit clock |
 | reader picks an uncommitted slot, reader starts an uncommitted slot, stale data reaches the unpacker, read word of another slot, replay starts a slot without a captured frame | data | pick, unpacker, first output group |
 | live frame out of commit order, capture commits out of order | order | first output group, commit clock |
-| wack without an outstanding write, read buffer overrun, live queue overflow, sof inside a frame, eof outside a frame | unexpected event | where it happens |
+| wack without an outstanding write, read buffer overrun, write queue head buffer overflow, live queue overflow, sof inside a frame, eof outside a frame | unexpected event | where it happens |
+| decision clock differs from its decode | re-timing | every clock |
 | commit completes, write queues drain, reader drains | deadlock | liveness, from every state |
 
 The data check uses a checker bit per channel and slot, set when that channel executes a write of
@@ -184,13 +246,16 @@ starts, and older entries are then dropped, because entering live skips stale fr
 
 ## What we had to decide
 
-- A frame is two groups, one a channel, and a group is one word. Each queue then issues one write
-  command a frame and the reader one read a channel, so the 512-word row threshold and the half-row
-  chunks never come into play. Staging a group takes one clock instead of five.
+- A frame is two groups, one a channel. A group is two words in the write queue, pushed on
+  consecutive clocks (five in the RTL), and one word on the read side. Each queue then issues one
+  write command a frame and the reader one read a channel, so the 512-word row threshold and the
+  half-row chunks never come into play. Two words are the fewest that let the head buffer's room
+  test matter.
 - The read credit is scaled to one word, so two words can be outstanding and the channel's read
   buffer holds two. A read that would overrun it is an error.
-- The queue holds four entries, so the staging bus stalls when a frame waits for its commit with
-  more behind it. The live ring has two slots and takes every second frame, as in the frame ring model.
+- The queue holds four entries, one channel's share of a frame (start marker, two words, end
+  marker), so the staging bus stalls when a frame waits for its commit with more behind it. The live
+  ring has two slots and takes every second frame, as in the frame ring model.
 - Write data is always accepted by the channel, so the write data slice is left out. The channel takes
   a command from the slice and completes it in the same clock, on a clock the environment chooses.
 - Deadlock is a liveness property. The clock rule is always enabled, so Rumur's `stuck` detection
@@ -259,11 +324,11 @@ channels execute on the same clocks, and the two link-loss runs bound the number
 
 | Configuration | Environment | Left out |
 |---|---|---|
-| commit_live | live, `capture_keep` toggled, idle clocks between frames, channels independent | idle, capture, replay, link loss |
-| commit_live_capture | live and capture, capture of one held, frames back to back, channels together | idle, replay, `capture_keep` cleared, channel skew |
-| commit_capture_replay | capture of two and looping replay, frames back to back, channels independent | idle, live |
-| commit_link_loss | live, up to five link losses, frames back to back, channels together | idle, capture, replay, channel skew, a sixth loss |
-| commit_link_loss_skew | live, up to three link losses, frames back to back, channels independent | idle, capture, replay, a fourth loss |
+| commit_live | live, `capture_keep` toggled, idle clocks between frames, channels independent | capture, replay, link loss |
+| commit_live_capture | live and capture, capture of one held, frames back to back, channels together | replay, `capture_keep` cleared, link loss, channel skew |
+| commit_capture_replay | capture of two and looping replay, `capture_keep` set, frames back to back, channels independent | live, `capture_keep` cleared, link loss |
+| commit_link_loss | live, `capture_keep` set, up to five link losses, frames back to back, channels together | capture, replay, channel skew, a sixth loss |
+| commit_link_loss_skew | live, `capture_keep` set, up to three link losses, frames back to back, channels independent | capture, replay, a fourth loss |
 
 A loss can come between any two clocks, and the link then stays down for any number of clocks. Each
 further loss allowed roughly doubles the link-loss run, and with no bound the search passed 9.3
@@ -282,21 +347,28 @@ again, which is the case the data check's stale marking is for. With the channel
 | 7 | 1,193,620 | 2,726,065 | 165 s |
 
 These runs are at adbee16, five from `make model` and the others alone. We take five, which leaves
-room under the limit on a loaded machine.
+room under the limit on a loaded machine. At 0d40232, with two-word groups, five losses give
+601,881 states in 67 s, and three losses with the channels independent 355,719 states in 58 s.
 
-Every run leaves out the core reset and the reader's abort path, the mem reset, the metadata memory
-and header, the status counters and `live_wait`, abort groups and early frame starts (the link
-returns at a frame start), a change of `capture_count`, replay without looping, and core stalls
-(the core takes a group every clock). Those are covered by the frame ring model or the testbenches.
+Every run leaves out idle mode, the core reset and the reader's abort path, the mem reset, the
+metadata memory and header, the status counters and `live_wait`, abort groups and early frame starts
+(the link returns at a frame start), a change of `capture_count`, replay without looping, and core
+stalls (the core takes a group every clock). Those are covered by the frame ring model or the
+testbenches.
 
 ## Planted faults
 
+Each planted fault runs in the live environment (`MODES_OFF=13`, `capture_keep` set) except
+`commit_fault_cfg_moved`, which also allows capture with one frame held. The state counts are from
+`make model` at 0d40232.
+
 | Run | Change | Caught by |
 |---|---|---|
-| commit_fault_no_ack | `closed` ignores `outstanding`, so a queue closes before its wacks (`NO_ACK_WAIT`) | `commit before every channel wrote the frame`, 104 states |
-| commit_fault_cfg_moved | `decide` ignores `cfg_moved` (`CFG_MOVED_GATE` false) | `live opens a slot of the held capture`, 65,925 states |
-| commit_fault_closed_mask | `closed_seen` is not masked in the commit clock and the one after (`CLOSED_MASK` false) | `commit before every channel wrote the frame`, 2,527 states |
-| commit_fault_read_again | the arbiter may take a read in the clock after a read take (`READ_TAKE_GATE` false) | `read word of another slot`, 8,109 states |
+| commit_fault_no_ack | `closed` ignores `outstanding`, so a queue closes before its wacks (`NO_ACK_WAIT`) | `commit before every channel wrote the frame`, 116 states |
+| commit_fault_cfg_moved | `decide` ignores `cfg_moved` (`CFG_MOVED_GATE` false) | `live opens a slot of the held capture`, 70,615 states |
+| commit_fault_closed_mask | `closed_seen` is not masked in the commit clock and the one after (`CLOSED_MASK` false) | `commit before every channel wrote the frame`, 1,525 states |
+| commit_fault_read_again | the arbiter may take a read in the clock after a read take (`READ_TAKE_GATE` false) | `read word of another slot`, 7,510 states |
+| commit_fault_flight_room | the queue memory is read whenever the head buffer is not full, `mem_rd = stored_any && buffered != 3` (`FLIGHT_ROOM` false) | `write queue head buffer overflow`, 1,398 states |
 
 The unmasked `closed_seen` does allow a wrong commit in the model's environment. Slot 0 commits in
 clock C while the writer waits in W_END with the next live frame (slot 1), whose words are still in
@@ -307,6 +379,14 @@ markers are at the queue heads. With the mask `closed_seen` is clear in C+1 and 
 again only from slot 1's own `closed`. Without the arbiter's gate, the read that the reader still
 offers in the clock after its take is taken a second time, and the unpacker later takes the extra
 word as part of the next frame.
+
+The room test fails like this. Slot 0's end marker waits at the head of channel 0's queue for its
+commit, because the channel has not yet executed the write. Behind it come the start marker and the
+two words of the next live frame (slot 1). In clock X the buffer holds the end marker and the start
+marker, the first word is in flight and the second is still in the memory. Without the in-flight
+term the memory is read again, so in X+1 the buffer holds three entries, the second word is in
+flight and nothing is popped, and the word lands at `fill_index` 3. With the RTL's test the read
+waits in X, and the second word is read once the end marker leaves.
 
 ## Results of the first pipeline model
 
@@ -466,3 +546,58 @@ commit_fault_closed_mask and 58,952 for commit_fault_cfg_moved. The slowest runs
 frame ring's modes_live_waits and link_loss, at 171 s and 173 s here and up to 228 s in earlier
 records under load. The claim that the SDRAM channel's late credit return never stalls a read in the
 RTL is not checked by either model.
+
+## `make model` at 0d40232
+
+`formal/murphi/run.sh` was run end to end at commit 0d40232, the model of the bridge RTL of 2685182
+(fifteen runs, two threads each, one after the other, `MODEL_LIMIT` 300). The machine was shared
+with other work, whose load average read 18 at the start and 13 a few minutes in. It took 1,424 s
+including the builds, printed PASS for every run and exited 0. The frame ring model is unchanged
+since 14ccc3b. The bridge testbench (`tb/bridge/run.sh`) ran alongside it on the same commit and
+passed all fifteen scenarios.
+
+```
+PASS commit_live_capture: 1008536 states, 2363631 rules fired (94 s)
+PASS commit_capture_replay: 698188 states, 2249919 rules fired (101 s)
+PASS commit_link_loss: 601881 states, 1223298 rules fired (67 s)
+PASS commit_fault_flight_room: caught "write queue head buffer overflow" (1398 states, 1981 rules fired, 0 s)
+```
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| modes_ring_follows | 4,651,648 | 25,331,294 | 95 s | no error |
+| modes_live_waits | 8,078,764 | 39,081,414 | 156 s | no error |
+| link_loss | 8,800,716 | 48,466,724 | 156 s | no error |
+| core_reset | 1,981,680 | 11,246,508 | 37 s | no error |
+| mem_reset | 346,812 | 1,801,048 | 5 s | no error |
+| commit_live | 169,232 | 471,872 | 21 s | no error |
+| commit_live_capture | 1,008,536 | 2,363,631 | 94 s | no error |
+| commit_capture_replay | 698,188 | 2,249,919 | 101 s | no error |
+| commit_link_loss | 601,881 | 1,223,298 | 67 s | no error |
+| commit_link_loss_skew | 355,719 | 736,939 | 58 s | no error |
+| commit_fault_no_ack | 116 | 138 | 0 s | fault caught |
+| commit_fault_cfg_moved | 70,615 | 171,794 | 1 s | fault caught (`live opens a slot of the held capture`) |
+| commit_fault_closed_mask | 1,525 | 2,362 | 0 s | fault caught |
+| commit_fault_read_again | 7,510 | 15,725 | 0 s | fault caught |
+| commit_fault_flight_room | 1,398 | 1,981 | 0 s | fault caught |
+
+The pipeline runs grew with the two-word groups and the third head entry, most of all
+commit_live_capture, where the channels step together and a frame fills a queue. The slowest runs
+are still the frame ring's modes_live_waits and link_loss, at 156 s each.
+
+| Run | adbee16 (RTL of c2b0898) | 0d40232 (RTL of 2685182) |
+|---|---|---|
+| commit_live | 158,168 states, 24 s | 169,232 states, 21 s |
+| commit_live_capture | 479,660 states, 39 s | 1,008,536 states, 94 s |
+| commit_capture_replay | 690,180 states, 106 s | 698,188 states, 101 s |
+| commit_link_loss | 404,799 states, 40 s | 601,881 states, 67 s |
+| commit_link_loss_skew | 281,017 states, 32 s | 355,719 states, 58 s |
+
+Single runs of the uncommitted model while it was being changed, two side by side, gave 692,036
+states in 121 s for commit_capture_replay and 586,794 states in 88 s for commit_link_loss before
+the lagged queue level was added, and 698,188 states in 123 s and 601,881 states in 92 s after it.
+
+The model found no counterexample in the RTL of 2685182. Not checked by the model are the issue
+flops' clear in the abort clock (there is no core reset in the model, and only the bench's
+assertion covers it), the `drop_now` counter path, and, as before, the claim that the SDRAM
+channel's late credit return never stalls a read in the RTL.
