@@ -114,6 +114,22 @@ module profile_mac
   assign in_frame = state inside {PREAMBLE, HEADER, DATA, FCS};
   assign cut      = buffer_in_reset && (in_frame || state == GAP);
 
+  // The buffer's ready is a gray compare behind its reset handshake, so it is taken a clock
+  // late. A release clears it a clock later still, so the two clocks after a release are
+  // skipped, and a buffer reset in between is tested directly.
+  logic ready_q, release_q, start_ok;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ready_q   <= 1'b0;
+      release_q <= 1'b0;
+    end else begin
+      ready_q   <= ready;
+      release_q <= release_pulse;
+    end
+
+  assign start_ok = ready_q && !release_pulse && !release_q && !buffer_in_reset;
+
   // buffer reads, one column ahead
   always_comb begin
     rd_en = 1'b0;
@@ -169,7 +185,7 @@ module profile_mac
           IDLE: begin
             count    <= '0;
             datagram <= '0;
-            if (ready && !release_pulse) begin
+            if (start_ok) begin
               if (link_ok && cfg.tx_enable) begin
                 state      <= GAP;
                 active_cfg <= cfg;

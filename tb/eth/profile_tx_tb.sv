@@ -197,6 +197,14 @@ module profile_tx_tb;
     if (frames_good == 1) dump_frame = f;
   endtask
 
+  // the MAC's registered start test implies the buffer's own ready in the clock it acts
+  always @(posedge eth_clk)
+    if (dut.stream.mac.state == dut.stream.mac.IDLE && dut.stream.mac.start_ok
+        && !(dut.stream.buffer.ready && !dut.stream.mac.release_pulse)) begin
+      $display("MAC start without a ready profile");
+      errors++;
+    end
+
   always @(negedge eth_txc) begin
     logic en, er;
     en = rise_ctl;
