@@ -83,9 +83,6 @@ module sensor_aligner
 
   // edge bookkeeping for the point just measured
   logic [16:0]      differs;
-  logic [16:0]      next_edge_found;
-  logic [16:0][2:0] next_hit;
-  logic [16:0][6:0] next_edge_tap;
   logic [2:0]       next_point;
   logic [16:0]      in_eye;
   logic [16:0]      new_eye;
@@ -105,53 +102,40 @@ module sensor_aligner
         new_eye[lane] <= done[lane] && (!base_stable[lane] || run_value[lane] != base_value[lane]);
       end
 
-  always_comb
-    for (int lane = 0; lane < 17; lane++) begin
-      next_edge_found[lane] = edge_found[lane];
-      next_hit[lane]        = hit[lane];
-      next_edge_tap[lane]   = edge_tap[lane];
-
-      if (pass == PASS_COARSE) begin
-        if (point == 0) begin
-          next_edge_found[lane] = !done[lane];
-          next_hit[lane]        = '0;
-          next_edge_tap[lane]   = '0;
-        end else if (!edge_found[lane] && differs[lane]) begin
-          next_edge_found[lane] = 1'b1;
-          next_hit[lane]        = point;
-          next_edge_tap[lane]   = {point, 4'd0};
-        end
-      end else if (pass == PASS_FINE && hit[lane] != 0 && !fine_done[lane] && differs[lane])
-        next_edge_tap[lane] = {hit[lane] - 3'd1, point, 1'b0};
-    end
-
   // Park in the middle of the eye when both its edges are in range. With one edge in range the
   // lane goes half a bit past the eye's opening, or half a bit before the first edge when that
-  // would pass tap 127. The result is registered and ST_PLAN waits a clock for it.
-  logic [16:0][6:0] center;
+  // would pass tap 127. Only the closing edge is still moving in the closing pass, so the other
+  // terms are registered a clock ahead and leave one adder and a select for the planning clock.
+  logic [16:0]      eye_open;
+  logic [16:0][7:0] eye_base;
+  logic [16:0][6:0] fallback;
   logic [16:0][7:0] eye_sum;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      eye_open <= '0;
+      eye_base <= '0;
+      fallback <= '0;
+    end else
+      for (int lane = 0; lane < 17; lane++) begin
+        eye_open[lane] <= open_hit[lane] != 0;
+        eye_base[lane] <= 8'(open_tap[lane]) - 8'd2;
+
+        if (open_hit[lane] != 0 && int'(open_tap[lane]) <= 127 - HALF_BIT_TAPS)
+          fallback[lane] <= open_tap[lane] + 7'(HALF_BIT_TAPS);
+        else if (!edge_found[lane])
+          fallback[lane] <= 7'd64;
+        else if (int'(edge_tap[lane]) <= 127 - HALF_BIT_TAPS && open_hit[lane] == 0)
+          fallback[lane] <= edge_tap[lane] + 7'(HALF_BIT_TAPS);
+        else if (int'(edge_tap[lane]) >= HALF_BIT_TAPS)
+          fallback[lane] <= edge_tap[lane] - 7'(HALF_BIT_TAPS);
+        else
+          fallback[lane] <= '0;
+      end
 
   always_comb
     for (int lane = 0; lane < 17; lane++)
-      eye_sum[lane] = 8'(open_tap[lane]) + close_tap[lane] - 8'd2;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      center <= '0;
-    else
-      for (int lane = 0; lane < 17; lane++)
-        if (open_hit[lane] != 0 && close_found[lane])
-          center[lane] <= eye_sum[lane][7:1];
-        else if (open_hit[lane] != 0 && int'(open_tap[lane]) <= 127 - HALF_BIT_TAPS)
-          center[lane] <= open_tap[lane] + 7'(HALF_BIT_TAPS);
-        else if (!edge_found[lane])
-          center[lane] <= 7'd64;
-        else if (int'(edge_tap[lane]) <= 127 - HALF_BIT_TAPS && open_hit[lane] == 0)
-          center[lane] <= edge_tap[lane] + 7'(HALF_BIT_TAPS);
-        else if (int'(edge_tap[lane]) >= HALF_BIT_TAPS)
-          center[lane] <= edge_tap[lane] - 7'(HALF_BIT_TAPS);
-        else
-          center[lane] <= '0;
+      eye_sum[lane] = eye_base[lane] + close_tap[lane];
 
   // slot search on the frame lane's blanking runs
   logic             frame_blank;
@@ -219,12 +203,12 @@ module sensor_aligner
         at_target[lane] <= tap[lane] == target[lane];
 
   // Edge and eye bookkeeping, per lane. The strobes are decoded a clock ahead and kept per lane, because one
-  // decode of the sequencer state drove several hundred enables and set the clock period.
-  (* keep *) logic [16:0] eval_any, eval_first, eval_coarse, eval_fine, eval_close, plan_fine, plan_close;
+  // decode of the sequencer state drove several hundred enables and set the clock period. pass and
+  // point hold from ST_COMPARE through ST_EVAL, so the strobes also stand in for their decode.
+  (* keep *) logic [16:0] eval_first, eval_coarse, eval_fine, eval_close, plan_fine, plan_close;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      eval_any    <= '0;
       eval_first  <= '0;
       eval_coarse <= '0;
       eval_fine   <= '0;
@@ -232,7 +216,6 @@ module sensor_aligner
       plan_fine   <= '0;
       plan_close  <= '0;
     end else begin
-      eval_any    <= {17{state == ST_COMPARE}};
       eval_first  <= {17{state == ST_COMPARE && pass == PASS_COARSE && point == 0}};
       eval_coarse <= {17{state == ST_COMPARE && pass == PASS_COARSE && point != 0}};
       eval_fine   <= {17{state == ST_COMPARE && pass == PASS_FINE}};
@@ -259,11 +242,16 @@ module sensor_aligner
     end else
       for (int lane = 0; lane < 17; lane++) begin
         // first edge
-        if (eval_any[lane]) begin
-          edge_found[lane] <= next_edge_found[lane];
-          hit[lane]        <= next_hit[lane];
-          edge_tap[lane]   <= next_edge_tap[lane];
-        end
+        if (eval_first[lane]) begin
+          edge_found[lane] <= !done[lane];
+          hit[lane]        <= '0;
+          edge_tap[lane]   <= '0;
+        end else if (eval_coarse[lane] && !edge_found[lane] && differs[lane]) begin
+          edge_found[lane] <= 1'b1;
+          hit[lane]        <= point;
+          edge_tap[lane]   <= {point, 4'd0};
+        end else if (eval_fine[lane] && hit[lane] != 0 && !fine_done[lane] && differs[lane])
+          edge_tap[lane] <= {hit[lane] - 3'd1, point, 1'b0};
         if (eval_fine[lane] && hit[lane] != 0 && differs[lane])
           fine_done[lane] <= 1'b1;
 
@@ -280,7 +268,7 @@ module sensor_aligner
         // opening and closing coarse points
         if (eval_coarse[lane]) begin
           if (open_hit[lane] == 0) begin
-            if (new_eye[lane] && next_edge_found[lane]) begin
+            if (new_eye[lane] && (edge_found[lane] || differs[lane])) begin
               open_hit[lane]  <= point;
               eye_value[lane] <= run_value[lane];
             end
@@ -318,6 +306,91 @@ module sensor_aligner
         end
       end
 
+  // The search cap is flagged from the count's next value, so that its 14-bit compare stays off the
+  // state register.
+  logic searching;
+  logic search_last;
+
+  assign searching = state inside {ST_LOAD, ST_MOVE, ST_SETTLE, ST_MEASURE, ST_COMPARE, ST_EVAL, ST_PLAN};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      search_last <= 1'b0;
+    else if (state == ST_LOAD && timer == 9'd0)
+      search_last <= 1'b0;
+    else if (searching)
+      search_last <= search_time == 14'(SEARCH_LIMIT - 1);
+
+  // Tap targets and word boundaries are prepared in the first clock of ST_PLAN and load in the
+  // second on strobes kept per lane. plan_first carries the cap and enable terms, so the strobes are
+  // high in exactly the clock in which the sequencer leaves ST_PLAN.
+  logic plan_first;
+
+  assign plan_first = state == ST_PLAN && timer == 9'd0 && !search_last && enable;
+
+  // word boundaries
+  (* keep *) logic [16:0] word_load;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_load <= '0;
+      offset    <= '0;
+    end else begin
+      word_load <= {17{plan_first && pass == PASS_WORD && &done}};
+      for (int lane = 0; lane < 17; lane++)
+        if (word_load[lane])
+          offset[lane] <= run_value[lane];
+    end
+
+  // tap targets
+  (* keep *) logic [16:0] target_load;
+  logic [16:0][6:0] next_target;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      target_load <= '0;
+      next_target <= '0;
+      target      <= '0;
+    end else
+      for (int lane = 0; lane < 17; lane++) begin
+        target_load[lane] <= 1'b0;
+        case (pass)
+          PASS_COARSE:
+            if (point == 3'(COARSE_POINTS - 1)) begin
+              target_load[lane] <= plan_first && hit[lane] != 0;
+              next_target[lane] <= {hit[lane] - 3'd1, 4'd2};
+            end else begin
+              target_load[lane] <= plan_first;
+              next_target[lane] <= {next_point, 4'd0};
+            end
+
+          PASS_FINE:
+            if (point == 3'(FINE_POINTS - 1)) begin
+              target_load[lane] <= plan_first && close_hit[lane] != 0;
+              next_target[lane] <= {close_hit[lane][2:0] - 3'd1, 4'd2};
+            end else begin
+              target_load[lane] <= plan_first && hit[lane] != 0;
+              next_target[lane] <= {hit[lane] - 3'd1, next_point, 1'b0};
+            end
+
+          PASS_CLOSE:
+            if (point == 3'(FINE_POINTS - 1)) begin
+              target_load[lane] <= plan_first;
+              next_target[lane] <= (eye_open[lane] && close_found[lane]) ? eye_sum[lane][7:1] : fallback[lane];
+            end else begin
+              target_load[lane] <= plan_first && close_hit[lane] != 0;
+              next_target[lane] <= {close_hit[lane][2:0] - 3'd1, next_point, 1'b0};
+            end
+
+          default: ;
+        endcase
+
+        if (state == ST_LOAD)
+          target[lane] <= '0;
+        else if (target_load[lane])
+          target[lane] <= next_target[lane];
+      end
+
   // sequencer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -330,13 +403,11 @@ module sensor_aligner
       runs        <= '0;
       prev_blank  <= 1'b1;
       run_started <= 1'b0;
-      target      <= '0;
       tap         <= '0;
       run_value   <= '0;
       run_count   <= '0;
       done        <= '0;
       candidate   <= '1;
-      offset      <= '0;
       slot_tap    <= '0;
       aligned     <= 1'b0;
       delay_loadn     <= '1;
@@ -346,7 +417,7 @@ module sensor_aligner
       delay_loadn <= '1;
       timer       <= timer + 9'd1;
 
-      if (state inside {ST_LOAD, ST_MOVE, ST_SETTLE, ST_MEASURE, ST_COMPARE, ST_EVAL, ST_PLAN})
+      if (searching)
         search_time <= search_time + 14'd1;
 
       case (state)
@@ -360,7 +431,6 @@ module sensor_aligner
         ST_LOAD: begin
           delay_loadn <= '0;
           tap         <= '0;
-          target      <= '0;
           pass        <= PASS_COARSE;
           point       <= '0;
           if (timer == 9'd3) begin
@@ -437,43 +507,24 @@ module sensor_aligner
               if (point == 3'(COARSE_POINTS - 1)) begin
                 pass  <= PASS_FINE;
                 point <= 3'd1;
-                for (int lane = 0; lane < 17; lane++)
-                  if (hit[lane] != 0)
-                    target[lane] <= {hit[lane] - 3'd1, 4'd2};
-              end else begin
+              end else
                 point <= next_point;
-                for (int lane = 0; lane < 17; lane++)
-                  target[lane] <= {next_point, 4'd0};
-              end
 
             PASS_FINE:
               if (point == 3'(FINE_POINTS - 1)) begin
                 pass  <= PASS_CLOSE;
                 point <= 3'd1;
-                for (int lane = 0; lane < 17; lane++)
-                  if (close_hit[lane] != 0)
-                    target[lane] <= {close_hit[lane][2:0] - 3'd1, 4'd2};
-              end else begin
+              end else
                 point <= next_point;
-                for (int lane = 0; lane < 17; lane++)
-                  if (hit[lane] != 0)
-                    target[lane] <= {hit[lane] - 3'd1, next_point, 1'b0};
-              end
 
             PASS_CLOSE:
-              if (point == 3'(FINE_POINTS - 1)) begin
-                pass   <= PASS_WORD;
-                target <= center;
-              end else begin
+              if (point == 3'(FINE_POINTS - 1))
+                pass <= PASS_WORD;
+              else
                 point <= next_point;
-                for (int lane = 0; lane < 17; lane++)
-                  if (close_hit[lane] != 0)
-                    target[lane] <= {close_hit[lane][2:0] - 3'd1, next_point, 1'b0};
-              end
 
             default:
               if (&done) begin
-                offset <= run_value;
                 state  <= ST_FILL;
                 timer  <= '0;
               end else begin
@@ -530,8 +581,7 @@ module sensor_aligner
       endcase
 
       // capped search
-      if (state inside {ST_LOAD, ST_MOVE, ST_SETTLE, ST_MEASURE, ST_COMPARE, ST_EVAL, ST_PLAN} &&
-          search_time == 14'(SEARCH_LIMIT)) begin
+      if (searching && search_last) begin
         state      <= ST_FAIL;
         delay_move <= '0;
         timer      <= '0;

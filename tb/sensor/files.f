@@ -15,5 +15,6 @@ rtl/sensor/sensor_rx.sv
 rtl/sensor/link_monitor.sv
 rtl/sensor/sensor_phy_start.sv
 tb/sensor/transport_delay.sv
+tb/sensor/aligner_checks.sv
 tb/sensor/link_source.sv
 tb/sensor/tb_sensor_rx.sv

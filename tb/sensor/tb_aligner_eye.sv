@@ -252,6 +252,10 @@ module tb_aligner_eye
       $display("no lane had both edges in range");
       errors++;
     end
+    if (aligner_checks_pkg::violations != 0) begin
+      $display("%0d aligner re-timing check failures", aligner_checks_pkg::violations);
+      errors++;
+    end
     if (errors == 0) $display("PASS tb_aligner_eye");
     else             $display("FAIL tb_aligner_eye: %0d errors", errors);
     $finish;

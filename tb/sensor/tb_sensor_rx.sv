@@ -314,6 +314,8 @@ module tb_sensor_rx
       fail("errors during bring-up");
 
     if (WRONG_ORDER) begin
+      if (aligner_checks_pkg::violations != 0)
+        fail($sformatf("%0d aligner re-timing check failures", aligner_checks_pkg::violations));
       if (errors != 0)
         $fatal(1);
       $display("PASS %s", test_name);
@@ -465,6 +467,8 @@ module tb_sensor_rx
       wait_frames(1, 800.0, took);
     if (silent_cuts != int'(SCENARIO != 1))
       fail($sformatf("%0d frames cut without an abort group, expected one", silent_cuts));
+    if (aligner_checks_pkg::violations != 0)
+      fail($sformatf("%0d aligner re-timing check failures", aligner_checks_pkg::violations));
     if (errors != 0)
       $fatal(1);
     $display("PASS %s", test_name);
