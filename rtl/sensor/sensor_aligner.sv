@@ -323,10 +323,19 @@ module sensor_aligner
 
   // Tap targets and word boundaries are prepared in the first clock of ST_PLAN and load in the
   // second on strobes kept per lane. plan_first carries the cap and enable terms, so the strobes are
-  // high in exactly the clock in which the sequencer leaves ST_PLAN.
+  // high in exactly the clock in which the sequencer leaves ST_PLAN. ST_EVAL always leads to the
+  // first clock of ST_PLAN unless the cap or enable stops the search, so plan_entry marks that clock
+  // from a flop.
+  logic plan_entry;
   logic plan_first;
 
-  assign plan_first = state == ST_PLAN && timer == 9'd0 && !search_last && enable;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      plan_entry <= 1'b0;
+    else
+      plan_entry <= state == ST_EVAL && !search_last && enable;
+
+  assign plan_first = plan_entry && !search_last && enable;
 
   // word boundaries
   (* keep *) logic [16:0] word_load;

@@ -34,6 +34,8 @@ module aligner_retime_check #(
   input logic [16:0]      eval_close,
 
   // planning clock
+  input logic             plan_start,
+  input logic             plan_entry,
   input logic             in_load,
   input logic             plan_step,
   input logic             word_pass,
@@ -96,6 +98,9 @@ module aligner_retime_check #(
     end else begin
       if (search_last != (search_time == 14'(SEARCH_LIMIT)))
         violation($sformatf("search_last %b with search_time %0d", search_last, search_time));
+
+      if (plan_entry != plan_start)
+        violation($sformatf("plan_entry %b in the first clock of ST_PLAN %b", plan_entry, plan_start));
 
       if (eval_first != {17{was_compare && first_point}} ||
           eval_coarse != {17{was_compare && coarse_point}} ||
@@ -163,6 +168,8 @@ bind sensor_aligner aligner_retime_check #(
   .eval_coarse  (eval_coarse),
   .eval_fine    (eval_fine),
   .eval_close   (eval_close),
+  .plan_start   (state == ST_PLAN && timer == 9'd0),
+  .plan_entry   (plan_entry),
   .in_load      (state == ST_LOAD),
   .plan_step    (state == ST_PLAN && timer == 9'd1),
   .word_pass    (pass == PASS_WORD),
