@@ -120,3 +120,79 @@ about 10 MHz between seeds with the same netlist size, so the last steps show pl
 much as a gain. With step 16 seed 1 meets the 160 MHz aim and seed 2 misses it by 2.2%. Seed 2's
 worst path runs from the decoder's state into the gearbox and aligner enables, routing 5.0 ns of
 6.4 ns. The full design was not placed and routed with this change.
+
+## Planning paths of the aligner
+
+We ran the commands above again at 2685182, with seeds 1 to 4 side by side, to see where the
+centring aligner loses its margin. Seed 2 misses the 160 MHz aim at 157.06 MHz. The netlist is not
+the one of step 16, because the clock-alive toggle and the statistics reset of `sensor_link` changed
+since then. On all four seeds the worst path runs from the edge and eye registers (`edge_tap`,
+`open_tap`, `close_tap`) through the adder and priority select of the parking rule into `center`.
+Yosys renames the nets, so we traced the end points through the cells' `src` attributes. Seed 2 at
+2685182:
+
+```
+clk-to-q  0.40  0.40 Source aligner.next_edge_tap_..._TRELLIS_FF_CE_2.Q        (edge bookkeeping)
+logic     0.33  2.16 Source $nextpnr_CCU2C_305$CCU2_COMB0.F                     (parking adder)
+routing   0.81  4.01 Net aligner.next_edge_found_..._LUT4_C_Z[2] (77,35) -> (77,32)
+setup     0.00  6.37 Source aligner.next_edge_tap_..._TRELLIS_FF_Q.DI          (center)
+2.03 ns logic, 4.33 ns routing
+```
+
+In the closing pass only the closing edge still moves, so the opening and first-edge terms of the
+parking rule (`eye_open`, `eye_base` as the opening tap less 2, and the `fallback` choice for one
+edge or none) are now registered a clock early. The planning clock is left with one 8-bit adder and
+a 2:1 select.
+
+That exposed two more kinds of path. The first-edge updates decoded `pass` and `point` into all 17
+lanes, with a 1.86 ns hop on seed 4 of step 17. They now use the per-lane evaluation strobes, which
+is safe because `pass` and `point` hold from `ST_COMPARE` through `ST_EVAL`. The planning clock
+decoded the state, the 9-bit timer and the pass into the enables of the 119 target and 68
+word-boundary flops. The next targets (including the parking tap, which replaces `center`) are now
+computed in the first clock of `ST_PLAN` into `next_target` and loaded in the second clock on the
+per-lane strobes `target_load` and `word_load`. The strobes carry the search cap and `enable`, so
+they are high in exactly the clock in which the sequencer leaves `ST_PLAN`. For this the 14-bit cap
+compare became the flag `search_last`, set from the count's next value, which also takes the compare
+off the state register. Last, a flop set in `ST_EVAL` (`plan_entry`) marks the first planning clock,
+so the strobes no longer decode the timer.
+
+The ports keep their cycle timing. tb/sensor/aligner_checks.sv is bound into every aligner in the
+sensor unit testbench and the eye testbench. At every clock it compares `search_last` with the
+count, `plan_entry` with the first clock of `ST_PLAN` and the evaluation strobes with the pass and
+point decode, and it compares `target` and `offset` with a model that loads them from one-clock-old
+registers as the old sequencer did. A planted change that decoded `eval_fine` a clock late (from
+`ST_EVAL`) gave 112 check failures in tb_aligner_eye, whose parking checks all still passed, and 154
+in `sensor_rx`. It was not committed. We also ran the aligner of 2685182 in lockstep with the new
+one in a local harness, not committed, comparing every port at every clock. There were no mismatches
+in tb_aligner_eye, in the three `sensor_rx` runs of tb/sensor/run.sh, or in eight tb_aligner_eye
+runs with search limits of 46 to 49 and 582 to 585 clocks, which put the cap into `ST_MOVE`,
+`ST_MEASURE`, `ST_COMPARE`, `ST_EVAL` and `ST_PLAN`. In the committed tests (the three `sensor_rx`
+runs and tb_aligner_eye) the cap is never reached.
+
+| Step | Change | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|---|
+| before | step 16 with the current `sensor_link` | 2685182 | 171.20 | **157.06** | 169.49 | 170.91 | 7,969 | 4,142 |
+| 17 | parking terms a clock early | not committed | 161.97 | 178.70 | 175.96 | **155.30** | 8,029 | 4,380 |
+| 18 | first edge on the evaluation strobes, cap flag, word-load strobe | not committed | stopped in routing | 169.72 | 169.18 | 173.76 | 8,026 | 4,382 |
+| 19 | targets prepared in the first planning clock | not committed | 174.95 | 171.79 | 180.86 | 178.19 | 8,133 | 4,399 |
+| 19 | the same, word load on the shared planning term | a7b7920 | 165.81 | 163.80 | 170.42 | 168.80 | 8,111 | 4,399 |
+| 20 | `plan_entry` flop | ab4d098 | 178.38 | 168.78 | 166.61 | 178.13 | 8,132 | 4,400 |
+
+Figures are Fmax for `sensor_clk` in MHz against the 160 MHz aim. Seed 1 of step 18 was stopped
+after 9 minutes of routing on a loaded machine and gave no figure. The two rows of step 19 show that
+nearly the same netlist moves by up to 10 MHz between placements, as in steps 14 to 16. At ab4d098
+every seed meets the aim, the weakest (seed 3) with 4.1% to spare. Its worst path now runs from
+`pass` and `point` through the choice of the next target into `next_target`:
+
+```
+clk-to-q  0.40  0.40 Source aligner.word_load_..._TRELLIS_FF_DI.Q            (sequencer)
+routing   1.71  4.21 Net aligner.target_load_..._LUT4_C_Z_LU... (72,52) -> (83,49)
+setup     0.00  6.00 Source delay_direction_..._TRELLIS_FF_Q.DI               (next_target)
+1.48 ns logic, 4.53 ns routing
+```
+
+At ab4d098 tb/sensor/run.sh, tb/sensor/run_aligner.sh and scripts/lint.sh pass, and so do
+tb_top_live_basic, tb_top_full_loss_clock_1, tb_top_full_loss_swap_0, tb_top_lane_errors and
+tb_top_clock_drift (tb/top/run.sh at 16 rows). The full design was not placed and routed with this
+change, so the routed `sensor_sclk` margin is still open. The top-level testbench does not load the
+re-timing checks.
