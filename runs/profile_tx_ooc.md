@@ -191,3 +191,20 @@ model or on a board. nextpnr reports the crossings between `core_clk` and
 `eth_clk` (the reset handshake, the publish counts, the frame header and the dual-clock RAM)
 as ordinary paths of about 1.5 ns. They are bounded by the crossing-delay check of the
 full-chip flow and not here.
+
+## Registered start and drop events in the MAC (1b2a6c9)
+
+In the full design (run M, `runs/full_pnr.md`) the remaining `eth_clk` paths ran from the
+buffer's `ready`, a gray compare behind its reset handshake, into the MAC's start decode and the
+enables of the registers it loads (7.97 ns on seed 2), and into the dropped-profile counter's
+enable. The MAC now counts a dropped profile from a registered event (ba2b55e) and starts on a
+registered `ready` (1b2a6c9), skipping the two clocks after a release and testing the buffer
+reset directly. `profile_tx_tb` asserts that every start has the buffer's own `ready` and fails
+when the second clock after a release is not skipped. The same out-of-context commands at
+8acae85, whose eth files are those of 1b2a6c9:
+
+| | Seed 1 | Seed 2 |
+|---|---|---|
+| Fmax `eth_clk` (target 167 MHz) | 188.25 MHz | 193.35 MHz |
+| Fmax `core_clk` (target 73 MHz) | 202.47 MHz | 177.56 MHz |
+| LUT4, TRELLIS_FF (Yosys) | 644, 1,164 | 644, 1,164 |
