@@ -15,7 +15,7 @@ cp -r "$root/tests/cases/top_sequence" "$copy/tests/cases/"
 
 # The async FIFO's write side loses the reset term of its ready
 fifo=rtl/cells/common/async_fifo.sv
-sed -i 's/assign wr_ready = !wr_full && !wr_in_reset;/assign wr_ready = !wr_full;/' "$copy/$fifo"
+sed -i 's/assign wr_ready *= !wr_full && !wr_in_reset;/assign wr_ready = !wr_full;/' "$copy/$fifo"
 if cmp -s "$root/$fifo" "$copy/$fifo"; then
   echo "FAIL $name: the fault line is not in $fifo"
   exit 1
