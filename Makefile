@@ -1,7 +1,8 @@
 # kinabalu-proto build and test entry points
 PYTHON ?= python3
 export PYTHON
-SEED   ?= 1
+# the committed seed: the one of the last make seeds on which every clock met (runs/full_pnr.md)
+SEED   ?= 4
 JOBS   ?= 6
 
 .PHONY: test lint synth pack lpf-check pnr seeds release model pins crossings-test io-registers-test coverage full-frame
