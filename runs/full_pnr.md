@@ -146,13 +146,13 @@ sequence, then run the check again.
 
 ![placement](full_pnr_placement.png)
 
-Seed 4 of run J (below), the merged design with the port bands. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
+Seed 4 of run N (below), the committed seed, on which every clock meets. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
 bridge dark blue, SDRAM channels light blue, profile output green, trace yellow, host bridge and
 register file grey. Y runs down; the white rows are the DSP rows (tile rows 10, 34 and 58) and
 the block RAM rows (22, 46, 70 and 82). The Hessian lanes fill the middle and lower part of the
-die around DSP rows 34 and 58, each lane in its own quarter of those rows; the peak lanes sit
-in the lower left. In run J the peak lanes moved to the lower middle, and the frame bridge's
-central logic sits in the upper middle between the two top channels, far from the bottom two.
+die around DSP rows 34 and 58, each lane in its own quarter of those rows, and the peak lanes sit
+in the lower left and middle. The frame bridge's central logic sits in the upper middle, between
+the two top channels, with parts of it drawn down the right side toward the channel there.
 
 ## Runs that decided the flow
 
@@ -412,12 +412,112 @@ as before; this netlist predates the output-register fix (9b61a31). Seed 4 route
 start (155,609 overused wires at 217,000 arcs, where seeds 1 and 3 had 64,000 and 42,000 at
 374,000 and 364,000) and was stopped to free its core for run M.
 
+Binding the port flops to fixed sites instead of the bands was tried before run L, on run K's
+netlist with `--no-route`: one port flop a slice, on the first flop site of each slice of the band,
+nearest the pins first (91 flops a channel). The static placer finished its strict legalisation,
+and nextpnr then aborted in the simulated-annealing refinement:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+The likely cause is that the packer pairs a flop with the LUT that feeds it, and a bound flop
+breaks that pair. The binding was not committed, and the runs below leave the port flops to the
+placer.
+
+## Run M: write queue read from flops, profile buffer output register, `make seeds` at eb2af6d
+
+On top of run L: the write queue's three-entry head buffer (eb2af6d), the read offers straight
+from the reader's issue flops (a8bc030), and the profile buffer read through the DP16KD output
+register (9b61a31, `runs/profile_tx_ooc.md`). `make seeds` at eb2af6d (netlist SHA-256
+edaa2f6e...), multipliers bound, beside the model checks, an out-of-context sensor run and a CI
+run (load 7 to 22 on 15 cores).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 489 s | stopped after 8,820 s of routing with 16,042 overused wires | | | | | | | | | | |
+| 2 | 328 s | routed in 3,410 s | 128.80 | **131.08** | 80.12 | 125.45 | 413.56 | 162.21 | 207.81 | none | 65 pass, 0 fail | 265 of 265 |
+| 3 | 418 s | routed in 3,220 s | 136.30 | **130.17** | 81.39 | 134.93 | 390.32 | 146.80 | 229.20 | none | 65 pass, 0 fail | 265 of 265 |
+| 4 | 296 s | routed in 1,053 s | 133.85 | **125.61** | 72.95 | 129.45 | 369.00 | 150.35 | 235.68 | none | 65 pass, 0 fail | 265 of 265 |
+
+`mem_clk` rose by 19 to 34 MHz on every seed against run K, and the write queue is no longer on
+the worst path. Three new paths decide the remaining 2 to 6%:
+
+```
+seeds 2 and 3: core_fifo read pointer synchronizer (79,16) -> ten-bit full compare -> wr_ready
+               -> bridge core output slice -> enables of its data flops, 7.63 and 7.68 ns
+seed 4:        read slice of channel b (99,21) -> 2.01 ns -> reader fetch (72,25) -> 2.14 ns
+               -> read slice of channel d's pop (107,29), 7.96 ns
+```
+
+The first is the core FIFO's write side: its full flag was a combinational compare of the
+synchronized read pointer. The second is the reader collecting from four read slices that the
+placer put beside their channels, so a pop decision crossed the die and came back in one clock.
+`eth_clk` meets on all three routed seeds, by 0.03 ns on seed 2, where the path now runs from the
+profile buffer's ready (a gray compare behind its reset handshake) into the MAC's start decode and
+the enables of the registers it loads (7.97 ns); on seeds 3 and 4 it ends in the dropped-profile
+counter's enable. The block RAM output is off every routed seed's worst `eth_clk` path.
+
+Fixes for run N: a registered full flag in the async FIFO (ea9e2e8), a second read buffer per
+channel beside the reader (`rdata_near`, ba2b55e), and in the MAC a registered ready and a
+registered dropped-profile event (ba2b55e, 1b2a6c9).
+
+## Run N: core FIFO full flag, read buffers beside the reader, MAC start from flops, `make seeds` at 8acae85
+
+On top of run M: the async FIFO's registered full flag (ea9e2e8), the second read buffer per
+channel beside the reader (`rdata_near`, ba2b55e), the MAC's registered ready and dropped-profile
+event (ba2b55e, 1b2a6c9), and the aligner's planning paths split (ab4d098,
+`runs/sensor_rx_ooc.md`). `make seeds` at 8acae85 (netlist SHA-256 b1211844...), multipliers
+bound, beside full-frame and top-level simulations (load 3 to 16 on 15 cores). The RTL, flow and
+constraints of every later commit are the same as at 8acae85.
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 361 s | routed in 2,691 s | 131.41 | **126.39** | 72.06 | 136.52 | 283.53 | 160.57 | 182.72 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | 355 s | routed in 2,290 s | 137.61 | **131.49** | 77.38 | 130.29 | 453.31 | 160.03 | 204.79 | none | 65 pass, 0 fail | 265 of 265 |
+| 3 | 510 s | routed in 2,776 s | 126.14 | **133.26** | 75.51 | **117.14** | 303.31 | 162.79 | 235.07 | none | 65 pass, 0 fail | 265 of 265 |
+| 4 | 503 s | routed in 2,061 s | 120.51 | 137.70 | 82.54 | 136.56 | 383.88 | 146.91 | 264.69 | none | 65 pass, 0 fail | 265 of 265 |
+
+All four seeds routed, each in under 47 minutes of routing and under 60 minutes in all. Seed 4
+meets every clock with no hold violation, and is now the committed seed (`SEED ?= 4` in the
+Makefile). Seed 3 misses `mem_clk` by 0.004 ns and `eth_clk` by 0.54 ns, and seeds 1 and 2
+miss `mem_clk` by 5.2% and 1.4%. Seed 4 keeps only 0.4% of slack on `sensor_sclk` and 3% on
+`mem_clk`, against the aim of 5% on every clock.
+
+```
+seed 4: Info: Max frequency for clock '$glbnet$mem_clk': 137.70 MHz (PASS at 133.33 MHz)
+seed 4: Info: Max frequency for clock '$glbnet$eth_clk': 136.56 MHz (PASS at 125.00 MHz)
+seed 4: Info: Max frequency for clock '$glbnet$sensor_sclk': 120.51 MHz (PASS at 120.00 MHz)
+seed 3: ERROR: Max frequency for clock '$glbnet$mem_clk': 133.26 MHz (FAIL at 133.33 MHz)
+```
+
+The worst paths that remain are all inside one unit and close to the centre:
+
+```
+seeds 1 and 3: reader.aborting (84,19) -> abort_started -> live queue pop and count
+               -> live queue entries, 7.91 and 7.50 ns, nine logic levels
+seed 2:        bridge input slice head (49,11) -> frame start decode -> group_ready
+               -> input slice pop -> its count flops, 7.61 ns
+seed 3 eth:    profile buffer reset handshake (80,21) -> buffer_in_reset -> MAC cut
+               -> rd_en and the datagram enables (113,21), 8.54 ns, 5.5 ns of routing
+seed 4 sensor: aligner word_load and plan_fine decode, 8.30 ns
+```
+
+The live queue path is the one the bridge's out-of-context runs 17 and 18 already showed: the
+abort, a release and a commit are folded into one count in the clock they happen. The reader
+knows the abort a clock ahead, and `abort_started` can be registered from the same terms. The
+input slice path folds the writer's state into the slice's pop, and the eth path feeds the
+buffer's reset handshake into the MAC's cut in the clock it happens.
+
 ## What comes next
 
-1. `mem_clk`: register each channel's status at the bridge's centre before the commit and the
-   reader combine them, and the commit and pick results before they fan out to the channels;
-   bind the channel-end port flops to fixed sites rather than regions.
-2. `eth_clk`: use the DP16KD output register for the profile buffer's read data.
-3. Routing effort: seed 2 does not finish in run J or K. The next candidates are the peak lanes'
-   list nets, which carried a third of the heat map of run E1, and the derivative lanes' operand
-   and product buses.
+1. `mem_clk` on every seed: register `abort_started` in the reader from the terms that make the
+   abort (known a clock ahead), and split the live queue update into a registered pop and push;
+   take the input slice's pop from a registered frame-start decode.
+2. `eth_clk`: give the MAC the profile buffer's reset a clock late, or cut a clock later, after
+   checking what that does to the byte on the wire.
+3. `sensor_sclk`: the aligner's `word_load` and `plan_fine` decode on seed 4.
+4. Routing effort: every seed of run N routed in under 47 minutes, but seed 4 of run L and seed 1
+   of run M did not finish, so a seed can still land in the congested state. The peak lanes'
+   list nets are the next candidate.
