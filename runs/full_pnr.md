@@ -479,7 +479,7 @@ constraints of every later commit are the same as at 8acae85.
 | 3 | 510 s | routed in 2,776 s | 126.14 | **133.26** | 75.51 | **117.14** | 303.31 | 162.79 | 235.07 | none | 65 pass, 0 fail | 265 of 265 |
 | 4 | 503 s | routed in 2,061 s | 120.51 | 137.70 | 82.54 | 136.56 | 383.88 | 146.91 | 264.69 | none | 65 pass, 0 fail | 265 of 265 |
 
-All four seeds routed, each in under 47 minutes of routing and 54 to 66 minutes in all. Seed 4
+All four seeds routed, each in under 47 minutes of routing and 53 to 66 minutes in all. Seed 4
 meets every clock with no hold violation, and is now the committed seed (`SEED ?= 4` in the
 Makefile). Seed 3 misses `mem_clk` by 0.004 ns and `eth_clk` by 0.54 ns, and seeds 1 and 2
 miss `mem_clk` by 5.2% and 1.4%. Seed 4 keeps only 0.4% of slack on `sensor_sclk` and 3% on
