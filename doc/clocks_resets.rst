@@ -310,3 +310,7 @@ source clock, so the routed delays of its bits must also differ by less than one
 clock period, or the destination can sample a code that was never sent. The routed-delay
 check bounds each crossing net against the destination period and the spread of each
 Gray bus against the source period.
+
+The write side's full flag is a register. It compares the write pointer after the clock's write
+with the read pointer as synchronized at that clock. The read pointer only moves away, so the flag
+can clear a clock late but never sets late, and ``wr_ready`` reaches the writer from flops.

@@ -283,8 +283,10 @@ the wrong group count.
 Each queue drains into the write FIFO of its channel and issues a write command once the 512 words
 of a row have been pushed, or at an end marker for the part row that is left. At a normal end marker
 the queue waits until all write commands it issued are acknowledged by ``wack`` and then raises
-``closed``. The slot commits in the clock in which all four queues are closed, which also releases
-them. A commit writes the frame header into the metadata memory and makes the slot visible to the
+``closed``. Each queue's ``closed`` is registered at the centre of the bridge, and the slot commits
+in the clock in which all four registered flags are set. Each queue is released a clock later
+through its own copy of the commit flop, and a flag still set from that slot is masked in the
+commit clock and the one after. A commit writes the frame header into the metadata memory and makes the slot visible to the
 reader. Only one frame can wait for its commit, so the writer holds a second normal end marker
 until the first has committed. A commit takes a few microseconds of a 384 us frame, so this does
 not stall the link in practice.
@@ -299,10 +301,17 @@ the write queue and the reader when both wait.
 The four channels sit at the corners of the die, so every port to a channel has a two-entry
 register slice at each end. The slice at the channel end is placed beside the channel's pins by the
 floorplan, and the route across the die then runs from flop to flop. A command and a write word
-reach the channel two clocks after they leave the arbiter or the queue, a read word reaches the
-unpacker two clocks after it leaves the channel, and ``wack`` and ``ready`` pass one extra flop.
-A slot therefore commits one clock later than it would with the channel next to the bridge. The
-slices pass a word every clock, so the rates are unchanged.
+reach the channel two clocks after they leave the arbiter or the queue, and ``wack`` and ``ready``
+pass one extra flop. A read word passes a third two-entry buffer, ``rdata_near``, which the reader
+pops in the clock it looks at it, so that buffer sits with the reader and the slice between it and
+the port sees only flops on both sides. The arbiters sit with their channels, so the reader sees a
+read take a clock late (``took_command``), and an arbiter takes no read in the clock after a read
+take. A slot therefore commits two clocks later than it would with the channel next to the bridge.
+The slices pass a word every clock, so the rates are unchanged.
+
+Each write queue holds the words read from its queue memory in a three-entry head buffer. The
+memory is read whenever the buffer has room for the word in flight and the new one, so the read
+enable depends only on flops, and the drain still takes one word a clock.
 
 Read path
 ~~~~~~~~~

@@ -47,10 +47,10 @@ Outside CI:
 
 | Command | Does |
 |---|---|
-| `make pnr SEED=1` | full-size place and route on the committed seed (`--placer static`, multiplier floorplan, router1, 45 to 80 minutes), with the report summary, the routed crossing check, the I/O register check and the placement picture; it exits non-zero while a clock, a crossing or an I/O register fails |
+| `make pnr` | full-size place and route on the committed seed, 4 (`--placer static`, multiplier floorplan, router1, 53 to 66 minutes in run N), with the report summary, the routed crossing check, the I/O register check and the placement picture; it exits non-zero while a clock, a crossing or an I/O register fails |
 | `make seeds` | seeds 1 to 4 side by side |
 | `make release` | the four seeds and the bitstream pack |
-| `make model` | the Murphi models of the frame ring (rumur from apt) |
+| `make model` | the Murphi models of the frame ring and the bridge's commit pipeline, fifteen runs of at most five minutes each (rumur from apt) |
 | `make full-frame` | the full-frame top-level tests at ROWS 128, side by side: capture of 409 frames and replay through the last slot, 16 link-loss cases, live latency over nine profiles (about 75 minutes on five cores, `runs/top_full_frame.md`) |
 | `tb/top/planted_port_fault.sh` | plants a port that accepts in reset in a copy of the design and passes only if the port reset check fires (about 4 minutes) |
 | `make io-registers-test` | the I/O register check on its fixture |
@@ -61,44 +61,42 @@ Outside CI:
 
 ## Status
 
-Test results come from `make test` through `.ci/run` on a clean clone of commit 5d0e510 with an
-empty HOME: 65 checks passed, none failed, one known miss, in 20 min 21 s on this machine's 15
-cores, with place-and-route and coverage runs beside it; on the final commit 7c811e0 the same 65 passed in 17 min 40 s. Later commits change only the documentation, the run records and the coverage command's skip list and exclusions, which CI does not run. Place-and-route
-figures come from `make seeds` at 51bfba6 with the port bands (run J) and at 9bdc306 with the
-multipliers only (run K), `runs/full_pnr.md`. Other figures name the run record in `runs/` that
-holds their command and report lines.
+Test results come from `make test` through `.ci/run` on a clean clone of commit CI_COMMIT with an
+empty HOME: CI_RESULT. Place-and-route figures come from `make seeds` at 8acae85 (run N,
+`runs/full_pnr.md`); the RTL, flow and constraints of every later commit are the same. Other
+figures name the run record in `runs/` that holds their command and report lines.
 
 | Area | State | Figures, run |
 |---|---|---|
 | Accuracy, fixed point against float64 | met | 0.0031 px RMS against 0.05 px, 1,008 full-size frames on two generator seeds not used for tuning (`runs/accuracy.md`) |
 | True line ranked first in reflection columns | met | 98.82% against 98% on the same untuned seeds (98.41% and 99.21%; 99.36% on the tuning seed); one half-run of 252 frames gives 97.67% (`runs/accuracy.md`) |
 | Core against the model, bit for bit | met | all nine core cases, hessian front and line core, plain, stalled, cut-off and saturating input (`core_ref_*`, `core_front_units`, `core_back_units`) |
-| Top level against the model, bit for bit | met | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss): live mode, replay, stalls, lane errors, link loss, clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY, ring cases, the review's commit-pipeline races, the sensor FIFO overflow, registers, a whole trace record, and link loss by a stopped clock and a head swap; 36 more run outside CI (`tb/top/run.sh`, `runs/top_registers_trace.md`, `runs/top_ring_tests.md`, `runs/port_reset_checks.md`) |
-| Full frame size (ROWS 128) | met on RTL of 6d051db | 18 of 18 `make full-frame` tests: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases (stopped clock, decode loss, lost pair, head swap, in each of four frame positions), recovery at most 988.3 us against 1 ms with 215 us of head training, the gap flagged once; live latency 1,665.2 us over nine profiles against 2 ms (`runs/top_full_frame.md`). On the final RTL (bfbcea6) the stopped-clock and head-swap cases in position 0 recover in 988.3 us again and the live latency is 1,665.3 us |
+| Top level against the model, bit for bit | met in CI, one test outside CI fails | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss): live mode, replay, stalls, lane errors, link loss, clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY, ring cases, the review's commit-pipeline races, the sensor FIFO overflow, registers, a whole trace record, and link loss by a stopped clock and a head swap. The whole 16-row and 40-row lists of `tb/top/run.sh` (48 tests, CI's among them) were run at ffa630f, whose RTL is that of 8acae85: 46 pass, `tb_top_registers_domains` fails (known issue 10), and `tb_top_live_wait` ran into the 900 s default time-out and was run again with a longer one (LIVE_WAIT) |
+| Full frame size (ROWS 128) | partly re-run on the current RTL | 18 of 18 `make full-frame` tests passed on the RTL of 6d051db: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases, recovery at most 988.3 us against 1 ms with 215 us of head training; live latency 1,665.2 us against 2 ms (`runs/top_full_frame.md`). On 1b2a6c9, whose bridge, FIFO and MAC are those of 8acae85, the stopped-clock and head-swap cases in position 0 recover in 988.3 us and the live latency is 1,665.3 us; the capture of the whole store had checked 224 of 409 frames without an error when this was written, and was not finished |
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command; 2,048-sample records compared bit for bit with the testbench's own probe record, re-arm, short pre-trigger and core reset during a capture (`runs/top_registers_trace.md`) |
-| No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`tb_top_first_cycle_<domain>`); the planted port fault fires (`runs/port_reset_checks.md`) |
-| ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay, and in the core unit tests; at full frame size for live mode (`runs/top_ring_tests.md`, `runs/top_full_frame.md`) |
-| Line coverage of `rtl/` over the CI tests | met | 98.7% of 2,912 lines against 90% on the merged design (e370c90), 99.2% outside 18 lines excluded with their reasons; a lower bound, because the one receiver run that must fail writes no data (`make coverage`, `runs/coverage.md`) |
-| Frame ring model check | partial | the message model's five configurations pass at 14ccc3b; in the commit-pipeline model two of four configurations pass and both planted faults fire, the other two run past five minutes (`runs/murphi.md`) |
+| No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`tb_top_first_cycle_<domain>`); the planted port fault fires, run again on the RTL of 8acae85 (`runs/port_reset_checks.md`) |
+| ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay, and in the core unit tests; the new registered dual-clock SRAM cell in `profile_store_tb` on both cell sets (`runs/top_ring_tests.md`, `runs/profile_tx_ooc.md`) |
+| Line coverage of `rtl/` over the CI tests | met at e370c90, not re-run | 98.7% of 2,912 lines against 90% on the merged design of e370c90, 99.2% outside 18 lines excluded with their reasons (`make coverage`, `runs/coverage.md`); not run on the current RTL |
+| Frame ring and commit pipeline model check | met | all fifteen `make model` runs pass within five minutes at 0d40232, five planted faults caught; the commit-pipeline model follows the bridge RTL of 2685182, with link loss bounded to five losses (three with the channels stepping apart) (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
-| Out-of-context timing, a third above each clock | not met for the bridge and on one seed of the sensor fabric | see the table below |
-| Full-size place and route | partial | 64% of the logic cells (53,197), 56% of the flops, 69% of the block RAM, 72% of the multipliers. Run J (port bands): seeds 3 and 4 route in about 36 minutes, seed 2 was still routing after 48 minutes, seed 1 never left the placer's strict legalisation. Run K (multipliers only, the committed floorplan): seeds 1, 3 and 4 route in 108, 104 and 75 minutes under a heavy load, seed 2 was stopped. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
-| Routed timing, every clock | not met: `mem_clk`, and `eth_clk` on some seeds | run J seed 3: `mem_clk` 103.70 MHz against 133.33, `eth_clk` 134.83, `core_clk` 73.34, `sensor_sclk` 136.35; seed 4: `mem_clk` 114.89, `eth_clk` 120.02 against 125; `eth_rx_clk`, `host_clk` and `clk_ref_25` met with room; no hold violation. Run K, committed seed 1: every clock met but `mem_clk` at 117.03 MHz (`eth_clk` 134.37, `core_clk` 78.25, `sensor_sclk` 140.94); seed 3: `mem_clk` 97.39, `eth_clk` 110.22; seed 4: `mem_clk` 91.25, `eth_clk` 120.05; no hold violation, crossings and I/O registers pass on all three |
-| Routed crossing check, full design | met | run J seeds 3 and 4 and run K seeds 1, 3 and 4: 65 crossing groups pass, none fail (`runs/full_pnr.md`, review row D10) |
-| I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J and K (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
+| Out-of-context timing, a third above each clock | not met for the bridge and the SDRAM channel | see the table below |
+| Full-size place and route | met | 64% of the logic cells (53,489), 57% of the flops, 69% of the block RAM, 72% of the multipliers. Run N: all four seeds route, in 34 to 46 minutes of routing and 53 to 66 minutes in all. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
+| Routed timing, every clock | met on the committed seed 4 only | run N seed 4: `mem_clk` 137.70 MHz against 133.33, `sensor_sclk` 120.51 against 120, `eth_clk` 136.56 against 125, `core_clk` 82.54 against 55, no hold violation. Seed 1: `mem_clk` 126.39; seed 2: `mem_clk` 131.49; seed 3: `mem_clk` 133.26 and `eth_clk` 117.14; every other clock met on every seed (`runs/full_pnr.md`) |
+| Routed crossing check, full design | met | every routed seed of runs J to N: 65 crossing groups pass, none fail (`runs/full_pnr.md`, review row D10) |
+| I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J to N (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
-| CI run time | 17 min 40 s | clean clone of 7c811e0 (20 min 21 s on 5d0e510 beside heavier runs) |
+| CI run time | CI_TIME | clean clone of CI_COMMIT |
 
-Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 and 2):
+Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds as listed):
 
 | Unit | Aim | Fmax | LUT4 + CCU2C cells | EBR | MULT18X18D | Record |
 |---|---|---|---|---|---|---|
 | `hessian_front` (4 deriv + 4 eigen lanes) | 73 MHz | 89.2 / 84.3 MHz | 25,173 | 8 | 108 | `runs/hessian_front_ooc.md` |
 | `peak_lane` x4 + `solve_rank` | 73 MHz | 101.9 MHz | 8,722 | 66 | 5 | `runs/line_core_back_ooc.md` |
-| `sensor_link` (fabric behind the PHY) | 160 MHz | 160.7 / 156.5 MHz | 7,984 cells | 0 | 0 | `runs/sensor_rx_ooc.md` |
-| `frame_bridge` | 178 MHz | 162.2 / 158.0 MHz | 3,971 + 413 | 6 | 0 | `runs/frame_bridge_ooc.md` |
-| `sdram_channel` | 178 MHz | 179.2 / 189.8 MHz | 609 + 87 | 3 | 0 | `runs/sdram_ooc.md` |
-| `profile_tx` stream | 167 MHz (eth), 73 MHz (core) | 197.1 / 195.0, 214.0 / 238.8 MHz | 644 | 16 | 0 | `runs/profile_tx_ooc.md` |
+| `sensor_link` (fabric behind the PHY) | 160 MHz | 178.38 / 168.78 / 166.61 / 178.13 MHz (ab4d098) | 8,132 cells | 0 | 0 | `runs/sensor_rx_ooc.md` |
+| `frame_bridge` | 178 MHz | 154.8 / 171.3 MHz (eb2af6d) | 3,966 + 413 | 6 | 0 | `runs/frame_bridge_ooc.md` |
+| `sdram_channel` | 178 MHz | 176.3 / 169.6 / 189.9 / 173.8 MHz (c2b0898) | 609 + 87 | 3 | 0 | `runs/sdram_ooc.md` |
+| `profile_tx` stream | 167 MHz (eth), 73 MHz (core) | 188.3 / 193.4, 202.5 / 177.6 MHz (8acae85) | 644 | 16 | 0 | `runs/profile_tx_ooc.md` |
 | `host_bridge` + `regfile` | 80 MHz (host), 73 MHz (core) | 176.7 / 168.2, 153.3 / 153.8 MHz (before the USB pins moved into their I/O cells) | 1,136 | 0 | 0 | `runs/host_ooc.md` |
 | `regfile` + `trace` | 73 MHz | 95.4 / 95.8 MHz | 1,449 | 29 | 0 | `runs/trace_ooc.md` |
 
@@ -106,24 +104,25 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seed 1 
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **`mem_clk` misses in the routed design**: 103.70 and 114.89 MHz on seeds 3 and 4 of run J against 133.33 MHz (117.03, 97.39 and 91.25 MHz on seeds 1, 3 and 4 of run K, without the port bands). The slot pick is pipelined, the reset flags are registered and each bridge port ends in a register slice, and those paths are gone. The worst paths now combine one channel's state with another's through the bridge's central logic (the commit that waits for all four write queues, the reader that collects from four read slices), 8 to 9.6 ns with up to 8.2 ns of routing, because the four channels sit at the corners. The next step is to register each channel's status at the centre before it is combined, and the commit and pick results again before they fan out (review rows D6 and D14, `runs/full_pnr.md`).
-2. **`eth_clk` depends on the seed**: met on seed 3 of run J (134.83 MHz), seed 1 of run K (134.37 MHz) and run H, missed on seed 4 of run J (120.02 against 125 MHz) and seeds 3 and 4 of run K (110.22 and 120.05 MHz). The path is the profile buffer's block RAM into the flop that captures its read data, 4.26 ns of clock-to-output and 4.07 ns of routing to a flop the placer put far away. The block RAM's own output register would remove that hop.
-3. **Not every seed routes within two hours**: in run J seed 2 still had about 155,000 overused wires after 48 minutes of routing and seed 1 never left the static placer's strict legalisation (27 minutes, stopped). The legaliser can search for ever for a cell whose region lies far from its global position, and the port bands were the only region constraints, so the committed floorplan now binds the multipliers only (`FLOORPLAN="multipliers ports"` adds the bands). In run K, without the bands, seeds 1, 3 and 4 routed in 108, 104 and 75 minutes under a heavy load, and seed 2 was stopped (`runs/full_pnr.md`). The per-lane kernel copies did not make routing easier; the peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, run H).
-4. **The frame bridge misses its out-of-context aim**: 162.2 and 158.0 MHz on seeds 1 and 2 against 178 MHz, after seven attempts, each on the worst path of the one before. The remaining paths end in the live queue count update and are about three quarters routing (`runs/frame_bridge_ooc.md`).
-5. **The sensor fabric misses its out-of-context aim on one seed**: 160.7 and 156.5 MHz against 160 MHz since the aligner centres each lane, with 2,150 more cells; the worst paths are decoded enables with 5 ns of routing (`runs/sensor_rx_ooc.md`). In the routed design `sensor_sclk` keeps 11% to 12% of slack. The SDRAM channel meets its aim on seeds 1 and 2; seeds 3 and 4 and the pinned harness were not run again (`runs/sdram_ooc.md`). The `host_bridge` out-of-context harness no longer places, because the USB registers now need their pads.
-6. **Utilization is above the estimate**: 53,197 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
+1. **Every clock meets on one seed only**: the release asks for the committed seed and one other. In run N seed 4 meets every clock, seed 3 misses `mem_clk` by 0.004 ns (133.26 MHz) and `eth_clk` by 0.54 ns (117.14 MHz), and seeds 1 and 2 miss `mem_clk` at 126.39 and 131.49 MHz. The cross-channel paths of runs J and K are gone. The worst `mem_clk` paths left are inside the bridge's centre: the reader's abort into the live queue update (seeds 1 and 3, 7.91 and 7.50 ns) and the input slice's pop behind the frame-start decode (seed 2, 7.61 ns). The `eth_clk` path on seed 3 runs from the profile buffer's reset handshake into the MAC's cut (8.54 ns). The fixes are listed in `runs/full_pnr.md`, "What comes next". The committed seed was moved from 1 to 4 after run N, because seed 4 is the one on which every clock meets.
+2. **Slack below the 5% aim**: on seed 4, `sensor_sclk` keeps 0.4% (the aligner's `word_load` and `plan_fine` decode, 8.30 ns) and `mem_clk` 3%.
+3. **Not every seed routes within two hours on every netlist**: all four seeds of run N routed in 34 to 46 minutes, but seed 4 of run L (b9bf450) still had 155,553 overused wires after 2,533 s and seed 1 of run M (eb2af6d) 16,042 after 8,820 s, both under a heavier load, so a seed can still fall into the congested state. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
+4. **The frame bridge misses its out-of-context aim**: 154.8 and 171.3 MHz on seeds 1 and 2 against 178 MHz (run 18 of `runs/frame_bridge_ooc.md`), the best of eighteen runs, each on the worst path of the one before. The remaining paths are the live queue update behind the abort and the core FIFO's reset, and the write queue's block RAM output into its head buffer.
+5. **The SDRAM channel misses its out-of-context aim on three of four seeds** since its read credit was registered (c2b0898): 176.3, 169.6, 189.9 and 173.8 MHz against 178 MHz, where 0d51608 met it on all four. The worst paths are the command decision into the bank decode, not the credit (`runs/sdram_ooc.md`). The `host_bridge` out-of-context harness no longer places, because the USB registers now need their pads.
+6. **Utilization is above the estimate**: 53,489 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
 7. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design, because the solver needs 16,384 core clocks a frame plus its pipeline (review row D1). `tb_top_capture_replay_rows32` fails for this reason and is kept as a listed known miss. Full-size frames have 49,000 clocks of margin.
-8. **Release checks not yet run or not complete**: the full-frame tests ran on the RTL of 6d051db, before the bridge pipeline, the PHY start-up sequence and the core changes, and only the stopped-clock and head-swap cases in position 0 and the latency test were run again on the final RTL (bfbcea6, same figures within 0.1 us); the replay there reaches the last slot through one testbench write of the reader's next slot, so a replay counting from slot 0 to 408 on its own was not run at full size. The smoke test on the synthesized netlist and the four-state Icarus run were not run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
-9. **Model-check limits**: two commit-pipeline configurations (capture and replay, link loss) run past five minutes since the command path is modelled as built, and need cutting down before they count as checked. The frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode (`runs/murphi.md`).
-10. **Top-level tests outside CI**: the trace re-arm, short pre-trigger, settings and core-reset cases, the register domain and count-field tests, four first-clock tests, ring relocation, the live wait (1,774 s), the weakness tests for `SENSOR_STATE`, the mem reset beside the PHY receive domain, the gap count and the replay-to-capture change, `tb_top_live_recovery`, `tb_top_mode_change_held_slot` and `tb_top_capture_live_replay` all pass but are run by hand (`tb/top/run.sh <test>`, lists in `tb/top/run.sh`), as are `tb/top/planted_port_fault.sh` and `make full-frame`.
+8. **Release checks not yet run or not complete**: on the current bridge, FIFO and MAC only the stopped-clock and head-swap cases in position 0 and the latency test of `make full-frame` were run; the capture of the whole store was not finished, and the other 14 loss cases were not run. Line coverage was not measured again. The replay at full size reaches the last slot through one testbench write of the reader's next slot, so a replay counting from slot 0 to 408 on its own was not run. The smoke test on the synthesized netlist and the four-state Icarus run were not run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
+9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, bounds link loss to five losses (three with the channels stepping apart), and does not model the read buffers beside the reader (`rdata_near`), the core FIFO or the SDRAM channel's late read credit. The issue flops clearing in the abort clock and the registered dropped-frame count are covered only by bench assertions (`runs/murphi.md`).
+10. **A top-level test outside CI fails**: `tb_top_registers_domains` expects a mem reset to clear `HOST_ERRORS`, as if the mem reset also reset the host domain. The reset plan (`doc/clocks_resets.rst`, Resets) resets the host domain only at power-on and when its clock stops, and the RTL follows it, so the test reads 2 where it expects 0. It fails the same way at 0d51608, before this round of changes. The other tests run by hand (the trace re-arm, short pre-trigger, settings and core-reset cases, the count-field test, four first-clock tests, ring relocation, the live wait, the weakness tests for `SENSOR_STATE`, the mem reset beside the PHY receive domain, the gap count and the replay-to-capture change, `tb_top_live_recovery`, `tb_top_mode_change_held_slot` and `tb_top_capture_live_replay`) pass at ffa630f, LIVE_WAIT_NOTE `tb/top/planted_port_fault.sh` and `make full-frame` are also run by hand.
 11. **Known weaknesses found by reading and probing**:
     - a stopped-clock or head-swap loss also costs the head's first frame after its training, because that frame starts before the link is up, and a loss late in a frame can cost the next frame in the same way; the specification's recovery rule allows it, but it is more than "only the partial frame" read literally (`runs/top_full_frame.md`);
     - recovery after a stopped clock or a head swap with 215 us of training is 988.3 us, 11.7 us inside 1 ms;
     - the reflection-first share varies with the scenes drawn: over all 504 frames of each untuned seed it is above 98%, but one half-run of 252 frames gives 97.67% (`runs/accuracy.md`);
     - the mem-reset tests pass only while the SDRAM model's refresh check falls in a favourable phase, because refresh stops during a mem reset (review row D3); SDRAM contents are lost on a mem reset;
-    - the eth unit bench drives the profile inputs on a clock that reaches the profile buffer a delta later, so an added combinational signal there exposed a race in the bench, not in the design;
+    - the DP16KD simulation model (`rtl/cells/fpga/DP16KD.sv`) was written here from the primitive's pin list and covers only the modes the registered SRAM cell uses; its output register has not been checked against a vendor model or a device;
+    - no committed test reaches the aligner's search cap, so the cap terms of the re-timed planning strobes are covered only by lockstep runs against the earlier aligner that are not in the repository (`runs/sensor_rx_ooc.md`);
     - the async FIFO's reset-handshake ordering guards a physical hazard that an RTL simulation cannot show, so removing it passes `async_fifo_tb`;
     - the sensor interface figures (DELAYF tap delay, eye width, jitter), the SDRAM board figures and most RGMII and USB FIFO figures are assumed and have not been measured; on the assumed figures the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, `eth_txc` stays at 125 MHz while the PHY runs at 100 Mb/s, and the PHY must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`);
     - the USB FIFO bridge writes a byte every other clock since its pins are registered in their I/O cells, so a trace record takes 5.2 ms to read;
-    - 21 RTL lines are reached by no test: the bridge reader's pick in the clock its current frame finishes, the aligner's slot-search failures and search cap, and three parking rules (`runs/coverage.md`).
+    - 21 RTL lines were reached by no test at e370c90: the bridge reader's pick in the clock its current frame finishes, the aligner's slot-search failures and search cap, and three parking rules (`runs/coverage.md`).
 12. **Not built**: the 8-bit line width per peak planned for a later release.
