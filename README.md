@@ -22,7 +22,7 @@ RAM and clock enables.
 | `sim/ecp5/` | behavioural models of the ECP5 I/O primitives and PLL, for simulation only |
 | `model/` | bit-exact NumPy model of the core, float64 reference, frame generator, datagram encoder |
 | `tb/` | unit testbenches, verification models and the top-level testbench |
-| `formal/murphi/` | Murphi models of the frame ring (`make model`) |
+| `formal/murphi/` | Murphi models of the frame ring and the bridge's commit pipeline (`make model`) |
 | `constraints/` | pin, bank and clock tables and the generated LPF |
 | `flow/`, `scripts/` | synthesis and place-and-route scripts, checks |
 | `doc/` | specification, interface, pin plan, clocks and resets, interface timing budgets (sensor link, SDRAM, RGMII, USB FIFO), review table |
@@ -61,8 +61,10 @@ Outside CI:
 
 ## Status
 
-Test results come from `make test` through `.ci/run` on a clean clone of commit CI_COMMIT with an
-empty HOME: CI_RESULT. Place-and-route figures come from `make seeds` at 8acae85 (run N,
+Test results come from `make test` through `.ci/run` on a clean clone of commit 4eada9d with an
+empty HOME: 65 checks passed, none failed, one known miss, in 20 min 40 s on this machine's 15
+cores, beside full-frame and top-level simulations. Later commits change only the documentation and
+the run records, which CI does not run. Place-and-route figures come from `make seeds` at 8acae85 (run N,
 `runs/full_pnr.md`); the RTL, flow and constraints of every later commit are the same. Other
 figures name the run record in `runs/` that holds their command and report lines.
 
@@ -71,8 +73,8 @@ figures name the run record in `runs/` that holds their command and report lines
 | Accuracy, fixed point against float64 | met | 0.0031 px RMS against 0.05 px, 1,008 full-size frames on two generator seeds not used for tuning (`runs/accuracy.md`) |
 | True line ranked first in reflection columns | met | 98.82% against 98% on the same untuned seeds (98.41% and 99.21%; 99.36% on the tuning seed); one half-run of 252 frames gives 97.67% (`runs/accuracy.md`) |
 | Core against the model, bit for bit | met | all nine core cases, hessian front and line core, plain, stalled, cut-off and saturating input (`core_ref_*`, `core_front_units`, `core_back_units`) |
-| Top level against the model, bit for bit | met in CI, one test outside CI fails | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss): live mode, replay, stalls, lane errors, link loss, clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY, ring cases, the review's commit-pipeline races, the sensor FIFO overflow, registers, a whole trace record, and link loss by a stopped clock and a head swap. The whole 16-row and 40-row lists of `tb/top/run.sh` (48 tests, CI's among them) were run at ffa630f, whose RTL is that of 8acae85: 46 pass, `tb_top_registers_domains` fails (known issue 10), and `tb_top_live_wait` ran into the 900 s default time-out and was run again with a longer one (LIVE_WAIT) |
-| Full frame size (ROWS 128) | partly re-run on the current RTL | 18 of 18 `make full-frame` tests passed on the RTL of 6d051db: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases, recovery at most 988.3 us against 1 ms with 215 us of head training; live latency 1,665.2 us against 2 ms (`runs/top_full_frame.md`). On 1b2a6c9, whose bridge, FIFO and MAC are those of 8acae85, the stopped-clock and head-swap cases in position 0 recover in 988.3 us and the live latency is 1,665.3 us; the capture of the whole store had checked 224 of 409 frames without an error when this was written, and was not finished |
+| Top level against the model, bit for bit | met in CI, one test outside CI fails | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss): live mode, replay, stalls, lane errors, link loss, clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY, ring cases, the review's commit-pipeline races, the sensor FIFO overflow, registers, a whole trace record, and link loss by a stopped clock and a head swap. The whole 16-row and 40-row lists of `tb/top/run.sh` (48 tests, CI's among them) were run at ffa630f, whose RTL is that of 8acae85: 46 pass, `tb_top_registers_domains` fails (known issue 10), and `tb_top_live_wait` ran into the 900 s default time-out and passed when run again with a 3,600 s one (2,088 s) |
+| Full frame size (ROWS 128) | partly re-run on the current RTL | 18 of 18 `make full-frame` tests passed on the RTL of 6d051db: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases, recovery at most 988.3 us against 1 ms with 215 us of head training; live latency 1,665.2 us against 2 ms (`runs/top_full_frame.md`). On 1b2a6c9, whose bridge, FIFO and MAC are those of 8acae85, the stopped-clock and head-swap cases in position 0 recover in 988.3 us and the live latency is 1,665.3 us; the capture of the whole store had checked 384 of 409 frames without an error when this was written, and was not finished |
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command; 2,048-sample records compared bit for bit with the testbench's own probe record, re-arm, short pre-trigger and core reset during a capture (`runs/top_registers_trace.md`) |
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`tb_top_first_cycle_<domain>`); the planted port fault fires, run again on the RTL of 8acae85 (`runs/port_reset_checks.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay, and in the core unit tests; the new registered dual-clock SRAM cell in `profile_store_tb` on both cell sets (`runs/top_ring_tests.md`, `runs/profile_tx_ooc.md`) |
@@ -85,7 +87,7 @@ figures name the run record in `runs/` that holds their command and report lines
 | Routed crossing check, full design | met | every routed seed of runs J to N: 65 crossing groups pass, none fail (`runs/full_pnr.md`, review row D10) |
 | I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J to N (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
-| CI run time | CI_TIME | clean clone of CI_COMMIT |
+| CI run time | 20 min 40 s | clean clone of 4eada9d |
 
 Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds as listed):
 
@@ -113,7 +115,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 7. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design, because the solver needs 16,384 core clocks a frame plus its pipeline (review row D1). `tb_top_capture_replay_rows32` fails for this reason and is kept as a listed known miss. Full-size frames have 49,000 clocks of margin.
 8. **Release checks not yet run or not complete**: on the current bridge, FIFO and MAC only the stopped-clock and head-swap cases in position 0 and the latency test of `make full-frame` were run; the capture of the whole store was not finished, and the other 14 loss cases were not run. Line coverage was not measured again. The replay at full size reaches the last slot through one testbench write of the reader's next slot, so a replay counting from slot 0 to 408 on its own was not run. The smoke test on the synthesized netlist and the four-state Icarus run were not run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
 9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, bounds link loss to five losses (three with the channels stepping apart), and does not model the read buffers beside the reader (`rdata_near`), the core FIFO or the SDRAM channel's late read credit. The issue flops clearing in the abort clock and the registered dropped-frame count are covered only by bench assertions (`runs/murphi.md`).
-10. **A top-level test outside CI fails**: `tb_top_registers_domains` expects a mem reset to clear `HOST_ERRORS`, as if the mem reset also reset the host domain. The reset plan (`doc/clocks_resets.rst`, Resets) resets the host domain only at power-on and when its clock stops, and the RTL follows it, so the test reads 2 where it expects 0. It fails the same way at 0d51608, before this round of changes. The other tests run by hand (the trace re-arm, short pre-trigger, settings and core-reset cases, the count-field test, four first-clock tests, ring relocation, the live wait, the weakness tests for `SENSOR_STATE`, the mem reset beside the PHY receive domain, the gap count and the replay-to-capture change, `tb_top_live_recovery`, `tb_top_mode_change_held_slot` and `tb_top_capture_live_replay`) pass at ffa630f, LIVE_WAIT_NOTE `tb/top/planted_port_fault.sh` and `make full-frame` are also run by hand.
+10. **A top-level test outside CI fails**: `tb_top_registers_domains` expects a mem reset to clear `HOST_ERRORS`, as if the mem reset also reset the host domain. The reset plan (`doc/clocks_resets.rst`, Resets) resets the host domain only at power-on and when its clock stops, and the RTL follows it, so the test reads 2 where it expects 0. It fails the same way at 0d51608, before this round of changes. The other tests run by hand (the trace re-arm, short pre-trigger, settings and core-reset cases, the count-field test, four first-clock tests, ring relocation, the live wait, the weakness tests for `SENSOR_STATE`, the mem reset beside the PHY receive domain, the gap count and the replay-to-capture change, `tb_top_live_recovery`, `tb_top_mode_change_held_slot` and `tb_top_capture_live_replay`) pass at ffa630f, the live wait with a longer time-out than the default 900 s. `tb/top/planted_port_fault.sh` and `make full-frame` are also run by hand.
 11. **Known weaknesses found by reading and probing**:
     - a stopped-clock or head-swap loss also costs the head's first frame after its training, because that frame starts before the link is up, and a loss late in a frame can cost the next frame in the same way; the specification's recovery rule allows it, but it is more than "only the partial frame" read literally (`runs/top_full_frame.md`);
     - recovery after a stopped clock or a head swap with 215 us of training is 988.3 us, 11.7 us inside 1 ms;

@@ -267,3 +267,26 @@ by side on a loaded machine):
 
 The capture of the whole store and the other fourteen link-loss cases were not run again on the
 final RTL.
+
+## Spot check after the timing changes
+
+The bridge, the async FIFO and the MAC changed again for timing (runs L to N of
+`runs/full_pnr.md`). On 1b2a6c9, whose bridge, FIFO and MAC RTL is that of 8acae85, four tests
+were started at ROWS 128 side by side with the place-and-route runs
+(`ROWS=128 TEST_TIMEOUT=18000 tb/top/run.sh <test>`):
+
+| Test | Result | Figure | Wall |
+|---|---|---|---|
+| `tb_top_full_loss_clock_0` | pass | recovery 988.3 us, pairs good to the commit of head frame 6 | 838 s |
+| `tb_top_full_loss_swap_0` | pass | recovery 988.3 us, the same | 824 s |
+| `tb_top_full_latency` | pass | live latency 1,665.3 us over the committed frames | 1,701 s |
+| `tb_top_full_capture_replay` | not finished | 384 of 409 frames captured and checked at their commit, none with wrong pixels, when this was written | |
+
+```
+live latency of the committed frames 1665.3 to 1665.3 us
+recovery 988.3 us, pairs good to the commit of head frame 6 (partial frame 4)
+148005750040 384 frames captured, 384 slots checked at commit, 0 with wrong pixels
+```
+
+The capture of the whole store, the replay through the last slot and the other fourteen
+link-loss cases have not been run to the end on this RTL.
