@@ -1380,7 +1380,9 @@ pointers are clear.
      - ``core_rst_n`` (with the host clock alive for the counters), the source domain's reset from the fourth clock
    * - eth
      - profile buffer, eth side
-     - a published profile offered (``ready``) or a column read (``rd_en``)
+     - a published profile offered (``ready``) or a column read taken (``rd_en`` outside the eth
+       side's ``in_reset``; the MAC sees the reset a clock late and its read in that clock is
+       ignored)
      - ``eth_rst_n`` and the eth side's ``in_reset``, ``core_rst_n`` from the third clock
    * - eth
      - RGMII transmit bytes

@@ -1,6 +1,9 @@
-// Two-entry buffer whose read side only moves a pointer, for a consumer with a deep ready
+// Two-entry buffer whose read side only moves a pointer, for a consumer with a deep ready.
+// out_head is a registered copy of the top HEAD_WIDTH bits of out_data, for a consumer that
+// decodes them into its own ready.
 module bridge_buffer #(
-  parameter int WIDTH = 32
+  parameter int WIDTH      = 32,
+  parameter int HEAD_WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,7 +15,8 @@ module bridge_buffer #(
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_ready
+  input  logic             out_ready,
+  output logic [HEAD_WIDTH-1:0] out_head
 );
 
   logic [1:0][WIDTH-1:0] entry;
@@ -51,6 +55,18 @@ module bridge_buffer #(
   always_ff @(posedge clk) begin
     if (push)
       entry[write_pointer] <= in_data;
+  end
+
+  // The head copy follows the entry the read pointer moves to, or the word written into it
+  // in the same clock, so it always equals the top bits of entry[read_pointer].
+  logic read_pointer_next;
+  assign read_pointer_next = clear ? 1'b0 : read_pointer ^ pop;
+
+  always_ff @(posedge clk) begin
+    if (push && write_pointer == read_pointer_next)
+      out_head <= in_data[WIDTH-1 -: HEAD_WIDTH];
+    else
+      out_head <= entry[read_pointer_next][WIDTH-1 -: HEAD_WIDTH];
   end
 
 endmodule

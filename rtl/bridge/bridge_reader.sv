@@ -160,10 +160,13 @@ module bridge_reader
     end
   end
 
+  logic unused_word_head;
+
   bridge_buffer #(.WIDTH(32)) word_buffer (
     .clk(clk), .rst_n(rst_n), .clear(aborting),
     .in_valid(fetch), .in_data(rdata[fetch_channel]), .in_ready(word_room),
-    .out_valid(word_valid), .out_data(word), .out_ready(take_word)
+    .out_valid(word_valid), .out_data(word), .out_ready(take_word),
+    .out_head(unused_word_head)
   );
 
   assign take_word = word_valid && frame_valid[0] && !assemble_done && !aborting && !out_in_reset
@@ -196,19 +199,26 @@ module bridge_reader
 
   // abort on the second clock the core FIFO reports reset, from a flop. The first clock only
   // holds off the output, the unpacker and the pick.
-  logic reset_q;
-  assign abort = aborting;
+  //
+  // abort_started is registered from the same terms a clock ahead. In the clock before the
+  // abort out_in_reset is set, so no group loads, the head neither starts nor finishes, and
+  // the head cannot leave; a pick in that clock can only fill an empty head, which has not
+  // started. frame_valid[0] and head_started therefore hold into the abort clock.
+  logic reset_q, abort_next;
+  assign abort      = aborting;
+  assign abort_next = out_in_reset && !reset_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_q  <= 1'b0;
-      aborting <= 1'b0;
+      reset_q       <= 1'b0;
+      aborting      <= 1'b0;
+      abort_started <= 1'b0;
     end else begin
-      reset_q  <= out_in_reset;
-      aborting <= out_in_reset && !reset_q;
+      reset_q       <= out_in_reset;
+      aborting      <= abort_next;
+      abort_started <= abort_next && frame_valid[0] && head_started;
     end
   end
-  assign abort_started = aborting && frame_valid[0] && head_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,7 +253,7 @@ module bridge_reader
     end else begin
       meta_load  <= pick;
       // the offer is withdrawn in the abort clock, which is known a clock ahead
-      issue      <= issue_ok & {4{!aborting && !(out_in_reset && !reset_q)}};
+      issue      <= issue_ok & {4{!aborting && !abort_next}};
       // The abort clock only loads the count and holds discard_none low. Its sum is zero only
       // when no word is on its way, so none can arrive in the clock after.
       for (int c = 0; c < 4; c++) begin
@@ -274,7 +284,7 @@ module bridge_reader
         assemble_done  <= 1'b0;
         assemble_word  <= '0;
         packed_valid   <= 1'b0;
-        if (frame_valid[0] && head_started)
+        if (abort_started)
           frames_aborted <= frames_aborted + 16'd1;
       end else begin
         // credits and discards

@@ -262,23 +262,27 @@ module frame_bridge
   logic [1:0]            bus_kind;
   logic [159:0]          bus_data;
 
-  // sensor FIFO input slice, emptied while the link is down
+  // sensor FIFO input slice, emptied while the link is down. The writer decodes the head
+  // group's marks from the slice's registered copy of them, not through its read mux.
   logic          group_valid, group_ready;
   sensor_group_t group;
+  logic          group_abort, group_sof, group_eol, group_eof;
 
-  bridge_buffer #(.WIDTH($bits(sensor_group_t))) input_slice (
+  bridge_buffer #(.WIDTH($bits(sensor_group_t)), .HEAD_WIDTH(4)) input_slice (
     .clk(clk), .rst_n(rst_n), .clear(!link_up),
     .in_valid(in_valid), .in_data(in_data), .in_ready(in_ready),
-    .out_valid(group_valid), .out_data(group), .out_ready(group_ready)
+    .out_valid(group_valid), .out_data(group), .out_ready(group_ready),
+    .out_head({group_abort, group_sof, group_eol, group_eof})
   );
 
-  // row marks are not needed, the group count places every group
-  logic unused_eol;
-  assign unused_eol = group.eol;
+  // row marks are not needed, the group count places every group, and the marks are read
+  // from the head copy
+  logic [4:0] unused_marks;
+  assign unused_marks = {group_eol, group.abort, group.sof, group.eol, group.eof};
 
-  assign sof_seen       = group_valid && group.sof && !group.abort;
+  assign sof_seen       = group_valid && group_sof && !group_abort;
   assign decide         = decide_ready && !cfg_moved && link_up;
-  assign data_cut       = !link_up || link_loss || (group_valid && (group.abort || (group.sof && !group_first)));
+  assign data_cut       = !link_up || link_loss || (group_valid && (group_abort || (group_sof && !group_first)));
   assign bus_free       = bus_valid == '0;
   assign load_start     = writer_state == W_START && bus_free;
   assign group_to_queue = writer_state == W_DATA && !data_cut && group_valid && bus_free;
@@ -289,7 +293,7 @@ module frame_bridge
     case (writer_state)
       W_IDLE:   group_ready = !(sof_seen && link_up);
       W_DECIDE: group_ready = decide && !take_q;
-      W_DATA:   group_ready = group_to_queue || (group_valid && group.abort);
+      W_DATA:   group_ready = group_to_queue || (group_valid && group_abort);
       default: ;
     endcase
   end
@@ -433,8 +437,8 @@ module frame_bridge
             writer_group <= writer_group + 1'b1;
             group_first  <= 1'b0;
             group_last   <= writer_group == GROUP_BITS'(GROUPS - 2);
-            if (group.eof || group_last) begin
-              end_abandon  <= !(group.eof && group_last);
+            if (group_eof || group_last) begin
+              end_abandon  <= !(group_eof && group_last);
               writer_state <= W_END;
             end
           end
@@ -625,28 +629,28 @@ module frame_bridge
                      - {1'b0, release_head && release_mode == MODE_LIVE};
       end
 
-      // live queue: push on commit, pop on release or on an aborted head
+      // live queue: push on commit, pop on release or on an aborted head. The count before
+      // the pop and the entry a push lands in, with and without a pop, come from flops only,
+      // so the release from the reader meets them in the last mux.
       begin
         logic pop_live, push_live;
         logic [2:0] n;
         pop_live  = (release_head && release_mode == MODE_LIVE)
-                    || (abort && abort_started && held_mode[0] == MODE_LIVE);
+                    || (abort_started && held_mode[0] == MODE_LIVE);
         push_live = commit && pending_mode == MODE_LIVE;
         n = live_count_queued;
         if (decide && entering && prep_mode == MODE_LIVE)
           n = {1'b0, live_held};
         if (decide && prep_mode == MODE_CAPTURE && start_q)
           n = '0;
-        if (pop_live) begin
-          for (int i = 0; i < 3; i++)
-            live_queue[i] <= live_queue[i+1];
-          n = n - 3'd1;
+        for (int i = 0; i < 4; i++) begin
+          if (pop_live)
+            live_queue[i] <= (push_live && n[1:0] == 2'(i + 1)) ? pending_slot
+                             : (i < 3) ? live_queue[(i + 1) % 4] : live_queue[i];
+          else if (push_live && n[1:0] == 2'(i))
+            live_queue[i] <= pending_slot;
         end
-        if (push_live) begin
-          live_queue[n[1:0]] <= pending_slot;
-          n = n + 3'd1;
-        end
-        live_count_queued <= n;
+        live_count_queued <= n - {2'd0, pop_live} + {2'd0, push_live};
       end
     end
   end
@@ -738,17 +742,20 @@ module frame_bridge
     // it and the port, and each side of it sees only flops of the other.
     logic        mid_rdata_valid, mid_rdata_ready;
     logic [31:0] mid_rdata;
+    logic [1:0]  unused_rdata_head;
 
     bridge_buffer #(.WIDTH(32)) rdata_slice (
       .clk(clk), .rst_n(rst_n), .clear(1'b0),
       .in_valid(far_rdata_valid), .in_data(far_rdata), .in_ready(far_rdata_ready),
-      .out_valid(mid_rdata_valid), .out_data(mid_rdata), .out_ready(mid_rdata_ready)
+      .out_valid(mid_rdata_valid), .out_data(mid_rdata), .out_ready(mid_rdata_ready),
+      .out_head(unused_rdata_head[0])
     );
 
     bridge_buffer #(.WIDTH(32)) rdata_near (
       .clk(clk), .rst_n(rst_n), .clear(1'b0),
       .in_valid(mid_rdata_valid), .in_data(mid_rdata), .in_ready(mid_rdata_ready),
-      .out_valid(read_data_valid[c]), .out_data(read_data[c]), .out_ready(read_data_ready[c])
+      .out_valid(read_data_valid[c]), .out_data(read_data[c]), .out_ready(read_data_ready[c]),
+      .out_head(unused_rdata_head[1])
     );
 
     bridge_port port (

@@ -124,8 +124,12 @@ module profile_buffer
   // register, so rd_data follows rd_en by four clocks. An unregistered block RAM output takes
   // more than half an eth_clk period, the 16 blocks can be placed far from the MAC, and the
   // enable reaches all of them, so each of these routes runs from a flop to a flop.
+  // A read in reset is ignored, since the MAC takes the reset a clock late.
+  logic rd_take;
+  assign rd_take = rd_en && !eth_in_reset;
+
   always_ff @(posedge eth_clk) begin
-    store_rd_en   <= rd_en;
+    store_rd_en   <= rd_take;
     store_rd_addr <= {sent[0], rd_column[CB-1:0]};
     rd_data       <= store_rd_data;
   end

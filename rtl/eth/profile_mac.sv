@@ -110,25 +110,32 @@ module profile_mac
       default:  stream_byte = 8'h00;
     endcase
 
-  // A buffer reset mid-frame ends the frame with an error symbol so the receiver discards it.
-  assign in_frame = state inside {PREAMBLE, HEADER, DATA, FCS};
-  assign cut      = buffer_in_reset && (in_frame || state == GAP);
-
   // The buffer's ready is a gray compare behind its reset handshake, so it is taken a clock
   // late. A release clears it a clock later still, so the two clocks after a release are
-  // skipped, and a buffer reset in between is tested directly.
-  logic ready_q, release_q, start_ok;
+  // skipped. The buffer's reset is taken a clock late as well, since the buffer can sit far
+  // from the MAC and the cut reaches every enable of the sequencer.
+  logic ready_q, release_q, reset_q, start_ok;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       ready_q   <= 1'b0;
       release_q <= 1'b0;
+      reset_q   <= 1'b0;
     end else begin
       ready_q   <= ready;
       release_q <= release_pulse;
+      reset_q   <= buffer_in_reset;
     end
 
-  assign start_ok = ready_q && !release_pulse && !release_q && !buffer_in_reset;
+  // A buffer reset mid-frame ends the frame with an error symbol so the receiver discards it.
+  // The frame runs one byte on before the error symbol, a byte already in the shift
+  // registers. A profile started in the first clock of a reset is cut in its gap and counted
+  // dropped; its buffer half is emptied by the reset.
+  assign in_frame = state inside {PREAMBLE, HEADER, DATA, FCS};
+  assign cut      = reset_q && (in_frame || state == GAP);
+
+  // ready_q is clear whenever reset_q is set, because ready is clear in reset
+  assign start_ok = ready_q && !release_pulse && !release_q;
 
   // buffer reads, one column ahead
   always_comb begin

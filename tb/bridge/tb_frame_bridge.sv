@@ -217,6 +217,12 @@ module tb_frame_bridge;
       fail("decision clock differs from its decode");
     if (rst_n && dut.reader.aborting && dut.reader.cmd_valid != '0)
       fail("read offered in the abort clock");
+    if (rst_n && dut.reader.abort_started != (dut.reader.aborting && dut.reader.frame_valid[0]
+                                              && dut.reader.head_started))
+      fail("registered abort_started differs from its decode");
+    if (rst_n && dut.group_valid && {dut.group_abort, dut.group_sof, dut.group_eol, dut.group_eof}
+                                    != {dut.group.abort, dut.group.sof, dut.group.eol, dut.group.eof})
+      fail("input slice head copy differs from its head entry");
     if (rst_n && (dut.g_channel[0].write_queue.head_pending && dut.g_channel[0].write_queue.fill_index == 2'd3
                   || dut.g_channel[1].write_queue.head_pending && dut.g_channel[1].write_queue.fill_index == 2'd3
                   || dut.g_channel[2].write_queue.head_pending && dut.g_channel[2].write_queue.fill_index == 2'd3

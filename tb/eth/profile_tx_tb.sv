@@ -197,13 +197,28 @@ module profile_tx_tb;
     if (frames_good == 1) dump_frame = f;
   endtask
 
-  // the MAC's registered start test implies the buffer's own ready in the clock it acts
-  always @(posedge eth_clk)
+  // The MAC's registered start test implies the buffer's own ready in the clock it acts, or
+  // the first clock of a buffer reset, and a start in that clock is cut in the next. The MAC's
+  // registered reset is never set together with its registered ready.
+  bit start_in_reset = 0;
+
+  always @(posedge eth_clk) begin
     if (dut.stream.mac.state == dut.stream.mac.IDLE && dut.stream.mac.start_ok
-        && !(dut.stream.buffer.ready && !dut.stream.mac.release_pulse)) begin
+        && !((dut.stream.buffer.ready || dut.stream.buffer.eth_in_reset) && !dut.stream.mac.release_pulse)) begin
       $display("MAC start without a ready profile");
       errors++;
     end
+    if (start_in_reset && !(dut.stream.mac.state == dut.stream.mac.GAP && dut.stream.mac.cut)) begin
+      $display("MAC start in a buffer reset not cut");
+      errors++;
+    end
+    if (dut.stream.mac.ready_q && dut.stream.mac.reset_q) begin
+      $display("MAC ready and reset flops both set");
+      errors++;
+    end
+    start_in_reset = dut.stream.mac.state == dut.stream.mac.IDLE && dut.stream.mac.start_ok
+                     && dut.stream.buffer.eth_in_reset && eth_rst_n;
+  end
 
   always @(negedge eth_txc) begin
     logic en, er;

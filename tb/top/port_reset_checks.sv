@@ -198,7 +198,7 @@ bind profile_buffer port_reset_check #(.DELAY_CLOCKS(2)) core_reset_check (
 );
 bind profile_buffer port_reset_check #(.DELAY_CLOCKS(2)) eth_reset_check (
   .clk(eth_clk), .rst_n(eth_rst_n), .in_reset(eth_in_reset), .delayed_rst_n(core_rst_n),
-  .transfer(ready || rd_en)
+  .transfer(ready || rd_take)
 );
 
 // Configuration and status bundles
