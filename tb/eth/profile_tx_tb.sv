@@ -201,6 +201,7 @@ module profile_tx_tb;
   // the first clock of a buffer reset, and a start in that clock is cut in the next. The MAC's
   // registered reset is never set together with its registered ready.
   bit start_in_reset = 0;
+  int starts_in_reset = 0;
 
   always @(posedge eth_clk) begin
     if (dut.stream.mac.state == dut.stream.mac.IDLE && dut.stream.mac.start_ok
@@ -208,6 +209,7 @@ module profile_tx_tb;
       $display("MAC start without a ready profile");
       errors++;
     end
+    if (start_in_reset) starts_in_reset++;
     if (start_in_reset && !(dut.stream.mac.state == dut.stream.mac.GAP && dut.stream.mac.cut)) begin
       $display("MAC start in a buffer reset not cut");
       errors++;
@@ -383,6 +385,32 @@ module profile_tx_tb;
     expect_equal("core reset: frames cut", frames_cut - cut_before, 1);
     expect_equal("core reset: profile dropped", int'(stat.profiles_dropped) - dropped_before, 1);
     expect_equal("core reset: next profile", int'(stat.profiles_sent) - sent_before, 1);
+
+    // A core reset swept across the clocks around a profile's start, so that one lands in the
+    // clock in which the MAC starts it: the MAC takes the buffer's reset a clock late.
+    for (int k = 0; k < 16; k++) begin
+      fork
+        feed_profile(seq++, 1);
+        begin
+          @(posedge core_clk iff (prof_valid && prof_last));
+          repeat (k) @(negedge eth_clk);
+          core_rst_n = 0;
+          repeat (2) @(posedge core_clk);
+          core_rst_n = 1;
+        end
+      join
+      @(posedge core_clk);
+      while (dut.stream.buffer.core_in_reset) @(posedge core_clk);
+      wait_idle(200);
+    end
+    if (starts_in_reset == 0) begin
+      $display("no core reset landed in a MAC start clock");
+      errors++;
+    end
+    sent_before = int'(stat.profiles_sent);
+    feed_profile(seq++, 8);
+    wait_idle(200);
+    expect_equal("after the reset sweep: next profile", int'(stat.profiles_sent) - sent_before, 1);
 
     expect_equal("gap violations", gap_violations, 0);
     expect_equal("short frames in all", frames_short, 1);
