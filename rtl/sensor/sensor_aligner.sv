@@ -205,24 +205,31 @@ module sensor_aligner
   // Edge and eye bookkeeping, per lane. The strobes are decoded a clock ahead and kept per lane, because one
   // decode of the sequencer state drove several hundred enables and set the clock period. pass and
   // point hold from ST_COMPARE through ST_EVAL, so the strobes also stand in for their decode.
-  (* keep *) logic [16:0] eval_first, eval_coarse, eval_fine, eval_close, plan_fine, plan_close;
+  // Each lane's copy is a process of its own with keep, since synthesis merges the bits of one
+  // replicated vector into a single flop.
+  logic [16:0] eval_first, eval_coarse, eval_fine, eval_close, plan_fine, plan_close;
+  logic        eval_first_d, eval_coarse_d, eval_fine_d, eval_close_d, plan_fine_d, plan_close_d;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      eval_first  <= '0;
-      eval_coarse <= '0;
-      eval_fine   <= '0;
-      eval_close  <= '0;
-      plan_fine   <= '0;
-      plan_close  <= '0;
-    end else begin
-      eval_first  <= {17{state == ST_COMPARE && pass == PASS_COARSE && point == 0}};
-      eval_coarse <= {17{state == ST_COMPARE && pass == PASS_COARSE && point != 0}};
-      eval_fine   <= {17{state == ST_COMPARE && pass == PASS_FINE}};
-      eval_close  <= {17{state == ST_COMPARE && pass == PASS_CLOSE}};
-      plan_fine   <= {17{state == ST_PLAN && timer == 9'd0 && pass == PASS_COARSE && point == 3'(COARSE_POINTS - 1)}};
-      plan_close  <= {17{state == ST_PLAN && timer == 9'd0 && pass == PASS_FINE && point == 3'(FINE_POINTS - 1)}};
-    end
+  assign eval_first_d  = state == ST_COMPARE && pass == PASS_COARSE && point == 0;
+  assign eval_coarse_d = state == ST_COMPARE && pass == PASS_COARSE && point != 0;
+  assign eval_fine_d   = state == ST_COMPARE && pass == PASS_FINE;
+  assign eval_close_d  = state == ST_COMPARE && pass == PASS_CLOSE;
+  assign plan_fine_d   = state == ST_PLAN && timer == 9'd0 && pass == PASS_COARSE && point == 3'(COARSE_POINTS - 1);
+  assign plan_close_d  = state == ST_PLAN && timer == 9'd0 && pass == PASS_FINE && point == 3'(FINE_POINTS - 1);
+
+  for (genvar lane = 0; lane < 17; lane++) begin : g_strobes
+    logic [5:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        copy <= '0;
+      else
+        copy <= {eval_first_d, eval_coarse_d, eval_fine_d, eval_close_d, plan_fine_d, plan_close_d};
+
+    assign {eval_first[lane], eval_coarse[lane], eval_fine[lane], eval_close[lane], plan_fine[lane],
+            plan_close[lane]} = copy;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -337,19 +344,32 @@ module sensor_aligner
 
   assign plan_first = plan_entry && !search_last && enable;
 
-  // word boundaries
-  (* keep *) logic [16:0] word_load;
+  // word boundaries, with one load strobe per lane as above
+  logic [16:0] word_load;
+  logic        word_load_d;
+
+  assign word_load_d = plan_first && pass == PASS_WORD && &done;
+
+  for (genvar lane = 0; lane < 17; lane++) begin : g_word_load
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        copy <= 1'b0;
+      else
+        copy <= word_load_d;
+
+    assign word_load[lane] = copy;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      word_load <= '0;
-      offset    <= '0;
-    end else begin
-      word_load <= {17{plan_first && pass == PASS_WORD && &done}};
+    if (!rst_n)
+      offset <= '0;
+    else
       for (int lane = 0; lane < 17; lane++)
         if (word_load[lane])
           offset[lane] <= run_value[lane];
-    end
 
   // tap targets
   (* keep *) logic [16:0] target_load;

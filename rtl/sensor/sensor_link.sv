@@ -34,9 +34,10 @@ module sensor_link
   // slot timing, two words every five clocks, strobes decoded a clock ahead
   logic [2:0] phase;
 
-  // one load strobe per gearbox, because a single flop drove the enables of all 17 and set the
-  // clock period once the aligner grew
-  (* keep *) logic [16:0] pair_load_lane;
+  // One load strobe per gearbox, because a single flop drove the enables of all 17 and set the
+  // clock period once the aligner grew. Each copy is a process of its own with keep, since
+  // synthesis merges the bits of one replicated vector into a single flop.
+  logic [16:0] pair_load_lane;
   logic       slot_strobe;
   logic       second_word;
   logic       reading_strobe;
@@ -44,17 +45,28 @@ module sensor_link
   always_ff @(posedge sensor_clk or negedge rst_n)
     if (!rst_n) begin
       phase          <= '0;
-      pair_load_lane <= '0;
       slot_strobe    <= 1'b0;
       second_word    <= 1'b0;
       reading_strobe <= 1'b0;
     end else begin
       phase          <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
-      pair_load_lane <= {17{phase == 3'd3}};
       slot_strobe    <= phase == 3'd4 || phase == 3'd1;
       second_word    <= phase == 3'd1;
       reading_strobe <= phase == 3'd4;
     end
+
+  for (genvar lane = 0; lane < 17; lane++) begin : g_pair_load
+    logic load_copy;
+
+    (* keep *)
+    always_ff @(posedge sensor_clk or negedge rst_n)
+      if (!rst_n)
+        load_copy <= 1'b0;
+      else
+        load_copy <= phase == 3'd3;
+
+    assign pair_load_lane[lane] = load_copy;
+  end
 
   // gearboxes
   logic [16:0]      found;

@@ -196,3 +196,30 @@ tb_top_live_basic, tb_top_full_loss_clock_1, tb_top_full_loss_swap_0, tb_top_lan
 tb_top_clock_drift (tb/top/run.sh at 16 rows). The full design was not placed and routed with this
 change, so the routed `sensor_sclk` margin is still open. The top-level testbench does not load the
 re-timing checks.
+
+## Strobe copies that synthesis had merged
+
+Reading the synthesized full netlist of run O (`runs/full_pnr.md`) showed that every bit of the
+replicated strobe vectors (`eval_first`, `eval_coarse`, `eval_fine`, `eval_close`, `plan_fine`,
+`plan_close`, `word_load` and the link's `pair_load_lane`, each 17 bits with `keep` on the vector)
+is driven by one and the same flop: yosys merges flops with the same input, and `keep` on the
+signal does not stop it. Flops with `keep` on their own process survive (the Hessian front's
+`advance_copy` and the bridge's `release_copy` are four flops each). So the per-lane strobes the
+steps above describe were one flop each in every netlist, fanning out to all 17 lanes, which is
+the path of routed seed 4 of run N (`word_load` and `plan_fine` into the lane registers, 8.30 ns).
+Step 21 gives each lane its copy in a process of its own with `keep`; the decode of each strobe
+stays shared, and its one output net now ends in 17 flop inputs instead of several hundred
+enables.
+
+| Step | Change | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|---|---|
+| 20 | `plan_entry` flop, this machine's tools | 8acae85 | 178.38 | 168.78 | 166.61 | 174.73 | 5,968 | 4,400 |
+| 21 | one flop per lane and strobe, each with `keep` on its process | this change | 171.85 | 171.20 | 171.20 | 171.70 | 6,081 | 4,528 |
+
+Same commands as above, seeds 1 to 4 side by side; LUT4 and FF are the synthesized cell counts
+(the table above counts TRELLIS_COMB after placement, which adds the 687 carry cells' halves).
+The lowest seed rises from 166.61 to 171.20 MHz and the spread between seeds shrinks from 11.8 to
+0.7 MHz; the best seed is lower. The worst path of all four seeds now runs from the sequencer
+through the choice of the next target into `delay_direction`, 5.8 ns with 4.1 ns of routing. After
+the change tb/sensor/run.sh, tb/sensor/run_aligner.sh (with the re-timing checks bound in, which
+compare the whole 17-bit strobe vectors) and scripts/lint.sh pass.
