@@ -204,9 +204,10 @@ replicated strobe vectors (`eval_first`, `eval_coarse`, `eval_fine`, `eval_close
 `plan_close`, `word_load` and the link's `pair_load_lane`, each 17 bits with `keep` on the vector)
 is driven by one and the same flop: yosys merges flops with the same input, and `keep` on the
 signal does not stop it. Flops with `keep` on their own process survive (the Hessian front's
-`advance_copy` and the bridge's `release_copy` are four flops each). So the per-lane strobes the
-steps above describe were one flop each in every netlist, fanning out to all 17 lanes, which is
-the path of routed seed 4 of run N (`word_load` and `plan_fine` into the lane registers, 8.30 ns).
+`advance_copy` and the bridge's `release_copy` are four flops each). The earlier steps wrote the
+strobes the same way, so the per-lane strobes they describe were most likely one flop each there
+too (only the run O netlist was read), fanning out to all 17 lanes; that is the path of routed
+seed 4 of run N (`word_load` and `plan_fine` into the lane registers, 8.30 ns).
 Step 21 gives each lane its copy in a process of its own with `keep`; the decode of each strobe
 stays shared, and its one output net now ends in 17 flop inputs instead of several hundred
 enables.
