@@ -29,6 +29,8 @@ of the synthesized netlist, and CCU2C carry cells are not in the LUT4 figure.
 | 16 | decision clock from a flop, dropped frames counted from a registered event (b9bf450) | 3,966 | 4,919 | 6 | 0 | 158.1 MHz | 166.2 MHz |
 | 17 | read offers straight from the issue flops (a8bc030) | 3,963 | 4,919 | 6 | 0 | 155.5 MHz | 161.6 MHz |
 | 18 | three-entry write queue head buffer, memory read from flops (eb2af6d) | 3,966 | 5,055 | 6 | 0 | 154.8 MHz | 171.3 MHz |
+| 18' | RTL of 8acae85 (as run 18 plus the reader's read buffers), this machine's tools | 4,159 | 5,335 | 6 | 0 | 167.1 MHz | 159.6 MHz |
+| 19 | registered `abort_started`, live queue entries decoded before the release mux, input slice marks from a registered head copy (ba11fcf) | 4,153 | 5,339 | 6 | 0 | 169.4 MHz | 163.7 MHz |
 
 Run 14 is the committed RTL, with 413 CCU2C cells. Runs 1 to 7 were made with an
 earlier build of the tools; run 8 repeats run 7's RTL with the tools of runs 9 to 14, and it is the
@@ -179,18 +181,47 @@ run 18 seed 1: ERROR: Max frequency for clock 'clk': 154.75 MHz (FAIL at 178.00 
 run 18 seed 2: ERROR: Max frequency for clock 'clk': 171.29 MHz (FAIL at 178.00 MHz)
 ```
 
+## Run 19
+
+The machine was replaced before run 19 and its yosys build maps the same RTL to about 190 more
+LUT4 and 280 more flops than the one of runs 9 to 18, so run 18' places the RTL of 8acae85 again
+with the new tools as the before figure. Its seed 2 ends in the path run 18 and the routed design
+named: the core FIFO's in-reset flop through the reader's abort into the live queue's enables
+(6.27 ns, 4.97 ns of routing). Run 19 registers `abort_started` in the reader from the terms that
+make the abort a clock ahead, forms each live queue entry's write select with and without a pop from
+flops so that the release meets them in the last multiplexer, and gives the input slice a registered
+copy of its head group's marks (`out_head` of `bridge_buffer`), so the writer's frame-start decode no
+longer runs through the slice's read multiplexer. tb/bridge/run.sh checks `abort_started` and the
+head copy against the expressions they stand for at every clock; each check failed on a planted
+change (the abort a clock late: 10 errors in two scenarios; the head copy not following a pop: 22
+errors and a time-out), and the plants were not committed.
+
+Neither seed of run 19 ends in the abort or the frame-start decode any more. Seed 1 ends in channel
+0's write queue memory output into its head buffer (4.26 ns clock to output of the block RAM, 5.90 ns
+in all), seed 2 in channel 1's write acknowledge through the queue's pop into the head buffer's
+enables (6.11 ns, 4.63 ns of routing).
+
+```
+run 18' seed 1: ERROR: Max frequency for clock 'clk': 167.14 MHz (FAIL at 178.00 MHz)
+run 18' seed 2: ERROR: Max frequency for clock 'clk': 159.57 MHz (FAIL at 178.00 MHz)
+run 19 seed 1:  ERROR: Max frequency for clock 'clk': 169.41 MHz (FAIL at 178.00 MHz)
+run 19 seed 2:  ERROR: Max frequency for clock 'clk': 163.69 MHz (FAIL at 178.00 MHz)
+```
+
 ## Not met or not checked
 
-178 MHz is not met. The committed RTL (run 18) gives 154.8 and 171.3 MHz on seeds 1 and 2, and
-the best figure of all runs is 171.3 MHz (run 18, seed 2). The seeds differ by up to 17 MHz on one
+178 MHz is not met. The committed RTL (run 19) gives 169.4 and 163.7 MHz on seeds 1 and 2, and
+the best figure of all runs is 171.3 MHz (run 18, seed 2, earlier tools). The seeds differ by up to 17 MHz on one
 netlist, and about three quarters of every remaining path is routing. The remaining paths no
-longer run from one unit into another across the bridge. They end in the live queue update, which
-folds the entry on a live decision, the capture start, a release or abort pop and a commit push into
-one count. Splitting that count into a registered pop and push is the next step.
+longer run from one unit into another across the bridge, and since run 19 no longer through the
+abort into the live queue. They end in the write queues: the block RAM's unregistered output
+(4.26 ns clock to output) into the head buffer, and the write acknowledge through the pop into the
+head buffer's enables. Using the block RAM's output register would take a clock of read latency
+that the queue's look-ahead does not yet cover.
 
 The yosys mapping of `gen_sram_1r1w` adds a read-during-write bypass (a registered write address
 compare and a multiplexer behind the EBR output) to each queue and the metadata memory, although
 the cell contract forbids a read and a write of one address in one clock. Those bypasses are in
-every run above.
+every run above up to run 18; the netlist of run 19 was not examined for them.
 
 Only seeds 1 and 2 were run.
