@@ -98,16 +98,52 @@ module bridge_reader
 
   assign drop = rdata_valid & ~discard_none;
 
+  // discard_issue is a kept copy of discard_none for the read offers alone. The offers end at
+  // the arbiters beside the channels, and a single flop serving both them and the fetch at
+  // the reader was placed beside a channel on one seed, a long hop ahead of the fetch.
+  logic [3:0] discard_issue;
+
+  for (genvar c = 0; c < 4; c++) begin : g_discard_issue
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        copy <= 1'b1;
+      else if (aborting)
+        copy <= 1'b0;
+      else
+        copy <= discard[c] == 10'd0 || (discard[c] == 10'd1 && drop[c]);
+
+    assign discard_issue[c] = copy;
+  end
+
   // The credit count takes each command and each word taken a clock late, from flops. A
   // command's own clock and the next offer nothing, so the count is never low when it is
   // read, and an abort folds the two late terms into its sum.
   logic [3:0]      took_command, took_word;
   logic [3:0][9:0] took_length;
 
+  // took_command has the same input as the arbiter's read_just_taken at the channel end. Both
+  // are kept, so that synthesis does not merge them into one flop that the placer then puts
+  // beside the arbiter, a long hop ahead of the credit count.
+  for (genvar c = 0; c < 4; c++) begin : g_took_command
+    logic took;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        took <= 1'b0;
+      else
+        took <= cmd_valid[c] && cmd_taken[c];
+
+    assign took_command[c] = took;
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       issue_ok[c]  = frame_valid[0] && !chunk_end[c] && outstanding[c] <= 10'(512 - CHUNK)
-                     && discard_none[c] && !took_command[c];
+                     && discard_issue[c] && !took_command[c];
       cmd_valid[c] = issue[c];
       cmd_addr[c]  = {read_row[c], chunk[c][0], 8'd0};
       cmd_len[c]   = chunk_last[c] ? 10'(LAST_CHUNK) : 10'(CHUNK);
@@ -227,7 +263,6 @@ module bridge_reader
       chunk_end        <= '0;
       read_row         <= '0;
       discard_none     <= '1;
-      took_command     <= '0;
       took_length      <= '0;
       took_word        <= '0;
       frame_valid      <= '0;
@@ -257,7 +292,6 @@ module bridge_reader
       // The abort clock only loads the count and holds discard_none low. Its sum is zero only
       // when no word is on its way, so none can arrive in the clock after.
       for (int c = 0; c < 4; c++) begin
-        took_command[c] <= cmd_valid[c] && cmd_taken[c];
         took_length[c]  <= cmd_len[c];
         took_word[c]    <= rdata_valid[c] && rdata_ready[c] && discard_none[c] && !aborting;
         if (aborting) begin
