@@ -1,5 +1,7 @@
-// Async FIFO: order, full/empty, and each side reset alone in mid-traffic
-module async_fifo_tb;
+// Async FIFO: order, full/empty, rate, and each side reset alone in mid-traffic
+module async_fifo_tb #(
+  parameter bit REGISTERED_READ = 1'b0
+);
 
   logic wr_clk = 0, rd_clk = 0;
   logic wr_rst_n = 0, rd_rst_n = 0;
@@ -11,7 +13,7 @@ module async_fifo_tb;
   always #3.7 wr_clk = ~wr_clk;
   always #5.1 rd_clk = ~rd_clk;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) dut (.*);
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .REGISTERED_READ(REGISTERED_READ)) dut (.*);
 
   // write side: a sequence that restarts with an epoch tag after each reset
   logic [15:0] wr_epoch = 0, wr_count = 0;
@@ -22,7 +24,7 @@ module async_fifo_tb;
 
   // occupancy as the testbench counts it, and holds for a quiet check of rd_level
   int pushed = 0, popped = 0, level_errors = 0;
-  bit writer_hold = 0, reader_hold = 0;
+  bit writer_hold = 0, reader_hold = 0, full_rate = 0;
 
   always @(posedge wr_clk)
     if (wr_in_reset) pushed = 0;
@@ -51,7 +53,7 @@ module async_fifo_tb;
   end
 
   always_ff @(posedge wr_clk) begin
-    wr_valid <= !writer_hold && ($urandom_range(0, 3) != 0);
+    wr_valid <= !writer_hold && (full_rate || $urandom_range(0, 3) != 0);
     if (wr_valid && wr_ready)
       wr_count <= wr_count + 1;
     if (wr_in_reset) begin
@@ -62,7 +64,7 @@ module async_fifo_tb;
 
   // read side: data of one epoch must arrive in order with no gap and no stale entry
   always_ff @(posedge rd_clk) begin
-    rd_ready <= !reader_hold && ($urandom_range(0, 2) != 0);
+    rd_ready <= !reader_hold && (full_rate || $urandom_range(0, 2) != 0);
     if (rd_valid && rd_ready) begin
       received++;
       if (rd_data[31:16] != rd_epoch_seen) begin
@@ -82,7 +84,7 @@ module async_fifo_tb;
     end
   end
 
-  int transfers_in_reset = 0;
+  int transfers_in_reset = 0, rate_errors = 0, rate_start = 0;
   always @(posedge wr_clk) if (wr_valid && wr_ready && wr_in_reset) transfers_in_reset++;
   always @(posedge rd_clk) if (rd_valid && rd_ready && rd_in_reset) transfers_in_reset++;
 
@@ -102,6 +104,19 @@ module async_fifo_tb;
     writer_hold = 0; reader_hold = 0;
     repeat (500) @(posedge rd_clk);
 
+    // both sides always willing: the write clock is the faster, so a word must leave at
+    // every read clock once the queue has filled
+    full_rate = 1;
+    repeat (100) @(posedge rd_clk);
+    rate_start = popped;
+    repeat (200) @(posedge rd_clk);
+    if (popped - rate_start < 198) begin
+      $display("rate: %0d words in 200 read clocks", popped - rate_start);
+      rate_errors++;
+    end
+    full_rate = 0;
+    repeat (100) @(posedge rd_clk);
+
     // write side alone, then read side alone, then both, then a one-cycle pulse
     @(posedge wr_clk); wr_rst_n = 0; repeat (3) @(posedge wr_clk); wr_rst_n = 1;
     repeat (500) @(posedge rd_clk);
@@ -116,12 +131,13 @@ module async_fifo_tb;
       $display("FAIL async_fifo_tb: only %0d words received", received);
       $fatal(1);
     end
-    if (errors != 0 || transfers_in_reset != 0 || level_errors != 0) begin
-      $display("FAIL async_fifo_tb: %0d order errors, %0d transfers in reset, %0d level errors",
-               errors, transfers_in_reset, level_errors);
+    if (errors != 0 || transfers_in_reset != 0 || level_errors != 0 || rate_errors != 0) begin
+      $display("FAIL async_fifo_tb: %0d order errors, %0d transfers in reset, %0d level errors, %0d rate errors",
+               errors, transfers_in_reset, level_errors, rate_errors);
       $fatal(1);
     end
-    $display("PASS async_fifo_tb (%0d words)", received);
+    if (REGISTERED_READ) $display("PASS async_fifo_tb (%0d words, registered read)", received);
+    else                 $display("PASS async_fifo_tb (%0d words)", received);
     $finish;
   end
 

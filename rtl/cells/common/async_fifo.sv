@@ -1,7 +1,12 @@
 // Dual-clock FIFO with Gray pointers, first-word fall-through and a two-sided reset
+//
+// With REGISTERED_READ the storage's read data passes its own output register (the block RAM's
+// on the FPGA), two read clocks after the read instead of one, and the output queue has three
+// entries instead of two, so a word can still leave every clock.
 module async_fifo #(
-  parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int WIDTH           = 32,
+  parameter int DEPTH_LOG2      = 4,
+  parameter bit REGISTERED_READ = 1'b0
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst_n,
@@ -87,69 +92,79 @@ module async_fifo #(
   logic [AW-1:0] mem_rd_addr;
   logic [WIDTH-1:0] mem_rd_data;
 
-  gen_sram_dc #(.WIDTH(WIDTH), .DEPTH(1 << AW)) storage (
-    .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_bin[AW-1:0]), .wr_data(wr_data),
-    .rd_clk(rd_clk), .rd_en(mem_rd_en), .rd_addr(mem_rd_addr), .rd_data(mem_rd_data)
-  );
+  if (REGISTERED_READ) begin : g_registered
+    gen_sram_dc_registered #(.WIDTH(WIDTH), .DEPTH(1 << AW)) storage (
+      .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_bin[AW-1:0]), .wr_data(wr_data),
+      .rd_clk(rd_clk), .rd_en(mem_rd_en), .rd_addr(mem_rd_addr), .rd_data(mem_rd_data)
+    );
+  end else begin : g_plain
+    gen_sram_dc #(.WIDTH(WIDTH), .DEPTH(1 << AW)) storage (
+      .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_bin[AW-1:0]), .wr_data(wr_data),
+      .rd_clk(rd_clk), .rd_en(mem_rd_en), .rd_addr(mem_rd_addr), .rd_data(mem_rd_data)
+    );
+  end
 
-  // read side
-  logic        mem_empty;
-  logic        in_flight;
-  logic [1:0]  held;
-  logic [WIDTH-1:0] head, tail;
-  logic        pop;
+  // read side: reads in flight (one stage, or two with REGISTERED_READ) and the output queue,
+  // entry 0 at its head
+  localparam int LATENCY = REGISTERED_READ ? 2 : 1;
+  localparam int ENTRIES = LATENCY + 1;
+
+  logic                           mem_empty;
+  logic [LATENCY-1:0]             in_flight;
+  logic [1:0]                     flight_count;
+  logic                           arrive;
+  logic [1:0]                     held;
+  logic [ENTRIES-1:0][WIDTH-1:0]  entry;
+  logic                           pop;
 
   sync_bits #(.WIDTH(AW+1)) wr_ptr_sync (
     .clk(rd_clk), .rst_n(1'b1), .d(wr_gray), .q(wr_gray_at_rd)
   );
 
-  assign mem_empty   = (rd_gray == wr_gray_at_rd);
-  assign pop         = rd_valid && rd_ready;
-  assign mem_rd_en   = !mem_empty && !rd_in_reset
-                       && ({1'b0, held} + {2'b0, in_flight} - {2'b0, pop} <= 3'd1);
-  assign mem_rd_addr = rd_bin[AW-1:0];
+  assign mem_empty    = (rd_gray == wr_gray_at_rd);
+  assign pop          = rd_valid && rd_ready;
+  assign arrive       = in_flight[LATENCY-1];
+  assign flight_count = REGISTERED_READ ? 2'(in_flight[0]) + 2'(in_flight[LATENCY-1]) : 2'(in_flight[0]);
+  // a read is started only if the queue has room for it once every read in flight has landed
+  assign mem_rd_en    = !mem_empty && !rd_in_reset
+                        && ({1'b0, held} + {1'b0, flight_count} - {2'b0, pop} <= 3'(ENTRIES - 1));
+  assign mem_rd_addr  = rd_bin[AW-1:0];
 
   always_ff @(posedge rd_clk)
     if (rd_ptr_clear) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
-      in_flight <= 1'b0;
+      in_flight <= '0;
     end else begin
-      in_flight <= mem_rd_en;
+      in_flight <= LATENCY'({in_flight, mem_rd_en});
       if (mem_rd_en) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= bin_to_gray(rd_bin + 1'b1);
       end
     end
 
-  // two-entry output queue behind the one-cycle read latency
+  // Output queue behind the read latency: a pop moves every entry up by one, and a word that
+  // arrives lands in the first free entry after the pop.
+  logic [1:0] land;
+  assign land = held - 2'(pop);
+
   always_ff @(posedge rd_clk)
-    if (rd_ptr_clear) begin
+    if (rd_ptr_clear)
       held <= 2'd0;
-    end else begin
-      case ({in_flight, pop})
-        2'b10: begin
-          if (held == 2'd0) head <= mem_rd_data;
-          else              tail <= mem_rd_data;
-          held <= held + 2'd1;
-        end
-        2'b01: begin
-          head <= tail;
-          held <= held - 2'd1;
-        end
-        2'b11: begin
-          if (held == 2'd1) head <= mem_rd_data;
-          else begin
-            head <= tail;
-            tail <= mem_rd_data;
-          end
-        end
-        default: ;
-      endcase
+    else
+      held <= held + 2'(arrive) - 2'(pop);
+
+  always_ff @(posedge rd_clk)
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (arrive && land == 2'(i))
+        entry[i] <= mem_rd_data;
+      else if (pop && i < ENTRIES - 1)
+        entry[i] <= entry[(i + 1) % ENTRIES];
     end
 
   assign rd_valid = (held != 2'd0) && !rd_in_reset;
-  assign rd_data  = head;
-  assign rd_level = (gray_to_bin(wr_gray_at_rd) - rd_bin) + {{(AW-1){1'b0}}, held} + {{AW{1'b0}}, in_flight};
+  assign rd_data  = entry[0];
+  assign rd_level = (gray_to_bin(wr_gray_at_rd) - rd_bin) + {{(AW-1){1'b0}}, held}
+                    + {{(AW-1){1'b0}}, flight_count};
 
 endmodule
