@@ -118,6 +118,25 @@ module bridge_reader
     assign discard_issue[c] = copy;
   end
 
+  // chunk_end_issue is a kept copy of chunk_end for the read offers alone, for the same reason:
+  // chunk_end also feeds the pick through all_issued.
+  logic [3:0] chunk_end_issue;
+
+  for (genvar c = 0; c < 4; c++) begin : g_chunk_end_issue
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        copy <= 1'b0;
+      else if (aborting || pick)
+        copy <= 1'b0;
+      else if (took_command[c])
+        copy <= chunk_last[c];
+
+    assign chunk_end_issue[c] = copy;
+  end
+
   // The credit count takes each command and each word taken a clock late, from flops. A
   // command's own clock and the next offer nothing, so the count is never low when it is
   // read, and an abort folds the two late terms into its sum.
@@ -142,7 +161,7 @@ module bridge_reader
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      issue_ok[c]  = frame_valid[0] && !chunk_end[c] && outstanding[c] <= 10'(512 - CHUNK)
+      issue_ok[c]  = frame_valid[0] && !chunk_end_issue[c] && outstanding[c] <= 10'(512 - CHUNK)
                      && discard_issue[c] && !took_command[c];
       cmd_valid[c] = issue[c];
       cmd_addr[c]  = {read_row[c], chunk[c][0], 8'd0};

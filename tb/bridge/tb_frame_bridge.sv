@@ -222,6 +222,8 @@ module tb_frame_bridge;
       fail("registered abort_started differs from its decode");
     if (rst_n && dut.reader.discard_issue != dut.reader.discard_none)
       fail("read offer copy of discard_none differs");
+    if (rst_n && dut.reader.chunk_end_issue != dut.reader.chunk_end)
+      fail("read offer copy of chunk_end differs");
     if (rst_n && dut.group_valid && {dut.group_abort, dut.group_sof, dut.group_eol, dut.group_eof}
                                     != {dut.group.abort, dut.group.sof, dut.group.eol, dut.group.eof})
       fail("input slice head copy differs from its head entry");

@@ -28,7 +28,10 @@ module gen_sram_dc_registered #(
 
   // addresses and data words
   logic [13:0]                   write_address, read_address;
-  logic [BLOCKS*BLOCK_WIDTH-1:0] write_word, read_word;
+  logic [BLOCKS*BLOCK_WIDTH-1:0] write_word;
+  /* verilator lint_off UNUSEDSIGNAL */  // the bits above WIDTH in the last block
+  logic [BLOCKS*BLOCK_WIDTH-1:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // In the x18 mode the two low address bits of a port are its byte write enables.
   assign write_address = (14'(wr_addr) << LOW_BITS) | (BLOCK_WIDTH == 18 ? 14'd3 : 14'd0);
