@@ -510,6 +510,53 @@ knows the abort a clock ahead, and `abort_started` can be registered from the sa
 input slice path folds the writer's state into the slice's pop, and the eth path feeds the
 buffer's reset handshake into the MAC's cut in the clock it happens.
 
+## Run O: abort and frame-start decode registered, MAC reset a clock late, `make seeds` at ba11fcf
+
+On top of run N: `abort_started` registered in the reader, the live queue's entries decoded from
+flops before the release, the input slice's marks from a registered head copy
+(`runs/frame_bridge_ooc.md`, run 19), and the MAC's cut and start taken from a registered buffer
+reset, with the buffer ignoring a read in its first reset clock. `make seeds` at ba11fcf (netlist
+SHA-256 07072860...), beside unit tests, CI and out-of-context runs (load 4 to 16 on 15 cores).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 474 s | routed in 2,758 s | 130.57 | **128.72** | 70.48 | 135.45 | 327.01 | 140.65 | 238.10 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | | stopped after 4,348 s, 43,039 wires overused | | | | | | | | | | |
+| 3 | 370 s | routed in 2,651 s | 136.91 | **96.37** | 78.60 | 139.06 | 364.17 | 159.97 | 269.32 | none | 65 pass, 0 fail | 265 of 265 |
+| 4 | | stopped after 4,534 s, 20,024 wires overused | | | | | | | | | | |
+
+`eth_clk` now keeps 8% and 11% on the two routed seeds, against 0.54 ns short on seed 3 of run N,
+and `sensor_sclk` 8.8% and 14%. `mem_clk` got worse. Seeds 2 and 4 were stopped by hand once the
+two routed seeds had shown the causes below, to free the cores for the next run; their placer
+estimates for `mem_clk` were 85.48 and 89.65 MHz.
+
+```
+seed 3: ERROR: Max frequency for clock '$glbnet$mem_clk': 96.37 MHz (FAIL at 133.33 MHz)
+clk-to-q  0.40  0.40 Source bridge.g_channel[1].arbiter.read_taken_..._TRELLIS_FF_Q.Q   (reader, discard_none of channel 1)
+routing   4.13  4.52 Net ... (43,83) -> (83,38)
+...
+setup     0.00 10.38 Source ..._TRELLIS_FF_Q.DI                                      (g_channel[2].rdata_near count)
+1.65 ns logic, 8.72 ns routing
+seed 1: ERROR: Max frequency for clock '$glbnet$mem_clk': 128.72 MHz (FAIL at 133.33 MHz)
+clk-to-q  4.10  4.10 Source sensor_fifo.storage.mem.0.4.DOA11
+routing   3.37  7.47 Net sensor_fifo.mem_rd_data[155] (69,46) -> (26,23)
+setup     0.00  7.77 Source sensor_fifo.head_TRELLIS_FF_Q_155.DI
+4.28 ns logic, 3.49 ns routing
+```
+
+**Causes.** Seed 3: the reader's `discard_none` of channel 1 (traced through the cell's source line
+and the inputs of the first LUT, the fetch select) was placed beside channel 1's arbiter, because it
+also feeds that channel's read offer, which ends there. The fetch at the centre then starts 4.13 ns
+away. Seed 1: the sensor FIFO's unregistered block RAM output (4.10 ns clock to output) runs to its
+head register, which the placer put beside the bridge's input slice. Reading the netlist also showed
+that synthesis had merged every 17-bit replicated strobe vector of the sensor aligner and link into
+one flop each (`runs/sensor_rx_ooc.md`, step 21).
+
+**Fixes, for run Q.** The read offers take kept copies of `discard_none` and `chunk_end`
+(1414cfd, 660c9cf), so the flops that the fetch and the pick use no longer also feed the offers at
+the channel ends; the sensor FIFO reads through the block RAM's output register with a three-entry
+output queue (bfc9689); the aligner and link strobes are one kept flop per lane (5be65ee).
+
 ## What comes next
 
 1. `mem_clk` on every seed: register `abort_started` in the reader from the terms that make the
