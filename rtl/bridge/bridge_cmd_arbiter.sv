@@ -29,8 +29,6 @@ module bridge_cmd_arbiter (
   assign write_taken = free && write_valid && (!read_valid || !last_write);
   assign read_taken  = free && read_valid && !read_just_taken && !write_taken;
 
-  // kept: the reader has a flop with the same input, which must stay beside the reader
-  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       read_just_taken <= 1'b0;

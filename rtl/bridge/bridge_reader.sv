@@ -90,10 +90,11 @@ module bridge_reader
   assign all_issued = &chunk_end;
 
   // A read command is offered from a flop, one clock after its conditions hold. The arbiters
-  // sit with their channels, so the reader sees a take only through took_command, a clock
-  // late: the chunk moves on then, nothing is offered while took_command is set, and the
-  // arbiter refuses the offer still standing in the clock after its take. The credit check
-  // only gets safer in those clocks.
+  // sit with their channels, so the reader sees a take only two clocks late, through
+  // took_command (beside the arbiter) and took_seen (beside the reader), which makes the long
+  // hop flop to flop. The chunk and the credit move on with took_seen, nothing is offered
+  // while either is set, and the arbiter refuses the offer still standing in the clock after
+  // its take. The credit check only gets safer in those clocks.
   logic [3:0] drop;
 
   assign drop = rdata_valid & ~discard_none;
@@ -131,38 +132,23 @@ module bridge_reader
         copy <= 1'b0;
       else if (aborting || pick)
         copy <= 1'b0;
-      else if (took_command[c])
+      else if (took_seen[c])
         copy <= chunk_last[c];
 
     assign chunk_end_issue[c] = copy;
   end
 
-  // The credit count takes each command and each word taken a clock late, from flops. A
-  // command's own clock and the next offer nothing, so the count is never low when it is
-  // read, and an abort folds the two late terms into its sum.
-  logic [3:0]      took_command, took_word;
-  logic [3:0][9:0] took_length;
-
-  // took_command has the same input as the arbiter's read_just_taken at the channel end. Both
-  // are kept, so that synthesis does not merge them into one flop that the placer then puts
-  // beside the arbiter, a long hop ahead of the credit count.
-  for (genvar c = 0; c < 4; c++) begin : g_took_command
-    logic took;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
-        took <= 1'b0;
-      else
-        took <= cmd_valid[c] && cmd_taken[c];
-
-    assign took_command[c] = took;
-  end
+  // The credit count takes each command two clocks late and each word taken a clock late,
+  // from flops. A command's own clock and the next two offer nothing, so the count is never
+  // low when it is read, and an abort folds the late terms into its sum. took_seen is cleared
+  // in the abort clock, so a command folded in there is not counted again.
+  logic [3:0]      took_command, took_seen, took_word;
+  logic [3:0][9:0] took_length, took_seen_length;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       issue_ok[c]  = frame_valid[0] && !chunk_end_issue[c] && outstanding[c] <= 10'(512 - CHUNK)
-                     && discard_issue[c] && !took_command[c];
+                     && discard_issue[c] && !took_command[c] && !took_seen[c];
       cmd_valid[c] = issue[c];
       cmd_addr[c]  = {read_row[c], chunk[c][0], 8'd0};
       cmd_len[c]   = chunk_last[c] ? 10'(LAST_CHUNK) : 10'(CHUNK);
@@ -282,7 +268,10 @@ module bridge_reader
       chunk_end        <= '0;
       read_row         <= '0;
       discard_none     <= '1;
+      took_command     <= '0;
+      took_seen        <= '0;
       took_length      <= '0;
+      took_seen_length <= '0;
       took_word        <= '0;
       frame_valid      <= '0;
       frame_slot       <= '0;
@@ -311,11 +300,14 @@ module bridge_reader
       // The abort clock only loads the count and holds discard_none low. Its sum is zero only
       // when no word is on its way, so none can arrive in the clock after.
       for (int c = 0; c < 4; c++) begin
-        took_length[c]  <= cmd_len[c];
+        took_command[c]     <= cmd_valid[c] && cmd_taken[c];
+        took_seen[c]        <= took_command[c] && !aborting;
+        took_length[c]      <= cmd_len[c];
+        took_seen_length[c] <= took_length[c];
         took_word[c]    <= rdata_valid[c] && rdata_ready[c] && discard_none[c] && !aborting;
         if (aborting) begin
           discard[c]      <= discard[c] + outstanding[c] + (took_command[c] ? took_length[c] : 10'd0)
-                             - {9'd0, took_word[c]};
+                             + (took_seen[c] ? took_seen_length[c] : 10'd0) - {9'd0, took_word[c]};
           discard_none[c] <= 1'b0;
         end else begin
           discard[c]      <= discard[c] - {9'd0, drop[c]};
@@ -342,9 +334,9 @@ module bridge_reader
       end else begin
         // credits and discards
         for (int c = 0; c < 4; c++) begin
-          outstanding[c] <= outstanding[c] + (took_command[c] ? took_length[c] : 10'd0)
+          outstanding[c] <= outstanding[c] + (took_seen[c] ? took_seen_length[c] : 10'd0)
                             - {9'd0, took_word[c]};
-          if (took_command[c]) begin
+          if (took_seen[c]) begin
             chunk[c]      <= chunk[c] + 1'b1;
             chunk_last[c] <= chunk[c] == CHUNK_BITS'(CHUNKS - 2);
             chunk_end[c]  <= chunk_last[c];

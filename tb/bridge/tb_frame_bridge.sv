@@ -211,6 +211,9 @@ module tb_frame_bridge;
   end
 
   // registered decodes against the expressions they stand for
+  bit aborted_before = 0;
+  bit [3:0][2:0] take_history = '0;
+
   always @(posedge clk) begin
     if (rst_n && dut.decide != (int'(dut.writer_state) == 4 && dut.decide_step == 3'd4 && !dut.cfg_moved
                                 && dut.sof_seen && dut.link_up))
@@ -224,6 +227,19 @@ module tb_frame_bridge;
       fail("read offer copy of discard_none differs");
     if (rst_n && dut.reader.chunk_end_issue != dut.reader.chunk_end)
       fail("read offer copy of chunk_end differs");
+    // a take is counted two clocks later, so the next take of a channel comes four clocks on
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && dut.reader.cmd_valid[c] && dut.reader.cmd_taken[c] && take_history[c] != '0)
+        fail("read taken within three clocks of the last take");
+      take_history[c] = {take_history[c][1:0], rst_n && dut.reader.cmd_valid[c] && dut.reader.cmd_taken[c]};
+    end
+    for (int c = 0; c < 4; c++)
+      if (rst_n && 32'(dut.reader.outstanding[c]) + (dut.reader.took_command[c] ? 32'(dut.reader.took_length[c]) : 0)
+                   + (dut.reader.took_seen[c] ? 32'(dut.reader.took_seen_length[c]) : 0) > 512)
+        fail("read credit above 512 words");
+    if (rst_n && aborted_before && dut.reader.took_seen != '0)
+      fail("a take folded into the abort counted again after it");
+    aborted_before = rst_n && dut.reader.aborting;
     if (rst_n && dut.group_valid && {dut.group_abort, dut.group_sof, dut.group_eol, dut.group_eof}
                                     != {dut.group.abort, dut.group.sof, dut.group.eol, dut.group.eof})
       fail("input slice head copy differs from its head entry");
