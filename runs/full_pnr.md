@@ -557,6 +557,38 @@ one flop each (`runs/sensor_rx_ooc.md`, step 21).
 the channel ends; the sensor FIFO reads through the block RAM's output register with a three-entry
 output queue (bfc9689); the aligner and link strobes are one kept flop per lane (5be65ee).
 
+## Run P: strobe copies in the sensor aligner, `make seeds` at 6fbd4c3
+
+Run O's RTL with one kept strobe flop per lane in the aligner and the link (5be65ee), started
+before run O had finished. `make seeds` at 6fbd4c3 (netlist SHA-256 599607da...), beside runs O
+and Q and CI (load up to 16 on 15 cores).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 493 s | routed in 1,764 s | 130.14 | **133.28** | 80.35 | 140.98 | 385.21 | 141.04 | 222.52 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | | stopped after 3,294 s, 177,335 wires overused | | | | | | | | | | |
+| 3 | | stopped after 3,572 s, 179,882 wires overused | | | | | | | | | | |
+| 4 | | stopped after 3,634 s, 101,911 wires overused | | | | | | | | | | |
+
+Seed 1 misses `mem_clk` by 0.003 ns; every other clock meets, `eth_clk` with 11% and
+`sensor_sclk` with 8.5% to spare. Seeds 2 to 4 were stopped by hand to free the cores for runs Q
+and R; the machine was running 12 to 14 place-and-route jobs and CI at the time, so their routing
+times say little about the netlist.
+
+```
+seed 1: ERROR: Max frequency for clock '$glbnet$mem_clk': 133.28 MHz (FAIL at 133.33 MHz)
+clk-to-q  0.40  0.40 Source bridge.g_channel[2].arbiter.read_taken_TRELLIS_FF_DI.Q     (took_command of channel 2)
+routing   4.04  4.43 Net ... (14,47) -> (69,14)
+logic     ...       took_command ? took_length : 0, then the 10-bit credit adder
+setup     0.00  7.50 Source ..._TRELLIS_FF_Q_1.DI                                      (outstanding)
+1.58 ns logic, 5.92 ns routing
+```
+
+**Cause and fix.** The reader's `took_command` takes its input from the arbiter at the channel
+end and feeds the credit adder at the reader; the placer put it at the channel end. The take now
+crosses through two flops, `took_command` and `took_seen`, and the credit and the chunk move on with
+the second (e9f49f8).
+
 ## What comes next
 
 1. `mem_clk` on every seed: register `abort_started` in the reader from the terms that make the
