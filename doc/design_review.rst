@@ -212,3 +212,23 @@ Found during design
      - low
      - A profile in progress is taken only while the core side is out of reset (``take`` in ``profile_buffer``), for the write enable and the completion count alike.
      - ``tb_top_reset_eth_alone`` with the port reset checks bound, passing; ``tb_top_first_cycle_eth``.
+   * - D16
+     - The sensor aligner's and link's per-lane strobes were written as 17-bit vectors with ``keep`` on the signal. Synthesis merges flops with the same input, and ``keep`` on a signal does not stop it, so each strobe was one flop driving all 17 lanes; routed seed 4 of run N ended on that fan-out.
+     - medium
+     - One flop per lane and strobe, each in a process of its own with ``keep``, which synthesis keeps apart (as D5's per-lane copies). The decode of each strobe stays shared.
+     - Netlist of run Q: each strobe vector has 17 distinct drivers. ``sensor_link`` out of context 171.20 to 171.85 MHz on four seeds against 160 MHz (sensor run record, step 21); ``sensor_units`` and ``sensor_aligner_eye`` with the re-timing checks bound, passing.
+   * - D17
+     - The MAC's cut and start decoded the profile buffer's ``in_reset`` in the clock it rose; the buffer can be placed far from the MAC, and on seed 3 of run N that path (8.54 ns) missed ``eth_clk``.
+     - medium
+     - The MAC takes the buffer's reset a clock late. A datagram on the wire sends one more byte, already in its shift register, before the byte with TX_ER; a profile started in the first reset clock is cut in its gap and counted in ``ETH_PROFILES_DROPPED``; the buffer ignores a column read in the first reset clock, and the port reset check counts only reads taken.
+     - ``eth_units`` (``profile_tx_tb``: a core reset swept across a profile's start reaches the start clock once, and the checks of the start and the cut fail on a planted cut that skips the gap). Routed: ``eth_clk`` 135.45 to 140.98 MHz in runs O and P.
+   * - D18
+     - The sensor FIFO's block RAM output (about 4.1 ns from the clock) ran to a head register that the placer put beside the bridge's input slice, 3.4 ns of routing away (seed 1 of run O).
+     - medium
+     - ``async_fifo`` has a registered-read form: the read passes the block RAM's output register, two read clocks after the read, and the output queue has three entries so that a word can still leave every clock. Only the sensor FIFO uses it. It costs five more block RAMs (x18 blocks instead of the inferred x36).
+     - ``cells_async_fifo_registered_asic`` and ``_fpga`` (order, level, each reset alone, and a word every read clock with both sides willing; the rate check fails with a planted two-entry queue), passing; CI top-level tests.
+   * - D19
+     - Flops of the reader with one end at a channel's arbiter and the other at the reader's centre (``discard_none`` feeding both the read offer and the fetch; ``took_command`` between the arbiter's take and the credit adder) were placed at the channel end on single seeds, putting 4 ns of routing in front of several logic levels (seed 3 of run O, 96.37 MHz; seed 1 of run P, 133.28 MHz).
+     - high
+     - The read offers take kept copies of ``discard_none`` and ``chunk_end``. A take reaches the credit through two flops, ``took_command`` and ``took_seen``; offers wait for both, takes of a channel are at least four clocks apart, and ``took_seen`` is cleared in the abort clock, whose discard sum folds in both late terms.
+     - ``bridge_units`` with checks at every clock: the copies equal their originals, takes are four clocks apart, the credit stays within 512 words, and no take is counted again after an abort (the first three seen failing on planted changes; no scenario reaches a take in the clock before an abort). Routed: run R in the place-and-route record.

@@ -305,8 +305,11 @@ reach the channel two clocks after they leave the arbiter or the queue, and ``wa
 pass one extra flop. A read word passes a third two-entry buffer, ``rdata_near``, which the reader
 pops in the clock it looks at it, so that buffer sits with the reader and the slice between it and
 the port sees only flops on both sides. The arbiters sit with their channels, so the reader sees a
-read take a clock late (``took_command``), and an arbiter takes no read in the clock after a read
-take. A slot therefore commits two clocks later than it would with the channel next to the bridge.
+read take two clocks late, through ``took_command`` and ``took_seen``, so that the hop between
+arbiter and reader runs from flop to flop. The chunk and the read credit move on with
+``took_seen``, a channel is offered no read while either flop is set, so its takes are at least
+four clocks apart, and an arbiter takes no read in the clock after a read take. A slot therefore
+commits two clocks later than it would with the channel next to the bridge.
 The slices pass a word every clock, so the rates are unchanged.
 
 Each write queue holds the words read from its queue memory in a three-entry head buffer. The
