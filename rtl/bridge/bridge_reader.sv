@@ -99,6 +99,13 @@ module bridge_reader
 
   assign drop = rdata_valid & ~discard_none;
 
+  // The credit count takes each command two clocks late and each word taken a clock late,
+  // from flops. A command's own clock and the next two offer nothing, so the count is never
+  // low when it is read, and an abort folds the late terms into its sum. took_seen is cleared
+  // in the abort clock, so a command folded in there is not counted again.
+  logic [3:0]      took_command, took_seen, took_word;
+  logic [3:0][9:0] took_length, took_seen_length;
+
   // discard_issue is a kept copy of discard_none for the read offers alone. The offers end at
   // the arbiters beside the channels, and a single flop serving both them and the fetch at
   // the reader was placed beside a channel on one seed, a long hop ahead of the fetch.
@@ -137,13 +144,6 @@ module bridge_reader
 
     assign chunk_end_issue[c] = copy;
   end
-
-  // The credit count takes each command two clocks late and each word taken a clock late,
-  // from flops. A command's own clock and the next two offer nothing, so the count is never
-  // low when it is read, and an abort folds the late terms into its sum. took_seen is cleared
-  // in the abort clock, so a command folded in there is not counted again.
-  logic [3:0]      took_command, took_seen, took_word;
-  logic [3:0][9:0] took_length, took_seen_length;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
