@@ -208,3 +208,25 @@ when the second clock after a release is not skipped. The same out-of-context co
 | Fmax `eth_clk` (target 167 MHz) | 188.25 MHz | 193.35 MHz |
 | Fmax `core_clk` (target 73 MHz) | 202.47 MHz | 177.56 MHz |
 | LUT4, TRELLIS_FF (Yosys) | 644, 1,164 | 644, 1,164 |
+
+## MAC takes the buffer reset a clock late (ba11fcf)
+
+In run N the routed `eth_clk` of seed 3 missed on the buffer's reset handshake (`in_reset` of the
+eth side) into the MAC's cut and on into the read enable and the sequencer's enables, 8.54 ns with
+5.5 ns of routing. The MAC now registers the buffer's reset and cuts on the flop; its start no
+longer tests the reset, since its registered `ready` is clear whenever the registered reset is set.
+A profile started in the first reset clock is cut in its gap and counted dropped, and the buffer
+ignores a column read in that clock. `profile_tx_tb` sweeps a core reset across a profile's start
+so that one reset lands in the MAC's start clock, and checks that such a start is cut. The same
+out-of-context commands (with `rtl/cells/fpga/DP16KD.sv rtl/cells/fpga/gen_sram_dc_registered.sv`)
+on this machine's tools, at the eth files of ba11fcf:
+
+| | Seed 1 | Seed 2 |
+|---|---|---|
+| Fmax `eth_clk` (target 167 MHz) | 204.21 MHz | 209.29 MHz |
+| Fmax `core_clk` (target 73 MHz) | 189.61 MHz | 216.73 MHz |
+| LUT4, TRELLIS_FF (Yosys) | 647, 1,165 | 647, 1,165 |
+
+The 8acae85 figures above came from the earlier tools, so the two rows are not a like-for-like
+before and after. Routed in the full design, `eth_clk` met on every seed of runs O and P that
+finished (135.45 to 140.98 MHz, `runs/full_pnr.md`).
