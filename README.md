@@ -95,10 +95,10 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds a
 |---|---|---|---|---|---|---|
 | `hessian_front` (4 deriv + 4 eigen lanes) | 73 MHz | 89.2 / 84.3 MHz | 25,173 | 8 | 108 | `runs/hessian_front_ooc.md` |
 | `peak_lane` x4 + `solve_rank` | 73 MHz | 101.9 MHz | 8,722 | 66 | 5 | `runs/line_core_back_ooc.md` |
-| `sensor_link` (fabric behind the PHY) | 160 MHz | 178.38 / 168.78 / 166.61 / 178.13 MHz (ab4d098) | 8,132 cells | 0 | 0 | `runs/sensor_rx_ooc.md` |
-| `frame_bridge` | 178 MHz | 154.8 / 171.3 MHz (eb2af6d) | 3,966 + 413 | 6 | 0 | `runs/frame_bridge_ooc.md` |
+| `sensor_link` (fabric behind the PHY) | 160 MHz | 171.85 / 171.20 / 171.20 / 171.70 MHz (5be65ee) | 6,081 + 687 | 0 | 0 | `runs/sensor_rx_ooc.md` |
+| `frame_bridge` | 178 MHz | 173.3 / 171.2 MHz (1409585) | 4,217 + 413 | 6 | 0 | `runs/frame_bridge_ooc.md` |
 | `sdram_channel` | 178 MHz | 176.3 / 169.6 / 189.9 / 173.8 MHz (c2b0898) | 609 + 87 | 3 | 0 | `runs/sdram_ooc.md` |
-| `profile_tx` stream | 167 MHz (eth), 73 MHz (core) | 188.3 / 193.4, 202.5 / 177.6 MHz (8acae85) | 644 | 16 | 0 | `runs/profile_tx_ooc.md` |
+| `profile_tx` stream | 167 MHz (eth), 73 MHz (core) | 204.2 / 209.3, 189.6 / 216.7 MHz (ba11fcf) | 647 | 16 | 0 | `runs/profile_tx_ooc.md` |
 | `host_bridge` + `regfile` | 80 MHz (host), 73 MHz (core) | 176.7 / 168.2, 153.3 / 153.8 MHz (before the USB pins moved into their I/O cells) | 1,136 | 0 | 0 | `runs/host_ooc.md` |
 | `regfile` + `trace` | 73 MHz | 95.4 / 95.8 MHz | 1,449 | 29 | 0 | `runs/trace_ooc.md` |
 
