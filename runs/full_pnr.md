@@ -589,6 +589,16 @@ end and feeds the credit adder at the reader; the placer put it at the channel e
 crosses through two flops, `took_command` and `took_seen`, and the credit and the chunk move on with
 the second (e9f49f8).
 
+## Run Q: offer copies, sensor FIFO registered read, `make seeds` at 660c9cf
+
+Run P's RTL with the read offers' copies of `discard_none` and `chunk_end` and the sensor FIFO's
+registered read. `make seeds` at 660c9cf (netlist SHA-256 aa23f282...), beside runs P and R and CI
+(load up to 24 on 15 cores). SA refinement took 714 to 877 s, against 361 to 510 s in run N.
+All four seeds were stopped by hand after 2,700 to 2,850 s of routing, with 82,763 to 164,574
+wires still overused, so that run R, which adds the two-flop take, could run alone. At the same
+count of routed arcs seed 1 had a third more overused wires than seed 1 of run O (162,082 against
+121,380 at 250,000 arcs). The placer's `mem_clk` estimates were 81.96, 88.67, 86.35 and 101.37 MHz.
+
 ## What comes next
 
 1. `mem_clk` on every seed: register `abort_started` in the reader from the terms that make the
