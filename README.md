@@ -109,12 +109,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 1. **Every clock meets on one seed only**: the release asks for the committed seed and one other. In run N seed 4 meets every clock, seed 3 misses `mem_clk` by 0.004 ns (133.26 MHz) and `eth_clk` by 0.54 ns (117.14 MHz), and seeds 1 and 2 miss `mem_clk` at 126.39 and 131.49 MHz. The cross-channel paths of runs J and K are gone. The worst `mem_clk` paths left are inside the bridge's centre: the reader's abort into the live queue update (seeds 1 and 3, 7.91 and 7.50 ns) and the input slice's pop behind the frame-start decode (seed 2, 7.61 ns). The `eth_clk` path on seed 3 runs from the profile buffer's reset handshake into the MAC's cut (8.54 ns). The fixes are listed in `runs/full_pnr.md`, "What comes next". The committed seed was moved from 1 to 4 after run N, because seed 4 is the one on which every clock meets.
 2. **Slack below the 5% aim**: on seed 4, `sensor_sclk` keeps 0.4% (the aligner's `word_load` and `plan_fine` decode, 8.30 ns) and `mem_clk` 3%.
 3. **Not every seed routes within two hours on every netlist**: all four seeds of run N routed in 34 to 46 minutes, but seed 4 of run L (b9bf450) still had 155,553 overused wires after 2,533 s and seed 1 of run M (eb2af6d) 16,042 after 8,820 s, both under a heavier load, so a seed can still fall into the congested state. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
-4. **The frame bridge misses its out-of-context aim**: 154.8 and 171.3 MHz on seeds 1 and 2 against 178 MHz (run 18 of `runs/frame_bridge_ooc.md`), the best of eighteen runs, each on the worst path of the one before. The remaining paths are the live queue update behind the abort and the core FIFO's reset, and the write queue's block RAM output into its head buffer.
+4. **The frame bridge misses its out-of-context aim**: 173.3 and 171.2 MHz on seeds 1 and 2 against 178 MHz (run 20 of `runs/frame_bridge_ooc.md`), the best of twenty runs, each on the worst path of the one before. The remaining paths are the write queue's block RAM output into its head buffer (4.26 ns of clock to output) and a write queue's push flag into the writer's slot register.
 5. **The SDRAM channel misses its out-of-context aim on three of four seeds** since its read credit was registered (c2b0898): 176.3, 169.6, 189.9 and 173.8 MHz against 178 MHz, where 0d51608 met it on all four. The worst paths are the command decision into the bank decode, not the credit (`runs/sdram_ooc.md`). The `host_bridge` out-of-context harness no longer places, because the USB registers now need their pads.
-6. **Utilization is above the estimate**: 53,489 logic cells against 48,800 LUTs, 144 EBR against 134. The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
+6. **Utilization is above the estimate**: 53,489 logic cells against 48,800 LUTs (run N), 149 EBR against 134 (144 before the sensor FIFO's registered read, review row D18). The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
 7. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design, because the solver needs 16,384 core clocks a frame plus its pipeline (review row D1). `tb_top_capture_replay_rows32` fails for this reason and is kept as a listed known miss. Full-size frames have 49,000 clocks of margin.
 8. **Release checks not yet run or not complete**: on the current bridge, FIFO and MAC only the stopped-clock and head-swap cases in position 0 and the latency test of `make full-frame` were run; the capture of the whole store was not finished, and the other 14 loss cases were not run. Line coverage was not measured again. The replay at full size reaches the last slot through one testbench write of the reader's next slot, so a replay counting from slot 0 to 408 on its own was not run. The smoke test on the synthesized netlist and the four-state Icarus run were not run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
-9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, bounds link loss to five losses (three with the channels stepping apart), and does not model the read buffers beside the reader (`rdata_near`), the core FIFO or the SDRAM channel's late read credit. The issue flops clearing in the abort clock and the registered dropped-frame count are covered only by bench assertions (`runs/murphi.md`).
+9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, bounds link loss to five losses (three with the channels stepping apart), and does not model the read buffers beside the reader (`rdata_near`), the core FIFO or the SDRAM channel's late read credit. The issue flops clearing in the abort clock, the registered dropped-frame count, the registered `abort_started`, the input slice's head copy, the offer copies and the two-flop read take are covered only by bench assertions (`runs/murphi.md`, review rows D19 and earlier).
 10. **A top-level test outside CI fails**: `tb_top_registers_domains` expects a mem reset to clear `HOST_ERRORS`, as if the mem reset also reset the host domain. The reset plan (`doc/clocks_resets.rst`, Resets) resets the host domain only at power-on and when its clock stops, and the RTL follows it, so the test reads 2 where it expects 0. It fails the same way at 0d51608, before this round of changes. The other tests run by hand (the trace re-arm, short pre-trigger, settings and core-reset cases, the count-field test, four first-clock tests, ring relocation, the live wait, the weakness tests for `SENSOR_STATE`, the mem reset beside the PHY receive domain, the gap count and the replay-to-capture change, `tb_top_live_recovery`, `tb_top_mode_change_held_slot` and `tb_top_capture_live_replay`) pass at ffa630f, the live wait with a longer time-out than the default 900 s. `tb/top/planted_port_fault.sh` and `make full-frame` are also run by hand.
 11. **Known weaknesses found by reading and probing**:
     - a stopped-clock or head-swap loss also costs the head's first frame after its training, because that frame starts before the link is up, and a loss late in a frame can cost the next frame in the same way; the specification's recovery rule allows it, but it is more than "only the partial frame" read literally (`runs/top_full_frame.md`);
@@ -126,5 +126,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     - the async FIFO's reset-handshake ordering guards a physical hazard that an RTL simulation cannot show, so removing it passes `async_fifo_tb`;
     - the sensor interface figures (DELAYF tap delay, eye width, jitter), the SDRAM board figures and most RGMII and USB FIFO figures are assumed and have not been measured; on the assumed figures the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, `eth_txc` stays at 125 MHz while the PHY runs at 100 Mb/s, and the PHY must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`);
     - the USB FIFO bridge writes a byte every other clock since its pins are registered in their I/O cells, so a trace record takes 5.2 ms to read;
-    - 21 RTL lines were reached by no test at e370c90: the bridge reader's pick in the clock its current frame finishes, the aligner's slot-search failures and search cap, and three parking rules (`runs/coverage.md`).
+    - 21 RTL lines were reached by no test at e370c90: the bridge reader's pick in the clock its current frame finishes, the aligner's slot-search failures and search cap, and three parking rules (`runs/coverage.md`);
+    - no bridge scenario reaches a read take in the clock before an abort, the one case in which the cleared `took_seen` matters, so that clear rests on reasoning and on a check that never fired (review row D19); the MAC's start in the first clock of a buffer reset is reached once, by a swept core reset in `profile_tx_tb`;
+    - the kept per-lane and per-channel copy flops are written out as small processes in five places (aligner, link, reader, bridge, Hessian front) rather than as one shared cell.
 12. **Not built**: the 8-bit line width per peak planned for a later release.
