@@ -290,3 +290,28 @@ recovery 988.3 us, pairs good to the commit of head frame 6 (partial frame 4)
 
 The capture of the whole store, the replay through the last slot and the other fourteen
 link-loss cases have not been run to the end on this RTL.
+
+## Spot check after run R's changes
+
+The bridge (registered `abort_started`, the input slice's head copy, the offer copies and the
+two-flop read take), the sensor FIFO's registered read and the MAC's late buffer reset changed
+for timing (runs O to R of `runs/full_pnr.md`). On b66c29d, whose RTL is that of 1409585, five
+tests ran at ROWS 128 side by side with the place-and-route runs
+(`ROWS=128 TEST_TIMEOUT=7200 tb/top/run.sh <test>`, five at a time):
+
+| Test | Result | Figure | Wall |
+|---|---|---|---|
+| `tb_top_full_latency` | pass | live latency 1,665.3 us over the committed frames | 1,486 s |
+| `tb_top_full_loss_clock_0` | pass | recovery 988.3 us, pairs good to the commit of head frame 6 | 599 s |
+| `tb_top_full_loss_swap_0` | pass | recovery 988.3 us, the same | 600 s |
+| `tb_top_full_loss_decode_0` | pass | recovery 579.3 us, pairs good to the commit of head frame 5 | 557 s |
+| `tb_top_full_loss_pair_0` | pass | recovery 559.4 us, the same | 592 s |
+
+```
+live latency of the committed frames 1665.3 to 1665.3 us
+recovery 988.3 us, pairs good to the commit of head frame 6 (partial frame 4)
+recovery 579.3 us, pairs good to the commit of head frame 5 (partial frame 4)
+```
+
+The capture of the whole store with the replay through the last slot and the other twelve
+link-loss cases were not run on this RTL.
