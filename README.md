@@ -47,7 +47,7 @@ Outside CI:
 
 | Command | Does |
 |---|---|
-| `make pnr` | full-size place and route on the committed seed, 4 (`--placer static`, multiplier floorplan, router1, 53 to 66 minutes in run N), with the report summary, the routed crossing check, the I/O register check and the placement picture; it exits non-zero while a clock, a crossing or an I/O register fails |
+| `make pnr` | full-size place and route on the committed seed, 4 (`--placer static`, multiplier floorplan, router1, 53 to 66 minutes in run N; the current RTL did not finish routing within an hour in runs Q and R), with the report summary, the routed crossing check, the I/O register check and the placement picture; it exits non-zero while a clock, a crossing or an I/O register fails |
 | `make seeds` | seeds 1 to 4 side by side |
 | `make release` | the four seeds and the bitstream pack |
 | `make model` | the Murphi models of the frame ring and the bridge's commit pipeline, fifteen runs of at most five minutes each (rumur from apt) |
@@ -61,12 +61,14 @@ Outside CI:
 
 ## Status
 
-Test results come from `make test` through `.ci/run` on a clean clone of commit 4eada9d with an
-empty HOME: 65 checks passed, none failed, one known miss, in 20 min 40 s on this machine's 15
-cores, beside full-frame and top-level simulations. Later commits change only the documentation and
-the run records, which CI does not run. Place-and-route figures come from `make seeds` at 8acae85 (run N,
-`runs/full_pnr.md`); the RTL, flow and constraints of every later commit are the same. Other
-figures name the run record in `runs/` that holds their command and report lines.
+Test results come from `make test` through `.ci/run` on a clean clone of commit 1409585 with an
+empty HOME: 67 checks passed, none failed, one known miss, in 25 min 23 s on this machine's 15
+cores, beside four place-and-route jobs and full-frame simulations. Later commits change only the
+documentation and the run records, which CI does not run. Place-and-route figures come from
+`make seeds` runs N to S (`runs/full_pnr.md`). Run N (8acae85) is the last whose four seeds all
+routed. Runs O to S follow the RTL changes of this round, and none of their seeds that finished
+routing met `mem_clk`. Other figures name the run record in `runs/` that holds their command and
+report lines.
 
 | Area | State | Figures, run |
 |---|---|---|
@@ -74,7 +76,7 @@ figures name the run record in `runs/` that holds their command and report lines
 | True line ranked first in reflection columns | met | 98.82% against 98% on the same untuned seeds (98.41% and 99.21%; 99.36% on the tuning seed); one half-run of 252 frames gives 97.67% (`runs/accuracy.md`) |
 | Core against the model, bit for bit | met | all nine core cases, hessian front and line core, plain, stalled, cut-off and saturating input (`core_ref_*`, `core_front_units`, `core_back_units`) |
 | Top level against the model, bit for bit | met in CI, one test outside CI fails | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss): live mode, replay, stalls, lane errors, link loss, clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY, ring cases, the review's commit-pipeline races, the sensor FIFO overflow, registers, a whole trace record, and link loss by a stopped clock and a head swap. The whole 16-row and 40-row lists of `tb/top/run.sh` (48 tests, CI's among them) were run at ffa630f, whose RTL is that of 8acae85: 46 pass, `tb_top_registers_domains` fails (known issue 10), and `tb_top_live_wait` ran into the 900 s default time-out and passed when run again with a 3,600 s one (2,088 s) |
-| Full frame size (ROWS 128) | partly re-run on the current RTL | 18 of 18 `make full-frame` tests passed on the RTL of 6d051db: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases, recovery at most 988.3 us against 1 ms with 215 us of head training; live latency 1,665.2 us against 2 ms (`runs/top_full_frame.md`). On 1b2a6c9, whose bridge, FIFO and MAC are those of 8acae85, the stopped-clock and head-swap cases in position 0 recover in 988.3 us and the live latency is 1,665.3 us; the capture of the whole store had checked 384 of 409 frames without an error when this was written, and was not finished |
+| Full frame size (ROWS 128) | partly re-run on the current RTL | On the RTL of 1409585 the latency test (1,665.3 us) and the four loss cases in position 0 (recovery 559.4 to 988.3 us) pass (`runs/top_full_frame.md`). 18 of 18 `make full-frame` tests passed on the RTL of 6d051db: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases, recovery at most 988.3 us against 1 ms with 215 us of head training; live latency 1,665.2 us against 2 ms (`runs/top_full_frame.md`). On 1b2a6c9, whose bridge, FIFO and MAC are those of 8acae85, the stopped-clock and head-swap cases in position 0 recover in 988.3 us and the live latency is 1,665.3 us; the capture of the whole store had checked 384 of 409 frames without an error when this was written, and was not finished |
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command; 2,048-sample records compared bit for bit with the testbench's own probe record, re-arm, short pre-trigger and core reset during a capture (`runs/top_registers_trace.md`) |
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`tb_top_first_cycle_<domain>`); the planted port fault fires, run again on the RTL of 8acae85 (`runs/port_reset_checks.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay, and in the core unit tests; the new registered dual-clock SRAM cell in `profile_store_tb` on both cell sets (`runs/top_ring_tests.md`, `runs/profile_tx_ooc.md`) |
@@ -82,12 +84,12 @@ figures name the run record in `runs/` that holds their command and report lines
 | Frame ring and commit pipeline model check | met | all fifteen `make model` runs pass within five minutes at 0d40232, five planted faults caught; the commit-pipeline model follows the bridge RTL of 2685182, with link loss bounded to five losses (three with the channels stepping apart) (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
 | Out-of-context timing, a third above each clock | not met for the bridge and the SDRAM channel | see the table below |
-| Full-size place and route | met | 64% of the logic cells (53,489), 57% of the flops, 69% of the block RAM, 72% of the multipliers. Run N: all four seeds route, in 34 to 46 minutes of routing and 53 to 66 minutes in all. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
-| Routed timing, every clock | met on the committed seed 4 only | run N seed 4: `mem_clk` 137.70 MHz against 133.33, `sensor_sclk` 120.51 against 120, `eth_clk` 136.56 against 125, `core_clk` 82.54 against 55, no hold violation. Seed 1: `mem_clk` 126.39; seed 2: `mem_clk` 131.49; seed 3: `mem_clk` 133.26 and `eth_clk` 117.14; every other clock met on every seed (`runs/full_pnr.md`) |
-| Routed crossing check, full design | met | every routed seed of runs J to N: 65 crossing groups pass, none fail (`runs/full_pnr.md`, review row D10) |
-| I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J to N (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
+| Full-size place and route | met at 8acae85, not on the current RTL | Run N: 64% of the logic cells (53,489), 57% of the flops, 69% of the block RAM, 72% of the multipliers. The current netlist (run R): 30,273 LUT4 and 9,489 carry cells, 48,261 flops (58%), 149 of 208 block RAM (72%), 113 of 156 multipliers (72%). Run N (8acae85): all four seeds route, in 34 to 46 minutes of routing. Runs Q and R, on the current RTL and its predecessor, went into heavy congestion on every seed and were stopped after 45 to 60 minutes of routing with 127,000 to 180,000 wires overused; run S is the current RTL without the sensor FIFO's registered read. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
+| Routed timing, every clock | met at 8acae85 on seed 4 only, not on the current RTL | run N seed 4 (8acae85): `mem_clk` 137.70 MHz against 133.33, `sensor_sclk` 120.51 against 120, `eth_clk` 136.56 against 125, `core_clk` 82.54 against 55, no hold violation. Of the later runs, the seeds that routed meet every clock but `mem_clk`, with `eth_clk` at 135.45 to 140.98 MHz and `sensor_sclk` at 130.14 to 136.91 MHz: `mem_clk` 128.72 and 96.37 MHz (run O), 133.28 MHz (run P, 0.003 ns short) (`runs/full_pnr.md`) |
+| Routed crossing check, full design | met | every routed seed of runs J to P: 65 crossing groups pass, none fail (`runs/full_pnr.md`, review row D10) |
+| I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J to P (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
-| CI run time | 20 min 40 s | clean clone of 4eada9d |
+| CI run time | 25 min 23 s under load (22 min 31 s on an idle machine at 2b8bb11) | clean clone of 1409585 |
 
 Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds as listed):
 
@@ -106,9 +108,9 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds a
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **Every clock meets on one seed only**: the release asks for the committed seed and one other. In run N seed 4 meets every clock, seed 3 misses `mem_clk` by 0.004 ns (133.26 MHz) and `eth_clk` by 0.54 ns (117.14 MHz), and seeds 1 and 2 miss `mem_clk` at 126.39 and 131.49 MHz. The cross-channel paths of runs J and K are gone. The worst `mem_clk` paths left are inside the bridge's centre: the reader's abort into the live queue update (seeds 1 and 3, 7.91 and 7.50 ns) and the input slice's pop behind the frame-start decode (seed 2, 7.61 ns). The `eth_clk` path on seed 3 runs from the profile buffer's reset handshake into the MAC's cut (8.54 ns). The fixes are listed in `runs/full_pnr.md`, "What comes next". The committed seed was moved from 1 to 4 after run N, because seed 4 is the one on which every clock meets.
-2. **Slack below the 5% aim**: on seed 4, `sensor_sclk` keeps 0.4% (the aligner's `word_load` and `plan_fine` decode, 8.30 ns) and `mem_clk` 3%.
-3. **Not every seed routes within two hours on every netlist**: all four seeds of run N routed in 34 to 46 minutes, but seed 4 of run L (b9bf450) still had 155,553 overused wires after 2,533 s and seed 1 of run M (eb2af6d) 16,042 after 8,820 s, both under a heavier load, so a seed can still fall into the congested state. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
+1. **No routed seed of the current RTL meets every clock**: the release asks for the committed seed and one other. Run N (8acae85) met every clock on seed 4 only; its misses were `mem_clk` on seeds 1 to 3 (126.39, 131.49, 133.26 MHz) and `eth_clk` on seed 3 (117.14 MHz). This round took the causes its worst paths named (the reader's abort into the live queue, the input slice's frame-start decode, the MAC's cut behind the buffer reset, the aligner's strobes) and then those of each later run (reader flops placed at a channel end, the sensor FIFO's block RAM output). Every seed of runs O and P that routed meets `eth_clk` (135.45 to 140.98 MHz) and `sensor_sclk` (130.14 to 136.91 MHz) with margin, but `mem_clk` missed: 128.72 and 96.37 MHz in run O, 133.28 MHz in run P (0.003 ns short, on the path that run R's two-flop take removes). The current RTL has no routed result (known issue 3). The committed seed is still 4, chosen after run N. Causes, fixes and excerpts are in `runs/full_pnr.md`, runs O to S.
+2. **Slack below the 5% aim**: in run N seed 4 kept 0.4% on `sensor_sclk` and 3% on `mem_clk`. On the routed seeds of runs O and P every clock but `mem_clk` keeps more than 8%.
+3. **Routing congestion on the current RTL**: runs Q (660c9cf) and R (1409585) went into heavy congestion on all eight seeds. They were stopped after 45 to 60 minutes of routing with 127,000 to 180,000 wires still overused, against at most 133,000 at the same point in run O and four routed seeds within 46 minutes in run N. Run S, the current RTL without the sensor FIFO's registered read, tests whether that change is the cause. Earlier, seed 4 of run L and seed 1 of run M also did not finish, so a seed can fall into the congested state on other netlists too. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
 4. **The frame bridge misses its out-of-context aim**: 173.3 and 171.2 MHz on seeds 1 and 2 against 178 MHz (run 20 of `runs/frame_bridge_ooc.md`), the best of twenty runs, each on the worst path of the one before. The remaining paths are the write queue's block RAM output into its head buffer (4.26 ns of clock to output) and a write queue's push flag into the writer's slot register.
 5. **The SDRAM channel misses its out-of-context aim on three of four seeds** since its read credit was registered (c2b0898): 176.3, 169.6, 189.9 and 173.8 MHz against 178 MHz, where 0d51608 met it on all four. The worst paths are the command decision into the bank decode, not the credit (`runs/sdram_ooc.md`). The `host_bridge` out-of-context harness no longer places, because the USB registers now need their pads.
 6. **Utilization is above the estimate**: 53,489 logic cells against 48,800 LUTs (run N), 149 EBR against 134 (144 before the sensor FIFO's registered read, review row D18). The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).

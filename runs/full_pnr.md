@@ -599,6 +599,29 @@ wires still overused, so that run R, which adds the two-flop take, could run alo
 count of routed arcs seed 1 had a third more overused wires than seed 1 of run O (162,082 against
 121,380 at 250,000 arcs). The placer's `mem_clk` estimates were 81.96, 88.67, 86.35 and 101.37 MHz.
 
+## Run R: read take through two flops, `make seeds` at 1409585
+
+Run Q's RTL with the reader's two-flop read take (e9f49f8, with the declaration order fixed in
+1409585 after read_slang refused a forward reference that Verilator's lint had accepted; the first
+start of this run stopped in synthesis on it). `make seeds` at 1409585 (netlist SHA-256
+02d571b2...), with run Q stopped and full-frame simulations beside it (load about 9 on 15 cores).
+SA refinement took 377 to 494 s.
+
+| Seed | Routing when stopped | Overused wires | Arcs routed | Placer estimate for `mem_clk` |
+|---|---|---|---|---|
+| 1 | 4,207 s | 118,833 | 440,000 | 80.73 MHz |
+| 2 | 4,144 s | 158,775 | 410,000 | 85.89 MHz |
+| 3 | 4,076 s | 172,055 | 390,000 | 87.37 MHz |
+| 4 | 4,089 s | 134,951 | 373,000 | 89.71 MHz |
+
+Every seed went into the congested state. At 300,000 routed arcs the four seeds had 151,928 to
+180,009 overused wires, against 91,935 to 132,685 in run O. The seeds were stopped by hand once
+run S, started beside them, was converging clearly faster.
+
+```
+seed 1 after 4,207 s: Info: 440000 | 101338 337045 | 335 634 | 118833 | 20.65 4206.86
+```
+
 ## What comes next
 
 1. `mem_clk` on every seed: register `abort_started` in the reader from the terms that make the
