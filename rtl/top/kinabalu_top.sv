@@ -206,7 +206,7 @@ module kinabalu_top
     .fifo_valid(sensor_fifo_valid), .fifo_data(sensor_fifo_in), .overflows(sensor_overflows)
   );
 
-  async_fifo #(.WIDTH($bits(sensor_group_t)), .DEPTH_LOG2(6), .REGISTERED_READ(1'b1)) sensor_fifo (
+  async_fifo #(.WIDTH($bits(sensor_group_t)), .DEPTH_LOG2(6)) sensor_fifo (
     .wr_clk(sensor_sclk), .wr_rst_n(sensor_rst_n), .wr_valid(sensor_fifo_valid), .wr_ready(sensor_fifo_ready),
     .wr_data(sensor_fifo_in), .wr_in_reset(sensor_fifo_in_reset),
     .rd_clk(mem_clk), .rd_rst_n(mem_rst_n && !sensor_hold), .rd_valid(bridge_in_valid),
