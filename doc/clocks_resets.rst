@@ -239,8 +239,7 @@ Crossings
    * - sensor
      - mem
      - 16-pixel groups with sof, eol, eof and abort
-     - ``async_fifo`` (164 bits x 64), Gray pointers, written through ``sensor_fifo_guard``, read
-       through the block RAM's output register into a three-entry output queue
+     - ``async_fifo`` (164 bits x 64), Gray pointers, written through ``sensor_fifo_guard``
    * - sensor
      - mem
      - clock toggle, link ok, link fault

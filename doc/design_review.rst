@@ -224,9 +224,9 @@ Found during design
      - ``eth_units`` (``profile_tx_tb``: a core reset swept across a profile's start reaches the start clock once, and the checks of the start and the cut fail on a planted cut that skips the gap). Routed: ``eth_clk`` 135.45 to 140.98 MHz in runs O and P.
    * - D18
      - The sensor FIFO's block RAM output (about 4.1 ns from the clock) ran to a head register that the placer put beside the bridge's input slice, 3.4 ns of routing away (seed 1 of run O).
-     - medium
-     - ``async_fifo`` has a registered-read form: the read passes the block RAM's output register, two read clocks after the read, and the output queue has three entries so that a word can still leave every clock. Only the sensor FIFO uses it. It costs five more block RAMs (x18 blocks instead of the inferred x36).
-     - ``cells_async_fifo_registered_asic`` and ``_fpga`` (order, level, each reset alone, and a word every read clock with both sides willing; the rate check fails with a planted two-entry queue), passing; CI top-level tests.
+     - medium, open
+     - ``async_fifo`` has a registered-read form: the read passes the block RAM's output register, two read clocks after the read, and the output queue has three entries so that a word can still leave every clock. It costs five more block RAMs for the sensor FIFO (x18 blocks instead of the inferred x36). With the sensor FIFO on it, runs Q and R went into routing congestion on all eight seeds, and run S without it converged like run O, so the sensor FIFO is back on the plain read and this path is open again. The form stays in the cell, tested.
+     - ``cells_async_fifo_registered_asic`` and ``_fpga`` (order, level, each reset alone, and a word every read clock with both sides willing; the rate check fails with a planted two-entry queue), passing. Place-and-route record, runs Q to S.
    * - D19
      - Flops of the reader with one end at a channel's arbiter and the other at the reader's centre (``discard_none`` feeding both the read offer and the fetch; ``took_command`` between the arbiter's take and the credit adder) were placed at the channel end on single seeds, putting 4 ns of routing in front of several logic levels (seed 3 of run O, 96.37 MHz; seed 1 of run P, 133.28 MHz).
      - high

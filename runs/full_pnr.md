@@ -146,13 +146,13 @@ sequence, then run the check again.
 
 ![placement](full_pnr_placement.png)
 
-Seed 4 of run N (below), the committed seed, on which every clock meets. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
+Seed 3 of run S (above), on the current RTL; it meets every clock but `mem_clk`. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
 bridge dark blue, SDRAM channels light blue, profile output green, trace yellow, host bridge and
 register file grey. Y runs down; the white rows are the DSP rows (tile rows 10, 34 and 58) and
 the block RAM rows (22, 46, 70 and 82). The Hessian lanes fill the middle and lower part of the
-die around DSP rows 34 and 58, each lane in its own quarter of those rows, and the peak lanes sit
-in the lower left and middle. The frame bridge's central logic sits in the upper middle, between
-the two top channels, with parts of it drawn down the right side toward the channel there.
+die around DSP rows 34 and 58, and the peak lanes sit in the lower middle. The sensor receiver
+fills the upper left. The frame bridge spreads from the upper middle down the right side toward
+the channels there, which is the spread that its remaining `mem_clk` path crosses.
 
 ## Runs that decided the flow
 
@@ -622,14 +622,48 @@ run S, started beside them, was converging clearly faster.
 seed 1 after 4,207 s: Info: 440000 | 101338 337045 | 335 634 | 118833 | 20.65 4206.86
 ```
 
+## Run S: sensor FIFO back on the plain read, `make seeds` at dca71e8
+
+Run R's RTL with the sensor FIFO on the plain read again (the registered form stays in the cell),
+to test whether the registered read causes the congestion of runs Q and R. `make seeds` at dca71e8
+(netlist SHA-256 364a17a6..., 144 block RAMs), started beside run R (load about 9 on 15 cores).
+Its RTL is the RTL of main from fe8da4c on. SA refinement took 389 to 604 s.
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 389 s | SEED1 | | | | | | | | | | |
+| 2 | 604 s | SEED2 | | | | | | | | | | |
+| 3 | 400 s | routed in 2,213 s | 127.96 | **117.00** | 79.58 | 146.89 | 381.53 | 156.01 | 220.22 | none | 66 pass, 0 fail | 265 of 265 |
+| 4 | 484 s | SEED4 | | | | | | | | | | |
+
+At 300,000 routed arcs the seeds had about 107,000 to 151,000 overused wires, against 151,928 to
+180,009 in run R and 91,935 to 132,685 in run O, and seed 3 routed in 37 minutes. So the sensor
+FIFO's registered read (five more block RAMs and a 164-bit three-entry queue) is the most likely
+cause of the congestion of runs Q and R; it is not proven, since one netlist pair on four seeds is
+all there is.
+
+Seed 3 meets every clock but `mem_clk`, with 22% on `eth_clk` and 6.6% on `sensor_sclk`. Its
+`mem_clk` path runs from the reader's state of channel 0 through the fetch into channel 1's
+`rdata_near` count, 8.55 ns with 6.89 ns of routing: `rdata_near` of channel 1 sits at (103,23),
+beside its channel rather than beside the reader, so the fetch, which looks at all four channels'
+buffers and pops one in the same clock, spans the die.
+
+```
+seed 3: ERROR: Max frequency for clock '$glbnet$mem_clk': 117.00 MHz (FAIL at 133.33 MHz)
+routing   0.55  7.00 Net bridge.g_channel[1].rdata_near.count_next_..._LUT4_Z_D[2] (101,24) -> (103,23)
+setup     0.00  8.55 Source bridge.g_channel[1].rdata_near.count_next_LUT4_D_Z_TRELLIS_FF_DI.DI
+1.65 ns logic, 6.89 ns routing
+```
+
 ## What comes next
 
-1. `mem_clk` on every seed: register `abort_started` in the reader from the terms that make the
-   abort (known a clock ahead), and split the live queue update into a registered pop and push;
-   take the input slice's pop from a registered frame-start decode.
-2. `eth_clk`: give the MAC the profile buffer's reset a clock late, or cut a clock later, after
-   checking what that does to the byte on the wire.
-3. `sensor_sclk`: the aligner's `word_load` and `plan_fine` decode on seed 4.
-4. Routing effort: every seed of run N routed in under 47 minutes, but seed 4 of run L and seed 1
-   of run M did not finish, so a seed can still land in the congested state. The peak lanes'
-   list nets are the next candidate.
+1. `mem_clk`, the reader's fetch: it looks at the four channels' `rdata_near` buffers and pops one
+   in the same clock, and the placer puts each buffer toward its channel (run S seed 3, run O seed
+   3). Decide the fetch a clock ahead from flops (the next channel and word count are known), so
+   that each buffer's pop is a flop local to it, or hold the four buffers in a floorplan region at
+   the reader.
+2. The sensor FIFO's block RAM output (run O seed 1): the registered read fixed the path but most
+   likely caused the congestion of runs Q and R. A narrower fix is a fabric register next to the
+   block RAM for the head word alone, or a region for the FIFO's read side.
+3. Routing effort: on the current RTL seed 3 of run S routed in 37 minutes; whether every seed
+   routes within two hours is open until a `make seeds` runs on an otherwise idle machine.
