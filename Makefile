@@ -1,7 +1,7 @@
 # kinabalu-proto build and test entry points
 PYTHON ?= python3
 export PYTHON
-# the committed seed: the one of the last make seeds on which every clock met (runs/full_pnr.md)
+# the committed seed: the one on which every clock met in run N, at 8acae85 (runs/full_pnr.md)
 SEED   ?= 4
 JOBS   ?= 6
 

@@ -47,7 +47,7 @@ Outside CI:
 
 | Command | Does |
 |---|---|
-| `make pnr` | full-size place and route on the committed seed, 4 (`--placer static`, multiplier floorplan, router1, 53 to 66 minutes in run N; the current RTL did not finish routing within an hour in runs Q and R), with the report summary, the routed crossing check, the I/O register check and the placement picture; it exits non-zero while a clock, a crossing or an I/O register fails |
+| `make pnr` | full-size place and route on the committed seed, 4 (`--placer static`, multiplier floorplan, router1, 53 to 66 minutes in run N; on the current RTL seeds 3 and 1 of run S took 37 and 64 minutes of routing, and seeds 2 and 4 had not finished after 66 minutes), with the report summary, the routed crossing check, the I/O register check and the placement picture; it exits non-zero while a clock, a crossing or an I/O register fails |
 | `make seeds` | seeds 1 to 4 side by side |
 | `make release` | the four seeds and the bitstream pack |
 | `make model` | the Murphi models of the frame ring and the bridge's commit pipeline, fifteen runs of at most five minutes each (rumur from apt) |
@@ -61,14 +61,13 @@ Outside CI:
 
 ## Status
 
-Test results come from `make test` through `.ci/run` on a clean clone of commit 1409585 with an
-empty HOME: 67 checks passed, none failed, one known miss, in 25 min 23 s on this machine's 15
-cores, beside four place-and-route jobs and full-frame simulations. Later commits change only the
-documentation and the run records, which CI does not run. Place-and-route figures come from
-`make seeds` runs N to S (`runs/full_pnr.md`). Run N (8acae85) is the last whose four seeds all
-routed. Runs O to S follow the RTL changes of this round, and none of their seeds that finished
-routing met `mem_clk`. Other figures name the run record in `runs/` that holds their command and
-report lines.
+Test results come from `make test` through `.ci/run` on a clean clone of commit 0a37785 with an
+empty HOME: 67 checks passed, none failed, one known miss, in 25 min 27 s on this machine's 15 cores, beside place-and-route jobs. Later commits change
+only the documentation, the run records and a Makefile comment, which CI does not run. Place-and-route figures come
+from `make seeds` runs N to S (`runs/full_pnr.md`). Run N (8acae85) is the last whose four seeds
+all routed, and its seed 4 met every clock. Runs O to S follow the RTL changes of this round; run S
+(dca71e8) has the RTL of the current commit. No seed of runs O to S that finished routing met
+`mem_clk`. Other figures name the run record in `runs/` that holds their command and report lines.
 
 | Area | State | Figures, run |
 |---|---|---|
@@ -84,12 +83,12 @@ report lines.
 | Frame ring and commit pipeline model check | met | all fifteen `make model` runs pass within five minutes at 0d40232, five planted faults caught; the commit-pipeline model follows the bridge RTL of 2685182, with link loss bounded to five losses (three with the channels stepping apart) (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
 | Out-of-context timing, a third above each clock | not met for the bridge and the SDRAM channel | see the table below |
-| Full-size place and route | met at 8acae85, not on the current RTL | Run N: 64% of the logic cells (53,489), 57% of the flops, 69% of the block RAM, 72% of the multipliers. The current netlist (run R): 30,273 LUT4 and 9,489 carry cells, 48,261 flops (58%), 149 of 208 block RAM (72%), 113 of 156 multipliers (72%). Run N (8acae85): all four seeds route, in 34 to 46 minutes of routing. Runs Q and R, on the current RTL and its predecessor, went into heavy congestion on every seed and were stopped after 45 to 60 minutes of routing with 127,000 to 180,000 wires overused; run S is the current RTL without the sensor FIFO's registered read. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
-| Routed timing, every clock | met at 8acae85 on seed 4 only, not on the current RTL | run N seed 4 (8acae85): `mem_clk` 137.70 MHz against 133.33, `sensor_sclk` 120.51 against 120, `eth_clk` 136.56 against 125, `core_clk` 82.54 against 55, no hold violation. Of the later runs, the seeds that routed meet every clock but `mem_clk`, with `eth_clk` at 135.45 to 140.98 MHz and `sensor_sclk` at 130.14 to 136.91 MHz: `mem_clk` 128.72 and 96.37 MHz (run O), 133.28 MHz (run P, 0.003 ns short) (`runs/full_pnr.md`) |
-| Routed crossing check, full design | met | every routed seed of runs J to P: 65 crossing groups pass, none fail (`runs/full_pnr.md`, review row D10) |
-| I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J to P (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
+| Full-size place and route | met at 8acae85; on the current RTL two seeds of four routed, two were stopped while still routing | Run S seed 3: 64% of the logic cells (53,654), 57% of the flops (47,592), 69% of the block RAM (144), 72% of the multipliers. Run N (8acae85): all four seeds routed, in 34 to 46 minutes of routing. Runs Q and R, with the sensor FIFO's registered read, went into heavy congestion on every seed and were stopped after 45 to 70 minutes of routing with 82,763 to 180,000 wires overused; run S, without it, routed seed 3 in 37 minutes. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
+| Routed timing, every clock | met at 8acae85 on seed 4 only, not on the current RTL | run N seed 4 (8acae85): `mem_clk` 137.70 MHz against 133.33, `sensor_sclk` 120.51 against 120, `eth_clk` 136.56 against 125, `core_clk` 82.54 against 55, no hold violation. Of the later runs, every seed that routed meets every clock but `mem_clk`, with `eth_clk` at 135.45 to 146.97 MHz and `sensor_sclk` at 123.92 to 136.91 MHz: `mem_clk` 128.72 and 96.37 MHz (run O), 133.28 MHz (run P, 0.003 ns short), 116.41 and 117.00 MHz (run S seeds 1 and 3, the current RTL) (`runs/full_pnr.md`) |
+| Routed crossing check, full design | met | every routed seed of runs J to S: 65 crossing groups pass (66 in run S), none fail (`runs/full_pnr.md`, review row D10) |
+| I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J to S (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
-| CI run time | 25 min 23 s under load (22 min 31 s on an idle machine at 2b8bb11) | clean clone of 1409585 |
+| CI run time | 25 min 27 s beside place-and-route jobs (22 min 31 s on an idle machine at 2b8bb11) | clean clone of 0a37785 |
 
 Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds as listed):
 
@@ -108,12 +107,12 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds a
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **No routed seed of the current RTL meets every clock**: the release asks for the committed seed and one other. Run N (8acae85) met every clock on seed 4 only; its misses were `mem_clk` on seeds 1 to 3 (126.39, 131.49, 133.26 MHz) and `eth_clk` on seed 3 (117.14 MHz). This round took the causes its worst paths named (the reader's abort into the live queue, the input slice's frame-start decode, the MAC's cut behind the buffer reset, the aligner's strobes) and then those of each later run (reader flops placed at a channel end, the sensor FIFO's block RAM output). Every seed of runs O and P that routed meets `eth_clk` (135.45 to 140.98 MHz) and `sensor_sclk` (130.14 to 136.91 MHz) with margin, but `mem_clk` missed: 128.72 and 96.37 MHz in run O, 133.28 MHz in run P (0.003 ns short, on the path that run R's two-flop take removes). The current RTL has no routed result (known issue 3). The committed seed is still 4, chosen after run N. Causes, fixes and excerpts are in `runs/full_pnr.md`, runs O to S.
-2. **Slack below the 5% aim**: in run N seed 4 kept 0.4% on `sensor_sclk` and 3% on `mem_clk`. On the routed seeds of runs O and P every clock but `mem_clk` keeps more than 8%.
-3. **Routing congestion on the current RTL**: runs Q (660c9cf) and R (1409585) went into heavy congestion on all eight seeds. They were stopped after 45 to 60 minutes of routing with 127,000 to 180,000 wires still overused, against at most 133,000 at the same point in run O and four routed seeds within 46 minutes in run N. Run S, the current RTL without the sensor FIFO's registered read, tests whether that change is the cause. Earlier, seed 4 of run L and seed 1 of run M also did not finish, so a seed can fall into the congested state on other netlists too. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
+1. **No routed seed of the current RTL meets every clock**: the release asks for the committed seed and one other. Run N (8acae85) met every clock on seed 4 only; its misses were `mem_clk` on seeds 1 to 3 (126.39, 131.49, 133.26 MHz) and `eth_clk` on seed 3 (117.14 MHz). This round took the causes its worst paths named (the reader's abort into the live queue, the input slice's frame-start decode, the MAC's cut behind the buffer reset, the aligner's strobes) and then those of each later run (reader flops placed at a channel end, the sensor FIFO's block RAM output). Every seed of runs O, P and S that routed meets `eth_clk` (135.45 to 146.97 MHz) and `sensor_sclk` (123.92 to 136.91 MHz) with margin, but `mem_clk` missed: 128.72 and 96.37 MHz in run O, 133.28 MHz in run P (0.003 ns short, on the path that the two-flop read take removes), 116.41 and 117.00 MHz on seeds 1 and 3 of run S, the current RTL, where the reader's fetch reaches `rdata_near` buffers that the placer put beside their channels. The committed seed is still 4, chosen after run N. Causes, fixes and excerpts are in `runs/full_pnr.md`, runs O to S, with the next steps.
+2. **Slack below the 5% aim**: in run N seed 4 kept 0.4% on `sensor_sclk` and 3% on `mem_clk`. On the routed seeds of runs O, P and S every clock but `mem_clk` keeps more than 5% except `sensor_sclk` on seed 1 of run S (3.3%).
+3. **Routing congestion**: runs Q (660c9cf) and R (1409585), with the sensor FIFO's registered read (review row D18), went into heavy congestion on all eight seeds and were stopped after 45 to 70 minutes of routing with 82,763 to 180,009 wires still overused. Run S, the same RTL with the sensor FIFO on the plain read, converged like run O and routed seeds 3 and 1 in 37 and 64 minutes; seeds 2 and 4 still had 52,639 and 56,078 wires overused after 65 and 67 minutes, when they were stopped at the end of the session's time. The sensor FIFO is therefore back on the plain read, which leaves the block RAM output path of run O seed 1 open. Earlier, seed 4 of run L and seed 1 of run M also did not finish, so a seed can fall into the congested state on other netlists too. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
 4. **The frame bridge misses its out-of-context aim**: 173.3 and 171.2 MHz on seeds 1 and 2 against 178 MHz (run 20 of `runs/frame_bridge_ooc.md`), the best of twenty runs, each on the worst path of the one before. The remaining paths are the write queue's block RAM output into its head buffer (4.26 ns of clock to output) and a write queue's push flag into the writer's slot register.
 5. **The SDRAM channel misses its out-of-context aim on three of four seeds** since its read credit was registered (c2b0898): 176.3, 169.6, 189.9 and 173.8 MHz against 178 MHz, where 0d51608 met it on all four. The worst paths are the command decision into the bank decode, not the credit (`runs/sdram_ooc.md`). The `host_bridge` out-of-context harness no longer places, because the USB registers now need their pads.
-6. **Utilization is above the estimate**: 53,489 logic cells against 48,800 LUTs (run N), 149 EBR against 134 (144 before the sensor FIFO's registered read, review row D18). The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
+6. **Utilization is above the estimate**: 53,489 logic cells against 48,800 LUTs (run N), 144 EBR against 134. The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).
 7. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design, because the solver needs 16,384 core clocks a frame plus its pipeline (review row D1). `tb_top_capture_replay_rows32` fails for this reason and is kept as a listed known miss. Full-size frames have 49,000 clocks of margin.
 8. **Release checks not yet run or not complete**: on the current bridge, FIFO and MAC only the stopped-clock and head-swap cases in position 0 and the latency test of `make full-frame` were run; the capture of the whole store was not finished, and the other 14 loss cases were not run. Line coverage was not measured again. The replay at full size reaches the last slot through one testbench write of the reader's next slot, so a replay counting from slot 0 to 408 on its own was not run. The smoke test on the synthesized netlist and the four-state Icarus run were not run (Icarus 13 does not parse several SystemVerilog constructs the RTL uses, such as `inside` and named assignment patterns). The bitstream has not been loaded into a device.
 9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, never together; the commit-pipeline model leaves out core and mem resets, metadata, abort groups and idle mode, bounds link loss to five losses (three with the channels stepping apart), and does not model the read buffers beside the reader (`rdata_near`), the core FIFO or the SDRAM channel's late read credit. The issue flops clearing in the abort clock, the registered dropped-frame count, the registered `abort_started`, the input slice's head copy, the offer copies and the two-flop read take are covered only by bench assertions (`runs/murphi.md`, review rows D19 and earlier).

@@ -631,24 +631,28 @@ Its RTL is the RTL of main from fe8da4c on. SA refinement took 389 to 604 s.
 
 | Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 | 389 s | SEED1 | | | | | | | | | | |
-| 2 | 604 s | SEED2 | | | | | | | | | | |
+| 1 | 389 s | routed in 3,865 s | 123.92 | **116.41** | 76.53 | 146.97 | 291.29 | 149.50 | 253.74 | none | 66 pass, 0 fail | 265 of 265 |
+| 2 | 604 s | stopped after 3,892 s, 52,639 wires overused | | | | | | | | | | |
 | 3 | 400 s | routed in 2,213 s | 127.96 | **117.00** | 79.58 | 146.89 | 381.53 | 156.01 | 220.22 | none | 66 pass, 0 fail | 265 of 265 |
-| 4 | 484 s | SEED4 | | | | | | | | | | |
+| 4 | 484 s | stopped after 4,006 s, 56,078 wires overused | | | | | | | | | | |
 
 At 300,000 routed arcs the seeds had about 107,000 to 151,000 overused wires, against 151,928 to
-180,009 in run R and 91,935 to 132,685 in run O, and seed 3 routed in 37 minutes. So the sensor
+180,009 in run R and 91,935 to 132,685 in run O, and seeds 3 and 1 routed in 37 and 64 minutes. So the sensor
 FIFO's registered read (five more block RAMs and a 164-bit three-entry queue) is the most likely
 cause of the congestion of runs Q and R; it is not proven, since one netlist pair on four seeds is
 all there is.
 
-Seed 3 meets every clock but `mem_clk`, with 22% on `eth_clk` and 6.6% on `sensor_sclk`. Its
-`mem_clk` path runs from the reader's state of channel 0 through the fetch into channel 1's
+Seeds 2 and 4 were stopped at the end of the session's time, still converging. Seeds 1 and 3 meet
+every clock but `mem_clk`, with 17% on `eth_clk` and 3.3% and 6.6% on `sensor_sclk`. Seed 1's
+`mem_clk` path runs from the bridge's registered core FIFO reset into the reader's credit (8.59 ns,
+6.76 ns of routing). Seed 3's
+path runs from the reader's state of channel 0 through the fetch into channel 1's
 `rdata_near` count, 8.55 ns with 6.89 ns of routing: `rdata_near` of channel 1 sits at (103,23),
 beside its channel rather than beside the reader, so the fetch, which looks at all four channels'
 buffers and pops one in the same clock, spans the die.
 
 ```
+seed 1: ERROR: Max frequency for clock '$glbnet$mem_clk': 116.41 MHz (FAIL at 133.33 MHz)
 seed 3: ERROR: Max frequency for clock '$glbnet$mem_clk': 117.00 MHz (FAIL at 133.33 MHz)
 routing   0.55  7.00 Net bridge.g_channel[1].rdata_near.count_next_..._LUT4_Z_D[2] (101,24) -> (103,23)
 setup     0.00  8.55 Source bridge.g_channel[1].rdata_near.count_next_LUT4_D_Z_TRELLIS_FF_DI.DI
