@@ -109,7 +109,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. **No routed seed of the current RTL meets every clock**: the release asks for the committed seed and one other. Run N (8acae85) met every clock on seed 4 only; its misses were `mem_clk` on seeds 1 to 3 (126.39, 131.49, 133.26 MHz) and `eth_clk` on seed 3 (117.14 MHz). This round took the causes its worst paths named (the reader's abort into the live queue, the input slice's frame-start decode, the MAC's cut behind the buffer reset, the aligner's strobes) and then those of each later run (reader flops placed at a channel end, the sensor FIFO's block RAM output). Every seed of runs O, P and S that routed meets `eth_clk` (135.45 to 146.97 MHz) and `sensor_sclk` (123.92 to 136.91 MHz) with margin, but `mem_clk` missed: 128.72 and 96.37 MHz in run O, 133.28 MHz in run P (0.003 ns short, on the path that the two-flop read take removes), 116.41 and 117.00 MHz on seeds 1 and 3 of run S, the current RTL, where the reader's fetch reaches `rdata_near` buffers that the placer put beside their channels. The committed seed is still 4, chosen after run N. Causes, fixes and excerpts are in `runs/full_pnr.md`, runs O to S, with the next steps.
 2. **Slack below the 5% aim**: in run N seed 4 kept 0.4% on `sensor_sclk` and 3% on `mem_clk`. On the routed seeds of runs O, P and S every clock but `mem_clk` keeps more than 5% except `sensor_sclk` on seed 1 of run S (3.3%).
-3. **Routing congestion**: runs Q (660c9cf) and R (1409585), with the sensor FIFO's registered read (review row D18), went into heavy congestion on all eight seeds and were stopped after 45 to 70 minutes of routing with 82,763 to 180,009 wires still overused. Run S, the same RTL with the sensor FIFO on the plain read, converged like run O and routed seeds 3 and 1 in 37 and 64 minutes; seeds 2 and 4 still had 52,639 and 56,078 wires overused after 65 and 67 minutes, when they were stopped at the end of the session's time. The sensor FIFO is therefore back on the plain read, which leaves the block RAM output path of run O seed 1 open. Earlier, seed 4 of run L and seed 1 of run M also did not finish, so a seed can fall into the congested state on other netlists too. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
+3. **Routing congestion**: runs Q (660c9cf) and R (1409585), with the sensor FIFO's registered read (review row D18), went into heavy congestion on all eight seeds and were stopped after 45 to 70 minutes of routing with 82,763 to 180,009 wires still overused. Run S, the same RTL with the sensor FIFO on the plain read, converged like run O and routed seeds 3 and 1 in 37 and 64 minutes; seeds 2 and 4 still had 52,639 and 56,078 wires overused after 65 and 67 minutes, when they were stopped by hand for lack of time. The sensor FIFO is therefore back on the plain read, which leaves the block RAM output path of run O seed 1 open. Earlier, seed 4 of run L and seed 1 of run M also did not finish, so a seed can fall into the congested state on other netlists too. The peak lanes' list nets carry most of the congestion (`runs/full_pnr.md`, runs E and H). Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
 4. **The frame bridge misses its out-of-context aim**: 173.3 and 171.2 MHz on seeds 1 and 2 against 178 MHz (run 20 of `runs/frame_bridge_ooc.md`), the best of twenty runs, each on the worst path of the one before. The remaining paths are the write queue's block RAM output into its head buffer (4.26 ns of clock to output) and a write queue's push flag into the writer's slot register.
 5. **The SDRAM channel misses its out-of-context aim on three of four seeds** since its read credit was registered (c2b0898): 176.3, 169.6, 189.9 and 173.8 MHz against 178 MHz, where 0d51608 met it on all four. The worst paths are the command decision into the bank decode, not the credit (`runs/sdram_ooc.md`). The `host_bridge` out-of-context harness no longer places, because the USB registers now need their pads.
 6. **Utilization is above the estimate**: 53,489 logic cells against 48,800 LUTs (run N), 144 EBR against 134. The receiver is about three times its 2,500-LUT estimate (per-lane boundary shifters, search and eye bookkeeping), the Hessian lanes 11% over, and the list entries are 59 bits instead of 48 (review row D2).

@@ -642,7 +642,7 @@ FIFO's registered read (five more block RAMs and a 164-bit three-entry queue) is
 cause of the congestion of runs Q and R; it is not proven, since one netlist pair on four seeds is
 all there is.
 
-Seeds 2 and 4 were stopped at the end of the session's time, still converging. Seeds 1 and 3 meet
+Seeds 2 and 4 were stopped by hand for lack of time, still converging. Seeds 1 and 3 meet
 every clock but `mem_clk`, with 17% on `eth_clk` and 3.3% and 6.6% on `sensor_sclk`. Seed 1's
 `mem_clk` path runs from the bridge's registered core FIFO reset into the reader's credit (8.59 ns,
 6.76 ns of routing). Seed 3's
