@@ -75,7 +75,7 @@ all routed, and its seed 4 met every clock. Runs O to S follow the RTL changes o
 | True line ranked first in reflection columns | met | 98.82% against 98% on the same untuned seeds (98.41% and 99.21%; 99.36% on the tuning seed); one half-run of 252 frames gives 97.67% (`runs/accuracy.md`) |
 | Core against the model, bit for bit | met | all nine core cases, hessian front and line core, plain, stalled, cut-off and saturating input (`core_ref_*`, `core_front_units`, `core_back_units`) |
 | Top level against the model, bit for bit | met in CI, one test outside CI fails | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss): live mode, replay, stalls, lane errors, link loss, clock drift, each domain reset alone in mid-traffic, host and PHY clock stops, a 100 Mb/s PHY, ring cases, the review's commit-pipeline races, the sensor FIFO overflow, registers, a whole trace record, and link loss by a stopped clock and a head swap. The whole 16-row and 40-row lists of `tb/top/run.sh` (48 tests, CI's among them) were run at ffa630f, whose RTL is that of 8acae85: 46 pass, `tb_top_registers_domains` fails (known issue 10), and `tb_top_live_wait` ran into the 900 s default time-out and passed when run again with a 3,600 s one (2,088 s) |
-| Full frame size (ROWS 128) | partly re-run on the current RTL | On the RTL of 1409585 the latency test (1,665.3 us) and the four loss cases in position 0 (recovery 559.4 to 988.3 us) pass (`runs/top_full_frame.md`). 18 of 18 `make full-frame` tests passed on the RTL of 6d051db: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases, recovery at most 988.3 us against 1 ms with 215 us of head training; live latency 1,665.2 us against 2 ms (`runs/top_full_frame.md`). On 1b2a6c9, whose bridge, FIFO and MAC are those of 8acae85, the stopped-clock and head-swap cases in position 0 recover in 988.3 us and the live latency is 1,665.3 us; the capture of the whole store had checked 384 of 409 frames without an error when this was written, and was not finished |
+| Full frame size (ROWS 128) | partly re-run, not on the current RTL | On the RTL of 1409585, which differs from the current RTL only in the sensor FIFO's registered read, the latency test (1,665.3 us) and the four loss cases in position 0 (recovery 559.4 to 988.3 us) pass (`runs/top_full_frame.md`). 18 of 18 `make full-frame` tests passed on the RTL of 6d051db: 409 frames captured at 2,604 frames/s, every slot equal to its frame; replay at 839.2 frames/s through the last slot; 16 link-loss cases, recovery at most 988.3 us against 1 ms with 215 us of head training; live latency 1,665.2 us against 2 ms (`runs/top_full_frame.md`). On 1b2a6c9, whose bridge, FIFO and MAC are those of 8acae85, the stopped-clock and head-swap cases in position 0 recover in 988.3 us and the live latency is 1,665.3 us; the capture of the whole store had checked 384 of 409 frames without an error when this was written, and was not finished |
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command; 2,048-sample records compared bit for bit with the testbench's own probe record, re-arm, short pre-trigger and core reset during a capture (`runs/top_registers_trace.md`) |
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`tb_top_first_cycle_<domain>`); the planted port fault fires, run again on the RTL of 8acae85 (`runs/port_reset_checks.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay, and in the core unit tests; the new registered dual-clock SRAM cell in `profile_store_tb` on both cell sets (`runs/top_ring_tests.md`, `runs/profile_tx_ooc.md`) |
