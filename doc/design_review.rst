@@ -221,7 +221,7 @@ Found during design
      - The MAC's cut and start decoded the profile buffer's ``in_reset`` in the clock it rose; the buffer can be placed far from the MAC, and on seed 3 of run N that path (8.54 ns) missed ``eth_clk``.
      - medium
      - The MAC takes the buffer's reset a clock late. A datagram on the wire sends one more byte, already in its shift register, before the byte with TX_ER; a profile started in the first reset clock is cut in its gap and counted in ``ETH_PROFILES_DROPPED``; the buffer ignores a column read in the first reset clock, and the port reset check counts only reads taken.
-     - ``eth_units`` (``profile_tx_tb``: a core reset swept across a profile's start reaches the start clock once, and the checks of the start and the cut fail on a planted cut that skips the gap). Routed: ``eth_clk`` 135.45 to 140.98 MHz in runs O and P.
+     - ``eth_units`` (``profile_tx_tb``: a core reset swept across a profile's start reaches the start clock once, and the checks of the start and the cut fail on a planted cut that skips the gap). Routed: ``eth_clk`` 135.45 to 146.97 MHz on every routed seed of runs O, P and S.
    * - D18
      - The sensor FIFO's block RAM output (about 4.1 ns from the clock) ran to a head register that the placer put beside the bridge's input slice, 3.4 ns of routing away (seed 1 of run O).
      - medium, open
@@ -231,4 +231,4 @@ Found during design
      - Flops of the reader with one end at a channel's arbiter and the other at the reader's centre (``discard_none`` feeding both the read offer and the fetch; ``took_command`` between the arbiter's take and the credit adder) were placed at the channel end on single seeds, putting 4 ns of routing in front of several logic levels (seed 3 of run O, 96.37 MHz; seed 1 of run P, 133.28 MHz).
      - high
      - The read offers take kept copies of ``discard_none`` and ``chunk_end``. A take reaches the credit through two flops, ``took_command`` and ``took_seen``; offers wait for both, takes of a channel are at least four clocks apart, and ``took_seen`` is cleared in the abort clock, whose discard sum folds in both late terms.
-     - ``bridge_units`` with checks at every clock: the copies equal their originals, takes are four clocks apart, the credit stays within 512 words, and no take is counted again after an abort (the first three seen failing on planted changes; no scenario reaches a take in the clock before an abort). Routed: run R in the place-and-route record.
+     - ``bridge_units`` with checks at every clock: the copies equal their originals, takes are four clocks apart, the credit stays within 512 words, and no take is counted again after an abort (the first three seen failing on planted changes; no scenario reaches a take in the clock before an abort). Routed: run R went into routing congestion (traced to the sensor FIFO's registered read, D18); on run S seeds 1 and 3 ``mem_clk`` no longer ends at these flops but in the fetch (place-and-route record).
