@@ -231,4 +231,4 @@ Found during design
      - Flops of the reader with one end at a channel's arbiter and the other at the reader's centre (``discard_none`` feeding both the read offer and the fetch; ``took_command`` between the arbiter's take and the credit adder) were placed at the channel end on single seeds, putting 4 ns of routing in front of several logic levels (seed 3 of run O, 96.37 MHz; seed 1 of run P, 133.28 MHz).
      - high
      - The read offers take kept copies of ``discard_none`` and ``chunk_end``. A take reaches the credit through two flops, ``took_command`` and ``took_seen``; offers wait for both, takes of a channel are at least four clocks apart, and ``took_seen`` is cleared in the abort clock, whose discard sum folds in both late terms.
-     - ``bridge_units`` with checks at every clock: the copies equal their originals, takes are four clocks apart, the credit stays within 512 words, and no take is counted again after an abort (the first three seen failing on planted changes; no scenario reaches a take in the clock before an abort). Routed: run R went into routing congestion (traced to the sensor FIFO's registered read, D18); on run S seeds 1 and 3 ``mem_clk`` no longer ends at these flops but in the fetch (place-and-route record).
+     - ``bridge_units`` with checks at every clock: the copies equal their originals, takes are four clocks apart, the credit stays within 512 words, and no take is counted again after an abort (the first three seen failing on planted changes; no scenario reaches a take in the clock before an abort). Routed: run R went into routing congestion (most likely from the sensor FIFO's registered read, D18); on run S seeds 1 and 3 ``mem_clk`` no longer ends at these flops but in the fetch (place-and-route record).
