@@ -99,50 +99,50 @@ module bridge_reader
 
   assign drop = rdata_valid & ~discard_none;
 
+  logic [3:0] discard_zero, discard_one;
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      discard_zero[c] = discard[c] == 10'd0;
+      discard_one[c]  = discard[c] == 10'd1;
+    end
+
   // The credit count takes each command two clocks late and each word taken a clock late,
   // from flops. A command's own clock and the next two offer nothing, so the count is never
   // low when it is read, and an abort folds the late terms into its sum. took_seen is cleared
   // in the abort clock, so a command folded in there is not counted again.
   logic [3:0]      took_command, took_seen, took_word;
-  logic [3:0][9:0] took_length, took_seen_length;
+  logic [3:0][9:0] took_length;
 
-  // discard_issue is a kept copy of discard_none for the read offers alone. The offers end at
-  // the arbiters beside the channels, and a single flop serving both them and the fetch at
-  // the reader was placed beside a channel on one seed, a long hop ahead of the fetch.
-  logic [3:0] discard_issue;
+  // discard_issue and chunk_end_issue are kept copies of discard_none and chunk_end for the
+  // read offers alone. The offers end at the arbiters beside the channels, and a single flop
+  // serving both them and the fetch (or, for chunk_end, the pick through all_issued) at the
+  // reader was placed beside a channel on one seed, a long hop ahead of the fetch.
+  logic [3:0] discard_none_next, discard_issue, chunk_end_issue;
 
-  for (genvar c = 0; c < 4; c++) begin : g_discard_issue
-    logic copy;
+  assign discard_none_next = {4{!aborting}} & ~(~discard_zero & ~(discard_one & drop));
+
+  for (genvar c = 0; c < 4; c++) begin : g_issue_copies
+    logic discard_copy, chunk_end_copy;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
-        copy <= 1'b1;
-      else if (aborting)
-        copy <= 1'b0;
+        discard_copy <= 1'b1;
       else
-        copy <= discard[c] == 10'd0 || (discard[c] == 10'd1 && drop[c]);
-
-    assign discard_issue[c] = copy;
-  end
-
-  // chunk_end_issue is a kept copy of chunk_end for the read offers alone, for the same reason:
-  // chunk_end also feeds the pick through all_issued.
-  logic [3:0] chunk_end_issue;
-
-  for (genvar c = 0; c < 4; c++) begin : g_chunk_end_issue
-    logic copy;
+        discard_copy <= discard_none_next[c];
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
-        copy <= 1'b0;
+        chunk_end_copy <= 1'b0;
       else if (aborting || pick)
-        copy <= 1'b0;
+        chunk_end_copy <= 1'b0;
       else if (took_seen[c])
-        copy <= chunk_last[c];
+        chunk_end_copy <= chunk_last[c];
 
-    assign chunk_end_issue[c] = copy;
+    assign discard_issue[c]   = discard_copy;
+    assign chunk_end_issue[c] = chunk_end_copy;
   end
 
   always_comb begin
@@ -271,7 +271,6 @@ module bridge_reader
       took_command     <= '0;
       took_seen        <= '0;
       took_length      <= '0;
-      took_seen_length <= '0;
       took_word        <= '0;
       frame_valid      <= '0;
       frame_slot       <= '0;
@@ -303,16 +302,14 @@ module bridge_reader
         took_command[c]     <= cmd_valid[c] && cmd_taken[c];
         took_seen[c]        <= took_command[c] && !aborting;
         took_length[c]      <= cmd_len[c];
-        took_seen_length[c] <= took_length[c];
         took_word[c]    <= rdata_valid[c] && rdata_ready[c] && discard_none[c] && !aborting;
         if (aborting) begin
           discard[c]      <= discard[c] + outstanding[c] + (took_command[c] ? took_length[c] : 10'd0)
-                             + (took_seen[c] ? took_seen_length[c] : 10'd0) - {9'd0, took_word[c]};
-          discard_none[c] <= 1'b0;
+                             + (took_seen[c] ? took_length[c] : 10'd0) - {9'd0, took_word[c]};
         end else begin
           discard[c]      <= discard[c] - {9'd0, drop[c]};
-          discard_none[c] <= discard[c] == 10'd0 || (discard[c] == 10'd1 && drop[c]);
         end
+        discard_none[c] <= discard_none_next[c];
       end
 
       if (aborting) begin
@@ -334,7 +331,7 @@ module bridge_reader
       end else begin
         // credits and discards
         for (int c = 0; c < 4; c++) begin
-          outstanding[c] <= outstanding[c] + (took_seen[c] ? took_seen_length[c] : 10'd0)
+          outstanding[c] <= outstanding[c] + (took_seen[c] ? took_length[c] : 10'd0)
                             - {9'd0, took_word[c]};
           if (took_seen[c]) begin
             chunk[c]      <= chunk[c] + 1'b1;

@@ -738,24 +738,24 @@ module frame_bridge
     );
 
     // The reader pops read data in the clock it looks at it, so the buffer it pops must sit
-    // with the reader. rdata_near is that buffer; rdata_slice is free to sit anywhere between
-    // it and the port, and each side of it sees only flops of the other.
+    // with the reader. rdata_near is that buffer: its receive side sits with the reader, its
+    // send side and rdata_slice are free to sit anywhere between it and the port, and every hop
+    // between them is flop to flop (bridge_credit_buffer).
     logic        mid_rdata_valid, mid_rdata_ready;
     logic [31:0] mid_rdata;
-    logic [1:0]  unused_rdata_head;
+    logic        unused_rdata_head;
 
     bridge_buffer #(.WIDTH(32)) rdata_slice (
       .clk(clk), .rst_n(rst_n), .clear(1'b0),
       .in_valid(far_rdata_valid), .in_data(far_rdata), .in_ready(far_rdata_ready),
       .out_valid(mid_rdata_valid), .out_data(mid_rdata), .out_ready(mid_rdata_ready),
-      .out_head(unused_rdata_head[0])
+      .out_head(unused_rdata_head)
     );
 
-    bridge_buffer #(.WIDTH(32)) rdata_near (
-      .clk(clk), .rst_n(rst_n), .clear(1'b0),
+    bridge_credit_buffer #(.WIDTH(32), .DEPTH(4)) rdata_near (
+      .clk(clk), .rst_n(rst_n),
       .in_valid(mid_rdata_valid), .in_data(mid_rdata), .in_ready(mid_rdata_ready),
-      .out_valid(read_data_valid[c]), .out_data(read_data[c]), .out_ready(read_data_ready[c]),
-      .out_head(unused_rdata_head[1])
+      .out_valid(read_data_valid[c]), .out_data(read_data[c]), .out_ready(read_data_ready[c])
     );
 
     bridge_port port (

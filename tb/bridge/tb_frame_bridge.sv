@@ -213,6 +213,13 @@ module tb_frame_bridge;
   // registered decodes against the expressions they stand for
   bit aborted_before = 0;
   bit [3:0][2:0] take_history = '0;
+  bit [3:0][9:0] take_length = '0;
+
+  function automatic logic [3:0] get_discard_none_next();
+    for (int c = 0; c < 4; c++)
+      get_discard_none_next[c] = dut.reader.discard[c] == 10'd0
+                                 || (dut.reader.discard[c] == 10'd1 && dut.reader.drop[c]);
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && dut.decide != (int'(dut.writer_state) == 4 && dut.decide_step == 3'd4 && !dut.cfg_moved
@@ -235,8 +242,19 @@ module tb_frame_bridge;
     end
     for (int c = 0; c < 4; c++)
       if (rst_n && 32'(dut.reader.outstanding[c]) + (dut.reader.took_command[c] ? 32'(dut.reader.took_length[c]) : 0)
-                   + (dut.reader.took_seen[c] ? 32'(dut.reader.took_seen_length[c]) : 0) > 512)
+                   + (dut.reader.took_seen[c] ? 32'(dut.reader.took_length[c]) : 0) > 512)
         fail("read credit above 512 words");
+    // the credit and the abort sum take a command's length from took_length in both clocks
+    // after its take, so cmd_len must not change in the clock after a take
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && (dut.reader.took_command[c] || dut.reader.took_seen[c])
+          && dut.reader.took_length[c] != take_length[c])
+        fail("took_length differs from the length taken");
+      if (rst_n && dut.reader.cmd_valid[c] && dut.reader.cmd_taken[c])
+        take_length[c] = dut.reader.cmd_len[c];
+    end
+    if (rst_n && dut.reader.discard_none_next != (~{4{dut.reader.aborting}} & get_discard_none_next()))
+      fail("discard_none_next differs from its expression");
     if (rst_n && aborted_before && dut.reader.took_seen != '0)
       fail("a take folded into the abort counted again after it");
     aborted_before = rst_n && dut.reader.aborting;
