@@ -302,9 +302,12 @@ The four channels sit at the corners of the die, so every port to a channel has 
 register slice at each end. The slice at the channel end is placed beside the channel's pins by the
 floorplan, and the route across the die then runs from flop to flop. A command and a write word
 reach the channel two clocks after they leave the arbiter or the queue, and ``wack`` and ``ready``
-pass one extra flop. A read word passes a third two-entry buffer, ``rdata_near``, which the reader
-pops in the clock it looks at it, so that buffer sits with the reader and the slice between it and
-the port sees only flops on both sides. The arbiters sit with their channels, so the reader sees a
+pass one extra flop. A read word then passes ``rdata_near``, a credit-controlled buffer. The reader
+pops it in the clock it looks at it, so its four-entry receive queue sits with the reader. Its send
+side sends a word only against a credit, a receive entry known to be free, and a pop returns its
+credit a clock later, so no decision of the reader reaches the channel side in the same clock and
+every hop between the port and the reader runs from flop to flop. A pop's credit lets a new word
+be popped four clocks later, so the four entries keep a word a clock flowing. The arbiters sit with their channels, so the reader sees a
 read take two clocks late, through ``took_command`` and ``took_seen``, so that the hop between
 arbiter and reader runs from flop to flop. The chunk and the read credit move on with
 ``took_seen``, a channel is offered no read while either flop is set, so its takes are at least

@@ -19,4 +19,19 @@ for test in ${TESTS:-live_basic capture_replay live_recovery capture_live_replay
   echo "$line"
   case "$line" in PASS*) ;; *) status=1 ;; esac
 done
+
+# bridge_credit_buffer on its own
+out=build/frame_bridge/credit
+mkdir -p $out
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
+  --top-module tb_credit_buffer -Mdir $out/obj \
+  rtl/bridge/bridge_credit_buffer.sv tb/bridge/tb_credit_buffer.sv > $out/build.log 2>&1 || { cat $out/build.log; echo "FAIL tb_credit_buffer: build"; exit 1; }
+
+for test in full_rate random back_pressure reset_mid; do
+  timeout 120 $out/obj/Vtb_credit_buffer +TEST=$test > $out/$test.log 2>&1
+  line=$(grep -E "^(PASS|FAIL) " $out/$test.log | tail -1)
+  [ -n "$line" ] || line="FAIL tb_credit_buffer_$test: no result"
+  echo "$line"
+  case "$line" in PASS*) ;; *) status=1 ;; esac
+done
 exit $status
