@@ -41,6 +41,7 @@ pnr: synth
 
 # the committed seed and three others side by side
 seeds: synth
+	$(PYTHON) scripts/check_kept_copies.py build/synth/kinabalu_top.json
 	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed & done; wait
 
 release: seeds

@@ -117,13 +117,22 @@ module bridge_reader
   // discard_issue and chunk_end_issue are kept copies of discard_none and chunk_end for the
   // read offers alone. The offers end at the arbiters beside the channels, and a single flop
   // serving both them and the fetch (or, for chunk_end, the pick through all_issued) at the
-  // reader was placed beside a channel on one seed, a long hop ahead of the fetch.
+  // reader was placed beside a channel on one seed, a long hop ahead of the fetch. discard_none
+  // and its copy share their input, so both are kept; with keep on the copy alone synthesis
+  // merged the two into the copy.
   logic [3:0] discard_none_next, discard_issue, chunk_end_issue;
 
   assign discard_none_next = {4{!aborting}} & ~(~discard_zero & ~(discard_one & drop));
 
   for (genvar c = 0; c < 4; c++) begin : g_issue_copies
-    logic discard_copy, chunk_end_copy;
+    logic discard_flag, discard_copy, chunk_end_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        discard_flag <= 1'b1;
+      else
+        discard_flag <= discard_none_next[c];
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
@@ -141,6 +150,7 @@ module bridge_reader
       else if (took_seen[c])
         chunk_end_copy <= chunk_last[c];
 
+    assign discard_none[c]    = discard_flag;
     assign discard_issue[c]   = discard_copy;
     assign chunk_end_issue[c] = chunk_end_copy;
   end
@@ -267,7 +277,6 @@ module bridge_reader
       chunk_last       <= {4{CHUNKS == 1}};
       chunk_end        <= '0;
       read_row         <= '0;
-      discard_none     <= '1;
       took_command     <= '0;
       took_seen        <= '0;
       took_length      <= '0;
@@ -309,7 +318,6 @@ module bridge_reader
         end else begin
           discard[c]      <= discard[c] - {9'd0, drop[c]};
         end
-        discard_none[c] <= discard_none_next[c];
       end
 
       if (aborting) begin
