@@ -138,14 +138,14 @@ module sdram_channel #(
   // write data FIFO, head word held in the SRAM output
   logic [9:0]  wf_wr_addr, wf_rd_addr;
   logic [10:0] wf_stored;
-  logic        wf_head_valid, wf_push, wf_pop, wf_rd_en;
+  logic        wf_head_valid, wf_full_q, wf_push, wf_pop, wf_rd_en;
   logic [31:0] wf_head;
   logic [10:0] wf_words, wf_words_up, wf_words_down;
 
   assign wf_words_up   = wf_words + 11'd1;
   assign wf_words_down = wf_words - 11'd1;
 
-  assign wdata_ready = ready && (wf_stored != 11'(WRITE_DEPTH));
+  assign wdata_ready = ready && !wf_full_q;
   assign wf_push     = wdata_valid && wdata_ready;
   assign wf_rd_en    = (wf_stored != 0) && (!wf_head_valid || wf_pop);
 
@@ -164,6 +164,7 @@ module sdram_channel #(
       wf_wr_addr    <= '0;
       wf_rd_addr    <= '0;
       wf_stored     <= '0;
+      wf_full_q     <= 1'b0;
       wf_words      <= '0;
       wf_head_valid <= 1'b0;
     end else begin
@@ -172,6 +173,9 @@ module sdram_channel #(
       if (wf_rd_en)
         wf_rd_addr <= wf_rd_addr + 10'd1;
       wf_stored     <= wf_stored + 11'(wf_push) - 11'(wf_rd_en);
+      // Full is decoded from the next count, so the push never waits on the counter's compare.
+      // A read always leaves room, and a push fills only the last free word.
+      wf_full_q     <= !wf_rd_en && (wf_full_q || (wf_push && wf_stored == 11'(WRITE_DEPTH - 1)));
       // both neighbours are formed ahead so that the late pop only selects
       if (wf_push && !wf_pop)
         wf_words <= wf_words_up;
@@ -240,136 +244,175 @@ module sdram_channel #(
   logic [8:0] cur_column;
   logic [9:0] cur_left;
 
+  // per-bank terms of the flags
+  logic [3:0] head_is, next_is, head_row_same, next_row_same;
+  logic [3:0] head_activate_d, head_precharge_d, next_activate_d, next_precharge_d;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      head_is[b]          = head.bank == 2'(b);
+      next_is[b]          = next.bank == 2'(b);
+      head_row_same[b]    = bank_row[b] == head.row;
+      next_row_same[b]    = bank_row[b] == next.row;
+      head_activate_d[b]  = head_valid && head_is[b] && !bank_open[b] && act_ok[b];
+      head_precharge_d[b] = head_valid && head_is[b] && bank_open[b] && !head_row_same[b] && pre_ok[b];
+      next_activate_d[b]  = next_valid && next_is[b] && !head_is[b] && !bank_open[b] && act_ok[b];
+      next_precharge_d[b] = next_valid && next_is[b] && !head_is[b] && bank_open[b] && !next_row_same[b] &&
+                            pre_ok[b];
+    end
+  end
+
   // flags for the next cycle, from registered state only
-  logic       head_hit, next_hit, can_start;
-  logic data_ok_q, head_prep_q, next_prep_q, head_open_q, next_open_q;
-  logic any_open_q, all_pre_ok_q, all_rp_ok_q, settle_q, busy_zero_q;
-  logic free_q, refresh_go_q;
+  logic        head_hit, can_start;
+  logic [10:0] start_level;
+  logic        data_ok_q, next_prep_q;
+  logic        head_activate_q, head_precharge_q, next_activate_q, next_precharge_q;
+  logic [3:0]  head_bank_activate_q, head_bank_precharge_q, next_bank_activate_q, next_bank_precharge_q;
+  logic [3:0]  head_bank_write_q;
+  logic        any_open_q, all_pre_ok_q, all_rp_ok_q, settle_q, busy_zero_q;
+  logic        free_q, refresh_go_q;
 
-  assign head_hit  = bank_open[head.bank] && (bank_row[head.bank] == head.row);
-  assign next_hit  = bank_open[next.bank] && (bank_row[next.bank] == next.row);
-  assign can_start = started || (head.write ? (wf_words >= 11'(head.len)) : (rd_credit >= head.len));
+  assign head_hit = |(head_is & bank_open & head_row_same);
 
+  // One compare on the selected level leaves a single carry chain ahead of the flag.
+  assign start_level = head.write ? wf_words : 11'(rd_credit);
+  assign can_start   = started || (start_level >= 11'(head.len));
+
+  // The per-bank flags are the bank decode of the prepare flags, taken a cycle early so that
+  // a bank's enable is one LUT from the flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_ok_q    <= 1'b0;
-      head_prep_q  <= 1'b0;
-      next_prep_q  <= 1'b0;
-      head_open_q  <= 1'b0;
-      next_open_q  <= 1'b0;
-      any_open_q   <= 1'b0;
-      all_pre_ok_q <= 1'b0;
-      all_rp_ok_q  <= 1'b0;
+      data_ok_q             <= 1'b0;
+      next_prep_q           <= 1'b0;
+      head_activate_q       <= 1'b0;
+      head_precharge_q      <= 1'b0;
+      next_activate_q       <= 1'b0;
+      next_precharge_q      <= 1'b0;
+      head_bank_activate_q  <= '0;
+      head_bank_precharge_q <= '0;
+      next_bank_activate_q  <= '0;
+      next_bank_precharge_q <= '0;
+      head_bank_write_q     <= '0;
+      any_open_q            <= 1'b0;
+      all_pre_ok_q          <= 1'b0;
+      all_rp_ok_q           <= 1'b0;
     end else begin
-      data_ok_q    <= head_valid && can_start && head_hit && (act_age[head.bank] >= T_RCD - 4'd1) &&
-                      (!head.write || (rd_age >= READ_TO_WRITE - 4'd1));
-      head_prep_q  <= head_valid && !head_hit &&
-                      (bank_open[head.bank] ? pre_ok[head.bank] : act_ok[head.bank]);
-      next_prep_q  <= next_valid && (next.bank != head.bank) && !next_hit &&
-                      (bank_open[next.bank] ? pre_ok[next.bank] : act_ok[next.bank]);
-      head_open_q  <= bank_open[head.bank];
-      next_open_q  <= bank_open[next.bank];
-      any_open_q   <= (bank_open != 0);
-      all_pre_ok_q <= &(pre_ok | ~bank_open);
-      all_rp_ok_q  <= (pre_age[0] >= T_RP - 4'd1) && (pre_age[1] >= T_RP - 4'd1) &&
-                      (pre_age[2] >= T_RP - 4'd1) && (pre_age[3] >= T_RP - 4'd1);
+      data_ok_q             <= head_valid && head_hit && (act_age[head.bank] >= T_RCD - 4'd1) &&
+                               (!head.write || (rd_age >= READ_TO_WRITE - 4'd1)) && can_start;
+      next_prep_q           <= |(next_activate_d | next_precharge_d);
+      head_activate_q       <= |head_activate_d;
+      head_precharge_q      <= |head_precharge_d;
+      next_activate_q       <= |next_activate_d;
+      next_precharge_q      <= |next_precharge_d;
+      head_bank_activate_q  <= head_activate_d;
+      head_bank_precharge_q <= head_precharge_d;
+      next_bank_activate_q  <= next_activate_d;
+      next_bank_precharge_q <= next_precharge_d;
+      head_bank_write_q     <= head.write ? head_is : 4'b0000;
+      any_open_q            <= (bank_open != 0);
+      all_pre_ok_q          <= &(pre_ok | ~bank_open);
+      all_rp_ok_q           <= (pre_age[0] >= T_RP - 4'd1) && (pre_age[1] >= T_RP - 4'd1) &&
+                               (pre_age[2] >= T_RP - 4'd1) && (pre_age[3] >= T_RP - 4'd1);
     end
   end
 
   // init sequence and refresh requests
   logic [INIT_BITS-1:0] init_timer;
   logic [3:0]           init_step;
+  logic                 step_wait_q, step_precharge_q, step_refresh_q, step_mode_q, step_done_q;
+  logic                 init_waited, last_refresh;
   logic [10:0]          refresh_timer;
   logic [1:0]           refresh_pending;
   logic                 refresh_due;
 
   assign refresh_due = ready && (refresh_timer == 11'(REFRESH_CYCLES - 1));
 
-  // command choice
+  // One-hot selects. free_q implies ready and no refresh, and a head that needs a bank
+  // command never has its data ready, so each select needs only free_q and next_prep_q
+  // besides its own flag.
+  logic sel_next, sel_data, sel_refresh_precharge, sel_refresh;
+  logic init_precharge, init_refresh, init_mode, refresh_now, state_command;
+  logic activate_now, precharge_one, precharge_all;
+  logic [3:0] bank_active, bank_precharge, bank_write;
+
+  assign sel_next              = free_q && next_prep_q;
+  assign sel_data              = free_q && !next_prep_q && data_ok_q;
+  assign sel_refresh_precharge = refresh_go_q && any_open_q && all_pre_ok_q;
+  assign sel_refresh           = refresh_go_q && !any_open_q && all_rp_ok_q;
+
+  assign init_precharge = step_precharge_q;
+  assign init_refresh   = step_refresh_q && busy_zero_q && !settle_q && all_rp_ok_q;
+  assign init_mode      = step_mode_q && busy_zero_q;
+  assign refresh_now    = sel_refresh || init_refresh;
+
+  // init step flags, each a registered decode of init_step
+  assign init_waited  = init_timer == INIT_BITS'(INIT_CYCLES - 1);
+  assign last_refresh = init_refresh && init_step == 4'(1 + INIT_REFRESHES);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_wait_q      <= 1'b1;
+      step_precharge_q <= 1'b0;
+      step_refresh_q   <= 1'b0;
+      step_mode_q      <= 1'b0;
+      step_done_q      <= 1'b0;
+    end else begin
+      step_wait_q      <= step_wait_q && !init_waited;
+      step_precharge_q <= step_wait_q && init_waited;
+      step_refresh_q   <= step_precharge_q || (step_refresh_q && !last_refresh);
+      step_mode_q      <= last_refresh || (step_mode_q && !init_mode);
+      step_done_q      <= step_done_q || init_mode;
+    end
+  end
+
+  assign activate_now   = free_q && (next_activate_q || !next_prep_q && head_activate_q);
+  assign precharge_one  = free_q && (next_precharge_q || !next_prep_q && head_precharge_q);
+  assign precharge_all  = init_precharge || sel_refresh_precharge;
+  assign state_command  = activate_now || precharge_one || precharge_all || refresh_now || init_mode;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_active[b]    = free_q && (next_bank_activate_q[b] || !next_prep_q && head_bank_activate_q[b]);
+      bank_precharge[b] = precharge_all
+                          || free_q && (next_bank_precharge_q[b] || !next_prep_q && head_bank_precharge_q[b]);
+      bank_write[b]     = sel_data && head_bank_write_q[b];
+    end
+  end
+
+  // command to the pins
   sdram_cmd_e  cmd;
   logic [1:0]  cmd_bank;
   logic [11:0] cmd_address;
   logic        issue_data, issue_last;
 
-  always_comb begin
-    cmd         = CMD_NOP;
-    cmd_bank    = head.bank;
-    cmd_address = head.row;
-    issue_data  = 1'b0;
+  // Every command code is the NOP code with bits cleared and the selects are exclusive, so
+  // the code is an AND of masks, not a priority chain.
+  function automatic logic [3:0] code_if(input logic select, input sdram_cmd_e code);
+    return select ? code : 4'b1111;
+  endfunction
 
-    if (!ready) begin
-      cmd = CMD_INHIBIT;
-      if (init_step == 4'd1) begin
-        cmd         = CMD_PRECHARGE;
-        cmd_address = 12'h400;
-      end else if (init_step >= 4'd2 && init_step < 4'(2 + INIT_REFRESHES)) begin
-        cmd = (busy_zero_q && !settle_q && all_rp_ok_q) ? CMD_REFRESH : CMD_NOP;
-      end else if (init_step == 4'(2 + INIT_REFRESHES)) begin
-        if (busy_zero_q) begin
-          cmd         = CMD_MODE;
-          cmd_bank    = 2'd0;
-          cmd_address = MODE_WORD;
-        end else begin
-          cmd = CMD_NOP;
-        end
-      end else if (init_step > 4'(2 + INIT_REFRESHES)) begin
-        cmd = CMD_NOP;
-      end
-    end else if (refresh_go_q) begin
-      if (any_open_q) begin
-        if (all_pre_ok_q) begin
-          cmd         = CMD_PRECHARGE;
-          cmd_address = 12'h400;
-        end
-      end else if (all_rp_ok_q) begin
-        cmd = CMD_REFRESH;
-      end
-    end else if (!free_q) begin
-      cmd = CMD_NOP;
-    end else if (next_prep_q) begin
-      cmd         = next_open_q ? CMD_PRECHARGE : CMD_ACTIVE;
-      cmd_bank    = next.bank;
-      cmd_address = next_open_q ? 12'h000 : next.row;
-    end else if (data_ok_q) begin
-      cmd         = head.write ? CMD_WRITE : CMD_READ;
+  assign cmd = sdram_cmd_e'((CMD_NOP & code_if(precharge_one || precharge_all, CMD_PRECHARGE)
+                                     & code_if(activate_now, CMD_ACTIVE)
+                                     & code_if(refresh_now, CMD_REFRESH)
+                                     & code_if(init_mode, CMD_MODE)
+                                     & code_if(sel_data && head.write, CMD_WRITE)
+                                     & code_if(sel_data && !head.write, CMD_READ))
+                            | (step_wait_q ? CMD_INHIBIT : 4'b0000));
+
+  assign cmd_bank = sel_next ? next.bank : init_mode ? 2'd0 : head.bank;
+
+  // free_q, the latest flag, selects in the last mux
+  always_comb begin
+    if (!free_q)
+      cmd_address = precharge_all ? 12'h400 : init_mode ? MODE_WORD : head.row;
+    else if (next_activate_q)
+      cmd_address = next.row;
+    else if (next_precharge_q || head_precharge_q)
+      cmd_address = 12'h000;
+    else if (data_ok_q)
       cmd_address = {3'b000, cur_column};
-      issue_data  = 1'b1;
-    end else if (head_prep_q) begin
-      cmd         = head_open_q ? CMD_PRECHARGE : CMD_ACTIVE;
-      cmd_address = head_open_q ? 12'h000 : head.row;
-    end
-  end
-
-  // The state updates take the choice as one-hot selects of the registered flags, not
-  // through the encoded command, which keeps the bank decode two levels from the flops.
-  logic run, sel_next, sel_data, sel_head, sel_refresh_precharge, sel_refresh;
-  logic init_precharge, init_refresh, init_mode, refresh_now, state_command;
-  logic [3:0] bank_active, bank_precharge, bank_write;
-
-  assign run                   = ready && !refresh_go_q && free_q;
-  assign sel_next              = run && next_prep_q;
-  assign sel_data              = run && !next_prep_q && data_ok_q;
-  assign sel_head              = run && !next_prep_q && !data_ok_q && head_prep_q;
-  assign sel_refresh_precharge = ready && refresh_go_q && any_open_q && all_pre_ok_q;
-  assign sel_refresh           = ready && refresh_go_q && !any_open_q && all_rp_ok_q;
-
-  assign init_precharge = !ready && init_step == 4'd1;
-  assign init_refresh   = !ready && init_step >= 4'd2 && init_step < 4'(2 + INIT_REFRESHES)
-                          && busy_zero_q && !settle_q && all_rp_ok_q;
-  assign init_mode      = !ready && init_step == 4'(2 + INIT_REFRESHES) && busy_zero_q;
-  assign refresh_now    = sel_refresh || init_refresh;
-  assign state_command  = sel_next || sel_head || sel_refresh_precharge || sel_refresh
-                          || init_precharge || init_refresh || init_mode;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_active[b]    = (sel_next && !next_open_q && next.bank == 2'(b))
-                          || (sel_head && !head_open_q && head.bank == 2'(b));
-      bank_precharge[b] = init_precharge || sel_refresh_precharge
-                          || (sel_next && next_open_q && next.bank == 2'(b))
-                          || (sel_head && head_open_q && head.bank == 2'(b));
-      bank_write[b]     = sel_data && head.write && head.bank == 2'(b);
-    end
+    else
+      cmd_address = head.row;
   end
 
   // Both credit sums are formed before the decision picks one. A word taken from the read
@@ -387,6 +430,7 @@ module sdram_channel #(
   assign credit_kept  = rd_credit + 10'(rf_pop_q);
   assign credit_taken = rd_credit + 10'(rf_pop_q) - head.len;
 
+  assign issue_data = sel_data;
   assign issue_last = issue_data && last_word;
   assign queue_pop  = issue_last;
   assign wf_pop     = issue_data && head.write;
@@ -431,17 +475,15 @@ module sdram_channel #(
       wack_pipe       <= '0;
     end else begin
       // init steps
-      if (!ready) begin
-        if (init_step == 4'd0) begin
-          init_timer <= init_timer + 1'b1;
-          if (init_timer == INIT_BITS'(INIT_CYCLES - 1))
-            init_step <= 4'd1;
-        end else if (init_precharge || init_refresh || init_mode) begin
-          init_step <= init_step + 4'd1;
-        end else if (init_step > 4'(2 + INIT_REFRESHES) && busy_zero_q) begin
-          ready <= 1'b1;
-        end
+      if (step_wait_q) begin
+        init_timer <= init_timer + 1'b1;
+        if (init_waited)
+          init_step <= 4'd1;
+      end else if (init_precharge || init_refresh || init_mode) begin
+        init_step <= init_step + 4'd1;
       end
+      if (step_done_q && busy_zero_q)
+        ready <= 1'b1;
 
       // refresh interval
       if (ready)
@@ -473,7 +515,7 @@ module sdram_channel #(
       for (int b = 0; b < 4; b++) begin
         if (bank_active[b]) begin
           bank_open[b] <= 1'b1;
-          bank_row[b]  <= sel_next ? next.row : head.row;
+          bank_row[b]  <= next_bank_activate_q[b] ? next.row : head.row;
           act_age[b]   <= 4'd1;
         end
         if (bank_precharge[b]) begin
@@ -483,7 +525,7 @@ module sdram_channel #(
         if (bank_write[b])
           wr_age[b] <= 4'd1;
       end
-      if (sel_next && !next_open_q || sel_head && !head_open_q)
+      if (activate_now)
         act_any_age <= 4'd1;
       if (sel_data && !head.write)
         rd_age <= 4'd1;

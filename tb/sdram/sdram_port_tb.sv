@@ -303,6 +303,164 @@ module sdram_port_tb;
     if (ready && !sdram_cs_n && sdram_ras_n && !sdram_cas_n) data_cycles++;
   end
 
+  // channel decodes against the expressions they stand for, at every clock
+  localparam logic [3:0] CMD_MODE = 4'b0000, CMD_REFRESH = 4'b0001, CMD_PRECHARGE = 4'b0010,
+                         CMD_ACTIVE = 4'b0011, CMD_WRITE = 4'b0100, CMD_READ = 4'b0101,
+                         CMD_NOP = 4'b0111, CMD_INHIBIT = 4'b1111;
+
+  bit         terms_known = 1'b0;
+  bit         was_head_prep, was_next_prep, was_head_open, was_next_open, was_head_write;
+  logic [1:0] was_head_bank, was_next_bank;
+  int         decode_checks = 0;
+
+  task automatic check_decode(input string name, input logic [11:0] got, input logic [11:0] expected);
+    if (got !== expected)
+      fail($sformatf("channel %s is %h, expected %h", name, got, expected));
+  endtask
+
+  // The flags are sampled between edges, so the terms kept from the previous sample are the
+  // ones that the flags registered.
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      terms_known = 1'b0;
+    end else begin
+      bit          run, sel_next, sel_data, sel_head, sel_refresh_precharge, sel_refresh;
+      bit          init_precharge, init_refresh, init_mode, refresh_now, state_command;
+      logic [3:0]  bank_active, bank_precharge, bank_write, cmd;
+      logic [1:0]  cmd_bank;
+      logic [11:0] cmd_address;
+      logic [1:0]  head_bank, next_bank;
+      logic [3:0]  init_step;
+
+      head_bank = dut.channel.head.bank;
+      next_bank = dut.channel.next.bank;
+      init_step = dut.channel.init_step;
+
+      check_decode("step_wait_q", 12'(dut.channel.step_wait_q), 12'(init_step == 4'd0));
+      check_decode("step_precharge_q", 12'(dut.channel.step_precharge_q), 12'(init_step == 4'd1));
+      check_decode("step_refresh_q", 12'(dut.channel.step_refresh_q), 12'(init_step >= 4'd2 && init_step < 4'd10));
+      check_decode("step_mode_q", 12'(dut.channel.step_mode_q), 12'(init_step == 4'd10));
+      check_decode("step_done_q", 12'(dut.channel.step_done_q), 12'(init_step > 4'd10));
+      check_decode("wf_full_q", 12'(dut.channel.wf_full_q), 12'(dut.channel.wf_stored == 11'd1024));
+      if (dut.channel.free_q && (!dut.channel.ready || dut.channel.refresh_go_q))
+        fail("channel free_q without ready or with refresh_go_q");
+      if (dut.channel.refresh_go_q && !dut.channel.ready)
+        fail("channel refresh_go_q without ready");
+
+      if (terms_known) begin
+        check_decode("next_prep_q", 12'(dut.channel.next_prep_q), 12'(was_next_prep));
+        check_decode("head_activate_q", 12'(dut.channel.head_activate_q), 12'(was_head_prep && !was_head_open));
+        check_decode("head_precharge_q", 12'(dut.channel.head_precharge_q), 12'(was_head_prep && was_head_open));
+        check_decode("next_activate_q", 12'(dut.channel.next_activate_q), 12'(was_next_prep && !was_next_open));
+        check_decode("next_precharge_q", 12'(dut.channel.next_precharge_q), 12'(was_next_prep && was_next_open));
+        for (int b = 0; b < 4; b++) begin
+          check_decode($sformatf("head_bank_activate_q[%0d]", b), 12'(dut.channel.head_bank_activate_q[b]),
+                       12'(was_head_prep && !was_head_open && was_head_bank == 2'(b)));
+          check_decode($sformatf("head_bank_precharge_q[%0d]", b), 12'(dut.channel.head_bank_precharge_q[b]),
+                       12'(was_head_prep && was_head_open && was_head_bank == 2'(b)));
+          check_decode($sformatf("next_bank_activate_q[%0d]", b), 12'(dut.channel.next_bank_activate_q[b]),
+                       12'(was_next_prep && !was_next_open && was_next_bank == 2'(b)));
+          check_decode($sformatf("next_bank_precharge_q[%0d]", b), 12'(dut.channel.next_bank_precharge_q[b]),
+                       12'(was_next_prep && was_next_open && was_next_bank == 2'(b)));
+          check_decode($sformatf("head_bank_write_q[%0d]", b), 12'(dut.channel.head_bank_write_q[b]),
+                       12'(was_head_write && was_head_bank == 2'(b)));
+        end
+
+        // command choice in priority order, from the flags as first registered
+        run                   = dut.channel.ready && !dut.channel.refresh_go_q && dut.channel.free_q;
+        sel_next              = run && dut.channel.next_prep_q;
+        sel_data              = run && !dut.channel.next_prep_q && dut.channel.data_ok_q;
+        sel_head              = run && !dut.channel.next_prep_q && !dut.channel.data_ok_q && was_head_prep;
+        sel_refresh_precharge = dut.channel.ready && dut.channel.refresh_go_q && dut.channel.any_open_q &&
+                                dut.channel.all_pre_ok_q;
+        sel_refresh           = dut.channel.ready && dut.channel.refresh_go_q && !dut.channel.any_open_q &&
+                                dut.channel.all_rp_ok_q;
+        init_precharge        = !dut.channel.ready && init_step == 4'd1;
+        init_refresh          = !dut.channel.ready && init_step >= 4'd2 && init_step < 4'd10 &&
+                                dut.channel.busy_zero_q && !dut.channel.settle_q && dut.channel.all_rp_ok_q;
+        init_mode             = !dut.channel.ready && init_step == 4'd10 && dut.channel.busy_zero_q;
+        refresh_now           = sel_refresh || init_refresh;
+        state_command         = sel_next || sel_head || sel_refresh_precharge || sel_refresh ||
+                                init_precharge || init_refresh || init_mode;
+        for (int b = 0; b < 4; b++) begin
+          bank_active[b]    = (sel_next && !was_next_open && next_bank == 2'(b)) ||
+                              (sel_head && !was_head_open && head_bank == 2'(b));
+          bank_precharge[b] = init_precharge || sel_refresh_precharge ||
+                              (sel_next && was_next_open && next_bank == 2'(b)) ||
+                              (sel_head && was_head_open && head_bank == 2'(b));
+          bank_write[b]     = sel_data && dut.channel.head.write && head_bank == 2'(b);
+        end
+
+        cmd         = CMD_NOP;
+        cmd_bank    = head_bank;
+        cmd_address = dut.channel.head.row;
+        if (!dut.channel.ready) begin
+          cmd = CMD_INHIBIT;
+          if (init_precharge) begin
+            cmd         = CMD_PRECHARGE;
+            cmd_address = 12'h400;
+          end else if (init_step >= 4'd2 && init_step < 4'd10) begin
+            cmd = init_refresh ? CMD_REFRESH : CMD_NOP;
+          end else if (init_step == 4'd10) begin
+            cmd = CMD_NOP;
+            if (init_mode) begin
+              cmd         = CMD_MODE;
+              cmd_bank    = 2'd0;
+              cmd_address = 12'h030;
+            end
+          end else if (init_step > 4'd10) begin
+            cmd = CMD_NOP;
+          end
+        end else if (dut.channel.refresh_go_q) begin
+          if (sel_refresh_precharge) begin
+            cmd         = CMD_PRECHARGE;
+            cmd_address = 12'h400;
+          end else if (sel_refresh) begin
+            cmd = CMD_REFRESH;
+          end
+        end else if (sel_next) begin
+          cmd         = was_next_open ? CMD_PRECHARGE : CMD_ACTIVE;
+          cmd_bank    = next_bank;
+          cmd_address = was_next_open ? 12'h000 : dut.channel.next.row;
+        end else if (sel_data) begin
+          cmd         = dut.channel.head.write ? CMD_WRITE : CMD_READ;
+          cmd_address = {3'b000, dut.channel.cur_column};
+        end else if (sel_head) begin
+          cmd         = was_head_open ? CMD_PRECHARGE : CMD_ACTIVE;
+          cmd_address = was_head_open ? 12'h000 : dut.channel.head.row;
+        end
+
+        check_decode("cmd", 12'(dut.channel.cmd), 12'(cmd));
+        check_decode("cmd_bank", 12'(dut.channel.cmd_bank), 12'(cmd_bank));
+        check_decode("cmd_address", dut.channel.cmd_address, cmd_address);
+        check_decode("bank_active", 12'(dut.channel.bank_active), 12'(bank_active));
+        check_decode("bank_precharge", 12'(dut.channel.bank_precharge), 12'(bank_precharge));
+        check_decode("bank_write", 12'(dut.channel.bank_write), 12'(bank_write));
+        check_decode("issue_data", 12'(dut.channel.issue_data), 12'(sel_data));
+        check_decode("refresh_now", 12'(dut.channel.refresh_now), 12'(refresh_now));
+        check_decode("init_mode", 12'(dut.channel.init_mode), 12'(init_mode));
+        check_decode("state_command", 12'(dut.channel.state_command), 12'(state_command));
+        check_decode("activate_now", 12'(dut.channel.activate_now),
+                     12'(sel_next && !was_next_open || sel_head && !was_head_open));
+        decode_checks++;
+      end
+
+      // terms of the flags as registered at the coming edge
+      was_head_bank  = head_bank;
+      was_next_bank  = next_bank;
+      was_head_write = dut.channel.head.write;
+      was_head_open  = dut.channel.bank_open[head_bank];
+      was_next_open  = dut.channel.bank_open[next_bank];
+      was_head_prep  = dut.channel.head_valid &&
+                       !(dut.channel.bank_open[head_bank] && dut.channel.bank_row[head_bank] == dut.channel.head.row) &&
+                       (dut.channel.bank_open[head_bank] ? dut.channel.pre_ok[head_bank] : dut.channel.act_ok[head_bank]);
+      was_next_prep  = dut.channel.next_valid && next_bank != head_bank &&
+                       !(dut.channel.bank_open[next_bank] && dut.channel.bank_row[next_bank] == dut.channel.next.row) &&
+                       (dut.channel.bank_open[next_bank] ? dut.channel.pre_ok[next_bank] : dut.channel.act_ok[next_bank]);
+      terms_known    = 1'b1;
+    end
+  end
+
   task automatic wait_ready();
     while (!ready) @(posedge clk);
   endtask
@@ -429,11 +587,12 @@ module sdram_port_tb;
     repeat (200) @(posedge clk);
 
     if (reads_checked == 0) fail("no read data checked");
+    if (decode_checks == 0) fail("no channel decode checked");
     if (worst_refresh_gap > 7800.0) fail($sformatf("refresh gap %.1f ns over 7.8 us", worst_refresh_gap));
     if (memory.violations > violations_allowed)
       fail($sformatf("%0d SDRAM model violations", memory.violations - violations_allowed));
-    $display("%s: %0d commands, %0d read words checked, %0d wacks, %0d refreshes, worst refresh gap %.1f ns",
-             test_name, accepted, reads_checked, wacks, memory.refreshes, worst_refresh_gap);
+    $display("%s: %0d commands, %0d read words checked, %0d wacks, %0d refreshes, worst refresh gap %.1f ns, %0d decode checks",
+             test_name, accepted, reads_checked, wacks, memory.refreshes, worst_refresh_gap, decode_checks);
     if (errors == 0) begin
       $display("PASS sdram_port_%s", test_name);
       $finish;

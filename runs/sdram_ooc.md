@@ -121,6 +121,60 @@ c2b0898 seed 1: ready (68,42) -> bank_active decode -> cmd_address -> io_addr fl
 
 In runs L and M the channel was not on the worst `mem_clk` path of any routed seed.
 
+## Registered bank decode and FIFO full flag
+
+The same commands reproduced the c2b0898 figures exactly. All four worst paths ran through the
+command choice. The selects took `ready`, `refresh_go_q`, `free_q` and the decision flags in
+priority order, and the bank decode then compared `next.bank` and `head.bank` with each bank. Seed 1
+ran from `ready` through this decode into `cmd_address` and the `io_addr` flop, and seed 2 from
+`free_q` into a bank's clock enable. Seeds 3 and 4 ran from the `init_step` compares through
+`refresh_now` into the enable of the `busy` counter. Each path had six or seven LUTs and 3.6 to
+4.4 ns of routing.
+
+We now take the bank decode a clock early. The channel registers per-bank activate and precharge
+flags for the head and the next command (`head_bank_activate_q`, `next_bank_precharge_q` and the
+others), their OR over the banks and the head's write bank. They are formed from the same state as
+`next_prep_q` and `data_ok_q`, so the cycle without a decision after a bank or queue change covers
+them too. Two properties of the design shorten the selects further. `free_q` implies `ready` and no
+refresh, and a head that needs an ACTIVE or PRECHARGE never has `data_ok_q`. A bank's enable is
+then one LUT from flops, the command code is an AND of masks over exclusive selects, and `free_q`
+drives the last mux of `cmd_address`. The init steps get registered decodes of `init_step`
+(`step_wait_q` to `step_done_q`). The next two paths were carry chains. `can_start` now compares a
+single level, selected by `head.write`, with `head.len`. The write FIFO's full flag `wf_full_q` is
+decoded from the next count, which removes the compare from the loop that runs from `wf_stored`
+through `wdata_ready` and `wf_push` back to the counter. Without that flag, seed 2 had moved between
+188.3 and 176.3 MHz on two builds of the same logic, ending in this loop.
+
+The channel behaves the same at its ports, cycle for cycle. The port testbench rebuilds the
+c2b0898 command choice from the channel's flags. At every clock it compares the command, bank,
+address, bank enables, `issue_data`, `refresh_now`, `init_mode` and `state_command` with that
+choice, and it compares each new flag with the expression it replaces. The step flags are checked
+against `init_step`, `wf_full_q` against `wf_stored`, and the bank flags against the prepare terms
+and banks of the previous clock. We planted three faults in scratch copies and each one failed the
+random test. The first dropped the head-bank term from the next command's activate flag. It failed
+at 213.8 us and also stalled the traffic. The other two set the write-bank flag for reads and the full flag one word early, and
+only the new checks saw them. All five `tb/sdram/run.sh` runs pass with the c2b0898 counts (pattern
+49,152 words in 50,933 cycles, 0.965, 515 MB/s).
+
+| Run | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| c2b0898 | 614 | 87 | 469 | 176.27 MHz | 169.61 MHz | 189.86 MHz | 173.82 MHz |
+| bank decode, `can_start` and init steps, not committed | 646 | 82 | 495 | 184.23 MHz | 188.32 MHz | 193.65 MHz | 186.08 MHz |
+| the same, step flags in their own block, not committed | 641 | 82 | 495 | 180.64 MHz | 176.27 MHz | 193.20 MHz | 188.57 MHz |
+| with `wf_full_q` | 658 | 82 | 496 | 194.36 MHz | 196.46 MHz | 195.16 MHz | 197.12 MHz |
+
+```
+c2b0898 seed 2:  ERROR: Max frequency for clock 'clk': 169.61 MHz (FAIL at 178.00 MHz)
+wf_full_q seed 2: Info: Max frequency for clock 'clk': 196.46 MHz (PASS at 178.00 MHz)
+wf_full_q seed 1: write_buffer.mem.0.0.DOB15 -> io_dq_out_TRELLIS_FF_Q_16.M, 4.26 ns logic, 0.88 ns routing
+```
+
+The aim is now met on all four seeds by 9% or more. Seeds 1, 2 and 4 end at the write buffer's
+block RAM output, which has 4.26 ns clock to output, into `io_dq_out`. That limits this structure
+to about 195 MHz unless the RAM's output register is used. Seed 3 ends in the next command's row
+compare into a bank flag, with five LUTs and 3.83 ns of routing. The pinned harness and the full
+design were not run with this RTL.
+
 ## What failed or was not checked
 
 The figures in this paragraph are for the RTL before 1eba71f, with the earlier tools. The 178 MHz
