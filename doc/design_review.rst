@@ -232,3 +232,13 @@ Found during design
      - high
      - The read offers take kept copies of ``discard_none`` and ``chunk_end``. A take reaches the credit through two flops, ``took_command`` and ``took_seen``; offers wait for both, takes of a channel are at least four clocks apart, and ``took_seen`` is cleared in the abort clock, whose discard sum folds in both late terms.
      - ``bridge_units`` with checks at every clock: the copies equal their originals, takes are four clocks apart, the credit stays within 512 words, and no take is counted again after an abort (the first three seen failing on planted changes; no scenario reaches a take in the clock before an abort). Routed: run R went into routing congestion (most likely from the sensor FIFO's registered read, D18); on run S seeds 1 and 3 ``mem_clk`` no longer ends at these flops but in the fetch (place-and-route record).
+   * - D20
+     - The reader's fetch looks at the four channels' ``rdata_near`` buffers and pops one in the same clock, but the placer put each two-entry buffer beside its channel, so the pop crossed the die into the buffer's count (run S, seeds 1 and 3, 116.41 and 117.00 MHz).
+     - high
+     - ``rdata_near`` is a credit-controlled buffer. Its four-entry receive queue is popped by the reader, and its send side sends a word only against a credit and gets each credit back through a flop a clock after the pop, so every hop between the port and the reader runs from flop to flop. A pop's credit allows the next pop four clocks later, so four entries keep a word a clock.
+     - ``bridge_units``: ``tb_credit_buffer`` (order, the head held under back-pressure, the credit limit and its one-clock return, a word every clock, registered ready and valid, resets in mid-traffic; planted faults each fail at least one scenario) and the frame bridge scenarios, passing. ``make full-frame`` at b426205, 17 of 18 passing and the capture run still open (full-frame record). Routed: place-and-route record, runs T and U.
+   * - D21
+     - With ``discard_none`` and its offer copy driven by one next-state signal and ``keep`` on the copy alone, synthesis merged the two into the copy. The fetch then started from a flop placed at a channel end (run T, seed 2, 92.51 MHz). No simulation can see this.
+     - high
+     - Both flops are kept. ``scripts/check_kept_copies.py`` fails if a kept copy flop in the bridge, the Hessian front, the aligner or the link has no twin with the same clock, data, enable and reset inputs. It runs on the synthesized netlist in CI and before ``make seeds``.
+     - ``kept_copies`` on the full netlist, passing at a4826fe and failing on run T's netlist; ``kept_copies_test`` (a small design where the merge happens fails, one with both flops kept passes), passing.

@@ -221,6 +221,29 @@ run 20 seed 1: ERROR: Max frequency for clock 'clk': 173.31 MHz (FAIL at 178.00 
 run 20 seed 2: ERROR: Max frequency for clock 'clk': 171.17 MHz (FAIL at 178.00 MHz)
 ```
 
+## Run 21: credit buffer on the read path
+
+The reader's `rdata_near` buffers became credit-controlled buffers (b426205, `runs/full_pnr.md`
+run T), and then `discard_none` and its offer copy became two kept flops (a4826fe). Out of
+context the bridge has no corners, so the change shows here only as cost. Same commands as
+before, on 102b425 (b426205 in brackets):
+
+| Run | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| 20 (1409585) | 173.31 MHz | 171.17 MHz | write queue block RAM output, push flag into the slot register |
+| 21 (102b425) | 168.18 MHz | 164.31 MHz | `commit` through the frame mode into `queued_hit` and `wp_now`, six LUTs, 4.5 ns of routing |
+| (b426205) | (162.92 MHz) | (170.24 MHz) | (write queue pop decode into a clock enable; write queue block RAM output) |
+
+No worst path of either build runs through the credit buffers or the fetch. Between runs 20 and
+21 only the read data buffers and the reader changed (`git diff 1409585 102b425 -- rtl/bridge`),
+so the commit path's logic is the same as in run 20, where it was not the worst; we take the loss
+as placement spread on a larger netlist. That was not checked further.
+
+```
+run 21 seed 1: ERROR: Max frequency for clock 'clk': 168.18 MHz (FAIL at 178.00 MHz)
+run 21 seed 2: ERROR: Max frequency for clock 'clk': 164.31 MHz (FAIL at 178.00 MHz)
+```
+
 ## Not met or not checked
 
 178 MHz is not met. The committed RTL (run 20) gives 173.3 and 171.2 MHz on seeds 1 and 2, the

@@ -659,6 +659,49 @@ setup     0.00  8.55 Source bridge.g_channel[1].rdata_near.count_next_LUT4_D_Z_T
 1.65 ns logic, 6.89 ns routing
 ```
 
+## Run T: credit buffers on the read path, `make seeds` at b426205
+
+Run S's RTL with each channel's `rdata_near` made a credit-controlled buffer whose receive queue
+sits with the reader (review row D20), `discard_none` and its offer copy on one next-state signal,
+and `took_seen_length` removed. `make seeds` at b426205 (432 more flops than run S), beside a
+`make full-frame` and out-of-context runs (load 5 to 14 on 15 cores).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 313 s | routed in 4,834 s | 127.37 | **104.94** | 75.31 | 138.62 | 327.65 | 144.78 | 208.94 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | 269 s | routed in 1,823 s | 132.70 | **92.51** | 78.14 | 146.39 | 320.10 | 148.21 | 216.31 | none | 65 pass, 0 fail | 265 of 265 |
+| 3 | 353 s | T3_RESULT | | | | | | | | | | |
+| 4 | 392 s | stopped after 3,564 s, 171,106 wires overused at 320,000 arcs | | | | | | | | | | |
+
+Both routed seeds end in the fetch again, and worse than run S. Seed 2 starts at a flop placed at
+(37,72), a long way from the reader, and reaches the receive queue of channel 0 at (71,19):
+
+```
+seed 2: ERROR: Max frequency for clock '$glbnet$mem_clk': 92.51 MHz (FAIL at 133.33 MHz)
+clk-to-q  0.40  0.40 Source bridge.g_channel[2].rdata_near.pop_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q.Q   (bridge_reader.sv, the offer copy)
+routing   4.28  4.68 Net ... (37,72) -> (100,38)
+...
+setup     0.00 10.81 Source ..._TRELLIS_FF.DI                                                    (rdata_near receive count)
+1.65 ns logic, 9.15 ns routing
+```
+
+**Cause.** The source line of that flop is the kept offer copy of `discard_none`. With both flops
+driven by one next-state signal and `keep` on the copy alone, synthesis merged `discard_none`
+into the copy: the netlist has four flops for the eight, and the one flop serves both the offers at
+the channel ends and the fetch. That is the fault the copies were made to avoid (run O seed 3).
+No simulation can see it. Seed 1 ends on the same merged flop (104.94 MHz). The receive queues
+themselves were placed toward the reader: their control flops lie at x 67 to 115, y 19 to 40 on
+seed 2, with the reader's flops around (94,14).
+
+**Fix, for run U.** `discard_none` has a kept process of its own (a4826fe), and
+`scripts/check_kept_copies.py` fails if a kept copy has no twin with the same inputs. It runs in
+CI on the synthesized netlist and before `make seeds`. On run T's netlist it reports the four
+lone copies and fails. It also fails on run S's netlist, where the copy was a separate flop but
+written with its own expression, so the check asks for copies written with the same inputs as
+their originals.
+
+Seed 4 was stopped once seed 2 had shown the merge, to free a core for run U.
+
 ## What comes next
 
 1. `mem_clk`, the reader's fetch: it looks at the four channels' `rdata_near` buffers and pops one

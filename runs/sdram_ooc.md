@@ -161,7 +161,7 @@ only the new checks saw them. All five `tb/sdram/run.sh` runs pass with the c2b0
 | c2b0898 | 614 | 87 | 469 | 176.27 MHz | 169.61 MHz | 189.86 MHz | 173.82 MHz |
 | bank decode, `can_start` and init steps, not committed | 646 | 82 | 495 | 184.23 MHz | 188.32 MHz | 193.65 MHz | 186.08 MHz |
 | the same, step flags in their own block, not committed | 641 | 82 | 495 | 180.64 MHz | 176.27 MHz | 193.20 MHz | 188.57 MHz |
-| with `wf_full_q` | 658 | 82 | 496 | 194.36 MHz | 196.46 MHz | 195.16 MHz | 197.12 MHz |
+| with `wf_full_q` (102b425) | 658 | 82 | 496 | 194.36 MHz | 196.46 MHz | 195.16 MHz | 197.12 MHz |
 
 ```
 c2b0898 seed 2:  ERROR: Max frequency for clock 'clk': 169.61 MHz (FAIL at 178.00 MHz)

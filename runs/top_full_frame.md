@@ -315,3 +315,30 @@ recovery 579.3 us, pairs good to the commit of head frame 5 (partial frame 4)
 
 The capture of the whole store with the replay through the last slot and the other twelve
 link-loss cases were not run on this RTL.
+
+## `make full-frame` on the credit buffer
+
+The reader's `rdata_near` buffers became credit-controlled buffers with four-entry receive queues
+(b426205, run T of `runs/full_pnr.md`), which adds a clock to every read word's path. `make
+full-frame FULL_JOBS=5` ran at b426205 beside place-and-route runs. The reader changes of a4826fe
+keep the same logic in another flop arrangement, and the SDRAM channel of 102b425 compares equal,
+clock for clock, with the one simulated here in its port testbench; neither was run at full size.
+
+| Test | Result | Figure | Wall |
+|---|---|---|---|
+| `tb_top_full_latency` | pass | live latency 1,665.3 us over the committed frames | 1,571 s |
+| `tb_top_full_loss_clock_0` to `_3` | pass | recovery 988.2 to 988.3 us | 501 to 593 s |
+| `tb_top_full_loss_swap_0` to `_3` | pass | recovery 988.2 to 988.3 us | 462 to 518 s |
+| `tb_top_full_loss_decode_0` to `_3` | pass | recovery 574.7 to 579.3 us | 397 to 517 s |
+| `tb_top_full_loss_pair_0` to `_3` | pass | recovery 554.7 to 559.3 us | 389 to 575 s |
+| `tb_top_full_capture_replay` | still running when this was written | | |
+
+```
+live latency of the committed frames 1665.3 to 1665.3 us
+recovery 988.3 us, pairs good to the commit of head frame 6 (partial frame 4)
+recovery 554.7 us, pairs good to the commit of head frame 2 (partial frame 1)
+```
+
+The figures are within 0.7 us of those of 6d051db's full run. The decode and pair cases in
+position 1 recover 0.7 us later (574.7 and 554.7 us against 574.0 and 554.0 us), and the live
+latency is 0.1 us longer. Every limit is kept.
