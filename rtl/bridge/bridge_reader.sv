@@ -184,30 +184,40 @@ module bridge_reader
   // Words are fetched five from each channel in turn into a two-entry buffer, so the
   // assembly enables see only flops. Frames are a multiple of four groups, so the fetch order
   // runs on from one frame into the next.
+  //
+  // The channel is also held one-hot in fetch_select, so that each receive queue's pop depends
+  // on its own valid and not on the other three queues through a select multiplexer. The
+  // queues sit toward the reader but spread over it (run U seed 3).
   logic [2:0]  fetch_word;
   logic [1:0]  fetch_channel;
-  logic        fetch, word_room, word_valid;
+  logic [3:0]  fetch_select, fetch_take;
+  logic        fetch, fetch_open, word_room, word_valid;
   logic [31:0] word;
 
-  assign fetch = frame_valid[0] && !aborting && !out_in_reset && word_room
-                 && discard_none[fetch_channel] && rdata_valid[fetch_channel];
+  assign fetch_open = frame_valid[0] && !aborting && !out_in_reset && word_room;
+  assign fetch_take = {4{fetch_open}} & fetch_select & discard_none & rdata_valid;
+  assign fetch      = |fetch_take;
 
   always_comb begin
     for (int c = 0; c < 4; c++)
-      rdata_ready[c] = (!discard_none[c] && !aborting) || (fetch && fetch_channel == 2'(c));
+      rdata_ready[c] = (!discard_none[c] && !aborting) || fetch_take[c];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_word    <= '0;
       fetch_channel <= '0;
+      fetch_select  <= 4'b0001;
     end else if (aborting) begin
       fetch_word    <= '0;
       fetch_channel <= '0;
+      fetch_select  <= 4'b0001;
     end else if (fetch) begin
       fetch_word <= (fetch_word == 3'd4) ? 3'd0 : fetch_word + 3'd1;
-      if (fetch_word == 3'd4)
+      if (fetch_word == 3'd4) begin
         fetch_channel <= fetch_channel + 2'd1;
+        fetch_select  <= {fetch_select[2:0], fetch_select[3]};
+      end
     end
   end
 

@@ -230,6 +230,11 @@ module tb_frame_bridge;
     if (rst_n && dut.reader.abort_started != (dut.reader.aborting && dut.reader.frame_valid[0]
                                               && dut.reader.head_started))
       fail("registered abort_started differs from its decode");
+    if (rst_n && dut.reader.fetch_select != 4'(1 << dut.reader.fetch_channel))
+      fail("one-hot fetch select differs from the fetch channel");
+    if (rst_n && dut.reader.fetch != (dut.reader.fetch_open && dut.reader.discard_none[dut.reader.fetch_channel]
+                                      && dut.reader.rdata_valid[dut.reader.fetch_channel]))
+      fail("fetch differs from its decode on the fetch channel");
     if (rst_n && dut.reader.discard_issue != dut.reader.discard_none)
       fail("read offer copy of discard_none differs");
     if (rst_n && dut.reader.chunk_end_issue != dut.reader.chunk_end)
