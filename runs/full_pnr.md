@@ -670,7 +670,7 @@ and `took_seen_length` removed. `make seeds` at b426205 (432 more flops than run
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 313 s | routed in 4,834 s | 127.37 | **104.94** | 75.31 | 138.62 | 327.65 | 144.78 | 208.94 | none | 65 pass, 0 fail | 265 of 265 |
 | 2 | 269 s | routed in 1,823 s | 132.70 | **92.51** | 78.14 | 146.39 | 320.10 | 148.21 | 216.31 | none | 65 pass, 0 fail | 265 of 265 |
-| 3 | 353 s | T3_RESULT | | | | | | | | | | |
+| 3 | 353 s | stopped after 6,395 s, 27,712 wires overused at 782,000 arcs | | | | | | | | | | |
 | 4 | 392 s | stopped after 3,564 s, 171,106 wires overused at 320,000 arcs | | | | | | | | | | |
 
 Both routed seeds end in the fetch again, and worse than run S. Seed 2 starts at a flop placed at
@@ -700,7 +700,44 @@ lone copies and fails. It also fails on run S's netlist, where the copy was a se
 written with its own expression, so the check asks for copies written with the same inputs as
 their originals.
 
-Seed 4 was stopped once seed 2 had shown the merge, to free a core for run U.
+Seed 4 was stopped once seed 2 had shown the merge, to free a core for run U, and seed 3 once run U was well under way.
+
+## Run U: offer copy kept apart, SDRAM bank decode registered, `make seeds` at 102b425
+
+Run T's RTL with `discard_none` kept apart from its offer copy (a4826fe; the kept-copy check
+passes on this netlist) and the SDRAM channel's registered bank decode (102b425,
+`runs/sdram_ooc.md`). `make seeds` at 102b425 (netlist SHA-256 64615e1c...), beside run T's last
+two seeds, CI and out-of-context runs (load 6 to 21 on 15 cores).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 435 s | stopped after 4,040 s, 174,033 wires overused at 311,000 arcs | | | | | | | | | | |
+| 2 | 486 s | stopped after 4,002 s, 177,430 wires overused at 254,000 arcs | | | | | | | | | | |
+| 3 | 352 s | routed in 2,411 s | 129.18 | **133.12** | 74.18 | 137.32 | 323.10 | 138.62 | 198.93 | none | 65 pass, 0 fail | 265 of 265 |
+| 4 | 425 s | U4_RESULT | | | | | | | | | | |
+
+Seed 3 misses `mem_clk` by 0.012 ns, every other clock meets (`eth_clk` 9.9%, `sensor_sclk`
+7.6%). The path is still the fetch, but now across receive queues: channel 1's receive queue
+valid at (57,28) runs through the fetch channel's multiplexer in the reader (74,25) into channel
+3's pop and count at (99,28), eight LUTs and 5.68 ns of routing. The queues sit toward the reader
+but spread over 40 columns, and the select multiplexer makes every queue's pop depend on every
+queue's valid.
+
+```
+seed 3: ERROR: Max frequency for clock '$glbnet$mem_clk': 133.12 MHz (FAIL at 133.33 MHz)
+clk-to-q  0.40  0.40 Source bridge.g_channel[1].rdata_near.pop_..._TRELLIS_FF_Q.Q   (bridge_credit_buffer.sv, receive side)
+routing   1.76  2.15 Net ... (57,28) -> (74,25)
+routing   1.23  4.70 Net bridge.reader.discard_none_next (74,25) -> (98,26)
+setup     0.00  7.51 Source ..._TRELLIS_FF.DI                                        (channel 3 receive count)
+1.84 ns logic, 5.68 ns routing
+```
+
+**Fix, for run V.** The fetch channel is also held one-hot, and each channel's take is formed
+from its own select bit, `discard_none`, its own valid and the shared `fetch_open`, so no queue's
+pop depends on another queue (b217705).
+
+Seeds 1 and 2 were in the congested state (about 175,000 wires overused after 67 minutes of
+routing, against 31,119 for seed 3 at 1,723 s) and were stopped to free cores for run V.
 
 ## What comes next
 

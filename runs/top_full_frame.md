@@ -320,7 +320,8 @@ link-loss cases were not run on this RTL.
 
 The reader's `rdata_near` buffers became credit-controlled buffers with four-entry receive queues
 (b426205, run T of `runs/full_pnr.md`), which adds a clock to every read word's path. `make
-full-frame FULL_JOBS=5` ran at b426205 beside place-and-route runs. The reader changes of a4826fe
+full-frame FULL_JOBS=5` ran at b426205 beside place-and-route runs and passed all 18 tests
+(`full-frame: 18 of 18 passed`, 2 h 22 min). The reader changes of a4826fe
 keep the same logic in another flop arrangement, and the SDRAM channel of 102b425 compares equal,
 clock for clock, with the one simulated here in its port testbench; neither was run at full size.
 
@@ -331,7 +332,7 @@ clock for clock, with the one simulated here in its port testbench; neither was 
 | `tb_top_full_loss_swap_0` to `_3` | pass | recovery 988.2 to 988.3 us | 462 to 518 s |
 | `tb_top_full_loss_decode_0` to `_3` | pass | recovery 574.7 to 579.3 us | 397 to 517 s |
 | `tb_top_full_loss_pair_0` to `_3` | pass | recovery 554.7 to 559.3 us | 389 to 575 s |
-| `tb_top_full_capture_replay` | still running when this was written | | |
+| `tb_top_full_capture_replay` | pass | 409 frames captured at 2,604.2 frames/s, 409 slots checked with no wrong pixel; replay 839.2 frames/s through the last slot | 8,371 s |
 
 ```
 live latency of the committed frames 1665.3 to 1665.3 us
