@@ -46,7 +46,8 @@ def main():
     for cell in flops:
         attributes = cell.get("attributes", {})
         source = attributes.get("src", "").split("|")[0]
-        if "keep" not in attributes or source.split(":")[0] not in args.sources:
+        path = source.split(":")[0]
+        if "keep" not in attributes or not any(path.endswith(name) for name in args.sources):
             continue
         kept[source] += 1
         if sharing[inputs(cell)] < 2:
@@ -59,7 +60,7 @@ def main():
         if alone[source]:
             status = 1
     for name in args.sources:
-        if not any(source.split(":")[0] == name for source in kept):
+        if not any(source.split(":")[0].endswith(name) for source in kept):
             print(f"FAIL {name}: no kept flops found")
             status = 1
     print(f"kept copies: {sum(kept.values())} kept flops, {sum(alone.values())} without a twin")
