@@ -114,32 +114,29 @@ module bridge_reader
   logic [3:0]      took_command, took_seen, took_word;
   logic [3:0][9:0] took_length;
 
-  // discard_issue and chunk_end_issue are kept copies of discard_none and chunk_end for the
-  // read offers alone. The offers end at the arbiters beside the channels, and a single flop
-  // serving both them and the fetch (or, for chunk_end, the pick through all_issued) at the
-  // reader was placed beside a channel on one seed, a long hop ahead of the fetch. discard_none
-  // and its copy share their input, so both are kept; with keep on the copy alone synthesis
-  // merged the two into the copy.
+  // The read offers end at the arbiters beside the channels, and a flop serving both them and
+  // the fetch (or, for chunk_end, the pick through all_issued) at the reader was placed beside
+  // a channel on one seed, a long hop ahead of the fetch. chunk_end_issue is a kept copy of
+  // chunk_end for the offers alone. discard_issue is discard_none a clock late, so the offers
+  // take it through one flop-to-flop hop: the two flops shared their next-state logic when
+  // the copy was exact, and run V placed that logic at the channel end. The late copy is safe,
+  // because discard_none falls only in an abort, which clears frame_valid[0] and so every offer
+  // in the clock after, and a late rise only holds an offer back.
   logic [3:0] discard_none_next, discard_issue, chunk_end_issue;
 
   assign discard_none_next = {4{!aborting}} & ~(~discard_zero & ~(discard_one & drop));
 
   for (genvar c = 0; c < 4; c++) begin : g_issue_copies
-    logic discard_flag, discard_copy, chunk_end_copy;
+    logic discard_flag, discard_late, chunk_end_copy;
 
-    (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
+      if (!rst_n) begin
         discard_flag <= 1'b1;
-      else
+        discard_late <= 1'b1;
+      end else begin
         discard_flag <= discard_none_next[c];
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
-        discard_copy <= 1'b1;
-      else
-        discard_copy <= discard_none_next[c];
+        discard_late <= discard_flag;
+      end
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
@@ -151,7 +148,7 @@ module bridge_reader
         chunk_end_copy <= chunk_last[c];
 
     assign discard_none[c]    = discard_flag;
-    assign discard_issue[c]   = discard_copy;
+    assign discard_issue[c]   = discard_late;
     assign chunk_end_issue[c] = chunk_end_copy;
   end
 

@@ -214,6 +214,7 @@ module tb_frame_bridge;
   bit aborted_before = 0;
   bit [3:0][2:0] take_history = '0;
   bit [3:0][9:0] take_length = '0;
+  bit [3:0]      discard_none_before = 4'b1111;
 
   function automatic logic [3:0] get_discard_none_next();
     for (int c = 0; c < 4; c++)
@@ -235,8 +236,12 @@ module tb_frame_bridge;
     if (rst_n && dut.reader.fetch != (dut.reader.fetch_open && dut.reader.discard_none[dut.reader.fetch_channel]
                                       && dut.reader.rdata_valid[dut.reader.fetch_channel]))
       fail("fetch differs from its decode on the fetch channel");
-    if (rst_n && dut.reader.discard_issue != dut.reader.discard_none)
-      fail("read offer copy of discard_none differs");
+    // the offers take discard_none a clock late, and no offer may stand while it is low
+    if (rst_n && dut.reader.discard_issue != discard_none_before)
+      fail("read offer copy of discard_none is not discard_none a clock late");
+    if (rst_n && (dut.reader.issue_ok & ~dut.reader.discard_none) != '0)
+      fail("read offer prepared while discard_none is low");
+    discard_none_before = rst_n ? dut.reader.discard_none : 4'b1111;
     if (rst_n && dut.reader.chunk_end_issue != dut.reader.chunk_end)
       fail("read offer copy of chunk_end differs");
     // a take is counted two clocks later, so the next take of a channel comes four clocks on
