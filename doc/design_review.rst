@@ -236,9 +236,9 @@ Found during design
      - The reader's fetch looks at the four channels' ``rdata_near`` buffers and pops one in the same clock, but the placer put each two-entry buffer beside its channel, so the pop crossed the die into the buffer's count (run S, seeds 1 and 3, 116.41 and 117.00 MHz).
      - high
      - ``rdata_near`` is a credit-controlled buffer. Its four-entry receive queue is popped by the reader, and its send side sends a word only against a credit and gets each credit back through a flop a clock after the pop, so every hop between the port and the reader runs from flop to flop. A pop's credit allows the next pop four clocks later, so four entries keep a word a clock.
-     - ``bridge_units``: ``tb_credit_buffer`` (order, the head held under back-pressure, the credit limit and its one-clock return, a word every clock, registered ready and valid, resets in mid-traffic; planted faults each fail at least one scenario) and the frame bridge scenarios, passing. ``make full-frame`` at b426205, 17 of 18 passing and the capture run still open (full-frame record). Routed: place-and-route record, runs T and U.
+     - ``bridge_units``: ``tb_credit_buffer`` (order, the head held under back-pressure, the credit limit and its one-clock return, a word every clock, registered ready and valid, resets in mid-traffic; planted faults each fail at least one scenario) and the frame bridge scenarios, passing. ``make full-frame`` at b426205, 18 of 18 passing (full-frame record). Routed (place-and-route record): on runs U and V no worst path pops a queue across the die; run U seed 3 missed ``mem_clk`` by 0.012 ns from one receive queue's valid through the fetch select into another queue's pop, and the fetch is now one-hot, so each queue's pop depends on its own valid only (b217705, bench asserts the select and the fetch decode). Run W, at the commit named in the README, was started on that RTL.
    * - D21
      - With ``discard_none`` and its offer copy driven by one next-state signal and ``keep`` on the copy alone, synthesis merged the two into the copy. The fetch then started from a flop placed at a channel end (run T, seed 2, 92.51 MHz). No simulation can see this.
      - high
-     - Both flops are kept. ``scripts/check_kept_copies.py`` fails if a kept copy flop in the bridge, the Hessian front, the aligner or the link has no twin with the same clock, data, enable and reset inputs. It runs on the synthesized netlist in CI and before ``make seeds``.
-     - ``kept_copies`` on the full netlist, passing at a4826fe and failing on run T's netlist; ``kept_copies_test`` (a small design where the merge happens fails, one with both flops kept passes), passing.
+     - Both flops were kept (a4826fe), and ``scripts/check_kept_copies.py`` fails if a kept copy flop in the bridge, the Hessian front, the aligner or the link has no twin with the same clock, data, enable and reset inputs. It runs on the synthesized netlist in CI and before ``make seeds``. The two kept flops then shared their next-state logic, which run V seed 4 placed beside the copy at a channel end (102.23 MHz), so the offers now take ``discard_none`` a clock late through a plain flop (4dfa330). It falls only in an abort, which clears every offer in the clock after.
+     - ``kept_copies`` on the full netlist, passing from a4826fe on and failing on run T's netlist; ``kept_copies_test`` (a small design where the merge happens fails, one with both flops kept passes), passing. ``bridge_units`` asserts the one-clock delay of the offer copy and that no offer is prepared while ``discard_none`` is low (both seen failing on a planted copy stuck at one).

@@ -146,13 +146,14 @@ sequence, then run the check again.
 
 ![placement](full_pnr_placement.png)
 
-Seed 3 of run S (above), on the current RTL; it meets every clock but `mem_clk`. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
+Seed 3 of run U (above, 102b425), which meets every clock but `mem_clk`, 0.012 ns short. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
 bridge dark blue, SDRAM channels light blue, profile output green, trace yellow, host bridge and
 register file grey. Y runs down; the white rows are the DSP rows (tile rows 10, 34 and 58) and
 the block RAM rows (22, 46, 70 and 82). The Hessian lanes fill the middle and lower part of the
-die around DSP rows 34 and 58, and the peak lanes sit in the lower middle. The sensor receiver
-fills the upper left. The frame bridge spreads from the upper middle down the right side toward
-the channels there, which is the spread that its remaining `mem_clk` path crosses.
+die around DSP rows 34 and 58, and the peak lanes sit in the lower left. The sensor receiver
+fills the upper left. The frame bridge spreads across the upper middle between the sensor
+receiver and the host logic, with arms toward the channels at the edges, and its receive queues
+sit in that band.
 
 ## Runs that decided the flow
 
@@ -714,7 +715,7 @@ two seeds, CI and out-of-context runs (load 6 to 21 on 15 cores).
 | 1 | 435 s | stopped after 4,040 s, 174,033 wires overused at 311,000 arcs | | | | | | | | | | |
 | 2 | 486 s | stopped after 4,002 s, 177,430 wires overused at 254,000 arcs | | | | | | | | | | |
 | 3 | 352 s | routed in 2,411 s | 129.18 | **133.12** | 74.18 | 137.32 | 323.10 | 138.62 | 198.93 | none | 65 pass, 0 fail | 265 of 265 |
-| 4 | 425 s | U4_RESULT | | | | | | | | | | |
+| 4 | 425 s | stopped after 6,125 s, 89,528 wires overused at 481,000 arcs | | | | | | | | | | |
 
 Seed 3 misses `mem_clk` by 0.012 ns, every other clock meets (`eth_clk` 9.9%, `sensor_sclk`
 7.6%). The path is still the fetch, but now across receive queues: channel 1's receive queue
@@ -737,17 +738,61 @@ from its own select bit, `discard_none`, its own valid and the shared `fetch_ope
 pop depends on another queue (b217705).
 
 Seeds 1 and 2 were in the congested state (about 175,000 wires overused after 67 minutes of
-routing, against 31,119 for seed 3 at 1,723 s) and were stopped to free cores for run V.
+routing, against 31,119 for seed 3 at 1,723 s) and were stopped to free cores for run V. Seed 4
+was still converging when it was stopped for the same reason after 102 minutes of routing.
+
+## Run V: one-hot fetch select, `make seeds` at b217705
+
+Run U's RTL with the one-hot fetch select (b217705). `make seeds` at b217705 (netlist SHA-256
+55680b3e...), beside run U's last seeds and two CI runs (load 4 to 21 on 15 cores).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 529 s | stopped after 4,686 s, 148,509 wires overused at 348,000 arcs | | | | | | | | | | |
+| 2 | 493 s | stopped after 4,800 s, 190,296 wires overused at 284,000 arcs | | | | | | | | | | |
+| 3 | 383 s | stopped after 4,895 s, 158,560 wires overused at 344,000 arcs | | | | | | | | | | |
+| 4 | 337 s | routed in 4,811 s | 129.43 | **102.23** | 75.18 | 141.54 | 282.73 | 149.48 | 204.92 | none | 66 pass, 0 fail | 265 of 265 |
+
+Seed 4's path no longer crosses from one receive queue to another. It runs from channel 1's
+receive queue at (51,26) to logic at (20,78) and back to `discard_none` of channel 1 at (51,29),
+with 8.67 ns of routing in three LUTs:
+
+```
+seed 4: ERROR: Max frequency for clock '$glbnet$mem_clk': 102.23 MHz (FAIL at 133.33 MHz)
+clk-to-q  0.40  0.40 Source bridge.g_channel[1].rdata_near.pop_..._TRELLIS_FF_Q.Q   (receive queue valid)
+routing   3.71  4.86 Net bridge.g_channel[1].rdata_near.pop (51,29) -> (20,78)
+routing   3.75  9.78 Net bridge.reader.discard_none_next[2] (20,78) -> (51,29)
+setup     0.00  9.78 Source ..._TRELLIS_FF_Q.DI                                       (discard_none, bridge_reader.sv)
+1.12 ns logic, 8.67 ns routing
+```
+
+**Cause and fix.** Since a4826fe `discard_none` and its exact offer copy were two kept flops on
+one next-state signal, so the logic that forms it (the drop of a word, the discard count tests)
+served both, and the placer put it beside the copy at the channel end. The offers now take
+`discard_none` a clock late through a plain flop behind it (4dfa330), which is safe because it
+falls only in an abort. Seeds 1 to 3 were in the congested state after 78 to 82 minutes of
+routing and were stopped when seed 4 had shown the cause.
+
+## Run W: late offer copy, `make seeds` at 4dfa330
+
+Run V's RTL with the offer copy of `discard_none` a clock late (4dfa330, the RTL of main).
+`make seeds` at 4dfa330 (netlist SHA-256 e4d8a9b1..., the kept-copy check passing: 888 kept
+flops, each with its twin), beside CI (load up to 23 on 15 cores). All four seeds were still
+routing when this was written.
 
 ## What comes next
 
-1. `mem_clk`, the reader's fetch: it looks at the four channels' `rdata_near` buffers and pops one
-   in the same clock, and the placer puts each buffer toward its channel (run S seed 3, run O seed
-   3). Decide the fetch a clock ahead from flops (the next channel and word count are known), so
-   that each buffer's pop is a flop local to it, or hold the four buffers in a floorplan region at
-   the reader.
-2. The sensor FIFO's block RAM output (run O seed 1): the registered read fixed the path but most
-   likely caused the congestion of runs Q and R. A narrower fix is a fabric register next to the
-   block RAM for the head word alone, or a region for the FIFO's read side.
-3. Routing effort: on the current RTL seed 3 of run S routed in 37 minutes; whether every seed
-   routes within two hours is open until a `make seeds` runs on an otherwise idle machine.
+1. `mem_clk`, the reader: runs T to V moved the fetch's worst path from a pop across the die
+   (run S) to one receive queue into another (run U seed 3, 0.012 ns short) and then to logic
+   shared between `discard_none` and its offer copy (run V seed 4). Run W takes the copy a clock
+   late. The receive queues still spread over about 40 columns; if the fetch stays the worst
+   path, the next step is to form each queue's pop from flops local to it alone (a per-queue
+   copy of the fetch select and of `fetch_open`'s terms).
+2. Routing congestion: in run V three seeds of four still had 148,509 to 190,296 wires overused
+   after 78 to 82 minutes of routing, and in run U two had about 175,000 after 67 minutes, where the two unfinished seeds of run S had 52,639
+   and 56,078 after 65 minutes. Part of that is the load of these runs (up to 21 on 15 cores).
+   The causes of the congestion itself were not measured in these runs; the peak lanes' list
+   nets carried most of it when it was last measured (runs E and H). Whether every seed routes
+   within two hours on an idle machine is open.
+3. The sensor FIFO's block RAM output (run O seed 1, review row D18) did not reach the worst path
+   of any seed of runs S to V.
