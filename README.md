@@ -66,7 +66,8 @@ empty HOME: 69 checks passed, none failed, one known miss, in 27 min 2 s on this
 does not run. Place-and-route figures come from `make seeds` runs N to W (`runs/full_pnr.md`). Run
 N (8acae85) is the last whose four seeds all routed, and its seed 4 met every clock. Runs O to W
 follow the RTL changes since; run W has the RTL of the current commit. No seed of runs O to V that
-finished routing met `mem_clk`; the closest is seed 3 of run U (102b425), 0.012 ns short. Other
+finished routing met `mem_clk`; in run W the committed seed 4 meets every clock and seed 1 misses
+`mem_clk` (126.98 MHz). Other
 figures name the run record in `runs/` that holds their command and report lines.
 
 | Area | State | Figures, run |
@@ -83,8 +84,8 @@ figures name the run record in `runs/` that holds their command and report lines
 | Frame ring and commit pipeline model check | met | all fifteen `make model` runs pass within five minutes at 0d40232, five planted faults caught; the commit-pipeline model follows the bridge RTL of 2685182, with link loss bounded to five losses (three with the channels stepping apart) (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
 | Out-of-context timing, a third above each clock | not met for the bridge | see the table below |
-| Full-size place and route | met at 8acae85; since then at most two seeds of four per run routed | Run U seed 3: 65% of the logic cells (54,098), 58% of the flops (48,136), 69% of the block RAM (144), 72% of the multipliers. Run N (8acae85): all four seeds routed, in 34 to 46 minutes of routing. Runs Q and R, with the sensor FIFO's registered read, went into heavy congestion on every seed; runs S to V routed one or two seeds each, in 30 to 81 minutes of routing, and the other ten seeds were stopped after 59 to 107 minutes, six of them with 148,000 to 190,000 wires still overused. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
-| Routed timing, every clock | met at 8acae85 on seed 4 only, not on the current RTL | run N seed 4 (8acae85): `mem_clk` 137.70 MHz against 133.33, `sensor_sclk` 120.51 against 120, `eth_clk` 136.56 against 125, `core_clk` 82.54 against 55, no hold violation. Of the later runs, every seed that routed meets every clock but `mem_clk`, with `eth_clk` at 135.45 to 146.97 MHz and `sensor_sclk` at 123.92 to 136.91 MHz: `mem_clk` 128.72 and 96.37 MHz (run O), 133.28 MHz (run P, 0.003 ns short), 116.41 and 117.00 MHz (run S), 104.94 and 92.51 MHz (run T, an offer copy merged by synthesis), 133.12 MHz (run U seed 3, 0.012 ns short), 102.23 MHz (run V seed 4); run W (4dfa330) was still routing when this was written (`runs/full_pnr.md`) |
+| Full-size place and route | met at 8acae85; since then at most two seeds of four per run routed | Run U seed 3: 65% of the logic cells (54,098), 58% of the flops (48,136), 69% of the block RAM (144), 72% of the multipliers. Run N (8acae85): all four seeds routed, in 34 to 46 minutes of routing. Runs Q and R, with the sensor FIFO's registered read, went into heavy congestion on every seed; run W routed seeds 1 and 4 in 36 and 40 minutes, with seeds 2 and 3 still routing when this was written; runs S to V routed one or two seeds each, in 30 to 81 minutes of routing, and the other ten seeds were stopped after 59 to 107 minutes, six of them with 148,000 to 190,000 wires still overused. ecppack packs a routed seed into a bitstream, not loaded into a device (`runs/full_pnr.md`) |
+| Routed timing, every clock | met on the committed seed of the current RTL (run W seed 4), not yet on a second seed | run N seed 4 (8acae85): `mem_clk` 137.70 MHz against 133.33, `sensor_sclk` 120.51 against 120, `eth_clk` 136.56 against 125, `core_clk` 82.54 against 55, no hold violation. Of the later runs, every seed that routed meets every clock but `mem_clk`, with `eth_clk` at 135.45 to 146.97 MHz and `sensor_sclk` at 123.92 to 136.91 MHz: `mem_clk` 128.72 and 96.37 MHz (run O), 133.28 MHz (run P, 0.003 ns short), 116.41 and 117.00 MHz (run S), 104.94 and 92.51 MHz (run T, an offer copy merged by synthesis), 133.12 MHz (run U seed 3, 0.012 ns short), 102.23 MHz (run V seed 4); run W (4dfa330, the current RTL): seed 4, the committed seed, meets every clock with hold clean (`mem_clk` 141.54, `sensor_sclk` 128.52, `eth_clk` 152.60, `core_clk` 72.26 MHz), seed 1 misses `mem_clk` at 126.98 MHz, seeds 2 and 3 had not finished routing when this was written (`runs/full_pnr.md`) |
 | Routed crossing check, full design | met | every routed seed of runs J to V: 65 or 66 crossing groups pass, none fail (`runs/full_pnr.md`, review row D10) |
 | I/O registers in their I/O cells | met | 265 of 265 budgeted pins on every routed seed of runs J to V (`scripts/check_io_registers.py`, `runs/io_registers.md`) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
@@ -107,8 +108,8 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds a
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **No routed seed of the current RTL meets every clock**: the release asks for the committed seed and one other. Run N (8acae85) met every clock on seed 4 only. Since then every routed seed of runs O to V met every clock but `mem_clk`. Runs O to S took the causes that their worst paths named (the reader's abort into the live queue, the input slice's frame-start decode, the MAC's cut behind the buffer reset, the aligner's strobes, reader flops placed at a channel end, the sensor FIFO's block RAM output). Run S's misses (116.41 and 117.00 MHz) came from the reader's fetch popping buffers beside the channels. Runs T to V made those buffers credit-controlled with their receive queues at the reader (review row D20), found and fixed an offer copy that synthesis had merged into its original (D21, now checked in CI), and made the fetch select one-hot. Their `mem_clk` figures were 104.94 and 92.51 MHz (run T, the merged copy), 133.12 MHz (run U seed 3, 0.012 ns short, across receive queues), and 102.23 MHz (run V seed 4, logic shared by `discard_none` and its offer copy placed at a channel end). Run W (4dfa330, the current RTL) takes the offer copy a clock late and was still routing when this was written. The committed seed is still 4, chosen after run N. Causes, fixes and excerpts are in `runs/full_pnr.md`, runs O to W.
-2. **Slack below the 5% aim**: in run N seed 4 kept 0.4% on `sensor_sclk` and 3% on `mem_clk`. On the routed seeds of runs O to V every clock but `mem_clk` keeps more than 5% except `sensor_sclk` on seed 1 of run S (3.3%).
+1. **Only the committed seed of the current RTL meets every clock**: the release asks for the committed seed and one other. Run N (8acae85) met every clock on seed 4 only. Since then every routed seed of runs O to V met every clock but `mem_clk`. Runs O to S took the causes that their worst paths named (the reader's abort into the live queue, the input slice's frame-start decode, the MAC's cut behind the buffer reset, the aligner's strobes, reader flops placed at a channel end, the sensor FIFO's block RAM output). Run S's misses (116.41 and 117.00 MHz) came from the reader's fetch popping buffers beside the channels. Runs T to V made those buffers credit-controlled with their receive queues at the reader (review row D20), found and fixed an offer copy that synthesis had merged into its original (D21, now checked in CI), and made the fetch select one-hot. Their `mem_clk` figures were 104.94 and 92.51 MHz (run T, the merged copy), 133.12 MHz (run U seed 3, 0.012 ns short, across receive queues), and 102.23 MHz (run V seed 4, logic shared by `discard_none` and its offer copy placed at a channel end). Run W (4dfa330, the current RTL) takes the offer copy a clock late. Its seed 4, the committed seed, meets every clock with hold clean, crossings and I/O registers passing (`mem_clk` 141.54 MHz); seed 1 misses `mem_clk` at 126.98 MHz on the fetch (`fetch_open`'s terms into a receive count), and seeds 2 and 3 had not finished routing when this was written. A second seed meeting every clock, as the release asks, is therefore still missing. The committed seed is still 4, chosen after run N. Causes, fixes and excerpts are in `runs/full_pnr.md`, runs O to W.
+2. **Slack below the 5% aim**: in run N seed 4 kept 0.4% on `sensor_sclk` and 3% on `mem_clk`. On the routed seeds of runs O to W every clock but `mem_clk` keeps more than 5% except `sensor_sclk` on seed 1 of run S (3.3%); on run W seed 4 `mem_clk` keeps 6.2%.
 3. **Routing congestion and routing time**: runs Q (660c9cf) and R (1409585), with the sensor FIFO's registered read (review row D18), went into heavy congestion on all eight seeds and were stopped after 45 to 70 minutes of routing with 82,763 to 180,009 wires still overused. The sensor FIFO is back on the plain read since run S. Runs S to V each routed only one or two seeds, in 30 to 81 minutes of routing. The other ten seeds were stopped after 59 to 107 minutes, six of them with 148,509 to 190,296 wires still overused, so the aim of every seed routed within two hours is not met; these runs shared the machine with CI and simulations at loads up to 21 on 15 cores, and no run on an idle machine was made. Earlier, seed 4 of run L and seed 1 of run M also did not finish. The peak lanes' list nets carried most of the congestion when it was last measured (`runs/full_pnr.md`, runs E and H); runs S to V did not measure it. Binding the port flops to fixed sites made nextpnr abort in its annealing refinement and was not committed.
 4. **The frame bridge misses its out-of-context aim**: 168.2 and 164.3 MHz on seeds 1 and 2 at 102b425 against 178 MHz (run 21 of `runs/frame_bridge_ooc.md`); the best of twenty-one runs is 173.3 and 171.2 MHz (run 20), each run on the worst path of the one before. The remaining paths are the commit into the live queue's slot test (six LUTs), the write queue's block RAM output into its head buffer (4.26 ns of clock to output) and a write queue's push flag into the writer's slot register. The credit buffers on the read path add 432 flops and no worst path.
 5. **The `host_bridge` out-of-context harness no longer places**, because the USB registers now need their pads. The SDRAM channel meets its out-of-context aim again on all four seeds at 102b425 (194.4 to 197.1 MHz, `runs/sdram_ooc.md`); its pinned harness was not run with that RTL.

@@ -777,17 +777,43 @@ routing and were stopped when seed 4 had shown the cause.
 
 Run V's RTL with the offer copy of `discard_none` a clock late (4dfa330, the RTL of main).
 `make seeds` at 4dfa330 (netlist SHA-256 e4d8a9b1..., the kept-copy check passing: 888 kept
-flops, each with its twin), beside CI (load up to 23 on 15 cores). All four seeds were still
-routing when this was written.
+flops, each with its twin), beside CI (load up to 23 on 15 cores, then about 4).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 697 s | routed in 2,157 s | 130.92 | **126.98** | 77.69 | 156.37 | 344.59 | 160.59 | 231.00 | none | 66 pass, 0 fail | 265 of 265 |
+| 2 | | still routing when this was written, 181,556 wires overused at 281,000 arcs after 2,325 s | | | | | | | | | | |
+| 3 | | still routing when this was written, 125,209 wires overused at 371,000 arcs after 2,283 s | | | | | | | | | | |
+| 4 | 650 s | routed in 2,373 s | 128.52 | 141.54 | 72.26 | 152.60 | 398.09 | 150.22 | 251.00 | none | 66 pass, 0 fail | 265 of 265 |
+
+Seed 4, the committed seed, meets every clock with hold clean (`pnr: 7 of 7 clocks met, 0 hold
+violations`), the first routed seed to do so since run N: `mem_clk` keeps 6.2%, `sensor_sclk`
+7.1%, `eth_clk` 22%. Seed 1 misses `mem_clk` on the fetch, from the registered core FIFO reset
+through `fetch_open` into channel 3's receive count, eight LUTs and 6.04 ns of routing:
+
+```
+seed 4: Info: Max frequency for clock '$glbnet$mem_clk': 141.54 MHz (PASS at 133.33 MHz)
+seed 1: ERROR: Max frequency for clock '$glbnet$mem_clk': 126.98 MHz (FAIL at 133.33 MHz)
+clk-to-q  0.40  0.40 Source bridge.core_in_reset_TRELLIS_FF_Q.Q                  (frame_bridge.sv, core FIFO reset, registered)
+routing   1.23  4.40 Net ... (74,20) -> (90,21)
+setup     0.00  7.88 Source bridge.reader.g_issue_copies[3].discard_flag_...DI      (channel 3 receive queue count)
+1.84 ns logic, 6.04 ns routing
+```
+
+The release asks for a second seed of the four to meet every clock, which this run has not given:
+seed 1 misses by 0.38 ns, and seeds 2 and 3 had not finished routing when the records were
+written.
 
 ## What comes next
 
-1. `mem_clk`, the reader: runs T to V moved the fetch's worst path from a pop across the die
-   (run S) to one receive queue into another (run U seed 3, 0.012 ns short) and then to logic
-   shared between `discard_none` and its offer copy (run V seed 4). Run W takes the copy a clock
-   late. The receive queues still spread over about 40 columns; if the fetch stays the worst
-   path, the next step is to form each queue's pop from flops local to it alone (a per-queue
-   copy of the fetch select and of `fetch_open`'s terms).
+1. `mem_clk`, the reader: runs T to W moved the fetch's worst path from a pop across the die
+   (run S) to one receive queue into another (run U seed 3, 0.012 ns short), to logic shared
+   between `discard_none` and its offer copy (run V seed 4), and in run W to `fetch_open`'s
+   terms into a receive count (seed 1, 126.98 MHz), while seed 4 met every clock. The receive
+   queues still spread over about 40 columns. The next step is to form each queue's pop from
+   flops local to it alone: a per-queue copy of the fetch select and a registered `fetch_open`
+   (its terms `frame_valid[0]`, `aborting`, the core FIFO reset and `word_room` are flops whose
+   next values can be formed a clock ahead).
 2. Routing congestion: in run V three seeds of four still had 148,509 to 190,296 wires overused
    after 78 to 82 minutes of routing, and in run U two had about 175,000 after 67 minutes, where the two unfinished seeds of run S had 52,639
    and 56,078 after 65 minutes. Part of that is the load of these runs (up to 21 on 15 cores).
