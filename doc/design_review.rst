@@ -242,3 +242,8 @@ Found during design
      - high
      - Both flops were kept (a4826fe), and ``scripts/check_kept_copies.py`` fails if a kept copy flop in the bridge, the Hessian front, the aligner or the link has no twin with the same clock, data, enable and reset inputs. It runs on the synthesized netlist in CI and before ``make seeds``. The two kept flops then shared their next-state logic, which run V seed 4 placed beside the copy at a channel end (102.23 MHz), so the offers now take ``discard_none`` a clock late through a plain flop (4dfa330). It falls only in an abort, which clears every offer in the clock after.
      - ``kept_copies`` on the full netlist, passing from a4826fe on and failing on run T's netlist; ``kept_copies_test`` (a small design where the merge happens fails, one with both flops kept passes), passing. ``bridge_units`` asserts the one-clock delay of the offer copy and that no offer is prepared while ``discard_none`` is low (both seen failing on a planted copy stuck at one).
+   * - D22
+     - Each receive queue's pop was decoded from the reader's shared fetch terms (``frame_valid[0]``, ``aborting``, ``out_in_reset``, the word buffer's room), single flops at the reader's centre, while the four queues spread over about 40 columns. On seed 1 of run W the path ran from the registered core FIFO reset through the fetch decode into a queue's count, eight LUTs with 6.04 ns of routing (126.98 MHz).
+     - high
+     - Each queue pops on a fetch gate and a drop gate of its own, flops formed a clock ahead from the next values of the fetch select, ``discard_none`` and the abort, so a pop is one LUT from flops beside its queue. The fetch gate leaves out the held head (no kept word is valid without one) and the first clock of a core FIFO reset (the abort in the next clock clears the word buffer and folds the word into its sum through ``took_word``), and asks for two free entries of a four-entry word buffer in the clock before (``in_spare``), which still lets a word a clock through. The next fetch select of queue c depends on queues c and c-1 only.
+     - ``bridge_units``: each gate equals its decode at every clock, no fetch finds the word buffer full, none comes without a head, after the first clock of a core FIFO reset or in the abort clock; ``core_reset_sweep`` puts 24 core FIFO resets over a replay, finds abort clocks with a kept word ready to fetch and with words being discarded, and checks every word and the frames after. Planted changes (fetch gate without the abort term, without the room term, select rotated the wrong way, drop gate without the abort term, fetch gate without ``discard_none``) each fail at least one scenario. Routed: see the place-and-route record, run X.

@@ -336,8 +336,14 @@ before the writer registers its slot tests against them. Every other ring event 
 chosen slot valid: a commit only appends, a release of the live head moves the chosen slot to the
 new index of the live queue, and the reader's mode is not changed while a pick is in flight.
 
-The unpacker fetches five words from each channel in turn into a two-entry word buffer and takes
-the five words of group G from it, which come from channel G mod 4. It sends the group as four core
+The unpacker fetches five words from each channel in turn into a four-entry word buffer and takes
+the five words of group G from it, which come from channel G mod 4. Each channel's receive queue
+pops on two gates of its own, formed a clock ahead from the next values of the one-hot fetch
+select, ``discard_none`` and the abort: the fetch gate (the channel is selected, its words are
+kept, no abort, and two word-buffer entries were free in the clock before) and the drop gate (its
+words are discarded, no abort). The fetch does not wait for a held head or for the end of the
+first clock of a core FIFO reset: no kept word is valid without a head, and the abort in the clock
+after that first clock clears the word buffer and folds the fetched word into its sum. It sends the group as four core
 groups, pixel j of core group m being column 4m + j. The first core group of a frame carries
 ``sof`` and the frame header, the last carries ``eof``, and ``flush`` is set with ``eof`` when the
 reader holds no second slot at that moment. The unpacker gives four core groups in five clocks,

@@ -9,8 +9,10 @@
 # multipliers are left to the placer.
 #
 # Binding the peak lanes' list block RAM as well (16 sites a lane in block RAM
-# rows 70 and 82) routed faster but cost eth_clk and core_clk their margin, so the
-# block RAM is left to the placer (runs/full_pnr.md, runs F and E4).
+# rows 70 and 82) routed faster but cost eth_clk and core_clk their margin on the
+# RTL of run F, so by default the block RAM is left to the placer (runs/full_pnr.md,
+# runs F and E4); FLOORPLAN="multipliers lists" binds it. The paths that run F
+# lost were re-timed later (run H and after).
 #
 # The four SDRAM channels sit at the corners of the die. Each bridge port ends in
 # a register slice (g_channel[c].port) that must sit next to its channel, so that
@@ -28,6 +30,7 @@ import re
 
 LANES = 4
 DSP_ROWS = (34, 58)
+EBR_ROWS = (70, 82)
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
@@ -76,6 +79,41 @@ def bind_multipliers():
         bound_dsp += bind(zip(quarters[lane], cells))
 
     print("floorplan: %d multipliers bound in rows %s" % (bound_dsp, DSP_ROWS))
+
+
+def bind_lists():
+    # each peak lane's 14 list blocks and 2 pending blocks, in order, centred in one half of
+    # block RAM row 70 or 82
+    ebr = sites_by_row("DP16KD", EBR_ROWS)
+    halves = []
+    for y in EBR_ROWS:
+        half = len(ebr[y]) // 2
+        halves += [ebr[y][:half], ebr[y][half:]]
+
+    def ram_order(name):
+        found = re.search(r"u_lane\.(g_bank\[(\d)\]\.u_list|u_pending)\.mem\.0\.(\d+)", name)
+        if not found:
+            raise RuntimeError("floorplan: list block %s has no bank and index" % name)
+        group = 1 if found.group(2) is None else 2 * int(found.group(2))
+        return (group, int(found.group(3)))
+
+    rams = [[] for _ in range(LANES)]
+    for name, cell in ctx.cells:
+        found = re.search(r"g_lane\[(\d)\]\.u_lane\.(g_bank\[\d\]\.u_list|u_pending)\.mem\.", name)
+        if cell.type == "DP16KD" and found:
+            rams[int(found.group(1))].append((ram_order(name), name, cell))
+
+    bound_ebr = 0
+    for lane in range(LANES):
+        cells = [cell for _, _, cell in sorted(rams[lane], key=lambda item: (item[0], item[1]))]
+        sites = halves[lane]
+        if len(cells) != 16 or len(sites) < len(cells):
+            raise RuntimeError("floorplan: lane %d has %d list blocks for %d sites"
+                               % (lane, len(cells), len(sites)))
+        start = (len(sites) - len(cells)) // 2
+        bound_ebr += bind(zip(sites[start:start + len(cells)], cells))
+
+    print("floorplan: %d peak-list block RAMs bound in rows %s" % (bound_ebr, EBR_ROWS))
 
 
 def pin_sites(letter):
@@ -138,7 +176,12 @@ def constrain_ports():
               % ((letter, len(groups[index])) + box + (edge,)))
 
 
+unknown = set(PARTS) - {"multipliers", "lists", "ports"}
+if unknown:
+    raise RuntimeError("floorplan: unknown parts %s" % sorted(unknown))
 if "multipliers" in PARTS:
     bind_multipliers()
+if "lists" in PARTS:
+    bind_lists()
 if "ports" in PARTS:
     constrain_ports()

@@ -69,6 +69,7 @@ module bridge_reader
   logic             meta_target;
   logic             head_done;
   logic             aborting;
+  logic             reset_q, abort_next;
 
   assign meta_target = meta_index && !head_done;
   assign held_count = {1'b0, frame_valid[0]} + {1'b0, frame_valid[1]};
@@ -124,7 +125,7 @@ module bridge_reader
   // in the clock after, and a late rise only holds an offer back.
   logic [3:0] discard_none_next, discard_issue, chunk_end_issue;
 
-  assign discard_none_next = {4{!aborting}} & ~(~discard_zero & ~(discard_one & drop));
+  assign discard_none_next = {4{!aborting}} & (discard_zero | (discard_one & drop));
 
   for (genvar c = 0; c < 4; c++) begin : g_issue_copies
     logic discard_flag, discard_late, chunk_end_copy;
@@ -178,51 +179,82 @@ module bridge_reader
   logic [1:0]            packed_part;
   logic                  out_load;
 
-  // Words are fetched five from each channel in turn into a two-entry buffer, so the
+  // Words are fetched five from each channel in turn into a four-entry buffer, so the
   // assembly enables see only flops. Frames are a multiple of four groups, so the fetch order
   // runs on from one frame into the next.
   //
-  // The channel is also held one-hot in fetch_select, so that each receive queue's pop depends
-  // on its own valid and not on the other three queues through a select multiplexer. The
-  // queues sit toward the reader but spread over it (run U seed 3).
+  // Each receive queue pops on flops of its own: fetch_go[c] and drop_go[c] are formed a clock
+  // ahead from the next values of the fetch select, discard_none and the abort, and the queue
+  // pops when its word is valid and either is set. The queues sit toward the reader but spread
+  // over it, and a pop decoded from the reader's shared terms crossed between them (run W
+  // seed 1). fetch_go leaves out two terms that the fetch had before, and the word buffer's
+  // room is taken a clock early:
+  //
+  //   frame_valid[0]  a word that is kept (discard_none) belongs to an issued read, and reads
+  //                   are issued only for a held head, which finishes only after all its words
+  //                   were fetched, so no kept word is valid without a head;
+  //   out_in_reset    in the first clock of a core FIFO reset a fetch is still harmless: the
+  //                   abort in the next clock clears the word buffer and takes the word out of
+  //                   its sum through took_word. The abort clock itself never fetches
+  //                   (abort_next), and after it no kept word arrives until the next pick,
+  //                   which waits for the reset to end;
+  //   word room       in_spare says two entries were free a clock ago, so one is free now
+  //                   whatever that clock pushed. With four entries the fetch still keeps up
+  //                   a word a clock for as long as the assembly takes one.
+  //
+  // The bench checks each gate against its decode and each of the three arguments.
+  //
+  // The channel is also held one-hot in fetch_select, whose next value for queue c depends on
+  // queues c and c-1 alone, since a fetch takes only the selected queue.
   logic [2:0]  fetch_word;
   logic [1:0]  fetch_channel;
-  logic [3:0]  fetch_select, fetch_take;
-  logic        fetch, fetch_open, word_room, word_valid;
+  logic [3:0]  fetch_select, fetch_take, select_next;
+  logic [3:0]  fetch_go, drop_go;
+  logic        fetch, fetch_step, word_spare, word_valid;
   logic [31:0] word;
 
-  assign fetch_open = frame_valid[0] && !aborting && !out_in_reset && word_room;
-  assign fetch_take = {4{fetch_open}} & fetch_select & discard_none & rdata_valid;
+  assign fetch_take = fetch_go & rdata_valid;
   assign fetch      = |fetch_take;
+  assign fetch_step = fetch_word == 3'd4;
+  assign rdata_ready = fetch_go | drop_go;
 
-  always_comb begin
+  always_comb
     for (int c = 0; c < 4; c++)
-      rdata_ready[c] = (!discard_none[c] && !aborting) || fetch_take[c];
-  end
+      if (aborting)
+        select_next[c] = c == 0;
+      else if (fetch_step)
+        select_next[c] = (fetch_select[c] && !fetch_take[c]) || fetch_take[(c + 3) % 4];
+      else
+        select_next[c] = fetch_select[c];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_word    <= '0;
       fetch_channel <= '0;
       fetch_select  <= 4'b0001;
-    end else if (aborting) begin
-      fetch_word    <= '0;
-      fetch_channel <= '0;
-      fetch_select  <= 4'b0001;
-    end else if (fetch) begin
-      fetch_word <= (fetch_word == 3'd4) ? 3'd0 : fetch_word + 3'd1;
-      if (fetch_word == 3'd4) begin
-        fetch_channel <= fetch_channel + 2'd1;
-        fetch_select  <= {fetch_select[2:0], fetch_select[3]};
+      fetch_go      <= 4'b0001;  // the decode of the reset state
+      drop_go       <= '0;
+    end else begin
+      fetch_select <= select_next;
+      fetch_go     <= select_next & discard_none_next & {4{!abort_next && word_spare}};
+      drop_go      <= ~discard_none_next & {4{!abort_next}};
+      if (aborting) begin
+        fetch_word    <= '0;
+        fetch_channel <= '0;
+      end else if (fetch) begin
+        fetch_word <= fetch_step ? 3'd0 : fetch_word + 3'd1;
+        if (fetch_step)
+          fetch_channel <= fetch_channel + 2'd1;
       end
     end
   end
 
-  logic unused_word_head;
+  // the fetch gate uses in_spare; in_ready is left to the bench, which checks it on every fetch
+  logic unused_word_head, unused_word_room;
 
-  bridge_buffer #(.WIDTH(32)) word_buffer (
+  bridge_buffer #(.WIDTH(32), .DEPTH(4)) word_buffer (
     .clk(clk), .rst_n(rst_n), .clear(aborting),
-    .in_valid(fetch), .in_data(rdata[fetch_channel]), .in_ready(word_room),
+    .in_valid(fetch), .in_data(rdata[fetch_channel]), .in_ready(unused_word_room), .in_spare(word_spare),
     .out_valid(word_valid), .out_data(word), .out_ready(take_word),
     .out_head(unused_word_head)
   );
@@ -262,7 +294,6 @@ module bridge_reader
   // abort out_in_reset is set, so no group loads, the head neither starts nor finishes, and
   // the head cannot leave; a pick in that clock can only fill an empty head, which has not
   // started. frame_valid[0] and head_started therefore hold into the abort clock.
-  logic reset_q, abort_next;
   assign abort      = aborting;
   assign abort_next = out_in_reset && !reset_q;
 
@@ -318,7 +349,7 @@ module bridge_reader
         took_command[c]     <= cmd_valid[c] && cmd_taken[c];
         took_seen[c]        <= took_command[c] && !aborting;
         took_length[c]      <= cmd_len[c];
-        took_word[c]    <= rdata_valid[c] && rdata_ready[c] && discard_none[c] && !aborting;
+        took_word[c]        <= fetch_take[c];
         if (aborting) begin
           discard[c]      <= discard[c] + outstanding[c] + (took_command[c] ? took_length[c] : 10'd0)
                              + (took_seen[c] ? took_length[c] : 10'd0) - {9'd0, took_word[c]};

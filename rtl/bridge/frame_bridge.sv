@@ -267,10 +267,11 @@ module frame_bridge
   logic          group_valid, group_ready;
   sensor_group_t group;
   logic          group_abort, group_sof, group_eol, group_eof;
+  logic          unused_input_spare;
 
   bridge_buffer #(.WIDTH($bits(sensor_group_t)), .HEAD_WIDTH(4)) input_slice (
     .clk(clk), .rst_n(rst_n), .clear(!link_up),
-    .in_valid(in_valid), .in_data(in_data), .in_ready(in_ready),
+    .in_valid(in_valid), .in_data(in_data), .in_ready(in_ready), .in_spare(unused_input_spare),
     .out_valid(group_valid), .out_data(group), .out_ready(group_ready),
     .out_head({group_abort, group_sof, group_eol, group_eof})
   );
@@ -743,11 +744,12 @@ module frame_bridge
     // between them is flop to flop (bridge_credit_buffer).
     logic        mid_rdata_valid, mid_rdata_ready;
     logic [31:0] mid_rdata;
-    logic        unused_rdata_head;
+    logic        unused_rdata_head, unused_rdata_spare;
 
     bridge_buffer #(.WIDTH(32)) rdata_slice (
       .clk(clk), .rst_n(rst_n), .clear(1'b0),
       .in_valid(far_rdata_valid), .in_data(far_rdata), .in_ready(far_rdata_ready),
+      .in_spare(unused_rdata_spare),
       .out_valid(mid_rdata_valid), .out_data(mid_rdata), .out_ready(mid_rdata_ready),
       .out_head(unused_rdata_head)
     );

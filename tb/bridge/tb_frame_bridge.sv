@@ -215,6 +215,8 @@ module tb_frame_bridge;
   bit [3:0][2:0] take_history = '0;
   bit [3:0][9:0] take_length = '0;
   bit [3:0]      discard_none_before = 4'b1111;
+  bit            spare_before = 1'b1;
+  int            abort_fetch_ready = 0, abort_discarding = 0;
 
   function automatic logic [3:0] get_discard_none_next();
     for (int c = 0; c < 4; c++)
@@ -233,9 +235,29 @@ module tb_frame_bridge;
       fail("registered abort_started differs from its decode");
     if (rst_n && dut.reader.fetch_select != 4'(1 << dut.reader.fetch_channel))
       fail("one-hot fetch select differs from the fetch channel");
-    if (rst_n && dut.reader.fetch != (dut.reader.fetch_open && dut.reader.discard_none[dut.reader.fetch_channel]
-                                      && dut.reader.rdata_valid[dut.reader.fetch_channel]))
-      fail("fetch differs from its decode on the fetch channel");
+    // each receive queue pops on gates formed a clock ahead; they must equal their decode now
+    if (rst_n && dut.reader.fetch_go != (dut.reader.fetch_select & dut.reader.discard_none
+                                         & {4{!dut.reader.aborting && spare_before}}))
+      fail("fetch gate differs from its decode");
+    if (rst_n && dut.reader.drop_go != (~dut.reader.discard_none & {4{!dut.reader.aborting}}))
+      fail("drop gate differs from its decode");
+    // the cases the fetch and drop gates must get right in the abort clock, counted for the sweep
+    if (rst_n && dut.reader.aborting && spare_before
+        && (dut.reader.fetch_select & dut.reader.discard_none & dut.reader.rdata_valid) != '0)
+      abort_fetch_ready++;
+    if (rst_n && dut.reader.aborting && (~dut.reader.discard_none & dut.reader.rdata_valid) != '0)
+      abort_discarding++;
+    spare_before = rst_n ? dut.reader.word_spare : 1'b1;
+    if (rst_n && dut.reader.fetch && !dut.reader.unused_word_room)
+      fail("fetch into a full word buffer");
+    // the terms the fetch gate leaves out: a kept word has a head, and a fetch under a core
+    // FIFO reset comes only in its first clock, never in the abort clock
+    if (rst_n && dut.reader.fetch && !dut.reader.frame_valid[0])
+      fail("fetch without a head");
+    if (rst_n && dut.reader.fetch && dut.reader.out_in_reset && dut.reader.reset_q)
+      fail("fetch after the first clock of a core FIFO reset");
+    if (rst_n && dut.reader.fetch && dut.reader.aborting)
+      fail("fetch in the abort clock");
     // the offers take discard_none a clock late, and no offer may stand while it is low
     if (rst_n && dut.reader.discard_issue != discard_none_before)
       fail("read offer copy of discard_none is not discard_none a clock late");
@@ -573,6 +595,48 @@ module tb_frame_bridge;
     if (dut.reader.frames_aborted != 16'd1) fail("aborted frame count");
   endtask
 
+  // Core FIFO resets swept over the replay: 2, 3 or 30 clocks long with gaps of 2 to 700 clocks,
+  // (the FIFO's reset handshake holds in_reset until a clear has gone to the far side and back,
+  // so it never lasts a single clock),
+  // every other one started while the word buffer has room and a kept word waits at the fetch,
+  // so that an abort clock finds a word the fetch could take, and some close enough to the last
+  // that an abort comes while its words are still being discarded. Every word that reaches the
+  // core is checked, and the frames after the last reset must arrive complete.
+  task automatic run_core_reset_sweep();
+    int resumed;
+    capture_frames(3);
+    set_cfg(MODE_REPLAY, 3, 1'b1, 1'b1);
+    wait_delivered(2, 20 * FRAME_CLOCKS);
+    for (int i = 0; i < 24; i++) begin
+      int length, gap, waited;
+      length = i % 3 == 0 ? 2 : i % 3 == 1 ? 3 : 30;
+      gap    = i % 4 == 0 ? 2 : i % 4 == 1 ? 3 : i % 4 == 2 ? 40 : 700;
+      waited = 0;
+      if (i % 2 == 0)
+        while (!(dut.reader.word_buffer.count <= 3'd1
+                 && (dut.reader.fetch_select & dut.reader.discard_none & dut.reader.rdata_valid) != '0)
+               && waited < 4 * FRAME_CLOCKS) begin
+          @(posedge clk);
+          waited++;
+        end
+      @(negedge clk);
+      core_reset = 1'b1;
+      cycles(length);
+      @(negedge clk);
+      core_reset = 1'b0;
+      cycles(gap);
+    end
+    resumed = delivered.size();
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    if (delivered.size() < resumed + 3) fail("frames after the last reset not delivered");
+    for (int i = resumed; i < delivered.size(); i++)
+      if (!delivered[i].complete) fail("incomplete frame after the last core reset");
+    $display("core reset sweep: %0d aborts, %0d with a kept word ready to fetch, %0d while discarding",
+             dut.reader.frames_aborted, abort_fetch_ready, abort_discarding);
+    if (abort_fetch_ready == 0) fail("no abort clock found a kept word ready to fetch");
+    if (abort_discarding == 0) fail("no abort clock came while words were being discarded");
+  endtask
+
   // mode written and link lost in the clocks in which the writer decides on a frame start
   task automatic run_decide_window();
     int first, first_after, waited;
@@ -664,6 +728,7 @@ module tb_frame_bridge;
       "capture_full":       run_capture_full();
       "core_reset_ahead":   run_core_reset_ahead();
       "decide_window":      run_decide_window();
+      "core_reset_sweep":   run_core_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
 
