@@ -25,6 +25,11 @@ def top_module(netlist):
     return tops[0]
 
 
+def from_source(path, name):
+    """True when path names the source file name, relative or under any folder."""
+    return path == name or path.endswith("/" + name)
+
+
 def inputs(cell):
     return tuple(tuple(cell["connections"].get(pin, [])) for pin in PINS)
 
@@ -47,7 +52,7 @@ def main():
         attributes = cell.get("attributes", {})
         source = attributes.get("src", "").split("|")[0]
         path = source.split(":")[0]
-        if "keep" not in attributes or not any(path.endswith(name) for name in args.sources):
+        if "keep" not in attributes or not any(from_source(path, name) for name in args.sources):
             continue
         kept[source] += 1
         if sharing[inputs(cell)] < 2:
@@ -60,7 +65,7 @@ def main():
         if alone[source]:
             status = 1
     for name in args.sources:
-        if not any(source.split(":")[0].endswith(name) for source in kept):
+        if not any(from_source(source.split(":")[0], name) for source in kept):
             print(f"FAIL {name}: no kept flops found")
             status = 1
     print(f"kept copies: {sum(kept.values())} kept flops, {sum(alone.values())} without a twin")
