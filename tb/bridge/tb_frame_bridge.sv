@@ -192,6 +192,55 @@ module tb_frame_bridge;
     end
   endtask
 
+  // bridge output at the core FIFO write
+  int  cycle = 0;
+  bit  port_open = 1'b0;
+  int  port_index = 0;
+  int  port_slot = -1;
+  int  port_ring = 0;
+  int  reference_group = -1;
+  int  reference_cycle = 0;
+  int  reference_count = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (core_reset) begin
+      port_open = 1'b0;
+    end else if (out_valid && out_ready) begin
+      if (out_data.sof) begin
+        // with port_ring set, frames must start in ring order across every reset
+        if (port_ring != 0 && port_slot >= 0 && int'(out_data.hdr.slot) != (port_slot + 1) % port_ring)
+          fail($sformatf("slot %0d started after slot %0d", out_data.hdr.slot, port_slot));
+        port_open = 1'b1;
+        port_index = 0;
+        port_slot = int'(out_data.hdr.slot);
+      end else if (!port_open && port_ring != 0) begin
+        fail("bridge output group outside a frame");
+      end
+      if (port_open && port_index == reference_group) begin
+        reference_cycle = cycle;
+        reference_count++;
+      end
+      if (out_data.eof)
+        port_open = 1'b0;
+      port_index++;
+    end
+  end
+
+  // fetch rotation phase, 5 x channel + words already taken from it
+  int fetch_phase = 0;
+  int fetch_words = 0;
+  int fetch_channel_before = 0;
+
+  always @(posedge clk) begin
+    if (int'(dut.reader.fetch_channel) != fetch_channel_before)
+      fetch_words = 0;
+    fetch_channel_before = int'(dut.reader.fetch_channel);
+    fetch_phase = 5 * fetch_channel_before + fetch_words;
+    if (rst_n && dut.reader.fetch)
+      fetch_words++;
+  end
+
   // ownership: no write command into a slot the reader holds, no live write into a held capture
   always @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
@@ -637,6 +686,135 @@ module tb_frame_bridge;
     if (abort_discarding == 0) fail("no abort clock came while words were being discarded");
   endtask
 
+  // replay reference, the header and frame number of each slot as first played
+  frame_hdr_t replay_hdr [3];
+  int         replay_frame [3];
+  int         phase_resets [20];
+  int         open_resets = 0;
+  int         closed_resets = 0;
+  int         bubbles_reported = 0;
+
+  // Core FIFO resets of one length, one a frame, started 1 to `offsets` clocks after core group
+  // `reference` of a replay frame is written into the core FIFO. A frame counts as started once its
+  // sof group is written, since that is the only start the core can see. A frame open at the bridge
+  // output when the reset starts must be counted as aborted and skipped, and the next whole frame
+  // must come from the slot after the last one started.
+  task automatic sweep_core_reset(input int reference, input int offsets, input int length);
+    for (int offset = 1; offset <= offsets; offset++) begin
+      int seen, waited, first, dropped, resume_slot, phase;
+      bit started;
+      string label;
+      delivered_t next;
+
+      // reference point
+      reference_group = reference;
+      seen = reference_count;
+      waited = 0;
+      while (reference_count == seen && waited < 8 * FRAME_CLOCKS) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (reference_count == seen) begin
+        fail($sformatf("core group %0d of a frame never reached the core FIFO", reference));
+        return;
+      end
+      while (cycle < reference_cycle + offset - 1) @(negedge clk);
+
+      // reset, fetch phase taken in its first clock
+      started = port_open;
+      label = $sformatf("reset at %0t, %0d clocks after core group %0d, %0d clocks long, slot %0d %s",
+                        $time, offset, reference, length, port_slot,
+                        started ? $sformatf("open after %0d core groups", port_index) : "ended");
+      resume_slot = (port_slot + 1) % 3;
+      dropped = int'(stat.frames_dropped);
+      first = delivered.size();
+      core_reset = 1'b1;
+      @(negedge clk);
+      phase = fetch_phase;
+      cycles(length - 1);
+      @(negedge clk);
+      core_reset = 1'b0;
+
+      // first whole frame after it
+      waited = 0;
+      while (!(delivered.size() > first && delivered[$].complete) && waited < 8 * FRAME_CLOCKS) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!(delivered.size() > first && delivered[$].complete)) begin
+        fail({label, ": no whole frame after it"});
+        return;
+      end
+      if (delivered.size() - first > 2)
+        fail($sformatf("%s: %0d frames cut off", label, delivered.size() - first - 1));
+      next = delivered[$];
+      if (int'(next.hdr.slot) != resume_slot)
+        fail($sformatf("%s: resumed at slot %0d, expected %0d", label, next.hdr.slot, resume_slot));
+      else if (next.hdr != replay_hdr[resume_slot] || next.frame != replay_frame[resume_slot])
+        fail($sformatf("%s: slot %0d header or frame differs from its first replay", label, resume_slot));
+      if (next.flush)
+        fail({label, ": flush in looping replay"});
+
+      // aborted count
+      if (int'(stat.frames_dropped) - dropped != int'(started))
+        fail($sformatf("%s: frames dropped rose by %0d, expected %0d", label,
+                       int'(stat.frames_dropped) - dropped, int'(started)));
+
+      // replay rate
+      if (bubbles != bubbles_reported) begin
+        fail($sformatf("%s: %0d bubbles toward the core", label, bubbles - bubbles_reported));
+        bubbles_reported = bubbles;
+      end
+
+      if (phase < 20)
+        phase_resets[phase]++;
+      if (started)
+        open_resets++;
+      else
+        closed_resets++;
+    end
+  endtask
+
+  // core FIFO resets swept over every clock around a frame end and in mid-frame
+  task automatic run_core_reset_phase();
+    int first;
+    string phases = "";
+
+    capture_frames(3);
+    set_cfg(MODE_REPLAY, 3, 1'b1, 1'b1);
+    first = delivered.size();
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    for (int i = first; i < delivered.size(); i++) begin
+      if (delivered[i].hdr.slot >= 9'd3 || !delivered[i].complete) begin
+        fail("replay before the resets");
+        return;
+      end
+      replay_hdr[delivered[i].hdr.slot] = delivered[i].hdr;
+      replay_frame[delivered[i].hdr.slot] = delivered[i].frame;
+    end
+    port_ring = 3;
+
+    sweep_core_reset(CORE_GROUPS - 16, 80, 2);
+    sweep_core_reset(CORE_GROUPS - 16, 80, 3);
+    sweep_core_reset(CORE_GROUPS / 2, 48, 2);
+
+    // replay after the last reset
+    first = delivered.size();
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    for (int i = first; i < delivered.size(); i++)
+      if (!delivered[i].complete || delivered[i].flush) fail("replay after the last core reset");
+    if (bubbles != bubbles_reported) fail($sformatf("%0d bubbles after the last core reset", bubbles - bubbles_reported));
+
+    // coverage
+    for (int p = 0; p < 20; p++) begin
+      phases = {phases, $sformatf(" %0d", phase_resets[p])};
+      if (phase_resets[p] == 0) fail($sformatf("no reset at fetch phase %0d", p));
+    end
+    $display("core reset phase: %0d resets with a frame open at the output, %0d between frames, per fetch phase%s",
+             open_resets, closed_resets, phases);
+    if (open_resets == 0 || closed_resets == 0) fail("resets did not land both in and between frames");
+  endtask
+
   // mode written and link lost in the clocks in which the writer decides on a frame start
   task automatic run_decide_window();
     int first, first_after, waited;
@@ -729,6 +907,7 @@ module tb_frame_bridge;
       "core_reset_ahead":   run_core_reset_ahead();
       "decide_window":      run_decide_window();
       "core_reset_sweep":   run_core_reset_sweep();
+      "core_reset_phase":   run_core_reset_phase();
       default: fail({"unknown test ", test_name});
     endcase
 
