@@ -343,7 +343,13 @@ select, ``discard_none`` and the abort: the fetch gate (the channel is selected,
 kept, no abort, and two word-buffer entries were free in the clock before) and the drop gate (its
 words are discarded, no abort). The fetch does not wait for a held head or for the end of the
 first clock of a core FIFO reset: no kept word is valid without a head, and the abort in the clock
-after that first clock clears the word buffer and folds the fetched word into its sum. It sends the group as four core
+after that first clock clears the word buffer and folds the fetched word into its sum.
+
+A head picked into an empty reader (after a reset, an abort or with no frame held) has nothing
+read ahead, and after an abort one channel may still be discarding the words of the aborted reads
+while another already sends new ones. Its assembly therefore waits until every channel's receive
+queue has been full of kept words once, which adds a few tens of clocks to the start of such a
+frame and keeps the core input free of gaps after its first group. It sends the group as four core
 groups, pixel j of core group m being column 4m + j. The first core group of a frame carries
 ``sof`` and the frame header, the last carries ``eof``, and ``flush`` is set with ``eof`` when the
 reader holds no second slot at that moment. The unpacker gives four core groups in five clocks,
@@ -1251,7 +1257,9 @@ either side empties it, and neither side transfers until both sides have left re
      - all registers (all settings return to their reset values, ``MEM_MODE`` to idle), the frames in
        the core, both list banks, ``yprev``, the profile buffer, host commands and responses in
        flight (no response), and the trace record
-     - the reader drops its head if it was started (counted as aborted), discards read words in
+     - the reader drops its head if it was started, that is if its first group is in the core FIFO,
+       counts a frame as aborted if one is open at the FIFO (the head, or the frame before it cut
+       off in its last groups), discards read words in
        flight and gives back its other slot. It picks again after the reset, in live from the oldest
        queued slot and in replay from the first slot not yet started. A datagram on the wire ends
        with a byte carrying TX_ER and its profile is counted in ``ETH_PROFILES_DROPPED``. The mem,
@@ -1547,6 +1555,14 @@ lists the matching top-level tests.
    * - ``core_reset_ahead``
      - a core reset while the reader holds a started replay frame and the next slot, replay resumes
        at the first slot not started
+   * - ``core_reset_sweep``
+     - 24 core FIFO resets of 2 to 30 clocks over a replay, some with a kept word waiting at the
+       fetch in the abort clock, some while words of the last abort are still discarded
+   * - ``core_reset_phase``
+     - 208 core FIFO resets of 2 and 3 clocks, each at its own offset from a given core group of a
+       replay frame, around the frame end and in mid-frame, over every phase of the fetch: a frame
+       open at the core FIFO is counted once, replay resumes at the slot after the last one whose
+       first group reached the FIFO, frames reach the FIFO in ring order, and the core sees no gap
    * - ``decide_window``
      - ``MEM_MODE`` written and the link lost in the clocks in which the writer decides on a frame
        start: the capture stays consecutive and the first whole frame after the loss is stored

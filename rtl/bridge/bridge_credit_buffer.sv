@@ -30,7 +30,8 @@ module bridge_credit_buffer #(
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_ready
+  input  logic             out_ready,
+  output logic             out_full
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -90,11 +91,13 @@ module bridge_credit_buffer #(
       read_pointer <= '0;
       count        <= '0;
       out_valid    <= 1'b0;
+      out_full     <= 1'b0;
       returned     <= 1'b0;
     end else begin
       read_pointer <= read_pointer + AW'(pop);
       count        <= count_next;
       out_valid    <= count_next != '0;
+      out_full     <= count_next == CW'(DEPTH);
       returned     <= pop;
     end
   end

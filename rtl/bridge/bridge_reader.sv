@@ -40,12 +40,15 @@ module bridge_reader
   input  logic [3:0]        rdata_valid,
   input  logic [3:0][31:0]  rdata,
   output logic [3:0]        rdata_ready,
+  input  logic [3:0]        rdata_full,
 
   // core FIFO
   output logic              out_valid,
   output core_group_t       out_data,
   input  logic              out_ready,
   input  logic              out_in_reset,
+  input  logic              sent_sof,      // first and last group of a frame written into
+  input  logic              sent_eof,      // the core FIFO, a clock late
 
   output logic [15:0]       frames_aborted
 );
@@ -64,6 +67,9 @@ module bridge_reader
   logic [1:0][1:0]  frame_mode;
   frame_hdr_t [1:0] frame_hdr;
   logic             head_started;
+  logic             frame_open, abort_counted;
+  logic [3:0]       arrived;
+  logic             primed;
   logic             meta_load;
   logic             meta_index;
   logic             meta_target;
@@ -260,7 +266,25 @@ module bridge_reader
   );
 
   assign take_word = word_valid && frame_valid[0] && !assemble_done && !aborting && !out_in_reset
-                     && !(assemble_word == 3'd4 && packed_valid);
+                     && !(assemble_word == 3'd4 && packed_valid) && primed;
+
+  // A head picked into an empty reader (after a reset, an abort or an idle spell) has nothing
+  // read ahead, and after an abort a channel may still be discarding old words while another
+  // already sends new ones. Its assembly waits until every receive queue has been full of
+  // kept words once, so that the core sees no gap after the first group.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived <= '0;
+      primed  <= 1'b0;
+    end else if (aborting || !frame_valid[0]) begin
+      arrived <= '0;
+      primed  <= 1'b0;
+    end else begin
+      arrived <= arrived | (rdata_full & discard_none);
+      primed  <= primed || &arrived;
+    end
+  end
 
   // output register
   assign out_load = packed_valid && (!out_valid || out_ready) && !aborting && !out_in_reset;
@@ -290,10 +314,18 @@ module bridge_reader
   // abort on the second clock the core FIFO reports reset, from a flop. The first clock only
   // holds off the output, the unpacker and the pick.
   //
-  // abort_started is registered from the same terms a clock ahead. In the clock before the
-  // abort out_in_reset is set, so no group loads, the head neither starts nor finishes, and
-  // the head cannot leave; a pick in that clock can only fill an empty head, which has not
-  // started. frame_valid[0] and head_started therefore hold into the abort clock.
+  // A frame counts as started once its first group is in the core FIFO (sent_sof), since up
+  // to three groups wait between the reader and the FIFO. An abort drops the head only if it
+  // was started and gives it back otherwise. It counts a frame whenever one is open at the
+  // FIFO, which may be the frame before the head, finished here but cut off in its last
+  // groups.
+  //
+  // abort_started and abort_counted are registered from the same terms a clock ahead. In the
+  // clock before the abort out_in_reset is set, so no group loads, the head neither starts
+  // nor finishes, and the head cannot leave; a pick in that clock can only fill an empty
+  // head, which has not started. The FIFO refuses writes from a clock before that, so
+  // sent_sof and sent_eof are low too. frame_valid[0], head_started and frame_open therefore
+  // hold into the abort clock.
   assign abort      = aborting;
   assign abort_next = out_in_reset && !reset_q;
 
@@ -302,10 +334,17 @@ module bridge_reader
       reset_q       <= 1'b0;
       aborting      <= 1'b0;
       abort_started <= 1'b0;
+      abort_counted <= 1'b0;
+      frame_open    <= 1'b0;
     end else begin
       reset_q       <= out_in_reset;
       aborting      <= abort_next;
       abort_started <= abort_next && frame_valid[0] && head_started;
+      abort_counted <= abort_next && frame_open;
+      if (aborting || sent_eof)
+        frame_open <= 1'b0;
+      else if (sent_sof)
+        frame_open <= 1'b1;
     end
   end
 
@@ -372,7 +411,7 @@ module bridge_reader
         assemble_done  <= 1'b0;
         assemble_word  <= '0;
         packed_valid   <= 1'b0;
-        if (abort_started)
+        if (abort_counted)
           frames_aborted <= frames_aborted + 16'd1;
       end else begin
         // credits and discards
@@ -420,9 +459,12 @@ module bridge_reader
           packed_part <= packed_part + 2'd1;
           if (packed_part == 2'd3 && !(take_word && assemble_word == 3'd4))
             packed_valid <= 1'b0;
-          if (packed_part == 2'd0 && packed_first)
-            head_started <= 1'b1;
         end
+
+        // The head's first group reaches the FIFO at least a frame's length before its last
+        // one leaves here, so a sent_sof always belongs to the head.
+        if (sent_sof)
+          head_started <= 1'b1;
 
         // head finished, the read-ahead frame moves up
         if (head_done) begin

@@ -673,7 +673,7 @@ module frame_bridge
   logic [3:0][22:0] read_cmd_addr;
   logic [3:0][9:0]  read_cmd_len;
 
-  logic [3:0]       read_data_valid, read_data_ready;
+  logic [3:0]       read_data_valid, read_data_ready, read_data_full;
   logic [3:0][31:0] read_data;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
@@ -757,7 +757,8 @@ module frame_bridge
     bridge_credit_buffer #(.WIDTH(32), .DEPTH(4)) rdata_near (
       .clk(clk), .rst_n(rst_n),
       .in_valid(mid_rdata_valid), .in_data(mid_rdata), .in_ready(mid_rdata_ready),
-      .out_valid(read_data_valid[c]), .out_data(read_data[c]), .out_ready(read_data_ready[c])
+      .out_valid(read_data_valid[c]), .out_data(read_data[c]), .out_ready(read_data_ready[c]),
+      .out_full(read_data_full[c])
     );
 
     bridge_port port (
@@ -779,6 +780,7 @@ module frame_bridge
   logic        core_valid, core_ready;
   core_group_t core_data;
   logic        core_in_reset;
+  logic        sent_sof, sent_eof;
 
   // the FIFO refuses writes while in reset, so seeing its reset a clock late is harmless
   always_ff @(posedge clk or negedge rst_n) begin
@@ -796,7 +798,9 @@ module frame_bridge
     .held_count(held_count), .held_slot(held_slot), .held_mode(held_mode),
     .cmd_valid(read_cmd_valid), .cmd_addr(read_cmd_addr), .cmd_len(read_cmd_len), .cmd_taken(read_cmd_taken),
     .rdata_valid(read_data_valid), .rdata(read_data), .rdata_ready(read_data_ready),
+    .rdata_full(read_data_full),
     .out_valid(core_valid), .out_data(core_data), .out_ready(core_ready), .out_in_reset(core_in_reset),
+    .sent_sof(sent_sof), .sent_eof(sent_eof),
     .frames_aborted(frames_aborted)
   );
 
@@ -806,6 +810,17 @@ module frame_bridge
     .in_valid(core_valid), .in_data(core_data), .in_ready(core_ready),
     .out_valid(out_valid), .out_data(out_data), .out_ready(out_ready)
   );
+
+  // frame ends at the core FIFO, for the reader's abort
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_sof <= 1'b0;
+      sent_eof <= 1'b0;
+    end else begin
+      sent_sof <= out_valid && out_ready && out_data.sof;
+      sent_eof <= out_valid && out_ready && out_data.eof;
+    end
+  end
 
   // status
   logic [15:0] link_losses;

@@ -25,6 +25,7 @@ module tb_credit_buffer #(
   logic             out_valid;
   logic [WIDTH-1:0] out_data;
   logic             out_ready = 1'b0;
+  logic             out_full;
 
   bridge_credit_buffer #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
 
@@ -51,6 +52,8 @@ module tb_credit_buffer #(
     logic [WIDTH-1:0] data_seen;
 
     // state after the edge
+    if (out_full != (int'(dut.count) == DEPTH))
+      fail($sformatf("out_full %0d with %0d words in the receive queue", out_full, dut.count));
     if (held && !(out_valid && out_data == held_data))
       fail("head word not held while out_ready was low");
     if (out_valid) begin
