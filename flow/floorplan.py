@@ -1,5 +1,5 @@
-# Floorplan for nextpnr-ecp5 (--pre-place): the derivative lanes' multipliers and
-# the frame bridge's channel-end port slices
+# Floorplan for nextpnr-ecp5 (--pre-place): the derivative lanes' multipliers, the
+# peak lanes' list block RAM and the frame bridge's channel-end port slices
 #
 # Left to itself the placer scatters each derivative lane's 27 multipliers along
 # the whole width of two DSP rows, so every lane's operand and product buses cross
@@ -8,11 +8,12 @@
 # sites for 108 lane multipliers, so each lane's last product and the peak lanes'
 # multipliers are left to the placer.
 #
-# Binding the peak lanes' list block RAM as well (16 sites a lane in block RAM
-# rows 70 and 82) routed faster but cost eth_clk and core_clk their margin on the
-# RTL of run F, so by default the block RAM is left to the placer (runs/full_pnr.md,
-# runs F and E4); FLOORPLAN="multipliers lists" binds it. The paths that run F
-# lost were re-timed later (run H and after).
+# Each peak lane's 16 list blocks go to one half of block RAM row 70 or 82. Left to
+# the placer they sit in the block RAM row between the two DSP rows, inside the
+# Hessian lanes, and their nets carried most of the routing congestion (run E1).
+# Bound, all four seeds of run XL routed, where two seeds of run X still had 97,000
+# and 193,000 wires overused after 41 minutes. Run F had tried this before the core
+# and eth paths it lost were re-timed.
 #
 # The four SDRAM channels sit at the corners of the die. Each bridge port ends in
 # a register slice (g_channel[c].port) that must sit next to its channel, so that
@@ -22,8 +23,8 @@
 # static placer's strict legaliser can search for ever for a cell whose global
 # position lies far from its region (seed 1 of run J never left it). The bands
 # did raise mem_clk on seeds 3 and 4 (runs J and K), but a flow that can hang on
-# the committed seed is worse, so the default is the multipliers only, and
-# FLOORPLAN="multipliers ports" adds the bands.
+# the committed seed is worse, so the default is the multipliers and the lists,
+# and FLOORPLAN="multipliers lists ports" adds the bands.
 import csv
 import os
 import re
@@ -34,7 +35,7 @@ EBR_ROWS = (70, 82)
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
-PARTS = os.environ.get("FLOORPLAN", "multipliers").split()
+PARTS = os.environ.get("FLOORPLAN", "multipliers lists").split()
 
 
 def sites_by_row(bel_type, rows):

@@ -2,8 +2,9 @@
 # Place and route the synthesized top; usage: flow/pnr.sh OUT_DIR SEED [extra nextpnr options]
 #
 # --pre-place binds the derivative lanes' multipliers lane by lane to fixed DSP
-# sites (flow/floorplan.py). Without it router1 did not converge in 144 minutes
-# and router2 stalled (runs/full_pnr.md).
+# sites and the peak lanes' list blocks to two block RAM rows (flow/floorplan.py).
+# Without the multipliers router1 did not converge in 144 minutes and router2
+# stalled (runs/full_pnr.md).
 set -eu
 out=$1
 seed=$2
