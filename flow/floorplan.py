@@ -1,6 +1,5 @@
 # Floorplan for nextpnr-ecp5 (--pre-place): the derivative lanes' multipliers, the
-# peak lanes' list block RAM, the SDRAM channels' buffers and the frame bridge's
-# channel-end port slices
+# peak lanes' list block RAM and the frame bridge's channel-end port slices
 #
 # Left to itself the placer scatters each derivative lane's 27 multipliers along
 # the whole width of two DSP rows, so every lane's operand and product buses cross
@@ -16,11 +15,6 @@
 # and 193,000 wires overused after 41 minutes. Run F had tried this before the core
 # and eth paths it lost were re-timed.
 #
-# Each SDRAM channel's write and read buffer blocks go to the free block RAM sites
-# nearest its pins. With the list blocks bound, the placer put channel d's write
-# buffer 90 columns from its channel on seed 2 of run Y, and the buffer's read
-# enable then missed mem_clk.
-#
 # The four SDRAM channels sit at the corners of the die. Each bridge port ends in
 # a register slice (g_channel[c].port) that must sit next to its channel, so that
 # the long hop from the bridge is flop to flop. The slice is kept in a band of
@@ -29,8 +23,8 @@
 # static placer's strict legaliser can search for ever for a cell whose global
 # position lies far from its region (seed 1 of run J never left it). The bands
 # did raise mem_clk on seeds 3 and 4 (runs J and K), but a flow that can hang on
-# the committed seed is worse, so the default is the multipliers, the lists and
-# the buffers, and FLOORPLAN="multipliers lists buffers ports" adds the bands.
+# the committed seed is worse, so the default is the multipliers and the lists,
+# and FLOORPLAN="multipliers lists ports" adds the bands.
 import csv
 import os
 import re
@@ -41,7 +35,7 @@ EBR_ROWS = (70, 82)
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
-PARTS = os.environ.get("FLOORPLAN", "multipliers lists buffers").split()
+PARTS = os.environ.get("FLOORPLAN", "multipliers lists").split()
 
 
 def sites_by_row(bel_type, rows):
@@ -123,30 +117,6 @@ def bind_lists():
     print("floorplan: %d peak-list block RAMs bound in rows %s" % (bound_ebr, EBR_ROWS))
 
 
-def bind_buffers():
-    for letter in PORT_CHANNELS:
-        pins = pin_sites(letter)
-        x = sum(px for px, _ in pins) / len(pins)
-        y = sum(py for _, py in pins) / len(pins)
-
-        cells = []
-        for name, cell in ctx.cells:
-            found = re.match(r"channel_%s\.channel\.(write|read)_buffer\.mem\.0\.(\d+)$" % letter, name)
-            if cell.type == "DP16KD" and found:
-                cells.append(((found.group(1), int(found.group(2))), cell))
-        if len(cells) != 3:
-            raise RuntimeError("floorplan: channel %s has %d buffer blocks" % (letter, len(cells)))
-
-        free = []
-        for bel in ctx.getBels():
-            if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel):
-                loc = ctx.getBelLocation(bel)
-                free.append((abs(loc.x - x) + abs(loc.y - y), loc.x, loc.y, loc.z, bel))
-        free.sort()
-        bound = bind(zip([item[-1] for item in free], [cell for _, cell in sorted(cells, key=lambda item: item[0])]))
-        print("floorplan: channel %s, %d buffer blocks bound near (%d,%d)" % (letter, bound, x, y))
-
-
 def pin_sites(letter):
     sites = []
     with open("constraints/pins.csv") as table:
@@ -207,14 +177,12 @@ def constrain_ports():
               % ((letter, len(groups[index])) + box + (edge,)))
 
 
-unknown = set(PARTS) - {"multipliers", "lists", "buffers", "ports"}
+unknown = set(PARTS) - {"multipliers", "lists", "ports"}
 if unknown:
     raise RuntimeError("floorplan: unknown parts %s" % sorted(unknown))
 if "multipliers" in PARTS:
     bind_multipliers()
 if "lists" in PARTS:
     bind_lists()
-if "buffers" in PARTS:
-    bind_buffers()
 if "ports" in PARTS:
     constrain_ports()
