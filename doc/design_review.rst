@@ -246,9 +246,9 @@ Found during design
      - Each receive queue's pop was decoded from the reader's shared fetch terms (``frame_valid[0]``, ``aborting``, ``out_in_reset``, the word buffer's room), single flops at the reader's centre, while the four queues spread over about 40 columns. On seed 1 of run W the path ran from the registered core FIFO reset through the fetch decode into a queue's count, eight LUTs with 6.04 ns of routing (126.98 MHz).
      - high
      - Each queue pops on a fetch gate and a drop gate of its own, flops formed a clock ahead from the next values of the fetch select, ``discard_none`` and the abort, so a pop is one LUT from flops beside its queue. The fetch gate leaves out the held head (no kept word is valid without one) and the first clock of a core FIFO reset (the abort in the next clock clears the word buffer and folds the word into its sum through ``took_word``), and asks for two free entries of a four-entry word buffer in the clock before (``in_spare``), which still lets a word a clock through. The next fetch select of queue c depends on queues c and c-1 only.
-     - ``bridge_units``: each gate equals its decode at every clock, no fetch finds the word buffer full, none comes without a head, after the first clock of a core FIFO reset or in the abort clock; ``core_reset_sweep`` puts 24 core FIFO resets over a replay, finds abort clocks with a kept word ready to fetch and with words being discarded, and checks every word and the frames after. Planted changes (fetch gate without the abort term, without the room term, select rotated the wrong way, drop gate without the abort term, fetch gate without ``discard_none``) each fail at least one scenario. Routed: see the place-and-route record, run X.
+     - ``bridge_units``: each gate equals its decode at every clock, no fetch finds the word buffer full, none comes without a head, after the first clock of a core FIFO reset or in the abort clock; ``core_reset_sweep`` puts 24 core FIFO resets over a replay, finds abort clocks with a kept word ready to fetch and with words being discarded, and checks every word and the frames after. Planted changes (fetch gate without the abort term, without the room term, select rotated the wrong way, drop gate without the abort term, fetch gate without ``discard_none``) each fail at least one scenario. Routed (place-and-route record): no worst path of runs X to Y pops a queue across the reader; run X ended in the word buffer's write enable and a gate's next value, and run Y, with the list blocks bound, met ``mem_clk`` on seeds 1, 3 and 4.
    * - D23
      - A core FIFO reset in the ten clocks around a frame end, swept clock by clock in replay, found three faults. The reader counted a frame as started when it began unpacking it, while up to three groups wait between the reader and the FIFO. A frame cut off in its last groups was therefore not counted as aborted, and a head whose first group had not reached the FIFO was counted and skipped, so replay resumed a slot late. The first frame after a reset also left one to five gaps at the core input, because a channel still discarding the aborted reads sent its new words late.
      - medium
      - A frame is started once its first group is written into the core FIFO (``sent_sof``, a clock late from ``frame_bridge``). An abort gives the head back unless it was started, and counts a frame when one is open at the FIFO. A head picked into an empty reader waits until every receive queue has been full of kept words once (``out_full`` of the credit buffer) before it assembles.
-     - ``bridge_units``: ``core_reset_phase`` (208 resets, written from the specification; failed on the reader before the fix with uncounted cuts, skipped slots and gaps; fails with the old abort count and without the wait); ``tb_credit_buffer`` checks ``out_full`` against the queue's count (seen failing on a flag raised at three words).
+     - ``bridge_units``: ``core_reset_phase`` (208 resets, written from the specification; failed on the reader before the fix with uncounted cuts, skipped slots and gaps; fails with the old abort count and without the wait); ``make full-frame`` at a598a28, 18 of 18 passing; ``tb_credit_buffer`` checks ``out_full`` against the queue's count (seen failing on a flag raised at three words).

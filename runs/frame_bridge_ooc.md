@@ -244,10 +244,32 @@ run 21 seed 1: ERROR: Max frequency for clock 'clk': 168.18 MHz (FAIL at 178.00 
 run 21 seed 2: ERROR: Max frequency for clock 'clk': 164.31 MHz (FAIL at 178.00 MHz)
 ```
 
+## Runs 22 and 23: per-queue fetch gates, core FIFO reset fixes
+
+Same commands on 1c3d315 (each receive queue pops on its own fetch and drop gates, four-entry
+word buffer) and on b26bbe8 (adds the frame start at the core FIFO, the frame-open flag and the
+wait for the receive queues, review rows D22 and D23):
+
+| Run | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| 22 (1c3d315) | 172.98 MHz | 161.13 MHz | write queue block RAM output into its head buffer; `aborting` through the assembly into a reader clock enable, five LUTs |
+| 23 (b26bbe8) | 160.41 MHz | 149.75 MHz | write queue 0: head buffer through the drain's pop into the head buffer's enables, six LUTs; `aborting` through the assembly and the output into `queued_hit`'s enable, five LUTs |
+
+The reader's new terms add one AND to the assembly's word take (`primed`), which is on the seed 2
+path of run 23. The write queue path of seed 1 is the one named below, and its logic did not
+change. Seed-to-seed spread on one netlist was up to 17 MHz in earlier runs, and we did not run
+more seeds to separate the two effects. In the full design `mem_clk` is met on three seeds of run
+Y with this reader (`runs/full_pnr.md`).
+
+```
+run 23 seed 1: ERROR: Max frequency for clock 'clk': 160.41 MHz (FAIL at 178.00 MHz)
+run 23 seed 2: ERROR: Max frequency for clock 'clk': 149.75 MHz (FAIL at 178.00 MHz)
+```
+
 ## Not met or not checked
 
-178 MHz is not met. The committed RTL (run 20) gives 173.3 and 171.2 MHz on seeds 1 and 2, the
-best figures of all runs. The seeds differ by up to 17 MHz on one
+178 MHz is not met. The current RTL (run 23) gives 160.4 and 149.8 MHz; the best figures of all
+runs are those of run 20, 173.3 and 171.2 MHz. The seeds differ by up to 17 MHz on one
 netlist, and about three quarters of every remaining path is routing. The remaining paths no
 longer run from one unit into another across the bridge, and since run 19 no longer through the
 abort into the live queue. They end in the write queues: the block RAM's unregistered output

@@ -18,8 +18,15 @@ synthesis script; 4f04a47 changes only the place-and-route flow.
 
 ## Result
 
-The design places and routes completely on seeds 1 and 3; seeds 2 and 4 were still routing after
-an hour and were stopped. On the committed seed 1 every clock but `mem_clk` meets its
+The current RTL and floorplan are those of run Y (a598a28, peak-list blocks bound). `make seeds`
+routed all four seeds within 66 minutes of routing, and seeds 1, 3 and the committed seed 4 meet
+every clock with hold clean, the routed crossing check (65 groups) and the I/O register check (265
+pins) passing. Seed 2 misses `mem_clk` by 0.024 ns. The table is in run Y below.
+
+## First routed result
+
+On the first netlist that routed, the design placed and routed completely on seeds 1 and 3; seeds
+2 and 4 were still routing after an hour and were stopped. On the committed seed 1 every clock but `mem_clk` meets its
 constraint, and nextpnr reports no hold violation.
 
 Seed 1, routed (`build/pnr/seed1/summary.md`, written by `scripts/pnr_report.py`):
@@ -146,11 +153,13 @@ sequence, then run the check again.
 
 ![placement](full_pnr_placement.png)
 
-Seed 3 of run U (above, 102b425), which meets every clock but `mem_clk`, 0.012 ns short. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
+Seed 4 of run Y (above, a598a28 with the list blocks bound), the committed seed, which meets
+every clock. Colours: Hessian front orange, peak lanes and solver pink, sensor receiver amber, frame
 bridge dark blue, SDRAM channels light blue, profile output green, trace yellow, host bridge and
 register file grey. Y runs down; the white rows are the DSP rows (tile rows 10, 34 and 58) and
 the block RAM rows (22, 46, 70 and 82). The Hessian lanes fill the middle and lower part of the
-die around DSP rows 34 and 58, and the peak lanes sit in the lower left. The sensor receiver
+die around DSP rows 34 and 58, and the peak lanes, bound to block RAM rows 70 and 82, spread
+along the bottom. The sensor receiver
 fills the upper left. The frame bridge spreads across the upper middle between the sensor
 receiver and the host logic, with arms toward the channels at the edges, and its receive queues
 sit in that band.
@@ -782,8 +791,8 @@ flops, each with its twin), beside CI (load up to 23 on 15 cores, then about 4).
 | Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 697 s | routed in 2,157 s | 130.92 | **126.98** | 77.69 | 156.37 | 344.59 | 160.59 | 231.00 | none | 66 pass, 0 fail | 265 of 265 |
-| 2 | | still routing when this was written, 181,556 wires overused at 281,000 arcs after 2,325 s | | | | | | | | | | |
-| 3 | | still routing when this was written, 125,209 wires overused at 371,000 arcs after 2,283 s | | | | | | | | | | |
+| 2 | | stopped at the end of the run, 181,556 wires overused at 281,000 arcs after 2,325 s; run again alone, stopped after 2,632 s with 182,871 at 266,000 arcs | | | | | | | | | | |
+| 3 | | stopped at the end of the run, 125,209 wires overused at 371,000 arcs after 2,283 s; run again alone, stopped after 2,574 s with 132,088 at 348,000 arcs | | | | | | | | | | |
 | 4 | 650 s | routed in 2,373 s | 128.52 | 141.54 | 72.26 | 152.60 | 398.09 | 150.22 | 251.00 | none | 66 pass, 0 fail | 265 of 265 |
 
 Seed 4, the committed seed, meets every clock with hold clean (`pnr: 7 of 7 clocks met, 0 hold
@@ -801,24 +810,153 @@ setup     0.00  7.88 Source bridge.reader.g_issue_copies[3].discard_flag_...DI  
 ```
 
 The release asks for a second seed of the four to meet every clock, which this run has not given:
-seed 1 misses by 0.38 ns, and seeds 2 and 3 had not finished routing when the records were
-written.
+seed 1 misses by 0.38 ns, and seeds 2 and 3 did not finish. To see whether the load had held
+them back, seeds 2 and 3 were routed again from the same netlist on a machine at a load of 3 to
+13. They went the same way (table), so these two placements are congested in themselves.
+
+## Run X: per-queue fetch and drop gates, `make seeds` at 1c3d315
+
+Each receive queue pops on a fetch gate and a drop gate of its own, flops formed a clock ahead
+(review row D22), with a four-entry word buffer. Same floorplan as before (multipliers only).
+The machine ran runs X and XL side by side, the full-frame tests and, for the first 40 minutes,
+two seeds of run W (load 13 to 29).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 324 s | routed in 3,809 s | 128.55 | **129.22** | 78.51 | 135.10 | 279.49 | 143.99 | 243.90 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | 473 s | stopped after 2,500 s, 192,780 wires overused at 220,000 arcs | | | | | | | | | | |
+| 3 | 441 s | stopped after 2,531 s, 96,545 wires overused at 442,000 arcs | | | | | | | | | | |
+| 4 | 465 s | routed in 2,678 s | 128.88 | **130.77** | 77.29 | 135.50 | 317.76 | 149.84 | 229.36 | none | 65 pass, 0 fail | 265 of 265 |
+
+No worst path pops a queue across the reader any more. Seed 1 ends in the word buffer's write
+enable, from a fetch gate through the OR of the four takes into 128 entry flops (five LUTs, 6.45
+ns of routing); seed 4 in a fetch gate's next value, from `aborting` through `discard_none_next`
+(four LUTs, 6.71 ns of routing). Both are flop-to-flop paths that the placer stretched across
+the reader. The crossing check now lists the mem reset's three bits as one group (65 groups, 66
+before); the bits checked are the same.
+
+```
+seed 1: clk-to-q 0.40 0.40 Source bridge.reader.fetch_take_LUT4_Z_3_D_TRELLIS_FF_Q.Q   (fetch_go)
+        setup    0.00 7.74 Source bridge.reader.word_buffer.entry_TRELLIS_FF_Q_81.CE
+seed 4: clk-to-q 0.40 0.40 Source bridge.reader.aborting_TRELLIS_FF_Q.Q
+        setup    0.00 7.65 Source bridge.reader.fetch_take_LUT4_Z_3_D_TRELLIS_FF_Q_1.DI  (fetch_go)
+```
+
+## Run XL: the peak lanes' list blocks bound, `make seeds` at 1c3d315
+
+Run X's netlist with `FLOORPLAN="multipliers lists"`, which also binds each peak lane's 16 list
+blocks to one half of block RAM row 70 or 82 (`flow/floorplan.py`). Runs E1 and H had put most
+of the routing congestion on the peak lanes' list nets, and run F had bound them before, which
+then cost `eth_clk` and `core_clk` on paths that were re-timed later. Run alongside run X.
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 327 s | routed in 2,851 s | 128.77 | 140.98 | 76.11 | 135.37 | 316.86 | 148.21 | 204.37 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | 446 s | routed in 3,396 s | 126.94 | 137.53 | 73.82 | 129.95 | 286.86 | 138.26 | 197.16 | none | 65 pass, 0 fail | 265 of 265 |
+| 3 | 476 s | routed in 2,397 s | 128.24 | 134.84 | 75.15 | 126.45 | 345.42 | 158.23 | 218.20 | none | 65 pass, 0 fail | 265 of 265 |
+| 4 | 497 s | routed in 2,851 s | 120.69 | 137.02 | 74.05 | **124.91** | 284.74 | 144.01 | 217.01 | none | 65 pass, 0 fail | 265 of 265 |
+
+All four seeds routed, in 40 to 57 minutes of routing under a load of 13 to 29, and seeds 1 to 3
+meet every clock. After 1,570 to 1,750 s of routing the four seeds had 29,479 to 70,243 wires overused
+against 48,453 to 196,886 in run X at the same time. Seed 4 misses `eth_clk` by 0.005 ns, and seed 3 meets it by
+0.09 ns, both on the same path of the MAC: from the byte count through its 11-bit compare into
+the sequencer's state, eight LUTs with 5.9 to 6.0 ns of routing, the logic spread over 18 rows.
+
+```
+seed 4: ERROR: Max frequency for clock '$glbnet$eth_clk': 124.91 MHz (FAIL at 125.00 MHz)
+        clk-to-q 0.40 0.40 Source profile_out.stream.mac.data_due_LUT4_C_D_LUT4_C_A_TRELLIS_FF_Q_2.Q  (profile_mac.sv, sequencer)
+        routing  1.43 4.91 Net ... (107,42) -> (109,24)
+        setup    0.00 8.01 Source profile_out.rx_link_ok_LUT4_C_A_TRELLIS_FF_Q.DI                   (sequencer state)
+        2.02 ns logic, 5.99 ns routing
+```
+
+Binding the list blocks is the default from b26bbe8 on. 86ea87b set the MAC's state ends from a
+flop a clock ahead, and run Z took it out again.
+
+## Run Y: core FIFO reset fixes, list blocks bound, `make seeds` at a598a28
+
+a598a28 adds the reader's fixes for core FIFO resets around a frame end (review row D23) to run
+XL's RTL: two flops at the core FIFO, a frame-open flag and a four-bit wait for the receive
+queues. `make seeds` with `FLOORPLAN="multipliers lists"` (netlist SHA-256 f709f05b..., kept-copy
+check 888 of 888), beside CI and the full-frame tests for part of the time (load 7 to 34).
+
+| Seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 577 s | routed in 3,927 s | 127.10 | 138.83 | 77.56 | 134.35 | 349.90 | 125.94 | 265.32 | none | 65 pass, 0 fail | 265 of 265 |
+| 2 | 508 s | routed in 3,365 s | 132.35 | **132.91** | 73.80 | 126.25 | 368.87 | 142.57 | 241.20 | none | 65 pass, 0 fail | 265 of 265 |
+| 3 | 411 s | routed in 2,127 s | 130.33 | 139.82 | 78.74 | 125.19 | 322.27 | 144.74 | 240.79 | none | 65 pass, 0 fail | 265 of 265 |
+| 4 | 640 s | routed in 2,622 s | 128.06 | 139.28 | 80.01 | 139.78 | 413.91 | 151.13 | 225.33 | none | 65 pass, 0 fail | 265 of 265 |
+
+All four seeds routed, within 66 minutes of routing, and seeds 1, 3 and 4 meet every clock with
+hold clean (`pnr: 7 of 7 clocks met, 0 hold violations`). Seed 1 and 2 routed in the clocks when
+CI shared the machine, and their routing slowed by up to twenty times then. Seed 3 keeps only
+0.15% on `eth_clk`, on run XL's MAC path. Seed 2 misses `mem_clk` by 0.024 ns inside SDRAM
+channel d: the placer put the channel's write buffer blocks at column 19, 90 columns from the
+channel, and the buffer's read enable crosses the die:
+
+```
+seed 2: ERROR: Max frequency for clock '$glbnet$mem_clk': 132.91 MHz (FAIL at 133.33 MHz)
+        clk-to-q 0.40 0.40 Source channel_d.channel.wf_rd_en_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_B_TRELLIS_FF_Q.Q
+        routing  3.74 7.27 Net channel_d.channel.wf_push_LUT4_Z_D[2] (109,45) -> (19,46)
+        setup    0.26 7.52 Source channel_d.channel.write_buffer.mem.0.0.CEB
+        1.37 ns logic, 6.15 ns routing
+```
+
+On seed 4 the same blocks sit at columns 96 and 102. 8fbb2e9 bound each channel's three buffer
+blocks to the free block RAM sites nearest its pins (run ZB), which did not help, and was taken
+out again.
+
+## Run Z: the MAC's state ends from a flop, `make seeds` at b26bbe8
+
+b26bbe8 adds to run Y's RTL the MAC's state-end flag, set a clock ahead from the byte count
+(run XL's `eth_clk` path), and makes the list binding the default. Run ZB is the same netlist
+(SHA-256 7208c191... for both) with each SDRAM channel's three buffer blocks also bound to the
+free block RAM sites nearest its pins (8fbb2e9), for run Y seed 2's miss. Both ran side by side,
+with the full-frame tests (load 7 to 18).
+
+| Run, seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | `eth_rx_clk` | `host_clk` | `clk_ref_25` |
+|---|---|---|---|---|---|---|---|---|---|
+| Z1 | 432 s | routed in 2,485 s | 139.45 | **132.66** | 76.82 | 125.44 | 366.70 | 132.47 | 199.20 |
+| Z2 | 438 s | routed in 2,536 s | 136.52 | **120.18** | 75.20 | 163.43 | 331.79 | 141.58 | 216.83 |
+| Z3 | 496 s | routed in 2,139 s | 135.39 | **126.89** | 74.39 | 143.70 | 330.14 | 133.67 | 220.12 |
+| Z4 | 314 s | routed in 1,868 s | 132.01 | **132.47** | 73.92 | 126.18 | 382.56 | 144.61 | 201.94 |
+| ZB1 | 402 s | routed in 2,247 s | 123.17 | **132.43** | 74.99 | 137.78 | 369.69 | 140.06 | 227.22 |
+| ZB2 | 385 s | routed in 2,208 s | 124.66 | **129.74** | 81.80 | 126.63 | 329.92 | 146.67 | 252.21 |
+| ZB3 | 384 s | routed in 2,171 s | 139.82 | **117.58** | 77.83 | 126.12 | 369.69 | 144.30 | 261.99 |
+| ZB4 | 339 s | routed in 2,617 s | 145.94 | **129.55** | 77.56 | 130.45 | 268.82 | 146.54 | 235.85 |
+
+Every seed of both runs routed, in 31 to 44 minutes, hold clean, crossings 65 of 65 and I/O
+registers 265 of 265, and every seed missed `mem_clk`. Z2, Z3, Z4 and ZB3 end in the core FIFO's
+registered full flag, from its reset handshake through the push and the next Gray pointer into
+the full compare, ten LUTs within a few tiles (2.19 ns of logic, 5.35 to 6.31 ns of routing). Z1
+ends in channel d's read FIFO enable, ZB1 in write queue 0's pop into its head buffer enables,
+ZB2 in the link state into the sensor FIFO's reset handshake. `eth_clk` did not gain either: Z4
+keeps 0.9% on a new MAC path (state through `in_frame` into the datagram count's enable).
+
+```
+Z4: ERROR: Max frequency for clock '$glbnet$mem_clk': 132.47 MHz (FAIL at 133.33 MHz)
+    clk-to-q 0.40 0.40 Source core_fifo.wr_side.req_TRELLIS_FF_Q.Q
+    setup    0.00 7.55 Source core_fifo.wr_full_TRELLIS_FF_Q.DI
+    2.19 ns logic, 5.35 ns routing
+```
+
+The MAC change touched only `eth_clk` logic, so the `mem_clk` losses are placement differences on
+a changed netlist, which shows how little margin the mem domain keeps. Both changes were taken out
+again (2b68bda), so main has run Y's RTL (a598a28, the same netlist SHA-256 f709f05b... from a
+fresh synthesis) and run Y's floorplan, now the default. Runs Z and ZB were not repeated with
+other seeds.
 
 ## What comes next
 
-1. `mem_clk`, the reader: runs T to W moved the fetch's worst path from a pop across the die
-   (run S) to one receive queue into another (run U seed 3, 0.012 ns short), to logic shared
-   between `discard_none` and its offer copy (run V seed 4), and in run W to `fetch_open`'s
-   terms into a receive count (seed 1, 126.98 MHz), while seed 4 met every clock. The receive
-   queues still spread over about 40 columns. The next step is to form each queue's pop from
-   flops local to it alone: a per-queue copy of the fetch select and a registered `fetch_open`
-   (its terms `frame_valid[0]`, `aborting`, the core FIFO reset and `word_room` are flops whose
-   next values can be formed a clock ahead).
-2. Routing congestion: in run V three seeds of four still had 148,509 to 190,296 wires overused
-   after 78 to 82 minutes of routing, and in run U two had about 175,000 after 67 minutes, where the two unfinished seeds of run S had 52,639
-   and 56,078 after 65 minutes. Part of that is the load of these runs (up to 21 on 15 cores).
-   The causes of the congestion itself were not measured in these runs; the peak lanes' list
-   nets carried most of it when it was last measured (runs E and H). Whether every seed routes
-   within two hours on an idle machine is open.
+1. `mem_clk` margin: run Y keeps 4.1% (seed 1), 4.9% (seed 3) and 4.5% (seed 4), below the 5%
+   aim, and seed 2 misses by 0.024 ns. The paths that ended runs Y to ZB are local but deep: the
+   core FIFO's full flag (ten LUTs, which a registered Gray pointer plus one, compared from flops
+   and selected by the push, would cut to about four), a write queue's pop into its head buffer
+   enables (a registered decode of the head entry's kind), and SDRAM buffer blocks placed far from
+   their channel (binding them, tried in run ZB, did not help alone).
+2. `eth_clk` margin: run Y seed 3 keeps 0.15% on the MAC's count compare into the sequencer. The
+   flag set a clock ahead (run Z) moved the path without a gain; the MAC's logic spreads over about
+   18 rows between the profile buffer and the RGMII pins, and a placement region for it is the
+   next step.
 3. The sensor FIFO's block RAM output (run O seed 1, review row D18) did not reach the worst path
-   of any seed of runs S to V.
+   of any seed of runs S to ZB.

@@ -343,3 +343,16 @@ recovery 554.7 us, pairs good to the commit of head frame 2 (partial frame 1)
 The figures are within 0.7 us of those of 6d051db's full run. The decode and pair cases in
 position 1 recover 0.7 us later (574.7 and 554.7 us against 574.0 and 554.0 us), and the live
 latency is 0.1 us longer. Every limit is kept.
+
+## Run at a598a28
+
+`make full-frame` with `FULL_JOBS=3` at a598a28, the RTL of main since 2b68bda (per-queue fetch
+gates, a frame started at the core FIFO, the wait for the receive queues after an empty reader),
+beside place-and-route runs and CI at a load of 7 to 34: `full-frame: 18 of 18 passed`. The whole
+store's capture and replay took 10,109 s of wall time.
+
+| Test | Figure |
+|---|---|
+| `tb_top_full_capture_replay` | 409 frames committed at 2,604.2 frames/s, every slot checked; replay at 839.2 frames/s from slot 0 and through the last slot, 15 frames at the core input equal to their slot's case frame |
+| 16 link-loss tests | recovery 554.7 to 988.3 us against 1 ms |
+| `tb_top_full_latency` | live latency 1,665.3 to 1,665.4 us over the committed frames, against 2 ms; the wait for the receive queues adds about 0.1 us to b426205's 1,665.3 us |
