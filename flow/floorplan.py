@@ -15,6 +15,15 @@
 # and 193,000 wires overused after 41 minutes. Run F had tried this before the core
 # and eth paths it lost were re-timed.
 #
+# Each SDRAM channel's write and read buffer blocks go to the free block RAM sites
+# nearest its pins. On seed 2 of run Y the placer put channel d's write buffer 90
+# columns from its channel, and the buffer's read enable then missed mem_clk.
+#
+# The profile buffer's 16 blocks go to the free sites nearest the RGMII pins. Left
+# to the placer they were spread along the whole of block RAM row 46 (run Y seed
+# 4), and the MAC, which addresses and reads all of them, was pulled across the die
+# with them, so its sequencer paths carried 1 to 2 ns hops on every seed.
+#
 # The four SDRAM channels sit at the corners of the die. Each bridge port ends in
 # a register slice (g_channel[c].port) that must sit next to its channel, so that
 # the long hop from the bridge is flop to flop. The slice is kept in a band of
@@ -23,8 +32,8 @@
 # static placer's strict legaliser can search for ever for a cell whose global
 # position lies far from its region (seed 1 of run J never left it). The bands
 # did raise mem_clk on seeds 3 and 4 (runs J and K), but a flow that can hang on
-# the committed seed is worse, so the default is the multipliers and the lists,
-# and FLOORPLAN="multipliers lists ports" adds the bands.
+# the committed seed is worse, so the default binds only sites, and
+# FLOORPLAN="multipliers lists buffers profile ports" adds the bands.
 import csv
 import os
 import re
@@ -35,7 +44,7 @@ EBR_ROWS = (70, 82)
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
-PARTS = os.environ.get("FLOORPLAN", "multipliers lists").split()
+PARTS = os.environ.get("FLOORPLAN", "multipliers lists buffers profile").split()
 
 
 def sites_by_row(bel_type, rows):
@@ -117,6 +126,57 @@ def bind_lists():
     print("floorplan: %d peak-list block RAMs bound in rows %s" % (bound_ebr, EBR_ROWS))
 
 
+def pin_centre(prefix):
+    sites = []
+    with open("constraints/pins.csv") as table:
+        for row in csv.DictReader(table):
+            if row["port"].startswith(prefix):
+                found = re.match(r"R(\d+)C(\d+)", row["site"])
+                sites.append((int(found.group(2)), int(found.group(1))))
+    if not sites:
+        raise RuntimeError("floorplan: no pins named %s*" % prefix)
+    return (sum(x for x, _ in sites) / len(sites), sum(y for _, y in sites) / len(sites))
+
+
+def bind_nearest(cells, centre):
+    # free block RAM sites by distance from the centre, cells in name order
+    x, y = centre
+    free = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel):
+            loc = ctx.getBelLocation(bel)
+            free.append((abs(loc.x - x) + abs(loc.y - y), loc.x, loc.y, loc.z, bel))
+    free.sort()
+    return bind(zip([item[-1] for item in free], [cell for _, cell in sorted(cells)]))
+
+
+def bind_buffers():
+    for letter in PORT_CHANNELS:
+        cells = []
+        for name, cell in ctx.cells:
+            found = re.match(r"channel_%s\.channel\.(write|read)_buffer\.mem\.0\.(\d+)$" % letter, name)
+            if cell.type == "DP16KD" and found:
+                cells.append(((found.group(1), int(found.group(2))), cell))
+        if len(cells) != 3:
+            raise RuntimeError("floorplan: channel %s has %d buffer blocks" % (letter, len(cells)))
+        centre = pin_centre("sdram_%s_" % letter)
+        bound = bind_nearest(cells, centre)
+        print("floorplan: channel %s, %d buffer blocks bound near (%d,%d)" % ((letter, bound) + centre))
+
+
+def bind_profile():
+    cells = []
+    for name, cell in ctx.cells:
+        found = re.match(r"profile_out\.stream\.buffer\.store\.block\[(\d+)\]\.ram$", name)
+        if cell.type == "DP16KD" and found:
+            cells.append((int(found.group(1)), cell))
+    if len(cells) != 16:
+        raise RuntimeError("floorplan: the profile buffer has %d blocks" % len(cells))
+    centre = pin_centre("eth_tx")
+    bound = bind_nearest(cells, centre)
+    print("floorplan: %d profile buffer blocks bound near (%d,%d)" % ((bound,) + centre))
+
+
 def pin_sites(letter):
     sites = []
     with open("constraints/pins.csv") as table:
@@ -177,12 +237,16 @@ def constrain_ports():
               % ((letter, len(groups[index])) + box + (edge,)))
 
 
-unknown = set(PARTS) - {"multipliers", "lists", "ports"}
+unknown = set(PARTS) - {"multipliers", "lists", "buffers", "profile", "ports"}
 if unknown:
     raise RuntimeError("floorplan: unknown parts %s" % sorted(unknown))
 if "multipliers" in PARTS:
     bind_multipliers()
 if "lists" in PARTS:
     bind_lists()
+if "buffers" in PARTS:
+    bind_buffers()
+if "profile" in PARTS:
+    bind_profile()
 if "ports" in PARTS:
     constrain_ports()
