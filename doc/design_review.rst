@@ -54,7 +54,7 @@ Review of the plan
    * - R7
      - Only the sensor clock was monitored. A USB cable pulled mid-command left the parser misaligned, a pulled Ethernet cable froze the link status, and a 100 Mb/s link got gigabit data.
      - medium
-     - Monitors on ``mem_clk`` hold the host and PHY receive domains in reset while their clocks are absent. Host commands have a sync byte and a 1 ms inter-byte timeout. The MAC sends only at gigabit full duplex and drops and counts profiles otherwise.
+     - Monitors on ``mem_clk`` (later moved to ``clk_ref_25``, see D24) hold the host and PHY receive domains in reset while their clocks are absent. Host commands have a sync byte and a 1 ms inter-byte timeout. The MAC sends only at gigabit full duplex and drops and counts profiles otherwise.
      - ``host_units`` (timeout, stray bytes), ``eth_units`` (100 Mb/s, half duplex, RXC stopped and restarted), passing. ``tb_top_host_clock_stop``, ``tb_top_eth_rx_clock_stop``, ``tb_top_phy_100m``, passing.
    * - R8
      - Configuration copies diverged after a reset of one domain.
@@ -252,3 +252,8 @@ Found during design
      - medium
      - A frame is started once its first group is written into the core FIFO (``sent_sof``, a clock late from ``frame_bridge``). An abort gives the head back unless it was started, and counts a frame when one is open at the FIFO. A head picked into an empty reader waits until every receive queue has been full of kept words once (``out_full`` of the credit buffer) before it assembles.
      - ``bridge_units``: ``core_reset_phase`` (208 resets, written from the specification; failed on the reader before the fix with uncounted cuts, skipped slots and gaps; fails with the old abort count and without the wait); ``make full-frame`` at a598a28, 18 of 18 passing; ``tb_credit_buffer`` checks ``out_full`` against the queue's count (seen failing on a flag raised at three words).
+   * - D24
+     - ``tb_top_registers_domains`` expected a mem reset to clear ``HOST_ERRORS``, which held while the host clock monitor ran on ``mem_clk`` and restarted with it. The monitors now run on ``clk_ref_25``, so a 1 us mem reset leaves the host domain running and the count of two stray bytes reads 2, where the test expected 0.
+     - low
+     - The test was wrong. The RTL follows the specification and the interface description (both under Reset of one domain alone), in which a mem reset leaves the host, eth and eth_rx domains out of reset and a host command in progress completes. ``HOST_ERRORS`` is a host-domain counter and restarts only with its own domain. The test now expects 2 after the mem reset and 0x00010002 after the later time-out, and still expects 0 after the host reset.
+     - ``tb_top_registers_domains``, passing. It fails with ``HOST_ERRORS`` at 0 after the mem reset on a copy whose host clock monitor is also reset by ``mem_rst_n``.
