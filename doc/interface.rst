@@ -13,7 +13,8 @@ Top-level ports
 ---------------
 
 All pins belong to ``kinabalu_top``. LVDS inputs are listed by their P side only, and the N
-ball of each pair is implied.
+ball of each pair is implied. The pin and bank plan gives every port's ball, bank, I/O standard
+and the register in its I/O cell.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,7 @@ ball of each pair is implied.
    * - ``eth_phy_rst_n``
      - out
      - 1
-     - PHY reset, released after the power-on delay
+     - PHY reset, released after the power-on delay and held low while the button is pressed
    * - ``usb_clk``
      - in
      - 1
@@ -129,13 +130,22 @@ Host command protocol
 USB FIFO signalling
 ~~~~~~~~~~~~~~~~~~~
 
-All USB FIFO pins are sampled and driven on the rising edge of ``usb_clk``. To read, the
-bridge drives ``usb_oe_n`` low for one clock, then holds ``usb_rd_n`` low as well, and takes
-a byte on every edge at which ``usb_rd_n`` and ``usb_rxf_n`` are both low. It releases both
-strobes as soon as it sees ``usb_rxf_n`` high. To write, it drives ``usb_data`` and holds
-``usb_wr_n`` low, and a byte counts as written on every edge at which ``usb_wr_n`` and
-``usb_txe_n`` are both low. The bridge never drives ``usb_data`` while ``usb_oe_n`` is low,
-and at least one clock passes between the two directions. ``usb_siwu_n`` is never asserted.
+All USB FIFO pins are sampled and driven on the rising edge of ``usb_clk`` by registers in their
+own I/O cells (pin plan), so the bridge sees ``usb_rxf_n``, ``usb_txe_n`` and the data one clock
+after the edge that sampled them. To read, the bridge drives ``usb_oe_n`` low for one clock, then
+holds ``usb_rd_n`` low as well, and takes a byte on every edge at which ``usb_rd_n`` and
+``usb_rxf_n`` are both low. Both strobes rise at the edge after the first one at which
+``usb_rxf_n`` is sampled high, and no byte moves at that edge. The bridge also ends a read when
+its byte queue is nearly full, when a response is waiting to be sent, or while its FIFOs are in
+reset.
+
+To write, the bridge drives ``usb_data`` and pulls ``usb_wr_n`` low for one clock and high for
+the next, so a byte goes out at most every other clock. A byte counts as written at an edge at
+which ``usb_wr_n`` and ``usb_txe_n`` are both low. If ``usb_txe_n`` was high at that edge, the
+bridge releases the data and sends the same byte again once ``usb_txe_n`` is low. The bridge
+never drives ``usb_data`` while ``usb_oe_n`` is low, and at least one clock passes between the
+two directions. ``usb_siwu_n`` is never asserted. While the host domain is in reset, the I/O
+registers hold ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` high and ``usb_data`` released.
 
 Commands and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -194,10 +204,11 @@ across two USB packets can stall, and short against any software retry.
 Flow control
 ~~~~~~~~~~~~
 
-Up to four commands wait in the bridge on their way to the register file and up to four
-responses on their way back. While a response is waiting for ``usb_txe_n`` the bridge reads
-no more commands, so a host that stops reading responses stalls its own commands in the
-USB FIFO, and no command or response is lost. Nothing is read from the USB FIFO while the
+Up to six commands wait in the request FIFO on their way to the register file (four in its
+memory and two at its read side), and up to six responses in the response FIFO on their way
+back. While a response is waiting for ``usb_txe_n`` the bridge reads no more commands, so a host
+that stops reading responses stalls its own commands in the USB FIFO, and no command or response
+is lost. Nothing is read from the USB FIFO while the
 core or host domain is in reset.
 
 Register map
@@ -415,7 +426,9 @@ Status
    * - 0x0112
      - ``MEM_FRAMES_DROPPED``
      - R
-     - [15:0] live frames not stored, frames abandoned by the writer and frames aborted toward the core
+     - [15:0] live frames not stored, frames abandoned by the writer and frames aborted toward the
+       core. A reset of the core FIFO counts one frame if a frame is open at the FIFO, that is if
+       its first group has been written into the FIFO and its last has not.
    * - 0x0113
      - ``MEM_GAPS``
      - R
@@ -658,7 +671,8 @@ Payload
    * - 10
      - 1
      - flags
-     - frame header flags, zero-extended ([0] a gap precedes this frame)
+     - frame header flags, zero-extended ([0] a link loss happened since the previous committed
+       frame, [1] a live frame was not stored or a frame was abandoned since then)
    * - 11
      - 1
      - index
@@ -723,6 +737,18 @@ or fewer lose profiles by design. For example, at COLS 2,048 a 32-row frame take
 clocks, exactly the solver's time, so a run of them drops profiles, while 33 rows (16,896
 clocks) leave 512 clocks to spare. A full-size frame takes 65,536 clocks against the
 solver's 16,384, a margin of more than 49,000 clocks.
+
+Latency
+~~~~~~~
+
+In live mode the last datagram of a profile leaves within 2 ms of the last pixel of its frame on
+the sensor link. The specification derives at most 1,675.6 us (Live latency), and the full-size
+test measured 1,665.3 to 1,665.4 us on the RTL of a598a28. Every live frame is picked into an
+empty reader, because the core finishes a frame well before the next stored one commits. The
+reader then holds the frame's first group back until each channel's receive queue has been full
+of read words once, so that the core input has no gap after it. The wait is a few tens of mem
+clocks and adds about 0.1 us. In replay the reader already holds the next slot, and only a frame
+picked while it holds nothing waits (the first one after a mode change or a core reset).
 
 Trace
 -----
@@ -810,7 +836,7 @@ Trace registers
      - ``TRACE_STATUS``
      - R
      - 0
-     - [0] armed (capture running), [1] triggered, [2] done, [3] forced trigger, [4] pattern met at the trigger, [15:8] enabled events high at the trigger, [26:16] write pointer at the trigger
+     - [0] armed (capture running), [1] triggered (still set when done), [2] done, [3] forced trigger, [4] pattern met at the trigger, [15:8] enabled events high at the trigger, [26:16] write pointer at the trigger
    * - 0x0202
      - ``TRACE_RECORD``
      - R
@@ -933,8 +959,9 @@ Bits 15:14, 47 and 159:157 are zero.
 Sensor FIFO overflow
 --------------------
 
-The sensor-to-mem FIFO holds 64 groups of 16 pixels. The receiver cannot wait for it, so a group
-that arrives while the FIFO is full is lost, and the frame it belongs to is cut off:
+The sensor-to-mem FIFO holds 64 groups of 16 pixels in its memory and two more at its read side.
+The receiver cannot wait for it, so a group that arrives while the FIFO is full is lost, and the
+frame it belongs to is cut off:
 
 - the remaining groups of that frame are discarded up to the next frame start,
 - one abort group is written into the FIFO at the first clock in which it has room,
@@ -971,6 +998,12 @@ Where requests meet
      - the in-flight copy completes first and the newer copy follows, so the domain ends with the last value written and may see the earlier one for a few clocks
    * - mode change against a frame in flight
      - the new mode applies at the next frame boundary on each side of the bridge, and ``MEM_STATE[5:4]`` shows the mode that the writer took at its last frame start
+   * - ``MEM_CAPTURE_COUNT`` written during a capture run
+     - the count is compared with the frames stored in this run at every frame start, so a count at or below that number ends the run at the next frame start
+   * - core reset against a frame crossing the mem-to-core FIFO, or against a profile being sent
+     - as given for the core under Reset of one domain alone
+   * - host reset against a USB FIFO transfer
+     - the strobes rise and ``usb_data`` is released at once (USB FIFO signalling). Bytes already taken from the USB FIFO, the partial command and any response not yet written are lost, and bytes not yet read stay in the USB FIFO.
    * - change into capture while the reader holds a slot
      - the change waits until the reader releases its slot, so the captured frames are consecutive
    * - live writer against the slot the reader holds
@@ -1044,15 +1077,23 @@ and neither side transfers until both have left reset.
        registers read 0 until their domain sends its next snapshot.
 
        Commands and responses in flight are lost without a response. The frames in the core and
-       the profiles in the buffer are lost. A datagram on the wire ends with a byte carrying
-       TX_ER, so the receiver discards it, and its profile is counted in
+       the profiles in the buffer are lost. The bridge aborts the frame it is sending to the core.
+       It drops that frame if its first group is already in the mem-to-core FIFO, and otherwise
+       gives the slot back to the ring as if it had not been picked. ``MEM_FRAMES_DROPPED`` counts
+       one frame if a frame is open at the FIFO. That can be the frame before the one being sent,
+       when its last groups were still on their way to the FIFO.
+
+       A datagram on the wire sends one more byte and then ends with a byte carrying TX_ER, so
+       the receiver discards it. A profile that is in the 12 idle bytes before one of its
+       datagrams, its first included, sends nothing more. Either profile is counted once in
        ``ETH_PROFILES_DROPPED``. The trace goes idle with its reset settings and its record is
        lost. A held capture stays in the SDRAM and can be replayed once ``MEM_MODE`` is set
        again. The first profile after the reset is ranked on strength alone.
    * - eth
      - the frame on the wire stops at once without a valid FCS, profiles in the buffer are lost,
        the eth counters and the IP identification return to 0, and the eth copy of the
-       configuration is resent
+       configuration is resent. A profile whose first column arrives while the buffer is in
+       reset is dropped and counted in ``PROFILE_BUFFER_DROPPED``.
    * - eth receive
      - the link is taken as down. A datagram already on the wire completes, the rest of its
        profile is dropped, and whole profiles are dropped until the link is good again, all
