@@ -1094,7 +1094,7 @@ A channel holds 409 frames, 157 ms at 2,600 frames/s.
      - a profile takes 141.6 us to send and the core delivers one at most every 1,192 us, so a half
        is free whenever a profile starts
    * - Host FIFOs
-     - four commands and four responses
+     - six commands and six responses, four of each in FIFO memory and two at its read side
      - the bridge stops reading the USB FIFO while a response waits
 
 The sensor FIFO cannot hold the link back. ``sensor_fifo_guard`` on its write side watches

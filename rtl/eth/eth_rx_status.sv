@@ -59,7 +59,7 @@ module eth_rx_status (
       end
     end
 
-  // Clock-alive divider for the mem-domain monitor. It has no reset because the monitor holds
+  // Clock-alive divider for the clk_ref_25 monitor. It has no reset because the monitor holds
   // this domain in reset while the clock is away, and the toggle must restart with the clock.
   /* verilator lint_off PROCASSINIT */  // power-up value, no reset by design
   logic [3:0] divider = '0;

@@ -326,7 +326,7 @@ module host_bridge #(
     else if (counters_update)
       {cmd_timeouts, cmd_discards} <= counters_at_core;
 
-  // clock-alive divider for the mem-domain monitor, free running like the clock itself
+  // clock-alive divider for a clk_ref_25 monitor (not connected at the top), free running like the clock itself
   /* verilator lint_off PROCASSINIT */  // power-up value, no reset by design
   logic [3:0] divider = '0;
   /* verilator lint_on PROCASSINIT */
