@@ -15,9 +15,11 @@
 # and 193,000 wires overused after 41 minutes. Run F had tried this before the core
 # and eth paths it lost were re-timed.
 #
-# Each SDRAM channel's write and read buffer blocks go to the free block RAM sites
-# nearest its pins. On seed 2 of run Y the placer put channel d's write buffer 90
-# columns from its channel, and the buffer's read enable then missed mem_clk.
+# The part "buffers", not in the default, puts each SDRAM channel's write and read
+# buffer blocks at the free block RAM sites nearest its pins. On seed 2 of run Y the
+# placer put channel d's write buffer 90 columns from its channel, and the buffer's
+# read enable then missed mem_clk. That enable now comes through one LUT from flops,
+# and with the buffers bound (runs ZB and AA) no seed's worst path was at a buffer.
 #
 # The profile buffer's 16 blocks go to the free sites nearest the RGMII pins. Left
 # to the placer they were spread along the whole of block RAM row 46 (run Y seed
@@ -33,7 +35,7 @@
 # position lies far from its region (seed 1 of run J never left it). The bands
 # did raise mem_clk on seeds 3 and 4 (runs J and K), but a flow that can hang on
 # the committed seed is worse, so the default binds only sites, and
-# FLOORPLAN="multipliers lists buffers profile ports" adds the bands.
+# FLOORPLAN="multipliers lists profile ports" adds the bands.
 import csv
 import os
 import re
@@ -44,7 +46,7 @@ EBR_ROWS = (70, 82)
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
-PARTS = os.environ.get("FLOORPLAN", "multipliers lists buffers profile").split()
+PARTS = os.environ.get("FLOORPLAN", "multipliers lists profile").split()
 
 
 def sites_by_row(bel_type, rows):

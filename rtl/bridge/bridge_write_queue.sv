@@ -90,7 +90,6 @@ module bridge_write_queue (
   logic             stored_any;
   logic             popped;
   logic [1:0]       fill_index;
-  logic [2:0]       head_kind, kind_if_hold, kind_if_pop;
 
   // stored counts the words not yet read from the queue memory, kept apart from level. level
   // takes each pop a clock late, which can only hold off a push near a full queue.
@@ -98,26 +97,6 @@ module bridge_write_queue (
   assign head       = buffer[0];
   assign mem_rd     = stored_any && !(buffered == 2'd3 || (buffered == 2'd2 && head_pending));
   assign fill_index = buffered - 2'(pop);
-
-  // The head entry's kind is kept decoded in flops, so the drain's pop starts from flops and
-  // only selects which entry's kind comes next.
-  function automatic logic [2:0] kind_of(logic [1:0] kind);
-    return {kind == KIND_END, kind == KIND_START, kind == KIND_DATA};
-  endfunction
-
-  always_comb begin
-    kind_if_hold = '0;
-    if (buffered != 2'd0)
-      kind_if_hold = kind_of(buffer[0][33:32]);
-    else if (head_pending)
-      kind_if_hold = kind_of(mem_q[33:32]);
-
-    kind_if_pop = '0;
-    if (buffered >= 2'd2)
-      kind_if_pop = kind_of(buffer[1][33:32]);
-    else if (buffered == 2'd1 && head_pending)
-      kind_if_pop = kind_of(mem_q[33:32]);
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,7 +109,6 @@ module bridge_write_queue (
       head_pending <= 1'b0;
       buffered     <= '0;
       buffer       <= '0;
-      head_kind    <= '0;
     end else begin
       if (push)
         wr_ptr <= wr_ptr + 9'd1;
@@ -148,12 +126,7 @@ module bridge_write_queue (
         else if (pop && i < 2)
           buffer[i] <= buffer[i+1];
       end
-      buffered  <= buffered + {1'b0, head_pending} - {1'b0, pop};
-      head_kind <= pop ? kind_if_pop : kind_if_hold;
-`ifndef SYNTHESIS
-      if (head_kind != (head_valid ? kind_of(head[33:32]) : 3'd0))
-        $error("bridge_write_queue %m: head kind flags %b do not match the head entry", head_kind);
-`endif
+      buffered <= buffered + {1'b0, head_pending} - {1'b0, pop};
     end
   end
 
@@ -167,9 +140,9 @@ module bridge_write_queue (
   logic        is_data, is_start, is_end, is_abandon;
   logic        end_ready;
 
-  assign is_data    = head_kind[0];
-  assign is_start   = head_kind[1];
-  assign is_end     = head_kind[2];
+  assign is_data    = head_valid && head[33:32] == KIND_DATA;
+  assign is_start   = head_valid && head[33:32] == KIND_START;
+  assign is_end     = head_valid && head[33:32] == KIND_END;
   assign is_abandon = head[0];
   assign end_ready  = is_end && !cmd_pending && row_empty;
 
