@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Run the named checks of a manifest in parallel and print one line per check and a summary."""
+"""Run the checks of a manifest side by side, each once the checks it waits for have ended, and print one
+line per check and a summary."""
 import argparse
 import concurrent.futures
 import os
@@ -9,24 +10,101 @@ import sys
 import time
 
 
-def read_manifest(path):
-    """Checks as (name, timeout, command, stage); a line '---' starts the next stage."""
+def read_checks(path):
+    """Checks in file order as dicts (name, timeout, command, after, line). The optional fourth field
+    names the checks that must end first. A line '---' makes every later check wait for the checks
+    of the stage above it as well."""
     checks = []
-    stage = 0
+    stage, above = [], []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
             if line == "---":
-                stage += 1
+                if stage:
+                    stage, above = [], stage
                 continue
+            where = f"run_checks: {path}:{number}"
             parts = [part.strip() for part in line.split("|")]
-            if len(parts) != 3:
-                sys.exit(f"run_checks: {path}:{number}: expected 'name | timeout | command'")
-            name, timeout, command = parts
-            checks.append((name, int(timeout), command, stage))
+            if len(parts) not in (3, 4):
+                sys.exit(f"{where}: expected 'name | timeout | command' or 'name | timeout | command | after'")
+            name, timeout, command = parts[:3]
+            after = parts[3].split() if len(parts) == 4 else []
+            if not name or len(name.split()) != 1:
+                sys.exit(f"{where}: the name must be one word")
+            if not timeout.isdigit() or int(timeout) == 0:
+                sys.exit(f"{where}: time-out {timeout!r} is not a whole number of seconds")
+            if not command:
+                sys.exit(f"{where}: {name} has no command")
+            if len(parts) == 4 and not after:
+                sys.exit(f"{where}: {name} has an empty 'after' field")
+            if any(check["name"] == name for check in checks):
+                sys.exit(f"{where}: {name} is listed twice")
+            checks.append({"name": name, "timeout": int(timeout), "command": command,
+                           "after": above + [other for other in after if other not in above], "line": number})
+            stage.append(name)
+
+    names = {check["name"] for check in checks}
+    for check in checks:
+        unknown = [other for other in check["after"] if other not in names]
+        if unknown:
+            sys.exit(f"run_checks: {path}:{check['line']}: {check['name']} waits for {' '.join(unknown)}, "
+                     "which the manifest does not list")
+    cycle = find_cycle(checks)
+    if cycle:
+        sys.exit(f"run_checks: {path}: checks wait for each other: {' -> '.join(cycle)}")
     return checks
+
+
+def find_cycle(checks):
+    """One chain of checks that leads back to its start, or None."""
+    after = {check["name"]: check["after"] for check in checks}
+    state = {}
+    chain = []
+
+    def visit(name):
+        state[name] = "open"
+        chain.append(name)
+        for other in after[name]:
+            if state.get(other) == "open":
+                return chain[chain.index(other):] + [other]
+            if other not in state:
+                found = visit(other)
+                if found:
+                    return found
+        state[name] = "done"
+        chain.pop()
+        return None
+
+    for check in checks:
+        if check["name"] not in state:
+            found = visit(check["name"])
+            if found:
+                return found
+    return None
+
+
+def stages(checks):
+    """Stage of each check, one above the highest stage of the checks it waits for."""
+    after = {check["name"]: check["after"] for check in checks}
+    stage = {}
+
+    def level(name):
+        if name not in stage:
+            stage[name] = 1 + max((level(other) for other in after[name]), default=-1)
+        return stage[name]
+
+    for name in after:
+        level(name)
+    return stage
+
+
+def read_manifest(path):
+    """Checks as (name, timeout, command, stage), the form that coverage.py and planted_faults.py read."""
+    checks = read_checks(path)
+    stage = stages(checks)
+    return [(check["name"], check["timeout"], check["command"], stage[check["name"]]) for check in checks]
 
 
 def read_misses(path):
@@ -42,7 +120,7 @@ def read_misses(path):
 
 
 def run(check, log_dir):
-    name, timeout, command, _ = check
+    name, timeout, command = check["name"], check["timeout"], check["command"]
     log = os.path.join(log_dir, name + ".log")
     start = time.time()
     with open(log, "w") as handle:
@@ -67,22 +145,42 @@ def main():
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
+    if args.jobs < 1:
+        sys.exit("run_checks: --jobs must be at least 1")
 
-    checks = read_manifest(args.manifest)
+    checks = read_checks(args.manifest)
     if args.only:
-        checks = [check for check in checks if check[0] in args.only]
+        unknown = sorted(set(args.only) - {check["name"] for check in checks})
+        if unknown:
+            sys.exit(f"run_checks: {args.manifest} does not list {' '.join(unknown)}")
+        # a selected check waits only for the selected checks among its own
+        checks = [dict(check, after=[other for other in check["after"] if other in args.only])
+                  for check in checks if check["name"] in args.only]
     if not checks:
         sys.exit("run_checks: no check selected")
     misses = read_misses(args.misses)
     os.makedirs(args.logs, exist_ok=True)
 
+    # Checks start in file order once every check they wait for has ended, whatever the results,
+    # as a later stage did. A check's own result then shows whether it needed what failed.
     passed, failed, expected, fixed = [], [], [], []
-    results = []
+    waiting = list(checks)
+    ended = set()
+    running = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for stage in sorted({check[3] for check in checks}):
-            futures = [pool.submit(run, check, args.logs) for check in checks if check[3] == stage]
-            results.extend(future.result() for future in concurrent.futures.as_completed(futures))
-            report(results[-len(futures):], misses, passed, failed, expected, fixed)
+        while waiting or running:
+            for check in list(waiting):
+                if len(running) == args.jobs:
+                    break
+                if all(other in ended for other in check["after"]):
+                    waiting.remove(check)
+                    running[pool.submit(run, check, args.logs)] = check["name"]
+            if not running:
+                sys.exit("run_checks: no check can start: " + " ".join(check["name"] for check in waiting))
+            finished, _ = concurrent.futures.wait(running, return_when=concurrent.futures.FIRST_COMPLETED)
+            for future in finished:
+                ended.add(running.pop(future))
+                report([future.result()], misses, passed, failed, expected, fixed)
 
     print(f"known misses: {len(expected)}" + (f" ({', '.join(sorted(expected))})" if expected else ""))
     # a listed miss that passes is still counted as a failure, so the list stays true
