@@ -44,8 +44,11 @@ seeds: synth
 	$(PYTHON) scripts/check_kept_copies.py build/synth/kinabalu_top.json
 	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed & done; wait
 
-release: seeds
-	ecppack --compress build/pnr/seed$(SEED)/kinabalu_top.config build/pnr/seed$(SEED)/kinabalu_top.bit
+# Every full-size result of a release, from a clean checkout with build/ empty: synthesis, the
+# four seeds with their checks and pictures, the netlist smoke test, the four-state run and the
+# bitstream. It fails unless the committed seed and one other meet every clock with hold clean.
+release:
+	SEED=$(SEED) scripts/release.sh
 
 # the crossing check on its own small designs
 crossings-test:
@@ -54,6 +57,17 @@ crossings-test:
 # the I/O register check on its fixture
 io-registers-test:
 	tb/io_registers/run.sh
+
+# four-state power-on run of the elaborated netlist in Icarus, both cell sets
+.PHONY: four-state
+four-state:
+	tb/four_state/run.sh
+
+# tb_top_live_basic on the synthesized netlist, after the DP16KD model check (build/netlist/)
+.PHONY: netlist-smoke
+netlist-smoke:
+	tb/netlist/dp16kd_compare.sh
+	tb/netlist/run.sh
 
 # line coverage of rtl/ over the simulated checks, outside CI
 COVERAGE_JOBS ?= 3
@@ -79,3 +93,10 @@ full-frame:
 	passed=$$(grep -l '^1 passed, 0 failed' build/full_frame/*.txt | wc -l); \
 	echo "full-frame: $$passed of $$tests passed"; \
 	[ $$status -eq 0 ] && [ $$passed -eq $$tests ]
+
+# The looping replay of the whole store through the host registers, outside CI and on its own
+# because it runs for about nine hours on one core (runs/top_full_frame.md)
+REPLAY_TIMEOUT ?= 72000
+.PHONY: full-replay
+full-replay:
+	ROWS=128 TEST_TIMEOUT=$(REPLAY_TIMEOUT) tb/top/run.sh tb_top_full_replay_store

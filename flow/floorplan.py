@@ -18,13 +18,15 @@
 # The part "buffers", not in the default, puts each SDRAM channel's write and read
 # buffer blocks at the free block RAM sites nearest its pins. On seed 2 of run Y the
 # placer put channel d's write buffer 90 columns from its channel, and the buffer's
-# read enable then missed mem_clk. That enable now comes through one LUT from flops,
-# and with the buffers bound (runs ZB and AA) no seed's worst path was at a buffer.
+# read enable then missed mem_clk. That enable came through one LUT from flops
+# with 7f27f2a, and with the buffers bound (runs ZB, AA and AD) no seed's worst path
+# was at a buffer.
 #
-# The profile buffer's 16 blocks go to the free sites nearest the RGMII pins. Left
-# to the placer they were spread along the whole of block RAM row 46 (run Y seed
-# 4), and the MAC, which addresses and reads all of them, was pulled across the die
-# with them, so its sequencer paths carried 1 to 2 ns hops on every seed.
+# The part "profile", not in the default either, puts the profile buffer's 16 blocks
+# at the free sites nearest the RGMII pins. Left to the placer they spread along the
+# whole of block RAM row 46 (run Y seed 4) and pull the MAC across the die. Bound,
+# eth_clk rose to 143 to 164 MHz on three seeds of run AA, but with the RTL of runs AA
+# to AD no run met mem_clk on the committed seed, so the default stays that of run Y.
 #
 # The four SDRAM channels sit at the corners of the die. Each bridge port ends in
 # a register slice (g_channel[c].port) that must sit next to its channel, so that
@@ -34,8 +36,8 @@
 # static placer's strict legaliser can search for ever for a cell whose global
 # position lies far from its region (seed 1 of run J never left it). The bands
 # did raise mem_clk on seeds 3 and 4 (runs J and K), but a flow that can hang on
-# the committed seed is worse, so the default binds only sites, and
-# FLOORPLAN="multipliers lists profile ports" adds the bands.
+# the committed seed is worse, so the default binds only the multipliers and the
+# lists, and for example FLOORPLAN="multipliers lists profile ports" adds the rest.
 import csv
 import os
 import re
@@ -46,7 +48,7 @@ EBR_ROWS = (70, 82)
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
-PARTS = os.environ.get("FLOORPLAN", "multipliers lists profile").split()
+PARTS = os.environ.get("FLOORPLAN", "multipliers lists").split()
 
 
 def sites_by_row(bel_type, rows):

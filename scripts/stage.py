@@ -36,7 +36,9 @@ def main():
     untracked = subprocess.run(["git", "ls-files", "--others", "--exclude-standard", "rtl", "constraints", "flow"],
                                capture_output=True, text=True, check=True).stdout.split()
     stamp = os.path.join(out, ".inputs.sha256")
-    value = digest(tracked_inputs() + sorted(untracked) + extra, command)
+    # the floorplan's parts are chosen by the environment, so they are an input too
+    value = digest(tracked_inputs() + sorted(untracked) + extra,
+                   command + ["FLOORPLAN=" + os.environ.get("FLOORPLAN", "")])
     if os.path.exists(stamp) and open(stamp).read().strip() == value:
         print(f"stage {out}: inputs unchanged, kept")
         return

@@ -32,15 +32,12 @@ module bridge_buffer #(
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [AW-1:0]               write_pointer, read_pointer;
-  logic [CW-1:0]               count, count_next, count_if_hold, count_if_pop;
+  logic [CW-1:0]               count, count_next;
   logic                        push, pop;
 
-  // Every flag is formed for both outcomes of the consumer's late pop, which only selects.
-  assign push          = in_valid && in_ready;
-  assign pop           = out_valid && out_ready;
-  assign count_if_hold = count + CW'(push);
-  assign count_if_pop  = count + CW'(push) - CW'(1);
-  assign count_next    = pop ? count_if_pop : count_if_hold;
+  assign push       = in_valid && in_ready;
+  assign pop        = out_valid && out_ready;
+  assign count_next = count + CW'(push) - CW'(pop);
   assign out_data   = entry[read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,9 +59,9 @@ module bridge_buffer #(
       write_pointer <= write_pointer + AW'(push);
       read_pointer  <= read_pointer + AW'(pop);
       count         <= count_next;
-      in_ready      <= pop ? count_if_pop != CW'(DEPTH) : count_if_hold != CW'(DEPTH);
-      in_spare      <= pop ? count_if_pop <= CW'(DEPTH - 2) : count_if_hold <= CW'(DEPTH - 2);
-      out_valid     <= pop ? count_if_pop != '0 : count_if_hold != '0;
+      in_ready      <= count_next != CW'(DEPTH);
+      in_spare      <= count_next <= CW'(DEPTH - 2);
+      out_valid     <= count_next != '0;
     end
   end
 
@@ -78,20 +75,14 @@ module bridge_buffer #(
   // in the same clock, so it always equals the top bits of entry[read_pointer]. The write
   // pointer equals the next read pointer with a push only when the buffer is empty after the
   // pop, since a full buffer takes no push.
-  function automatic logic [HEAD_WIDTH-1:0] head_at(logic [AW-1:0] pointer);
-    if (push && write_pointer == pointer)
-      return in_data[WIDTH-1 -: HEAD_WIDTH];
-    else
-      return entry[pointer][WIDTH-1 -: HEAD_WIDTH];
-  endfunction
+  logic [AW-1:0] read_pointer_next;
+  assign read_pointer_next = clear ? '0 : read_pointer + AW'(pop);
 
   always_ff @(posedge clk) begin
-    if (clear)
-      out_head <= head_at('0);
-    else if (pop)
-      out_head <= head_at(read_pointer + AW'(1));
+    if (push && write_pointer == read_pointer_next)
+      out_head <= in_data[WIDTH-1 -: HEAD_WIDTH];
     else
-      out_head <= head_at(read_pointer);
+      out_head <= entry[read_pointer_next][WIDTH-1 -: HEAD_WIDTH];
   end
 
 endmodule

@@ -80,7 +80,6 @@ module profile_mac
   logic [31:0] profiles_sent;
   logic [15:0] profiles_dropped;
   logic        drop_now;
-  logic        count_last;
 
   assign last_datagram = (datagram == 4'(DATAGRAMS - 1));
 
@@ -101,31 +100,10 @@ module profile_mac
     ip_checksum <= ~(sum_fold[15:0] + 16'(sum_fold[16]));
   end
 
-  // Last byte of the state, flagged a clock ahead, so that the sequencer's transitions take a
-  // flop instead of an 11-bit compare. A state is entered with count zero and is at least four
-  // bytes long, so the flag is never set in a state's first clock. IDLE and ABORT never end
-  // on the count.
-  function automatic logic [10:0] before_last(state_e s);
-    case (s)
-      GAP:      return 11'(GAP_BYTES - 2);
-      PREAMBLE: return 11'(PREAMBLE_BYTES - 2);
-      HEADER:   return 11'(HEADER_BYTES - 2);
-      DATA:     return 11'(DATA_BYTES - 2);
-      FCS:      return 11'd2;
-      default:  return '1;
-    endcase
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      count_last <= 1'b0;
-    else
-      count_last <= count == before_last(state);
-
   // byte source
   always_comb
     case (state)
-      PREAMBLE: stream_byte = count_last ? 8'hD5 : 8'h55;
+      PREAMBLE: stream_byte = (count == 11'(PREAMBLE_BYTES - 1)) ? 8'hD5 : 8'h55;
       HEADER:   stream_byte = header_shift[HEADER_BYTES*8-1 -: 8];
       DATA:     stream_byte = data_shift[63:56];
       FCS:      stream_byte = ~crc[7:0];
@@ -164,7 +142,7 @@ module profile_mac
     rd_en = 1'b0;
     if (!cut)
       case (state)
-        HEADER: rd_en = (count == 11'd0) || count_last;
+        HEADER: rd_en = (count == 11'd0) || (count == 11'(HEADER_BYTES - 1));
         DATA:   rd_en = (count[2:0] == 3'd7) && (count < 11'(DATA_BYTES - 16));
         default: ;
       endcase
@@ -227,32 +205,32 @@ module profile_mac
           end
 
           GAP:
-            if (count_last) begin
+            if (count == 11'(GAP_BYTES - 1)) begin
               state    <= PREAMBLE;
               count    <= '0;
               rd_index <= '0;
             end
 
           PREAMBLE:
-            if (count_last) begin
+            if (count == 11'(PREAMBLE_BYTES - 1)) begin
               state <= HEADER;
               count <= '0;
             end
 
           HEADER:
-            if (count_last) begin
+            if (count == 11'(HEADER_BYTES - 1)) begin
               state <= DATA;
               count <= '0;
             end
 
           DATA:
-            if (count_last) begin
+            if (count == 11'(DATA_BYTES - 1)) begin
               state <= FCS;
               count <= '0;
             end
 
           FCS:
-            if (count_last) begin
+            if (count == 11'd3) begin
               count <= '0;
               ip_id <= ip_id + 16'd1;
               if (last_datagram) begin
@@ -284,11 +262,6 @@ module profile_mac
   // moves the state on, and the stray load is then harmless.
   logic header_due;
   logic data_due;
-  logic [7:0] crc_in;
-
-  // the FCS takes the shift registers' top bytes straight, not through the byte source's
-  // full state and count decode
-  assign crc_in = (state == HEADER) ? header_shift[HEADER_BYTES*8-1 -: 8] : data_shift[63:56];
 
   always_ff @(posedge clk) begin
     header_due <= state == GAP && count == 11'(GAP_BYTES - 2);
@@ -313,7 +286,7 @@ module profile_mac
 
     case (state)
       PREAMBLE:     crc <= '1;
-      HEADER, DATA: crc <= crc_byte(crc, crc_in);
+      HEADER, DATA: crc <= crc_byte(crc, stream_byte);
       FCS:          crc <= crc >> 8;
       default: ;
     endcase

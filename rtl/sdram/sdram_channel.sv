@@ -138,7 +138,7 @@ module sdram_channel #(
   // write data FIFO, head word held in the SRAM output
   logic [9:0]  wf_wr_addr, wf_rd_addr;
   logic [10:0] wf_stored;
-  logic        wf_head_valid, wf_full_q, wf_push, wf_pop, wf_rd_en, wf_any;
+  logic        wf_head_valid, wf_full_q, wf_push, wf_pop, wf_rd_en;
   logic [31:0] wf_head;
   logic [10:0] wf_words, wf_words_up, wf_words_down;
 
@@ -147,8 +147,7 @@ module sdram_channel #(
 
   assign wdata_ready = ready && !wf_full_q;
   assign wf_push     = wdata_valid && wdata_ready;
-  // the stored-word flag is a flop, so the late pop reaches the block's enable through one LUT
-  assign wf_rd_en    = wf_any && (!wf_head_valid || wf_pop);
+  assign wf_rd_en    = (wf_stored != 0) && (!wf_head_valid || wf_pop);
 
   gen_sram_1r1w #(.WIDTH(32), .DEPTH(WRITE_DEPTH)) write_buffer (
     .clk     (clk),
@@ -165,7 +164,6 @@ module sdram_channel #(
       wf_wr_addr    <= '0;
       wf_rd_addr    <= '0;
       wf_stored     <= '0;
-      wf_any        <= 1'b0;
       wf_full_q     <= 1'b0;
       wf_words      <= '0;
       wf_head_valid <= 1'b0;
@@ -175,7 +173,6 @@ module sdram_channel #(
       if (wf_rd_en)
         wf_rd_addr <= wf_rd_addr + 10'd1;
       wf_stored     <= wf_stored + 11'(wf_push) - 11'(wf_rd_en);
-      wf_any        <= wf_push || (wf_rd_en ? wf_stored > 11'd1 : wf_any);
       // Full is decoded from the next count, so the push never waits on the counter's compare.
       // A read always leaves room, and a push fills only the last free word.
       wf_full_q     <= !wf_rd_en && (wf_full_q || (wf_push && wf_stored == 11'(WRITE_DEPTH - 1)));
@@ -192,12 +189,12 @@ module sdram_channel #(
   logic [8:0]  rf_wr_addr, rf_rd_addr;
   logic [9:0]  rf_stored;
   logic [9:0]  rd_credit, credit_kept, credit_taken;
-  logic        rf_head_valid, rf_push, rf_pop, rf_rd_en, rf_any;
+  logic        rf_head_valid, rf_push, rf_pop, rf_rd_en;
   logic [READ_DELAY-1:0] read_pipe;
 
   assign rf_push     = read_pipe[READ_DELAY-1];
   assign rf_pop      = rdata_valid && rdata_ready;
-  assign rf_rd_en    = rf_any && (!rf_head_valid || rf_pop);
+  assign rf_rd_en    = (rf_stored != 0) && (!rf_head_valid || rf_pop);
   assign rdata_valid = rf_head_valid;
 
   gen_sram_1r1w #(.WIDTH(32), .DEPTH(READ_DEPTH)) read_buffer (
@@ -215,7 +212,6 @@ module sdram_channel #(
       rf_wr_addr    <= '0;
       rf_rd_addr    <= '0;
       rf_stored     <= '0;
-      rf_any        <= 1'b0;
       rf_head_valid <= 1'b0;
     end else begin
       if (rf_push)
@@ -223,12 +219,7 @@ module sdram_channel #(
       if (rf_rd_en)
         rf_rd_addr <= rf_rd_addr + 9'd1;
       rf_stored     <= rf_stored + 10'(rf_push) - 10'(rf_rd_en);
-      rf_any        <= rf_push || (rf_rd_en ? rf_stored > 10'd1 : rf_any);
       rf_head_valid <= rf_rd_en || (rf_head_valid && !rf_pop);
-`ifndef SYNTHESIS
-      if (wf_any != (wf_stored != 0) || rf_any != (rf_stored != 0))
-        $error("sdram_channel %m: stored-word flags do not match the counts");
-`endif
     end
   end
 

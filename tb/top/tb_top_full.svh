@@ -17,6 +17,11 @@
   function automatic realtime full_timeout_us(input string name, input realtime fallback);
     if (name == "tb_top_full_capture_replay") return 300000.0;
     if (name == "tb_top_full_latency")        return 40000.0;
+    if (name == "tb_top_full_replay_store") begin
+      int slots = STORE_SLOTS;
+      void'($value$plusargs("store_slots=%d", slots));
+      return 30000.0 + 1600.0 * slots;
+    end
     return fallback;
   endfunction
 
@@ -421,7 +426,8 @@
   endfunction
 
   function automatic bit full_test(input string name);
-    return name == "tb_top_full_capture_replay" || name == "tb_top_full_latency" || loss_test(name) >= 0;
+    return name == "tb_top_full_capture_replay" || name == "tb_top_full_latency" || name == "tb_top_full_replay_store"
+           || loss_test(name) >= 0;
   endfunction
 
   `TB_TEST("tb_top_full_capture_replay", test_full_capture_replay())
@@ -436,3 +442,5 @@
       finish_test();
     end
   end
+
+  `include "tb_top_replay_store.svh"

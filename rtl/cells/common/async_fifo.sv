@@ -67,30 +67,23 @@ module async_fifo #(
 
   // The full flag is registered: it compares the pointer after this clock's write with the read
   // pointer seen now. The read pointer only moves away, so the flag can be a clock late in
-  // clearing but never late in setting, and wr_ready reaches its users from flops. Both
-  // outcomes are compared from flops (the pointer and the pointer plus one), so the push only
-  // selects between them.
-  logic [AW:0] wr_gray_inc, wr_full_at;
-  logic        full_if_push, full_if_hold;
+  // clearing but never late in setting, and wr_ready reaches its users from flops.
+  logic [AW:0] wr_gray_next;
 
-  assign wr_full_at   = {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
-  assign full_if_push = wr_gray_inc == wr_full_at;
-  assign full_if_hold = wr_gray == wr_full_at;
+  assign wr_gray_next = wr_push ? bin_to_gray(wr_bin + 1'b1) : wr_gray;
   assign wr_ready     = !wr_full && !wr_in_reset;
   assign wr_push      = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk)
     if (wr_ptr_clear) begin
-      wr_bin      <= '0;
-      wr_gray     <= '0;
-      wr_gray_inc <= bin_to_gray((AW+1)'(1));
-      wr_full     <= 1'b0;
+      wr_bin  <= '0;
+      wr_gray <= '0;
+      wr_full <= 1'b0;
     end else begin
-      wr_full <= wr_push ? full_if_push : full_if_hold;
+      wr_full <= wr_gray_next == {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
       if (wr_push) begin
-        wr_bin      <= wr_bin + 1'b1;
-        wr_gray     <= wr_gray_inc;
-        wr_gray_inc <= bin_to_gray(wr_bin + (AW+1)'(2));
+        wr_bin  <= wr_bin + 1'b1;
+        wr_gray <= wr_gray_next;
       end
     end
 

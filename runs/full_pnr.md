@@ -946,6 +946,51 @@ again (2b68bda), so main has run Y's RTL (a598a28, the same netlist SHA-256 f709
 fresh synthesis) and run Y's floorplan, now the default. Runs Z and ZB were not repeated with
 other seeds.
 
+## Runs AA and AB: flags from flops ahead of the late pops, buffer blocks bound, `make seeds` at 7f27f2a
+
+7f27f2a takes the fixes that the runs up to ZB named. The async FIFO's full flag compares both
+the write pointer and the pointer plus one (a new flop) with the read pointer, so the push only
+selects. The SDRAM channel's write and read buffers keep their stored-word flags in flops. The
+write queue keeps its head entry's kind decoded in flops. `bridge_buffer` forms every flag for
+both outcomes of the consumer's pop. The MAC takes its state ends from a flop set a clock ahead
+(as in run Z) and feeds the FCS from the shift registers directly. Run AA also binds each SDRAM
+channel's buffer blocks and the profile buffer's 16 blocks to the free block RAM sites nearest
+their pins; run AB is the same netlist with only the multipliers and lists bound. Both ran side by
+side, with top-level tests and helpers' simulations (load 14 to 28).
+
+| Run, seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` |
+|---|---|---|---|---|---|---|
+| AA1 | 613 s | routed in 2,701 s | 130.57 | **120.47** | 82.39 | 143.39 |
+| AA2 | 574 s | routed in 2,705 s | 125.75 | **128.35** | 81.11 | 128.92 |
+| AA3 | 559 s | routed in 2,632 s | 128.98 | 135.91 | 83.58 | 164.15 |
+| AA4 | 705 s | routed in 2,498 s | 122.65 | **125.06** | 78.11 | 159.41 |
+| AB1 | 587 s | routed in 2,704 s | 120.21 | **127.45** | 76.21 | 140.27 |
+| AB2 | 768 s | routed in 2,217 s | 131.03 | 135.34 | 74.84 | 128.62 |
+| AB3 | 632 s | routed in 2,961 s | 129.28 | **131.87** | 76.69 | 140.49 |
+| AB4 | 684 s | routed in 2,583 s | 125.80 | **132.87** | 72.75 | 137.65 |
+
+Every seed routed with hold clean, crossings 65 of 65 and I/O registers 265 of 265, and only AA3
+and AB2 meet every clock, so both runs are worse than run Y for `mem_clk`. The new head-kind flags
+of the write queue did it: they put the queue block RAM's output, 4.26 ns after the clock, through
+up to three LUTs, and that path is the worst `mem_clk` path of six seeds of eight (AA1, AA3 and
+AB1 to AB4, 7.36 to 8.30 ns). None of the paths that ended runs Y to ZB (core FIFO full flag, SDRAM buffer
+enable, write queue pop into the head buffer) came back. AA2 ends in the mem reset into channel d's
+input registers (7.79 ns), AA4 in the input slice's loop through the writer's decode, now with
+2.06 and 1.70 ns hops between the slice beside the sensor FIFO and the writer.
+
+```
+AA1: ERROR: Max frequency for clock '$glbnet$mem_clk': 120.47 MHz (FAIL at 133.33 MHz)
+     clk-to-q 4.26 4.26 Source bridge.g_channel[2].write_queue.queue_ram.mem.0.0.DOB15
+     routing  1.79 6.05 Net bridge.g_channel[2].write_queue.mem_q[33] (26,46) -> (25,54)
+     setup    0.00 8.30 Source bridge.g_channel[2].write_queue.pop_LUT4_Z_C_LUT4_Z_C_TRELLIS_FF_Q.DI
+```
+
+The profile buffer binding is what lifted `eth_clk`: with the 16 blocks next to the RGMII pins the
+MAC no longer spreads along block RAM row 46, and AA keeps 3.1 to 31.3% (143 to 164 MHz on three
+seeds) against 2.9 to 12.4% for AB. The SDRAM buffer binding shows no effect of its own. 3e7ee7a
+puts the write queue back to a598a28's decode, keeps the other changes and the profile binding,
+and leaves the SDRAM buffers to the placer.
+
 ## What comes next
 
 1. `mem_clk` margin: run Y keeps 4.1% (seed 1), 4.9% (seed 3) and 4.5% (seed 4), below the 5%
