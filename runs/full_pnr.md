@@ -991,17 +991,48 @@ seeds) against 2.9 to 12.4% for AB. The SDRAM buffer binding shows no effect of 
 puts the write queue back to a598a28's decode, keeps the other changes and the profile binding,
 and leaves the SDRAM buffers to the placer.
 
+## Runs AC and AD: the write queue back to its decode, profile buffer bound, `make seeds` at 3e7ee7a
+
+3e7ee7a is 7f27f2a with the write queue's head-kind flags taken out again. Run AC binds the
+multipliers, the lists and the profile buffer; run AD also binds the SDRAM buffers. Both ran side
+by side with the full-frame tests, coverage and helpers' simulations (load 16 to 24).
+
+| Run, seed | SA refinement | Routing | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` |
+|---|---|---|---|---|---|---|
+| AC1 | 485 s | routed in 2,364 s | 123.12 | **124.12** | 76.72 | 138.20 |
+| AC2 | 402 s | routed in 2,552 s | 129.63 | **118.64** | 74.18 | **124.89** |
+| AC3 | 514 s | routed in 2,191 s | 125.20 | **132.43** | 77.05 | 151.01 |
+| AC4 | 463 s | routed in 2,383 s | **119.55** | **125.02** | 77.29 | 129.89 |
+| AD1 | 506 s | routed in 1,939 s | **118.05** | **117.67** | 85.14 | 139.18 |
+| AD2 | 426 s | routed in 2,370 s | 121.08 | 133.98 | 79.83 | 145.03 |
+| AD3 | 325 s | routed in 2,522 s | 131.42 | **132.19** | 78.14 | 147.93 |
+| AD4 | 410 s | routed in 2,455 s | 123.47 | **129.72** | 78.97 | 133.32 |
+
+Every seed routed, hold clean, and only AD2 meets every clock. The `mem_clk` paths are spread
+over four families, none new: a write queue's pop into its head buffer enables (AC1, AD1, AD2,
+AD4, 7.46 to 8.50 ns, the path that the head-kind flags had been meant to cut), the mem reset into
+channel d's input registers (AC3, AD3, 7.55 and 7.56 ns), the sensor FIFO's reset handshake into
+its output entries (AC4) and channel b's settle flag into the write buffer push (AC2, 8.43 ns).
+With the profile buffer bound `eth_clk` keeps 3.9 to 20.8% on seven of the eight seeds, but AC2
+misses it by 0.01 ns on the MAC's state through its sequencer into the register ahead of TX_CTL.
+
+Runs AA to AD route worse than run Y on the committed seed and one other, which is the release
+rule, so 5319649 puts `rtl/` back to a598a28 (two comments differ, the netlist does not) and the
+floorplan default back to the multipliers and the lists. The profile and SDRAM buffer bindings
+stay as the optional parts `profile` and `buffers` of `flow/floorplan.py`.
+
 ## What comes next
 
-1. `mem_clk` margin: run Y keeps 4.1% (seed 1), 4.9% (seed 3) and 4.5% (seed 4), below the 5%
-   aim, and seed 2 misses by 0.024 ns. The paths that ended runs Y to ZB are local but deep: the
-   core FIFO's full flag (ten LUTs, which a registered Gray pointer plus one, compared from flops
-   and selected by the push, would cut to about four), a write queue's pop into its head buffer
-   enables (a registered decode of the head entry's kind), and SDRAM buffer blocks placed far from
-   their channel (binding them, tried in run ZB, did not help alone).
-2. `eth_clk` margin: run Y seed 3 keeps 0.15% on the MAC's count compare into the sequencer. The
-   flag set a clock ahead (run Z) moved the path without a gain; the MAC's logic spreads over about
-   18 rows between the profile buffer and the RGMII pins, and a placement region for it is the
-   next step.
+1. `mem_clk` margin. Run Y keeps 4.1 to 4.9% on three seeds and misses on the fourth, and every
+   RTL change of runs Z to AD moved the worst path rather than removing it. The families seen on
+   the 28 seeds of runs Y to AD are a write queue's pop into its head buffer enables, the core
+   FIFO's full flag, the SDRAM buffer enables, the input slice's loop through the writer's decode,
+   the mem reset's fan-out into channel d's input registers, and channel b's settle flag. Each is
+   six to ten LUTs or one long hop, so the next step is to register them all in one change and
+   to add the profile binding (which alone lifted `eth_clk` to 143 to 164 MHz on three seeds of
+   run AA), rather than one path a round. The head-kind flags must not read the queue block RAM's
+   output through logic (run AA).
+2. `eth_clk` margin: run Y seed 3 keeps 0.15% on the MAC's count compare into the sequencer. With
+   the profile buffer bound next to the RGMII pins (runs AA and AC) the MAC stays compact.
 3. The sensor FIFO's block RAM output (run O seed 1, review row D18) did not reach the worst path
-   of any seed of runs S to ZB.
+   of any seed of runs S to AD.
