@@ -3,6 +3,10 @@
   localparam int      FRAME_GROUPS = ROWS * COLS / 4;
   localparam logic [15:0] REG_CORE_ABORTED = 16'h0101;
 
+  // A force takes its right-hand side continuously, so the planted slot jump forces this
+  // module-level copy rather than the task's automatic count
+  logic [8:0] planted_replay_next;
+
   // Slot sums
   // A plain and a position-weighted sum of the pixels in raster order, taken from the SDRAM
   // models for every slot and from the core input for every replayed frame
@@ -249,7 +253,8 @@
       fork
         begin
           wait (played_start_clock.size() >= 2);
-          force dut.bridge.replay_next = 9'(count - 4);
+          planted_replay_next = 9'(count - 4);
+          force dut.bridge.replay_next = planted_replay_next;
           #(1.0);
           release dut.bridge.replay_next;
         end
