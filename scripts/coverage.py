@@ -17,7 +17,8 @@ TARGET = 90.0
 
 # Checks that simulate no RTL: lint, model tests, synthesis and place and route, constraint
 # checks, and the planted faults, which simulate mutated copies of the RTL.
-NOT_SIMULATED = {"lint", "model_pytest", "synth_pack", "crossings_check", "io_registers_check", "kernel_copies",
+NOT_SIMULATED = {"lint", "model_pytest", "synth_pack", "crossings_check", "io_registers_check", "kernel_copies", "kept_copies",
+                 "kept_copies_test",
                  "lpf_check", "planted_faults"}
 
 MANIFESTS = ["tests/checks.txt", "tests/coverage_checks.txt"]

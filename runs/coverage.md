@@ -33,6 +33,37 @@ Toggle coverage was left off. It is not the target, and it adds a point per sign
 four top-level builds, which already take about 290 s each with line coverage on three cores.
 `--coverage-max-width` only limits toggle points, so it does not matter here.
 
+## Release run, 5319649
+
+`make coverage` from a clean checkout of 5319649, whose `rtl/` is that of the release (the
+release commit adds only the netlist smoke test under `tb/netlist`), on three jobs beside the
+release's place and route and the full-frame tests (load 17 to 24). The checks took 3,404 s and
+every one passed apart from the listed known miss, 183 simulation runs in all. The report then
+stopped on two faults of the script's own lists, which were mended and the report made again from
+the same data with `--report-only`: the exclusion of the writer's default arm named line 466 of
+`frame_bridge.sv`, which is line 467 since e370c90, and the two kept-copy checks, which simulate
+nothing, were not in `NOT_SIMULATED`.
+
+| Unit | Lines | Covered | Line coverage |
+|---|---|---|---|
+| sensor | 645 | 631 | 97.8% |
+| bridge | 748 | 738 | 98.7% |
+| sdram | 252 | 252 | 100.0% |
+| core | 694 | 687 | 99.0% |
+| eth | 193 | 192 | 99.5% |
+| host | 371 | 368 | 99.2% |
+| cells | 140 | 140 | 100.0% |
+| top | 35 | 35 | 100.0% |
+| total | 3,078 | 3,043 | 98.9% |
+| total without the 15 excluded lines | 3,063 | 3,041 | 99.3% |
+
+Every unit is above the 90% target. The report still ends in FAIL for the reason given under
+e370c90 below: `sensor_rx_wrong_order` must fail and stops before Verilator writes its data, so
+the figures are a lower bound. The 22 uncovered lines outside the exclusions are those of e370c90
+the reader's pick in the clock its frame finishes (7), the capture count of 0 (2), the
+aligner's fallback clear, slot-search failures and search cap (11) and the PHY start-up
+sequencer's default arm (2).
+
 ## How lines are counted
 
 Verilator gives block points for statement lists and branch points for each side of an `if`,
