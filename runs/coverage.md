@@ -59,7 +59,7 @@ nothing, were not in `NOT_SIMULATED`.
 
 Every unit is above the 90% target. The report still ends in FAIL for the reason given under
 e370c90 below: `sensor_rx_wrong_order` must fail and stops before Verilator writes its data, so
-the figures are a lower bound. The 22 uncovered lines outside the exclusions are those of e370c90
+the figures are a lower bound. The 22 uncovered lines outside the exclusions are
 the reader's pick in the clock its frame finishes (7), the capture count of 0 (2), the
 aligner's fallback clear, slot-search failures and search cap (11) and the PHY start-up
 sequencer's default arm (2).
