@@ -52,8 +52,9 @@ done
 stage netlist_smoke make netlist-smoke &
 stage four_state make four-state &
 wait
-# a stage run in the background reports its exit only in the table
-grep -q '| [1-9][0-9]* |$' "$table" && status=1
+# A stage run in the background reports its exit only in the table. A seed that misses a clock
+# exits non-zero by design, and the seed table below applies the release rule to the seeds.
+grep -v '^| pnr_seed' "$table" | grep -q '| [1-9][0-9]* |$' && status=1
 
 stage seed_table "$python" scripts/release_table.py --committed "$committed" --out build/release/seeds.md
 stage bitstream ecppack --compress "build/pnr/seed$committed/kinabalu_top.config" "build/pnr/seed$committed/kinabalu_top.bit"

@@ -1,0 +1,76 @@
+# Release 1.0
+
+`make release` on a clean checkout of 63ef385 with `build/` empty, started 18:02:36 and finished
+19:22:01 UTC (4,765 s), on a machine shared with the full-frame tests, coverage and the top-level
+lists (load 15 to 24). Every stage ran. The stage table (`build/release/stages.md`):
+
+| Stage | Wall time (s) | Exit |
+|---|---|---|
+| synth | 319 | 0 |
+| kept_copies | 4 | 0 |
+| four_state | 325 | 0 |
+| netlist_smoke | 2,146 | 0 |
+| pnr_seed3 | 2,945 | 0 |
+| pnr_seed4 | 3,342 | 0 |
+| pnr_seed2 | 3,543 | 2 |
+| pnr_seed1 | 4,435 | 0 |
+| seed_table | 1 | 0 |
+| bitstream | 6 | 0 |
+
+The seeds, the netlist smoke test and the four-state run ran side by side after synthesis.
+Synthesis gave the netlist of run Y (SHA-256 f709f05b...), and every seed repeated run Y with
+the same placement and routing checksums (seed 4: 0xd4a5ae80 and 0x94b8de53). The four-seed table
+(`build/release/seeds.md`, Fmax in MHz and margin over the constraint):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
+|---|---|---|---|---|---|
+| `sensor_sclk` | 120.00 | 127.10 (+5.9%) | 132.35 (+10.3%) | 130.33 (+8.6%) | 128.06 (+6.7%) |
+| `mem_clk` | 133.33 | 138.83 (+4.1%) | **132.91 (-0.3%)** | 139.82 (+4.9%) | 139.28 (+4.5%) |
+| `core_clk` | 55.00 | 77.56 (+41.0%) | 73.80 (+34.2%) | 78.74 (+43.2%) | 80.01 (+45.5%) |
+| `eth_clk` | 125.00 | 134.35 (+7.5%) | 126.25 (+1.0%) | 125.19 (+0.2%) | 139.78 (+11.8%) |
+| `eth_rx_clk` | 125.00 | 349.90 | 368.87 | 322.27 | 413.91 |
+| `host_clk` | 60.00 | 125.94 | 142.57 | 144.74 | 151.13 |
+| `clk_ref_25` | 25.00 | 265.32 | 241.20 | 240.79 | 225.33 |
+| Hold violations | | 0 | 0 | 0 | 0 |
+| Crossings | | 65 of 65 | 65 of 65 | 65 of 65 | 65 of 65 |
+| I/O registers | | 265 of 265 | 265 of 265 | 265 of 265 | 265 of 265 |
+
+```
+release: pass (committed seed 4 clean, 3 of 4 seeds clean)
+release: FAIL
+```
+
+The seed table passes the release rule, but the script then exited 1: it also counted seed 2's
+own exit status, which is non-zero by design when a clock misses, as a failed stage. The rule is
+the committed seed and one other clean, so seed 2's miss must not fail the run. The fix leaves
+the seeds to the seed table (`scripts/release.sh`, the line after `wait`). On this run's stage
+table the fixed check passes, and on the same table with the four-state stage's exit set to 1 it
+fails. `make release` was not run again with the fix, because a run takes 80 minutes.
+
+The netlist smoke test and the four-state run:
+
+```
+PASS dp16kd_compare: 10 configurations, 20000 port B reads each, identical
+PASS netlist_smoke: tb_top_live_basic on the netlist, 4 profiles equal to the model's
+PASS four_state asic configured: no X or Z on any watched signal from 8022 to 48022 ns
+KNOWN MISS four_state asic strict: 19 watched signals, resets or clocks failed from 6859 to 46859 ns
+PASS four_state fpga configured: no X or Z on any watched signal from 8022 to 48022 ns
+KNOWN MISS four_state fpga strict: 19 watched signals, resets or clocks failed from 6859 to 46859 ns
+```
+
+The netlist smoke test synthesizes with the testbench's short frames and waits (ROWS 16, the
+short power-on and SDRAM waits), so its netlist comes from the same RTL and flow but is not the
+release netlist itself. Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so the
+netlist run uses models written under `tb/netlist`, and the DP16KD check is between two models
+written here, not against a vendor model. With the installed blackbox no frame reached the core.
+The port reset checks and every test that reads internal signals are not run on the netlist.
+`tb/netlist/plant_lut_fault.sh` inverts one LUT of the solver and the test fails with 2,047 wrong
+positions in the first profile.
+
+The four-state strict run, with no initial value at all, keeps the clock-alive counters of the
+host, PHY receive and sensor clocks unknown, because they have only a power-up value, and 19
+watched signals follow them (`doc/four_state.rst`). The configured run loads the five flops that
+the configuration initializes and passes on both cell sets.
+
+The bitstream of seed 4 is `build/pnr/seed4/kinabalu_top.bit` (1,557,317 bytes, SHA-256
+4af1eda2...). It was not loaded into a device.
