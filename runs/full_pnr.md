@@ -11,17 +11,27 @@ make pnr SEED=1        # flow/synth.sh, then flow/pnr.sh: --placer static --seed
 make seeds             # seeds 1 to 4 side by side
 ```
 
-The figures below come from `make seeds` at commit 4f04a47. The netlist of that commit
-(`build/synth/kinabalu_top.json`, SHA-256 b19645a5...) is byte for byte the one the
-exploratory runs D to G used, which were made from the RTL of fe9d4f2 with the same
-synthesis script; 4f04a47 changes only the place-and-route flow.
-
 ## Result
 
-The current RTL and floorplan are those of run Y (a598a28, peak-list blocks bound). `make seeds`
-routed all four seeds within 66 minutes of routing, and seeds 1, 3 and the committed seed 4 meet
-every clock with hold clean, the routed crossing check (65 groups) and the I/O register check (265
-pins) passing. Seed 2 misses `mem_clk` by 0.024 ns. The table is in run Y below.
+Release 1.0 (63ef385) has run Y's netlist (a598a28, SHA-256 f709f05b...) and floorplan, the
+multipliers and the peak lists bound. `make release` on a clean checkout of 63ef385 repeated run Y
+seed for seed, with the same placement and routing checksums (`runs/release.md`): seeds 1, 3 and
+the committed seed 4 meet every clock with hold clean, with the routed crossing check (65 groups)
+and the I/O register check (265 pins) passing, and seed 2 misses `mem_clk` by 0.024 ns.
+`mem_clk` keeps 4.1 to 4.9% on the three seeds, below the 5% aim, and `eth_clk` 0.15% on seed 3.
+Runs Z to AD tried to raise both and routed worse, and are recorded below.
+
+| Seed | `sensor_sclk` | `mem_clk` | `core_clk` | `eth_clk` | Hold | Crossings | I/O registers |
+|---|---|---|---|---|---|---|---|
+| 1 | 127.10 | 138.83 | 77.56 | 134.35 | none | 65 of 65 | 265 of 265 |
+| 2 | 132.35 | **132.91** | 73.80 | 126.25 | none | 65 of 65 | 265 of 265 |
+| 3 | 130.33 | 139.82 | 78.74 | 125.19 | none | 65 of 65 | 265 of 265 |
+| 4 (committed) | 128.06 | 139.28 | 80.01 | 139.78 | none | 65 of 65 | 265 of 265 |
+
+The sections after this one are the history of the flow, oldest first. The first figures below
+come from `make seeds` at commit 4f04a47. The netlist of that commit (SHA-256 b19645a5...) is
+byte for byte the one the exploratory runs D to G used, which were made from the RTL of fe9d4f2
+with the same synthesis script; 4f04a47 changes only the place-and-route flow.
 
 ## First routed result
 

@@ -17,7 +17,8 @@ lists (load 15 to 24). Every stage ran. The stage table (`build/release/stages.m
 | seed_table | 1 | 0 |
 | bitstream | 6 | 0 |
 
-The seeds, the netlist smoke test and the four-state run ran side by side after synthesis.
+The seeds, the netlist smoke test and the four-state run ran side by side after synthesis. The
+seeds annealed for 298 to 529 s and routed in 1,966 to 3,162 s (router1).
 Synthesis gave the netlist of run Y (SHA-256 f709f05b...), and every seed repeated run Y with
 the same placement and routing checksums (seed 4: 0xd4a5ae80 and 0x94b8de53). The four-seed table
 (`build/release/seeds.md`, Fmax in MHz and margin over the constraint):
