@@ -356,3 +356,97 @@ store's capture and replay took 10,109 s of wall time.
 | `tb_top_full_capture_replay` | 409 frames committed at 2,604.2 frames/s, every slot checked; replay at 839.2 frames/s from slot 0 and through the last slot, 15 frames at the core input equal to their slot's case frame |
 | 16 link-loss tests | recovery 554.7 to 988.3 us against 1 ms |
 | `tb_top_full_latency` | live latency 1,665.3 to 1,665.4 us over the committed frames, against 2 ms; the wait for the receive queues adds about 0.1 us to b426205's 1,665.3 us |
+
+## Release run, 5319649 and f0976e3
+
+`make full-frame` from a clean checkout of 5319649, whose RTL is the release's, five simulations
+at a time beside the release's place and route and coverage (load 15 to 24). 17 of the 18 tests
+passed with the figures of a598a28:
+
+| Test | Figures |
+|---|---|
+| 16 link-loss tests | recovery 554.7 to 988.3 us against 1 ms, every pair good to its commit |
+| `tb_top_full_latency` | live latency 1,665.3 to 1,665.4 us over the committed frames, against 2 ms |
+
+`tb_top_full_capture_replay` stopped at time 0:
+
+```
+FAIL tb_top_full_capture_replay: no result line (%Error: tb/top/tb_top_replay_store.svh:252: Null pointer dereferenced Aborting... ) (0 s)
+```
+
+The new whole-store test forced `replay_next` from its task's automatic `count`. A force keeps
+evaluating its right-hand side, and the capture-and-replay test forces the same signal, so
+Verilator evaluated the other task's variable while that task was not running. f0976e3 forces a
+module-level copy instead, and the capture-and-replay test was started again on a clean checkout
+of f0976e3 on its own. When this record was written it had captured 256 of the 409
+frames in 98.8 ms of simulated time, every slot checked at its commit with 0 wrong pixels, and
+had not reached its replay, so the test has no result on the release yet. It passed at a598a28,
+whose RTL is the release's.
+
+## Replay of the whole store through the host registers
+
+`tb_top_full_replay_store` (`tb/top/tb_top_replay_store.svh`) plays the frame store from slot 0
+to the last slot and back to slot 0 with no testbench write into the design. It brings the link
+up, captures the store from the head with frames back to back and `capture_keep` and
+`replay_loop` set, and then writes `MEM_MODE` to replay. From there on its only inputs are host
+register accesses and the head's training.
+
+We fill the store by a capture because replay plays the frames counted in `MEM_STATE[24:16]`, and
+only a capture sets that count. Writing the SDRAM models directly would leave the count at zero,
+and setting it would be a write of RTL state. The head sends the four case frames in turn, so slot
+s holds case frame (f + s) mod 4, where f is the head frame that slot 0 took, and slots s and
+s + 4 hold the same pixels. A frame read from the wrong slot is therefore caught by the read check
+below rather than by the pixel check.
+
+| Check | Passes when |
+|---|---|
+| Order | frame i at the core input carries slot i mod N, for N slots and then slots 0 and 1, and its `seq` is that of slot 0 plus its slot |
+| SDRAM reads | each channel reads every slot whole and in address order, the slots in replay order and at least N + 1 of them, and no write command is issued |
+| Rate | the mean frame period, counted in core clocks from each frame's first core group to the next frame's first, gives 839 frames/s or more, and the worst frame is reported |
+| No bubble | from the first group of slot 0 to the first group after the wrap, the core input takes a group on every core clock, inside frames and between them (specification, rate table, and review row R5) |
+| Content | each frame has 65,536 core groups, equals its slot's case frame pixel for pixel, and has the plain and position-weighted pixel sums of its slot, taken from the SDRAM models after the capture |
+| Profiles | N + 1 profiles arrive in replay mode with `seq` following the slots and a mean spacing within 839 frames/s, and each equals the model's (`check_profiles.py`) |
+| Counters | `CORE_FRAMES_ABORTED`, `CORE_PROFILES_DROPPED` and `PROFILE_BUFFER_DROPPED` read 0, and `MEM_FRAMES_DROPPED` does not move |
+
+N is 409 unless `+store_slots=N` asks for fewer. The whole store takes about eight hours on one
+core, so the test has a target of its own instead of a place in `make full-frame`:
+
+```
+make full-replay                                                          # 409 slots, REPLAY_TIMEOUT=72000 s
+ROWS=128 PLUSARGS=+store_slots=16 tb/top/run.sh tb_top_full_replay_store   # 16 slots
+```
+
+### Short runs
+
+The 16-slot run on the release RTL (the working tree at f0976e3, no change under `rtl/`), 2,040 s
+of wall time beside other runs, 28 ms simulated:
+
+```
+SDRAM reads: 17, 17, 17 and 17 whole slots in order on channels a to d
+replayed slots at the core input: 0 to 15, then 0 and 1
+core input: 17 frame periods, 65536 to 65536 core clocks, mean 65536.00 clocks
+replay over the store: mean 1191.576 us a frame (839.23 frames/s), worst frame slot 0 at 1191.576 us
+bubbles at the core input: 0 inside frames, 0 between frames (0 without valid, 0 without ready)
+replayed frames: 17 checked, 0 with wrong pixels, 0 with sums unlike their slot, 0 of wrong length
+17 profiles match the model, case frames [0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0]
+PASS tb_top_full_replay_store
+```
+
+Every frame takes exactly 65,536 core clocks, four pixels a clock with no bubble, which is the
+specification's 839.2 frames/s at 55 MHz. A 32-slot run on the RTL of eb5013a passed with the same
+figures over 33 frame periods (2,496 s).
+
+The checks were seen to fail, each on a 16-slot run at 6bc9ce7 with a planted fault:
+
+| Plant | Result |
+|---|---|
+| `+plant_bubble` (the core's ready held low for one clock mid-replay) | `FAIL tb_top_full_replay_store: 1 clocks without a group at the core input, the first at 8566.469 us` |
+| `+plant_store_word` (one SDRAM word of the last slot overwritten after the capture) | `FAIL tb_top_full_replay_store: slot 15: 3 pixels differ from case frame 3` |
+| `+plant_slot_jump` (the reader's next slot forced to slot N - 4 once) | `FAIL tb_top_full_replay_store: channel 0: read at word 0 of slot 12, expected word 0 of slot 2` |
+| `+replay_rate_limit=839.3` | `FAIL tb_top_full_replay_store: replay at 839.23 frames/s, under 839.3` |
+
+The 409-slot run was not made. From the 16- and 32-slot runs it takes about eight hours on one
+core, which did not fit. The rate over the whole store therefore rests on the 17 and 33 frame
+periods above, which are exact and alike, and on the reasoning that the reader's slot count
+matters only at the wrap, which both short runs pass through. That reasoning was not checked at
+full size.
