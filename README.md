@@ -69,7 +69,7 @@ comments, and its synthesized netlist is the same file (SHA-256 f709f05b...). It
 Y's, the multipliers and the peak lists bound. The commits after 63ef385 mend three faults that
 the release checks found in the checks themselves (known issue 11) and bring the documents and run
 records up to date; none of them touches `rtl/`, `flow/`, `constraints/` or `sim/`. Every release
-check was run from a clean checkout, of 63ef385 or of a commit with the same design files:
+check but the short replay was run from a clean checkout, of 63ef385 or of a commit with the same design files:
 
 | Check | Result | Record |
 |---|---|---|
@@ -77,7 +77,7 @@ check was run from a clean checkout, of 63ef385 or of a commit with the same des
 | Netlist smoke test | passes: `tb_top_live_basic` on the mapped netlist gives 4 profiles equal to the model's; the two DP16KD models agree clock by clock in 10 configurations; fails with one LUT's INIT inverted | `runs/release.md` |
 | Four-state run | passes on both cell sets with the configuration's five initial values loaded; the strict run with none is a listed miss on 19 signals behind the clock-alive counters | `runs/release.md`, `doc/four_state.rst` |
 | `make full-frame` | 17 of 18 pass at 5319649 (same RTL and tests): 16 link-loss cases recover in 554.7 to 988.3 us against 1 ms, live latency 1,665.3 to 1,665.4 us against 2 ms; `tb_top_full_capture_replay` stopped at time 0 on a fault in the new whole-store test's planted jump (fixed in f0976e3) and was started again at f0976e3; the restarted run had captured 256 of 409 frames, every slot checked at commit with 0 wrong pixels, when this table was written, and had not reached its replay | `runs/top_full_frame.md` |
-| Whole-store replay | 16 slots and the wrap at f0976e3 (release RTL): 17 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 17 profiles equal to the model's; the 409-slot run (`make full-replay`, about eight hours) was not made (known issue 8) | `runs/top_full_frame.md` |
+| Whole-store replay | 16 slots and the wrap, in a working tree at f0976e3 with no change under `rtl/`: 17 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 17 profiles equal to the model's; the 409-slot run (`make full-replay`, about eight hours) was not made (known issue 8) | `runs/top_full_frame.md` |
 | `make coverage` | 98.9% of 3,078 lines at 5319649 against 90%, every unit at 97.8% or more, 99.3% outside 15 excluded lines | `runs/coverage.md` |
 | Top-level lists at 16 and 40 rows | 48 of 48 pass at 5319649 with a 3,600 s time-out each (41 at 16 rows, among them the first-clock test of every domain, the trace and register cases, ring relocation and the live wait, which needs 2,829 s against the 900 s default; 7 replay tests at 40 rows) | this table |
 | CI | `.ci/run` on a clean clone of 1fbc5df with an empty HOME: 69 passed, 0 failed, 1 known miss, in 18 min 46 s with the machine loaded (load about 20) by the release runs | |
