@@ -6,7 +6,7 @@ them. The bugs are rows of ``tests/planted_faults.csv``. Each row names one line
 source or constraint file, one operator from a fixed list, and the exact text that the
 operator changes. ``scripts/planted_faults.py draw`` picks the lines and adds the rows,
 and the table is committed before it is ever run. ``scripts/planted_faults.py run`` is
-the CI check (``planted_faults`` in stage 2 of ``tests/checks.txt``).
+the CI check (``planted_faults`` in ``tests/checks.txt``, started once ``synth_pack`` has ended).
 
 The table
 ---------
