@@ -80,7 +80,7 @@ check but the short replay was run from a clean checkout, of 63ef385 or of a com
 | Whole-store replay | 16 slots and the wrap, in a working tree at f0976e3 with no change under `rtl/`: 17 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 17 profiles equal to the model's; the 409-slot run (`make full-replay`, about eight hours) was not made (known issue 8) | `runs/top_full_frame.md` |
 | `make coverage` | 98.9% of 3,078 lines at 5319649 against 90%, every unit at 97.8% or more, 99.3% outside 15 excluded lines | `runs/coverage.md` |
 | Top-level lists at 16 and 40 rows | 48 of 48 pass at 5319649 with a 3,600 s time-out each (41 at 16 rows, among them the first-clock test of every domain, the trace and register cases, ring relocation and the live wait, which needs 2,829 s against the 900 s default; 7 replay tests at 40 rows) | this table |
-| CI | `.ci/run` on a clean clone of 1fbc5df with an empty HOME: 69 passed, 0 failed, 1 known miss, in 18 min 46 s with the machine loaded (load about 20) by the release runs | |
+| CI | `.ci/run` on a clean clone of 1fbc5df with an empty HOME: 69 passed, 0 failed, 1 known miss, in 18 min 46 s with the machine loaded (load about 20) by the release runs; again on a clean clone of 8be3b12, 69 passed, 0 failed, 1 known miss, in 20 min 6 s beside the capture-and-replay run; later commits change only documents | |
 
 ## Status
 
