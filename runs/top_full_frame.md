@@ -445,6 +445,10 @@ The checks were seen to fail, each on a 16-slot run at 6bc9ce7 with a planted fa
 | `+plant_slot_jump` (the reader's next slot forced to slot N - 4 once) | `FAIL tb_top_full_replay_store: channel 0: read at word 0 of slot 12, expected word 0 of slot 2` |
 | `+replay_rate_limit=839.3` | `FAIL tb_top_full_replay_store: replay at 839.23 frames/s, under 839.3` |
 
+The slot jump in the form of f0976e3, which forces a module-level copy of the slot, was run again
+on the release RTL (the working tree at c7780bd) and failed in the same way, with `frame 2 of the
+replay is slot 12, expected 2` from the order check and 15 profiles reported out of sequence.
+
 The 409-slot run was not made. From the 16- and 32-slot runs it takes about eight hours on one
 core, which did not fit. The rate over the whole store therefore rests on the 17 and 33 frame
 periods above, which are exact and alike, and on the reasoning that the reader's slot count
