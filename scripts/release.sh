@@ -11,7 +11,7 @@ python=${PYTHON:-python3}
 mkdir -p build
 leftovers=$(ls -A build | grep -v '^release$' | tr '\n' ' ')
 changes=$(git status --porcelain --untracked-files=no | wc -l)
-if [ -n "$leftovers$(git status --porcelain --untracked-files=no)" ] && [ "${RELEASE_ANY_TREE:-0}" != 1 ]; then
+if { [ -n "$leftovers" ] || [ "$changes" -ne 0 ]; } && [ "${RELEASE_ANY_TREE:-0}" != 1 ]; then
   echo "release: not a clean checkout with build/ empty (build/ holds: ${leftovers:-nothing}; $changes changed files)"
   exit 1
 fi
