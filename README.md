@@ -64,23 +64,22 @@ Outside CI:
 
 ## Release 1.0
 
-Release 1.0 is commit 63ef385. Its RTL is that of a598a28, the RTL of run Y, apart from two
+Release 1.0 is commit d488905. Its RTL is that of a598a28, the RTL of run Y, apart from two
 comments, and its synthesized netlist is the same file (SHA-256 f709f05b...). Its floorplan is run
-Y's, the multipliers and the peak lists bound. The commits after 63ef385 mend three faults that
-the release checks found in the checks themselves (known issue 11) and bring the documents and run
-records up to date; none of them touches `rtl/`, `flow/`, `constraints/` or `sim/`. Every release
-check but the short replay was run from a clean checkout, of 63ef385 or of a commit with the same design files:
+Y's, the multipliers and the peak lists bound. Every release check below ran from a clean checkout
+of d488905, on a machine shared among them. The commits after d488905 change only the README and
+the run records.
 
 | Check | Result | Record |
 |---|---|---|
-| `make release` (63ef385) | all stages ran; the four seeds repeat run Y with the same placement and routing checksums: seeds 1, 3 and the committed seed 4 meet every clock with hold clean, seed 2 misses `mem_clk` at 132.91 MHz (0.024 ns); crossings 65 of 65 and I/O registers 265 of 265 on every seed; 4,765 s; the seed table passes the release rule, but the script exited 1 because it also took seed 2's own exit as a failed stage (fixed in f09d87a, not run again) | `runs/release.md` |
+| `make release` | pass, exit 0 after 2,754 s: the same netlist, and the four seeds repeat run Y with the same placement and routing checksums; seeds 1, 3 and the committed seed 4 meet every clock with hold clean, seed 2 misses `mem_clk` at 132.91 MHz (0.024 ns); crossings 65 of 65 and I/O registers 265 of 265 on every seed; bitstream packed | `runs/release.md` |
 | Netlist smoke test | passes: `tb_top_live_basic` on the mapped netlist gives 4 profiles equal to the model's; the two DP16KD models agree clock by clock in 10 configurations; fails with one LUT's INIT inverted | `runs/release.md` |
 | Four-state run | passes on both cell sets with the configuration's five initial values loaded; the strict run with none is a listed miss on 19 signals behind the clock-alive counters | `runs/release.md`, `doc/four_state.rst` |
-| `make full-frame` | 17 of 18 pass at 5319649 (same RTL and tests): 16 link-loss cases recover in 554.7 to 988.3 us against 1 ms, live latency 1,665.3 to 1,665.4 us against 2 ms; `tb_top_full_capture_replay` stopped at time 0 on a fault in the new whole-store test's planted jump (fixed in f0976e3) and was started again at f0976e3; the restarted run had captured 256 of 409 frames, every slot checked at commit with 0 wrong pixels, when this table was written, and had not reached its replay | `runs/top_full_frame.md` |
-| Whole-store replay | 16 slots and the wrap, in a working tree at f0976e3 with no change under `rtl/`: 17 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 17 profiles equal to the model's; the 409-slot run (`make full-replay`, about eight hours) was not made (known issue 8) | `runs/top_full_frame.md` |
-| `make coverage` | 98.9% of 3,078 lines at 5319649 against 90%, every unit at 97.8% or more, 99.3% outside 15 excluded lines | `runs/coverage.md` |
-| Top-level lists at 16 and 40 rows | 48 of 48 pass at 5319649 with a 3,600 s time-out each (41 at 16 rows, among them the first-clock test of every domain, the trace and register cases, ring relocation and the live wait, which needs 2,829 s against the 900 s default; 7 replay tests at 40 rows) | this table |
-| CI | `.ci/run` on a clean clone of 1fbc5df with an empty HOME: 69 passed, 0 failed, 1 known miss, in 18 min 46 s with the machine loaded (load about 20) by the release runs; again on a clean clone of 8be3b12, 69 passed, 0 failed, 1 known miss, in 20 min 6 s beside the capture-and-replay run; later commits change only documents | |
+| `make full-frame` | 18 of 18 pass, exit 0 after 5,541 s: 409 frames captured at 2,604.2 frames/s with every slot checked, replay at 839.2 frames/s through the last slot; 16 link-loss cases recover in 554.7 to 988.3 us against 1 ms; live latency 1,665.3 to 1,665.4 us against 2 ms | `runs/top_full_frame.md` |
+| Whole-store replay | 128 slots pass: 129 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 129 profiles equal to the model's; the 409-slot run (`make full-replay`) had replayed 32 slots with no bubble when this table was written (known issue 8) | `runs/top_full_frame.md` |
+| `make coverage` | exit 0 after 2,228 s: 98.9% of 3,078 lines against 90%, every unit at 97.8% or more, 99.3% outside 15 excluded lines | `runs/coverage.md` |
+| Top-level lists at 16 and 40 rows | 48 of 48 pass with a 3,600 s time-out each, in 3,199 s three at a time (41 at 16 rows, among them the first-clock test of every domain, the trace and register cases, ring relocation and the live wait; 7 replay tests at 40 rows) | this table |
+| CI | `.ci/run` on a clean clone of d488905 with an empty HOME: 69 passed, 0 failed, 1 known miss, in 640 s beside three simulations; on 79abe44, whose checks are the same but for one model test, the CI run on a clean checkout passed in 908 s on an idle machine | |
 
 ## Status
 
@@ -92,11 +91,11 @@ Figures name the run that made them, and every run record is in `runs/`.
 | True line ranked first in reflection columns | met | 98.82% against 98% on the same untuned seeds (98.41% and 99.21%); one half-run of 252 frames gives 97.67% (`runs/accuracy.md`) |
 | Core against the model, bit for bit | met | all nine core cases, hessian front and line core, plain, stalled, cut-off and saturating input (`core_ref_*`, `core_front_units`, `core_back_units`) |
 | Top level against the model, bit for bit | met in CI | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss), and the whole 16-row and 40-row lists of `tb/top/run.sh` (see Release 1.0) |
-| Full frame size (ROWS 128) | met, one test still to finish on the release | see Release 1.0 (`runs/top_full_frame.md`); at a598a28, the same RTL, all 18 passed with 409 frames captured at 2,604.2 frames/s and replay at 839.2 frames/s through the last slot |
+| Full frame size (ROWS 128) | met | all 18 full-frame tests at d488905: 409 frames captured at 2,604.2 frames/s, replay at 839.2 frames/s through the last slot, recovery within 988.3 us, live latency within 1,665.4 us (`runs/top_full_frame.md`) |
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command, a mem reset that keeps `HOST_ERRORS` (review row D24); 2,048-sample records compared bit for bit with the testbench's probe record (`runs/top_registers_trace.md`) |
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`runs/port_reset_checks.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay (`runs/top_ring_tests.md`) |
-| Line coverage of `rtl/` | met | 98.9% at the release RTL (`runs/coverage.md`) |
+| Line coverage of `rtl/` | met | 98.9% at d488905 (`runs/coverage.md`) |
 | Full-size place and route | met | the release netlist routes on all four seeds within 53 minutes of routing and 9 minutes of annealing on a shared machine; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
 | Routed timing, every clock | met on the committed seed and two others, below the 5% aim on `mem_clk` | seed 4 (committed): `mem_clk` 139.28 MHz against 133.33, `sensor_sclk` 128.06 against 120, `eth_clk` 139.78 against 125, `core_clk` 80.01 against 55; seed 2 misses `mem_clk` by 0.024 ns (`runs/release.md`) |
 | Routed crossing check and I/O registers | met | 65 of 65 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell, on every seed (`runs/release.md`, review row D10) |
@@ -133,10 +132,9 @@ holds the detail.
 8. **The whole-store replay was not run to the end**: `make full-replay` plays 409 slots and takes about eight hours on one core, so it was run with 16 slots on the release RTL (17 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, pass) and with 32 slots on the RTL of eb5013a (33 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, pass). A planted bubble, a wrong stored word, a slot jump and a rate limit of 839.3 frames/s each made it fail (`runs/top_full_frame.md`).
 9. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
 10. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device; the port reset checks and the tests that read internal signals do not run on the netlist (`runs/release.md`).
-11. **Three faults of the release checks themselves were mended after 63ef385**: `make release` exited 1 because it took seed 2's own exit status for a failed stage although the seed table passed (f09d87a, not run again); `tb_top_full_capture_replay` stopped at time 0 because the new whole-store test forced a signal from an automatic variable (f0976e3), and its run again at f0976e3 had not finished when this list was written (256 of 409 frames captured and checked); it passed at a598a28, the same RTL; and the coverage report stopped on an exclusion whose line had moved and on two checks missing from its list of checks that simulate nothing (fc1109e, report made again from the same data).
-12. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
-13. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
-14. **Weaknesses found by reading and probing**:
+11. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
+12. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
+13. **Weaknesses found by reading and probing**:
     - a stopped-clock or head-swap loss also costs the head's first frame after its training, and recovery after a head swap with 215 us of training is 988.3 us, 11.7 us inside 1 ms (`runs/top_full_frame.md`);
     - the reflection-first share is 97.67% on one half-run of 252 frames, although above 98% over each whole untuned seed (`runs/accuracy.md`);
     - the mem-reset tests pass only while the SDRAM model's refresh check falls in a favourable phase, because refresh stops during a mem reset, and SDRAM contents are lost on a mem reset (review row D3);
@@ -145,6 +143,6 @@ holds the detail.
     - the reader's rules for a core FIFO reset around a frame end (review row D23) are swept in the bridge testbench only, and the cleared `took_seen` of review row D19 is reached by no scenario;
     - `eth_phy_rst_n` comes straight from the power-on counter's end compare, not from a flop, so it could glitch while the counter runs (found by reading the RTL);
     - raising `MEM_CAPTURE_COUNT` after a capture has reached its count would, by reading the RTL, make the bridge store again at the next frame start, so the captured frames would not all be consecutive; no test covers it;
-    - 22 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures and search cap, and the PHY start-up sequencer's default arm (`runs/coverage.md`);
+    - 22 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures and search cap, and the PHY start-up sequencer's default arm; the receiver run that must fail (`sensor_rx_wrong_order`) stops before it writes coverage data, so the figures are a lower bound (`runs/coverage.md`);
     - the kept-copy check covers the bridge, the Hessian front, the aligner and the link only, and the kept copies are written out as small processes in five places rather than one shared cell.
-15. **Not built**: the 8-bit line width per peak planned for a later release.
+14. **Not built**: the 8-bit line width per peak planned for a later release.

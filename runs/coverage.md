@@ -19,7 +19,8 @@ files are merged with `verilator_coverage --write` and only points in `rtl/` cou
 are four times those of the manifest.
 
 The command exits non-zero when a check fails (a listed known miss is still allowed), when a
-simulation run ends without writing its data (the launcher lists it in `data/missing.txt`), when
+simulation run ends without writing its data (the launcher lists it in `data/missing.txt`) and is
+not the one run that must fail (`EXPECTED_NO_DATA`, below), when
 a check that is not a top-level build leaves no data, or when an exclusion no longer matches its
 source line. `--only` runs a subset and marks the figures partial. `--report-only` merges and
 reports the data of the last run again.
@@ -32,6 +33,34 @@ these runs.
 Toggle coverage was left off. It is not the target, and it adds a point per signal bit to the
 four top-level builds, which already take about 290 s each with line coverage on three cores.
 `--coverage-max-width` only limits toggle points, so it does not matter here.
+
+## Release 1.0, d488905
+
+`make coverage` (`PYTHON=/usr/bin/python3`) from a clean checkout of d488905, the release
+commit, on three jobs beside the release's place and route, the full-frame tests, the top-level
+lists and two replays of the store (load 11 to 19). It exited 0 after 2,228 s. The checks took
+2,227 s, 183 simulation runs, and every check passed apart from the listed known miss
+(`tb_top_capture_replay_rows32`, review row D1).
+
+```
+coverage: no data from sensor_units: build/sensor/tb_wrong_order/tb_sensor_rx  (exit 1), as expected: the run releases the PHY reset with the edge clock running and must fail (sensor_rx_wrong_order)
+| total | 3078 | 3043 | 98.9%, meets the 90% target | 98.0% |
+| total without the 15 excluded lines | 3063 | 3041 | 99.3% | |
+coverage: 35 uncovered lines in build/coverage/uncovered.txt, tables in build/coverage/summary.md
+make coverage exit 0 after 2228 s
+```
+
+The units and the uncovered lines are those of the 5319649 run below, line for line: the RTL is
+the same. Every unit is at 97.8% or more against 90%.
+
+Until d488905 the report ended in FAIL on every run, because `sensor_rx_wrong_order` stops with
+`$fatal` before Verilator writes its data. `EXPECTED_NO_DATA` in `scripts/coverage.py` now names
+that run by its check and executable and prints why it has no data; it is taken only with a
+failing exit, and any other run without data still fails the report. The lines only that run
+reaches count as uncovered, so the figures stay a lower bound. `model/tests/test_coverage_missing.py`
+holds the rule, and it failed with the check's name left out of the match. The data of a clean
+run of 79abe44 (the same RTL, 3,043 of 3,078 lines) re-reported with the new rule gave exit 0,
+and exit 1 with a second, made-up run added to `missing.txt`.
 
 ## Release run, 5319649
 

@@ -13,11 +13,12 @@ make seeds             # seeds 1 to 4 side by side
 
 ## Result
 
-Release 1.0 (63ef385) has run Y's netlist (a598a28, SHA-256 f709f05b...) and floorplan, the
-multipliers and the peak lists bound. `make release` on a clean checkout of 63ef385 repeated run Y
-seed for seed, with the same placement and routing checksums (`runs/release.md`): seeds 1, 3 and
-the committed seed 4 meet every clock with hold clean, with the routed crossing check (65 groups)
-and the I/O register check (265 pins) passing, and seed 2 misses `mem_clk` by 0.024 ns.
+Release 1.0 (d488905) has run Y's netlist (a598a28, SHA-256 f709f05b...) and floorplan, the
+multipliers and the peak lists bound. `make release` on a clean checkout of d488905 repeated run Y
+seed for seed, with the same placement and routing checksums, as the runs on 79abe44 and 63ef385
+had (`runs/release.md`): seeds 1, 3 and the committed seed 4 meet every clock with hold clean,
+with the routed crossing check (65 groups) and the I/O register check (265 pins) passing, and
+seed 2 misses `mem_clk` by 0.024 ns.
 `mem_clk` keeps 4.1 to 4.9% on the three seeds, below the 5% aim, and `eth_clk` 0.15% on seed 3.
 Runs Z to AD tried to raise both and routed worse, and are recorded below.
 

@@ -1,27 +1,48 @@
 # Release 1.0
 
-`make release` on a clean checkout of 63ef385 with `build/` empty, started 18:02:36 and finished
-19:22:01 UTC (4,765 s), on a machine shared with the full-frame tests, coverage and the top-level
-lists (load 15 to 24). Every stage ran. The stage table (`build/release/stages.md`):
+Release 1.0 is d488905. Its design files (`rtl/`, `flow/`, `constraints/`, `sim/`) are those of
+63ef385, and its RTL is run Y's (a598a28) apart from two comments.
+
+## `make release` on d488905
+
+`make release` on a clean checkout of d488905 with `build/` empty, started 22:45:37 and finished
+23:31:31 UTC, exit 0 after 2,754 s. It shared the machine with the full-frame tests, coverage,
+the top-level lists and two replays of the store (load 11 to 19, 3 at the end). The stage table
+(`build/release/stages.md`):
 
 | Stage | Wall time (s) | Exit |
 |---|---|---|
-| synth | 319 | 0 |
-| kept_copies | 4 | 0 |
-| four_state | 325 | 0 |
-| netlist_smoke | 2,146 | 0 |
-| pnr_seed3 | 2,945 | 0 |
-| pnr_seed4 | 3,342 | 0 |
-| pnr_seed2 | 3,543 | 2 |
-| pnr_seed1 | 4,435 | 0 |
-| seed_table | 1 | 0 |
-| bitstream | 6 | 0 |
+| synth | 193 | 0 |
+| kept_copies | 2 | 0 |
+| four_state | 132 | 0 |
+| netlist_smoke | 1,385 | 0 |
+| pnr_seed3 | 1,872 | 0 |
+| pnr_seed4 | 2,105 | 0 |
+| pnr_seed2 | 2,261 | 2 |
+| pnr_seed1 | 2,557 | 0 |
+| seed_table | 0 | 0 |
+| bitstream | 2 | 0 |
+
+```
+release: pass (committed seed 4 clean, 3 of 4 seeds clean)
+release: pass
+make release exit 0 after 2754 s
+```
 
 The seeds, the netlist smoke test and the four-state run ran side by side after synthesis. The
-seeds annealed for 298 to 529 s and routed in 1,966 to 3,162 s (router1).
-Synthesis gave the netlist of run Y (SHA-256 f709f05b...), and every seed repeated run Y with
-the same placement and routing checksums (seed 4: 0xd4a5ae80 and 0x94b8de53). The four-seed table
-(`build/release/seeds.md`, Fmax in MHz and margin over the constraint):
+seeds annealed for 216 to 386 s and routed in 1,264 to 1,774 s (router1). Seed 2 exits 2 because
+it misses `mem_clk`; the seed table applies the release rule, the committed seed and one other
+clean, and passes. Synthesis gave the netlist of run Y (SHA-256 f709f05b...), and every seed
+repeated run Y with the same placement and routing checksums:
+
+| Seed | Placement checksum | Routing checksum |
+|---|---|---|
+| 1 | 0x259f719f | 0x06c8c350 |
+| 2 | 0x13456154 | 0x5c8d92d9 |
+| 3 | 0xdc5d9db9 | 0x35266139 |
+| 4 (committed) | 0xd4a5ae80 | 0x94b8de53 |
+
+The four-seed table (`build/release/seeds.md`, Fmax in MHz and margin over the constraint):
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
 |---|---|---|---|---|---|
@@ -36,19 +57,44 @@ the same placement and routing checksums (seed 4: 0xd4a5ae80 and 0x94b8de53). Th
 | Crossings | | 65 of 65 | 65 of 65 | 65 of 65 | 65 of 65 |
 | I/O registers | | 265 of 265 | 265 of 265 | 265 of 265 | 265 of 265 |
 
+A clean checkout of 79abe44, whose files differ from d488905 only in the coverage report's
+script and its test, gave the same stage results, the same checksums and `release: pass`, exit 0
+after 3,452 s. That was the first run with the seeds left to the seed table.
+
+## `make release` on 63ef385
+
+`make release` on a clean checkout of 63ef385 with `build/` empty, started 18:02:36 and finished
+19:22:01 UTC (4,765 s), on a machine shared with the full-frame tests, coverage and the top-level
+lists (load 15 to 24). Every stage ran, with the same checksums and the four-seed table above. The
+stage table (`build/release/stages.md`):
+
+| Stage | Wall time (s) | Exit |
+|---|---|---|
+| synth | 319 | 0 |
+| kept_copies | 4 | 0 |
+| four_state | 325 | 0 |
+| netlist_smoke | 2,146 | 0 |
+| pnr_seed3 | 2,945 | 0 |
+| pnr_seed4 | 3,342 | 0 |
+| pnr_seed2 | 3,543 | 2 |
+| pnr_seed1 | 4,435 | 0 |
+| seed_table | 1 | 0 |
+| bitstream | 6 | 0 |
+
 ```
 release: pass (committed seed 4 clean, 3 of 4 seeds clean)
 release: FAIL
 ```
 
-The seed table passes the release rule, but the script then exited 1: it also counted seed 2's
-own exit status, which is non-zero by design when a clock misses, as a failed stage. The rule is
-the committed seed and one other clean, so seed 2's miss must not fail the run. The fix leaves
-the seeds to the seed table (`scripts/release.sh`, the line after `wait`). On this run's stage
-table the fixed check passes, and on the same table with the four-state stage's exit set to 1 it
-fails. `make release` was not run again with the fix, because a run takes 80 minutes.
+The seed table passed the release rule, but the script then exited 1: it also counted seed 2's
+own exit status, which is non-zero by design when a clock misses, as a failed stage. The fix
+(f09d87a) leaves the seeds to the seed table (`scripts/release.sh`, the line after `wait`). On
+that run's stage table the fixed check passes, and on the same table with the four-state stage's
+exit set to 1 it fails.
 
-The netlist smoke test and the four-state run:
+## The netlist runs and the bitstream (d488905)
+
+The netlist smoke test and the four-state run gave these lines on d488905, and the same on 79abe44 and 63ef385:
 
 ```
 PASS dp16kd_compare: 10 configurations, 20000 port B reads each, identical
