@@ -54,7 +54,7 @@ Outside CI:
 | `make netlist-smoke` | the top-level smoke test on the synthesized netlist, with Yosys's installed ECP5 cell models, after a clock-by-clock comparison of the two DP16KD models |
 | `make four-state` | the RTL elaborated by Yosys and run in Icarus with X and Z through the power-on sequence, both cell sets (`doc/four_state.rst`) |
 | `make full-frame` | the full-frame top-level tests at ROWS 128, side by side: capture of 409 frames and replay through the last slot, 16 link-loss cases, live latency (`runs/top_full_frame.md`) |
-| `make full-replay` | the looping replay of the whole store, slot 0 to 408, through the host registers alone (about nine hours on one core) |
+| `make full-replay` | the looping replay of the whole store, slot 0 to 408, through the host registers alone (about five hours on one core; `REPLAY_TIMEOUT` in seconds) |
 | `make coverage` | Verilator line coverage of `rtl/` over every simulated check of `tests/checks.txt`, per unit and per file with the uncovered lines (`runs/coverage.md`) |
 | `make model` | the Murphi models of the frame ring and the bridge's commit pipeline (rumur from apt) |
 | `tb/top/planted_port_fault.sh` | plants a port that accepts in reset and passes only if the port reset check fires |
@@ -76,7 +76,7 @@ the run records.
 | Netlist smoke test | passes: `tb_top_live_basic` on the mapped netlist gives 4 profiles equal to the model's; the two DP16KD models agree clock by clock in 10 configurations; fails with one LUT's INIT inverted | `runs/release.md` |
 | Four-state run | passes on both cell sets with the configuration's five initial values loaded; the strict run with none is a listed miss on 19 signals behind the clock-alive counters | `runs/release.md`, `doc/four_state.rst` |
 | `make full-frame` | 18 of 18 pass, exit 0 after 5,541 s: 409 frames captured at 2,604.2 frames/s with every slot checked, replay at 839.2 frames/s through the last slot; 16 link-loss cases recover in 554.7 to 988.3 us against 1 ms; live latency 1,665.3 to 1,665.4 us against 2 ms | `runs/top_full_frame.md` |
-| Whole-store replay | 128 slots pass: 129 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 129 profiles equal to the model's; the 409-slot run (`make full-replay`) had replayed 32 slots with no bubble when this table was written (known issue 8) | `runs/top_full_frame.md` |
+| Whole-store replay | 128 slots pass: 129 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 129 profiles equal to the model's; the 409-slot run (`make full-replay`) had replayed 32 slots with no bubble when this table was written (known issue 7) | `runs/top_full_frame.md` |
 | `make coverage` | exit 0 after 2,228 s: 98.9% of 3,078 lines against 90%, every unit at 97.8% or more, 99.3% outside 15 excluded lines | `runs/coverage.md` |
 | Top-level lists at 16 and 40 rows | 48 of 48 pass with a 3,600 s time-out each, in 3,199 s three at a time (41 at 16 rows, among them the first-clock test of every domain, the trace and register cases, ring relocation and the live wait; 7 replay tests at 40 rows) | this table |
 | CI | `.ci/run` on a clean clone of d488905 with an empty HOME: 69 passed, 0 failed, 1 known miss, in 640 s beside three simulations; on 79abe44, whose checks are the same but for one model test, the CI run on a clean checkout passed in 908 s on an idle machine | |
@@ -96,7 +96,7 @@ Figures name the run that made them, and every run record is in `runs/`.
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`runs/port_reset_checks.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay (`runs/top_ring_tests.md`) |
 | Line coverage of `rtl/` | met | 98.9% at d488905 (`runs/coverage.md`) |
-| Full-size place and route | met | the release netlist routes on all four seeds within 53 minutes of routing and 9 minutes of annealing on a shared machine; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
+| Full-size place and route | met | the release netlist routes on all four seeds in 1,132 to 1,658 s of routing after 195 to 368 s of annealing, with a core for each seed (`make seeds` at d488905, load 2 to 8), and within 1,774 s of routing in the release run beside the other release checks; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
 | Routed timing, every clock | met on the committed seed and two others, below the 5% aim on `mem_clk` | seed 4 (committed): `mem_clk` 139.28 MHz against 133.33, `sensor_sclk` 128.06 against 120, `eth_clk` 139.78 against 125, `core_clk` 80.01 against 55; seed 2 misses `mem_clk` by 0.024 ns (`runs/release.md`) |
 | Routed crossing check and I/O registers | met | 65 of 65 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell, on every seed (`runs/release.md`, review row D10) |
 | Frame ring and commit pipeline model check | met | all fifteen `make model` runs pass within five minutes at 0d40232, five planted faults caught; the commit-pipeline model follows the bridge RTL of 2685182 (`runs/murphi.md`) |
@@ -124,17 +124,16 @@ holds the detail.
 
 1. **`mem_clk` keeps less than the 5% aim, and one seed of four misses it**: the release netlist keeps 4.1%, 4.9% and 4.5% on seeds 1, 3 and 4 and misses by 0.024 ns on seed 2 (run Y, repeated by the release run). Runs Z to AD took the worst paths one family at a time (core FIFO full flag, SDRAM buffer enables, write queue head decode, input slice, state ends) and every one of them routed worse, so they were taken out (`runs/full_pnr.md`, runs Y to AD and "What comes next").
 2. **`eth_clk` keeps 0.15% on seed 3**, on the MAC's count compare into its sequencer, with the MAC spread along block RAM row 46 after the profile buffer. Binding the profile buffer next to the RGMII pins raised `eth_clk` to 143 to 164 MHz on three seeds of run AA, but it is not in the release floorplan because those runs missed `mem_clk` (`doc/floorplan.rst`).
-3. **No routing time from an idle machine**: every run of the release netlist routed within 66 minutes of routing and 11 minutes of annealing, but on a machine shared with simulations (load 7 to 34), which slowed routing by up to twenty times while CI ran (`runs/full_pnr.md`).
-4. **The frame bridge misses its out-of-context aim**: 160.4 and 149.8 MHz against 178 MHz with the release's reader (run 23 of `runs/frame_bridge_ooc.md`); the best run reached 173.3 and 171.2 MHz.
-5. **The `host_bridge` out-of-context harness no longer places**, because the USB registers now need their pads (`runs/host_ooc.md`).
-6. **Utilization is above the estimate**: 54,131 LUT sites against 48,800 and 144 block RAMs against 134, mostly in the receiver (three times its estimate) and the wider list entries (review row D2, `doc/floorplan.rst` for the table by unit).
-7. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design (review row D1), so `tb_top_capture_replay_rows32` fails and is a listed known miss.
-8. **The whole-store replay was not run to the end**: `make full-replay` plays 409 slots and takes about eight hours on one core, so it was run with 16 slots on the release RTL (17 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, pass) and with 32 slots on the RTL of eb5013a (33 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, pass). A planted bubble, a wrong stored word, a slot jump and a rate limit of 839.3 frames/s each made it fail (`runs/top_full_frame.md`).
-9. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
-10. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device; the port reset checks and the tests that read internal signals do not run on the netlist (`runs/release.md`).
-11. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
-12. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
-13. **Weaknesses found by reading and probing**:
+3. **The frame bridge misses its out-of-context aim**: 160.4 and 149.8 MHz against 178 MHz with the release's reader (run 23 of `runs/frame_bridge_ooc.md`); the best run reached 173.3 and 171.2 MHz.
+4. **The `host_bridge` out-of-context harness no longer places**, because the USB registers now need their pads (`runs/host_ooc.md`).
+5. **Utilization is above the estimate**: 54,131 LUT sites against 48,800 and 144 block RAMs against 134, mostly in the receiver (three times its estimate) and the wider list entries (review row D2, `doc/floorplan.rst` for the table by unit).
+6. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design (review row D1), so `tb_top_capture_replay_rows32` fails and is a listed known miss.
+7. **The whole-store replay has no 409-slot result yet**: `make full-replay` plays all 409 slots and takes about five hours at the simulator's 36 us/s; on the release it passed with 128 slots (129 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble), and the 409-slot run had replayed 32 slots with no bubble when this list was written. A planted bubble, a wrong stored word, a slot jump and a rate limit of 839.3 frames/s each made the test fail (`runs/top_full_frame.md`).
+8. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
+9. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device; the port reset checks and the tests that read internal signals do not run on the netlist (`runs/release.md`).
+10. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
+11. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
+12. **Weaknesses found by reading and probing**:
     - a stopped-clock or head-swap loss also costs the head's first frame after its training, and recovery after a head swap with 215 us of training is 988.3 us, 11.7 us inside 1 ms (`runs/top_full_frame.md`);
     - the reflection-first share is 97.67% on one half-run of 252 frames, although above 98% over each whole untuned seed (`runs/accuracy.md`);
     - the mem-reset tests pass only while the SDRAM model's refresh check falls in a favourable phase, because refresh stops during a mem reset, and SDRAM contents are lost on a mem reset (review row D3);
@@ -145,4 +144,4 @@ holds the detail.
     - raising `MEM_CAPTURE_COUNT` after a capture has reached its count would, by reading the RTL, make the bridge store again at the next frame start, so the captured frames would not all be consecutive; no test covers it;
     - 22 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures and search cap, and the PHY start-up sequencer's default arm; the receiver run that must fail (`sensor_rx_wrong_order`) stops before it writes coverage data, so the figures are a lower bound (`runs/coverage.md`);
     - the kept-copy check covers the bridge, the Hessian front, the aligner and the link only, and the kept copies are written out as small processes in five places rather than one shared cell.
-14. **Not built**: the 8-bit line width per peak planned for a later release.
+13. **Not built**: the 8-bit line width per peak planned for a later release.

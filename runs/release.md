@@ -61,6 +61,24 @@ A clean checkout of 79abe44, whose files differ from d488905 only in the coverag
 script and its test, gave the same stage results, the same checksums and `release: pass`, exit 0
 after 3,452 s. That was the first run with the seeds left to the seed table.
 
+## Routing time with a core for each seed
+
+`make seeds` on a clean checkout of d488905 after the release runs, with one simulation beside
+it (load 2 to 8 on 15 cores, so each seed had a core), exit 0 after 2,481 s with synthesis. Every
+seed gave the checksums above again.
+
+| Seed | Annealing (s) | Routing, router1 (s) | In the release run (s) |
+|---|---|---|---|
+| 1 | 349 | 1,658 | 386 / 1,774 |
+| 2 | 273 | 1,439 | 292 / 1,576 |
+| 3 | 195 | 1,132 | 216 / 1,264 |
+| 4 | 368 | 1,254 | 371 / 1,331 |
+
+With a core each, routing took 19 to 28 minutes. The release run, beside the other release checks
+at a load of 11 to 19, routed 1.06 to 1.12 times as long. The twenty-fold slowing recorded in
+`runs/full_pnr.md` was seen in the clocks when CI shared the machine with run Y, whose runs saw a
+load of 7 to 34.
+
 ## `make release` on 63ef385
 
 `make release` on a clean checkout of 63ef385 with `build/` empty, started 18:02:36 and finished
