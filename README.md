@@ -54,7 +54,7 @@ Outside CI:
 | `make netlist-smoke` | the top-level smoke test on the synthesized netlist, with Yosys's installed ECP5 cell models, after a clock-by-clock comparison of the two DP16KD models |
 | `make four-state` | the RTL elaborated by Yosys and run in Icarus with X and Z through the power-on sequence, both cell sets (`doc/four_state.rst`) |
 | `make full-frame` | the full-frame top-level tests at ROWS 128, side by side: capture of 409 frames and replay through the last slot, 16 link-loss cases, live latency (`runs/top_full_frame.md`) |
-| `make full-replay` | the looping replay of the whole store, slot 0 to 408, through the host registers alone (about five hours on one core; `REPLAY_TIMEOUT` in seconds) |
+| `make full-replay` | the looping replay of the whole store, slot 0 to 408, through the host registers alone (4.6 hours on one core at d488905; `REPLAY_TIMEOUT` in seconds) |
 | `make coverage` | Verilator line coverage of `rtl/` over every simulated check of `tests/checks.txt`, per unit and per file with the uncovered lines (`runs/coverage.md`) |
 | `make model` | the Murphi models of the frame ring and the bridge's commit pipeline (rumur from apt) |
 | `tb/top/planted_port_fault.sh` | plants a port that accepts in reset and passes only if the port reset check fires |
@@ -76,7 +76,7 @@ the run records.
 | Netlist smoke test | passes: `tb_top_live_basic` on the mapped netlist gives 4 profiles equal to the model's; the two DP16KD models agree clock by clock in 10 configurations; fails with one LUT's INIT inverted | `runs/release.md` |
 | Four-state run | passes on both cell sets with the configuration's five initial values loaded; the strict run with none is a listed miss on 19 signals behind the clock-alive counters | `runs/release.md`, `doc/four_state.rst` |
 | `make full-frame` | 18 of 18 pass, exit 0 after 5,541 s: 409 frames captured at 2,604.2 frames/s with every slot checked, replay at 839.2 frames/s through the last slot; 16 link-loss cases recover in 554.7 to 988.3 us against 1 ms; live latency 1,665.3 to 1,665.4 us against 2 ms | `runs/top_full_frame.md` |
-| Whole-store replay | 128 slots pass: 129 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 129 profiles equal to the model's; the 409-slot run (`make full-replay`) had replayed 32 slots with no bubble when this table was written (known issue 7) | `runs/top_full_frame.md` |
+| Whole-store replay | `make full-replay` passes, 16,677 s: slot 0 to 408 and the wrap, 410 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, every frame equal to its slot and 410 profiles equal to the model's; the run's time-out was held by hand past its 16,200 s, and 128 slots also pass | `runs/top_full_frame.md` |
 | `make coverage` | exit 0 after 2,228 s: 98.9% of 3,078 lines against 90%, every unit at 97.8% or more, 99.3% outside 15 excluded lines | `runs/coverage.md` |
 | Top-level lists at 16 and 40 rows | 48 of 48 pass with a 3,600 s time-out each, in 3,199 s three at a time (41 at 16 rows, among them the first-clock test of every domain, the trace and register cases, ring relocation and the live wait; 7 replay tests at 40 rows) | this table |
 | CI | `.ci/run` on a clean clone of d488905 with an empty HOME: 69 passed, 0 failed, 1 known miss, in 640 s beside three simulations; on 79abe44, whose checks are the same but for one model test, the CI run on a clean checkout passed in 908 s on an idle machine | |
@@ -128,12 +128,11 @@ holds the detail.
 4. **The `host_bridge` out-of-context harness no longer places**, because the USB registers now need their pads (`runs/host_ooc.md`).
 5. **Utilization is above the estimate**: 54,131 LUT sites against 48,800 and 144 block RAMs against 134, mostly in the receiver (three times its estimate) and the wider list entries (review row D2, `doc/floorplan.rst` for the table by unit).
 6. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design (review row D1), so `tb_top_capture_replay_rows32` fails and is a listed known miss.
-7. **The whole-store replay has no 409-slot result yet**: `make full-replay` plays all 409 slots and takes about five hours at the simulator's 36 us/s; on the release it passed with 128 slots (129 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble), and the 409-slot run had replayed 32 slots with no bubble when this list was written. A planted bubble, a wrong stored word, a slot jump and a rate limit of 839.3 frames/s each made the test fail (`runs/top_full_frame.md`).
-8. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
-9. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device; the port reset checks and the tests that read internal signals do not run on the netlist (`runs/release.md`).
-10. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
-11. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
-12. **Weaknesses found by reading and probing**:
+7. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
+8. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device; the port reset checks and the tests that read internal signals do not run on the netlist (`runs/release.md`).
+9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
+10. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
+11. **Weaknesses found by reading and probing**:
     - a stopped-clock or head-swap loss also costs the head's first frame after its training, and recovery after a head swap with 215 us of training is 988.3 us, 11.7 us inside 1 ms (`runs/top_full_frame.md`);
     - the reflection-first share is 97.67% on one half-run of 252 frames, although above 98% over each whole untuned seed (`runs/accuracy.md`);
     - the mem-reset tests pass only while the SDRAM model's refresh check falls in a favourable phase, because refresh stops during a mem reset, and SDRAM contents are lost on a mem reset (review row D3);
@@ -144,4 +143,4 @@ holds the detail.
     - raising `MEM_CAPTURE_COUNT` after a capture has reached its count would, by reading the RTL, make the bridge store again at the next frame start, so the captured frames would not all be consecutive; no test covers it;
     - 22 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures and search cap, and the PHY start-up sequencer's default arm; the receiver run that must fail (`sensor_rx_wrong_order`) stops before it writes coverage data, so the figures are a lower bound (`runs/coverage.md`);
     - the kept-copy check covers the bridge, the Hessian front, the aligner and the link only, and the kept copies are written out as small processes in five places rather than one shared cell.
-13. **Not built**: the 8-bit line width per peak planned for a later release.
+12. **Not built**: the 8-bit line width per peak planned for a later release.
