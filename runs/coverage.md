@@ -50,8 +50,11 @@ coverage: 35 uncovered lines in build/coverage/uncovered.txt, tables in build/co
 make coverage exit 0 after 2228 s
 ```
 
-The units and the uncovered lines are those of the 5319649 run below, line for line: the RTL is
-the same. Every unit is at 97.8% or more against 90%.
+The unit table is that of the 5319649 run below, figure for figure, and the 22 uncovered lines
+outside the exclusions fall in the same places: the reader's pick in the clock its frame finishes
+(7), the capture count of 0 (2), the aligner (11) and the PHY start-up sequencer's default arm
+(2). The two lists of lines were not compared file to file. Every unit is at 97.8% or more
+against 90%.
 
 Until d488905 the report ended in FAIL on every run, because `sensor_rx_wrong_order` stops with
 `$fatal` before Verilator writes its data. `EXPECTED_NO_DATA` in `scripts/coverage.py` now names

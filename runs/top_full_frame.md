@@ -528,7 +528,7 @@ Every one of the 410 frame periods, slot 0 to slot 408 and the wrap to slot 0, t
 65,536 core clocks with no bubble: 839.23 frames/s over the whole store (review row R5).
 
 The time-out of 16,200 s was set too short for the simulator's speed, so at 23:56 UTC, when the
-replay had reached 32 slots, the `timeout` process was stopped (SIGSTOP) and the simulation left
+run's last progress line read `32 frames replayed, 0 bubbles`, the `timeout` process was stopped (SIGSTOP) and the simulation left
 running. A watcher continued it (SIGCONT) at 02:49:27, when the simulation had ended, and
 `run.sh` then took the result line and ran the profile check as always. The simulation itself
 ran for 16,232 s, past the 16,200 s that it was given; the Makefile's default, 72,000 s, covers
