@@ -257,3 +257,55 @@ Found during design
      - low
      - The test was wrong. The RTL follows the specification and the interface description (both under Reset of one domain alone), in which a mem reset leaves the host, eth and eth_rx domains out of reset and a host command in progress completes. ``HOST_ERRORS`` is a host-domain counter and restarts only with its own domain. The test now expects 2 after the mem reset and 0x00010002 after the later time-out, and still expects 0 after the host reset.
      - ``tb_top_registers_domains``, passing. It fails with ``HOST_ERRORS`` at 0 after the mem reset on a copy whose host clock monitor is also reset by ``mem_rst_n``.
+
+Review of the line-width change
+-------------------------------
+
+Rows W1 to W5 come from the review of the plan for the line width before its RTL was written,
+worked with the sigma 1 reset taps on sampled Gaussian sections. Rows W6 and W7 were found while
+the width arithmetic was specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run, status
+   * - W1
+     - The width depended on where the line falls between rows. A sigma 1 line at row 60.5 keeps row 60 on the tie, the row below gives a ratio of exactly 1 and the row above none, and the mean reads 2.68 px against 2.33 px for the same line on row 60. A slanted line ripples by about seven codes with the row period.
+     - high
+     - The width unit takes the total fall-off and the near neighbour's share separately, with the kept row's distance ``c`` from the centre, and its fit table is indexed by ``c``. The table comes from the exact response of the 7-tap kernels.
+     - Model sweep of the line centre over one row at several widths and angles (accuracy run record), planned; a top-level test with a slanted line, planned
+   * - W2
+     - Saturated lines read far too wide, and the float64 target does not see it. A sigma 1.2 line (2.83 px) reads 2.81 px at peak 1,023, 3.49 px at 1,200 and 5.31 px at 1,500.
+     - high
+     - A saturation flag per pixel from the front. Width 0 when a flag of any of the three samples is set (rule 2).
+     - Model and top-level tests with saturated lines, and the accuracy record by band against the true width, planned
+   * - W3
+     - Steep, wide lines cannot be resolved from ``lam`` at LSB 2^-4. At ``|n_y|`` 0.25, FWHM 8 px and peak 300 the fall-off to the next row is 2.7 LSB, and one LSB moves the width by about 12 codes.
+     - medium
+     - Width 0 below a total fall-off of ``WIDTH_FALLOFF_MIN`` (rule 4). One neighbour row each side, and the width run draws angles up to the ``|n_y|`` minimum.
+     - Model test at the cut-off and the accuracy record by angle band, planned
+   * - W4
+     - Measured codes where the section model does not hold. A sigma 1 line on row 1 reads 1.79 px against 2.35 px, a reflection 1.5 times brighter three rows below makes it read 0.53 px, and sigma 1.5 kernels leave errors of +-0.35 px.
+     - medium
+     - Width 0 within three rows of either frame edge (rule 1), when the near neighbour's share misses the prediction by more than ``WIDTH_MISFIT_TOL`` (rule 6), and while a kernel register differs from its reset value, shown in ``CORE_STATE[0]`` (rule 3).
+     - Model and top-level tests on border rows, a nearby reflection and programmed kernels, planned
+   * - W5
+     - The EBR budget left out the lane memories. The list word grows from 239 to 271 bits and the pending word from 60 bits to more.
+     - low
+     - The specification counts every lane memory (section Line width, Memories): 16 to 23 blocks a lane with the width tables, 144 to 180 of 208 for the device, over the tenth that the requirements estimate.
+     - Utilization by unit against release 1.0 in the floorplan record, planned
+   * - W6
+     - A saturated pixel four rows below the kept row is outside the kept row's kernel window but inside the row below's, which is one of the three samples.
+     - medium
+     - Rule 2 takes the flags of all three sample rows, not the kept row alone.
+     - Width unit test with the flag on each sample row alone, planned
+   * - W7
+     - The kept row's offset from ``rn`` and ``pn`` is one Newton step and overshoots the true distance (0.571 against 0.5 for a sigma 1 line half-way between rows). A table indexed by the true distance would be read at the wrong row.
+     - medium
+     - The fit table is built from the offset that the core's own arithmetic gives for each true position, not from the true position.
+     - Line-centre sweep in the accuracy record, planned

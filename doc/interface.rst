@@ -310,6 +310,12 @@ The reset values are the sigma 1.0 kernels of ``CORE_CFG_RESET``.
      - RW
      - 192
      - [7:0] score per pixel of distance, LSB 2^-4
+   * - 0x001D
+     - ``PROFILE_FORMAT``
+     - RW
+     - 0x1
+     - [0] 1 sends version 2 profiles with widths (24 datagrams at full size), 0 the version 1
+       format of positions only (16 datagrams)
 
 Mem, sensor and Ethernet configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,6 +421,11 @@ Status
      - ``PROFILE_BUFFER_DROPPED``
      - R
      - [15:0] profiles refused by the profile buffer (both halves busy or buffer in reset)
+   * - 0x0105
+     - ``CORE_STATE``
+     - R
+     - [0] widths off: a kernel register (``G0_*``, ``G1_*``, ``G2_*``) differs from its reset
+       value, so every width is 0
    * - 0x0110
      - ``MEM_STATE``
      - R
@@ -524,8 +535,9 @@ When a setting takes effect
        for the whole frame. That is about three rows after the frame's first group enters the
        core (1,536 core clocks at full width, plus the front pipeline), so a write in those first
        rows still applies to the frame.
-   * - ``RANK_WEIGHT``
-     - latched when the solver starts reading a frame's lists and held for the whole profile
+   * - ``RANK_WEIGHT``, ``PROFILE_FORMAT``
+     - latched when the solver starts reading a frame's lists and held for the whole profile, so
+       every profile is sent whole in one format
    * - ``MEM_*``
      - the next frame start on the writer side and the next slot picked on the reader side, as
        given in the specification, section Capture and replay bridge. A mode other than capture
@@ -544,9 +556,12 @@ it again afterwards, which drops the profiles in between.
 Profile datagrams
 -----------------
 
-Each profile of COLS columns leaves as COLS/128 UDP datagrams (16 at full size). Datagram d
-carries columns 128d to 128d+127, the datagrams of one profile leave in index order, and
-profiles leave in the order the core finished them. Every datagram is one Ethernet II frame.
+Each profile of COLS columns leaves as UDP datagrams, one Ethernet II frame each. In version 2
+(``PROFILE_FORMAT[0]`` set, the reset value) there are COLS/128 position datagrams and then
+COLS/256 width datagrams, 24 at full size. In version 1 there are only the COLS/128 position
+datagrams. Position datagram d carries columns 128d to 128d+127. Width datagram d, from COLS/128
+onward, carries columns 256k to 256k+255 with k = d - COLS/128. The datagrams of one profile leave
+in index order, and profiles leave in the order the core finished them.
 
 Frame layout
 ~~~~~~~~~~~~
@@ -632,8 +647,8 @@ the FCS.
 
 The frame is 1,086 bytes. On the wire it follows seven 0x55 bytes and the delimiter 0xD5,
 and frames are separated by exactly 12 idle byte times within a profile and at least 12
-otherwise. A datagram therefore takes 1,106 byte times (8.85 us) and a full profile
-141.6 us.
+otherwise. A datagram therefore takes 1,106 byte times (8.85 us), and a full profile 212.4 us in
+version 2 or 141.6 us in version 1.
 
 The identification field starts at 0 after an eth reset and goes up by one for every
 datagram that completes on the wire. A frame cut off by a reset does not advance it.
@@ -655,7 +670,7 @@ Payload
    * - 2
      - 1
      - version
-     - 1
+     - 2, or 1 in the version 1 format
    * - 3
      - 1
      - mode
@@ -680,18 +695,23 @@ Payload
    * - 12
      - 2
      - first_column
-     - 128d
+     - 128d in a position datagram, 256(d - COLS/128) in a width datagram
    * - 14
      - 2
      - column_count
-     - 128
+     - 128 in a position datagram, 256 in a width datagram
    * - 16
      - 1024
-     - positions
-     - per column, the four positions in rank order, each s16 with LSB 2^-8 of a row, 0x8000 empty
+     - positions or widths
+     - position datagram: per column, the four positions in rank order, each s16 with LSB 2^-8 of
+       a row, 0x8000 empty. Width datagram: per column, the four widths in rank order, each u8 with
+       LSB 1/16 px, 0 not measured (and for every empty entry), 255 for 15.94 px or more
 
 For example, the first payload bytes of datagram 2 of frame 7 in live mode without a gap are
-``4B 50 01 01 00 00 00 07 00 00 00 02 01 00 00 80``.
+``4B 50 02 01 00 00 00 07 00 00 00 02 01 00 00 80``, and those of datagram 17 of the same frame
+``4B 50 02 01 00 00 00 07 00 00 00 11 01 00 01 00``. The width of rank r of column x is byte
+16 + 4(x - first_column) + r of its width datagram. The specification, section Line width, defines
+the width and the cases that give 0.
 
 Link and drops
 ~~~~~~~~~~~~~~
@@ -724,7 +744,7 @@ which is the case while ``eth_rxc`` is absent. ``ETH_STATE`` shows the result.
      - all datagrams
      - ``ETH_PROFILES_SENT``
 
-The buffer holds two profiles, one being sent and one waiting. A profile takes 141.6 us to
+The buffer holds two profiles, one being sent and one waiting. A profile takes 212.4 us to
 send, far less than the 1,192 us in which the core produces the next, so at the core's rate
 the buffer never refuses a profile.
 
@@ -742,8 +762,9 @@ Latency
 ~~~~~~~
 
 In live mode the last datagram of a profile leaves within 2 ms of the last pixel of its frame on
-the sensor link. The specification derives at most 1,675.6 us (Live latency), and the full-size
-test measured 1,665.3 to 1,665.4 us on the RTL of a598a28. Every live frame is picked into an
+the sensor link. The specification derives at most 1,746.4 us in version 2 and 1,675.6 us in
+version 1 (Live latency). The full-size test measured 1,665.3 to 1,665.4 us on the version 1 RTL
+of a598a28. Every live frame is picked into an
 empty reader, because the core finishes a frame well before the next stored one commits. The
 reader then holds the frame's first group back until each channel's receive queue has been full
 of read words once, so that the core input has no gap after it. The wait is a few tens of mem
@@ -927,10 +948,8 @@ mem-to-core FIFO. The candidate flags come from the peak lanes' merge stage and 
      - ``h_ny[0]``
    * - [223:160]
      - ``prof_positions``, rank r at [16r+175:16r+160]
-   * - [239:224]
-     - ``profiles_out[15:0]``
-   * - [255:240]
-     - ``frames_aborted``
+   * - [255:224]
+     - ``prof_widths``, rank r at [8r+231:8r+224]
 
 Bits 15:14, 47 and 159:157 are zero.
 

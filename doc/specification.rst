@@ -723,8 +723,8 @@ profile across the line). Moving along the line back to the pixel column shifts 
 The first term selects bright lines. The second rejects lines steeper than about 75 degrees
 (``nymin`` 0x2000 is 0.25), where ``t_y`` would grow without bound. The third is ``|4 r_n| <= |3
 r_nn n_y|``, that is ``|t_y| <= 0.75``, tested without a division. A candidate gives a list entry
-(``peak_entry_t``, 59 bits) with ``row``, ``strength = satu_16(-lam)``, ``rn`` and ``pn = sat_18(P
->>> 15)``.
+(``peak_entry_t``, 67 bits) with ``row``, ``strength = satu_16(-lam)``, ``rn``, ``pn = sat_18(P
+>>> 15)`` and the ``width`` of the section Line width.
 
 A window of 0.5 pixel looks natural, because any line crosses some row within half a pixel. It
 fails because one Newton step on a Gaussian overshoots. Take a line whose section has sigma ``w``.
@@ -775,6 +775,42 @@ candidate, none pending    the new entry becomes pending
 after row ROWS-1           a pending entry is inserted and cleared
 =========================  ==========================================================================
 
+The column state is one list word per bank and one pending word. The list word is a 3-bit count
+and four entries, 271 bits. The pending word holds the pending entry with its width and the
+width samples, and the previous row's ``lam`` and saturation flag of the column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Field
+     - Bits
+     - Content
+   * - ``valid``
+     - 1
+     - an entry is pending
+   * - ``entry``
+     - 67
+     - row, strength, rn, pn, width (0 until the width unit has run)
+   * - ``above_lam``
+     - 18
+     - ``lam`` of the row above the entry's row
+   * - ``ny_abs``
+     - 16
+     - ``|ny|`` of the entry's row
+   * - ``sat``
+     - 1
+     - saturation flag of the entry's row or the row above
+   * - ``last_lam``
+     - 18
+     - ``lam`` of the column on the previous row
+   * - ``last_sat``
+     - 1
+     - saturation flag of the column on the previous row
+
+That is 122 bits. Every field is written on every row of a kept frame, and row 0 starts the
+column with an empty pending entry whatever the memory holds.
+
 An insert places the entry after each entry of greater or equal strength, and a fifth entry, the
 last after the insert, is dropped. Equal strengths therefore keep their row order, and a new entry
 that ties with the fourth is the one dropped. Each column's state is read and written once per row,
@@ -804,7 +840,8 @@ profile:
    score = strength - ((rank_weight * min(|y - yprev|, 65535)) >>> 8)  otherwise
 
 The entries are sorted by score, highest first, and equal scores keep their list order. The profile
-column holds the positions in that order, with 0x8000 for missing ranks, and its rank-0 position
+column holds the positions in that order, with 0x8000 for missing ranks, and the widths of the same
+entries in the same order, with 0 for missing ranks, and its rank-0 position
 becomes the new ``yprev`` (0x8000 for an empty column). ``yprev`` is all empty after a core reset. A
 frame that is cut off produces no profile and leaves ``yprev`` unchanged.
 
@@ -815,6 +852,162 @@ strength alone decides too often. A larger weight makes a line that really moves
 between frames lose more easily to a reflection near its old position. The figures are in the
 accuracy run record, which also gives 0.0032 px RMS between the fixed-point core and the float64
 reference against the 0.05 px target.
+
+Line width
+~~~~~~~~~~
+
+Every list entry carries the full width at half maximum (FWHM) of the line section along its
+normal, as an unsigned 8-bit ``width`` with LSB 1/16 pixel. Code 0 means that the width was not
+measured, and 255 means 15.94 px or more. An empty profile entry (position 0x8000) has width 0.
+The width comes from the across-line eigenvalue ``lam`` of three rows of one column: the kept row
+of the entry and the rows above and below it. Positions and ranks do not depend on it, so the
+position stream is the same as without widths, bit for bit.
+
+We model the section as a Gaussian of sigma ``w``. After the sigma 1 kernels it has variance ``s^2
+= w^2 + 1``, and rows one apart lie ``|n_y|`` apart along the normal. In row units the three samples
+therefore follow one curve of width ``S = s / |n_y|``, taken at the kept row's distance ``c`` from
+the line centre and at ``c +- 1``. The unit finds ``S^2`` from the total fall-off of the two
+neighbours and from ``c``, and then ``w^2 = S^2 n_y^2 - 1``. A ratio of the neighbours' sum to the
+kept row alone is not enough, because the same line gives a different sum as its centre slides
+between rows (design review W1). The table is therefore indexed by ``c`` too, and the asymmetry of
+the two neighbours is checked against the table's prediction, which rejects samples that do not
+come from one section.
+
+Samples
+^^^^^^^
+
+Each column keeps the previous row's ``lam`` and saturation flag next to its list state. The
+pending entry takes the ``lam`` of the row above (``above_lam``) when it is formed, with ``|n_y|``
+and the saturation flags of the row above and its own row. On the next row, if the entry is still
+pending, the width unit runs with that row's ``lam`` as the row below, and the entry keeps the
+result. An entry inserted on that row gets the result at once. An entry formed on the last row of
+a frame gets 0.
+
+The front gives one saturation flag per pixel beside ``lam``. It is set when the pixel's 7x7 kernel
+window, with the same border replication as the kernels, holds a pixel of code 1023.
+
+Arithmetic
+^^^^^^^^^^
+
+With ``P0 = strength`` of the kept row, ``Lm`` the ``lam`` of the row above and ``Lp`` that of the
+row below, ``a = |ny|`` (u16, LSB 2^-15) and ``rn``, ``pn`` of the entry:
+
+.. code-block:: text
+
+   below  = rn != 0 and sign(rn) != sign(pn)          the centre lies toward the row below
+   near   = below ? Lp : Lm,   far = below ? Lm : Lp
+   c6     = 0 if pn == 0, 48 if |rn| >= |pn|, else min(48, floor(64 |rn| / |pn|))
+   Fs     = 2 P0 + near + far                         total fall-off, lam LSBs
+   Fn     = P0 + near                                 fall-off to the near neighbour
+
+   msb(v) = floor(log2 v),  mant(v) = ((v <<< 10) >>> msb(v)) & 1023       for v >= 1
+   L      = 4096 (msb(Fs) - msb(P0) - 1) + LOG[mant(Fs)] - LOG[mant(P0)]   log2(Fs / 2 P0), LSB 2^-12
+   Lc     = max(L, -9 * 4096) + 9 * 4096
+   j      = Lc >>> 9,  frac = Lc & 511,  row = min(11, (c6 + 2) >>> 2)
+   Q      = FIT_Q[row][j] + ((FIT_Q[row][j+1] - FIT_Q[row][j]) * frac + 256) >>> 9
+   phi    = frac < 256 ? FIT_PHI[row][j] : FIT_PHI[row][j+1]
+
+   a2     = (a * a) >>> 14                            n_y^2, LSB 2^-16
+   s2     = (Q * a2) >>> 16                           s^2, LSB 2^-8
+   w2     = min(s2 - 256, 12000)                      w^2, LSB 2^-8
+   x      = (w2 * 5679) >>> 10                        (FWHM in codes)^2
+   code   = (isqrt(4 x) + 1) >>> 1                    x rounded half up to its square root
+
+``c6`` is the kept row's distance from the centre in 1/64 row, the solver's offset without its
+sign, clamped at 0.75. It comes from a six-step restoring division, which costs six 19-bit
+subtractors and is the only division in the unit. ``L`` is ``log2(Fs / 2 P0)`` from the leading-one
+positions and the ``LOG`` table of ``round(4096 log2(1 + m / 1024))``. The fit table has 12 rows
+for ``c`` from 0 to 11/16 in steps of 1/16 and 81 points for ``log2(Fs / 2 P0)`` from -9 to 1 in
+steps of 1/8. ``FIT_Q`` is ``round(256 S^2)``, saturated at 2^18 - 1, and ``FIT_PHI`` is the
+predicted share of the total fall-off that falls to the near neighbour, ``round(256 Fn / Fs)``
+(s9). Both come from the exact response of the reset kernels to a horizontal Gaussian section,
+sampled as the generator samples it, and the value of ``c`` that the core's own Newton step gives
+for it. ``5679 / 1024`` is ``(16 x 2.35482)^2 / 256``, rounded.
+
+The tables are written by ``model/kinabalu_model/width_tables.py`` into
+``rtl/core/width_log.mem`` and ``rtl/core/width_fit.mem``, which the RTL loads and the model reads.
+
+Code 0 and 255
+^^^^^^^^^^^^^^
+
+The rules are taken in this order, and the first that holds gives the code:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Rule
+     - Condition
+     - Reason
+   * - 1
+     - the kept row is within three rows of the first or last row of the frame (``row < 4`` or
+       ``row > ROWS - 5``)
+     - a sample's kernel window holds replicated border rows (W4)
+   * - 2
+     - a saturation flag of the row above, the kept row or the row below is set
+     - clipping flattens the section, and a saturated line reads far too wide (W2)
+   * - 3
+     - a kernel register differs from its reset value (``CORE_STATE[0]``)
+     - the table holds only for the reset kernels (W4)
+   * - 4
+     - ``P0 == 0`` or ``Fs < WIDTH_FALLOFF_MIN`` (32 LSB)
+     - one LSB of ``lam`` moves the width by many codes (W3)
+   * - 5
+     - ``L >= 4096`` (the fall-off is larger than twice the kept row)
+     - no section gives it
+   * - 6
+     - ``|256 Fn - phi Fs| > WIDTH_MISFIT_TOL Fs`` (``WIDTH_MISFIT_TOL`` 24, that is 24/256 of
+       the fall-off)
+     - the neighbours do not fit one section, as with a reflection a few rows away (W4)
+   * - 7
+     - ``L < -9 * 4096`` or ``Q == 2^18 - 1``, code 255
+     - beyond the table, wider than 15.94 px
+   * - 8
+     - ``s2 <= 256``, code 1; ``code > 255``, code 255; otherwise ``code``
+     -
+
+The fall-off threshold and the misfit tolerance were set by the conditioning study in the accuracy
+run record, on generator seeds that the accuracy run does not use.
+
+Memories
+^^^^^^^^
+
+The width costs block RAM in the peak lanes and the profile buffer, well beyond the tenth that the
+requirements estimate for the candidate lanes and the formatter (design review W5). A DP16KD holds
+512 x 36 bits, and every lane memory is 512 words deep at full size:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Memory
+     - Release 1.0
+     - With widths
+     - Blocks
+   * - list bank, two a lane
+     - 239 bits, 7 blocks
+     - 271 bits, 8 blocks
+     - +2 a lane
+   * - pending word, one a lane
+     - 60 bits, 2 blocks
+     - 122 bits, 4 blocks
+     - +2 a lane
+   * - ``LOG`` table, one a lane, both ports
+     -
+     - 1,024 x 12 bits, 1 block
+     - +1 a lane
+   * - fit table, one a lane, both ports
+     -
+     - 972 x 27 bits, 2 blocks
+     - +2 a lane
+   * - profile buffer
+     - 2 x 2,048 x 64 bits, 16 blocks
+     - 2 x 2,048 x 96 bits, 24 blocks
+     - +8
+
+A peak lane grows from 16 to 23 blocks and the device from 144 to 180 of 208. The tables are read
+on both ports in one clock (the two leading-one mantissas, and the two fit points), so each lane
+has its own copy.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -846,16 +1039,41 @@ both banks busy is not kept, and its profile is dropped and counted in
 Profiles and datagrams
 ----------------------
 
-A profile has COLS columns of four positions in rank order. Each position is a signed 16-bit value
-with 8 fractional bits, in row units with 0 at the centre of row 0, and 0x8000 marks an empty entry.
-A signed format is needed because a line at row 0 can cross above the pixel centre (down to
--0.75). At full size a profile is 16 KiB.
+A profile has COLS columns of four positions and four widths in rank order. Each position is a
+signed 16-bit value with 8 fractional bits, in row units with 0 at the centre of row 0, and 0x8000
+marks an empty entry. A signed format is needed because a line at row 0 can cross above the pixel
+centre (down to -0.75). Each width is the 8-bit code of the section Line width. At full size a
+profile is 24 KiB, 16 KiB of positions and 8 KiB of widths.
 
 The core hands a profile to ``profile_tx`` as one column at most every 8 core clocks, with no
-backpressure. ``profile_tx`` writes it into one half of a dual-clock buffer, publishes it after the
-last column, and sends it as COLS/128 UDP datagrams (16 at full size). Datagram d carries columns
-128d to 128d+127. Its 1,040-byte payload starts with a 16-byte header, followed by the four
-positions of each column in rank order. All fields are big-endian.
+backpressure, together with the profile's format. The format comes from ``PROFILE_FORMAT[0]`` and
+is latched when the solver starts the profile, so a profile is always sent whole in one format.
+``profile_tx`` writes the columns into one half of a dual-clock buffer (96 bits a column),
+publishes the half after the last column, and sends it as UDP datagrams:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Format
+     - Version field
+     - Datagrams
+     - Content
+   * - ``PROFILE_FORMAT[0] = 0``
+     - 1
+     - COLS/128 (16)
+     - positions only, the release 1.0 format
+   * - ``PROFILE_FORMAT[0] = 1`` (reset)
+     - 2
+     - COLS/128 + COLS/256 (24)
+     - the position datagrams, then the width datagrams
+
+Position datagram d (0 to COLS/128 - 1) carries columns 128d to 128d+127, and is the same in both
+formats apart from the version field. Width datagram d (COLS/128 onward, 16 to 23 at full size)
+carries columns 256k to 256k+255 with k = d - COLS/128, as four widths a column in rank order. Both
+kinds have a 1,040-byte payload, so the MAC's frame length does not change. The payload starts with a 16-byte header, followed by the four positions of
+each column (position datagrams) or the four widths of each column (width datagrams) in rank order.
+All fields are big-endian.
 
 .. list-table::
    :header-rows: 1
@@ -896,11 +1114,11 @@ positions of each column in rank order. All fields are big-endian.
    * - 12
      - 2
      - first_column
-     - 128d
+     - 128d, or 256(d - COLS/128) in a width datagram
    * - 14
      - 2
      - column_count
-     - 128
+     - 128, or 256 in a width datagram
 
 The Ethernet, IPv4 and UDP framing, the addresses and the drop counters are in the External
 interface, Profile datagrams, and the register map is in its section Register map. The transmitter
@@ -1039,9 +1257,9 @@ Rates and buffers
      - 65,536 clocks a frame
      - factor 4
    * - Profile output
-     - 16 datagrams x 1,106 byte times = 141.6 us a profile
+     - 24 datagrams x 1,106 byte times = 212.4 us a profile (16 and 141.6 us in version 1)
      - 1,192 us between profiles
-     - factor 8.4
+     - factor 5.6
 
 A frame stored packed is 2,048 x 128 x 10 / 8 = 327,680 bytes. The sum of 1,127 MB/s is the live
 case, in which the writer fills a slot at the full link rate while the reader plays the previous
@@ -1090,8 +1308,8 @@ A channel holds 409 frames, 157 ms at 2,600 frames/s.
      - two banks of COLS columns x 4 entries
      - the solver reads one frame while the lanes fill the next
    * - Profile buffer
-     - two halves of 2,048 x 64 bits
-     - a profile takes 141.6 us to send and the core delivers one at most every 1,192 us, so a half
+     - two halves of 2,048 x 96 bits
+     - a profile takes 212.4 us to send and the core delivers one at most every 1,192 us, so a half
        is free whenever a profile starts
    * - Host FIFOs
      - six commands and six responses, four of each in FIFO memory and two at its read side
@@ -1125,14 +1343,14 @@ RGMII, against the 2 ms limit.
      - 28.8 us
    * - Solver, 16,384 clocks and about 20 of pipeline
      - 298.3 us
-   * - Profile on the wire, 16 datagrams
-     - 141.6 us
+   * - Profile on the wire, 24 datagrams
+     - 212.4 us
    * - Total
-     - 1,675.6 us
+     - 1,746.4 us
 
-The margin is 324 us. The architecture plan counted 10 us for the last datagram and reached 1,545
-us, but the transmitter starts a profile only when it is complete in the buffer, so all 16 datagrams
-follow the solver.
+The margin is 254 us. The transmitter starts a profile only when it is complete in the buffer, so
+all 24 datagrams follow the solver. In version 1 the 16 datagrams take 141.6 us and the total is
+1,675.6 us.
 
 Link loss
 ---------

@@ -78,7 +78,13 @@ package kinabalu_pkg;
     logic [15:0]         strength;   // -r_nn, LSB 2^-4
     logic signed [17:0]  rn;         // LSB 2^-4
     logic signed [17:0]  pn;         // r_nn n_y, LSB 2^-4
+    logic [7:0]          width;      // FWHM, LSB 1/16 px, 0 not measured
   } peak_entry_t;
+
+  // line width unit
+  localparam int          WIDTH_EDGE_ROWS   = 4;       // rows 0..3 and ROWS-4.. get 0
+  localparam logic [18:0] WIDTH_FALLOFF_MIN = 19'd32;  // lam LSBs
+  localparam logic [7:0]  WIDTH_MISFIT_TOL  = 8'd24;   // share of the fall-off, LSB 2^-8
 
   localparam logic [15:0] POSITION_EMPTY = 16'h8000;
 
@@ -173,12 +179,15 @@ package kinabalu_pkg;
     logic [15:0] frames_aborted;
     logic [31:0] profiles_out;
     logic [15:0] profiles_dropped;
+    logic        widths_off;         // a kernel differs from its reset value
   } core_stat_t;
 
   // profile datagram
   localparam logic [15:0] DGRAM_MAGIC   = 16'h4B50;
-  localparam logic [7:0]  DGRAM_VERSION = 8'd1;
-  localparam int DGRAM_COLUMNS = 128;
+  localparam logic [7:0]  DGRAM_VERSION        = 8'd1;  // positions only
+  localparam logic [7:0]  DGRAM_VERSION_WIDTHS = 8'd2;  // positions, then widths
+  localparam int DGRAM_COLUMNS       = 128;
+  localparam int DGRAM_WIDTH_COLUMNS = 256;
   localparam int DGRAM_HEADER_BYTES  = 16;
   localparam int DGRAM_PAYLOAD_BYTES = DGRAM_HEADER_BYTES + DGRAM_COLUMNS * 8;
 
