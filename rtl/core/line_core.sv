@@ -110,6 +110,7 @@ module line_core
   assign stat = '{frames_in:        frames_in,
                   frames_aborted:   frames_aborted,
                   profiles_out:     profiles_out,
-                  profiles_dropped: profiles_dropped};
+                  profiles_dropped: profiles_dropped,
+                  widths_off:       1'b0};
 
 endmodule

@@ -212,7 +212,7 @@ module peak_lane
       merge_last      <= test_last;
       merge_addr      <= test_addr;
       merge_candidate <= test_lam_ok && test_ny_ok && rn_scaled <= product_triple;
-      merge_entry     <= '{row: test_row, strength: test_strength, rn: test_rn, pn: pn};
+      merge_entry     <= '{row: test_row, strength: test_strength, rn: test_rn, pn: pn, width: '0};
       merge_pending   <= test_pending;
       merge_list      <= test_list;
     end
