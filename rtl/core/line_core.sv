@@ -9,6 +9,7 @@ module line_core
   input  logic             rst_n,
   input  logic             test_enable,
   input  core_cfg_t        cfg,
+  input  logic             profile_format,   // 1 version 2 with widths
 
   input  logic             in_valid,
   input  core_group_t      in_data,
@@ -18,6 +19,8 @@ module line_core
   output logic             prof_valid,
   output logic [10:0]      prof_column,
   output logic [3:0][15:0] prof_positions,
+  output logic [3:0][7:0]  prof_widths,
+  output logic             prof_format,
   output logic             prof_first,
   output logic             prof_last,
   output frame_hdr_t       prof_hdr,
@@ -91,6 +94,10 @@ module line_core
     .frame_dropped  (frame_dropped),
     .candidate      (candidate)
   );
+
+  // Width datapath placeholder until the width unit lands
+  assign prof_widths = '0;
+  assign prof_format = profile_format;
 
   // status
   logic [31:0] profiles_out;

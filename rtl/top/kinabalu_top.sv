@@ -303,12 +303,16 @@ module kinabalu_top
   logic [3:0][16:0] h_ny;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       candidate;
+  /* verilator lint_off UNUSEDSIGNAL */  // formatter wiring follows
+  logic [3:0][7:0]  prof_widths;
+  logic             prof_format;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   line_core #(.COLS(COLS), .ROWS(ROWS)) core (
-    .clk(core_clk), .rst_n(core_rst_n), .test_enable(1'b0), .cfg(core_cfg),
+    .clk(core_clk), .rst_n(core_rst_n), .test_enable(1'b0), .cfg(core_cfg), .profile_format(1'b1),
     .in_valid(core_in_valid), .in_data(core_in), .in_reset(core_in_reset), .in_ready(core_in_ready),
-    .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last, .prof_hdr,
-    .stat(core_stat),
+    .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format, .prof_first, .prof_last,
+    .prof_hdr, .stat(core_stat),
     .h_valid, .h_row, .h_group, .h_first, .h_last, .h_abort, .h_rn, .h_lam, .h_ny, .candidate, .frame_dropped
   );
 
