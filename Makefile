@@ -95,7 +95,7 @@ full-frame:
 	[ $$status -eq 0 ] && [ $$passed -eq $$tests ]
 
 # The looping replay of the whole store through the host registers, outside CI and on its own
-# because it runs for about eight hours on one core (runs/top_full_frame.md)
+# because it runs for about 4.6 hours on one core (runs/top_full_frame.md)
 REPLAY_TIMEOUT ?= 72000
 .PHONY: full-replay
 full-replay:

@@ -180,8 +180,9 @@ are built from these at the top level, without a synchronizer of their own. The 
 the sensor FIFO takes ``mem_rst_n`` and ``sensor_hold`` together, and the core side of the two
 host FIFOs takes ``core_rst_n`` and ``host_alive`` (through a two-flop synchronizer on
 ``core_clk``), so that it stays in reset while the USB clock is absent. The PHY reset pin
-``eth_phy_rst_n`` is the end-of-count decode of the power-on delay itself, so the PHY leaves
-reset three reference clocks before ``ref_rst_n`` is released.
+``eth_phy_rst_n`` comes from a flop on ``clk_ref_25`` that takes the end-of-count decode of the
+power-on delay, so the pin cannot glitch while the counter runs. The PHY leaves reset two
+reference clocks before ``ref_rst_n`` is released.
 
 The power-on delay counts 65,535 reference cycles (2.6 ms) after the button is released. The
 button passes a two-flop synchronizer on ``clk_ref_25`` and clears the count while it is pressed.
@@ -324,7 +325,8 @@ At power-on the resets are released in this order:
    ``clk_ref_25`` runs, and the three PLLs start to lock. A domain reset is not released
    before its PLL reports lock, whenever that comes.
 #. The power-on delay runs for 65,535 reference cycles (2.6 ms) once the button reads released.
-   At its end ``eth_phy_rst_n`` rises, and ``ref_rst_n`` follows three reference clocks later.
+   One reference clock after its end ``eth_phy_rst_n`` rises, and ``ref_rst_n`` follows two
+   reference clocks later.
 #. ``ref_rst_n`` starts the PHY start-up sequence (640 ns, below) and the two clock monitors,
    and releases ``mem_rst_n``, ``core_rst_n`` and ``eth_rst_n`` three clocks of their own later.
 #. A clock monitor takes its clock as alive at the first toggle edge it sees, and ``host_rst_n``

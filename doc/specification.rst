@@ -394,6 +394,13 @@ two. The first frame start at which the reader holds nothing and no commit is pe
 ``MEM_STATE`` shows 0 captured frames from that decision on, and the new capture commits into slots
 0 and 1. The same holds for a change from capture to live or idle and back.
 
+A capture run also ends at the first frame start that finds ``MEM_CAPTURE_COUNT`` frames stored,
+and a count raised after that stores nothing more, because the next frame would not follow on
+from the captured ones. Only a change out of capture and back starts a new capture, at slot 0. For
+example, capture three frames, wait for a frame start and raise the count to five. ``MEM_STATE``
+still shows 3 captured frames and replay plays those three. A count raised before that frame start
+extends the run.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
@@ -1071,7 +1078,8 @@ publishes the half after the last column, and sends it as UDP datagrams:
 Position datagram d (0 to COLS/128 - 1) carries columns 128d to 128d+127, and is the same in both
 formats apart from the version field. Width datagram d (COLS/128 onward, 16 to 23 at full size)
 carries columns 256k to 256k+255 with k = d - COLS/128, as four widths a column in rank order. Both
-kinds have a 1,040-byte payload, so the MAC's frame length does not change. The payload starts with a 16-byte header, followed by the four positions of
+kinds have a 1,040-byte payload, so the MAC's frame length does not change. Version 2 needs COLS to
+be a multiple of 256, and the formatter does not elaborate otherwise. The payload starts with a 16-byte header, followed by the four positions of
 each column (position datagrams) or the four widths of each column (width datagrams) in rank order.
 All fields are big-endian.
 
@@ -1090,7 +1098,7 @@ All fields are big-endian.
    * - 2
      - 1
      - version
-     - 1
+     - 2, or 1 in the version 1 format
    * - 3
      - 1
      - mode
@@ -1729,7 +1737,8 @@ skews are modelled the same way.
    * - ``sensor_rx_wrong_order`` (ROWS 4)
      - the PHY reset released with the edge clock running, as before the start-up sequence. The
        IDDRX2F and CLKDIVF models report the release and the link must not come up within 200 us.
-       The script passes only if this run fails.
+       The run ends with ``$finish`` so that its coverage data is written, and the script passes
+       only if its log holds an IDDRX2F error, the failure line and the end line.
    * - ``link_monitor``
      - with the start-up sequencer: hold until the clock runs and the PHY has started (two starts at
        power-on), a 1.9 us toggle period is not a loss, loss declared 2 us after the last edge, one
@@ -1787,6 +1796,9 @@ lists the matching top-level tests.
    * - ``capture_full``
      - a capture count above 409 captures 409 held frames, live then stores nothing, and replay plays
        all 409
+   * - ``capture_count_raised``
+     - a count raised from two to three in mid-run captures three consecutive frames, a count then
+       raised to five in capture stores nothing, and capture entered again captures five from slot 0
 
 Resets at the top level
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 // Double-buffered profile store between the core and the Ethernet transmitter
 //
-// The core writes each profile into one of two halves of a dual-clock SRAM and publishes it by
+// The core writes each profile, four positions and four widths a column, into one of two halves
+// of a dual-clock SRAM, keeps its header and format bit beside it, and publishes it by
 // advancing a two-bit Gray count, which the eth side follows and answers with its own count when
 // the profile has been sent or dropped. A profile that starts while both halves are taken is dropped
 // and counted in the core domain. The counts have a two-sided reset, so a reset of either clock
@@ -16,6 +17,8 @@ module profile_buffer
   input  logic                   prof_valid,
   input  logic [10:0]            prof_column,
   input  logic [3:0][15:0]       prof_positions,
+  input  logic [3:0][7:0]        prof_widths,
+  input  logic                   prof_format,
   input  logic                   prof_first,
   input  logic                   prof_last,
   input  frame_hdr_t             prof_hdr,
@@ -26,9 +29,11 @@ module profile_buffer
   input  logic                   eth_rst_n,
   output logic                   ready,
   output frame_hdr_t             hdr,
+  output logic                   format,
   input  logic                   rd_en,
   input  logic [10:0]            rd_column,
-  output logic [3:0][15:0]       rd_data,
+  output logic [3:0][15:0]       rd_positions,
+  output logic [3:0][7:0]        rd_widths,
   input  logic                   release_pulse,
   output logic                   eth_in_reset
 );
@@ -66,6 +71,7 @@ module profile_buffer
   logic       filling;
   logic       start_ok;
   frame_hdr_t hdr_store [2];
+  logic [1:0] format_store;
 
   sync_bits #(.WIDTH(2)) sent_sync (
     .clk(core_clk), .rst_n(1'b1), .d(sent_gray), .q(sent_gray_at_core)
@@ -95,8 +101,10 @@ module profile_buffer
 
   // A profile cut short by a new prof_first simply restarts in the same half.
   always_ff @(posedge core_clk)
-    if (prof_valid && prof_first && start_ok)
-      hdr_store[written[0]] <= prof_hdr;
+    if (prof_valid && prof_first && start_ok) begin
+      hdr_store[written[0]]    <= prof_hdr;
+      format_store[written[0]] <= prof_format;
+    end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)
@@ -109,20 +117,20 @@ module profile_buffer
   logic [CB:0]      store_wr_addr;
   logic             store_rd_en;
   logic [CB:0]      store_rd_addr;
-  logic [3:0][15:0] store_rd_data;
+  logic [95:0]      store_rd_data;
   logic [1:0]       sent;
 
   assign store_wr_en   = prof_valid && (prof_first ? start_ok : filling && !core_in_reset);
   assign store_wr_addr = {written[0], prof_column[CB-1:0]};
 
-  gen_sram_dc_registered #(.WIDTH(64), .DEPTH(2 << CB)) store (
-    .wr_clk(core_clk), .wr_en(store_wr_en), .wr_addr(store_wr_addr), .wr_data(prof_positions),
+  gen_sram_dc_registered #(.WIDTH(96), .DEPTH(2 << CB)) store (
+    .wr_clk(core_clk), .wr_en(store_wr_en), .wr_addr(store_wr_addr), .wr_data({prof_widths, prof_positions}),
     .rd_clk(eth_clk), .rd_en(store_rd_en), .rd_addr(store_rd_addr), .rd_data(store_rd_data)
   );
 
   // The read request is registered before the store and the read data after its own output
   // register, so rd_data follows rd_en by four clocks. An unregistered block RAM output takes
-  // more than half an eth_clk period, the 16 blocks can be placed far from the MAC, and the
+  // more than half an eth_clk period, the 24 blocks can be placed far from the MAC, and the
   // enable reaches all of them, so each of these routes runs from a flop to a flop.
   // A read in reset is ignored, since the MAC takes the reset a clock late.
   logic rd_take;
@@ -131,7 +139,7 @@ module profile_buffer
   always_ff @(posedge eth_clk) begin
     store_rd_en   <= rd_take;
     store_rd_addr <= {sent[0], rd_column[CB-1:0]};
-    rd_data       <= store_rd_data;
+    {rd_widths, rd_positions} <= store_rd_data;
   end
 
   // eth side counts
@@ -150,8 +158,9 @@ module profile_buffer
       sent_gray <= to_gray(sent + 2'd1);
     end
 
-  // The header register of a published half is stable until that half is released.
-  assign ready = !eth_in_reset && (sent_gray != written_gray_at_eth);
-  assign hdr   = hdr_store[sent[0]];
+  // The header and format of a published half are stable until that half is released.
+  assign ready  = !eth_in_reset && (sent_gray != written_gray_at_eth);
+  assign hdr    = hdr_store[sent[0]];
+  assign format = format_store[sent[0]];
 
 endmodule

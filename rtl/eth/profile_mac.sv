@@ -1,10 +1,12 @@
 // Datagram builder and MAC for finished profiles
 //
-// Each profile in the buffer leaves as COLS/128 Ethernet frames, one byte per eth_clk, each made of
-// a 12-byte gap, the preamble, a 58-byte header (Ethernet, IPv4, UDP and the profile header), 1,024
-// bytes of positions and the FCS. The addresses and the frame header are latched when a profile
-// starts, so all datagrams of one profile agree. Without a gigabit link or with tx_enable clear the
-// profile is released unsent and counted, and a link lost mid-profile drops the rest of it.
+// A version 1 profile leaves as COLS/128 position datagrams, and a version 2 profile as the same
+// datagrams followed by COLS/256 width datagrams. Each is one Ethernet frame, sent a byte per
+// eth_clk as a 12-byte gap, the preamble, a 58-byte header (Ethernet, IPv4, UDP and the profile
+// header), 1,024 bytes of positions or widths and the FCS. The addresses, the frame header and the
+// format are latched when a profile starts, so all datagrams of one profile agree. Without a
+// gigabit link or with tx_enable clear the profile is released unsent and counted, and a link lost
+// mid-profile drops the rest of it.
 module profile_mac
   import kinabalu_pkg::*;
 #(
@@ -18,9 +20,11 @@ module profile_mac
   // profile buffer
   input  logic             ready,
   input  frame_hdr_t       hdr,
+  input  logic             format,
   output logic             rd_en,
   output logic [10:0]      rd_column,
-  input  logic [3:0][15:0] rd_data,
+  input  logic [3:0][15:0] rd_positions,
+  input  logic [3:0][7:0]  rd_widths,
   output logic             release_pulse,
   input  logic             buffer_in_reset,
 
@@ -32,13 +36,19 @@ module profile_mac
   output eth_stat_t        stat
 );
 
-  localparam int DATAGRAMS      = COLS / DGRAM_COLUMNS;
-  localparam int GAP_BYTES      = 12;
-  localparam int PREAMBLE_BYTES = 8;
-  localparam int HEADER_BYTES   = 14 + 20 + 8 + DGRAM_HEADER_BYTES;
-  localparam int DATA_BYTES     = DGRAM_COLUMNS * 8;
+  localparam int POSITION_DATAGRAMS = COLS / DGRAM_COLUMNS;
+  localparam int DATAGRAMS          = POSITION_DATAGRAMS + COLS / DGRAM_WIDTH_COLUMNS;
+  localparam int DB                 = $clog2(DATAGRAMS);
+  localparam int GAP_BYTES          = 12;
+  localparam int PREAMBLE_BYTES     = 8;
+  localparam int HEADER_BYTES       = 14 + 20 + 8 + DGRAM_HEADER_BYTES;
+  localparam int DATA_BYTES         = DGRAM_COLUMNS * 8;
   localparam logic [15:0] IP_LENGTH  = 16'(20 + 8 + DGRAM_PAYLOAD_BYTES);
   localparam logic [15:0] UDP_LENGTH = 16'(8 + DGRAM_PAYLOAD_BYTES);
+
+  if (COLS % DGRAM_WIDTH_COLUMNS != 0 || DGRAM_WIDTH_COLUMNS * 4 != DATA_BYTES) begin : format_check
+    $error("profile_mac: COLS %0d does not fill whole width datagrams", COLS);
+  end
 
   // Sum of the IPv4 header words that never change.
   localparam logic [16:0] IP_FIXED_SUM = 17'h4500 + 17'(IP_LENGTH) + 17'h4000 + 17'h4011;
@@ -51,19 +61,26 @@ module profile_mac
     return c;
   endfunction
 
-  // Positions go out in rank order, each big-endian.
-  function automatic logic [63:0] column_bytes(logic [3:0][15:0] positions);
+  // Positions and widths go out in rank order, positions big-endian.
+  function automatic logic [63:0] position_bytes(logic [3:0][15:0] positions);
     return {positions[0], positions[1], positions[2], positions[3]};
+  endfunction
+
+  function automatic logic [31:0] width_bytes(logic [3:0][7:0] widths);
+    return {widths[0], widths[1], widths[2], widths[3]};
   endfunction
 
   typedef enum logic [2:0] {
     IDLE, GAP, PREAMBLE, HEADER, DATA, FCS, ABORT
   } state_e;
 
-  state_e      state;
-  logic [10:0] count;
-  logic [3:0]  datagram;
-  logic [6:0]  rd_index;
+  state_e        state;
+  logic [10:0]   count;
+  logic [DB-1:0] datagram;
+  logic [10:0]   first_column;
+  logic          width_datagram;
+  logic          active_format;
+  logic [7:0]    rd_index;
   /* verilator lint_off UNUSEDSIGNAL */  // tx_enable and slot are not sent
   eth_cfg_t    active_cfg;
   frame_hdr_t  active_hdr;
@@ -81,7 +98,7 @@ module profile_mac
   logic [15:0] profiles_dropped;
   logic        drop_now;
 
-  assign last_datagram = (datagram == 4'(DATAGRAMS - 1));
+  assign last_datagram = datagram == (active_format ? DB'(DATAGRAMS - 1) : DB'(POSITION_DATAGRAMS - 1));
 
   // IPv4 header checksum
   // The inputs are latched at least GAP_BYTES clocks before the header loads, so the
@@ -137,26 +154,33 @@ module profile_mac
   // ready_q is clear whenever reset_q is set, because ready is clear in reset
   assign start_ok = ready_q && !release_pulse && !release_q;
 
-  // buffer reads, one column ahead
+  // buffer reads
+  // The buffer returns a column four clocks after rd_en and the column registers add one more. A
+  // position column is read eight clocks before it is loaded, one column ahead. A width column
+  // lasts only four bytes, so it is read two columns ahead, and the word then still holds
+  // when it is loaded, because the next read lands a clock after that.
   always_comb begin
     rd_en = 1'b0;
     if (!cut)
       case (state)
-        HEADER: rd_en = (count == 11'd0) || (count == 11'(HEADER_BYTES - 1));
-        DATA:   rd_en = (count[2:0] == 3'd7) && (count < 11'(DATA_BYTES - 16));
+        HEADER: rd_en = (count == 11'd0) || (count == 11'(HEADER_BYTES - 1))
+                     || (width_datagram && count == 11'(HEADER_BYTES - 5));
+        DATA:   rd_en = width_datagram ? (count[1:0] == 2'd3) && (count < 11'(DATA_BYTES - 12))
+                                       : (count[2:0] == 3'd7) && (count < 11'(DATA_BYTES - 16));
         default: ;
       endcase
   end
 
-  assign rd_column = {datagram, rd_index};
+  // first_column is a multiple of the datagram's column count, so the OR is the sum
+  assign rd_column = first_column | 11'(rd_index);
 
-  // The buffer returns a column four clocks after rd_en and column_word adds one
-  // more. Every column is read eight clocks before it is loaded, so the stages
-  // cost no throughput.
-  logic [3:0][15:0] column_word;
+  logic [3:0][15:0] column_positions;
+  logic [3:0][7:0]  column_widths;
 
-  always_ff @(posedge clk)
-    column_word <= rd_data;
+  always_ff @(posedge clk) begin
+    column_positions <= rd_positions;
+    column_widths    <= rd_widths;
+  end
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n)
@@ -164,6 +188,9 @@ module profile_mac
       state            <= IDLE;
       count            <= '0;
       datagram         <= '0;
+      first_column     <= '0;
+      width_datagram   <= 1'b0;
+      active_format    <= 1'b0;
       rd_index         <= '0;
       active_cfg       <= ETH_CFG_RESET;
       active_hdr       <= '0;
@@ -182,7 +209,7 @@ module profile_mac
         profiles_dropped <= profiles_dropped + 16'd1;
 
       if (rd_en)
-        rd_index <= rd_index + 7'd1;
+        rd_index <= rd_index + 8'd1;
 
       if (cut) begin
         state            <= (state == GAP) ? IDLE : ABORT;
@@ -190,13 +217,16 @@ module profile_mac
       end else
         case (state)
           IDLE: begin
-            count    <= '0;
-            datagram <= '0;
+            count          <= '0;
+            datagram       <= '0;
+            first_column   <= '0;
+            width_datagram <= 1'b0;
             if (start_ok) begin
               if (link_ok && cfg.tx_enable) begin
-                state      <= GAP;
-                active_cfg <= cfg;
-                active_hdr <= hdr;
+                state         <= GAP;
+                active_cfg    <= cfg;
+                active_hdr    <= hdr;
+                active_format <= format;
               end else begin
                 release_pulse <= 1'b1;
                 drop_now      <= 1'b1;
@@ -243,7 +273,12 @@ module profile_mac
                 drop_now      <= 1'b1;
               end else begin
                 state    <= GAP;
-                datagram <= datagram + 4'd1;
+                datagram <= datagram + 1'b1;
+                if (datagram == DB'(POSITION_DATAGRAMS - 1)) begin
+                  width_datagram <= 1'b1;
+                  first_column   <= '0;
+                end else
+                  first_column <= first_column + (width_datagram ? 11'(DGRAM_WIDTH_COLUMNS) : 11'(DGRAM_COLUMNS));
               end
             end
 
@@ -273,14 +308,15 @@ module profile_mac
         8'h45, 8'h00, IP_LENGTH, ip_id, 16'h4000, 8'd64, 8'd17, ip_checksum,
         active_cfg.ip_src, active_cfg.ip_dst,
         active_cfg.port_src, active_cfg.port_dst, UDP_LENGTH, 16'h0000,
-        DGRAM_MAGIC, DGRAM_VERSION, 6'd0, active_hdr.mode, active_hdr.seq, active_hdr.gaps,
-        3'd0, active_hdr.flags, 4'd0, datagram, 5'd0, datagram, 7'd0, 16'(DGRAM_COLUMNS)
+        DGRAM_MAGIC, active_format ? DGRAM_VERSION_WIDTHS : DGRAM_VERSION, 6'd0, active_hdr.mode,
+        active_hdr.seq, active_hdr.gaps, 3'd0, active_hdr.flags, 8'(datagram), 16'(first_column),
+        width_datagram ? 16'(DGRAM_WIDTH_COLUMNS) : 16'(DGRAM_COLUMNS)
       };
     else if (state == HEADER)
       header_shift <= header_shift << 8;
 
-    if (data_due || (state == DATA && count[2:0] == 3'd7))
-      data_shift <= column_bytes(column_word);
+    if (data_due || (state == DATA && (width_datagram ? count[1:0] == 2'd3 : count[2:0] == 3'd7)))
+      data_shift <= width_datagram ? {width_bytes(column_widths), 32'd0} : position_bytes(column_positions);
     else if (state == DATA)
       data_shift <= data_shift << 8;
 

@@ -9,6 +9,8 @@ module profile_stream
   input  logic             prof_valid,
   input  logic [10:0]      prof_column,
   input  logic [3:0][15:0] prof_positions,
+  input  logic [3:0][7:0]  prof_widths,
+  input  logic             prof_format,
   input  logic             prof_first,
   input  logic             prof_last,
   input  frame_hdr_t       prof_hdr,
@@ -26,22 +28,25 @@ module profile_stream
 
   logic             ready;
   frame_hdr_t       hdr;
+  logic             format;
   logic             rd_en;
   logic [10:0]      rd_column;
-  logic [3:0][15:0] rd_data;
+  logic [3:0][15:0] rd_positions;
+  logic [3:0][7:0]  rd_widths;
   logic             release_pulse;
   logic             buffer_in_reset;
 
   profile_buffer #(.COLS(COLS)) buffer (
-    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last,
-    .prof_hdr, .core_dropped,
-    .eth_clk, .eth_rst_n, .ready, .hdr, .rd_en, .rd_column, .rd_data, .release_pulse,
-    .eth_in_reset(buffer_in_reset)
+    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format,
+    .prof_first, .prof_last, .prof_hdr, .core_dropped,
+    .eth_clk, .eth_rst_n, .ready, .hdr, .format, .rd_en, .rd_column, .rd_positions, .rd_widths,
+    .release_pulse, .eth_in_reset(buffer_in_reset)
   );
 
   profile_mac #(.COLS(COLS)) mac (
     .clk(eth_clk), .rst_n(eth_rst_n), .cfg, .link_ok(rx_link_ok),
-    .ready, .hdr, .rd_en, .rd_column, .rd_data, .release_pulse, .buffer_in_reset,
+    .ready, .hdr, .format, .rd_en, .rd_column, .rd_positions, .rd_widths, .release_pulse,
+    .buffer_in_reset,
     .tx_en, .tx_er, .tx_data, .stat
   );
 

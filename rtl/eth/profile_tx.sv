@@ -9,6 +9,8 @@ module profile_tx
   input  logic             prof_valid,
   input  logic [10:0]      prof_column,
   input  logic [3:0][15:0] prof_positions,
+  input  logic [3:0][7:0]  prof_widths,
+  input  logic             prof_format,
   input  logic             prof_first,
   input  logic             prof_last,
   input  frame_hdr_t       prof_hdr,
@@ -30,8 +32,8 @@ module profile_tx
   logic [7:0] tx_data;
 
   profile_stream #(.COLS(COLS)) stream (
-    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last,
-    .prof_hdr, .core_dropped,
+    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format,
+    .prof_first, .prof_last, .prof_hdr, .core_dropped,
     .eth_clk, .eth_rst_n, .cfg, .rx_link_ok, .tx_en, .tx_er, .tx_data, .stat
   );
 

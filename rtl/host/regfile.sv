@@ -25,6 +25,7 @@ module regfile
 
   // configuration, core-domain copies
   output core_cfg_t    core_cfg,
+  output logic         profile_format,
   output mem_cfg_t     mem_cfg,
   output sensor_cfg_t  sensor_cfg,
   output eth_cfg_t     eth_cfg,
@@ -67,6 +68,7 @@ module regfile
   localparam logic [15:0] A_THRESH          = 16'h001A;
   localparam logic [15:0] A_NYMIN           = 16'h001B;
   localparam logic [15:0] A_RANK_WEIGHT     = 16'h001C;
+  localparam logic [15:0] A_PROFILE_FORMAT  = 16'h001D;
   localparam logic [15:0] A_MEM_MODE        = 16'h0020;
   localparam logic [15:0] A_MEM_CAPTURE     = 16'h0021;
   localparam logic [15:0] A_MEM_CONTROL     = 16'h0022;
@@ -84,6 +86,7 @@ module regfile
   localparam logic [15:0] A_CORE_PROFILES   = 16'h0102;
   localparam logic [15:0] A_CORE_DROPPED    = 16'h0103;
   localparam logic [15:0] A_BUFFER_DROPPED  = 16'h0104;
+  localparam logic [15:0] A_CORE_STATE      = 16'h0105;
   localparam logic [15:0] A_MEM_STATE       = 16'h0110;
   localparam logic [15:0] A_MEM_COMMITTED   = 16'h0111;
   localparam logic [15:0] A_MEM_DROPPED     = 16'h0112;
@@ -145,6 +148,7 @@ module regfile
       A_THRESH:          begin read_value = 32'(core_cfg.thresh); writable = 1'b1; end
       A_NYMIN:           begin read_value = 32'(core_cfg.nymin); writable = 1'b1; end
       A_RANK_WEIGHT:     begin read_value = 32'(core_cfg.rank_weight); writable = 1'b1; end
+      A_PROFILE_FORMAT:  begin read_value = 32'(profile_format); writable = 1'b1; end
       A_MEM_MODE:        begin read_value = 32'(mem_cfg.mode); writable = 1'b1; end
       A_MEM_CAPTURE:     begin read_value = 32'(mem_cfg.capture_count); writable = 1'b1; end
       A_MEM_CONTROL:     begin read_value = {30'd0, mem_cfg.capture_keep, mem_cfg.replay_loop}; writable = 1'b1; end
@@ -162,6 +166,7 @@ module regfile
       A_CORE_PROFILES:   read_value = core_stat.profiles_out;
       A_CORE_DROPPED:    read_value = 32'(core_stat.profiles_dropped);
       A_BUFFER_DROPPED:  read_value = 32'(buffer_dropped);
+      A_CORE_STATE:      read_value = 32'(core_stat.widths_off);
       A_MEM_STATE:       read_value = {7'd0, mem_stat.captured_frames, 4'd0, mem_stat.channel_ready,
                                        2'd0, mem_stat.mode_active, 1'b0, mem_stat.capture_held,
                                        mem_stat.live_wait, mem_stat.link_up};
@@ -245,11 +250,12 @@ module regfile
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      scratch    <= '0;
-      core_cfg   <= CORE_CFG_RESET;
-      mem_cfg    <= MEM_CFG_RESET;
-      sensor_cfg <= SENSOR_CFG_RESET;
-      eth_cfg    <= ETH_CFG_RESET;
+      scratch        <= '0;
+      core_cfg       <= CORE_CFG_RESET;
+      profile_format <= 1'b1;
+      mem_cfg        <= MEM_CFG_RESET;
+      sensor_cfg     <= SENSOR_CFG_RESET;
+      eth_cfg        <= ETH_CFG_RESET;
     end else if (apply_write)
       case (addr)
         A_SCRATCH:        scratch <= wdata;
@@ -262,6 +268,7 @@ module regfile
         A_THRESH:         core_cfg.thresh <= wdata[15:0];
         A_NYMIN:          core_cfg.nymin <= wdata[15:0];
         A_RANK_WEIGHT:    core_cfg.rank_weight <= wdata[7:0];
+        A_PROFILE_FORMAT: profile_format <= wdata[0];
         A_MEM_MODE:       mem_cfg.mode <= wdata[1:0];
         A_MEM_CAPTURE:    mem_cfg.capture_count <= capture_count;
         A_MEM_CONTROL:    {mem_cfg.capture_keep, mem_cfg.replay_loop} <= wdata[1:0];

@@ -106,6 +106,14 @@ module kinabalu_top
 
   assign por_done = (por_count == $bits(por_count)'(POR_CYCLES));
 
+  // The PHY reset pin leaves from a flop, because the counter compare can glitch while it counts.
+  /* verilator lint_off PROCASSINIT */  // starts in reset from the configuration
+  logic phy_release = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_ref_25)
+    phy_release <= por_done;
+
   logic sensor_hold, host_alive, eth_rx_alive;
   logic sensor_rst_n, mem_rst_n, core_rst_n, eth_rst_n, host_rst_n, eth_rx_rst_n;
 
@@ -152,6 +160,7 @@ module kinabalu_top
 
   // ---------------------------------------------------------------- configuration and status
   core_cfg_t    core_cfg;
+  logic         profile_format;
   mem_cfg_t     mem_cfg;
   sensor_cfg_t  sensor_cfg;
   eth_cfg_t     eth_cfg;
@@ -303,13 +312,11 @@ module kinabalu_top
   logic [3:0][16:0] h_ny;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       candidate;
-  /* verilator lint_off UNUSEDSIGNAL */  // formatter wiring follows
   logic [3:0][7:0]  prof_widths;
   logic             prof_format;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   line_core #(.COLS(COLS), .ROWS(ROWS)) core (
-    .clk(core_clk), .rst_n(core_rst_n), .test_enable(1'b0), .cfg(core_cfg), .profile_format(1'b1),
+    .clk(core_clk), .rst_n(core_rst_n), .test_enable(1'b0), .cfg(core_cfg), .profile_format,
     .in_valid(core_in_valid), .in_data(core_in), .in_reset(core_in_reset), .in_ready(core_in_ready),
     .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format, .prof_first, .prof_last,
     .prof_hdr, .stat(core_stat),
@@ -324,7 +331,7 @@ module kinabalu_top
   logic [31:0]  trace_wdata, trace_rdata;
 
   assign trace_probe = {
-    core_stat.frames_aborted, core_stat.profiles_out[15:0], prof_positions, 3'd0,
+    prof_widths, prof_positions, 3'd0,
     h_ny[0], h_lam[0], h_rn[0], core_in.pixels,
     core_stat.frames_in[15:0], 1'b0, prof_column, h_group, h_row, candidate, 2'd0,
     frame_dropped, prof_last, prof_first, prof_valid, h_abort, h_last, h_first, h_valid,
@@ -355,8 +362,8 @@ module kinabalu_top
   );
 
   profile_tx #(.COLS(COLS)) profile_out (
-    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last,
-    .prof_hdr, .core_dropped(profiles_dropped),
+    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format,
+    .prof_first, .prof_last, .prof_hdr, .core_dropped(profiles_dropped),
     .eth_clk, .eth_txc_clk, .eth_rst_n, .cfg(eth_cfg), .rx_link_ok(rx_link_good_eth),
     .eth_txc, .eth_tx_ctl, .eth_txd, .stat(eth_stat)
   );
@@ -365,7 +372,7 @@ module kinabalu_top
   assign eth_mdc = 1'b0;
 
   BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(eth_mdio));
-  assign eth_phy_rst_n = por_done;
+  assign eth_phy_rst_n = phy_release;
 
   // ---------------------------------------------------------------- host access
   logic [7:0]  usb_data_out;
@@ -422,7 +429,7 @@ module kinabalu_top
     .clk(core_clk), .rst_n(core_rst_n),
     .req_valid, .req_ready, .req_write, .req_addr, .req_wdata,
     .rsp_valid, .rsp_ready, .rsp_status, .rsp_data,
-    .core_cfg, .mem_cfg(mem_cfg_core), .sensor_cfg(sensor_cfg_core), .eth_cfg(eth_cfg_core),
+    .core_cfg, .profile_format, .mem_cfg(mem_cfg_core), .sensor_cfg(sensor_cfg_core), .eth_cfg(eth_cfg_core),
     .mem_cfg_current, .sensor_cfg_current, .eth_cfg_current,
     .core_stat, .buffer_dropped(profiles_dropped),
     .mem_stat(mem_stat_core), .sensor_stat(sensor_stat_view), .eth_stat(eth_stat_core),

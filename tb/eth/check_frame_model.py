@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the first frame from profile_tx_tb with the datagram encoder of the NumPy model."""
+"""Compare frames from profile_tx_tb with the datagram encoder of the NumPy model."""
 
 import sys
 from pathlib import Path
@@ -9,9 +9,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 from kinabalu_model import profile  # noqa: E402
 
-# Same stimulus as profile_tx_tb: profile seq 0, datagram 0, identification 0, reset addresses.
-SEQ = 0
+# Same stimulus as profile_tx_tb, at the reset addresses.
 COLS = 2048
+SEQ_BASE = 0xA0000000
 
 
 def position(seq, column, rank):
@@ -20,18 +20,53 @@ def position(seq, column, rank):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def main():
-    path = Path(sys.argv[1] if len(sys.argv) > 1 else "profile_tx_frame0.hex")
+def width(seq, column, rank):
+    h = (seq * 0x27D4EB2F + column * 0x165667B1 + rank * 0x61C88647) & 0xFFFFFFFF
+    return (h >> 24) ^ (h & 0xFF)
+
+
+def check(path):
     frame = bytes(int(line, 16) for line in path.read_text().split())
-    positions = np.array([[position(SEQ, c, k) for k in range(4)] for c in range(COLS)])
-    header = profile.FrameHeader(seq=0xA0000000 + SEQ, gaps=SEQ * 3, mode=SEQ & 3, flags=(SEQ * 7) & 31)
-    expected = profile.ethernet_frame(profile.payload(positions, header, 0), profile.EthConfig(), 0)
+    try:
+        datagram = profile.parse_frame(frame, profile.EthConfig())
+    except profile.FormatError as error:
+        return f"{path.name}: {error}"
+    seq = datagram.header.seq - SEQ_BASE
+    header = profile.FrameHeader(seq=SEQ_BASE + seq, gaps=seq * 3, mode=seq & 3, flags=(seq * 7) & 31)
+    positions = np.array([[position(seq, c, k) for k in range(4)] for c in range(COLS)])
+    widths = None
+    if datagram.version == profile.VERSION_WIDTHS:
+        widths = np.array([[width(seq, c, k) for k in range(4)] for c in range(COLS)])
+
+    # The identification is taken from the frame, because the testbench checks its sequence.
+    identification = int.from_bytes(frame[18:20], "big")
+    data = profile.payload(positions, header, datagram.index, widths)
+    expected = profile.ethernet_frame(data, profile.EthConfig(), identification)
     if frame != expected:
-        first = next(i for i in range(min(len(frame), len(expected))) if frame[i] != expected[i])
-        print(f"FAIL check_frame_model: {len(frame)} bytes, first difference at byte {first}")
+        first = next((i for i in range(min(len(frame), len(expected))) if frame[i] != expected[i]),
+                     min(len(frame), len(expected)))
+        return f"{path.name}: {len(frame)} bytes, first difference at byte {first}"
+    print(f"{path.name}: profile {seq}, version {datagram.version}, {datagram.kind} datagram {datagram.index}")
+    return None
+
+
+def main():
+    paths = [Path(name) for name in sys.argv[1:]]
+    if not paths:
+        print("FAIL check_frame_model: no frame files given")
         return 1
-    profile.parse_frame(frame, profile.EthConfig())
-    print("PASS check_frame_model")
+    failures = []
+    for path in paths:
+        if not path.is_file():
+            failures.append(f"{path}: missing")
+            continue
+        result = check(path)
+        if result:
+            failures.append(result)
+    if failures:
+        print("FAIL check_frame_model: " + "; ".join(failures))
+        return 1
+    print(f"PASS check_frame_model ({len(paths)} frames)")
     return 0
 
 

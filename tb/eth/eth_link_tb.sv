@@ -17,6 +17,8 @@ module eth_link_tb;
   logic prof_valid = 0, prof_first = 0, prof_last = 0;
   logic [10:0] prof_column = 0;
   logic [3:0][15:0] prof_positions = '0;
+  logic [3:0][7:0] prof_widths = '0;
+  logic prof_format = 1;
   frame_hdr_t prof_hdr = '0;
   logic [15:0] core_dropped;
   eth_stat_t stat;
@@ -35,13 +37,22 @@ module eth_link_tb;
   sync_bits #(.WIDTH(1)) link_sync (.clk(eth_clk), .rst_n(eth_rst_n), .d(link_good), .q(link_good_eth));
 
   profile_tx #(.COLS(COLS)) dut (
-    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last,
-    .prof_hdr, .core_dropped, .eth_clk, .eth_txc_clk, .eth_rst_n, .cfg(ETH_CFG_RESET),
+    .core_clk, .core_rst_n, .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format,
+    .prof_first, .prof_last, .prof_hdr, .core_dropped, .eth_clk, .eth_txc_clk, .eth_rst_n, .cfg(ETH_CFG_RESET),
     .rx_link_ok(link_good_eth), .eth_txc, .eth_tx_ctl, .eth_txd, .stat
   );
 
   function automatic logic [15:0] position(int seq, int column, int rank);
     return 16'(seq * 1000 + column * 4 + rank) ^ 16'h8001;
+  endfunction
+
+  function automatic logic [7:0] width(int seq, int column, int rank);
+    return 8'(seq * 37 + column * 4 + rank);
+  endfunction
+
+  // odd profiles are sent in version 1
+  function automatic bit format_of(int seq);
+    return seq % 2 == 0;
   endfunction
 
   // The inputs change on the falling edge. Verilator makes these assignments blocking, so on the
@@ -54,7 +65,11 @@ module eth_link_tb;
       prof_first  <= (c == 0);
       prof_last   <= (c == COLS - 1);
       prof_hdr    <= '{seq: 32'(seq), gaps: 16'd2, mode: 2'd1, slot: 9'd0, flags: 5'd1};
-      for (int k = 0; k < 4; k++) prof_positions[k] <= position(seq, c, k);
+      prof_format <= format_of(seq);
+      for (int k = 0; k < 4; k++) begin
+        prof_positions[k] <= position(seq, c, k);
+        prof_widths[k]    <= width(seq, c, k);
+      end
       @(negedge core_clk);
       prof_valid <= 0;
       repeat (6) @(negedge core_clk);
@@ -76,14 +91,31 @@ module eth_link_tb;
     logic [15:0] gaps;
     realtime when;
     logic [15:0] positions[];
+    logic [7:0] version;
+    int datagram_count;
+    logic [7:0] widths[];
     repeat (count) begin
       if (phy.prof_seq.size() == 0) begin
         $display("profile missing");
         errors++;
         return;
       end
-      phy.pop_profile(seq, mode, gaps, flags, when, positions);
+      phy.pop_profile(seq, mode, gaps, flags, when, positions, version, datagram_count, widths);
       if (mode != 1 || gaps != 2 || flags != 1) begin $display("header of %0d", seq); errors++; end
+      if (version != (format_of(int'(seq)) ? 8'd2 : 8'd1) || datagram_count != (format_of(int'(seq)) ? 3 : 2)) begin
+        $display("profile %0d: version %0d in %0d datagrams", seq, version, datagram_count);
+        errors++;
+      end
+      if (widths.size() != (format_of(int'(seq)) ? COLS * 4 : 0)) begin
+        $display("profile %0d: %0d widths", seq, widths.size());
+        errors++;
+      end
+      foreach (widths[i])
+        if (widths[i] != width(int'(seq), i / 4, i % 4)) begin
+          $display("profile %0d column %0d rank %0d width", seq, i / 4, i % 4);
+          errors++;
+          break;
+        end
       for (int c = 0; c < COLS; c++)
         for (int k = 0; k < 4; k++)
           if (positions[c * 4 + k] != position(int'(seq), c, k)) begin

@@ -1,10 +1,11 @@
-// profile_tx: datagram bytes, FCS, checksum, drops, link loss and each reset alone
+// profile_tx: datagram bytes of both formats, FCS, checksum, drops, link loss and each reset alone
 `timescale 1ns / 1ps
 module profile_tx_tb;
   import kinabalu_pkg::*;
 
   localparam int COLS      = 2048;
   localparam int DATAGRAMS = COLS / 128;
+  localparam int WIDTH_DATAGRAMS = COLS / 256;
   localparam int FRAME_BYTES = 14 + 20 + 8 + 16 + 1024 + 4;
 
   // clocks
@@ -20,6 +21,8 @@ module profile_tx_tb;
   logic prof_valid = 0, prof_first = 0, prof_last = 0;
   logic [10:0] prof_column = 0;
   logic [3:0][15:0] prof_positions = '0;
+  logic [3:0][7:0] prof_widths = '0;
+  logic prof_format = 1;
   frame_hdr_t prof_hdr = '0;
   logic [15:0] core_dropped;
   eth_cfg_t cfg = ETH_CFG_RESET;
@@ -37,6 +40,19 @@ module profile_tx_tb;
     return h[31:16] ^ h[15:0];
   endfunction
 
+  function automatic logic [7:0] width(int seq, int column, int rank);
+    logic [31:0] h;
+    h = seq * 32'h27D4EB2F + column * 32'h165667B1 + rank * 32'h61C88647;
+    return h[31:24] ^ h[7:0];
+  endfunction
+
+  // format of each profile fed, 1 for version 2
+  bit format_of[int];
+
+  function automatic int datagrams_of(int seq);
+    return format_of[seq] ? DATAGRAMS + WIDTH_DATAGRAMS : DATAGRAMS;
+  endfunction
+
   function automatic frame_hdr_t header_of(int seq);
     frame_hdr_t h;
     h.seq   = 32'(seq) + 32'hA0000000;
@@ -48,8 +64,10 @@ module profile_tx_tb;
   endfunction
 
   // The inputs change on the falling edge. Verilator makes these assignments blocking, so on the
-  // rising edge they would race the flops that sample them.
-  task automatic feed_profile(int seq, int spacing);
+  // rising edge they would race the flops that sample them. With flip set, prof_format turns
+  // over after the first column, which the buffer must not see.
+  task automatic feed_profile(int seq, int spacing, bit format = 1, bit flip = 0);
+    format_of[seq] = format;
     for (int c = 0; c < COLS; c++) begin
       @(negedge core_clk);
       prof_valid  <= 1;
@@ -57,7 +75,11 @@ module profile_tx_tb;
       prof_first  <= (c == 0);
       prof_last   <= (c == COLS - 1);
       prof_hdr    <= header_of(seq);
-      for (int k = 0; k < 4; k++) prof_positions[k] <= position(seq, c, k);
+      prof_format <= (c > 0 && flip) ? !format : format;
+      for (int k = 0; k < 4; k++) begin
+        prof_positions[k] <= position(seq, c, k);
+        prof_widths[k]    <= width(seq, c, k);
+      end
       if (spacing > 1) begin
         @(negedge core_clk);
         prof_valid <= 0;
@@ -87,7 +109,12 @@ module profile_tx_tb;
     logic [31:0] sum;
     logic [15:0] words[10];
     logic [31:0] crc;
-    h = header_of(seq);
+    int first, count;
+    bit widths;
+    h      = header_of(seq);
+    widths = index >= DATAGRAMS;
+    first  = widths ? (index - DATAGRAMS) * 256 : index * 128;
+    count  = widths ? 256 : 128;
     for (int i = 5; i >= 0; i--) b.push_back(c.mac_dst[8*i +: 8]);
     for (int i = 5; i >= 0; i--) b.push_back(c.mac_src[8*i +: 8]);
     b.push_back(8'h08); b.push_back(8'h00);
@@ -101,17 +128,18 @@ module profile_tx_tb;
     b.push_back(c.port_src[15:8]); b.push_back(c.port_src[7:0]);
     b.push_back(c.port_dst[15:8]); b.push_back(c.port_dst[7:0]);
     b.push_back(8'h04); b.push_back(8'h18); b.push_back(8'h00); b.push_back(8'h00);
-    b.push_back(8'h4B); b.push_back(8'h50); b.push_back(8'h01); b.push_back(8'(h.mode));
+    b.push_back(8'h4B); b.push_back(8'h50); b.push_back(format_of[seq] ? 8'h02 : 8'h01); b.push_back(8'(h.mode));
     for (int i = 3; i >= 0; i--) b.push_back(h.seq[8*i +: 8]);
     b.push_back(h.gaps[15:8]); b.push_back(h.gaps[7:0]);
     b.push_back(8'(h.flags)); b.push_back(8'(index));
-    b.push_back(8'((index * 128) >> 8)); b.push_back(8'(index * 128));
-    b.push_back(8'h00); b.push_back(8'h80);
-    for (int col = index * 128; col < index * 128 + 128; col++)
+    b.push_back(8'(first >> 8)); b.push_back(8'(first));
+    b.push_back(8'(count >> 8)); b.push_back(8'(count));
+    for (int col = first; col < first + count; col++)
       for (int k = 0; k < 4; k++) begin
         logic [15:0] p;
         p = position(seq, col, k);
-        b.push_back(p[15:8]); b.push_back(p[7:0]);
+        if (widths) b.push_back(width(seq, col, k));
+        else begin b.push_back(p[15:8]); b.push_back(p[7:0]); end
       end
     crc = '1;
     foreach (b[i]) crc = crc_update(crc, b[i]);
@@ -142,7 +170,8 @@ module profile_tx_tb;
   int          profiles_complete = 0;
   int          seqs_complete[$];
   eth_cfg_t    expect_cfg = ETH_CFG_RESET;
-  logic [7:0]  dump_frame[];
+  int          frames_of_seq[int];
+  logic [7:0]  dump_v2_first[], dump_v2_widths[], dump_v1_first[];
 
   task automatic check_frame();
     logic [7:0] f[];
@@ -175,6 +204,11 @@ module profile_tx_tb;
     end
     seq   = int'({f[46], f[47], f[48], f[49]} - 32'hA0000000);
     index = f[53];
+    if (!format_of.exists(seq) || index >= datagrams_of(seq)) begin
+      $display("datagram %0d of profile %0d, which is not expected", index, seq);
+      errors++;
+      return;
+    end
     expected_frame(e, seq, index, next_id, expect_cfg);
     foreach (e[i])
       if (e[i] !== f[i]) begin
@@ -190,11 +224,14 @@ module profile_tx_tb;
     last_index = index;
     next_id    = next_id + 1;
     frames_good++;
-    if (index == DATAGRAMS - 1) begin
+    frames_of_seq[seq] = frames_of_seq.exists(seq) ? frames_of_seq[seq] + 1 : 1;
+    if (index == datagrams_of(seq) - 1) begin
       profiles_complete++;
       seqs_complete.push_back(seq);
     end
-    if (frames_good == 1) dump_frame = f;
+    if (format_of[seq] && index == 0 && dump_v2_first.size() == 0) dump_v2_first = f;
+    if (format_of[seq] && index == DATAGRAMS && dump_v2_widths.size() == 0) dump_v2_widths = f;
+    if (!format_of[seq] && index == 0 && dump_v1_first.size() == 0) dump_v1_first = f;
   endtask
 
   // The MAC's registered start test implies the buffer's own ready in the clock it acts, or
@@ -262,28 +299,51 @@ module profile_tx_tb;
     end
   endtask
 
+  task automatic dump(string name, logic [7:0] f[]);
+    int fd;
+    if (f.size() == 0) begin
+      $display("no frame for %s", name);
+      errors++;
+    end
+    fd = $fopen(name, "w");
+    foreach (f[i]) $fdisplay(fd, "%02x", f[i]);
+    $fclose(fd);
+  endtask
+
   int seq = 0;
   int sent_before, dropped_before, core_dropped_before, good_before, cut_before, complete_before;
 
   initial begin
-    int fd;
     repeat (5) @(posedge core_clk);
     core_rst_n = 1;
     eth_rst_n  = 1;
     rx_link_ok = 1;
     repeat (20) @(posedge core_clk);
 
-    // three profiles at the core rate
-    for (int i = 0; i < 3; i++) feed_profile(seq++, 8);
+    // three profiles at the core rate, the format switched between each two
+    feed_profile(seq++, 8, 1);
+    feed_profile(seq++, 8, 0);
+    feed_profile(seq++, 8, 1);
     wait_idle(200);
     expect_equal("sent after three", int'(stat.profiles_sent), 3);
     expect_equal("complete after three", profiles_complete, 3);
-    expect_equal("good frames", frames_good, 3 * DATAGRAMS);
+    expect_equal("good frames", frames_good, 3 * DATAGRAMS + 2 * WIDTH_DATAGRAMS);
+    expect_equal("version 2 datagrams", frames_of_seq[0], DATAGRAMS + WIDTH_DATAGRAMS);
+    expect_equal("version 1 datagrams", frames_of_seq[1], DATAGRAMS);
+    expect_equal("version 2 datagrams again", frames_of_seq[2], DATAGRAMS + WIDTH_DATAGRAMS);
 
-    // burst faster than the wire: both halves fill, later profiles drop in the core domain
+    // the format is taken with the first column alone
+    feed_profile(seq++, 8, 0, 1);
+    feed_profile(seq++, 8, 1, 1);
+    wait_idle(200);
+    expect_equal("format of the first column, version 1", frames_of_seq[3], DATAGRAMS);
+    expect_equal("format of the first column, version 2", frames_of_seq[4], DATAGRAMS + WIDTH_DATAGRAMS);
+
+    // burst faster than the wire: both halves fill, later profiles drop in the core domain, and
+    // the two halves hold profiles of different formats
     sent_before = int'(stat.profiles_sent);
     complete_before = profiles_complete;
-    for (int i = 0; i < 6; i++) feed_profile(seq++, 1);
+    for (int i = 0; i < 6; i++) feed_profile(seq++, 1, i % 2 == 0);
     wait_idle(200);
     if (core_dropped == 0) begin $display("burst dropped nothing"); errors++; end
     expect_equal("burst sent plus dropped", int'(stat.profiles_sent) - sent_before + int'(core_dropped), 6);
@@ -315,6 +375,23 @@ module profile_tx_tb;
     expect_equal("lost link dropped", int'(stat.profiles_dropped) - dropped_before, 1);
     expect_equal("lost link sent", int'(stat.profiles_sent) - sent_before, 0);
     expect_equal("lost link frames", frames_good - good_before, 6);
+
+    // link lost in the width datagrams: the frame on the wire completes, the rest is dropped
+    sent_before = int'(stat.profiles_sent);
+    dropped_before = int'(stat.profiles_dropped);
+    good_before = frames_good;
+    fork
+      feed_profile(seq++, 8);
+      begin
+        wait (dut.stream.mac.datagram == 19 && dut.stream.mac.state == dut.stream.mac.DATA);
+        rx_link_ok = 0;
+      end
+    join
+    wait_idle(200);
+    rx_link_ok = 1;
+    expect_equal("lost link in widths dropped", int'(stat.profiles_dropped) - dropped_before, 1);
+    expect_equal("lost link in widths sent", int'(stat.profiles_sent) - sent_before, 0);
+    expect_equal("lost link in widths frames", frames_good - good_before, 20);
 
     // tx_enable clear
     cfg.tx_enable = 0;
@@ -414,11 +491,14 @@ module profile_tx_tb;
 
     expect_equal("gap violations", gap_violations, 0);
     expect_equal("short frames in all", frames_short, 1);
+    foreach (seqs_complete[i])
+      expect_equal($sformatf("datagrams of profile %0d", seqs_complete[i]), frames_of_seq[seqs_complete[i]],
+                   datagrams_of(seqs_complete[i]));
 
-    // first frame for the model comparison
-    fd = $fopen("profile_tx_frame0.hex", "w");
-    foreach (dump_frame[i]) $fdisplay(fd, "%02x", dump_frame[i]);
-    $fclose(fd);
+    // frames for the model comparison
+    dump("profile_tx_v2_frame0.hex", dump_v2_first);
+    dump("profile_tx_v2_frame16.hex", dump_v2_widths);
+    dump("profile_tx_v1_frame0.hex", dump_v1_first);
 
     if (errors == 0) $display("PASS profile_tx_tb");
     else $display("FAIL profile_tx_tb: %0d errors", errors);

@@ -24,13 +24,18 @@ run() {
   grep -q '^PASS' "$dir/run.log" || failures=$((failures + 1))
 }
 
+# the model comparison must not find frames of an earlier run
+rm -f "$build"/profile_tx_tb_*/profile_tx_*.hex
+
 for cells in asic fpga; do
   run profile_store_tb "$cells" tb/eth/profile_store_tb.sv
   run profile_tx_tb "$cells" tb/eth/profile_tx_tb.sv
   run eth_link_tb "$cells" tb/models/rgmii_rx_model.sv tb/eth/eth_link_tb.sv
 done
 
-# one datagram against the encoder of the NumPy model
-python3 tb/eth/check_frame_model.py "$build/profile_tx_tb_asic/profile_tx_frame0.hex" || failures=$((failures + 1))
+# a datagram of each kind against the encoder of the NumPy model
+frames=$build/profile_tx_tb_asic
+python3 tb/eth/check_frame_model.py "$frames/profile_tx_v2_frame0.hex" "$frames/profile_tx_v2_frame16.hex" \
+  "$frames/profile_tx_v1_frame0.hex" || failures=$((failures + 1))
 
 [ "$failures" -eq 0 ]

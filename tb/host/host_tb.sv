@@ -33,6 +33,7 @@ module host_tb;
   logic [15:0] cmd_timeouts, cmd_discards;
 
   core_cfg_t    core_cfg;
+  logic         profile_format;
   mem_cfg_t     mem_cfg_core, mem_cfg;
   sensor_cfg_t  sensor_cfg_core, sensor_cfg;
   eth_cfg_t     eth_cfg_core, eth_cfg;
@@ -54,7 +55,7 @@ module host_tb;
     .clk(core_clk), .rst_n(core_rst_n),
     .req_valid, .req_ready, .req_write, .req_addr, .req_wdata,
     .rsp_valid, .rsp_ready, .rsp_status, .rsp_data,
-    .core_cfg, .mem_cfg(mem_cfg_core), .sensor_cfg(sensor_cfg_core), .eth_cfg(eth_cfg_core),
+    .core_cfg, .profile_format, .mem_cfg(mem_cfg_core), .sensor_cfg(sensor_cfg_core), .eth_cfg(eth_cfg_core),
     .mem_cfg_current(mem_current), .sensor_cfg_current(sensor_current), .eth_cfg_current(eth_current),
     .core_stat, .buffer_dropped, .mem_stat(mem_stat_core), .sensor_stat(sensor_stat_core),
     .eth_stat(eth_stat_core), .host_timeouts(cmd_timeouts), .host_discards(cmd_discards),
@@ -77,7 +78,8 @@ module host_tb;
     .clk(eth_clk), .rst_n(eth_rst_n), .cfg(eth_cfg), .stat(eth_stat)
   );
 
-  assign core_stat      = '{frames_in: 32'h11223344, frames_aborted: 16'h0055, profiles_out: 32'h66778899, profiles_dropped: 16'h00AA};
+  assign core_stat      = '{frames_in: 32'h11223344, frames_aborted: 16'h0055, profiles_out: 32'h66778899, profiles_dropped: 16'h00AA,
+                          widths_off: 1'b1};
   assign buffer_dropped = 16'h0BB0;
 
   // FIFO chip and host
@@ -188,6 +190,7 @@ module host_tb;
     read_expect(16'h001A, 32'(CORE_CFG_RESET.thresh));
     read_expect(16'h001B, 32'(CORE_CFG_RESET.nymin));
     read_expect(16'h001C, 32'(CORE_CFG_RESET.rank_weight));
+    read_expect(16'h001D, 32'h1);
     read_expect(16'h0020, 32'd0);
     read_expect(16'h0021, 32'd409);
     read_expect(16'h0022, 32'h2);
@@ -204,12 +207,12 @@ module host_tb;
 
   // register map fields for the write sweep
   // MEM_CAPTURE_COUNT has its own test below, because of its limits
-  localparam logic [15:0] rw_addresses[25] = '{
+  localparam logic [15:0] rw_addresses[26] = '{
     16'h0004, 16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0016, 16'h0017, 16'h0018,
-    16'h0019, 16'h001A, 16'h001B, 16'h001C, 16'h0020, 16'h0022, 16'h0028, 16'h0030, 16'h0031, 16'h0032,
+    16'h0019, 16'h001A, 16'h001B, 16'h001C, 16'h001D, 16'h0020, 16'h0022, 16'h0028, 16'h0030, 16'h0031, 16'h0032,
     16'h0033, 16'h0034, 16'h0035, 16'h0036, 16'h0037};
-  localparam logic [15:0] ro_addresses[22] = '{
-    16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0100, 16'h0101, 16'h0102, 16'h0103, 16'h0104, 16'h0110,
+  localparam logic [15:0] ro_addresses[23] = '{
+    16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0100, 16'h0101, 16'h0102, 16'h0103, 16'h0104, 16'h0105, 16'h0110,
     16'h0111, 16'h0112, 16'h0113, 16'h0114, 16'h0120, 16'h0121, 16'h0122, 16'h0123, 16'h0124, 16'h0130,
     16'h0131, 16'h0132};
   localparam logic [31:0] patterns[3] = '{32'hFFFFFFFF, 32'h00000000, 32'h5A3C96E1};
@@ -221,7 +224,7 @@ module host_tb;
       16'h001C: return {24'd0, data[7:0]};
       16'h0020, 16'h0022: return {30'd0, data[1:0]};
       16'h0021: return data[8:0] == 9'd0 ? 32'd1 : data[8:0] > 9'd409 ? 32'd409 : {23'd0, data[8:0]};
-      16'h0028, 16'h0037: return {31'd0, data[0]};
+      16'h001D, 16'h0028, 16'h0037: return {31'd0, data[0]};
       default: return data;
     endcase
   endfunction
@@ -239,6 +242,7 @@ module host_tb;
       $display("core_cfg thresholds %p", core_cfg);
       errors++;
     end
+    if (profile_format !== data[0]) begin $display("profile_format %b", profile_format); errors++; end
     if (mem_cfg !== mem_cfg_core || mem_cfg.mode !== data[1:0] || mem_cfg.replay_loop !== data[0] || mem_cfg.capture_keep !== data[1]) begin
       $display("mem copy %p", mem_cfg);
       errors++;
@@ -345,6 +349,7 @@ module host_tb;
     read_expect(16'h0102, 32'h66778899);
     read_expect(16'h0103, 32'hAA);
     read_expect(16'h0104, 32'h0BB0);
+    read_expect(16'h0105, 32'h1);
     read_expect(16'h0110, {7'd0, 9'd300, 4'd0, 4'hF, 2'd0, 2'd2, 1'b0, 1'b1, 1'b0, 1'b1});
     read_expect(16'h0111, 32'd123456);
     read_expect(16'h0112, 32'd9);

@@ -230,3 +230,49 @@ on this machine's tools, at the eth files of ba11fcf:
 The 8acae85 figures above came from the earlier tools, so the two rows are not a like-for-like
 before and after. Routed in the full design, `eth_clk` met on every seed of runs O and P that
 finished (135.45 to 140.98 MHz, `runs/full_pnr.md`).
+
+## Widths in the buffer and the width datagrams (release 1.1)
+
+The buffer halves now hold 2,048 x 96 bits (four positions and four widths a column) with the
+format bit of each half beside its header, and the MAC sends the COLS/256 width datagrams after
+the position datagrams of a version 2 profile. A width column lasts four bytes instead of eight,
+so the MAC reads it two columns ahead. We ran the commands above on the working tree on top of
+de1f872 and on `git show d488905:` copies of the same files (release 1.0), seeds 1 to 3 side by
+side, in `/var/cache/kinabalu-build/profile_tx_ooc`. The file list is
+`rtl/pkg/kinabalu_pkg.sv rtl/cells/common/sync_bits.sv rtl/cells/common/reset_sync.sv
+rtl/cells/common/fifo_reset_side.sv rtl/cells/fpga/DP16KD.sv rtl/cells/fpga/gen_sram_dc_registered.sv
+rtl/eth/profile_buffer.sv rtl/eth/profile_mac.sv rtl/eth/profile_stream.sv`, and the pre-pack
+script asks for 73.3 MHz on `core_clk` and 166.7 MHz on `eth_clk`.
+
+```
+Info: Max frequency for clock  'eth_clk': 189.83 MHz (PASS at 166.72 MHz)
+Info: Max frequency for clock 'core_clk': 177.02 MHz (PASS at 73.30 MHz)
+Info:      setup  0.13  5.65 Source buffer.store.block[20].ram.WEA
+```
+
+| `profile_stream` | Release 1.0 (d488905) | With widths | Growth |
+|---|---|---|---|
+| LUT4 (Yosys) | 647 | 716 | +69 (+10.7%) |
+| TRELLIS_FF | 1,165 | 1,250 | +85 (+7.3%) |
+| CCU2C | 98 | 105 | +7 |
+| TRELLIS_COMB (nextpnr) | 983 | 1,074 | +91 (+9.3%) |
+| DP16KD | 16 | 24 | +8 (+50%) |
+| TRELLIS_DPR16X4 | 15 | 15 | 0 |
+
+| Fmax | Release 1.0, seeds 1, 2, 3 | With widths, seeds 1, 2, 3 |
+|---|---|---|
+| `eth_clk` (target 166.7 MHz) | 182.15, 209.29, 193.65 MHz | 189.83, 197.90, 188.43 MHz |
+| `core_clk` (target 73.3 MHz) | 200.08, 216.73, 226.65 MHz | 177.02, 194.51, 178.35 MHz |
+
+Every DP16KD has `REGMODE_B` `OUTREG` in both netlists (16 and 24). The worst `eth_clk` path
+with widths runs from the MAC's byte count through the compare of the read enable into the read
+index on seeds 1 and 3 (5.27 and 5.31 ns), and through the sequencer's next-state decode back
+into one of its own flops on seed 2 (5.05 ns). Release 1.0 had the same kinds of path (4.78 to
+5.49 ns), plus the IPv4 checksum adder on seed 3. The worst `core_clk` path is the buffer's write
+enable into `WEA` of the blocks on every seed, 5.14 to 5.65 ns against 4.41 to 5.00 ns, because
+the enable now reaches 24 blocks. Every seed meets both targets, `eth_clk` by 13% or more.
+
+The formatter's LUTs grow by 10.7%, a little over the tenth that the requirements estimate, and
+by 2% of the unit estimate of 3,500 LUTs. Its block RAM grows by half, as the specification
+records in its memory table. Not run here: the RGMII pads, the full-chip place and route with the
+24 blocks bound next to the RGMII pins, and a fourth seed.
