@@ -1018,7 +1018,7 @@ Where requests meet
    * - mode change against a frame in flight
      - the new mode applies at the next frame boundary on each side of the bridge, and ``MEM_STATE[5:4]`` shows the mode that the writer took at its last frame start
    * - ``MEM_CAPTURE_COUNT`` written during a capture run
-     - the count is compared with the frames stored in this run at every frame start, so a count at or below that number ends the run at the next frame start
+     - the count is compared with the frames stored in this run at every frame start, so a count at or below that number ends the run at the next frame start. A count raised after such a frame start stores nothing more until ``MEM_MODE`` leaves capture and comes back, which starts a new capture at slot 0.
    * - core reset against a frame crossing the mem-to-core FIFO, or against a profile being sent
      - as given for the core under Reset of one domain alone
    * - host reset against a USB FIFO transfer

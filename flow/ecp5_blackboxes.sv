@@ -30,6 +30,8 @@
   (input D, input SP, input SCLK, input CD, output Q); endmodule
 
 (* blackbox *) module BB (input I, input T, output O, inout B); endmodule
+(* blackbox *) module IB (input I, output O); endmodule
+(* blackbox *) module OB (input I, output O); endmodule
 
 (* blackbox *) module EHXPLLL #(
   parameter CLKI_DIV = 1, parameter CLKFB_DIV = 1, parameter CLKOP_DIV = 8,

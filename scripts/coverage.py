@@ -21,34 +21,22 @@ NOT_SIMULATED = {"lint", "model_pytest", "synth_pack", "crossings_check", "io_re
                  "kept_copies_test",
                  "lpf_check", "planted_faults"}
 
-# Runs that must fail, and so stop before Verilator writes their data: (check, end of the
-# executable's path) and the reason. Only a failing exit of such a run is taken; any other run
-# that writes nothing fails the report. The lines only such a run reaches count as uncovered.
-EXPECTED_NO_DATA = {
-    ("sensor_units", "/tb_wrong_order/tb_sensor_rx"):
-        "releases the PHY reset with the edge clock running and must fail (sensor_rx_wrong_order)",
-}
-
 MANIFESTS = ["tests/checks.txt", "tests/coverage_checks.txt"]
 EXCLUSIONS = "tests/coverage_exclusions.txt"
 UNITS = ["sensor", "bridge", "sdram", "core", "eth", "host", "cells", "top", "pkg"]
 
 
-def split_missing(runs):
-    """The lines of missing.txt as (run, reason) pairs that EXPECTED_NO_DATA names and the rest."""
-    expected, unexpected = [], []
-    for run in runs:
-        match = re.fullmatch(r"(\S+): (\S+)(?: .*)? \(exit (\d+)\)", run.strip())
-        reason = None
-        if match and match.group(3) != "0":
-            for (check, ending), why in EXPECTED_NO_DATA.items():
-                if match.group(1) == check and match.group(2).endswith(ending):
-                    reason = why
-        if reason:
-            expected.append((run.strip(), reason))
-        else:
-            unexpected.append(run)
-    return expected, unexpected
+def missing_data(data):
+    """Failures for the runs that the launcher lists in missing.txt as ending without their data.
+    Every such run fails the report, including runs that are meant to fail."""
+    path = os.path.join(data, "missing.txt")
+    if not os.path.exists(path):
+        return []
+    with open(path) as handle:
+        runs = [line for line in handle.read().splitlines() if line.strip()]
+    if not runs:
+        return [f"{path} exists but lists no run"]
+    return [f"{len(runs)} simulation runs wrote no coverage data:\n    " + "\n    ".join(runs)]
 
 
 def copy_tree(tree):
@@ -309,15 +297,7 @@ def main():
             failures.append("a check failed (run_checks.py above)")
         print(f"coverage: checks took {time.time() - start:.0f} s")
 
-    missing = os.path.join(data, "missing.txt")
-    if os.path.exists(missing):
-        with open(missing) as handle:
-            runs = handle.read().strip().splitlines()
-        expected, unexpected = split_missing(runs)
-        for run, reason in expected:
-            print(f"coverage: no data from {run}, as expected: the run {reason}")
-        if unexpected:
-            failures.append(f"{len(unexpected)} simulation runs wrote no coverage data:\n    " + "\n    ".join(unexpected))
+    failures.extend(missing_data(data))
     files = {}
     for name in names:
         folder = os.path.join(data, name)

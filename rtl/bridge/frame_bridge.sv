@@ -79,6 +79,7 @@ module frame_bridge
   // ring state
   logic [8:0]      captured;
   logic            capture_started;
+  logic            capture_closed;
   logic [8:0]      capture_next;
   logic [3:0][8:0] live_queue;
   logic [2:0]      live_count_queued;
@@ -146,6 +147,7 @@ module frame_bridge
   logic [8:0] prep_slot;
   logic [8:0] base_q;
   logic       capture_room;
+  logic       capture_stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,8 +161,10 @@ module frame_bridge
       take_slot_q   <= '0;
       base_q        <= '0;
       capture_room  <= 1'b0;
+      capture_stop  <= 1'b0;
     end else begin
       capture_room  <= capture_next < capture_count;
+      capture_stop  <= prep_mode == MODE_CAPTURE && capture_started && !capture_start && !capture_room;
       base_q        <= base_now;
       take_q        <= take;
       take_slot_q   <= take_slot;
@@ -230,7 +234,7 @@ module frame_bridge
       end
       MODE_CAPTURE: begin
         take_slot = capture_start ? 9'd0 : capture_next;
-        take = all_ready && (capture_start || (capture_started && capture_room));
+        take = all_ready && (capture_start || (capture_started && !capture_closed && capture_room));
       end
       default: ;
     endcase
@@ -568,6 +572,7 @@ module frame_bridge
     if (!rst_n) begin
       captured          <= '0;
       capture_started   <= 1'b0;
+      capture_closed    <= 1'b0;
       capture_next      <= '0;
       live_queue        <= '0;
       live_count_queued <= '0;
@@ -581,8 +586,10 @@ module frame_bridge
     end else begin
       // Leaving capture ends the capture run at once, with or without frames, so a later
       // change back to capture starts a new capture at slot 0.
-      if (cfg_q.mode != MODE_CAPTURE)
+      if (cfg_q.mode != MODE_CAPTURE) begin
         capture_started <= 1'b0;
+        capture_closed  <= 1'b0;
+      end
 
       // writer side, at a frame start
       if (decide) begin
@@ -599,8 +606,14 @@ module frame_bridge
           end
         end else if (prep_mode == MODE_CAPTURE && start_q) begin
           capture_started   <= 1'b1;
+          capture_closed    <= 1'b0;
           capture_next      <= '0;
           captured          <= '0;
+        end else if (prep_mode == MODE_CAPTURE && capture_stop) begin
+          // A frame start that finds the count reached closes the run. Another frame
+          // after that would not follow on from the captured ones, so a count raised
+          // later stores nothing until the mode leaves capture.
+          capture_closed <= 1'b1;
         end
       end
       if (load_end && !end_abandon && frame_mode == MODE_CAPTURE)

@@ -879,6 +879,62 @@ module tb_frame_bridge;
     if (delivered.size() != 0 && !delivered[$].flush) fail("last replayed frame without flush");
   endtask
 
+  // replay without looping must play exactly the given number of consecutive frames from slot 0
+  task automatic check_replay(input int count);
+    int first = delivered.size();
+    set_cfg(MODE_REPLAY, count, 1'b0, 1'b1);
+    wait_delivered(count, (count + 4) * 4 * FRAME_CLOCKS);
+    cycles(4 * FRAME_CLOCKS);
+    if (delivered.size() != first + count)
+      fail($sformatf("replay played %0d frames, expected %0d", delivered.size() - first, count));
+    for (int i = first; i < delivered.size(); i++) begin
+      if (int'(delivered[i].hdr.slot) != i - first) fail($sformatf("replay frame %0d from slot %0d", i - first, delivered[i].hdr.slot));
+      if (i > first && delivered[i].frame != delivered[i-1].frame + 1) fail("captured frames not consecutive");
+    end
+  endtask
+
+  // A count raised during a run extends it, but once a frame start has found the count
+  // reached, the capture stays as it is until the mode leaves capture and comes back.
+  task automatic run_capture_count_raised();
+    int committed, waited;
+
+    // raised during the run
+    set_cfg(MODE_CAPTURE, 2, 1'b0, 1'b1);
+    source_on = 1'b1;
+    while (stat.captured_frames != 9'd1) @(posedge clk);
+    set_cfg(MODE_CAPTURE, 3, 1'b0, 1'b1);
+    while (stat.captured_frames != 9'd3) @(posedge clk);
+
+    // raised after the run has stopped at its count
+    wait_frames_sent(2);
+    committed = int'(stat.frames_committed);
+    set_cfg(MODE_CAPTURE, 5, 1'b0, 1'b1);
+    wait_frames_sent(4);
+    if (stat.captured_frames != 9'd3 || int'(stat.frames_committed) != committed)
+      fail($sformatf("raised count stored %0d more frames, %0d captured",
+                     int'(stat.frames_committed) - committed, stat.captured_frames));
+    if (!stat.capture_held) fail("finished capture not held");
+    check_replay(3);
+
+    // a new capture at slot 0 with the raised count
+    set_cfg(MODE_CAPTURE, 5, 1'b0, 1'b1);
+    waited = 0;
+    while (!(dut.commit && dut.pending_mode == MODE_CAPTURE) && waited < 12 * FRAME_CLOCKS) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(dut.commit && dut.pending_mode == MODE_CAPTURE))
+      fail("no capture frame committed after the change back to capture");
+    else if (dut.pending_slot != 9'd0)
+      fail($sformatf("new capture continued at slot %0d", dut.pending_slot));
+    while (stat.captured_frames != 9'd5 && waited < 24 * FRAME_CLOCKS) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (stat.captured_frames != 9'd5) fail($sformatf("new capture holds %0d frames, expected 5", stat.captured_frames));
+    check_replay(5);
+  endtask
+
   initial begin
     if (!$value$plusargs("TEST=%s", test_name))
       test_name = "live_basic";
@@ -904,6 +960,7 @@ module tb_frame_bridge;
       "replay_back_to_capture": run_replay_back_to_capture();
       "gap_count":          run_gap_count();
       "capture_full":       run_capture_full();
+      "capture_count_raised": run_capture_count_raised();
       "core_reset_ahead":   run_core_reset_ahead();
       "decide_window":      run_decide_window();
       "core_reset_sweep":   run_core_reset_sweep();

@@ -17,17 +17,23 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb
 $out/tb_head_swap/tb_sensor_rx
 
 # The PHY reset released with the edge clock running must break the link in the models.
+# The run ends with $finish whether it fails or not, so it is judged by its lines: the model
+# error, the testbench failure and the end line, which a crash or a time-out never prints.
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
   -GROWS=4 -GWRONG_ORDER=1 -f tb/sensor/files.f --Mdir $out/tb_wrong_order -o tb_sensor_rx
-if $out/tb_wrong_order/tb_sensor_rx > $out/wrong_order.log 2>&1; then
+status=0
+$out/tb_wrong_order/tb_sensor_rx > $out/wrong_order.log 2>&1 || status=$?
+log=$out/wrong_order.log
+if grep -q "^PASS sensor_rx_wrong_order" $log; then
   echo "FAIL sensor_rx_wrong_order: the link came up with the PHY reset released on a running edge clock"
   exit 1
 fi
-if grep -q "^ERROR IDDRX2F" $out/wrong_order.log && grep -q "^FAIL sensor_rx_wrong_order" $out/wrong_order.log; then
-  echo "PASS sensor_rx_wrong_order (the run fails as it must: $(grep -m1 '^FAIL' $out/wrong_order.log))"
+if grep -q "^ERROR IDDRX2F" $log && grep -q "^FAIL sensor_rx_wrong_order" $log \
+   && grep -q "^END sensor_rx_wrong_order" $log; then
+  echo "PASS sensor_rx_wrong_order (the run fails as it must: $(grep -m1 '^FAIL' $log))"
 else
-  echo "FAIL sensor_rx_wrong_order: no model error or no failure line"
-  cat $out/wrong_order.log
+  echo "FAIL sensor_rx_wrong_order: no model error, no failure line or no end line (exit $status)"
+  cat $log
   exit 1
 fi
 

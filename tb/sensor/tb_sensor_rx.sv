@@ -313,12 +313,14 @@ module tb_sensor_rx
     if (aborts != 0 || stat.decode_errors != 0 || stat.training_errors != 0)
       fail("errors during bring-up");
 
+    // This run must fail, and its runner judges it by these lines. It ends with $finish
+    // either way, because Verilator writes no coverage data after $fatal.
     if (WRONG_ORDER) begin
       if (aligner_checks_pkg::violations != 0)
         fail($sformatf("%0d aligner re-timing check failures", aligner_checks_pkg::violations));
-      if (errors != 0)
-        $fatal(1);
-      $display("PASS %s", test_name);
+      if (errors == 0)
+        $display("PASS %s", test_name);
+      $display("END %s: %0d errors", test_name, errors);
       $finish;
     end
 
