@@ -31,12 +31,17 @@ module deriv_lane
   output logic [2:0][VERT_BITS-1:0]    vert_cur,
   output logic [2:0][VERT_BITS-1:0]    vert_prev,
   input  logic [6:0][2:0][VERT_BITS-1:0] window,
+  output logic                         sat_next,
+  output logic                         sat_cur,
+  output logic                         sat_prev,
+  input  logic [6:0]                   sat_window,
 
   output logic signed [DERIV_BITS-1:0] rx,
   output logic signed [DERIV_BITS-1:0] ry,
   output logic signed [DERIV_BITS-1:0] rxx,
   output logic signed [DERIV_BITS-1:0] rxy,
-  output logic signed [DERIV_BITS-1:0] ryy
+  output logic signed [DERIV_BITS-1:0] ryy,
+  output logic                         sat
 );
 
   localparam int BUFFER_ROWS = 6;
@@ -100,6 +105,22 @@ module deriv_lane
       end
     end
   end
+
+  // vertical saturation flag
+  // The OR runs over the clamped taps, so rows of the previous or next frame that
+  // are still in the line buffer never set it.
+  logic       tap_sat;
+  logic [3:0] vert_sat;
+
+  always_comb begin
+    tap_sat = 1'b0;
+    for (int d = 0; d < 7; d++)
+      tap_sat = tap_sat | (tap[d] == '1);
+  end
+
+  always_ff @(posedge gated_clk)
+    if (gated_en)
+      vert_sat <= {vert_sat[2:0], tap_sat};
 
   // vertical pre-add
   // A pre-sum of two pixels is u11 and a second difference lies within +-2046, so
@@ -177,6 +198,9 @@ module deriv_lane
     if (gated_en) begin
       vert_cur  <= vert_next;
       vert_prev <= vert_cur;
+      sat_next  <= vert_sat[3];
+      sat_cur   <= sat_next;
+      sat_prev  <= sat_cur;
     end
 
   // horizontal pre-add
@@ -264,6 +288,15 @@ module deriv_lane
       ry  <= horz_round(horz_sum[2]);
       rxy <= horz_round(horz_sum[3]);
       ryy <= horz_round(horz_sum[4]);
+    end
+
+  // horizontal saturation flag
+  logic [3:0] horz_sat;
+
+  always_ff @(posedge gated_clk)
+    if (gated_en) begin
+      horz_sat <= {horz_sat[2:0], |sat_window};
+      sat      <= horz_sat[3];
     end
 
 endmodule

@@ -17,10 +17,12 @@ module eigen_lane
   input  logic signed [DERIV_BITS-1:0] rxx,
   input  logic signed [DERIV_BITS-1:0] rxy,
   input  logic signed [DERIV_BITS-1:0] ryy,
+  input  logic                         sat,
 
   output logic signed [DERIV_BITS-1:0] rn,
   output logic signed [DERIV_BITS-1:0] lam,
-  output logic signed [NY_BITS-1:0]    ny
+  output logic signed [NY_BITS-1:0]    ny,
+  output logic                         lam_sat
 );
 
   localparam int W = CORDIC_WIDTH;
@@ -213,5 +215,16 @@ module eigen_lane
     end
 
   assign lam = lam_delay[13];
+
+  // saturation flag, as many stages as trace and lam_delay
+  localparam int SAT_STAGES = 16 + 14;
+
+  logic [SAT_STAGES-1:0] sat_delay;
+
+  always_ff @(posedge gated_clk)
+    if (gated_en)
+      sat_delay <= {sat_delay[SAT_STAGES-2:0], sat};
+
+  assign lam_sat = sat_delay[SAT_STAGES-1];
 
 endmodule

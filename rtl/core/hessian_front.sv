@@ -36,6 +36,7 @@ module hessian_front
   output logic [3:0][DERIV_BITS-1:0]    h_rn,
   output logic [3:0][DERIV_BITS-1:0]    h_lam,
   output logic [3:0][NY_BITS-1:0]       h_ny,
+  output logic [3:0]                    h_sat,
 
   output logic [31:0]                   frames_in,
   output logic [15:0]                   frames_aborted
@@ -306,6 +307,8 @@ module hessian_front
   logic [CORE_LANES-1:0][2:0][VERT_BITS-1:0]     vert_prev;
   logic [CORE_LANES-1:0][6:0][2:0][VERT_BITS-1:0] window;
   logic [CORE_LANES-1:0][DERIV_BITS-1:0] rx, ry, rxx, rxy, ryy;
+  logic [CORE_LANES-1:0]                 sat_next, sat_cur, sat_prev, deriv_sat;
+  logic [CORE_LANES-1:0][6:0]            sat_window;
 
   for (genvar j = 0; j < CORE_LANES; j++) begin : g_deriv
     // Each lane gets its own copy of the advance flop, which keeps the clock-gate
@@ -366,16 +369,22 @@ module hessian_front
       .vert_cur       (vert_cur[j]),
       .vert_prev      (vert_prev[j]),
       .window         (window[j]),
+      .sat_next       (sat_next[j]),
+      .sat_cur        (sat_cur[j]),
+      .sat_prev       (sat_prev[j]),
+      .sat_window     (sat_window[j]),
       .rx             (rx[j]),
       .ry             (ry[j]),
       .rxx            (rxx[j]),
       .rxy            (rxy[j]),
-      .ryy            (ryy[j])
+      .ryy            (ryy[j]),
+      .sat            (deriv_sat[j])
     );
   end
 
   // horizontal window over columns 4m-4 .. 4m+7 with column clamping
   logic [11:0][2:0][VERT_BITS-1:0] columns;
+  logic [11:0] sat_columns;
   logic group_first;
   logic group_last;
 
@@ -387,10 +396,15 @@ module hessian_front
       columns[j]     = group_first ? vert_cur[0] : vert_prev[j];
       columns[4 + j] = vert_cur[j];
       columns[8 + j] = group_last ? vert_cur[CORE_LANES-1] : vert_next[j];
+      sat_columns[j]     = group_first ? sat_cur[0] : sat_prev[j];
+      sat_columns[4 + j] = sat_cur[j];
+      sat_columns[8 + j] = group_last ? sat_cur[CORE_LANES-1] : sat_next[j];
     end
     for (int j = 0; j < CORE_LANES; j++)
-      for (int d = 0; d < 7; d++)
-        window[j][d] = columns[j + d + 1];
+      for (int d = 0; d < 7; d++) begin
+        window[j][d]     = columns[j + d + 1];
+        sat_window[j][d] = sat_columns[j + d + 1];
+      end
   end
 
   // eigen lanes
@@ -413,9 +427,11 @@ module hessian_front
       .rxx         (rxx[j]),
       .rxy         (rxy[j]),
       .ryy         (ryy[j]),
+      .sat         (deriv_sat[j]),
       .rn          (h_rn[j]),
       .lam         (h_lam[j]),
-      .ny          (h_ny[j])
+      .ny          (h_ny[j]),
+      .lam_sat     (h_sat[j])
     );
   end
 
