@@ -901,7 +901,7 @@ row below, ``a = |ny|`` (u16, LSB 2^-15) and ``rn``, ``pn`` of the entry:
 
 .. code-block:: text
 
-   below  = rn != 0 and sign(rn) != sign(pn)          the centre lies toward the row below
+   below  = rn != 0 and rn[17] != pn[17]              the centre lies toward the row below
    near   = below ? Lp : Lm,   far = below ? Lm : Lp
    c6     = 0 if pn == 0, 48 if |rn| >= |pn|, else min(48, floor(64 |rn| / |pn|))
    Fs     = 2 P0 + near + far                         total fall-off, lam LSBs
@@ -911,7 +911,8 @@ row below, ``a = |ny|`` (u16, LSB 2^-15) and ``rn``, ``pn`` of the entry:
    L      = 4096 (msb(Fs) - msb(P0) - 1) + LOG[mant(Fs)] - LOG[mant(P0)]   log2(Fs / 2 P0), LSB 2^-12
    Lc     = max(L, -9 * 4096) + 9 * 4096
    j      = Lc >>> 9,  frac = Lc & 511,  row = min(11, (c6 + 2) >>> 2)
-   Q      = FIT_Q[row][j] + ((FIT_Q[row][j+1] - FIT_Q[row][j]) * frac + 256) >>> 9
+   D      = FIT_Q[row][j+1] - FIT_Q[row][j]
+   Q      = FIT_Q[row][j] + ((D * frac + 256) >>> 9)
    phi    = frac < 256 ? FIT_PHI[row][j] : FIT_PHI[row][j+1]
 
    a2     = (a * a) >>> 14                            n_y^2, LSB 2^-16
@@ -929,7 +930,10 @@ steps of 1/8. ``FIT_Q`` is ``round(256 S^2)``, saturated at 2^18 - 1, and ``FIT_
 predicted share of the total fall-off that falls to the near neighbour, ``round(256 Fn / Fs)``
 (s9). Both come from the exact response of the reset kernels to a horizontal Gaussian section,
 sampled as the generator samples it, and the value of ``c`` that the core's own Newton step gives
-for it. ``5679 / 1024`` is ``(16 x 2.35482)^2 / 256``, rounded.
+for it. A row whose ``c`` lies past half a row continues the section of the row at half a row, and
+points beyond a row's thinnest section (FWHM 0.7 px) repeat its value. The largest ``FIT_Q`` is
+196,516, so the saturation test of rule 7 is a guard that the present table never meets.
+``5679 / 1024`` is ``(16 x 2.35482)^2 / 256``, rounded.
 
 The tables are written by ``model/kinabalu_model/width_tables.py`` into
 ``rtl/core/width_log.mem`` and ``rtl/core/width_fit.mem``, which the RTL loads and the model reads.
@@ -957,7 +961,7 @@ The rules are taken in this order, and the first that holds gives the code:
      - a kernel register differs from its reset value (``CORE_STATE[0]``)
      - the table holds only for the reset kernels (W4)
    * - 4
-     - ``P0 == 0`` or ``Fs < WIDTH_FALLOFF_MIN`` (32 LSB)
+     - ``P0 == 0`` or ``Fs < WIDTH_FALLOFF_MIN`` (64 LSB)
      - one LSB of ``lam`` moves the width by many codes (W3)
    * - 5
      - ``L >= 4096`` (the fall-off is larger than twice the kept row)
@@ -1696,9 +1700,10 @@ File               Content
 case.txt           generator command, rows, cols, frame count, configuration
 cfg.hex            ``core_cfg_t`` as one packed hex word
 frame_<n>.hex      pixels in raster order, one 3-digit word a line
-hessian_<n>.hex    ``rn lam ny`` per pixel in raster order (18, 18 and 17-bit two's complement)
-lists_<n>.hex      per column, the count and then four entries ``row strength rn pn`` (unused 0)
+hessian_<n>.hex    ``rn lam ny sat`` per pixel in raster order (18, 18 and 17-bit two's complement, 1 bit)
+lists_<n>.hex      per column, the count and then four entries ``row strength rn pn width`` (unused 0)
 profile_<n>.hex    per column, ranks 0 to 3 as four s16 words, rank 0 leftmost
+widths_<n>.hex     per column, ranks 0 to 3 as four u8 widths, rank 0 leftmost
 =================  =========================================================================
 
 Sensor receiver

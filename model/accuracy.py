@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from kinabalu_model import fixed, generator, reference   # noqa: E402
 from kinabalu_model.generator import compose, straight    # noqa: E402
+import release_model                                       # noqa: E402
 
 ANGLES = tuple(range(0, 61, 10))
 MATCH = 0.25        # a fixed and a float candidate closer than this are the same peak
@@ -20,16 +21,23 @@ NEAR = 1.5          # candidates closer than this to the true row belong to the 
 
 
 def run_sequence(job):
-    index, angle, frames, rows, cols, seed = job
+    index, angle, frames, rows, cols, seed, revision = job
     rng = np.random.default_rng([seed, index])
     cfg = fixed.package_config()
     core = fixed.LineCore(cols, rows, cfg)
     ref = reference.ReferenceCore(cols, rows, cfg=cfg)
+    release = release_model.load(revision).LineCore(cols, rows) if revision else None
     records = []
     for number, scene in enumerate(generator.sequence(rng, frames, rows, cols, angle=angle)):
         stages = core.process(scene.frame, stages=True)
         lists = stages["lists"]
-        records.append(dict(
+        same = None
+        if release is not None:
+            old = release.process(scene.frame, stages=True)
+            same = np.array_equal(old["profile"], stages["profile"]) and all(
+                np.array_equal(getattr(old["lists"], name), getattr(lists, name))
+                for name in ("count", "row", "strength", "rn", "pn"))
+        records.append(dict(same=same,
             sequence=index, frame=number, angle=angle, truth=scene.truth,
             reflection=scene.reflection, corner=scene.corner,
             fixed=stages["profile"] / 256.0, float=ref.process(scene.frame),
@@ -147,19 +155,9 @@ def summary(records, label):
           f"{share_fixed:.2%} | {share_float:.2%} | {columns} | {absent / max(columns, 1):.2%} |")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--sequences", type=int, default=8, help="sequences per angle")
-    parser.add_argument("--frames", type=int, default=6, help="frames per sequence")
-    parser.add_argument("--rows", type=int, default=128)
-    parser.add_argument("--cols", type=int, default=2048)
-    parser.add_argument("--seed", type=int, default=2600)
-    parser.add_argument("--workers", type=int, default=2)
-    parser.add_argument("--sweep", type=int, nargs="*", default=[16, 32, 64, 96, 128, 192, 255],
-                        help="rank_weight values to rank again for the reflection share")
-    args = parser.parse_args()
-
-    jobs = [(index, ANGLES[index % len(ANGLES)], args.frames, args.rows, args.cols, args.seed)
+def release_run(args):
+    revision = None if args.release == "none" else args.release
+    jobs = [(index, ANGLES[index % len(ANGLES)], args.frames, args.rows, args.cols, args.seed, revision)
             for index in range(args.sequences * len(ANGLES))]
     with Pool(args.workers) as pool:
         records = [record for batch in pool.map(run_sequence, jobs) for record in batch]
@@ -167,6 +165,11 @@ def main():
     print(f"config: thresh {cfg.thresh}, nymin {cfg.nymin:#06x}, rank_weight {cfg.rank_weight}")
     print(f"frames: {len(records)} of {args.rows} x {args.cols}, "
           f"{len(jobs)} sequences of {args.frames}, seed {args.seed}\n")
+    same = sum(record["same"] for record in records) if revision else 0
+    if revision:
+        print(f"positions, ranks and list entries equal to the model of {revision}: "
+              f"{same} of {len(records)} frames {'PASS' if same == len(records) else 'FAIL'}\n")
+    failed = bool(revision) and same != len(records)
 
     print("| Set | Frames | RMS fixed - float (px) | Matched | Unmatched | "
           "Reflection first, fixed | Reflection first, float | Reflection columns | Line not found, fixed |")
@@ -195,6 +198,35 @@ def main():
         counts_fixed, counts_float, error = directed_half_row(args.rows, args.cols, noisy)
         print(f"| {'speckle and noise' if noisy else 'noise-free'} | {counts_fixed.tolist()} | "
               f"{counts_float.tolist()} | {error:.4f} |")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run", choices=("release", "widths", "study"), default="release",
+                        help="release 1.0 offset and ranking run, width run, or conditioning study")
+    parser.add_argument("--sequences", type=int, default=8, help="sequences per angle (release) or in all")
+    parser.add_argument("--frames", type=int, default=6, help="frames per sequence")
+    parser.add_argument("--rows", type=int, default=128)
+    parser.add_argument("--cols", type=int, default=2048)
+    parser.add_argument("--seed", type=int, default=2600)
+    parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--sweep", type=int, nargs="*", default=[16, 32, 64, 96, 128, 192, 255],
+                        help="rank_weight values to rank again for the reflection share")
+    parser.add_argument("--speckle", type=float, default=0.2, help="speckle contrast of the width scenes")
+    parser.add_argument("--falloff-min", type=int, default=fixed.WIDTH_FALLOFF_MIN,
+                        help="WIDTH_FALLOFF_MIN in place of the package value")
+    parser.add_argument("--misfit-tol", type=int, default=fixed.WIDTH_MISFIT_TOL,
+                        help="WIDTH_MISFIT_TOL in place of the package value")
+    parser.add_argument("--release", default=release_model.RELEASE,
+                        help="git revision of the release 1.0 model to compare with, or none")
+    args = parser.parse_args()
+    if args.run == "release":
+        failed = release_run(args)
+    else:
+        import width_accuracy
+        failed = width_accuracy.main(args)
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -6,12 +6,17 @@ from pathlib import Path
 
 import numpy as np
 
+from . import width_tables
+
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 CORDIC_KINV = 39797
 CORDIC_UNIT = 19898
 LIST_DEPTH = 4
 POSITION_EMPTY = -32768
 OFFSET_LIMIT = 192
+
+PIXEL_MAX = 1023
+KERNEL_REACH = 3
 
 PACKAGE_PATH = Path(__file__).resolve().parents[2] / "rtl" / "pkg" / "kinabalu_pkg.sv"
 
@@ -49,6 +54,14 @@ def _sv_number(text):
     if signed and width and value >= 1 << (int(width) - 1):
         value -= 1 << int(width)
     return value
+
+
+def package_value(name, path=PACKAGE_PATH):
+    """A scalar localparam of the package."""
+    found = re.search(r"localparam\b[^;=]*\b" + name + r"\s*=\s*([^;/]+);", Path(path).read_text())
+    if not found:
+        raise ValueError(f"{name} not found in {path}")
+    return _sv_number(found.group(1))
 
 
 def _to_signed(value, bits):
@@ -200,6 +213,18 @@ def hessian(frame, cfg):
     return eigen(*horizontal(*v, cfg))
 
 
+def saturation(frame):
+    """Per pixel, a code 1023 inside its 7x7 kernel window, borders replicated."""
+    flag = np.asarray(frame) == PIXEL_MAX
+    rows = flag.copy()
+    for k in range(1, KERNEL_REACH + 1):
+        rows |= _shifted(flag, -k, 0) | _shifted(flag, k, 0)
+    window = rows.copy()
+    for k in range(1, KERNEL_REACH + 1):
+        window |= _shifted(rows, -k, 1) | _shifted(rows, k, 1)
+    return window
+
+
 # peak lane
 
 def candidates(rn, lam, ny, cfg):
@@ -212,6 +237,104 @@ def candidates(rn, lam, ny, cfg):
     return mask, strength, pn
 
 
+# width unit
+
+WIDTH_EDGE_ROWS = package_value("WIDTH_EDGE_ROWS")
+WIDTH_FALLOFF_MIN = package_value("WIDTH_FALLOFF_MIN")
+WIDTH_MISFIT_TOL = package_value("WIDTH_MISFIT_TOL")
+WIDTH_OFFSET_MAX = 48          # c6 at 0.75 row
+WIDTH_SQUARE_MAX = 12000       # w^2 at LSB 2^-8, past code 255
+FWHM_SCALE = 5679              # (16 x 2.35482)^2 / 256 at LSB 2^-10
+LOG_LOW = -9 * 4096
+
+
+def msb(value):
+    """floor(log2 v) for v >= 1, and 0 below."""
+    value = np.asarray(value, dtype=np.int64)
+    result = np.zeros_like(value)
+    for bit in range(1, 40):
+        result += value >= (1 << bit)
+    return result
+
+
+def mantissa(value, top):
+    return ((np.asarray(value, dtype=np.int64) << 10) >> top) & 1023
+
+
+def isqrt(value):
+    value = np.maximum(np.asarray(value, dtype=np.int64), 0)
+    root = np.floor(np.sqrt(value.astype(float))).astype(np.int64)
+    root = np.where(root * root > value, root - 1, root)
+    return np.where((root + 1) * (root + 1) <= value, root + 1, root)
+
+
+def kept_offset(rn, pn):
+    """c6, the kept row's distance from the centre in 1/64 row, clamped at 0.75."""
+    magnitude, divisor = np.abs(rn), np.abs(pn)
+    quotient = (64 * magnitude) // np.maximum(divisor, 1)
+    return np.where(divisor == 0, 0,
+                    np.where(magnitude >= divisor, WIDTH_OFFSET_MAX, np.minimum(WIDTH_OFFSET_MAX, quotient)))
+
+
+def width_unit(row, strength, rn, pn, above_lam, below_lam, ny_abs, sat, widths_on, rows,
+               falloff_min=None, misfit_tol=None, stages=False):
+    """Width codes of entries from their three lam samples, as peak_width computes them."""
+    falloff_min = WIDTH_FALLOFF_MIN if falloff_min is None else falloff_min
+    misfit_tol = WIDTH_MISFIT_TOL if misfit_tol is None else misfit_tol
+    row, strength, rn, pn, above_lam, below_lam, ny_abs = np.broadcast_arrays(
+        *(np.asarray(v, dtype=np.int64) for v in (row, strength, rn, pn, above_lam, below_lam, ny_abs)))
+    log_table, fit_q, fit_phi = width_tables.load_tables()
+
+    # samples
+    below = (rn != 0) & ((rn < 0) != (pn < 0))
+    near = np.where(below, below_lam, above_lam)
+    far = np.where(below, above_lam, below_lam)
+    c6 = kept_offset(rn, pn)
+    falloff = 2 * strength + near + far
+    near_falloff = strength + near
+
+    # log2(Fs / 2 P0)
+    falloff_top = msb(np.maximum(falloff, 1))
+    strength_top = msb(np.maximum(strength, 1))
+    log = (4096 * (falloff_top - strength_top - 1)
+           + log_table[mantissa(np.maximum(falloff, 1), falloff_top)]
+           - log_table[mantissa(np.maximum(strength, 1), strength_top)])
+
+    # fit table
+    clamped = np.maximum(log, LOG_LOW) - LOG_LOW
+    point = np.minimum(clamped >> 9, width_tables.FIT_POINTS - 2)
+    frac = clamped & 511
+    fit_row = np.minimum(width_tables.FIT_ROWS - 1, (c6 + 2) >> 2)
+    q_low, q_high = fit_q[fit_row, point], fit_q[fit_row, point + 1]
+    q = q_low + (((q_high - q_low) * frac + 256) >> 9)
+    phi = np.where(frac < 256, fit_phi[fit_row, point], fit_phi[fit_row, point + 1])
+
+    # width
+    a2 = (ny_abs * ny_abs) >> 14
+    s2 = (q * a2) >> 16
+    w2 = np.minimum(s2 - 256, WIDTH_SQUARE_MAX)
+    x = (w2 * FWHM_SCALE) >> 10
+    code = (isqrt(4 * x) + 1) >> 1
+
+    rules = [
+        (row < WIDTH_EDGE_ROWS) | (row > rows - 1 - WIDTH_EDGE_ROWS),
+        np.broadcast_to(np.asarray(sat, dtype=bool), row.shape),
+        np.broadcast_to(~np.asarray(widths_on, dtype=bool), row.shape),
+        (strength == 0) | (falloff < falloff_min),
+        log >= 4096,
+        np.abs(256 * near_falloff - phi * falloff) > misfit_tol * falloff,
+        (log < LOG_LOW) | (q == width_tables.Q_MAX),
+        s2 <= 256,
+        code > 255,
+    ]
+    width = np.select(rules, [0, 0, 0, 0, 0, 0, 255, 1, 255], code)
+    if not stages:
+        return width
+    rule = np.select(rules, np.arange(1, len(rules) + 1), 0)
+    return dict(width=width, rule=rule, c6=c6, falloff=falloff, near_falloff=near_falloff, log=log,
+                fit_row=fit_row, q=q, phi=phi, s2=s2, x=x)
+
+
 @dataclass
 class PeakLists:
     count: np.ndarray      # (cols,)
@@ -219,14 +342,20 @@ class PeakLists:
     strength: np.ndarray
     rn: np.ndarray
     pn: np.ndarray
+    width: np.ndarray = None
+
+    def __post_init__(self):
+        if self.width is None:
+            self.width = np.zeros_like(self.strength)
 
     @classmethod
     def empty(cls, cols, dtype=np.int64):
         zeros = lambda kind: np.zeros((cols, LIST_DEPTH), dtype=kind)
-        return cls(np.zeros(cols, dtype=np.int64), zeros(np.int64), zeros(dtype), zeros(dtype), zeros(dtype))
+        return cls(np.zeros(cols, dtype=np.int64), zeros(np.int64), zeros(dtype), zeros(dtype), zeros(dtype),
+                   zeros(dtype))
 
     def fields(self):
-        return (self.row, self.strength, self.rn, self.pn)
+        return (self.row, self.strength, self.rn, self.pn, self.width)
 
     def insert(self, mask, entry):
         valid = np.arange(LIST_DEPTH)[None, :] < self.count[:, None]
@@ -242,16 +371,39 @@ class PeakLists:
         self.count = np.minimum(self.count + mask, LIST_DEPTH)
 
 
-def collect(mask, strength, rn, pn):
-    """Per-column sorted lists from candidate flags and entry fields (rows, cols)."""
+def collect(mask, strength, rn, pn, lam=None, ny=None, sat=None, measure=None):
+    """Per-column sorted lists from candidate flags and entry fields (rows, cols).
+
+    measure(row, strength, rn, pn, above_lam, below_lam, ny_abs, sat) gives the widths of the
+    pending entries. Without lam or measure every width is 0.
+    """
     rows, cols = np.shape(mask)
-    lists = PeakLists.empty(cols, np.asarray(strength).dtype)
+    kind = np.asarray(strength).dtype
+    lists = PeakLists.empty(cols, kind)
     pending = np.zeros(cols, dtype=bool)
-    held = [np.zeros(cols, dtype=np.int64)] + [np.zeros(cols, dtype=lists.rn.dtype) for _ in range(3)]
+    held = [np.zeros(cols, dtype=np.int64)] + [np.zeros(cols, dtype=kind) for _ in range(4)]
+    measured = lam is not None and measure is not None
+    if measured:
+        lam = np.asarray(lam)
+        ny_abs = np.abs(np.asarray(ny))
+        sat = np.zeros(np.shape(mask), dtype=bool) if sat is None else np.asarray(sat, dtype=bool)
+        held_above = np.zeros(cols, dtype=lam.dtype)
+        held_ny = np.zeros(cols, dtype=ny_abs.dtype)
+        held_sat = np.zeros(cols, dtype=bool)
+        last_lam = np.zeros(cols, dtype=lam.dtype)
+        last_sat = np.zeros(cols, dtype=bool)
 
     for r in range(rows):
-        new = (np.full(cols, r, dtype=np.int64), strength[r], rn[r], pn[r])
+        new = (np.full(cols, r, dtype=np.int64), strength[r], rn[r], pn[r], np.zeros(cols, dtype=kind))
         cand = mask[r]
+
+        # width of an entry formed on the row above
+        if measured:
+            due = pending & (held[0] == r - 1)
+            if due.any():
+                width = measure(held[0], held[1], held[2], held[3], held_above, lam[r], held_ny,
+                                held_sat | sat[r])
+                held[4][due] = width[due]
 
         stronger = cand & pending & (new[1] > held[1])
         closing = ~cand & pending
@@ -262,16 +414,29 @@ def collect(mask, strength, rn, pn):
             field[take] = value[take]
         pending = (pending & cand) | opening
 
+        if measured:
+            held_above[take] = last_lam[take]
+            held_ny[take] = ny_abs[r][take]
+            held_sat[take] = sat[r][take] | last_sat[take]
+            last_lam = lam[r].copy()
+            last_sat = sat[r].copy()
+
         if r == rows - 1:
             lists.insert(pending, held)
             pending[:] = False
     return lists
 
 
-def peak_lists(rn, lam, ny, cfg):
-    """Per-column sorted lists after the last row of a frame."""
+def peak_lists(rn, lam, ny, cfg, sat=None, widths_on=True, **limits):
+    """Per-column sorted lists after the last row of a frame, with widths."""
     mask, strength, pn = candidates(rn, lam, ny, cfg)
-    return collect(mask, strength, np.asarray(rn, dtype=np.int64), pn)
+    rows = np.shape(mask)[0]
+
+    def measure(row, strength, rn, pn, above, below, ny_abs, flag):
+        return width_unit(row, strength, rn, pn, above, below, ny_abs, flag, widths_on, rows, **limits)
+
+    return collect(mask, strength, np.asarray(rn, dtype=np.int64), pn, np.asarray(lam, dtype=np.int64),
+                   np.asarray(ny, dtype=np.int64), sat, measure)
 
 
 # solver and ranking
@@ -283,36 +448,59 @@ def solve(lists):
     return lists.row * 256 + offset
 
 
-def order_by_score(position, score, count, empty):
-    """Entries in score order, ties by list order, missing ones set to empty."""
+def score_order(score, count):
+    """Per column, list slots by score, ties in list order, and which ranks hold an entry."""
     valid = np.arange(LIST_DEPTH)[None, :] < count[:, None]
     score = np.where(valid, score, -np.inf if np.issubdtype(score.dtype, np.floating) else -(1 << 40))
     order = np.argsort(-score, axis=1, kind="stable")
-    return np.take_along_axis(np.where(valid, position, empty), order, axis=1)
+    return order, np.take_along_axis(valid, order, axis=1)
 
 
-def rank(lists, yprev, cfg):
-    """Profile (cols, 4) in rank order and the next yprev."""
+def order_by_score(position, score, count, empty):
+    """Entries in score order, ties by list order, missing ones set to empty."""
+    order, filled = score_order(score, count)
+    return np.where(filled, np.take_along_axis(position, order, axis=1), empty)
+
+
+def rank_widths(lists, yprev, cfg):
+    """Profile positions and widths (cols, 4) in rank order, and the next yprev."""
     position = solve(lists)
     previous = np.asarray(yprev, dtype=np.int64)[:, None]
     distance = np.minimum(np.abs(position - previous), 65535)
     penalty = (cfg.rank_weight * distance) >> 8
     score = np.where(previous == POSITION_EMPTY, lists.strength, lists.strength - penalty)
-    ranked = order_by_score(position, score, lists.count, POSITION_EMPTY)
-    return ranked, ranked[:, 0].copy()
+    order, filled = score_order(score, lists.count)
+    ranked = np.where(filled, np.take_along_axis(position, order, axis=1), POSITION_EMPTY)
+    widths = np.where(filled, np.take_along_axis(lists.width, order, axis=1), 0)
+    return ranked, widths, ranked[:, 0].copy()
+
+
+def rank(lists, yprev, cfg):
+    """Profile (cols, 4) in rank order and the next yprev."""
+    ranked, _, following = rank_widths(lists, yprev, cfg)
+    return ranked, following
+
+
+def reset_kernels(cfg, reset=None):
+    """True when cfg holds the package's reset kernels, so widths are measured."""
+    reset = package_config() if reset is None else reset
+    return (tuple(cfg.g0), tuple(cfg.g1), tuple(cfg.g2)) == (tuple(reset.g0), tuple(reset.g1), tuple(reset.g2))
 
 
 class LineCore:
     """Frame-by-frame core with the ranking state carried across frames."""
 
-    def __init__(self, cols=2048, rows=128, cfg=None):
+    def __init__(self, cols=2048, rows=128, cfg=None, **limits):
         self.cols = cols
         self.rows = rows
         self.cfg = cfg if cfg is not None else package_config()
+        self.widths_on = reset_kernels(self.cfg)
+        self.limits = limits       # falloff_min, misfit_tol in place of the package values
         self.reset()
 
     def reset(self):
         self.yprev = np.full(self.cols, POSITION_EMPTY, dtype=np.int64)
+        self.widths = np.zeros((self.cols, LIST_DEPTH), dtype=np.int64)
 
     def process(self, frame, stages=False):
         frame = np.asarray(frame, dtype=np.int64)
@@ -323,11 +511,13 @@ class LineCore:
         v = vertical(frame, self.cfg)
         h = horizontal(*v, self.cfg)
         rn, lam, ny = eigen(*h)
-        lists = peak_lists(rn, lam, ny, self.cfg)
-        profile, self.yprev = rank(lists, self.yprev, self.cfg)
+        flag = saturation(frame)
+        lists = peak_lists(rn, lam, ny, self.cfg, flag, self.widths_on, **self.limits)
+        profile, self.widths, self.yprev = rank_widths(lists, self.yprev, self.cfg)
         if not stages:
             return profile
-        return dict(vertical=v, horizontal=h, rn=rn, lam=lam, ny=ny, lists=lists, profile=profile)
+        return dict(vertical=v, horizontal=h, rn=rn, lam=lam, ny=ny, sat=flag, lists=lists,
+                    profile=profile, widths=self.widths)
 
 
 def with_config(cfg, **changes):

@@ -5,6 +5,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 PIXEL_MAX = 1023
+FWHM_PER_SIGMA = 2.0 * np.sqrt(2.0 * np.log(2.0))
+ANGLE_LIMIT = 75.0         # steepest line that passes the |n_y| minimum of 0.25
 
 
 @dataclass
@@ -93,6 +95,8 @@ class Scene:
     reflection: np.ndarray     # (cols,) a reflection is lit beside the line
     corner: np.ndarray         # (cols,) near a vertex of the main line
     angle: float
+    fwhm: float = float("nan")     # true FWHM of the main line's section, pixels
+    saturated: bool = False        # the main line's peak is clipped at code 1023
 
 
 @dataclass
@@ -167,5 +171,31 @@ def sequence(rng, frames, rows=128, cols=2048, drift=0.4, angle=None, speckle=0.
     offset = 0.0
     for index in range(frames):
         scenes.append(render(part, rng, rows, cols, offset=offset, ghost=index > 0, speckle=speckle))
+        offset += rng.uniform(-drift, drift)
+    return scenes
+
+
+def width_setup(rng, rows=128, cols=2048, angle=None, fwhm=None, saturated=None, reflection=True):
+    """A release 1.0 part with a section FWHM of 2 to 8 px, angles up to 75 degrees and, for a
+    quarter of the parts, a peak that clips at code 1023."""
+    angle = float(rng.uniform(0, ANGLE_LIMIT)) if angle is None else float(angle)
+    part = setup(rng, rows, cols, angle=angle, reflection=reflection)
+    fwhm = float(rng.uniform(2.0, 8.0)) if fwhm is None else float(fwhm)
+    saturated = bool(rng.random() < 0.25) if saturated is None else bool(saturated)
+    part.width = fwhm / FWHM_PER_SIGMA
+    part.amplitude = rng.uniform(1100, 1800) if saturated else rng.uniform(250, 800)
+    return part
+
+
+def width_sequence(rng, frames, rows=128, cols=2048, drift=0.4, speckle=0.2, **kw):
+    """Frames of one width_setup part, as sequence() moves a release 1.0 part."""
+    part = width_setup(rng, rows, cols, **kw)
+    scenes = []
+    offset = 0.0
+    for index in range(frames):
+        scene = render(part, rng, rows, cols, offset=offset, ghost=index > 0, speckle=speckle)
+        scene.fwhm = part.width * FWHM_PER_SIGMA
+        scene.saturated = part.amplitude + 24.0 > PIXEL_MAX
+        scenes.append(scene)
         offset += rng.uniform(-drift, drift)
     return scenes

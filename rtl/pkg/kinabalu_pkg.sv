@@ -83,7 +83,7 @@ package kinabalu_pkg;
 
   // line width unit
   localparam int          WIDTH_EDGE_ROWS   = 4;       // rows 0..3 and ROWS-4.. get 0
-  localparam logic [18:0] WIDTH_FALLOFF_MIN = 19'd32;  // lam LSBs
+  localparam logic [18:0] WIDTH_FALLOFF_MIN = 19'd64;  // lam LSBs
   localparam logic [7:0]  WIDTH_MISFIT_TOL  = 8'd24;   // share of the fall-off, LSB 2^-8
 
   localparam logic [15:0] POSITION_EMPTY = 16'h8000;
