@@ -103,8 +103,9 @@ python3 model/accuracy.py --run widths --sequences 120 --frames 2 --seed 65537 -
 python3 model/accuracy.py --run widths --sequences 120 --frames 2 --seed 65537 --falloff-min 64 --workers 7 --speckle 0
 ```
 
-`--falloff-min 64` stands in for the package value until `WIDTH_FALLOFF_MIN` is changed there, and
-has no effect after that. Each run takes about 105 s on 7 worker processes. Seed 65537 played no part in the study. The widths in the lists equal the
+The runs were made first with `--falloff-min 64` on the working tree, and again on a clean
+checkout of d262b11, where the package holds 64, without the option (70 and 77 s on 6 worker
+processes, beside other simulations). Both gave the figures below. Seed 65537 played no part in the study. The widths in the lists equal the
 width unit recomputed from the rebuilt samples in both runs.
 
 | Figure | Target | Speckle 0.2 | Speckle 0 | Met |
@@ -162,7 +163,8 @@ python3 model/accuracy.py --sequences 12 --frames 6 --seed 104729 --workers 6
 
 Both runs also run the model of d488905 (whose `fixed.py` is the one at the head of the tree
 before the width change) on every frame and compare the profiles and the list entries without the
-width. Each run takes 2 min 15 s on 6 worker processes.
+width. Each run takes 2 min 15 s on 6 worker processes. Both were run again on a clean checkout of
+d262b11 with the same figures (123 and 120 s).
 
 | Figure | Release 1.0 | With the width unit | Met |
 |---|---|---|---|
