@@ -11,6 +11,9 @@
 # Each peak lane's 16 list blocks go to one half of block RAM row 70 or 82. Left to
 # the placer they sit in the block RAM row between the two DSP rows, inside the
 # Hessian lanes, and their nets carried most of the routing congestion (run E1).
+# With the line width a lane has 20 list and pending blocks and 3 width-table
+# blocks, and all 23 go to its half row of 26 sites, the tables beside the pending
+# word that feeds the width unit.
 # Bound, all four seeds of run XL routed, where two seeds of run X still had 97,000
 # and 193,000 wires overused after 41 minutes. Run F had tried this before the core
 # and eth paths it lost were re-timed.
@@ -22,8 +25,8 @@
 # with 7f27f2a, and with the buffers bound (runs ZB, AA and AD) no seed's worst path
 # was at a buffer.
 #
-# The part "profile", not in the default either, puts the profile buffer's 16 blocks
-# at the free sites nearest the RGMII pins. Left to the placer they spread along the
+# The part "profile", not in the default either, puts the profile buffer's blocks
+# (16 in release 1.0, 24 with the widths) at the free sites nearest the RGMII pins. Left to the placer they spread along the
 # whole of block RAM row 46 (run Y seed 4) and pull the MAC across the die. Bound,
 # eth_clk rose to 143 to 164 MHz on three seeds of run AA, but with the RTL of runs AA
 # to AD no run met mem_clk on the committed seed, so the default stays that of run Y.
@@ -45,6 +48,8 @@ import re
 LANES = 4
 DSP_ROWS = (34, 58)
 EBR_ROWS = (70, 82)
+LANE_BLOCKS = 23
+PROFILE_BLOCKS = 24
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
@@ -96,24 +101,28 @@ def bind_multipliers():
 
 
 def bind_lists():
-    # each peak lane's 14 list blocks and 2 pending blocks, in order, centred in one half of
-    # block RAM row 70 or 82
+    # each peak lane's blocks in the order list bank 0, pending word, LOG table, fit table,
+    # list bank 1, centred in one half of block RAM row 70 or 82
     ebr = sites_by_row("DP16KD", EBR_ROWS)
     halves = []
     for y in EBR_ROWS:
         half = len(ebr[y]) // 2
         halves += [ebr[y][:half], ebr[y][half:]]
 
+    groups = {"u_pending": 1, "u_width.u_log": 2, "u_width.u_fit": 3}
+
     def ram_order(name):
-        found = re.search(r"u_lane\.(g_bank\[(\d)\]\.u_list|u_pending)\.mem\.0\.(\d+)", name)
+        found = re.search(r"u_lane\.(g_bank\[(\d)\]\.u_list|u_pending|u_width\.u_log|u_width\.u_fit)"
+                          r"\.mem\.0\.(\d+)", name)
         if not found:
             raise RuntimeError("floorplan: list block %s has no bank and index" % name)
-        group = 1 if found.group(2) is None else 2 * int(found.group(2))
+        group = groups[found.group(1)] if found.group(2) is None else 4 * int(found.group(2))
         return (group, int(found.group(3)))
 
     rams = [[] for _ in range(LANES)]
     for name, cell in ctx.cells:
-        found = re.search(r"g_lane\[(\d)\]\.u_lane\.(g_bank\[\d\]\.u_list|u_pending)\.mem\.", name)
+        found = re.search(r"g_lane\[(\d)\]\.u_lane\.(g_bank\[\d\]\.u_list|u_pending|u_width\.u_log"
+                          r"|u_width\.u_fit)\.mem\.", name)
         if cell.type == "DP16KD" and found:
             rams[int(found.group(1))].append((ram_order(name), name, cell))
 
@@ -121,7 +130,7 @@ def bind_lists():
     for lane in range(LANES):
         cells = [cell for _, _, cell in sorted(rams[lane], key=lambda item: (item[0], item[1]))]
         sites = halves[lane]
-        if len(cells) != 16 or len(sites) < len(cells):
+        if len(cells) != LANE_BLOCKS or len(sites) < len(cells):
             raise RuntimeError("floorplan: lane %d has %d list blocks for %d sites"
                                % (lane, len(cells), len(sites)))
         start = (len(sites) - len(cells)) // 2
@@ -174,7 +183,7 @@ def bind_profile():
         found = re.match(r"profile_out\.stream\.buffer\.store\.block\[(\d+)\]\.ram$", name)
         if cell.type == "DP16KD" and found:
             cells.append((int(found.group(1)), cell))
-    if len(cells) != 16:
+    if len(cells) != PROFILE_BLOCKS:
         raise RuntimeError("floorplan: the profile buffer has %d blocks" % len(cells))
     centre = pin_centre("eth_tx")
     bound = bind_nearest(cells, centre)

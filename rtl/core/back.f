@@ -1,4 +1,5 @@
 rtl/core/peak_list_pkg.sv
+rtl/core/peak_width.sv
 rtl/core/peak_lane.sv
 rtl/core/list_bank_ctrl.sv
 rtl/core/solve_rank.sv

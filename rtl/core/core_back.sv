@@ -13,6 +13,8 @@ module core_back
   /* verilator lint_off UNUSEDSIGNAL */  // kernel taps belong to the front
   input  core_cfg_t              cfg,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   widths_on,
+  input  logic                   profile_format,
 
   input  logic                   h_valid,
   input  logic [6:0]             h_row,
@@ -24,10 +26,13 @@ module core_back
   input  logic [3:0][17:0]       h_rn,
   input  logic [3:0][17:0]       h_lam,
   input  logic [3:0][16:0]       h_ny,
+  input  logic [3:0]             h_sat,
 
   output logic                   prof_valid,
   output logic [10:0]            prof_column,
   output logic [3:0][15:0]       prof_positions,
+  output logic [3:0][7:0]        prof_widths,
+  output logic                   prof_format,
   output logic                   prof_first,
   output logic                   prof_last,
   output frame_hdr_t             prof_hdr,
@@ -97,6 +102,7 @@ module core_back
       .test_enable    (test_enable),
       .thresh         (thresh),
       .nymin          (nymin),
+      .widths_on      (widths_on),
       .h_valid        (h_valid),
       .h_row          (h_row),
       .h_group        (h_group),
@@ -104,6 +110,7 @@ module core_back
       .h_rn           (h_rn[lane]),
       .h_lam          (h_lam[lane]),
       .h_ny           (h_ny[lane]),
+      .h_sat          (h_sat[lane]),
       .fill_bank      (fill_bank),
       .fill_keep      (fill_keep),
       .fill_done      (fill_done[lane]),
@@ -133,6 +140,7 @@ module core_back
     .div_clk        (div_clk),
     .div_en         (div_en),
     .rank_weight    (cfg.rank_weight),
+    .profile_format (profile_format),
     .bank_ready     (bank_ready),
     .bank_hdr       (bank_hdr),
     .bank_taken     (bank_taken),
@@ -143,6 +151,8 @@ module core_back
     .prof_valid     (prof_valid),
     .prof_column    (prof_column),
     .prof_positions (prof_positions),
+    .prof_widths    (prof_widths),
+    .prof_format    (prof_format),
     .prof_first     (prof_first),
     .prof_last      (prof_last),
     .prof_hdr       (prof_hdr)

@@ -42,6 +42,7 @@ module line_core
 
   // front
   frame_hdr_t            h_hdr;
+  logic [3:0]            h_sat;
   logic [31:0]           frames_in;
   logic [15:0]           frames_aborted;
 
@@ -64,17 +65,30 @@ module line_core
     .h_rn           (h_rn),
     .h_lam          (h_lam),
     .h_ny           (h_ny),
+    .h_sat          (h_sat),
     .frames_in      (frames_in),
     .frames_aborted (frames_aborted)
   );
 
-  // lanes and solver
+  // The width table holds only for the reset kernels, so widths are off while any
+  // tap differs. The compare is registered to keep it off the kernel fan-out.
+  logic widths_off;
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      widths_off <= 1'b0;
+    else
+      widths_off <= {cfg.g0, cfg.g1, cfg.g2} !=
+                    {CORE_CFG_RESET.g0, CORE_CFG_RESET.g1, CORE_CFG_RESET.g2};
+
+  // lanes and solver
   core_back #(.COLS(COLS), .ROWS(ROWS)) u_back (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .cfg            (cfg),
+    .widths_on      (!widths_off),
+    .profile_format (profile_format),
     .h_valid        (h_valid),
     .h_row          (h_row),
     .h_group        (h_group),
@@ -85,19 +99,18 @@ module line_core
     .h_rn           (h_rn),
     .h_lam          (h_lam),
     .h_ny           (h_ny),
+    .h_sat          (h_sat),
     .prof_valid     (prof_valid),
     .prof_column    (prof_column),
     .prof_positions (prof_positions),
+    .prof_widths    (prof_widths),
+    .prof_format    (prof_format),
     .prof_first     (prof_first),
     .prof_last      (prof_last),
     .prof_hdr       (prof_hdr),
     .frame_dropped  (frame_dropped),
     .candidate      (candidate)
   );
-
-  // Width datapath placeholder until the width unit lands
-  assign prof_widths = '0;
-  assign prof_format = profile_format;
 
   // status
   logic [31:0] profiles_out;
@@ -118,6 +131,6 @@ module line_core
                   frames_aborted:   frames_aborted,
                   profiles_out:     profiles_out,
                   profiles_dropped: profiles_dropped,
-                  widths_off:       1'b0};
+                  widths_off:       widths_off};
 
 endmodule

@@ -16,6 +16,7 @@ module solve_rank
   input  logic                  div_clk,
   input  logic                  div_en,
   input  logic [7:0]            rank_weight,
+  input  logic                  profile_format,
 
   input  logic [1:0]            bank_ready,
   input  frame_hdr_t [1:0]      bank_hdr,
@@ -29,6 +30,8 @@ module solve_rank
   output logic                  prof_valid,
   output logic [10:0]           prof_column,
   output logic [3:0][15:0]      prof_positions,
+  output logic [3:0][7:0]       prof_widths,
+  output logic                  prof_format,
   output logic                  prof_first,
   output logic                  prof_last,
   output frame_hdr_t            prof_hdr
@@ -84,13 +87,17 @@ module solve_rank
       end
     end
 
-  // rank_weight is held per frame so that a register write never splits a profile
+  // The weight and the format are held per frame and travel with each slot, because
+  // the next job can start while the last columns of a profile are still in the
+  // pipeline.
   logic [7:0] job_weight;
+  logic       job_format;
 
   always_ff @(posedge div_clk)
     if (div_en && !running && |pending) begin
       job_hdr    <= bank_hdr[pick];
       job_weight <= rank_weight;
+      job_format <= profile_format;
     end
 
   // list and yprev reads
@@ -127,6 +134,8 @@ module solve_rank
   logic          select_history;
   logic [1:0]    select_slot;
   logic [CW-1:0] select_column;
+  logic [7:0]    select_weight;
+  logic          select_format;
 
   always_ff @(posedge div_clk or negedge rst_n)
     if (!rst_n)
@@ -141,6 +150,8 @@ module solve_rank
       select_history <= job_history;
       select_slot    <= slot;
       select_column  <= column;
+      select_weight  <= job_weight;
+      select_format  <= job_format;
     end
 
   // slot record down the pipeline
@@ -152,6 +163,9 @@ module solve_rank
     logic [CW-1:0] column;
     logic [6:0]    row;
     logic [15:0]   strength;
+    logic [7:0]    width;
+    logic [7:0]    weight;
+    logic          format;
     logic          yprev_empty;
     logic [15:0]   yprev;
   } slot_t;
@@ -191,6 +205,9 @@ module solve_rank
     select_record.column      = select_column;
     select_record.row         = select_entry.row;
     select_record.strength    = select_entry.strength;
+    select_record.width       = select_entry.width;
+    select_record.weight      = select_weight;
+    select_record.format      = select_format;
     select_record.yprev_empty = !select_history || yprev_rd_data == POSITION_EMPTY;
     select_record.yprev       = yprev_rd_data;
 
@@ -322,12 +339,12 @@ module solve_rank
     if (div_en) begin
       penalty_record   <= distance_record;
       penalty_position <= distance_position;
-      penalty          <= job_weight * distance;
+      penalty          <= distance_record.weight * distance;
     end
 
   // score
   logic               score_valid;
-  /* verilator lint_off UNUSEDSIGNAL */  // row and yprev are spent by now
+  /* verilator lint_off UNUSEDSIGNAL */  // row, weight and yprev are spent by now
   slot_t              score_record;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] score_position;
@@ -354,6 +371,7 @@ module solve_rank
     logic               valid;
     logic signed [17:0] score;
     logic signed [15:0] position;
+    logic [7:0]         width;
   } ranked_t;
 
   function automatic ranked_t [3:0] rank_insert(ranked_t [3:0] ranks, ranked_t item);
@@ -376,7 +394,8 @@ module solve_rank
 
   assign ranks_base = score_record.slot == 2'd0 ? '0 : ranks;
   assign ranks_next = score_record.present
-                    ? rank_insert(ranks_base, '{valid: 1'b1, score: score, position: score_position})
+                    ? rank_insert(ranks_base, '{valid: 1'b1, score: score, position: score_position,
+                                                width: score_record.width})
                     : ranks_base;
 
   always_ff @(posedge div_clk or negedge rst_n)
@@ -389,6 +408,8 @@ module solve_rank
   logic               out_toggle;
   logic [CW-1:0]      out_column;
   logic [3:0][15:0]   out_positions;
+  logic [3:0][7:0]    out_widths;
+  logic               out_format;
   logic               out_first;
   logic               out_last;
   frame_hdr_t         out_hdr;
@@ -408,8 +429,11 @@ module solve_rank
 
   always_ff @(posedge div_clk)
     if (div_en && column_done) begin
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 4; i++) begin
         out_positions[i] <= ranks_next[i].valid ? ranks_next[i].position : POSITION_EMPTY;
+        out_widths[i]    <= ranks_next[i].valid ? ranks_next[i].width : 8'd0;
+      end
+      out_format    <= score_record.format;
       out_column    <= score_record.column;
       out_first     <= score_record.first;
       out_last      <= score_record.last;
@@ -428,6 +452,8 @@ module solve_rank
       prof_valid     <= 1'b0;
       prof_column    <= '0;
       prof_positions <= '0;
+      prof_widths    <= '0;
+      prof_format    <= 1'b0;
       prof_first     <= 1'b0;
       prof_last      <= 1'b0;
       prof_hdr       <= '0;
@@ -437,6 +463,8 @@ module solve_rank
       if (out_toggle != out_seen) begin
         prof_column    <= 11'(out_column);
         prof_positions <= out_positions;
+        prof_widths    <= out_widths;
+        prof_format    <= out_format;
         prof_first     <= out_first;
         prof_last      <= out_last;
         prof_hdr       <= out_hdr;

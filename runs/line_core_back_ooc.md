@@ -86,3 +86,97 @@ Only seed 1 was run, and hold was not examined. `line_core` with `hessian_front`
 in routing after 40 minutes with 130,000 wires still overused. The placer's estimate was
 64.82 MHz against 73 MHz, so `line_core` is not yet shown to meet its target, and its
 critical path is not known.
+
+## Line width
+
+With the line width each peak lane gains the width unit `peak_width`, its two table ROMs and
+the hold stages that carry the early pending decision to the list insert. We placed and routed
+the units again out of context with the same flow at the full frame size, now aiming at
+73.3 MHz (55 MHz plus a third). The source was the working tree on top of d262b11. For release
+1.0 we synthesized the `git show d488905:` sources in a separate folder with the same Yosys, so
+the two sides of the table below compare like for like. The release 1.0 rows differ from the
+figures above, which were taken earlier, and we have not traced the difference.
+
+```
+yosys -p "read_slang rtl/pkg/kinabalu_pkg.sv -f rtl/cells/fpga.f -f rtl/core/back.f --top <unit>; \
+  synth_ecp5 -nowidelut -top <unit> -json <dir>/<unit>.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json <dir>/<unit>.json \
+  --out-of-context --placer static --freq 73.3 --seed <seed> --report <dir>/report.json --log <dir>/pnr.log
+```
+
+Yosys is run from the repository root, because the ROMs load `rtl/core/width_log.mem` and
+`rtl/core/width_fit.mem` by that path. `solve_rank` again replaces `--freq` with a `--pre-pack`
+script that adds `clk` and `div_clk` at 73.3 MHz.
+
+| Unit | LUT4 | CCU2C | TRELLIS_FF | DP16KD | MULT18X18D | Fmax `clk`, seed 1 |
+|---|---|---|---|---|---|---|
+| `peak_lane`, release 1.0 | 1,338 | 150 | 1,170 | 16 | 1 | 112.74 MHz |
+| `peak_lane` | 1,910 | 445 | 3,592 | 23 | 6 | 98.12 MHz |
+| `peak_width` alone | 594 | 293 | 834 | 3 | 5 | 110.30 MHz |
+| `solve_rank`, release 1.0 | 1,572 | 215 | 1,486 | 2 | 1 | |
+| `solve_rank` | 1,746 | 207 | 1,763 | 2 | 1 | 117.97 MHz (`div_clk`) |
+| `core_back`, release 1.0 | 6,417 | 776 | 6,322 | 66 | 5 | |
+| `core_back` | 8,850 | 1,943 | 16,254 | 94 | 25 | see below |
+
+`core_back` grows by 2,433 LUT4 (38%), 1,167 CCU2C, 9,932 flip-flops, 28 DP16KD and 20
+multipliers. Counting a CCU2C as two LUT sites, the lanes and the solver grow from 7,969 to
+12,736 sites (60%), well over the tenth that the requirements estimate. The block RAMs match
+the specification's memory table, 23 a lane. Most of the new flip-flops are in the lanes. Each
+lane has 834 in the width unit and about 1,500 in the eleven hold stages, because the 137-bit
+pending decision waits there for the width while the list word is read late, so that only the
+width and not the 271-bit list word is delayed. The five multipliers of a width unit are
+`|n_y|^2`, the interpolation step, the predicted near share, `Q a2` and `w2 x 5679`. The whole
+design (`flow/synth.sh`) now synthesizes to 34,063 LUT4, 10,616 CCU2C, 58,923 TRELLIS_FF,
+180 DP16KD and 133 MULT18X18D, against 44,761 flip-flops, 144 DP16KD and 113 multipliers in the
+release 1.0 place-and-route record.
+
+| `core_back` seed | Fmax `clk` | Worst path |
+|---|---|---|
+| 1 | 89.09 MHz | lane 0 `index_pn_zero` through c6 and the row base into the fit ROM address |
+| 2 | 91.24 MHz | lane 0 `share_step` through the Q sum into the `Q a2` multiplier |
+| 3 | 87.50 MHz | lane 0 `index_pn_zero` into the fit ROM address, as on seed 1 |
+
+```
+seed 1  Info: Max frequency for clock 'clk': 89.09 MHz (PASS at 73.30 MHz)
+seed 2  Info: Max frequency for clock 'clk': 91.24 MHz (PASS at 73.30 MHz)
+seed 3  Info: Max frequency for clock 'clk': 87.50 MHz (PASS at 73.30 MHz)
+seed 1  Info: 3.65 ns logic, 7.57 ns routing
+```
+
+On seeds 1 and 3 the fit ROM sat about 50 tiles from the lane logic that addresses it, which is
+most of the 7.6 to 7.9 ns of routing. The floorplan binds each lane's ROMs next to its pending
+word, and on the synthesized full design the script bound all 92 of them, but the effect on
+timing has not been shown.
+
+## Width unit latency
+
+The first width unit had a latency of 17 and two more multipliers, because Yosys gave the
+constant products `fit_row x 81` and `WIDTH_MISFIT_TOL x Fs` a MULT18X18D each. Both are now
+built from shifts. We then cut the latency to 13 by removing the mantissa register in front
+of the LOG ROM, by folding the Q sum into the stage of the `Q a2` multiplier and the `w2` clamp
+into the stage of the `w2 x 5679` multiplier, and by taking the square root in three stages
+of four, three and three steps. The c6 division keeps two steps a stage and finishes one stage
+later, in the stage that forms the fit address. Each stage saved removes about 170 flip-flops
+a lane.
+
+The first `core_back` run at latency 13 reached 82.68 MHz on seed 2. Its worst path went from
+`variance` through a 20-bit subtract and compare into the `w2 x 5679` multiplier. The clamp now
+compares `s^2` with the constant and takes `s^2 - 256` from bits 13:8 alone, which gave the
+figures above. On seed 3 the shorter unit is 6.4 MHz slower than the latency 17 one, because
+c6 now finishes in the stage that addresses the fit ROM.
+
+| `core_back` | Latency 17 | Latency 13, first | Latency 13 |
+|---|---|---|---|
+| TRELLIS_FF | 18,942 | 16,254 | 16,254 |
+| LUT4 | 9,036 | 8,857 | 8,850 |
+| Fmax `clk`, seed 2 | | 82.68 MHz | 91.24 MHz |
+| Fmax `clk`, seed 3 | 93.90 MHz | | 87.50 MHz |
+
+## Not checked here
+
+Hold was not examined, and the units were not placed with the floorplan. Seeds 1 and 2 of the
+latency 17 run and seeds 1 and 3 of the first latency 13 run were stopped when the RTL changed,
+so the latency columns share only one seed each. The release 1.0 `solve_rank` was synthesized
+but not placed again here. The release 1.0 `core_back` run on seed 1 (placer estimate
+95.89 MHz) was stopped after 45 minutes in routing with 5,801 wires still overused, so its row
+has no Fmax. The full design with the width datapath has not been placed and routed.
