@@ -24,22 +24,32 @@ module core_back_tb;
   logic [3:0][17:0] h_rn = '0;
   logic [3:0][17:0] h_lam = '0;
   logic [3:0][16:0] h_ny = '0;
+  logic [3:0]       h_sat = '0;
+  logic             widths_on;
+  logic             profile_format = 1'b1;
 
   logic             prof_valid;
   logic [10:0]      prof_column;
   logic [3:0][15:0] prof_positions;
+  logic [3:0][7:0]  prof_widths;
+  logic             prof_format;
   logic             prof_first;
   logic             prof_last;
   frame_hdr_t       prof_hdr;
   logic             frame_dropped;
 
   core_back #(.COLS(COLS), .ROWS(ROWS)) u_dut (
-    .clk, .rst_n, .test_enable(1'b0), .cfg,
+    .clk, .rst_n, .test_enable(1'b0), .cfg, .widths_on, .profile_format,
     .h_valid, .h_row, .h_group, .h_first, .h_last, .h_hdr, .h_abort,
-    .h_rn, .h_lam, .h_ny,
-    .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last, .prof_hdr,
-    .frame_dropped
+    .h_rn, .h_lam, .h_ny, .h_sat,
+    .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format, .prof_first, .prof_last,
+    .prof_hdr, .frame_dropped, .candidate()
   );
+
+  // widths are measured only with the reset kernels, as line_core decides
+  assign widths_on = {cfg.g0, cfg.g1, cfg.g2} == {CORE_CFG_RESET.g0, CORE_CFG_RESET.g1, CORE_CFG_RESET.g2};
+
+`include "width_reference.svh"
 
   // failure bookkeeping
   int    errors = 0;
@@ -55,6 +65,7 @@ module core_back_tb;
   int frame_rn  [ROWS][COLS];
   int frame_lam [ROWS][COLS];
   int frame_ny  [ROWS][COLS];
+  bit frame_sat [ROWS][COLS];
 
   function automatic int sext(longint value, int bits);
     longint masked = value & ((64'sd1 <<< bits) - 1);
@@ -87,7 +98,28 @@ module core_back_tb;
           frame_ny[r][c]  = pick(-65536, 65535);
           frame_rn[r][c]  = pick(-131072, 131071);
         end
+        frame_sat[r][c] = pick(0, 99) < 3;
       end
+
+    // Some columns hold a Gaussian section, so that widths are measured.
+    for (int c = 0; c < COLS; c++)
+      if (pick(0, 99) < 30)
+        section_column(c);
+  endtask
+
+  task automatic section_column(int c);
+    real centre = real'(pick(-20, 20 * ROWS + 20)) / 20.0;
+    real sigma = real'(pick(120, 400)) / 100.0;
+    real amplitude = real'(pick(200, 8000));
+    int  ny = (pick(0, 1) ? 1 : -1) * pick(8192, 32768);
+    real distance;
+    for (int r = 0; r < ROWS; r++) begin
+      distance = real'(r) - centre;
+      frame_lam[r][c] = -int'(amplitude * (1.0 - distance * distance / (sigma * sigma))
+                              * $exp(-distance * distance / (2.0 * sigma * sigma)));
+      frame_ny[r][c] = ny;
+      frame_rn[r][c] = int'(real'(longint'(frame_lam[r][c]) * ny) / 32768.0 * distance * 0.9) + pick(-3, 3);
+    end
   endtask
 
   // reference lists
@@ -96,6 +128,7 @@ module core_back_tb;
     int strength;
     int rn;
     int pn;
+    int width;
   } entry_t;
 
   entry_t ref_list  [COLS][4];
@@ -114,6 +147,15 @@ module core_back_tb;
       ref_count[c]++;
   endfunction
 
+  // |ny| of -65536 does not fit the 16-bit field and is taken as 65535
+  function automatic void take_samples(int r, int c, int last_lam, bit last_sat, output int held_above,
+                                       output int held_ny, output bit held_sat);
+    held_above = last_lam;
+    held_ny = frame_ny[r][c] < 0 ? -frame_ny[r][c] : frame_ny[r][c];
+    held_ny = held_ny > 65535 ? 65535 : held_ny;
+    held_sat = frame_sat[r][c] || last_sat;
+  endfunction
+
   function automatic void reference_lists();
     longint product;
     longint scaled;
@@ -122,10 +164,18 @@ module core_back_tb;
     bit     pending_valid;
     entry_t pending;
     entry_t fresh;
+    int     held_above, held_ny, last_lam;
+    bit     held_sat, last_sat;
     for (int c = 0; c < COLS; c++) begin
       ref_count[c] = 0;
       pending_valid = 0;
+      last_lam = 0;
+      last_sat = 0;
       for (int r = 0; r < ROWS; r++) begin
+        // an entry of the row above takes this row as its row below
+        if (pending_valid && pending.row == r - 1)
+          pending.width = width_code(ROWS, pending.row, pending.strength, pending.rn, pending.pn, held_above,
+                                     frame_lam[r][c], held_ny, held_sat || frame_sat[r][c], widths_on);
         product = longint'(frame_lam[r][c]) * longint'(frame_ny[r][c]);
         candidate = frame_lam[r][c] <= -int'(cfg.thresh)
                  && (frame_ny[r][c] < 0 ? -frame_ny[r][c] : frame_ny[r][c]) >= int'(cfg.nymin)
@@ -137,16 +187,22 @@ module core_back_tb;
         fresh.strength = negated < 0 ? 0 : (negated > 65535 ? 65535 : negated);
         fresh.rn = frame_rn[r][c];
         fresh.pn = int'(scaled > 131071 ? 131071 : (scaled < -131072 ? -131072 : scaled));
+        fresh.width = 0;
         if (candidate && pending_valid) begin
-          if (fresh.strength > pending.strength)
+          if (fresh.strength > pending.strength) begin
             pending = fresh;
+            take_samples(r, c, last_lam, last_sat, held_above, held_ny, held_sat);
+          end
         end else if (!candidate && pending_valid) begin
           list_insert(c, pending);
           pending_valid = 0;
         end else if (candidate) begin
           pending = fresh;
           pending_valid = 1;
+          take_samples(r, c, last_lam, last_sat, held_above, held_ny, held_sat);
         end
+        last_lam = frame_lam[r][c];
+        last_sat = frame_sat[r][c];
         if (r == ROWS - 1 && pending_valid) begin
           list_insert(c, pending);
           pending_valid = 0;
@@ -158,6 +214,7 @@ module core_back_tb;
   // reference solver and ranking
   int yprev [COLS];
   int expect_positions [$][COLS][4];
+  int expect_widths [$][COLS][4];
   frame_hdr_t expect_hdr [$];
   entry_t expect_lists [$][COLS][4];
   int expect_counts [$][COLS];
@@ -169,6 +226,7 @@ module core_back_tb;
 
   function automatic void reference_profile(frame_hdr_t hdr);
     int positions [COLS][4];
+    int widths [COLS][4];
     int y [4];
     int score [4];
     int order [4];
@@ -200,11 +258,14 @@ module core_back_tb;
           order[j] = order[j-1];
           order[j-1] = swap;
         end
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
         positions[c][k] = k < ref_count[c] ? y[order[k]] : -32768;
+        widths[c][k] = k < ref_count[c] ? ref_list[c][order[k]].width : 0;
+      end
       yprev[c] = positions[c][0];
     end
     expect_positions.push_back(positions);
+    expect_widths.push_back(widths);
     expect_hdr.push_back(hdr);
     expect_lists.push_back(ref_list);
     expect_counts.push_back(ref_count);
@@ -240,15 +301,17 @@ module core_back_tb;
   task automatic load_hessian(int index);
     int    fd = open_vector($sformatf("hessian_%0d.hex", index));
     string line;
-    int    rn, lam, ny;
+    int    rn, lam, ny, flag;
     for (int r = 0; r < ROWS; r++)
       for (int c = 0; c < COLS; c++) begin
         if (!next_line(fd, line))
           $fatal(1, "FAIL %s: hessian_%0d.hex is short", test_name, index);
-        void'($sscanf(line, "%h %h %h", rn, lam, ny));
+        if ($sscanf(line, "%h %h %h %h", rn, lam, ny, flag) != 4 || flag > 1)
+          $fatal(1, "FAIL %s: hessian_%0d.hex line without rn lam ny sat: %s", test_name, index, line);
         frame_rn[r][c]  = sext(rn, 18);
         frame_lam[r][c] = sext(lam, 18);
         frame_ny[r][c]  = sext(ny, 17);
+        frame_sat[r][c] = flag[0];
       end
     $fclose(fd);
   endtask
@@ -258,25 +321,28 @@ module core_back_tb;
     int     fd;
     string  line;
     int     count;
-    int     field [16];
+    int     field [20];
     longint word;
     int     last = expect_positions.size() - 1;
 
     fd = open_vector($sformatf("lists_%0d.hex", index));
     for (int c = 0; c < COLS; c++) begin
       void'(next_line(fd, line));
-      void'($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", count,
-                    field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7],
-                    field[8], field[9], field[10], field[11], field[12], field[13], field[14], field[15]));
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", count,
+                  field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8],
+                  field[9], field[10], field[11], field[12], field[13], field[14], field[15], field[16],
+                  field[17], field[18], field[19]) != 21)
+        $fatal(1, "FAIL %s: lists_%0d.hex line without five fields an entry: %s", test_name, index, line);
       if (count != expect_counts[last][c])
         model_mismatches++;
       expect_counts[last][c] = count;
       for (int k = 0; k < 4; k++) begin
         entry_t e;
-        e.row = field[4*k];
-        e.strength = field[4*k+1];
-        e.rn = sext(field[4*k+2], 18);
-        e.pn = sext(field[4*k+3], 18);
+        e.row = field[5*k];
+        e.strength = field[5*k+1];
+        e.rn = sext(field[5*k+2], 18);
+        e.pn = sext(field[5*k+3], 18);
+        e.width = field[5*k+4];
         if (k < count && e != expect_lists[last][c][k])
           model_mismatches++;
         expect_lists[last][c][k] = e;
@@ -295,11 +361,26 @@ module core_back_tb;
       end
     end
     $fclose(fd);
+
+    fd = open_vector($sformatf("widths_%0d.hex", index));
+    for (int c = 0; c < COLS; c++) begin
+      if (!next_line(fd, line) || $sscanf(line, "%h", word) != 1)
+        $fatal(1, "FAIL %s: widths_%0d.hex is short", test_name, index);
+      for (int k = 0; k < 4; k++) begin
+        if (int'((word >> (24 - 8 * k)) & 255) != expect_widths[last][c][k])
+          model_mismatches++;
+        expect_widths[last][c][k] = int'((word >> (24 - 8 * k)) & 255);
+      end
+    end
+    $fclose(fd);
   endfunction
 
   // driver, one time unit after the edge so that gated clocks never race the inputs
   int gap_percent = 10;
   int frames_sent = 0;
+
+  // a cut-off frame ends by h_abort, or by a core reset when cut_by_reset is set
+  bit cut_by_reset = 1'b0;
 
   task automatic drive_frame(frame_hdr_t hdr, int abort_row);
     for (int r = 0; r < ROWS; r++)
@@ -307,6 +388,10 @@ module core_back_tb;
         if (abort_row >= 0 && r == abort_row && g == GROUPS / 2) begin
           @(posedge clk) #1;
           h_valid <= 1'b0;
+          if (cut_by_reset) begin
+            core_reset();
+            return;
+          end
           h_abort <= 1'b1;
           @(posedge clk) #1;
           h_abort <= 1'b0;
@@ -327,6 +412,7 @@ module core_back_tb;
           h_rn[j]  <= 18'(frame_rn[r][4*g+j]);
           h_lam[j] <= 18'(frame_lam[r][4*g+j]);
           h_ny[j]  <= 17'(frame_ny[r][4*g+j]);
+          h_sat[j] <= frame_sat[r][4*g+j];
         end
       end
     @(posedge clk) #1;
@@ -337,6 +423,20 @@ module core_back_tb;
 
   task automatic idle(int cycles);
     repeat (cycles) @(posedge clk);
+  endtask
+
+  // A reset clears yprev, and the profile format is taken afresh.
+  task automatic core_reset();
+    rst_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    for (int c = 0; c < COLS; c++)
+      yprev[c] = -32768;
+    expect_format.delete();
+    expect_format.push_back(profile_format);
+    flipping = 1'b0;
+    rst_n <= 1'b1;
+    @(posedge clk) #1;
   endtask
 
   // One frame, checked unless the bank control drops it at its start.
@@ -381,8 +481,31 @@ module core_back_tb;
     return busy > 0 ? busy : 0;
   endfunction
 
+  // The format may change at any time, and each profile keeps the value it had
+  // when the solver started it. The testbench flips it in the first half of a
+  // profile and sets the next profile's value from the middle on.
+  bit expect_format [$];
+  bit next_format = 1'b1;
+  bit flipping = 1'b0;
+  bit flip_enable = 1'b1;
+
+  always @(posedge clk) begin
+    #1;
+    if (rst_n && prof_valid && prof_first) begin
+      next_format = 1'($urandom);
+      expect_format.push_back(next_format);
+      flipping = flip_enable;
+    end
+    if (flipping && prof_column >= 11'(COLS / 2)) begin
+      flipping = 1'b0;
+      profile_format = next_format;
+    end else if (flipping)
+      profile_format = 1'($urandom);
+  end
+
   // profile checker
   int     profiles_seen = 0;
+  int     widths_measured = 0;
   int     column_next = 0;
   longint last_valid_cycle = -100;
   longint cycle = 0;
@@ -393,8 +516,8 @@ module core_back_tb;
   always @(posedge clk)
     if (rst_n && prof_valid) begin
       if (dump_file != 0)
-        $fdisplay(dump_file, "%0d %0d %h %b %b %h", cycle, prof_column, prof_positions,
-                  prof_first, prof_last, prof_first ? prof_hdr : '0);
+        $fdisplay(dump_file, "%0d %0d %h %h %b %b %b %h", cycle, prof_column, prof_positions, prof_widths,
+                  prof_format, prof_first, prof_last, prof_first ? prof_hdr : '0);
       if (cycle - last_valid_cycle < 8)
         fail($sformatf("prof_valid %0d clocks after the previous one", cycle - last_valid_cycle));
       last_valid_cycle = cycle;
@@ -411,12 +534,25 @@ module core_back_tb;
           if (prof_positions[k] != 16'(expect_positions[0][column_next][k]))
             fail($sformatf("frame %0d column %0d rank %0d: %h, expected %h", expect_hdr[0].seq,
                            column_next, k, prof_positions[k], 16'(expect_positions[0][column_next][k])));
+        for (int k = 0; k < 4; k++)
+          if (prof_widths[k] != 0)
+            widths_measured++;
+        for (int k = 0; k < 4; k++)
+          if (prof_widths[k] != 8'(expect_widths[0][column_next][k]))
+            fail($sformatf("frame %0d column %0d rank %0d: width %0d, expected %0d", expect_hdr[0].seq,
+                           column_next, k, prof_widths[k], expect_widths[0][column_next][k]));
+        if (expect_format.size() == 0 || prof_format != expect_format[0])
+          fail($sformatf("frame %0d column %0d: prof_format %b, expected %s", expect_hdr[0].seq, column_next,
+                         prof_format, expect_format.size() == 0 ? "none" : $sformatf("%b", expect_format[0])));
         column_next++;
         if (column_next == COLS) begin
           column_next = 0;
           profiles_seen++;
           void'(expect_positions.pop_front());
+          void'(expect_widths.pop_front());
           void'(expect_hdr.pop_front());
+          if (expect_format.size() != 0)
+            void'(expect_format.pop_front());
         end
       end
     end
@@ -435,8 +571,12 @@ module core_back_tb;
           fail($sformatf("column %0d list count %0d, expected %0d", c, seen.count, expect_counts[0][c]));
         for (int k = 0; k < expect_counts[0][c] && k < 4; k++)
           if (seen.entry[k] != {7'(expect_lists[0][c][k].row), 16'(expect_lists[0][c][k].strength),
-                                18'(expect_lists[0][c][k].rn), 18'(expect_lists[0][c][k].pn)})
-            fail($sformatf("column %0d entry %0d: %h", c, k, seen.entry[k]));
+                                18'(expect_lists[0][c][k].rn), 18'(expect_lists[0][c][k].pn),
+                                8'(expect_lists[0][c][k].width)})
+            fail($sformatf("column %0d entry %0d: row %0d strength %0d rn %0d pn %0d width %0d, expected %0d %0d %0d %0d %0d",
+                           c, k, seen.entry[k].row, seen.entry[k].strength, seen.entry[k].rn, seen.entry[k].pn,
+                           seen.entry[k].width, expect_lists[0][c][k].row, expect_lists[0][c][k].strength,
+                           expect_lists[0][c][k].rn, expect_lists[0][c][k].pn, expect_lists[0][c][k].width));
         lists_checked++;
         if (c == COLS - 1) begin
           void'(expect_lists.pop_front());
@@ -459,25 +599,43 @@ module core_back_tb;
     cfg = CORE_CFG_RESET;
     for (int c = 0; c < COLS; c++)
       yprev[c] = -32768;
+    load_width_tables();
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
-    // model vectors, frames in order from reset
+    expect_format.push_back(profile_format);
+
+    // model vectors, frames in order from reset, one of them cut off if the case says so
     if ($value$plusargs("case=%s", case_dir)) begin
+      int    cut_frame = -1;
+      int    cut_row = 0;
+      string cut_kind = "abort";
+      void'($value$plusargs("cut_frame=%d", cut_frame));
+      void'($value$plusargs("cut_row=%d", cut_row));
+      void'($value$plusargs("cut_kind=%s", cut_kind));
       test_name = {"core_back ", case_dir};
       load_config();
       for (int f = 0; f < frames; f++) begin
         current_vector = f;
-        send_frame(0, -1);
-        idle(spacing());
+        if (f == cut_frame) begin
+          wait (expect_positions.size() == 0);
+          idle(8);
+          cut_by_reset = cut_kind == "reset";
+          send_frame(0, cut_row);
+          cut_by_reset = 1'b0;
+          idle(20);
+        end else begin
+          send_frame(0, -1);
+          idle(spacing());
+        end
       end
       idle(8 * COLS + 200);
       if (expect_positions.size() != 0)
         fail($sformatf("%0d profiles missing", expect_positions.size()));
-      $display("profiles %0d, lists %0d, testbench reference differs from the model in %0d values",
-               profiles_seen, lists_checked, model_mismatches);
+      $display("profiles %0d, lists %0d, widths measured %0d, testbench reference differs from the model in %0d values",
+               profiles_seen, lists_checked, widths_measured, model_mismatches);
       if (errors == 0)
         $display("PASS %s", test_name);
       else
@@ -496,6 +654,24 @@ module core_back_tb;
     idle(20);
     send_frame(45, -1);
     idle(spacing());
+
+    // core reset while entries are pending
+    wait (expect_positions.size() == 0);
+    idle(8);
+    cut_by_reset = 1'b1;
+    send_frame(45, ROWS / 2 + 1);
+    cut_by_reset = 1'b0;
+    idle(20);
+    send_frame(45, -1);
+    idle(spacing());
+
+    // a kernel off its reset value turns the widths off
+    wait (expect_positions.size() == 0);
+    cfg.g1[2] = cfg.g1[2] + 18'd1;
+    send_frame(45, -1);
+    idle(spacing());
+    wait (expect_positions.size() == 0);
+    cfg = CORE_CFG_RESET;
 
     // unusual configuration, no gaps
     wait (expect_positions.size() == 0);
@@ -525,7 +701,8 @@ module core_back_tb;
 
     if (dump_file != 0)
       $fclose(dump_file);
-    $display("profiles %0d, lists %0d, dropped %0d", profiles_seen, lists_checked, dropped_seen);
+    $display("profiles %0d, lists %0d, dropped %0d, widths measured %0d", profiles_seen, lists_checked,
+             dropped_seen, widths_measured);
     if (errors == 0)
       $display("PASS %s", test_name);
     else

@@ -17,15 +17,20 @@ module line_core_smoke_tb;
   logic             prof_valid;
   logic [10:0]      prof_column;
   logic [3:0][15:0] prof_positions;
+  logic [3:0][7:0]  prof_widths;
+  logic             prof_format;
   logic             prof_first;
   logic             prof_last;
   frame_hdr_t       prof_hdr;
   core_stat_t       stat;
 
   line_core #(.COLS(COLS), .ROWS(ROWS)) u_dut (
-    .clk, .rst_n, .test_enable(1'b0), .cfg,
+    .clk, .rst_n, .test_enable(1'b0), .cfg, .profile_format(1'b1),
     .in_valid, .in_data, .in_reset(1'b0), .in_ready,
-    .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last, .prof_hdr, .stat
+    .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format, .prof_first, .prof_last,
+    .prof_hdr, .stat,
+    .h_valid(), .h_row(), .h_group(), .h_first(), .h_last(), .h_abort(), .h_rn(), .h_lam(), .h_ny(),
+    .candidate(), .frame_dropped()
   );
 
   string test_name = "line_core_smoke";
@@ -37,6 +42,7 @@ module line_core_smoke_tb;
   // whole case in memory
   int            pixels [$];
   logic [63:0]   expected [$];
+  logic [31:0]   expected_widths [$];
 
   function automatic int read_vector(string name, ref logic [63:0] values [$]);
     int          fd = $fopen({case_dir, "/", name}, "r");
@@ -63,7 +69,8 @@ module line_core_smoke_tb;
   always @(posedge clk)
     if (rst_n && prof_valid) begin
       if (dump_file != 0)
-        $fdisplay(dump_file, "%0d %0d %h %b %b %h", cycle, prof_column, prof_positions, prof_first, prof_last, prof_hdr);
+        $fdisplay(dump_file, "%0d %0d %h %h %b %b %b %h", cycle, prof_column, prof_positions, prof_widths,
+                  prof_format, prof_first, prof_last, prof_hdr);
       if (expected.size() == 0) begin
         errors++;
         $display("ERROR: unexpected profile column %0d", prof_column);
@@ -74,11 +81,18 @@ module line_core_smoke_tb;
             $display("ERROR: profile %0d column %0d: %h, expected %h", profiles_seen, prof_column,
                      prof_positions, expected[0]);
         end
+        if (prof_widths != expected_widths[0] || prof_format !== 1'b1) begin
+          errors++;
+          if (errors < 10)
+            $display("ERROR: profile %0d column %0d: widths %h format %b, expected %h 1", profiles_seen,
+                     prof_column, prof_widths, prof_format, expected_widths[0]);
+        end
         if (prof_first && prof_hdr.seq != 32'(profiles_seen)) begin
           errors++;
           $display("ERROR: profile %0d header seq %0d", profiles_seen, prof_hdr.seq);
         end
         void'(expected.pop_front());
+        void'(expected_widths.pop_front());
         column_next++;
         if (column_next == COLS) begin
           column_next = 0;
@@ -115,6 +129,10 @@ module line_core_smoke_tb;
       // rank 0 leftmost in the file, prof_positions[0] in the low bits
       foreach (raw[i]) expected.push_back({raw[i][15:0], raw[i][31:16], raw[i][47:32], raw[i][63:48]});
       raw.delete();
+      if (read_vector($sformatf("widths_%0d.hex", f), raw) != COLS)
+        $fatal(1, "FAIL %s: widths_%0d.hex has the wrong size", test_name, f);
+      foreach (raw[i]) expected_widths.push_back({raw[i][7:0], raw[i][15:8], raw[i][23:16], raw[i][31:24]});
+      raw.delete();
       if (read_vector($sformatf("frame_%0d.hex", f), raw) != ROWS * COLS)
         $fatal(1, "FAIL %s: frame_%0d.hex has the wrong size", test_name, f);
 
@@ -140,6 +158,10 @@ module line_core_smoke_tb;
     if (expected.size() != 0) begin
       errors++;
       $display("ERROR: %0d profile columns missing", expected.size());
+    end
+    if (stat.widths_off != ({cfg.g0, cfg.g1, cfg.g2} != {CORE_CFG_RESET.g0, CORE_CFG_RESET.g1, CORE_CFG_RESET.g2})) begin
+      errors++;
+      $display("ERROR: stat widths_off %b with these kernels", stat.widths_off);
     end
     if (stat.profiles_out != 32'(frames) || stat.frames_in != 32'(frames)) begin
       errors++;

@@ -2,25 +2,27 @@
 # Peak lane and solver tests, then line_core on the model frames. One PASS or FAIL line each.
 set -u
 cd "$(dirname "$0")/../.."
-out=build/core_back
+out=${BUILD:-build/core_back}
 mkdir -p $out
 status=0
 
 build() {   # cells cols rows
   local dir=$out/sim_$1_$2_$3
-  [ -x $dir/Vcore_back_tb ] && return 0
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module core_back_tb \
-    -GCOLS=$2 -GROWS=$3 -Mdir $dir rtl/pkg/kinabalu_pkg.sv $(cat rtl/cells/$1.f) \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${JOBS:-2}" --top-module core_back_tb \
+    -GCOLS=$2 -GROWS=$3 -Itb/core_back -Mdir $dir rtl/pkg/kinabalu_pkg.sv $(cat rtl/cells/$1.f) \
     $(cat rtl/core/back.f) tb/core_back/core_back_tb.sv > $dir.log 2>&1 || { tail -20 $dir.log; return 1; }
 }
 
 run() {     # name cells cols rows plusargs...
   local name=$1 cells=$2 cols=$3 rows=$4
   shift 4
-  if ! build $cells $cols $rows; then
-    echo "FAIL $name: build"
-    status=1
-    return
+  if [ ! -e $out/sim_${cells}_${cols}_${rows}.built ]; then
+    if ! build $cells $cols $rows; then
+      echo "FAIL $name: build"
+      status=1
+      return
+    fi
+    touch $out/sim_${cells}_${cols}_${rows}.built
   fi
   local result
   result=$(timeout 120 $out/sim_${cells}_${cols}_${rows}/Vcore_back_tb "$@" 2>&1 | grep -E "^(PASS|FAIL|ERROR|profiles)")
@@ -32,7 +34,22 @@ run() {     # name cells cols rows plusargs...
   esac
 }
 
-rm -f $out/*.prof
+# each build once a run, so that a changed source is never run from an old binary
+rm -f $out/*.prof $out/*.built
+
+# lane cases as the model gives them now
+rm -rf $out/lane_cases
+stale=0
+${PYTHON:-python3} tb/core_back/gen_lane_cases.py --out $out/lane_cases > $out/lane_cases.log 2>&1 || stale=1
+for case in lane_widths lane_cut_abort lane_cut_reset; do
+  diff -r -q $out/lane_cases/$case tests/cases/$case >> $out/lane_cases.log 2>&1 || stale=1
+done
+if [ $stale = 0 ]; then
+  echo "PASS lane_cases_current"
+else
+  echo "FAIL lane_cases_current: regenerate with tb/core_back/gen_lane_cases.py, see $out/lane_cases.log"
+  status=1
+fi
 run random_asic_128x8   asic 128 8   +seed=1 +dump=$out/asic.prof
 run random_fpga_128x8   fpga 128 8   +seed=1 +dump=$out/fpga.prof
 if cmp -s $out/asic.prof $out/fpga.prof && [ -s $out/asic.prof ]; then
@@ -45,12 +62,20 @@ run random_asic_128x16  asic 128 16  +seed=2
 run random_fpga_256x12  fpga 256 12  +seed=3
 run random_fpga_2048x128 fpga 2048 128 +seed=4 +frames=2
 
-for dir in tests/cases/core_*/; do
+# model cases, and the lane cases with a frame cut off
+for dir in tests/cases/core_*/ tests/cases/lane_*/; do
   case=$(basename $dir)
-  rows=$(awk '$1 == "rows" {print $2}' $dir/case.txt)
-  cols=$(awk '$1 == "cols" {print $2}' $dir/case.txt)
-  frames=$(awk '$1 == "frames" {print $2}' $dir/case.txt)
-  run $case asic $cols $rows +case=$dir +frames=$frames
+  field() { awk -v key=$1 '$1 == key {print $2}' $dir/case.txt; }
+  cut=""
+  [ -n "$(field cut_frame)" ] && cut="+cut_frame=$(field cut_frame) +cut_row=$(field cut_row) +cut_kind=$(field cut_kind)"
+  # shellcheck disable=SC2086
+  run $case asic $(field cols) $(field rows) +case=$dir +frames=$(field frames) $cut
+done
+for case in lane_widths lane_cut_reset; do
+  dir=tests/cases/$case
+  run ${case}_fpga fpga $(awk '$1 == "cols" {print $2}' $dir/case.txt) $(awk '$1 == "rows" {print $2}' $dir/case.txt) \
+    +case=$dir +frames=$(awk '$1 == "frames" {print $2}' $dir/case.txt) \
+    $(awk '$1 ~ /^cut_/ {printf "+%s=%s ", $1, $2}' $dir/case.txt)
 done
 
 # line_core with the front, from pixels to profiles
@@ -60,11 +85,12 @@ smoke() {   # name cells case
   local cols=$(awk '$1 == "cols" {print $2}' $dir/case.txt)
   local frames=$(awk '$1 == "frames" {print $2}' $dir/case.txt)
   local obj=$out/smoke_${cells}_${cols}_${rows}
-  if [ ! -x $obj/Vline_core_smoke_tb ]; then
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module line_core_smoke_tb \
+  if [ ! -e $obj.built ]; then
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${JOBS:-2}" --top-module line_core_smoke_tb \
       -GCOLS=$cols -GROWS=$rows -Mdir $obj rtl/pkg/kinabalu_pkg.sv $(cat rtl/cells/$cells.f) \
       $(cat rtl/core/front.f) $(cat rtl/core/back.f) tb/core_back/line_core_smoke_tb.sv > $obj.log 2>&1 \
       || { echo "FAIL $name: build"; status=1; return; }
+    touch $obj.built
   fi
   local result
   result=$(timeout 120 $obj/Vline_core_smoke_tb +case=$dir +frames=$frames +dump=$out/$name.prof 2>&1 | grep -E "^(PASS|FAIL)")
@@ -76,7 +102,7 @@ smoke() {   # name cells case
 for dir in tests/cases/core_*/; do
   smoke line_core_$(basename $dir)_asic asic $dir
 done
-for case in core_reflect core_rows8; do
+for case in core_reflect core_rows8 core_width; do
   smoke line_core_${case}_fpga fpga tests/cases/$case
   if cmp -s $out/line_core_${case}_asic.prof $out/line_core_${case}_fpga.prof; then
     echo "PASS line_core_cells_match_$case"

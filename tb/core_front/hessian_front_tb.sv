@@ -26,6 +26,7 @@ module hessian_front_tb;
   frame_hdr_t  h_hdr;
   logic [3:0][17:0] h_rn, h_lam;
   logic [3:0][16:0] h_ny;
+  logic [3:0]       h_sat;
   logic [31:0] frames_in;
   logic [15:0] frames_aborted;
   logic        test_enable = 1'b0;
@@ -38,7 +39,7 @@ module hessian_front_tb;
   string test_name;
   int    frame_count;
   logic [PIXEL_BITS-1:0] pixel_mem [MAX_FRAMES * PIXELS];
-  logic [17:0]           expect_mem [MAX_FRAMES * PIXELS * 3];
+  logic [17:0]           expect_mem [MAX_FRAMES * PIXELS * 4];
   logic [219:0]          cfg_mem [1];
 
   int errors = 0;
@@ -65,8 +66,14 @@ module hessian_front_tb;
     for (int f = 0; f < frame_count; f++) begin
       path = $sformatf("%s/frame_%0d.hex", case_dir, f);
       $readmemh(path, pixel_mem, f * PIXELS, (f + 1) * PIXELS - 1);
+      // rn lam ny sat, with sat preset out of range so that a short file shows
       path = $sformatf("%s/hessian_%0d.hex", case_dir, f);
-      $readmemh(path, expect_mem, f * PIXELS * 3, (f + 1) * PIXELS * 3 - 1);
+      for (int p = 0; p < PIXELS; p++)
+        expect_mem[4 * (f * PIXELS + p) + 3] = '1;
+      $readmemh(path, expect_mem, f * PIXELS * 4, (f + 1) * PIXELS * 4 - 1);
+      for (int p = 0; p < PIXELS; p++)
+        if (expect_mem[4 * (f * PIXELS + p) + 3] > 18'd1)
+          $fatal(1, "FAIL %s: %s is short or lacks the sat field", test_name, path);
     end
   endtask
 
@@ -160,6 +167,7 @@ module hessian_front_tb;
   int     open_seq = -1;
   int     next_row, next_group;
   int     outputs = 0;
+  int     saturated_outputs = 0;
   longint lag = -1;
   bit     check_lag = 1'b0;
   longint first_accept = -1;
@@ -187,8 +195,8 @@ module hessian_front_tb;
       longint step;
       outputs++;
       if (trace_fd != 0)
-        $fdisplay(trace_fd, "%0d %0d %0d %0d %0d %h %h %h %h", cycle, h_first, h_last,
-                  h_row, h_group, h_hdr, h_rn, h_lam, h_ny);
+        $fdisplay(trace_fd, "%0d %0d %0d %0d %0d %h %h %h %h %h", cycle, h_first, h_last,
+                  h_row, h_group, h_hdr, h_rn, h_lam, h_ny, h_sat);
       if (h_first) begin
         if (open_seq >= 0)
           fail($sformatf("h_first while frame %0d is open", open_seq));
@@ -207,12 +215,15 @@ module hessian_front_tb;
           fail($sformatf("frame %0d: got row %0d group %0d, expected row %0d group %0d",
                          open_seq, h_row, h_group, next_row, next_group));
         for (int j = 0; j < CORE_LANES; j++) begin
-          automatic int index = 3 * (data * PIXELS + next_row * COLS + 4 * next_group + j);
+          automatic int index = 4 * (data * PIXELS + next_row * COLS + 4 * next_group + j);
           if (h_rn[j] != expect_mem[index] || h_lam[j] != expect_mem[index + 1]
-              || h_ny[j] != 17'(expect_mem[index + 2]))
-            fail($sformatf("frame %0d row %0d column %0d: rn %h lam %h ny %h, model %h %h %h",
-                           open_seq, next_row, 4 * next_group + j, h_rn[j], h_lam[j], h_ny[j],
-                           expect_mem[index], expect_mem[index + 1], expect_mem[index + 2]));
+              || h_ny[j] != 17'(expect_mem[index + 2]) || h_sat[j] !== expect_mem[index + 3][0])
+            fail($sformatf("frame %0d row %0d column %0d: rn %h lam %h ny %h sat %b, model %h %h %h %0d",
+                           open_seq, next_row, 4 * next_group + j, h_rn[j], h_lam[j], h_ny[j], h_sat[j],
+                           expect_mem[index], expect_mem[index + 1], expect_mem[index + 2],
+                           expect_mem[index + 3]));
+          if (h_sat[j])
+            saturated_outputs++;
         end
         if (h_last != (next_row == ROWS - 1 && next_group == GROUPS - 1))
           fail($sformatf("h_last wrong at row %0d group %0d", next_row, next_group));
@@ -338,6 +349,7 @@ module hessian_front_tb;
 
     if (trace_fd != 0)
       $fclose(trace_fd);
+    $display("%0d outputs, %0d with h_sat", outputs, saturated_outputs);
     if (errors == 0) begin
       $display("PASS %s", test_name);
       $finish;

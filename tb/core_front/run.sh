@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/hessian_front/sim
+build=build/core_front
 mkdir -p "$build"
 failures=0
 
@@ -48,5 +48,8 @@ run 128 16 tests/cases/core_sigma     cut    3
 run 128 8  tests/cases/core_rows8     replay 3
 run 128 8  tests/cases/core_rows8     cut    3
 run 2048 16 tests/cases/core_wide     replay 2
+run 128 16 tests/cases/core_saturate  replay 7
+run 128 32 tests/cases/core_width_saturate replay 3
+run 128 32 tests/cases/core_width_edges    cut    3
 
 [ "$failures" -eq 0 ]

@@ -18,6 +18,7 @@ module hessian_front_tb
   logic [3:0][17:0]      h_rn;
   logic [3:0][17:0]      h_lam;
   logic [3:0][16:0]      h_ny;
+  logic [3:0]            h_sat;
   logic [31:0]           frames_in;
   logic [15:0]           frames_aborted;
 
@@ -25,12 +26,14 @@ module hessian_front_tb
     .clk, .rst_n, .test_enable(1'b0), .cfg,
     .in_valid, .in_data, .in_reset, .in_ready,
     .h_valid, .h_row, .h_group, .h_first, .h_last, .h_hdr, .h_abort,
-    .h_rn, .h_lam, .h_ny, .frames_in, .frames_aborted
+    .h_rn, .h_lam, .h_ny, .h_sat, .frames_in, .frames_aborted
   );
 
-  // expected rn, lam, ny per pixel
-  logic [19:0] hessian_load [3 * PIXELS];
-  logic [19:0] hessian [MAX_FRAMES][3 * PIXELS];
+  // expected rn, lam, ny, sat per pixel
+  localparam int FIELDS = 4;
+
+  logic [19:0] hessian_load [FIELDS * PIXELS];
+  logic [19:0] hessian [MAX_FRAMES][FIELDS * PIXELS];
 
   task automatic load_expected();
     for (int f = 0; f < frames; f++) begin
@@ -40,8 +43,9 @@ module hessian_front_tb
       $fclose(fd);
       foreach (hessian_load[i]) hessian_load[i] = '1;
       $readmemh(name, hessian_load);
-      for (int i = 0; i < 3 * PIXELS; i++) begin
+      for (int i = 0; i < FIELDS * PIXELS; i++) begin
         if (hessian_load[i][19:18] != 2'b00) fail({"short file ", name});
+        if (i % FIELDS == 3 && hessian_load[i] > 20'd1) fail({"sat field out of range in ", name});
         hessian[f][i] = hessian_load[i];
       end
     end
@@ -58,9 +62,9 @@ module hessian_front_tb
   int  aborts_seen = 0;
 
   function automatic string field_report(int f, int pixel, int j);
-    return $sformatf("rn %05h/%05h lam %05h/%05h ny %05h/%05h (expected/got)",
-                     hessian[f][3*pixel][17:0], h_rn[j], hessian[f][3*pixel+1][17:0], h_lam[j],
-                     hessian[f][3*pixel+2][16:0], h_ny[j]);
+    return $sformatf("rn %05h/%05h lam %05h/%05h ny %05h/%05h sat %0d/%0d (expected/got)",
+                     hessian[f][FIELDS*pixel][17:0], h_rn[j], hessian[f][FIELDS*pixel+1][17:0], h_lam[j],
+                     hessian[f][FIELDS*pixel+2][16:0], h_ny[j], hessian[f][FIELDS*pixel+3][0], h_sat[j]);
   endfunction
 
   int seq;
@@ -108,8 +112,10 @@ module hessian_front_tb
 
       for (int j = 0; j < 4; j++) begin
         pixel = out_row * COLS + 4 * out_group + j;
-        if (h_rn[j] !== hessian[out_frame][3*pixel][17:0] || h_lam[j] !== hessian[out_frame][3*pixel+1][17:0]
-            || h_ny[j] !== hessian[out_frame][3*pixel+2][16:0])
+        if (h_rn[j] !== hessian[out_frame][FIELDS*pixel][17:0]
+            || h_lam[j] !== hessian[out_frame][FIELDS*pixel+1][17:0]
+            || h_ny[j] !== hessian[out_frame][FIELDS*pixel+2][16:0]
+            || h_sat[j] !== hessian[out_frame][FIELDS*pixel+3][0])
           mismatch($sformatf("frame %0d row %0d column %0d: %s", out_frame, out_row, 4 * out_group + j,
                              field_report(out_frame, pixel, j)));
       end

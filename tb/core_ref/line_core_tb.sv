@@ -8,25 +8,33 @@ module line_core_tb
 
 `include "core_source.svh"
 
-  localparam int LIST_WORDS = 17;
+  localparam int LIST_WORDS = 21;
 
   logic              prof_valid;
   logic [10:0]       prof_column;
   logic [3:0][15:0]  prof_positions;
+  logic [3:0][7:0]   prof_widths;
+  logic              prof_format;
+  logic              profile_format = 1'b1;
   logic              prof_first;
   logic              prof_last;
   frame_hdr_t        prof_hdr;
   core_stat_t        stat;
 
   line_core #(.COLS(COLS), .ROWS(ROWS)) dut (
-    .clk, .rst_n, .test_enable(1'b0), .cfg,
+    .clk, .rst_n, .test_enable(1'b0), .cfg, .profile_format,
     .in_valid, .in_data, .in_reset, .in_ready,
-    .prof_valid, .prof_column, .prof_positions, .prof_first, .prof_last, .prof_hdr, .stat
+    .prof_valid, .prof_column, .prof_positions, .prof_widths, .prof_format, .prof_first, .prof_last,
+    .prof_hdr, .stat,
+    .h_valid(), .h_row(), .h_group(), .h_first(), .h_last(), .h_abort(), .h_rn(), .h_lam(), .h_ny(),
+    .candidate(), .frame_dropped()
   );
 
   // expected profiles, and the lists behind them for locating a mismatch
   logic [67:0] profile_load [COLS];
   logic [63:0] profiles [MAX_FRAMES][COLS];
+  logic [35:0] widths_load [COLS];
+  logic [31:0] widths [MAX_FRAMES][COLS];
   logic [19:0] list_load [LIST_WORDS * COLS];
   logic [19:0] lists [MAX_FRAMES][LIST_WORDS * COLS];
 
@@ -44,6 +52,16 @@ module line_core_tb
       for (int c = 0; c < COLS; c++) begin
         if (profile_load[c][67:64] != 4'h0) fail({"short file ", name});
         profiles[f][c] = profile_load[c][63:0];
+      end
+      name = $sformatf("%s/widths_%0d.hex", case_dir, f);
+      fd = $fopen(name, "r");
+      if (fd == 0) fail({"missing ", name});
+      $fclose(fd);
+      foreach (widths_load[i]) widths_load[i] = '1;
+      $readmemh(name, widths_load);
+      for (int c = 0; c < COLS; c++) begin
+        if (widths_load[c][35:32] != 4'h0) fail({"short file ", name});
+        widths[f][c] = widths_load[c][31:0];
       end
       // top-level cases carry no lists, the stage is then not named
       fd = $fopen(list_name, "r");
@@ -63,6 +81,10 @@ module line_core_tb
 
   function automatic logic [15:0] expected_position(int f, int column, int rank);
     return profiles[f][column][63 - 16 * rank -: 16];
+  endfunction
+
+  function automatic logic [7:0] expected_width(int f, int column, int rank);
+    return widths[f][column][31 - 8 * rank -: 8];
   endfunction
 
   // Positions equal as sets point at the ranking, otherwise at the lists or the solver.
@@ -106,6 +128,16 @@ module line_core_tb
                          expected_position(out_frame, out_column, 2), expected_position(out_frame, out_column, 3),
                          prof_positions[0], prof_positions[1], prof_positions[2], prof_positions[3],
                          mismatch_stage(out_frame, out_column)));
+      for (int rank = 0; rank < 4; rank++)
+        if (prof_widths[rank] !== expected_width(out_frame, out_column, rank))
+          fail($sformatf("frame %0d column %0d rank %0d: widths expected %02h %02h %02h %02h, got %02h %02h %02h %02h",
+                         out_frame, out_column, rank,
+                         expected_width(out_frame, out_column, 0), expected_width(out_frame, out_column, 1),
+                         expected_width(out_frame, out_column, 2), expected_width(out_frame, out_column, 3),
+                         prof_widths[0], prof_widths[1], prof_widths[2], prof_widths[3]));
+      if (prof_format !== profile_format)
+        fail($sformatf("frame %0d column %0d: prof_format %b with PROFILE_FORMAT %b", out_frame, out_column,
+                       prof_format, profile_format));
       if (out_column == COLS - 1) begin
         out_column = 0;
         out_frame++;
@@ -115,12 +147,15 @@ module line_core_tb
     end
   end
 
+  int format_setting;
+
   initial begin
     int timeout;
     test_name = "line_core";
     load_case();
     test_name = test_label("line_core");
     load_expected();
+    if ($value$plusargs("format=%d", format_setting)) profile_format = format_setting[0];
 
     // The solver takes 8 clocks a column, so frames shorter than that are spaced out;
     // back to back they would find both list banks busy and be dropped by design.
@@ -145,6 +180,8 @@ module line_core_tb
       fail($sformatf("frames_aborted %0d, %0d frames cut off", stat.frames_aborted, cut_frames));
     if (int'(stat.frames_in) != frames + cut_frames)
       fail($sformatf("frames_in %0d, %0d frames sent", stat.frames_in, frames + cut_frames));
+    if (stat.widths_off != ({cfg.g0, cfg.g1, cfg.g2} != {CORE_CFG_RESET.g0, CORE_CFG_RESET.g1, CORE_CFG_RESET.g2}))
+      fail($sformatf("widths_off %b with these kernels", stat.widths_off));
     if (int'(stat.profiles_out) != frames)
       fail($sformatf("profiles_out %0d, %0d expected", stat.profiles_out, frames));
     $display("%0d frames, %0d cut off, profiles_dropped %0d", frames, cut_frames, stat.profiles_dropped);

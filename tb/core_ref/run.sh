@@ -57,7 +57,7 @@ for unit in $units; do
     continue
   fi
 
-  runs=("+stall=0 +abort=0" "+stall=1 +abort=0 +seed=7")
+  runs=("+stall=0 +abort=0" "+stall=1 +abort=0 +seed=7 +format=0")
   [ "$frames" -ge 2 ] && runs+=("+stall=1 +abort=1 +seed=11")
   for options in "${runs[@]}"; do
     # shellcheck disable=SC2086
