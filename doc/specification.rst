@@ -821,8 +821,11 @@ column with an empty pending entry whatever the memory holds.
 An insert places the entry after each entry of greater or equal strength, and a fifth entry, the
 last after the insert, is dropped. Equal strengths therefore keep their row order, and a new entry
 that ties with the fourth is the one dropped. Each column's state is read and written once per row,
-COLS/4 steps apart, so the four-stage update pipeline cannot read an entry that it is still
-writing.
+COLS/4 steps apart. The lane writes a column's pending word 15 clocks after it reads it, because
+the width unit sits between the read and the insert, so COLS must be at least 64 for the update
+pipeline never to read a word that it is still writing (an elaboration check stops smaller COLS).
+The list banks are read two clocks before the insert, so only the width waits for the width
+unit and not the 271-bit list word.
 
 Solver and ranking
 ~~~~~~~~~~~~~~~~~~
@@ -897,7 +900,7 @@ Arithmetic
 ^^^^^^^^^^
 
 With ``P0 = strength`` of the kept row, ``Lm`` the ``lam`` of the row above and ``Lp`` that of the
-row below, ``a = |ny|`` (u16, LSB 2^-15) and ``rn``, ``pn`` of the entry:
+row below, ``a = min(|ny|, 65535)`` (u16, LSB 2^-15) and ``rn``, ``pn`` of the entry:
 
 .. code-block:: text
 
@@ -1035,8 +1038,11 @@ When settings take effect
    * - ``THRESH``, ``NYMIN``
      - latched when the front outputs the first pixel of a frame (row 0, group 0) and held for the
        whole frame. That is about three rows after the frame's first group enters the core.
-   * - ``RANK_WEIGHT``
+   * - ``RANK_WEIGHT``, ``PROFILE_FORMAT``
      - latched when the solver starts a frame's lists and held for the whole profile
+   * - widths off (``CORE_STATE[0]``)
+     - follows a kernel write one clock after the kernel registers change, and applies to each
+       entry when its width is measured on the row below its own
 
 Short frames
 ~~~~~~~~~~~~

@@ -385,7 +385,7 @@ def collect(mask, strength, rn, pn, lam=None, ny=None, sat=None, measure=None):
     measured = lam is not None and measure is not None
     if measured:
         lam = np.asarray(lam)
-        ny_abs = np.abs(np.asarray(ny))
+        ny_abs = np.minimum(np.abs(np.asarray(ny)), 65535)
         sat = np.zeros(np.shape(mask), dtype=bool) if sat is None else np.asarray(sat, dtype=bool)
         held_above = np.zeros(cols, dtype=lam.dtype)
         held_ny = np.zeros(cols, dtype=ny_abs.dtype)

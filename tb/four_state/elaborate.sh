@@ -20,10 +20,29 @@ yosys -q -l "$out/yosys.log" -p "
   write_verilog -noattr $out/kinabalu_top.v
 "
 
-if grep -qE '^\s*reg .*=|^\s*initial' "$out/kinabalu_top.v"; then
+# The table ROMs keep their contents, which a mask ROM holds from power-up. An initial block may
+# only load a memory that nothing writes, word by word with constants.
+if grep -qE '^\s*reg .*=|^\s*initial [^b]|^\s*initial$' "$out/kinabalu_top.v"; then
   echo "FAIL elaborate $cells: the netlist still holds an initial value"
   exit 1
 fi
+awk '
+  /^[ \t]*initial begin/ { inside = 1; next }
+  inside && /^[ \t]*end/ { inside = 0; next }
+  inside {
+    if ($0 !~ /^[ \t]*\\[^ ]+ \[[0-9]+\] = [0-9]+.[hdb][0-9a-fA-F]+;$/) { print "BAD " $0; exit }
+    name = $1; if (!(name in seen)) { seen[name] = 1; print "ROM " name }
+  }' "$out/kinabalu_top.v" > "$out/rom_memories.txt"
+if grep -q '^BAD ' "$out/rom_memories.txt"; then
+  echo "FAIL elaborate $cells: an initial block holds more than constant memory words"
+  exit 1
+fi
+for memory in $(sed -n 's/^ROM //p' "$out/rom_memories.txt"); do
+  if grep -qF -- "$memory [" "$out/kinabalu_top.v" && grep -F -- "$memory [" "$out/kinabalu_top.v" | grep -q '<='; then
+    printf "FAIL elaborate %s: memory %s has an initial value and is written\n" "$cells" "$memory"
+    exit 1
+  fi
+done
 
 # The block RAM model of the FPGA cells is the project's own. Icarus has no "inside", so its two
 # parameter checks are written out as comparisons in a copy; any other use of "inside" stops here.
