@@ -91,9 +91,15 @@ that a mutated copy still compiles. A file that is not in this mapping cannot be
    * - ``rtl/cells/common/async_fifo.sv``, ``rtl/cells/common/fifo_reset_side.sv``
      - ``cells_async_fifo_asic``
      - Verilator lint of ``async_fifo`` on the ASIC cells
-   * - ``rtl/core/*.sv``
+   * - ``rtl/core/peak_width.sv``
+     - ``core_width_unit``
+     - Verilator lint of ``line_core`` on the ASIC cells
+   * - ``rtl/core/*.sv`` (any other)
      - ``core_ref_slant``, ``core_ref_flat_ramp``
      - Verilator lint of ``line_core`` on the ASIC cells
+   * - ``rtl/eth/profile_mac.sv``
+     - ``eth_units``
+     - Verilator lint of ``profile_tx`` on the ASIC cells
    * - ``constraints/kinabalu.lpf``
      - ``lpf_check``
      - ``nextpnr-ecp5 --pack-only`` with the mutated constraints on the synthesized netlist
@@ -119,7 +125,7 @@ file's build check, and a line that does not build is dropped and another one is
 Without a synthesized netlist the constraint rows skip this build check, and the run makes
 it instead. New rows go at the end of the table with the next free id.
 
-The committed table was drawn with these two commands, in this order, on the tree as it
+The rows F01 to F04 were drawn with these two commands, in this order, on the tree as it
 stood at that moment:
 
 .. code-block:: sh
@@ -132,7 +138,16 @@ stood at that moment:
      rtl/core/list_bank_ctrl.sv rtl/core/peak_lane.sv rtl/core/peak_list_pkg.sv \
      rtl/core/solve_rank.sv
 
-The draw depends on the file contents, so running the same commands on a later tree gives
+The width unit and the datagram builder then gained two rows each (F05 to F08), drawn on the
+tree of the line-width change:
+
+.. code-block:: sh
+
+   python3 scripts/planted_faults.py draw --count 2 --seed 2021 --files rtl/core/peak_width.sv
+   python3 scripts/planted_faults.py draw --count 2 --seed 2022 --files rtl/eth/profile_mac.sv
+
+The second draw skipped two lines whose mutated copy did not build. The draw depends on the file
+contents, so running the same commands on a later tree gives
 other lines. That does not matter, because the table and not the command is the record.
 
 Running the table

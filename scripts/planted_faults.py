@@ -46,12 +46,16 @@ BUILD_FIFO = ("verilator --lint-only -Wno-fatal -Wno-lint -Wno-style "
 BUILD_CORE = ("verilator --lint-only -Wno-fatal -Wno-lint -Wno-style rtl/pkg/kinabalu_pkg.sv "
               "-f rtl/cells/asic.f -f rtl/cells/common.f -f rtl/core/front.f -f rtl/core/back.f "
               "--top-module line_core")
+BUILD_ETH = ("verilator --lint-only -Wno-fatal -Wno-lint -Wno-style rtl/pkg/kinabalu_pkg.sv "
+             "-f rtl/cells/asic.f -f rtl/cells/common.f sim/ecp5/ODDRX1F.v -f rtl/eth/files.f --top-module profile_tx")
 BUILD_LPF = ("nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json {netlist} "
              "--lpf constraints/kinabalu.lpf --pack-only --log build/pack.log")
 COVERAGE = [
     ("rtl/cells/common/async_fifo.sv",      ["cells_async_fifo_asic"], BUILD_FIFO),
     ("rtl/cells/common/fifo_reset_side.sv", ["cells_async_fifo_asic"], BUILD_FIFO),
+    ("rtl/core/peak_width.sv",              ["core_width_unit"], BUILD_CORE),
     ("rtl/core/*.sv",                       ["core_ref_slant", "core_ref_flat_ramp"], BUILD_CORE),
+    ("rtl/eth/profile_mac.sv",              ["eth_units"], BUILD_ETH),
     ("constraints/kinabalu.lpf",            ["lpf_check"], BUILD_LPF),
 ]
 
