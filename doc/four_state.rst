@@ -32,7 +32,7 @@ the resets are released and the SDRAM initialization is done within a few micros
 
 No ``opt`` pass is run. The netlist keeps the word-level cells of the RTL, and its X behaviour
 differs from the RTL's only where the lowering of processes changes it (see below). The script
-lists the initial values it removes in ``initial_values.txt``. There are five, all of them flops
+lists the initial values it removes in ``initial_values.txt``. There are six, all of them flops
 that have no reset by design and rely on the FPGA configuration:
 
 .. list-table::
@@ -50,6 +50,8 @@ that have no reset by design and rely on the FPGA configuration:
      - ``sensor_sclk`` alive toggle for the link monitor
    * - ``host.divider``
      - host bridge's own toggle, not connected at the top level
+   * - ``phy_release``
+     - the PHY reset pin's flop, which holds the PHY in reset until the power-on count ends
 
 The ECP5 primitives stay black boxes in the netlist. Icarus takes the I/O primitives and the PLL
 from ``sim/ecp5``. The block RAM is the project's own DP16KD model in ``rtl/cells/fpga``, because
@@ -197,7 +199,7 @@ Each cell set is compiled once and run twice:
      - Start
      - Verdict
    * - ``configured``
-     - the five flops above start from their initial values, as the FPGA configuration loads
+     - the six flops above start from their initial values, as the FPGA configuration loads
        them, every other flop at X
      - must pass
    * - ``strict``

@@ -306,6 +306,7 @@ module tb_four_state;
   task configure;
     begin
       dut.por_count = 0;
+      dut.phy_release = 0;
       dut.\host_toggler.count = 0;
       dut.\eth_receive.divider = 0;
       dut.\sensor.link.toggle_count = 0;
