@@ -278,34 +278,34 @@ the width arithmetic was specified.
      - The width depended on where the line falls between rows. A sigma 1 line at row 60.5 keeps row 60 on the tie, the row below gives a ratio of exactly 1 and the row above none, and the mean reads 2.68 px against 2.33 px for the same line on row 60. A slanted line ripples by about seven codes with the row period.
      - high
      - The width unit takes the total fall-off and the near neighbour's share separately, with the kept row's distance ``c`` from the centre, and its fit table is indexed by ``c``. The table comes from the exact response of the 7-tap kernels.
-     - Model sweep of the line centre over one row at several widths and angles (accuracy run record), planned; a top-level test with a slanted line, planned
+     - The slide sweep of the accuracy record (``runs/accuracy.md``, width run): a spread of 0 to 3 codes up to 6 px, but 6 to 7 codes at 8 px, where the 10-bit pixels move the fall-off by several LSB and the float64 reference spreads as far, so the row is met up to 6 px and open at 8 px. ``test_width_does_not_move_with_the_centre`` in the model suite and ``tb_top_width_slant`` at the top level.
    * - W2
      - Saturated lines read far too wide, and the float64 target does not see it. A sigma 1.2 line (2.83 px) reads 2.81 px at peak 1,023, 3.49 px at 1,200 and 5.31 px at 1,500.
      - high
      - A saturation flag per pixel from the front. Width 0 when a flag of any of the three samples is set (rule 2).
-     - Model and top-level tests with saturated lines, and the accuracy record by band against the true width, planned
+     - ``test_rule_2_saturation_of_any_sample_row``, ``core_ref_width_saturate``, ``tb_top_width_saturated``, and the clipped-line row of the accuracy record (no width on 124,818 clipped columns).
    * - W3
      - Steep, wide lines cannot be resolved from ``lam`` at LSB 2^-4. At ``|n_y|`` 0.25, FWHM 8 px and peak 300 the fall-off to the next row is 2.7 LSB, and one LSB moves the width by about 12 codes.
      - medium
      - Width 0 below a total fall-off of ``WIDTH_FALLOFF_MIN`` (rule 4). One neighbour row each side, and the width run draws angles up to the ``|n_y|`` minimum.
-     - Model test at the cut-off and the accuracy record by angle band, planned
+     - ``test_rule_4_small_falloff``, ``test_rule_4_at_the_package_threshold`` and the fall-off vectors of ``core_width_unit``. The conditioning study set ``WIDTH_FALLOFF_MIN`` to 64, and the accuracy record by angle band shows 38.9% of the columns at 60 to 75 degrees given a width without speckle.
    * - W4
      - Measured codes where the section model does not hold. A sigma 1 line on row 1 reads 1.79 px against 2.35 px, a reflection 1.5 times brighter three rows below makes it read 0.53 px, and sigma 1.5 kernels leave errors of +-0.35 px.
      - medium
      - Width 0 within three rows of either frame edge (rule 1), when the near neighbour's share misses the prediction by more than ``WIDTH_MISFIT_TOL`` (rule 6), and while a kernel register differs from its reset value, shown in ``CORE_STATE[0]`` (rule 3).
-     - Model and top-level tests on border rows, a nearby reflection and programmed kernels, planned
+     - ``test_rule_1_border_rows``, ``test_rule_6_neighbours_that_fit_no_section``, ``test_rule_3_programmed_kernels``, ``core_ref_width_edges``, the misfit and border vectors of ``core_width_unit``, the reflection rows of the conditioning study, and ``tb_top_kernels_widths_off`` for ``CORE_STATE[0]`` and code 0 with programmed kernels.
    * - W5
      - The EBR budget left out the lane memories. The list word grows from 239 to 271 bits and the pending word from 60 bits to more.
      - low
      - The specification counts every lane memory (section Line width, Memories): 16 to 23 blocks a lane with the width tables, 144 to 180 of 208 for the device, over the tenth that the requirements estimate.
-     - Utilization by unit against release 1.0 in the floorplan record, planned
+     - The out-of-context records of the peak lanes with the solver (EBR 66 to 94) and of ``profile_tx`` (EBR 16 to 24), and the synthesized totals (180 DP16KD). Met as specified, and over the requirements' tenth, which is a listed known issue.
    * - W6
      - A saturated pixel four rows below the kept row is outside the kept row's kernel window but inside the row below's, which is one of the three samples.
      - medium
      - Rule 2 takes the flags of all three sample rows, not the kept row alone.
-     - Width unit test with the flag on each sample row alone, planned
+     - The lane case ``lane_widths`` of ``core_back_units``, with the flag on each of the three sample rows alone and on the rows just outside them.
    * - W7
      - The kept row's offset from ``rn`` and ``pn`` is one Newton step and overshoots the true distance (0.571 against 0.5 for a sigma 1 line half-way between rows). A table indexed by the true distance would be read at the wrong row.
      - medium
      - The fit table is built from the offset that the core's own arithmetic gives for each true position, not from the true position.
-     - Line-centre sweep in the accuracy record, planned
+     - ``test_fit_table_follows_the_section`` and the slide sweep of the accuracy record.

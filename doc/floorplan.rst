@@ -17,8 +17,9 @@ release. ``FLOORPLAN="multipliers lists profile" make seeds`` is the flow of run
 adds the placement bands described at the end. Each part prints what it bound to the
 nextpnr log, for example ``floorplan: 104 multipliers bound in rows (34, 58)``. A part raises an
 error, which stops nextpnr, if a site is already taken or if it finds a different number of cells
-than it expects (at least 26 multipliers a lane, 16 list blocks a lane, three buffer blocks a
-channel, 16 profile blocks), so an RTL change that renames or adds blocks is noticed at once.
+than it expects (at least 26 multipliers a lane, 23 list, pending and width-table blocks a lane,
+three buffer blocks a channel, 24 profile blocks), so an RTL change that renames or adds blocks is
+noticed at once.
 
 Sites
 -----
@@ -45,7 +46,7 @@ the pin and bank plan).
      - fb0f1de
      - runs A to E
    * - ``lists``
-     - the peak lanes' 64 list and pending DP16KD
+     - the peak lanes' 92 list, pending and width-table DP16KD (64 in release 1.0)
      - block RAM rows 70 and 82, half a row a lane
      - b26bbe8
      - runs E1, F, X, XL and Y
@@ -55,7 +56,7 @@ the pin and bank plan).
      - not in the default
      - runs Y, Z, ZB, AA and AD
    * - ``profile``
-     - the profile buffer's 16 DP16KD
+     - the profile buffer's 24 DP16KD (16 in release 1.0)
      - the free block RAM sites nearest the RGMII transmit pins
      - not in the default
      - runs Y, AA to AD
@@ -105,11 +106,14 @@ of every flow since.
 Peak-list block RAM
 ~~~~~~~~~~~~~~~~~~~
 
-Each peak lane has 16 DP16KD: two banks of seven list blocks and two pending blocks. Lanes 0 and
-1 take the left and right halves of block RAM row 70, lanes 2 and 3 those of row 82. A half row
-has 26 sites, and the lane's 16 blocks sit in the middle of it, in columns 15 to 49 on the left
-and 75 to 109 on the right. The first bank comes first, then the pending blocks, then the second
-bank, so the pending blocks sit in the middle of the lane.
+Each peak lane has 23 DP16KD with the line width: two banks of eight list blocks, four pending
+blocks, one ``LOG`` table block and two fit table blocks. In release 1.0 it had 16, two banks of
+seven and two pending blocks. Lanes 0 and 1 take the left and right halves of block RAM row 70,
+lanes 2 and 3 those of row 82. A half row has 26 sites, and the lane's blocks sit in the middle of
+it, on the second to the 24th site (release 1.0 used columns 15 to 49 on the left and 75 to 109 on
+the right for its 16). The first bank comes first, then the pending blocks and the two tables,
+then the second bank, so the pending word and the width unit's tables sit in the middle of the
+lane. The width RTL has not yet been placed and routed at full size with this binding.
 
 In router2's congestion map of run E1 the peak lanes' nets carried 11,731 of 36,824 at
 iteration 4 and 7,737 of 12,380 at iteration 17, the list read data (2,127) the most.
