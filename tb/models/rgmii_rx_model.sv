@@ -1,4 +1,4 @@
-// Gigabit PHY that checks and parses profile datagrams into the prof_* queues and drives in-band status
+// Gigabit PHY that checks and parses profile datagrams of both versions into the prof_* queues and drives in-band status
 `timescale 1ns/1ps
 
 module rgmii_rx_model
@@ -18,7 +18,8 @@ module rgmii_rx_model
   output logic [3:0] eth_rxd
 );
 
-  localparam int DATAGRAMS    = COLS / DGRAM_COLUMNS;
+  localparam int POSITION_DATAGRAMS = COLS / DGRAM_COLUMNS;
+  localparam int WIDTH_DATAGRAMS    = COLS / DGRAM_WIDTH_COLUMNS;
   localparam int FRAME_BYTES  = 8 + 14 + 20 + 8 + DGRAM_PAYLOAD_BYTES + 4;
 
   // Expected addressing, tests may change it along with the registers
@@ -36,8 +37,16 @@ module rgmii_rx_model
   logic [15:0] prof_gaps  [$];
   logic [7:0]  prof_flags [$];
   realtime     prof_time  [$];
+  logic [7:0]  prof_version [$];
+  int          prof_datagrams [$];
   logic [15:0] prof_positions [$];   // COLS x 4 per profile, column-major, rank 0 first
+  logic [7:0]  prof_widths [$];      // the same, for version 2 profiles only
   event        profile_done;
+
+  // Payloads of the first datagrams after start, byte for byte, for a comparison with the
+  // model's datagram encoder
+  localparam int KEPT_DATAGRAMS = POSITION_DATAGRAMS + WIDTH_DATAGRAMS;
+  logic [7:0]  kept_payloads [$];
 
   task automatic error(input string message);
     errors++;
@@ -138,14 +147,21 @@ module rgmii_rx_model
   int          last_id    = -1;
   int          next_index = 0;
   int unsigned open_seq;
-  logic [7:0]  open_mode, open_flags;
+  logic [7:0]  open_mode, open_flags, open_version;
   logic [15:0] open_gaps;
   logic [15:0] open_positions [];
+  logic [7:0]  open_widths [];
+
+  function automatic int profile_datagrams(input logic [7:0] version);
+    return version == DGRAM_VERSION_WIDTHS ? POSITION_DATAGRAMS + WIDTH_DATAGRAMS : POSITION_DATAGRAMS;
+  endfunction
 
   task automatic check_frame();
     int          e, ip, udp, pay;
     logic [31:0] fcs, sum;
-    int          index;
+    logic [7:0]  version;
+    int          index, first, count;
+    bit          widths;
 
     frames++;
     if (allow_cut && (frame_cut || frame_bytes.size() != FRAME_BYTES ||
@@ -154,6 +170,13 @@ module rgmii_rx_model
       $display("%t rgmii_rx_model: frame of %0d bytes cut off", $realtime, frame_bytes.size());
       cut_frames++;
       last_id = -1;
+
+      // The open profile cannot complete. It is counted now, because the next datagram 0 can
+      // come long after the disturbance, when cuts are errors again.
+      if (next_index != 0) begin
+        cut_profiles++;
+        next_index = 0;
+      end
       return;
     end
     if (frame_bytes.size() != FRAME_BYTES) begin
@@ -204,61 +227,85 @@ module rgmii_rx_model
 
     // Datagram header
     pay = udp + 8;
-    if (get16(pay) != DGRAM_MAGIC)             error($sformatf("magic %h", get16(pay)));
-    if (frame_bytes[pay + 2] != DGRAM_VERSION) error($sformatf("version %0d", frame_bytes[pay + 2]));
+    if (get16(pay) != DGRAM_MAGIC) error($sformatf("magic %h", get16(pay)));
+    version = frame_bytes[pay + 2];
+    if (version != DGRAM_VERSION && version != DGRAM_VERSION_WIDTHS) error($sformatf("version %0d", version));
     index = int'(frame_bytes[pay + 11]);
-    if (get16(pay + 12) != 16'(DGRAM_COLUMNS * index))
+    widths = index >= POSITION_DATAGRAMS;
+    first  = widths ? DGRAM_WIDTH_COLUMNS * (index - POSITION_DATAGRAMS) : DGRAM_COLUMNS * index;
+    count  = widths ? DGRAM_WIDTH_COLUMNS : DGRAM_COLUMNS;
+    if (get16(pay + 12) != 16'(first))
       error($sformatf("first column %0d in datagram %0d", get16(pay + 12), index));
-    if (get16(pay + 14) != 16'(DGRAM_COLUMNS)) error($sformatf("column count %0d", get16(pay + 14)));
+    if (get16(pay + 14) != 16'(count))
+      error($sformatf("column count %0d in datagram %0d", get16(pay + 14), index));
     datagrams++;
+    if (kept_payloads.size() < KEPT_DATAGRAMS * DGRAM_PAYLOAD_BYTES)
+      for (int i = 0; i < DGRAM_PAYLOAD_BYTES; i++) kept_payloads.push_back(frame_bytes[pay + i]);
 
     // Profile assembly, datagrams arrive in index order
     if (index == 0) begin
       if (next_index != 0 && allow_cut) cut_profiles++;
       else if (next_index != 0) error($sformatf("profile %0d cut after %0d datagrams", open_seq, next_index));
-      open_seq   = get32(pay + 4);
-      open_mode  = frame_bytes[pay + 3];
-      open_gaps  = get16(pay + 8);
-      open_flags = frame_bytes[pay + 10];
+      open_seq     = get32(pay + 4);
+      open_mode    = frame_bytes[pay + 3];
+      open_gaps    = get16(pay + 8);
+      open_flags   = frame_bytes[pay + 10];
+      open_version = version;
       open_positions = new[COLS * 4];
+      open_widths    = new[version == DGRAM_VERSION_WIDTHS ? COLS * 4 : 0];
       next_index = 0;
     end
-    if (index != next_index || index >= DATAGRAMS) begin
-      error($sformatf("datagram %0d where %0d was expected", index, next_index));
+    if (index != next_index || index >= profile_datagrams(open_version)) begin
+      error($sformatf("datagram %0d where %0d was expected in a version %0d profile", index, next_index, open_version));
       next_index = 0;
       return;
     end
+    if (version != open_version)
+      error($sformatf("datagram %0d has version %0d, datagram 0 had %0d", index, version, open_version));
     if (get32(pay + 4) != open_seq || frame_bytes[pay + 3] != open_mode || get16(pay + 8) != open_gaps ||
         frame_bytes[pay + 10] != open_flags)
       error($sformatf("header of datagram %0d differs from datagram 0", index));
-    for (int c = 0; c < DGRAM_COLUMNS; c++)
-      for (int r = 0; r < 4; r++)
-        open_positions[(DGRAM_COLUMNS * index + c) * 4 + r] = get16(pay + 16 + 8 * c + 2 * r);
+    if (widths)
+      for (int c = 0; c < DGRAM_WIDTH_COLUMNS; c++)
+        for (int r = 0; r < 4; r++)
+          open_widths[(first + c) * 4 + r] = frame_bytes[pay + 16 + 4 * c + r];
+    else
+      for (int c = 0; c < DGRAM_COLUMNS; c++)
+        for (int r = 0; r < 4; r++)
+          open_positions[(first + c) * 4 + r] = get16(pay + 16 + 8 * c + 2 * r);
     next_index++;
 
-    if (next_index == DATAGRAMS) begin
-      next_index = 0;
+    if (next_index == profile_datagrams(open_version)) begin
       prof_seq.push_back(open_seq);
       prof_mode.push_back(open_mode);
       prof_gaps.push_back(open_gaps);
       prof_flags.push_back(open_flags);
+      prof_version.push_back(open_version);
+      prof_datagrams.push_back(next_index);
       prof_time.push_back($realtime);
       foreach (open_positions[i]) prof_positions.push_back(open_positions[i]);
+      foreach (open_widths[i]) prof_widths.push_back(open_widths[i]);
+      next_index = 0;
       profiles++;
       ->profile_done;
     end
   endtask
 
-  // Removes the oldest profile from the queues
+  // Removes the oldest profile from the queues. A version 1 profile gives no widths.
   task automatic pop_profile(output int unsigned seq, output logic [7:0] mode, output logic [15:0] gaps,
-                             output logic [7:0] flags, output realtime when, ref logic [15:0] positions []);
+                             output logic [7:0] flags, output realtime when, ref logic [15:0] positions [],
+                             output logic [7:0] version, output int datagram_count, ref logic [7:0] widths []);
     seq   = prof_seq.pop_front();
     mode  = prof_mode.pop_front();
     gaps  = prof_gaps.pop_front();
     flags = prof_flags.pop_front();
     when  = prof_time.pop_front();
+    version        = prof_version.pop_front();
+    datagram_count = prof_datagrams.pop_front();
     positions = new[COLS * 4];
     for (int i = 0; i < COLS * 4; i++) positions[i] = prof_positions.pop_front();
+    widths = new[version == DGRAM_VERSION_WIDTHS ? COLS * 4 : 0];
+    foreach (widths[i]) widths[i] = prof_widths.pop_front();
   endtask
 
   // Receive side: clock and in-band status

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Self-tests of the verification models; every planted fault (+bad=<n>) must be caught
+# Self-tests of the verification models, all or the benches named; every planted fault (+bad=<n>) must be caught
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -7,12 +7,15 @@ build=$root/build/tb_top/models
 mkdir -p "$build"
 cd "$root"
 
-declare -A bad_runs=([tb_sdram_model]="1 2 3 4 5" [tb_sensor_head_model]="1 2" [tb_rgmii_rx_model]="1 2"
+declare -A bad_runs=([tb_sdram_model]="1 2 3 4 5" [tb_sensor_head_model]="1 2" [tb_rgmii_rx_model]="1 2 3 4 5 6 7"
                      [tb_usb_fifo_model]="1")
 passed=0
 failed=0
 
-for bench in tb_sdram_model tb_sensor_head_model tb_rgmii_rx_model tb_usb_fifo_model; do
+benches=("$@")
+[ $# -eq 0 ] && benches=(tb_sdram_model tb_sensor_head_model tb_rgmii_rx_model tb_usb_fifo_model)
+
+for bench in "${benches[@]}"; do
   model=tb/models/${bench#tb_}.sv
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
        -Mdir "$build/$bench" -o "$bench" rtl/pkg/kinabalu_pkg.sv "$model" "tb/models/$bench.sv" \

@@ -1,4 +1,4 @@
-// Self-test of rgmii_rx_model with a behavioural sender (+bad=1 flips a payload byte, +bad=2 breaks the IP checksum)
+// Self-test of rgmii_rx_model with a behavioural sender, +bad=<n> plants one fault
 `timescale 1ns/1ps
 
 module tb_rgmii_rx_model;
@@ -20,8 +20,30 @@ module tb_rgmii_rx_model;
   int bad = 0;
   logic [7:0] frame [$];
 
+  // Planted faults, each must give model errors: 1 a payload byte flipped after the FCS, 2 a wrong
+  // IP checksum, 3 version 1 on a width datagram of a version 2 profile, 4 the last width datagram
+  // of a profile missing, 5 a width datagram with the first column of a position datagram, 6 a
+  // width datagram with a column count of 128, 7 a width datagram one payload byte short
+  localparam int BAD_CASES = 7;
+
+  // Payloads in the order sent, to compare with the model's kept payloads
+  logic [7:0] sent_payloads [$];
+
   function automatic logic [15:0] position(input int profile, input int column, input int rank);
     return 16'(profile * 1000 + column * 4 + rank);
+  endfunction
+
+  function automatic logic [7:0] width(input int profile, input int column, input int rank);
+    return 8'(profile * 37 + column * 3 + rank + 1);
+  endfunction
+
+  // Profile 1 is sent in version 1, the others in version 2
+  function automatic logic [7:0] profile_version(input int profile);
+    return profile == 1 ? DGRAM_VERSION : DGRAM_VERSION_WIDTHS;
+  endfunction
+
+  function automatic int profile_datagrams(input int profile);
+    return COLS / DGRAM_COLUMNS + (profile == 1 ? 0 : COLS / DGRAM_WIDTH_COLUMNS);
   endfunction
 
   task automatic put16(input logic [15:0] value);
@@ -32,7 +54,9 @@ module tb_rgmii_rx_model;
   task automatic send_datagram(input int profile, input int index, input int id);
     eth_cfg_t    cfg = ETH_CFG_RESET;
     logic [31:0] crc, sum;
-    int          ip;
+    logic [7:0]  version;
+    int          ip, first;
+    int          last_index = profile_datagrams(profile) - 1;
     frame.delete();
     for (int i = 0; i < 3; i++) put16(cfg.mac_dst[47 - 16 * i -: 16]);
     for (int i = 0; i < 3; i++) put16(cfg.mac_src[47 - 16 * i -: 16]);
@@ -48,11 +72,23 @@ module tb_rgmii_rx_model;
     frame[ip + 10] = sum[15:8];
     frame[ip + 11] = sum[7:0];
     put16(cfg.port_src); put16(cfg.port_dst); put16(16'd1048); put16(16'd0);
-    put16(DGRAM_MAGIC); frame.push_back(DGRAM_VERSION); frame.push_back(8'd1);
+    version = profile_version(profile);
+    if (bad == 3 && profile == 2 && index == last_index) version = DGRAM_VERSION;
+    put16(DGRAM_MAGIC); frame.push_back(version); frame.push_back(8'd1);
     put16(16'(profile >> 16)); put16(16'(profile)); put16(16'd0); frame.push_back(8'd0); frame.push_back(8'(index));
-    put16(16'(128 * index)); put16(16'd128);
-    for (int c = 0; c < 128; c++)
-      for (int r = 0; r < 4; r++) put16(position(profile, 128 * index + c, r));
+    if (index < COLS / DGRAM_COLUMNS) begin
+      put16(16'(DGRAM_COLUMNS * index)); put16(16'(DGRAM_COLUMNS));
+      for (int c = 0; c < DGRAM_COLUMNS; c++)
+        for (int r = 0; r < 4; r++) put16(position(profile, DGRAM_COLUMNS * index + c, r));
+    end else begin
+      first = DGRAM_WIDTH_COLUMNS * (index - COLS / DGRAM_COLUMNS);
+      put16(16'(bad == 5 && profile == 0 ? DGRAM_COLUMNS * index : first));
+      put16(16'(bad == 6 && profile == 3 ? DGRAM_COLUMNS : DGRAM_WIDTH_COLUMNS));
+      for (int c = 0; c < DGRAM_WIDTH_COLUMNS; c++)
+        for (int r = 0; r < 4; r++) frame.push_back(width(profile, first + c, r));
+      if (bad == 7 && profile == 3) void'(frame.pop_back());
+    end
+    for (int i = 42; i < frame.size(); i++) sent_payloads.push_back(frame[i]);
     crc = 32'hFFFF_FFFF;
     foreach (frame[i]) begin
       crc ^= 32'(frame[i]);
@@ -81,21 +117,36 @@ module tb_rgmii_rx_model;
     logic [15:0] gaps;
     realtime     when;
     logic [15:0] positions [];
+    logic [7:0]  widths [];
+    logic [7:0]  version;
+    int          count;
+    int          id = 0;
 
     void'($value$plusargs("bad=%d", bad));
+    if (bad > BAD_CASES) begin
+      $display("FAIL tb_rgmii_rx_model_bad%0d: no such planted fault", bad);
+      $finish;
+    end
     repeat (10) @(posedge clk);
-    for (int p = 0; p < 3; p++)
-      for (int d = 0; d < COLS / 128; d++) send_datagram(p, d, 2 * p + d);
+    for (int p = 0; p < 4; p++)
+      for (int d = 0; d < profile_datagrams(p); d++)
+        if (!(bad == 4 && p == 0 && d == profile_datagrams(p) - 1)) send_datagram(p, d, id++);
     repeat (20) @(posedge clk);
 
-    if (phy.profiles != 3) errors++;
+    if (phy.profiles != 4) errors++;
     while (phy.prof_seq.size() > 0) begin
-      phy.pop_profile(seq, mode, gaps, flags, when, positions);
+      phy.pop_profile(seq, mode, gaps, flags, when, positions, version, count, widths);
+      if (version != profile_version(int'(seq)) || count != profile_datagrams(int'(seq))) errors++;
+      if (widths.size() != (version == DGRAM_VERSION_WIDTHS ? 4 * COLS : 0)) errors++;
       for (int c = 0; c < COLS; c++)
-        for (int r = 0; r < 4; r++)
+        for (int r = 0; r < 4; r++) begin
           if (positions[4 * c + r] != position(int'(seq), c, r)) errors++;
+          if (widths.size() != 0 && widths[4 * c + r] != width(int'(seq), c, r)) errors++;
+        end
     end
     if (rxd != 4'b1101) errors++;
+    for (int i = 0; i < phy.KEPT_DATAGRAMS * DGRAM_PAYLOAD_BYTES; i++)
+      if (i >= phy.kept_payloads.size() || phy.kept_payloads[i] != sent_payloads[i]) errors++;
 
     if (bad == 0) begin
       if (errors == 0 && phy.errors == 0) $display("PASS tb_rgmii_rx_model");

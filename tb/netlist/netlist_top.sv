@@ -131,6 +131,9 @@ module kinabalu_top
   logic             prof_valid = 1'b0, prof_first = 1'b0, prof_last = 1'b0;
   logic [10:0]      prof_column = '0;
   logic [3:0][15:0] prof_positions = '0;
+  logic [3:0][7:0]  prof_widths = '0;
+  logic             prof_format = 1'b0;
+  logic [255:0]     trace_probe = '0;
   logic [15:0]      profiles_dropped = '0;
   logic             h_valid = 1'b0, h_first = 1'b0, h_last = 1'b0, h_abort = 1'b0, frame_dropped = 1'b0;
   logic [6:0]       h_row = '0;

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs one top-level test on the ASIC cell models and on the FPGA wrappers and compares the
-# received profile streams bit for bit: compare_cells.sh [test]
+# received profile streams bit for bit, headers and widths included: compare_cells.sh [test]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -42,4 +42,10 @@ if [ "$(find "$fpga" -name 'received_*.hex' | wc -l)" -ne "$count" ]; then
   echo "FAIL $name: the two runs received different numbers of profiles"
   exit 1
 fi
-echo "PASS $name: $count profiles of $test identical"
+# the dump holds the widths of every version 2 profile, so they must be among the compared lines
+wide=$(grep -l '^// .* version 2 ' "$asic"/received_*.hex | wc -l)
+if [ "$wide" -eq 0 ]; then
+  echo "FAIL $name: no version 2 profile, so no widths were compared"
+  exit 1
+fi
+echo "PASS $name: $count profiles of $test identical, $wide of them with widths"

@@ -66,6 +66,11 @@ short_tests=(
   tb_top_mem_reset_eth_rx
   tb_top_gaps_link_losses
   tb_top_replay_capture_idle_head
+  tb_top_format_switch_live
+  tb_top_format_v1
+  tb_top_kernels_widths_off
+  tb_top_width_slant
+  tb_top_width_saturated
 )
 replay_tests=(
   tb_top_capture_replay
@@ -75,6 +80,7 @@ replay_tests=(
   tb_top_core_reset
   tb_top_mem_reset_after_row
   tb_top_replay_to_capture
+  tb_top_format_switch_replay
 )
 # Full-frame tests, run at ROWS 128 outside CI by `make full-frame`
 full_tests=(tb_top_full_capture_replay tb_top_full_latency)
@@ -146,14 +152,32 @@ if [ ! -f "$build/stamp" ]; then
 fi
 [ "$build_only" -eq 1 ] && exit 0
 
+# The line of top_sequence is saturated, so its widths are all 0 at 16 rows. The width tests
+# take cases of their own.
+test_case() {
+  case $1 in
+    tb_top_width_slant | tb_top_kernels_widths_off | tb_top_format_switch_live) name=top_sequence_slant ;;
+    tb_top_width_saturated) name=top_sequence_saturated ;;
+    *)                      echo "$case_name"; return ;;
+  esac
+  [ "$rows" -ne 16 ] && name=${name}_rows$rows
+  echo "$name"
+}
+
 passed=0
 failed=0
 for test in "${tests[@]}"; do
   log=$build/$test.log
+  this_case=$(test_case "$test")
+  if [ ! -f "tests/cases/$this_case/case.txt" ]; then
+    echo "FAIL $test: no case tests/cases/$this_case for ROWS=$rows"
+    failed=$((failed + 1))
+    continue
+  fi
   rm -rf "${build:?}/$test"
   mkdir -p "$build/$test"
   start=$SECONDS
-  timeout "${TEST_TIMEOUT:-900}" "$build/obj/tb_top" +test="$test" +case="tests/cases/$case_name" \
+  timeout "${TEST_TIMEOUT:-900}" "$build/obj/tb_top" +test="$test" +case="tests/cases/$this_case" \
     +dump="$build/$test" ${PLUSARGS:-} > "$log" 2>&1
   result=$(grep -E "^(PASS|FAIL) $test\b" "$log" | tail -1)
   if [ -z "$result" ]; then
@@ -165,7 +189,7 @@ for test in "${tests[@]}"; do
     # register and trace tests take no profiles
     min_profiles=1
     [[ $test == tb_top_registers* || $test == tb_top_trace* ]] && min_profiles=0
-    if ! check=$(python3 tb/top/check_profiles.py --case "tests/cases/$case_name" --received "$build/$test" \
+    if ! check=$(python3 tb/top/check_profiles.py --case "tests/cases/$this_case" --received "$build/$test" \
                    --min-profiles $min_profiles 2>&1); then
       result="FAIL $test: $(echo "$check" | tail -1)"
     fi

@@ -127,6 +127,7 @@ module tb_top;
     $display("core input: %0d frames checked, %0d with wrong pixels", core_frames_checked, core_frames_bad);
     if (core_frames_bad != 0) fail($sformatf("%0d frames reached the core with wrong pixels", core_frames_bad));
     if (port_checks_pkg::violations != 0) fail($sformatf("%0d port reset check failures", port_checks_pkg::violations));
+    if (core_format_changes != 0) fail($sformatf("prof_format changed inside a profile %0d times", core_format_changes));
     if (failure == "") $display("PASS %s", test_name);
     else               $display("FAIL %s: %s", test_name, failure);
     $finish;
@@ -134,25 +135,44 @@ module tb_top;
 
   // Expected profiles
   logic [63:0] expected [CASE_FRAMES][COLS];
+  logic [31:0] expected_widths [CASE_FRAMES][COLS];
+  bit          case_has_widths = 1;
 
   logic [63:0] profile_buffer [COLS];
+  logic [31:0] widths_buffer [COLS];
 
   task automatic load_case();
     for (int k = 0; k < CASE_FRAMES; k++) begin
+      int    file;
+      string name = $sformatf("%s/widths_%0d.hex", case_dir, k);
       $readmemh($sformatf("%s/profile_%0d.hex", case_dir, k), profile_buffer);
       expected[k] = profile_buffer;
+      file = $fopen(name, "r");
+      if (file == 0) case_has_widths = 0;
+      else begin
+        $fclose(file);
+        $readmemh(name, widths_buffer);
+        expected_widths[k] = widths_buffer;
+      end
     end
     head.load_frames(case_dir, CASE_FRAMES);
   endtask
 
-  task automatic dump_profile(input int number, input logic [15:0] positions [], input int unsigned seq,
-                              input logic [7:0] mode, input logic [15:0] gaps, input logic [7:0] flags);
+  // A version 1 profile has no widths, and its lines hold the positions alone
+  task automatic dump_profile(input int number, input logic [15:0] positions [], input logic [7:0] widths [],
+                              input int unsigned seq, input logic [7:0] mode, input logic [15:0] gaps,
+                              input logic [7:0] flags, input logic [7:0] version, input int datagram_count);
     int file;
     if (dump_dir == "") return;
     file = $fopen($sformatf("%s/received_%0d.hex", dump_dir, number), "w");
-    $fdisplay(file, "// seq %0d mode %0d gaps %0d flags %0d", seq, mode, gaps, flags);
+    $fdisplay(file, "// seq %0d mode %0d gaps %0d flags %0d version %0d datagrams %0d", seq, mode, gaps, flags,
+              version, datagram_count);
     for (int c = 0; c < COLS; c++)
-      $fdisplay(file, "%h%h%h%h", positions[4 * c], positions[4 * c + 1], positions[4 * c + 2], positions[4 * c + 3]);
+      if (widths.size() == 0)
+        $fdisplay(file, "%h%h%h%h", positions[4 * c], positions[4 * c + 1], positions[4 * c + 2], positions[4 * c + 3]);
+      else
+        $fdisplay(file, "%h%h%h%h %h%h%h%h", positions[4 * c], positions[4 * c + 1], positions[4 * c + 2],
+                  positions[4 * c + 3], widths[4 * c], widths[4 * c + 1], widths[4 * c + 2], widths[4 * c + 3]);
     $fclose(file);
   endtask
 
@@ -225,6 +245,28 @@ module tb_top;
           end
           core_in_frame = 0;
         end
+      end
+    end
+
+  // Profile format at the core output
+  // The format is latched when the solver starts a profile, so it must hold from the first column
+  // to the last. core_formats keeps it for every profile the core started, in order.
+  int   core_profiles_started = 0;
+  int   core_format_changes   = 0;
+  logic core_format;
+  logic core_formats [$];
+
+  always @(posedge dut.core_clk)
+    if (dut.core_rst_n && dut.prof_valid) begin
+      if (dut.prof_first) begin
+        core_format = dut.prof_format;
+        core_formats.push_back(dut.prof_format);
+        core_profiles_started++;
+      end else if (dut.prof_format !== core_format) begin
+        core_format_changes++;
+        if (core_format_changes <= 5)
+          $display("%t core output: prof_format %b at column %0d of a profile begun with %b", $realtime,
+                   dut.prof_format, dut.prof_column, core_format);
       end
     end
 
@@ -330,6 +372,7 @@ module tb_top;
   `include "tb_top_ring.svh"
   `include "tb_top_fixes.svh"
   `include "tb_top_full.svh"
+  `include "tb_top_widths.svh"
 
   // Start
   // A test may raise the time-out while it runs

@@ -240,7 +240,7 @@
       "core": wait_core_groups(ROWS * COLS / 12);
       "eth", "eth_rx": begin
         take_profiles(1, MODE_LIVE, 3 * MS);
-        wait (phy.datagrams % (COLS / 128) == 1);
+        wait (phy.next_index == 1);
       end
       "host": begin
         // Six bytes of a write to MEM_MODE, which the reset must lose

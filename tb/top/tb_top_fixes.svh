@@ -108,7 +108,7 @@
     send_frames(8 * CASE_FRAMES);
     take_profiles(1, MODE_LIVE, 3 * MS);
     host_read(REG_ETH_DROPPED, dropped_before);
-    wait (phy.datagrams % (COLS / 128) == 2);
+    wait (phy.next_index == 2);
     note_event("mem_reset");
     mem_reset_beside_eth_rx("1000 Mb/s");
     take_profiles(1, MODE_LIVE, 3 * MS);

@@ -392,7 +392,8 @@
   endtask
 
   // Live latency over nine profiles, with the upper bound of check_live_latency and the exact
-  // figure from the committed frames
+  // figure from the committed frames. A profile's time is the end of its last datagram, the 24th
+  // of the reset format.
   task automatic test_full_latency();
     int      count = 9;
     realtime most = 0.0;
@@ -403,6 +404,10 @@
     take_profiles(count, MODE_LIVE, 3 * MS);
     expect_no_profile(2 * MS);
     check_live_latency();
+    foreach (profile_datagrams[k])
+      if (profile_datagrams[k] != COLS / 128 + COLS / 256)
+        fail($sformatf("profile %0d in %0d datagrams, the latency is taken over %0d", k, profile_datagrams[k],
+                       COLS / 128 + COLS / 256));
     if (commit_time.size() != count) fail($sformatf("%0d frames committed for %0d profiles", commit_time.size(), count));
     for (int k = 0; k < count && k < commit_time.size(); k++) begin
       realtime latency = profile_times[k] - frame_end_time[commit_frame[k]];

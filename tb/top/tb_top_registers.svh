@@ -52,6 +52,7 @@
     map_register(16'h001A, "THRESH",      FIELD_PLAIN, 32'hFFFF, 32'd80, 1);
     map_register(16'h001B, "NYMIN",       FIELD_PLAIN, 32'hFFFF, 32'h2000, 1);
     map_register(16'h001C, "RANK_WEIGHT", FIELD_PLAIN, 32'hFF, 32'd192, 1);
+    map_register(16'h001D, "PROFILE_FORMAT", FIELD_PLAIN, 32'h1, 32'h1, 1);
 
     // mem, sensor and Ethernet configuration
     map_register(16'h0020, "MEM_MODE",          FIELD_PLAIN, 32'h3, 0, 1);
@@ -73,6 +74,7 @@
     map_register(16'h0102, "CORE_PROFILES_OUT",      FIELD_READ_ONLY, '1, 0, 1);
     map_register(16'h0103, "CORE_PROFILES_DROPPED",  FIELD_READ_ONLY, 32'hFFFF, 0, 1);
     map_register(16'h0104, "PROFILE_BUFFER_DROPPED", FIELD_READ_ONLY, 32'hFFFF, 0, 1);
+    map_register(16'h0105, "CORE_STATE",             FIELD_READ_ONLY, 32'h1, 0, 1);
     map_register(16'h0110, "MEM_STATE",              FIELD_READ_ONLY, 32'h01FF_0F37, 0, 0);
     map_register(16'h0111, "MEM_FRAMES_COMMITTED",   FIELD_READ_ONLY, '1, 0, 1);
     map_register(16'h0112, "MEM_FRAMES_DROPPED",     FIELD_READ_ONLY, 32'hFFFF, 0, 1);

@@ -11,51 +11,92 @@
   int unsigned last_seq;
   logic [7:0]  last_mode;
   realtime     profile_times [$];
+  int          profile_datagrams [$];
   logic [15:0] last_positions [];
+  logic [7:0]  last_widths [];
+  logic [7:0]  last_version;
 
   // Profiles already received belong before the event, so they are taken first
   task automatic note_event(input string text);
-    int file;
     while (phy.prof_seq.size() > 0) take_profiles(1, 2'(last_mode), 1 * MS);
+    write_event(text, profiles_taken);
+  endtask
+
+  task automatic write_event(input string text, input int number);
+    int file;
     if (dump_dir == "") return;
     file = $fopen({dump_dir, "/events.txt"}, "a");
-    $fdisplay(file, "%s %0d", text, profiles_taken);
+    $fdisplay(file, "%s %0d", text, number);
     $fclose(file);
   endtask
 
-  // Takes one profile without knowing its frame, the model check runs afterwards
+  // Expected version by profile number
+  // PROFILE_FORMAT resets to version 2. A test that changes it lists the first profile of each
+  // new format here, and the event tells the profile check the same.
+  int         version_from [$];
+  logic [7:0] version_value [$];
+
+  function automatic logic [7:0] expected_version(input int number);
+    logic [7:0] version = DGRAM_VERSION_WIDTHS;
+    foreach (version_from[i]) if (number >= version_from[i]) version = version_value[i];
+    return version;
+  endfunction
+
+  task automatic expect_version_from(input int number, input logic [7:0] version);
+    version_from.push_back(number);
+    version_value.push_back(version);
+    write_event($sformatf("format %0d", version), number);
+  endtask
+
+  // Takes one profile without knowing its frame, the model check runs afterwards. An empty
+  // entry must have width 0 in every version 2 profile.
   task automatic take_profile(input logic [1:0] mode, input realtime timeout, output bit ok,
                               output logic [15:0] gaps, output logic [7:0] flags);
     int unsigned seq;
-    logic [7:0]  got_mode;
+    logic [7:0]  got_mode, version;
+    int          datagram_count, empty_wide;
     realtime     when;
     logic [15:0] positions [];
+    logic [7:0]  widths [];
     realtime     limit = $realtime + timeout;
 
     ok = 0;
     while (phy.prof_seq.size() == 0 && $realtime < limit) #1000;
     if (phy.prof_seq.size() == 0) return;
-    phy.pop_profile(seq, got_mode, gaps, flags, when, positions);
+    phy.pop_profile(seq, got_mode, gaps, flags, when, positions, version, datagram_count, widths);
     last_positions = positions;
+    last_widths    = widths;
+    last_version   = version;
     profile_times.push_back(when);
-    dump_profile(profiles_taken, positions, seq, got_mode, gaps, flags);
+    profile_datagrams.push_back(datagram_count);
+    dump_profile(profiles_taken, positions, widths, seq, got_mode, gaps, flags, version, datagram_count);
     if (got_mode != 8'(mode)) fail($sformatf("profile %0d has mode %0d, expected %0d", profiles_taken, got_mode, mode));
     if (profiles_taken > 0 && got_mode == MODE_LIVE && last_mode == MODE_LIVE && seq <= last_seq && !seq_may_restart)
       fail($sformatf("profile %0d has seq %0d after %0d", profiles_taken, seq, last_seq));
+    if (version != expected_version(profiles_taken))
+      fail($sformatf("profile %0d has version %0d, expected %0d", profiles_taken, version, expected_version(profiles_taken)));
+    if (datagram_count != COLS / 128 + (version == DGRAM_VERSION_WIDTHS ? COLS / 256 : 0))
+      fail($sformatf("profile %0d has %0d datagrams in version %0d", profiles_taken, datagram_count, version));
+    empty_wide = 0;
+    foreach (widths[i]) if (positions[i] == POSITION_EMPTY && widths[i] != 0) empty_wide++;
+    if (empty_wide != 0) fail($sformatf("profile %0d has %0d empty entries with a width", profiles_taken, empty_wide));
     if (seq <= last_seq) seq_may_restart = 0;
     last_seq  = seq;
     last_mode = got_mode;
-    $display("%t profile %0d: seq %0d, mode %0d, gaps %0d, flags %h", $realtime, profiles_taken, seq, got_mode, gaps, flags);
+    $display("%t profile %0d: seq %0d, mode %0d, gaps %0d, flags %h, version %0d, %0d datagrams", $realtime,
+             profiles_taken, seq, got_mode, gaps, flags, version, datagram_count);
     profiles_taken++;
     ok = 1;
   endtask
 
-  // Takes one profile and compares it with the model's profile of case frame k
+  // Takes one profile and compares it with the model's profile of case frame k, the widths too
+  // in version 2
   task automatic expect_profile(input int k, input logic [1:0] mode, input realtime timeout);
     bit          ok;
     logic [15:0] gaps;
     logic [7:0]  flags;
     int          wrong = 0;
+    int          wrong_widths = 0;
     int          number = profiles_taken;
     take_profile(mode, timeout, ok, gaps, flags);
     if (!ok) begin
@@ -71,6 +112,51 @@
           wrong++;
         end
     if (wrong != 0) fail($sformatf("profile %0d (case frame %0d) has %0d wrong positions", number, k, wrong));
+    if (last_widths.size() == 0) return;
+    if (!case_has_widths) begin
+      fail($sformatf("case %s has no widths_<n>.hex to check profile %0d against", case_dir, number));
+      return;
+    end
+    for (int c = 0; c < COLS; c++)
+      for (int r = 0; r < 4; r++)
+        if (last_widths[4 * c + r] != expected_widths[k][c][31 - 8 * r -: 8]) begin
+          if (wrong_widths < 5)
+            $display("  profile %0d column %0d rank %0d: width %h, expected %h", number, c, r,
+                     last_widths[4 * c + r], expected_widths[k][c][31 - 8 * r -: 8]);
+          wrong_widths++;
+        end
+    if (wrong_widths != 0) fail($sformatf("profile %0d (case frame %0d) has %0d wrong widths", number, k, wrong_widths));
+  endtask
+
+  // A datagram of the run against the model's encoder. The case's dgram files hold the payloads
+  // of case frame 0 sent as seq 0 in live mode with no gap or flag.
+  task automatic check_payload(input int datagram, input string file);
+    logic [7:0] expected_payload [DGRAM_PAYLOAD_BYTES];
+    string      path;
+    int         handle;
+    int         wrong = 0;
+    int         first_wrong = -1;
+    path   = {case_dir, "/", file};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("no %s to compare datagram %0d with", path, datagram));
+      return;
+    end
+    $fclose(handle);
+    $readmemh(path, expected_payload);
+    if (phy.kept_payloads.size() < (datagram + 1) * DGRAM_PAYLOAD_BYTES) begin
+      fail($sformatf("datagram %0d of the run was not kept", datagram));
+      return;
+    end
+    for (int i = 0; i < DGRAM_PAYLOAD_BYTES; i++)
+      if (phy.kept_payloads[datagram * DGRAM_PAYLOAD_BYTES + i] != expected_payload[i]) begin
+        if (first_wrong < 0) first_wrong = i;
+        wrong++;
+      end
+    $display("datagram %0d: %0d payload bytes differ from %s", datagram, wrong, file);
+    if (wrong != 0)
+      fail($sformatf("datagram %0d differs from %s in %0d bytes, the first at offset %0d", datagram, file, wrong,
+                     first_wrong));
   endtask
 
   task automatic take_profiles(input int count, input logic [1:0] mode, input realtime timeout);
@@ -139,6 +225,8 @@
     for (int k = 0; k < CASE_FRAMES; k++) expect_profile(k, MODE_LIVE, 3 * MS);
     expect_no_profile(1 * MS);
     check_live_latency();
+    check_payload(0, "dgram_0_0.hex");
+    check_payload(COLS / 128, "dgram_0_16.hex");
   endtask
 
   task automatic test_capture_replay();
@@ -410,7 +498,7 @@
     start_live();
     send_frames(4 * CASE_FRAMES);
     take_profiles(1, MODE_LIVE, 3 * MS);
-    wait (phy.datagrams % (COLS / 128) == 1);
+    wait (phy.next_index == 1);
     allow_cut_for(600 * US);
     phy.stop_rx_clock();
     note_event("drops");
@@ -614,7 +702,7 @@
       "tb_top_decide_cfg_race_live", "tb_top_decide_cfg_race_capture", "tb_top_ring_relocation", "tb_top_live_wait",
       "tb_top_sensor_fifo_overflow", "tb_top_sensor_state_clock_loss", "tb_top_mem_reset_eth_rx",
       "tb_top_gaps_link_losses", "tb_top_replay_capture_idle_head": return 1;
-      default: return full_test(name);
+      default: return full_test(name) || width_test(name);
     endcase
   endfunction
 

@@ -46,8 +46,7 @@
     probe[139:122] = dut.h_lam[0];
     probe[156:140] = dut.h_ny[0];
     for (int r = 0; r < 4; r++) probe[16 * r + 160 +: 16] = dut.prof_positions[r];
-    probe[239:224] = dut.core_stat.profiles_out[15:0];
-    probe[255:240] = dut.core_stat.frames_aborted;
+    for (int r = 0; r < 4; r++) probe[8 * r + 224 +: 8] = dut.prof_widths[r];
     return probe;
   endfunction
 
@@ -170,8 +169,7 @@
     if (bit_index < 140) return "h_lam[0]";
     if (bit_index < 160) return "h_ny[0]";
     if (bit_index < 224) return "prof_positions";
-    if (bit_index < 240) return "profiles_out";
-    return "frames_aborted";
+    return "prof_widths";
   endfunction
 
   task automatic check_trace_record(input trace_setup_t setup, input bit forced, input string what);
