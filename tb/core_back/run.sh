@@ -1,8 +1,15 @@
 #!/bin/bash
 # Peak lane and solver tests, then line_core on the model frames. One PASS or FAIL line each.
+# run.sh [units | cases | smoke | all]: a part alone, each in a build folder of its own, so CI can
+# run the three side by side.
 set -u
 cd "$(dirname "$0")/../.."
-out=${BUILD:-build/core_back}
+part=${1:-all}
+case $part in
+  units | cases | smoke | all) ;;
+  *) echo "FAIL core_back: unknown part $part"; exit 1 ;;
+esac
+out=${BUILD:-build/core_back}/$part
 mkdir -p $out
 status=0
 
@@ -37,46 +44,52 @@ run() {     # name cells cols rows plusargs...
 # each build once a run, so that a changed source is never run from an old binary
 rm -f $out/*.prof $out/*.built
 
+want() { [ "$part" = all ] || [ "$part" = "$1" ]; }
+
 # lane cases as the model gives them now
-rm -rf $out/lane_cases
-stale=0
-${PYTHON:-python3} tb/core_back/gen_lane_cases.py --out $out/lane_cases > $out/lane_cases.log 2>&1 || stale=1
-for case in lane_widths lane_cut_abort lane_cut_reset; do
-  diff -r -q $out/lane_cases/$case tests/cases/$case >> $out/lane_cases.log 2>&1 || stale=1
-done
-if [ $stale = 0 ]; then
-  echo "PASS lane_cases_current"
-else
-  echo "FAIL lane_cases_current: regenerate with tb/core_back/gen_lane_cases.py, see $out/lane_cases.log"
-  status=1
+if want units; then
+  rm -rf $out/lane_cases
+  stale=0
+  ${PYTHON:-python3} tb/core_back/gen_lane_cases.py --out $out/lane_cases > $out/lane_cases.log 2>&1 || stale=1
+  for case in lane_widths lane_cut_abort lane_cut_reset; do
+    diff -r -q $out/lane_cases/$case tests/cases/$case >> $out/lane_cases.log 2>&1 || stale=1
+  done
+  if [ $stale = 0 ]; then
+    echo "PASS lane_cases_current"
+  else
+    echo "FAIL lane_cases_current: regenerate with tb/core_back/gen_lane_cases.py, see $out/lane_cases.log"
+    status=1
+  fi
+  run random_asic_128x8   asic 128 8   +seed=1 +dump=$out/asic.prof
+  run random_fpga_128x8   fpga 128 8   +seed=1 +dump=$out/fpga.prof
+  if cmp -s $out/asic.prof $out/fpga.prof && [ -s $out/asic.prof ]; then
+    echo "PASS cells_match_128x8"
+  else
+    echo "FAIL cells_match_128x8: ASIC and FPGA profile streams differ"
+    status=1
+  fi
+  run random_asic_128x16  asic 128 16  +seed=2
+  run random_fpga_256x12  fpga 256 12  +seed=3
+  run random_fpga_2048x128 fpga 2048 128 +seed=4 +frames=2
 fi
-run random_asic_128x8   asic 128 8   +seed=1 +dump=$out/asic.prof
-run random_fpga_128x8   fpga 128 8   +seed=1 +dump=$out/fpga.prof
-if cmp -s $out/asic.prof $out/fpga.prof && [ -s $out/asic.prof ]; then
-  echo "PASS cells_match_128x8"
-else
-  echo "FAIL cells_match_128x8: ASIC and FPGA profile streams differ"
-  status=1
-fi
-run random_asic_128x16  asic 128 16  +seed=2
-run random_fpga_256x12  fpga 256 12  +seed=3
-run random_fpga_2048x128 fpga 2048 128 +seed=4 +frames=2
 
 # model cases, and the lane cases with a frame cut off
-for dir in tests/cases/core_*/ tests/cases/lane_*/; do
-  case=$(basename $dir)
-  field() { awk -v key=$1 '$1 == key {print $2}' $dir/case.txt; }
-  cut=""
-  [ -n "$(field cut_frame)" ] && cut="+cut_frame=$(field cut_frame) +cut_row=$(field cut_row) +cut_kind=$(field cut_kind)"
-  # shellcheck disable=SC2086
-  run $case asic $(field cols) $(field rows) +case=$dir +frames=$(field frames) $cut
-done
-for case in lane_widths lane_cut_reset; do
-  dir=tests/cases/$case
-  run ${case}_fpga fpga $(awk '$1 == "cols" {print $2}' $dir/case.txt) $(awk '$1 == "rows" {print $2}' $dir/case.txt) \
-    +case=$dir +frames=$(awk '$1 == "frames" {print $2}' $dir/case.txt) \
-    $(awk '$1 ~ /^cut_/ {printf "+%s=%s ", $1, $2}' $dir/case.txt)
-done
+if want cases; then
+  for dir in tests/cases/core_*/ tests/cases/lane_*/; do
+    case=$(basename $dir)
+    field() { awk -v key=$1 '$1 == key {print $2}' $dir/case.txt; }
+    cut=""
+    [ -n "$(field cut_frame)" ] && cut="+cut_frame=$(field cut_frame) +cut_row=$(field cut_row) +cut_kind=$(field cut_kind)"
+    # shellcheck disable=SC2086
+    run $case asic $(field cols) $(field rows) +case=$dir +frames=$(field frames) $cut
+  done
+  for case in lane_widths lane_cut_reset; do
+    dir=tests/cases/$case
+    run ${case}_fpga fpga $(awk '$1 == "cols" {print $2}' $dir/case.txt) $(awk '$1 == "rows" {print $2}' $dir/case.txt) \
+      +case=$dir +frames=$(awk '$1 == "frames" {print $2}' $dir/case.txt) \
+      $(awk '$1 ~ /^cut_/ {printf "+%s=%s ", $1, $2}' $dir/case.txt)
+  done
+fi
 
 # line_core with the front, from pixels to profiles
 smoke() {   # name cells case
@@ -99,17 +112,19 @@ smoke() {   # name cells case
   echo "$result" | sed "s/line_core_smoke .*/$name/"
 }
 
-for dir in tests/cases/core_*/; do
-  smoke line_core_$(basename $dir)_asic asic $dir
-done
-for case in core_reflect core_rows8 core_width; do
-  smoke line_core_${case}_fpga fpga tests/cases/$case
-  if cmp -s $out/line_core_${case}_asic.prof $out/line_core_${case}_fpga.prof; then
-    echo "PASS line_core_cells_match_$case"
-  else
-    echo "FAIL line_core_cells_match_$case: ASIC and FPGA profile streams differ"
-    status=1
-  fi
-done
+if want smoke; then
+  for dir in tests/cases/core_*/; do
+    smoke line_core_$(basename $dir)_asic asic $dir
+  done
+  for case in core_reflect core_rows8 core_width; do
+    smoke line_core_${case}_fpga fpga tests/cases/$case
+    if cmp -s $out/line_core_${case}_asic.prof $out/line_core_${case}_fpga.prof; then
+      echo "PASS line_core_cells_match_$case"
+    else
+      echo "FAIL line_core_cells_match_$case: ASIC and FPGA profile streams differ"
+      status=1
+    fi
+  done
+fi
 
 exit $status

@@ -1032,6 +1032,37 @@ rule, so 5319649 puts `rtl/` back to a598a28 (two comments differ, the netlist d
 floorplan default back to the multipliers and the lists. The profile and SDRAM buffer bindings
 stay as the optional parts `profile` and `buffers` of `flow/floorplan.py`.
 
+## Run AE: the line width, first try
+
+Run AE placed and routed the width RTL of 9963174 with the release flow (`make synth`, then
+`make pnr` on seeds 1, 2 and 4 side by side, floorplan `multipliers lists`, which now binds 92
+lane blocks), on a clean checkout. The netlist has 34,063 LUT4, 10,616 CCU2C, 58,923 flops, 180
+block RAMs and 133 multipliers, and packs to 60,493 TRELLIS_COMB (72%) and 58,418 TRELLIS_FF
+(69%). The machine was shared with two long simulations, the four-state run and a CI run, at a
+load of 4 to 35.
+
+| Seed | SA refinement | Placer estimate `mem_clk` / `sensor_sclk` / `eth_clk` / `core_clk` (MHz) | Routing when stopped |
+|---|---|---|---|
+| 1 | 679 s | 81.47 / 71.06 / 117.83 / 53.39 | 85,561 wires overused at 836,000 arcs, after 12,035 s |
+| 2 | 950 s | 86.60 / 81.09 / 98.90 / 56.75 | 30,050 overused at 960,000 arcs, after 11,849 s |
+| 4 | 1,268 s | 87.24 / 80.17 / 109.06 / 51.40 | 51,198 overused at 912,000 arcs, after 11,480 s |
+
+```
+Info:     912000 |   260764     642741 |  305   685 |     51198|      21.36   11480.25|
+Info: 	              DP16KD:     180/    208    86%
+Info: 	          MULT18X18D:     133/    156    85%
+```
+
+All three were stopped after more than three hours of routing, to free the machine for the test
+runs. None routed, so this run gives no timing. The release netlist routed in 1,132 to 1,658 s.
+The placer's `mem_clk` estimates are in the range of earlier runs that routed, so we read the
+cause as routing demand rather than the placement of the memory side. Router1 still had 30,000
+to 86,000 wires overused, and on seed 4 the overuse had fallen only from 82,704 to 51,198 over
+the last 96 minutes. The likely causes, not yet separated, are the 9,932 new flops of the lanes' hold
+stages and width units in block RAM rows 70 and 82, whose half rows are now 23 of 26 sites
+full, and the wider list and pending words. The next runs must take these one at a time, with
+the congestion map, on an idle machine.
+
 ## What comes next
 
 1. `mem_clk` margin. Run Y keeps 4.1 to 4.9% on three seeds and misses on the fourth, and every
