@@ -303,7 +303,7 @@ the width arithmetic was specified.
      - A saturated pixel four rows below the kept row is outside the kept row's kernel window but inside the row below's, which is one of the three samples.
      - medium
      - Rule 2 takes the flags of all three sample rows, not the kept row alone.
-     - The lane case ``lane_widths`` of ``core_back_units``, with the flag on each of the three sample rows alone and on the rows just outside them.
+     - The lane case ``lane_widths`` of ``core_back_cases``, with the flag on each of the three sample rows alone and on the rows just outside them.
    * - W7
      - The kept row's offset from ``rn`` and ``pn`` is one Newton step and overshoots the true distance (0.571 against 0.5 for a sigma 1 line half-way between rows). A table indexed by the true distance would be read at the wrong row.
      - medium

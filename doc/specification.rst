@@ -1874,10 +1874,13 @@ What is not yet run
 ~~~~~~~~~~~~~~~~~~~
 
 At ROWS 128 through the whole design, ``make full-frame`` runs outside CI
-(``runs/top_full_frame.md``, RTL of 6d051db). A capture of 409 frames at 2,604 frames/s commits
-every frame, and every slot then holds exactly its frame. The replay leaves fifteen consecutive
-frames, the last slot and the wrap among them, 1,191.6 us apart (839.2 frames/s). Sixteen
-link-loss cases recover in at most 988.3 us with 215 us of head training, and the live latency
-is 1,665.2 us over nine profiles, against the derived 1,675.6 us above. The replay reaches slot
-401 through one testbench write of the reader's next slot, so a replay counting from slot 0 to
-408 on its own is not run at full size.
+(``runs/top_full_frame.md``). With the line width (RTL of 9963174, every profile in version 2)
+a capture of 409 frames at 2,604 frames/s commits every frame, and every slot then holds exactly
+its frame. The replay leaves fifteen consecutive frames, the last slot and the wrap among them,
+1,191.6 us apart (839.2 frames/s). Sixteen link-loss cases recover in at most 988.3 us with
+215 us of head training, and the live latency is 1,736.3 us over nine profiles to the end of the
+24th datagram, against the derived 1,746.4 us above. Release 1.0 (RTL of 6d051db) gave
+1,665.2 us in 16 datagrams. The replay reaches slot 401 through one testbench write of the
+reader's next slot, so a replay counting from slot 0 to 408 on its own was run at full size on
+release 1.0 only (``make full-replay``), and not on the width RTL. The full-frame tests run
+version 2 alone, so version 1 at full size is not run.

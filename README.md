@@ -6,9 +6,11 @@ on one Lattice LFE5U-85F, speed grade 8, CABGA756.
 The design receives 2,048 x 128 frames of 10-bit pixels from the sensor head over 16 LVDS lanes
 at 480 Mb/s, stores them in four x32 SDR SDRAM channels at 133.33 MHz, and runs a Steger-style
 ridge detector at 55 MHz and four pixels a clock: seven-tap Gaussian-derivative Hessian,
-eigen-direction by CORDIC, subpixel offset along the normal, and a ranking of up to four peaks per
-column against the previous profile. Each 16 KiB profile leaves as 16 UDP datagrams over gigabit
-RGMII. Registers sit behind a 60 MHz USB FIFO bridge.
+eigen-direction by CORDIC, subpixel offset along the normal, a ranking of up to four peaks per
+column against the previous profile, and an 8-bit line width per peak from the eigenvalues. Each
+profile leaves over gigabit RGMII as 16 UDP datagrams of positions (16 KiB) followed by 8
+datagrams of widths (8 KiB). `PROFILE_FORMAT` selects version 1, the 16 position datagrams of
+release 1.0 alone, for each profile. Registers sit behind a 60 MHz USB FIFO bridge.
 
 The core is written as the ASIC team would write it, on generic SRAM, clock-gate and
 clock-divider cells (`rtl/cells/asic`), and the FPGA wrappers (`rtl/cells/fpga`) map them to block
@@ -67,8 +69,8 @@ Outside CI:
 Release 1.0 is commit d488905. Its RTL is that of a598a28, the RTL of run Y, apart from two
 comments, and its synthesized netlist is the same file (SHA-256 f709f05b...). Its floorplan is run
 Y's, the multipliers and the peak lists bound. Every release check below ran from a clean checkout
-of d488905, on a machine shared among them. The commits after d488905 change only the README and
-the run records.
+of d488905, on a machine shared among them. Main has since gained the line width, which is not
+yet a release (see Status).
 
 | Check | Result | Record |
 |---|---|---|
@@ -83,24 +85,31 @@ the run records.
 
 ## Status
 
-Figures name the run that made them, and every run record is in `runs/`.
+The status is that of main, which is release 1.0 with the line width added. The width RTL is
+that of 9963174, and the top-level tests are those of 3c57f5b. Figures name the run or commit
+that made them, and every run record is in `runs/`. Rows that the width change has not yet been
+run through keep their release 1.0 figures and say so.
 
 | Area | State | Figures, run |
 |---|---|---|
-| Accuracy, fixed point against float64 | met | 0.0031 px RMS against 0.05 px, 1,008 full-size frames on two generator seeds not used for tuning (`runs/accuracy.md`) |
+| Accuracy, fixed point against float64 | met | 0.0031 px RMS against 0.05 px, 1,008 full-size frames on two generator seeds not used for tuning, repeated with the width unit at d262b11 with every position and rank bit for bit that of the release 1.0 model (504 of 504 frames on each seed) (`runs/accuracy.md`) |
+| Line width, fixed point against float64 | met | 0.0432 px RMS against 0.125 px over 79,534 true-line columns of 2 to 8 px FWHM on generator seed 65537, not used to choose the tables or thresholds (0.0303 px without speckle); only 20.1% of true-line columns get a width with speckle, and the error against the true width is listed in the known issues (`runs/accuracy.md`, d262b11) |
 | True line ranked first in reflection columns | met | 98.82% against 98% on the same untuned seeds (98.41% and 99.21%); one half-run of 252 frames gives 97.67% (`runs/accuracy.md`) |
-| Core against the model, bit for bit | met | all nine core cases, hessian front and line core, plain, stalled, cut-off and saturating input (`core_ref_*`, `core_front_units`, `core_back_units`) |
-| Top level against the model, bit for bit | met in CI | 30 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss), and the whole 16-row and 40-row lists of `tb/top/run.sh` (see Release 1.0) |
-| Full frame size (ROWS 128) | met | all 18 full-frame tests at d488905: 409 frames captured at 2,604.2 frames/s, replay at 839.2 frames/s through the last slot, recovery within 988.3 us, live latency within 1,665.4 us (`runs/top_full_frame.md`) |
+| Core against the model, bit for bit | met | all core cases with widths, hessian front and line core, plain, stalled, cut-off and saturating input, widths at the frame edges and under saturation (`core_ref_*`, `core_front_units`, `core_back_units`, `core_back_cases`, `core_back_smoke`); the width unit against model vectors for every code-0 rule, and peak-lane cases for merged candidates, an entry on the last row and a cut or reset frame with an entry pending (`core_width_unit`, `lane_widths`, `lane_cut_abort`, `lane_cut_reset`) |
+| Top level against the model, bit for bit | met in CI | positions, widths, datagram counts and versions: 36 top-level checks in CI at 16, 32 and 40 rows (one a listed known miss), and the whole lists of `tb/top/run.sh` at 3c57f5b's test files, 46 of 46 at 16 rows and 8 of 8 at 40 rows (`tb_top_live_wait` with a 3,600 s time-out); the RGMII receiver model checks every width datagram and is seen to fail on seven planted faults (`rgmii_rx_model`) |
+| Line width at the top level | met in CI | `PROFILE_FORMAT` switched inside a profile in live and in replay, each profile whole in one format with 16 or 24 datagrams; kernels programmed away from their reset values set `CORE_STATE[0]` and give code 0, and written back restore the widths; a slanted line with widths, a saturated line with code 0 where clipped, and version 1 giving release 1.0's bytes; the probe's width field checked on every core clock in the width tests |
+| Full frame size (ROWS 128) with widths | met | all 18 full-frame tests on the width RTL of 9963174 with 3c57f5b's tests, every profile in version 2 and compared with its widths: 409 frames captured at 2,604.2 frames/s, replay at 839.2 frames/s through the last slot, recovery within 988.3 us, live latency 1,736.3 us to the 24th datagram against 2 ms (`runs/top_full_frame.md`); the whole-store replay ran on release 1.0 only |
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command, a mem reset that keeps `HOST_ERRORS` (review row D24); 2,048-sample records compared bit for bit with the testbench's probe record (`runs/top_registers_trace.md`) |
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`runs/port_reset_checks.md`) |
-| ASIC cell models against FPGA wrappers | met | identical profile streams at the top level in CI for live mode, link loss, a core reset and capture, live and replay (`runs/top_ring_tests.md`) |
-| Line coverage of `rtl/` | met | 98.9% at d488905 (`runs/coverage.md`) |
-| Full-size place and route | met | the release netlist routes on all four seeds in 1,132 to 1,658 s of routing after 195 to 368 s of annealing, with a core for each seed (`make seeds` at d488905, load 2 to 8), and within 1,774 s of routing in the release run beside the other release checks; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
-| Routed timing, every clock | met on the committed seed and two others, below the 5% aim on `mem_clk` | seed 4 (committed): `mem_clk` 139.28 MHz against 133.33, `sensor_sclk` 128.06 against 120, `eth_clk` 139.78 against 125, `core_clk` 80.01 against 55; seed 2 misses `mem_clk` by 0.024 ns (`runs/release.md`) |
-| Routed crossing check and I/O registers | met | 65 of 65 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell, on every seed (`runs/release.md`, review row D10) |
+| ASIC cell models against FPGA wrappers | met | identical profile streams, headers and widths included, at the top level in CI for live mode, link loss, a core reset, capture, live and replay, and the slanted line (`*_cells` checks, `runs/top_ring_tests.md`) |
+| Line coverage of `rtl/` | met at release 1.0, not run on the width RTL | 98.9% at d488905 (`runs/coverage.md`) |
+| Four-state run | met on the width RTL | both cell sets pass with the configuration's six initial values loaded, on 9963174 with the bench of d7b63d9; the strict run is the listed miss on the same 19 signals (`doc/four_state.rst`) |
+| Full-size place and route | met at release 1.0, open for the width RTL | the release netlist routes on all four seeds in 1,132 to 1,658 s of routing after 195 to 368 s of annealing, with a core for each seed (`make seeds` at d488905, load 2 to 8), and within 1,774 s of routing in the release run beside the other release checks; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
+| Routed timing, every clock | met at release 1.0 on the committed seed and two others, below the 5% aim on `mem_clk`; open for the width RTL | seed 4 (committed): `mem_clk` 139.28 MHz against 133.33, `sensor_sclk` 128.06 against 120, `eth_clk` 139.78 against 125, `core_clk` 80.01 against 55; seed 2 misses `mem_clk` by 0.024 ns (`runs/release.md`) |
+| Routed crossing check and I/O registers | met at release 1.0 | 65 of 65 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell, on every seed (`runs/release.md`, review row D10) |
 | Frame ring and commit pipeline model check | met | all fifteen `make model` runs pass within five minutes at 0d40232, five planted faults caught; the commit-pipeline model follows the bridge RTL of 2685182 (`runs/murphi.md`) |
-| Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; four planted faults caught, one in the LPF (`lpf_check`, `planted_faults`) |
+| Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; eight planted faults caught, one in the LPF, two in the width unit and two in the datagram builder (`lpf_check`, `planted_faults`) |
+| CI (`make test`, 84 checks) | passes, but over the 20-minute aim | on 3a8fd2f with an empty HOME on an idle machine: 82 passed, 1 known miss, and `crossings_check` stopped by its 900 s time-out under CI's own load, which is now 1,800 s; 1,794 s in all (known issue 11) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
 | Out-of-context timing, a third above each clock | not met for the bridge | see the table below |
 
@@ -109,12 +118,12 @@ Out-of-context results (nextpnr-ecp5 `--out-of-context --placer static`, seeds a
 | Unit | Aim | Fmax | LUT4 + CCU2C cells | EBR | MULT18X18D | Record |
 |---|---|---|---|---|---|---|
 | `hessian_front` (4 deriv + 4 eigen lanes) | 73 MHz | 89.2 / 84.3 MHz | 25,173 | 8 | 108 | `runs/hessian_front_ooc.md` |
-| `peak_lane` x4 + `solve_rank` | 73 MHz | 101.9 MHz | 8,722 | 66 | 5 | `runs/line_core_back_ooc.md` |
+| `peak_lane` x4 + `solve_rank` (`core_back`) with widths | 73.3 MHz | 89.09 / 91.24 / 87.50 MHz (535d61f) | 8,850 + 1,943 | 94 | 25 | `runs/line_core_back_ooc.md` |
 | `sensor_link` (fabric behind the PHY) | 160 MHz | 171.85 / 171.20 / 171.20 / 171.70 MHz (5be65ee) | 6,081 + 687 | 0 | 0 | `runs/sensor_rx_ooc.md` |
 | `frame_bridge` | 178 MHz | 160.4 / 149.8 MHz (b26bbe8, whose bridge is the release's); best 173.3 / 171.2 MHz (1409585) | 4,517 + 413 | 6 | 0 | `runs/frame_bridge_ooc.md` |
 | `sdram_channel` | 178 MHz | 194.4 / 196.5 / 195.2 / 197.1 MHz (102b425) | 658 + 82 | 3 | 0 | `runs/sdram_ooc.md` |
-| `profile_tx` stream | 167 MHz (eth), 73 MHz (core) | 204.2 / 209.3, 189.6 / 216.7 MHz (ba11fcf) | 647 | 16 | 0 | `runs/profile_tx_ooc.md` |
-| `host_bridge` + `regfile` | 80 MHz (host), 73 MHz (core) | 176.7 / 168.2, 153.3 / 153.8 MHz (before the USB pins moved into their I/O cells) | 1,136 | 0 | 0 | `runs/host_ooc.md` |
+| `profile_tx` stream with widths | 167 MHz (eth), 73 MHz (core) | 189.83 / 197.90 / 188.43, 177.02 / 194.51 / 178.35 MHz (3bdaf37) | 716 + 105 | 24 | 0 | `runs/profile_tx_ooc.md` |
+| `host_bridge` + `regfile`, USB registers in their pads | 80 MHz (host), 73 MHz (core) | 126.58 / 131.42, 142.35 / 137.74 MHz (d4fc33f) | 1,177 | 0 | 0 | `runs/host_ooc.md` |
 | `regfile` + `trace` | 73 MHz | 95.4 / 95.8 MHz | 1,449 | 29 | 0 | `runs/trace_ooc.md` |
 
 ## Known issues
@@ -125,22 +134,29 @@ holds the detail.
 1. **`mem_clk` keeps less than the 5% aim, and one seed of four misses it**: the release netlist keeps 4.1%, 4.9% and 4.5% on seeds 1, 3 and 4 and misses by 0.024 ns on seed 2 (run Y, repeated by the release run). Runs Z to AD took the worst paths one family at a time (core FIFO full flag, SDRAM buffer enables, write queue head decode, input slice, state ends) and every one of them routed worse, so they were taken out (`runs/full_pnr.md`, runs Y to AD and "What comes next").
 2. **`eth_clk` keeps 0.15% on seed 3**, on the MAC's count compare into its sequencer, with the MAC spread along block RAM row 46 after the profile buffer. Binding the profile buffer next to the RGMII pins raised `eth_clk` to 143 to 164 MHz on three seeds of run AA, but it is not in the release floorplan because those runs missed `mem_clk` (`doc/floorplan.rst`).
 3. **The frame bridge misses its out-of-context aim**: 160.4 and 149.8 MHz against 178 MHz with the release's reader (run 23 of `runs/frame_bridge_ooc.md`); the best run reached 173.3 and 171.2 MHz.
-4. **The `host_bridge` out-of-context harness no longer places**, because the USB registers now need their pads (`runs/host_ooc.md`).
-5. **Utilization is above the estimate**: 54,131 LUT sites against 48,800 and 144 block RAMs against 134, mostly in the receiver (three times its estimate) and the wider list entries (review row D2, `doc/floorplan.rst` for the table by unit).
-6. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design (review row D1), so `tb_top_capture_replay_rows32` fails and is a listed known miss.
-7. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
-8. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device; the port reset checks and the tests that read internal signals do not run on the netlist (`runs/release.md`).
-9. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
-10. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
-11. **Weaknesses found by reading and probing**:
+4. **Utilization is above the estimate**: 54,131 LUT sites against 48,800 and 144 block RAMs against 134, mostly in the receiver (three times its estimate) and the wider list entries (review row D2, `doc/floorplan.rst` for the table by unit).
+5. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design (review row D1), so `tb_top_capture_replay_rows32` fails and is a listed known miss.
+6. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
+7. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device; the port reset checks and the tests that read internal signals do not run on the netlist (`runs/release.md`).
+8. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
+9. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
+10. **Weaknesses found by reading and probing**:
     - a stopped-clock or head-swap loss also costs the head's first frame after its training, and recovery after a head swap with 215 us of training is 988.3 us, 11.7 us inside 1 ms (`runs/top_full_frame.md`);
     - the reflection-first share is 97.67% on one half-run of 252 frames, although above 98% over each whole untuned seed (`runs/accuracy.md`);
     - the mem-reset tests pass only while the SDRAM model's refresh check falls in a favourable phase, because refresh stops during a mem reset, and SDRAM contents are lost on a mem reset (review row D3);
     - no committed test reaches the aligner's search cap (`runs/sensor_rx_ooc.md`), and removing the async FIFO's reset-handshake ordering passes `async_fifo_tb`, since the hazard it guards is physical;
     - the USB FIFO bridge writes a byte every other clock, so a trace record takes 5.2 ms to read;
     - the reader's rules for a core FIFO reset around a frame end (review row D23) are swept in the bridge testbench only, and the cleared `took_seen` of review row D19 is reached by no scenario;
-    - `eth_phy_rst_n` comes straight from the power-on counter's end compare, not from a flop, so it could glitch while the counter runs (found by reading the RTL);
-    - raising `MEM_CAPTURE_COUNT` after a capture has reached its count would, by reading the RTL, make the bridge store again at the next frame start, so the captured frames would not all be consecutive; no test covers it;
-    - 22 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures and search cap, and the PHY start-up sequencer's default arm; the receiver run that must fail (`sensor_rx_wrong_order`) stops before it writes coverage data, so the figures are a lower bound (`runs/coverage.md`);
+    - 22 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures and search cap, and the PHY start-up sequencer's default arm, at d488905 (`runs/coverage.md`); coverage has not been run on the width RTL;
     - the kept-copy check covers the bridge, the Hessian front, the aligner and the link only, and the kept copies are written out as small processes in five places rather than one shared cell.
-12. **Not built**: the 8-bit line width per peak planned for a later release.
+11. **CI takes about half an hour against the 20-minute aim.** On an idle machine of 15 cores `.ci/run` on 3a8fd2f took 1,794 s and 419 CPU minutes, so even a perfect schedule would need about 28 minutes. The top-level simulations carry most of it. `tb_top_live_basic` on the FPGA cells takes 181 s of CPU at d488905 and 259 s now (43% more), the four testbench builds take about 800 CPU seconds each, and seven top-level checks were added. A profile of `tb_top_live_basic` spends more than half its time in Verilator's trigger and coroutine scheduling for the testbench's timed processes, not in the design, so the next step is to cut the testbench's waiting processes rather than any check.
+12. **The width RTL is not yet placed and routed at full size**, so every routed figure above is release 1.0's. The netlist smoke test and the release run have not been made on it either.
+13. **The line width grows the peak lanes far beyond the requirements' estimate of a tenth**: the peak lanes and the solver grow from 7,601 to 13,688 LUT sites (80%) and from 6,520 to 16,704 flops, and use 94 block RAMs and 25 multipliers against 66 and 5; the formatter grows by 7.3% in LUT sites but by half in block RAM (16 to 24). The device now needs 180 of 208 block RAMs and 133 of 156 multipliers (`runs/width_utilization.md`, design review W5).
+14. **Widths against the true line width under speckle**: the fixed point is within 0.0432 px RMS of the float64 reference (target 0.125 px), but with the release 1.0 speckle both read wide lines far too narrow (2.07 px RMS against the true FWHM, 7 to 8 px lines reading 5 px narrow) and give only 20.1% of true-line columns a width; without speckle the error is 0.196 px RMS and 62.7% get a width (`runs/accuracy.md`). The requirements set no figure against the true width.
+15. **Width spread over the row phase at 8 px**: a line sliding over one row spreads by 0 to 3 codes up to 6 px FWHM but by 6 to 7 codes at 8 px, in the float64 reference as much as in the fixed point, so design review W1 is met up to 6 px only. Steep wide lines get no width (38.9% of columns at 60 to 75 degrees, speckle off) and clipped lines never do (`runs/accuracy.md`).
+16. **Width weaknesses found by reading and probing**:
+    - rule 7's guard for a fit value at the table's saturation code is never reached, by real input or by a test vector, because the largest `FIT_Q` in the present table is 196,516;
+    - the misfit tolerance was chosen on one reflection geometry (1.5 times brighter, 3 and 4 rows below), and the width run uses the generator's point-sampled sections, which also built the fit table, so the error against the true width is a lower bound;
+    - the solver's `RANK_WEIGHT` handling for back-to-back short frames was corrected while the solver was widened, and no test covers the release 1.0 fault;
+    - planted faults F07 and F08 were drawn from the whole datagram builder and fell on the IP identification and the transmit error, so no planted fault sits in a line that only the width datagrams use (`doc/planted_faults.rst`).
+

@@ -9,10 +9,45 @@ make full-frame                       # FULL_JOBS=5 simulations at a time, FULL_
 ROWS=128 tb/top/run.sh <test>         # one of them, as make full-frame starts it
 ```
 
-On Release 1.0 (d488905) `make full-frame` passed all 18 tests from a clean checkout, and the
+With the line width (9963174) `make full-frame` passes all 18 tests (section "Line width,
+9963174"). On Release 1.0 (d488905) `make full-frame` passed all 18 tests from a clean checkout, and the
 replay of the whole store passed with all 409 slots and with 128 (section "Release 1.0, d488905" and "Replay of the whole store through the host registers" below). The
 sections after it keep the history: `make full-frame` at 7735dec passed all 18 tests in 75
 minutes (`full-frame: 18 of 18 passed`), with the figures below.
+
+## Line width, 9963174
+
+`make full-frame FULL_JOBS=8` on a clean clone of 9963174 with the top-level test files and
+cases of 3c57f5b put in (each file compared with the committed one), beside three
+place-and-route runs, two CI runs and the test lists, at a load of 4 to 35:
+`full-frame: 18 of 18 passed`, exit 0 after 8,649 s. Every profile is in version 2 (24
+datagrams), and each one received is compared with the model in its positions and its widths.
+
+| Test | Result | Figure | Wall |
+|---|---|---|---|
+| `tb_top_full_capture_replay` | pass | 409 frames committed at 2,604.2 frames/s, 4.68 us after their last pixel; 409 slots checked with no wrong pixel; replay at 839.2 frames/s from slot 0 and through the last slot; 15 profiles equal to the model with widths | 8,458 s |
+| `tb_top_full_latency` | pass | live latency 1,736.3 us over the committed frames to the end of the 24th datagram, against 2 ms and the specification's derived 1,746.4 us; 9 profiles of 24 datagrams | 1,542 s |
+| `tb_top_full_loss_clock_0` to `_3` | pass | recovery 988.2 to 988.3 us against 1 ms | 437 to 517 s |
+| `tb_top_full_loss_swap_0` to `_3` | pass | recovery 988.2 to 988.3 us | 436 to 606 s |
+| `tb_top_full_loss_decode_0` to `_3` | pass | recovery 574.7 to 579.3 us | 378 to 478 s |
+| `tb_top_full_loss_pair_0` to `_3` | pass | recovery 554.7 to 559.3 us | 366 to 614 s |
+
+```
+commits 4.68 to 4.68 us after their frame's last pixel, 2604.2 frames/s over the capture
+store after the capture: 409 slots checked, 0 with wrong pixels
+replayed slots in order: 0 1 2 3 4 401 402 403 404 405 406 407 408 0 1
+replay in all: 15 profiles, spacing 1191.6 to 1191.6 us, mean 1191.58 us (839.2 frames/s)
+15 profiles match the model (15 with widths, 0 of positions only), case frames [0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 0, 1]
+PASS tb_top_full_capture_replay
+- Verilator: $finish at 176ms; walltime 8431.502 s; speed 21.372 us/s
+live latency of the committed frames 1736.3 to 1736.3 us
+```
+
+The latency is release 1.0's 1,665.4 us plus eight width datagrams of 8.85 us each. The capture
+and recovery figures are those of release 1.0, since the width changes nothing ahead of the core.
+The capture and replay ran 57% longer in wall time than at release 1.0 (8,458 s against
+5,402 s), on a busier machine and with the wider core. Not run here: version 1 at full size, and
+the whole-store replay (`make full-replay`) on the width RTL.
 
 ## Release 1.0, d488905
 
