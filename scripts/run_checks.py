@@ -7,6 +7,7 @@ import os
 import signal
 import subprocess
 import sys
+import threading
 import time
 
 
@@ -120,21 +121,37 @@ def read_misses(path):
 
 
 def run(check, log_dir):
+    """Runs one check in its own session; returns its name, status, wall seconds, CPU seconds and log.
+    The CPU time is that of the check's whole process tree (user and system), from wait4."""
     name, timeout, command = check["name"], check["timeout"], check["command"]
     log = os.path.join(log_dir, name + ".log")
     start = time.time()
+    timed_out = threading.Event()
     with open(log, "w") as handle:
         # own session, so a time-out ends the whole tree of the check
         process = subprocess.Popen(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
                                    stdin=subprocess.DEVNULL, start_new_session=True)
+
+        def kill():
+            timed_out.set()
+            try:
+                os.killpg(process.pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+
+        timer = threading.Timer(timeout, kill)
+        timer.start()
         try:
-            returncode = process.wait(timeout=timeout)
-            status = "pass" if returncode == 0 else f"exit {returncode}"
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
+            _, wait_status, usage = os.wait4(process.pid, 0)
+        finally:
+            timer.cancel()
+        process.returncode = os.waitstatus_to_exitcode(wait_status)
+        cpu = usage.ru_utime + usage.ru_stime
+        if timed_out.is_set():
             status = f"time-out after {timeout} s"
-    return name, status, time.time() - start, log
+        else:
+            status = "pass" if process.returncode == 0 else f"exit {process.returncode}"
+    return name, status, time.time() - start, cpu, log
 
 
 def main():
@@ -182,27 +199,32 @@ def main():
                 ended.add(running.pop(future))
                 report([future.result()], misses, passed, failed, expected, fixed)
 
+    print(f"CPU time of all checks: {sum(cpu_seconds):.0f} s")
     print(f"known misses: {len(expected)}" + (f" ({', '.join(sorted(expected))})" if expected else ""))
     # a listed miss that passes is still counted as a failure, so the list stays true
     print(f"checks: {len(passed)} passed, {len(failed) + len(fixed)} failed")
     sys.exit(1 if failed or fixed else 0)
 
 
+cpu_seconds = []
+
+
 def report(results, misses, passed, failed, expected, fixed):
-    for name, status, seconds, log in results:
+    for name, status, seconds, cpu, log in results:
+        cpu_seconds.append(cpu)
         if status == "pass":
             if name in misses:
                 fixed.append(name)
-                print(f"PASS {name} ({seconds:.0f} s), listed as a known miss: remove it from the list", flush=True)
+                print(f"PASS {name} ({seconds:.0f} s, {cpu:.0f} CPU s), listed as a known miss: remove it from the list", flush=True)
             else:
                 passed.append(name)
-                print(f"PASS {name} ({seconds:.0f} s)", flush=True)
+                print(f"PASS {name} ({seconds:.0f} s, {cpu:.0f} CPU s)", flush=True)
         elif name in misses:
             expected.append(name)
-            print(f"MISS {name} ({status}, {seconds:.0f} s): known miss, {misses[name]}", flush=True)
+            print(f"MISS {name} ({status}, {seconds:.0f} s, {cpu:.0f} CPU s): known miss, {misses[name]}", flush=True)
         else:
             failed.append(name)
-            print(f"FAIL {name} ({status}, {seconds:.0f} s), log {log}", flush=True)
+            print(f"FAIL {name} ({status}, {seconds:.0f} s, {cpu:.0f} CPU s), log {log}", flush=True)
             with open(log) as handle:
                 tail = handle.readlines()[-15:]
             for line in tail:

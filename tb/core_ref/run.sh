@@ -46,11 +46,27 @@ for unit in $units; do
   # the package may also sit in the unit lists
   mapfile -t sources < <(printf '%s\n' "${sources[@]}" | awk '!seen[$0]++')
 
-  build=$root/build/core_ref/${case_name}_${unit}_$cells
-  mkdir -p "$build"
-  if ! verilator --binary --timing -Wno-fatal -j 2 --top-module "${unit}_tb" \
-       -GCOLS="$cols" -GROWS="$rows" -I"$root/tb/core_ref" --Mdir "$build/obj" -o sim \
-       "${sources[@]}" "$root/tb/core_ref/${unit}_tb.sv" > "$build/compile.log" 2>&1; then
+  # One build per unit, cell set and frame size, shared by the cases of that size: the first check
+  # to come builds under the lock, and the others wait for it and reuse the binary. It is built
+  # again only when a source or an option changes.
+  build=$root/build/core_ref/${unit}_${cells}_rows${rows}_cols$cols
+  run_dir=$root/build/core_ref/${case_name}_${unit}_$cells
+  mkdir -p "$build" "$run_dir"
+  stamp=$( (printf '%s\n' "${sources[@]}" "$root/tb/core_ref/${unit}_tb.sv"; cat "${sources[@]}" "$root"/tb/core_ref/*.sv*) \
+          | md5sum | cut -d' ' -f1)
+  (
+    flock 9
+    if [ "$(cat "$build/stamp" 2>/dev/null)" != "$stamp" ] || [ ! -x "$build/obj/sim" ]; then
+      rm -f "$build/stamp"
+      if verilator --binary --timing -Wno-fatal -j 2 --top-module "${unit}_tb" \
+           -GCOLS="$cols" -GROWS="$rows" -I"$root/tb/core_ref" --Mdir "$build/obj" -o sim \
+           "${sources[@]}" "$root/tb/core_ref/${unit}_tb.sv" > "$build/compile.log" 2>&1 \
+         && [ -x "$build/obj/sim" ]; then
+        echo "$stamp" > "$build/stamp"
+      fi
+    fi
+  ) 9> "$build/lock"
+  if [ ! -f "$build/stamp" ]; then
     echo "FAIL $unit:$case_name: compile error, see $build/compile.log"
     grep -m 5 -E '%Error' "$build/compile.log"
     status=1
@@ -61,11 +77,11 @@ for unit in $units; do
   [ "$frames" -ge 2 ] && runs+=("+stall=1 +abort=1 +seed=11")
   for options in "${runs[@]}"; do
     # shellcheck disable=SC2086
-    timeout 300 "$build/obj/sim" +case="$case_dir" +frames="$frames" +rows="$rows" +cols="$cols" $options > "$build/run.log" 2>&1
-    result=$(grep -m 1 -E '^(PASS|FAIL) ' "$build/run.log")
+    timeout 300 "$build/obj/sim" +case="$case_dir" +frames="$frames" +rows="$rows" +cols="$cols" $options > "$run_dir/run.log" 2>&1
+    result=$(grep -m 1 -E '^(PASS|FAIL) ' "$run_dir/run.log")
     if [ -z "$result" ]; then
-      echo "FAIL $unit:$case_name: no result ($options), see $build/run.log"
-      tail -3 "$build/run.log"
+      echo "FAIL $unit:$case_name: no result ($options), see $run_dir/run.log"
+      tail -3 "$run_dir/run.log"
       status=1
     else
       echo "$result"

@@ -146,6 +146,7 @@ module rgmii_rx_model
 
   int          last_id    = -1;
   int          next_index = 0;
+  event        datagram_taken;   // after each datagram that raised next_index
   int unsigned open_seq;
   logic [7:0]  open_mode, open_flags, open_version;
   logic [15:0] open_gaps;
@@ -274,6 +275,7 @@ module rgmii_rx_model
         for (int r = 0; r < 4; r++)
           open_positions[(first + c) * 4 + r] = get16(pay + 16 + 8 * c + 2 * r);
     next_index++;
+    ->datagram_taken;
 
     if (next_index == profile_datagrams(open_version)) begin
       prof_seq.push_back(open_seq);

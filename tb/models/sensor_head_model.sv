@@ -43,6 +43,9 @@ module sensor_head_model
   realtime last_eof_time = 0.0;
   realtime eof_times [$];
   event    frame_done;
+  // Fires after every change of frames_started, frames_sent, frames_cut or corrupt_left, so that a
+  // test waits on this one event rather than on a trigger of its own (tb_top.sv, TB_WAIT_HEAD)
+  event    counts_changed;
 
   logic [9:0] pixels [];
   bit         stuck      [LANES];
@@ -115,10 +118,12 @@ module sensor_head_model
     frames_sent    = 0;
     frames_cut     = 0;
     eof_times.delete();
+    ->counts_changed;
   endtask
 
   task automatic corrupt_words(input int lane, input int count);
     corrupt_left[lane] = count;
+    ->counts_changed;
   endtask
 
   task automatic open_lane(input int lane, input logic level);
@@ -146,6 +151,7 @@ module sensor_head_model
   realtime    ring_time  [RING];
   real        ring_period[RING];
   int         slots_posted = 0;
+  event       slot_posted;
 
   function automatic real bit_period();
     return BIT_PERIOD / (1.0 + ppm * 1.0e-6);
@@ -161,7 +167,8 @@ module sensor_head_model
     initial begin
       int slot = 0;
       forever begin
-        wait (slots_posted > slot);
+        // one event for all lanes, where a wait on each lane's own slot count is a trigger per lane
+        while (!(slots_posted > slot)) @(slot_posted);
         for (int b = 0; b < 10; b++) begin
           automatic logic    value = ring_words[slot % RING][l][9 - b];
           automatic realtime when  = ring_time[slot % RING] + b * ring_period[slot % RING] + lane_delay(l);
@@ -187,6 +194,7 @@ module sensor_head_model
     ring_time[index]   = next_bit;
     ring_period[index] = period;
     slots_posted++;
+    ->slot_posted;
 
     // A stop inside the slot cuts it at the next bit. Each wait runs to an absolute time, because
     // a relative delay is rounded to the time precision and the rounding would pile up with drift.
@@ -234,6 +242,7 @@ module sensor_head_model
           in_frame = 1;
           row      = 0;
           frame    = frames_started++;
+          ->counts_changed;
         end
 
         if (in_frame && slot < DATA_SLOTS) begin
@@ -251,6 +260,7 @@ module sensor_head_model
           if (corrupt_left[l] > 0) begin
             words[l] ^= 10'h200;
             corrupt_left[l]--;
+            ->counts_changed;
           end
 
         send_slot(words, complete);
@@ -260,6 +270,7 @@ module sensor_head_model
           last_eof_time = $realtime;
           eof_times.push_back($realtime);
           frames_sent++;
+          ->counts_changed;
           ->frame_done;
         end
 
@@ -278,7 +289,10 @@ module sensor_head_model
         end
       end
 
-      if (in_frame) frames_cut++;
+      if (in_frame) begin
+        frames_cut++;
+        ->counts_changed;
+      end
     end
   end
 

@@ -22,6 +22,7 @@ module usb_fifo_model #(
 
   int  errors        = 0;
   int  bytes_read    = 0;     // taken by the FPGA
+  event byte_read;              // after each change of bytes_read
   int  bytes_written = 0;     // given by the FPGA
   int  wakeups       = 0;
   bit  running       = 1;
@@ -106,6 +107,7 @@ module usb_fifo_model #(
     if (!usb_rd_n && !usb_oe_n && !usb_rxf_n) begin
       void'(to_fpga.pop_front());
       bytes_read++;
+      ->byte_read;
       if (bytes_read == stop_after) begin
         stop_after = -1;
         running    = 0;

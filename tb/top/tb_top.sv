@@ -197,6 +197,7 @@ module tb_top;
   bit core_last_flush     = 0;
   int core_groups         = 0;
   int unsigned core_seq;
+  event       core_groups_changed;
 
   always @(posedge dut.core_clk)
     if (dut.core_in_valid && dut.core_in_ready && head.frame_files > 0) begin
@@ -209,6 +210,7 @@ module tb_top;
         for (int k = 0; k < CASE_FRAMES; k++) core_first_wrong[k] = -1;
       end
       core_groups++;
+      ->core_groups_changed;
       if (core_in_frame) begin
         for (int k = 0; k < CASE_FRAMES; k++)
           for (int j = 0; j < 4; j++)
@@ -253,6 +255,7 @@ module tb_top;
   // to the last. core_formats keeps it for every profile the core started, in order.
   int   core_profiles_started = 0;
   int   core_format_changes   = 0;
+  event core_profile_started;
   logic core_format;
   logic core_formats [$];
 
@@ -262,6 +265,7 @@ module tb_top;
         core_format = dut.prof_format;
         core_formats.push_back(dut.prof_format);
         core_profiles_started++;
+        ->core_profile_started;
       end else if (dut.prof_format !== core_format) begin
         core_format_changes++;
         if (core_format_changes <= 5)
@@ -343,6 +347,14 @@ module tb_top;
         ring_error("live frame opened inside a held capture");
     end
 
+  // Waits on counters
+  // The simulator makes every wait statement of every inlined task copy a trigger of its own, and computes
+  // all triggers at each step of the simulation, so that the waits cost time even in the tests that do
+  // not run them. A wait on one of the head's counters or of the testbench's own resumes on the event
+  // that follows each change of that counter instead, in the same time step as the change.
+`define TB_WAIT_HEAD(condition) while (!(condition)) @(head.counts_changed)
+`define TB_WAIT_EVENT(condition, changed) while (!(condition)) @(changed)
+
   // Host register access
   `include "tb_top_host.svh"
 
@@ -400,7 +412,7 @@ module tb_top;
     if ($test$plusargs("plant_pixel_error"))
       fork
         begin
-          wait (head.frames_started >= 5);
+          `TB_WAIT_HEAD(head.frames_started >= 5);
           #(5000.0);
           head.corrupt_words(3, 1);
         end

@@ -240,14 +240,14 @@
       "core": wait_core_groups(ROWS * COLS / 12);
       "eth", "eth_rx": begin
         take_profiles(1, MODE_LIVE, 3 * MS);
-        wait (phy.next_index == 1);
+        `TB_WAIT_EVENT(phy.next_index == 1, phy.datagram_taken);
       end
       "host": begin
         // Six bytes of a write to MEM_MODE, which the reset must lose
         wait_frame_start();
         bytes_before = usb.bytes_read;
         host_write_raw_partial(REG_MODE, 32'(MODE_IDLE));
-        wait (usb.bytes_read >= bytes_before + 6);
+        `TB_WAIT_EVENT(usb.bytes_read >= bytes_before + 6, usb.byte_read);
       end
       default: begin
         wait_frame_start();

@@ -108,7 +108,7 @@
     send_frames(8 * CASE_FRAMES);
     take_profiles(1, MODE_LIVE, 3 * MS);
     host_read(REG_ETH_DROPPED, dropped_before);
-    wait (phy.next_index == 2);
+    `TB_WAIT_EVENT(phy.next_index == 2, phy.datagram_taken);
     note_event("mem_reset");
     mem_reset_beside_eth_rx("1000 Mb/s");
     take_profiles(1, MODE_LIVE, 3 * MS);
@@ -191,7 +191,7 @@
     note_event("capture");
     send_frames(2);
     wait_captured(1, 2 * MS);
-    wait (head.frames_sent >= 3);
+    `TB_WAIT_HEAD(head.frames_sent >= 3);
     #(100 * US);
     set_mode(MODE_REPLAY, 9'd1, 1'b0);
     expect_profile(1, MODE_REPLAY, 3 * MS);

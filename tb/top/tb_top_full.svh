@@ -293,7 +293,7 @@
     anchor  = commit_frame[0];
     partial = anchor + (position == 0 ? 4 : position);
     void'($value$plusargs("loss_row=%d", loss_row));
-    wait (head.frames_started > partial);
+    `TB_WAIT_HEAD(head.frames_started > partial);
     #(loss_row * ROW_TIME + 1 * US);
     if (head.frames_started != partial + 1) fail("loss placed outside its frame");
 
@@ -313,7 +313,7 @@
       end
       "decode": begin
         head.corrupt_words(16, 2);
-        wait (head.corrupt_left[16] == 0);
+        `TB_WAIT_HEAD(head.corrupt_left[16] == 0);
         #(ROW_TIME / (COLS / 16 + LINK_BLANK_SLOTS));
       end
       "pair": begin

@@ -108,7 +108,7 @@
       host_read(REG_STATUS, value);
     end while (!value[0] && $realtime < limit);
     if (!value[0]) fail($sformatf("sensor link not up after %.0f us, MEM_STATE %08h", timeout / 1000.0, value));
-    wait (head.frames_sent + head.frames_cut >= 1);
+    `TB_WAIT_HEAD(head.frames_sent + head.frames_cut >= 1);
     head.clear_counts();
     $display("%t link up, MEM_STATE %08h", $realtime, value);
   endtask

@@ -158,7 +158,7 @@
     host_write(REG_MEM_CONTROL, 32'd0);
     begin
       int started = head.frames_started;
-      wait (head.frames_started >= started + 2 * LIVE_RING_SLOTS);
+      `TB_WAIT_HEAD(head.frames_started >= started + 2 * LIVE_RING_SLOTS);
     end
     check_counter_nonzero(REG_MEM_DROPPED, "live frames dropped by the full ring");
     seq_after_stall = dut.bridge.seq;
@@ -193,7 +193,7 @@
     send_frames(16 * CASE_FRAMES);
     begin
       int started = head.frames_started;
-      wait (head.frames_started >= started + 2 * LIVE_RING_SLOTS);
+      `TB_WAIT_HEAD(head.frames_started >= started + 2 * LIVE_RING_SLOTS);
     end
     host_read(REG_STATUS, state);
     if (!state[1]) fail($sformatf("live does not wait, MEM_STATE %08h", state));

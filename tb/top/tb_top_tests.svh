@@ -184,7 +184,7 @@
   // a varying number of frames into the run
   task automatic wait_frame_start();
     int started = head.frames_started;
-    wait (head.frames_started > started);
+    `TB_WAIT_HEAD(head.frames_started > started);
   endtask
 
   // Live latency of profile k is taken from the last frame of group k that ended before it. The bridge
@@ -237,7 +237,7 @@
     bring_up_link(1 * MS);
     set_mode(MODE_CAPTURE, 9'(CASE_FRAMES), 1'b0);
     send_frames(CASE_FRAMES);
-    wait (head.frames_sent >= CASE_FRAMES);
+    `TB_WAIT_HEAD(head.frames_sent >= CASE_FRAMES);
     #(100 * US);
     if (phy.profiles != 0) fail($sformatf("%0d profiles during capture", phy.profiles));
     set_mode(MODE_REPLAY, 9'(CASE_FRAMES), 1'b0);
@@ -293,7 +293,7 @@
     // training is only checked once the receiver has realigned after the decode error
     do begin
       sent = head.frames_sent;
-      wait (head.frames_sent > sent);
+      `TB_WAIT_HEAD(head.frames_sent > sent);
     end while (!dut.link_up);
     #(5 * US);
     head.corrupt_words(7, 40);
@@ -459,12 +459,12 @@
     bring_up_link(1 * MS);
     set_mode(MODE_CAPTURE, 9'(CASE_FRAMES), 1'b0);
     send_frames(CASE_FRAMES);
-    wait (head.frames_sent >= CASE_FRAMES);
+    `TB_WAIT_HEAD(head.frames_sent >= CASE_FRAMES);
     #(100 * US);
     set_mode(MODE_LIVE, 9'(CASE_FRAMES), 1'b0);
     send_frames(8);
     take_profiles(1, MODE_LIVE, 3 * MS);
-    wait (head.frames_sent >= CASE_FRAMES + 8);
+    `TB_WAIT_HEAD(head.frames_sent >= CASE_FRAMES + 8);
     #(1 * MS);
     while (phy.prof_seq.size() > 0) take_profiles(1, MODE_LIVE, 1 * MS);
     live_seq = last_seq;
@@ -498,7 +498,7 @@
     start_live();
     send_frames(4 * CASE_FRAMES);
     take_profiles(1, MODE_LIVE, 3 * MS);
-    wait (phy.next_index == 1);
+    `TB_WAIT_EVENT(phy.next_index == 1, phy.datagram_taken);
     allow_cut_for(600 * US);
     phy.stop_rx_clock();
     note_event("drops");
@@ -540,7 +540,7 @@
     do @(posedge dut.core_clk);
     while (!(dut.core_in_valid && dut.core_in_ready && dut.core_in.sof));
     start = core_groups;
-    wait (core_groups >= start + count);
+    `TB_WAIT_EVENT(core_groups >= start + count, core_groups_changed);
   endtask
 
   // Every frame that entered the core whole must leave as a profile
@@ -612,10 +612,10 @@
     bring_up_link(1 * MS);
     set_mode_keep(MODE_CAPTURE, 9'd3, 1'b0, 1'b0);
     send_frames(8 * CASE_FRAMES);
-    wait (head.frames_started >= 3);
+    `TB_WAIT_HEAD(head.frames_started >= 3);
     head.blank_rows = 0;
     host_write(REG_MODE, 32'(MODE_LIVE));
-    wait (head.frames_started >= 4);
+    `TB_WAIT_HEAD(head.frames_started >= 4);
     head.blank_rows = BLANK_ROWS;
     take_profiles(2, MODE_LIVE, 3 * MS);
     if (!commit_live_seen) fail("live frame start never met a pending capture commit");

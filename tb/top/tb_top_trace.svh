@@ -296,7 +296,7 @@
   // The head is unplugged between frames once the capture is done, which only shortens the
   // simulation of the readout
   task automatic unplug_head_between_frames();
-    wait (head.frames_sent + head.frames_cut >= frames_limit);
+    `TB_WAIT_HEAD(head.frames_sent + head.frames_cut >= frames_limit);
     #(5 * US);
     head.stop_clock();
   endtask

@@ -12,12 +12,16 @@
   // Core progress
   int core_profiles_ended = 0;
   int front_frames_done   = 0;
+  event front_frame_done;
   int core_frames_started = 0;
 
   always @(posedge dut.core_clk)
     if (dut.core_rst_n) begin
       if (dut.prof_valid && dut.prof_last) core_profiles_ended++;
-      if (dut.h_valid && dut.h_last) front_frames_done++;
+      if (dut.h_valid && dut.h_last) begin
+        front_frames_done++;
+        ->front_frame_done;
+      end
       if (dut.core_in_valid && dut.core_in_ready && dut.core_in.sof) core_frames_started++;
     end
 
@@ -59,7 +63,7 @@
   // must come back before that profile's last column. The profile then keeps the format it was
   // started with, and the next one takes the new value.
   task automatic write_format_in_profile(input logic value, input int number);
-    wait (core_profiles_started > number);
+    `TB_WAIT_EVENT(core_profiles_started > number, core_profile_started);
     #(20 * US);
     host_write(REG_PROFILE_FORMAT, 32'(value));
     if (core_profiles_started != number + 1 || core_profiles_ended > number)
@@ -137,7 +141,7 @@
     int          started;
     int          done = front_frames_done;
     logic [31:0] state;
-    wait (front_frames_done > done);
+    `TB_WAIT_EVENT(front_frames_done > done, front_frame_done);
     #(2 * US);
     started  = core_frames_started;
     boundary = front_frames_done;
