@@ -647,16 +647,30 @@ def run(args):
     # would otherwise count every fault as caught.
     groups = sorted({tuple(row["checks"].split()) for row in active if row["id"] not in problems})
     clean_names = {group: f"clean{number}" for number, group in enumerate(groups, 1)}
-    jobs = [(clean_names[group], None, group) for group in groups]
+    files = tree_files()
+    # With --clean-results the main run of the same tree stands for the clean copy of a set of
+    # checks, when every check of the set has a result there that is newer than every file of the tree
+    reused = {}
+    if args.clean_results:
+        newest = max(os.path.getmtime(os.path.join(ROOT, path)) for path in files)
+        for group in groups:
+            paths = [os.path.join(args.clean_results, check + ".result") for check in group]
+            if all(os.path.isfile(path) and os.path.getmtime(path) > newest for path in paths):
+                statuses = {}
+                for check, path in zip(group, paths):
+                    with open(path) as handle:
+                        statuses[check] = handle.read().strip()
+                reused[clean_names[group]] = {"checks": statuses, "error": None, "note": ""}
+                print(f"clean copy: {' '.join(group)} from the main run in {args.clean_results}")
+    jobs = [(clean_names[group], None, group) for group in groups if clean_names[group] not in reused]
     jobs += [(row["id"], row, tuple(row["checks"].split())) for row in active if row["id"] not in problems]
     jobs.sort(key=lambda job: -sum(manifest[check][0] for check in job[2]))
 
     # every copy comes from one snapshot, so edits made during the run cannot split them
-    files = tree_files()
     shutil.rmtree(os.path.join(ROOT, FAULT_DIR), ignore_errors=True)
     snapshot = os.path.join(ROOT, FAULT_DIR, "tree")
     make_copy(snapshot, files)
-    results = {}
+    results = dict(reused)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_copy, name, row, checks, manifest, files, snapshot, netlist): name
                    for name, row, checks in jobs}
@@ -670,7 +684,8 @@ def run(args):
             status = result["checks"].get(check, result["error"] or "no result")
             if status != "pass":
                 clean_failures[check] = status
-                print(f"clean copy: {check} fails without a fault ({status}), log {FAULT_DIR}/{name}/build/checks")
+                where = args.clean_results if name in reused else f"{FAULT_DIR}/{name}/build/checks"
+                print(f"clean copy: {check} fails without a fault ({status}), log {where}")
 
     passed = failed = 0
     for row in rows:
@@ -722,6 +737,8 @@ def main():
     running.add_argument("--jobs", type=int, default=6)
     running.add_argument("--only", nargs="*")
     running.add_argument("--manifest", default=os.path.join(ROOT, MANIFEST))
+    running.add_argument("--clean-results", help="folder of a run_checks.py run of this tree whose "
+                         "results stand for the clean copies")
     listing = commands.add_parser("operators")
     args = parser.parse_args()
 

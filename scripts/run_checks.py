@@ -151,6 +151,9 @@ def run(check, log_dir):
             status = f"time-out after {timeout} s"
         else:
             status = "pass" if process.returncode == 0 else f"exit {process.returncode}"
+    # the status alone, for a later check of the same run (planted_faults.py --clean-results)
+    with open(os.path.join(log_dir, name + ".result"), "w") as handle:
+        handle.write(status + "\n")
     return name, status, time.time() - start, cpu, log
 
 

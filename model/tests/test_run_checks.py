@@ -1,3 +1,4 @@
+import csv
 import subprocess
 import sys
 from pathlib import Path
@@ -112,8 +113,15 @@ def test_ci_manifest_waits():
         elif "tb/top/run.sh" in command and "--build" not in command:
             setting = command.split()[0] if "=" in command.split()[0] else ""
             assert check["after"] == [builds[setting]], name
+        # the planted faults wait for synthesis and for the checks whose results stand for their clean copies
+        elif "planted_faults" in command:
+            assert "--clean-results build/checks" in command, name
+            with open(ROOT / "tests" / "planted_faults.csv") as table:
+                planted = {name for row in csv.DictReader(line for line in table if not line.startswith("#"))
+                           for name in row["checks"].split()}
+            assert check["after"][0] == "synth_pack" and set(check["after"][1:]) == planted, name
         # and everything that reads the netlist waits for synthesis
-        elif "kinabalu_top.json" in command or "lpf-check" in command or "planted_faults" in command:
+        elif "kinabalu_top.json" in command or "lpf-check" in command:
             assert check["after"] == ["synth_pack"], name
         else:
             assert check["after"] == [], name

@@ -13,26 +13,40 @@ out=${BUILD:-build/core_back}/$part
 mkdir -p $out
 status=0
 
+# One build per cell set and frame size, shared by the three parts: the first to come builds under
+# the lock, the others wait and reuse it. It is built again when a source or the options change.
+shared=${BUILD:-build/core_back}/shared
+mkdir -p $shared
+
 build() {   # cells cols rows
-  local dir=$out/sim_$1_$2_$3
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${JOBS:-2}" --top-module core_back_tb \
-    -GCOLS=$2 -GROWS=$3 -Itb/core_back -Mdir $dir rtl/pkg/kinabalu_pkg.sv $(cat rtl/cells/$1.f) \
-    $(cat rtl/core/back.f) tb/core_back/core_back_tb.sv > $dir.log 2>&1 || { tail -20 $dir.log; return 1; }
+  local dir=$shared/sim_$1_$2_$3
+  local sources="rtl/pkg/kinabalu_pkg.sv $(cat rtl/cells/$1.f) $(cat rtl/core/back.f) tb/core_back/core_back_tb.sv"
+  local stamp
+  # shellcheck disable=SC2086
+  stamp=$( (echo "$sources $2 $3"; cat $sources tb/core_back/*.svh 2>/dev/null) | md5sum | cut -d' ' -f1)
+  (
+    flock 9
+    if [ "$(cat $dir.stamp 2>/dev/null)" != "$stamp" ] || [ ! -x $dir/Vcore_back_tb ]; then
+      rm -f $dir.stamp
+      # shellcheck disable=SC2086
+      verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${JOBS:-2}" --top-module core_back_tb \
+        -GCOLS=$2 -GROWS=$3 -Itb/core_back -Mdir $dir $sources > $dir.log 2>&1 \
+        && [ -x $dir/Vcore_back_tb ] && echo "$stamp" > $dir.stamp
+    fi
+  ) 9> $dir.lock
+  [ -f $dir.stamp ] || { tail -20 $dir.log; return 1; }
 }
 
 run() {     # name cells cols rows plusargs...
   local name=$1 cells=$2 cols=$3 rows=$4
   shift 4
-  if [ ! -e $out/sim_${cells}_${cols}_${rows}.built ]; then
-    if ! build $cells $cols $rows; then
-      echo "FAIL $name: build"
-      status=1
-      return
-    fi
-    touch $out/sim_${cells}_${cols}_${rows}.built
+  if ! build $cells $cols $rows; then
+    echo "FAIL $name: build"
+    status=1
+    return
   fi
   local result
-  result=$(timeout 120 $out/sim_${cells}_${cols}_${rows}/Vcore_back_tb "$@" 2>&1 | grep -E "^(PASS|FAIL|ERROR|profiles)")
+  result=$(timeout 120 $shared/sim_${cells}_${cols}_${rows}/Vcore_back_tb "$@" 2>&1 | grep -E "^(PASS|FAIL|ERROR|profiles)")
   echo "$result" | grep -q "^PASS" || status=1
   case "$result" in
     *PASS*) echo "PASS $name" ;;
@@ -41,7 +55,7 @@ run() {     # name cells cols rows plusargs...
   esac
 }
 
-# each build once a run, so that a changed source is never run from an old binary
+# the smoke builds once a run, so that a changed source is never run from an old binary
 rm -f $out/*.prof $out/*.built
 
 want() { [ "$part" = all ] || [ "$part" = "$1" ]; }
