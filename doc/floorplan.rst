@@ -50,6 +50,11 @@ the pin and bank plan).
      - block RAM rows 70 and 82, half a row a lane
      - b26bbe8
      - runs E1, F, X, XL and Y
+   * - ``quarters``
+     - the same 92 DP16KD as ``lists``, in its place
+     - block RAM rows 70 and 82, lane j in the j-th quarter of both rows
+     - not in the default
+     - run AF
    * - ``buffers``
      - each SDRAM channel's three buffer DP16KD
      - the free block RAM sites nearest the channel's pins

@@ -18,6 +18,11 @@
 # and 193,000 wires overused after 41 minutes. Run F had tried this before the core
 # and eth paths it lost were re-timed.
 #
+# The part "quarters", not in the default and in place of "lists", gives lane j the j-th quarter of
+# both rows 70 and 82 instead of one half row, list bank 0 and the pending word in row 70 and the
+# tables and list bank 1 in row 82. On the width netlist it lowered the routing overuse by a tenth
+# to a sixth against "lists", which did not make it route (run AF).
+#
 # The part "buffers", not in the default, puts each SDRAM channel's write and read
 # buffer blocks at the free block RAM sites nearest its pins. On seed 2 of run Y the
 # placer put channel d's write buffer 90 columns from its channel, and the buffer's
@@ -100,15 +105,9 @@ def bind_multipliers():
     print("floorplan: %d multipliers bound in rows %s" % (bound_dsp, DSP_ROWS))
 
 
-def bind_lists():
-    # each peak lane's blocks in the order list bank 0, pending word, LOG table, fit table,
-    # list bank 1, centred in one half of block RAM row 70 or 82
-    ebr = sites_by_row("DP16KD", EBR_ROWS)
-    halves = []
-    for y in EBR_ROWS:
-        half = len(ebr[y]) // 2
-        halves += [ebr[y][:half], ebr[y][half:]]
-
+def lane_rams():
+    # each lane's blocks as (order, name, cell), the order being list bank 0, pending word, LOG
+    # table, fit table, list bank 1
     groups = {"u_pending": 1, "u_width.u_log": 2, "u_width.u_fit": 3}
 
     def ram_order(name):
@@ -125,6 +124,19 @@ def bind_lists():
                           r"|u_width\.u_fit)\.mem\.", name)
         if cell.type == "DP16KD" and found:
             rams[int(found.group(1))].append((ram_order(name), name, cell))
+    return rams
+
+
+def bind_lists():
+    # each peak lane's blocks in the order list bank 0, pending word, LOG table, fit table,
+    # list bank 1, centred in one half of block RAM row 70 or 82
+    ebr = sites_by_row("DP16KD", EBR_ROWS)
+    halves = []
+    for y in EBR_ROWS:
+        half = len(ebr[y]) // 2
+        halves += [ebr[y][:half], ebr[y][half:]]
+
+    rams = lane_rams()
 
     bound_ebr = 0
     for lane in range(LANES):
@@ -137,6 +149,30 @@ def bind_lists():
         bound_ebr += bind(zip(sites[start:start + len(cells)], cells))
 
     print("floorplan: %d peak-list block RAMs bound in rows %s" % (bound_ebr, EBR_ROWS))
+
+
+def bind_lists_quarters():
+    # each peak lane's blocks in the j-th quarter of both block RAM rows 70 and 82, the first
+    # half in bank order (list bank 0, pending word) in row 70 and the rest (tables, list bank 1)
+    # in row 82, as the derivative lanes take the j-th quarter of the DSP rows
+    ebr = sites_by_row("DP16KD", EBR_ROWS)
+    rams = lane_rams()
+    bound_ebr = 0
+    for lane in range(LANES):
+        cells = [cell for _, _, cell in sorted(rams[lane], key=lambda item: (item[0], item[1]))]
+        if len(cells) != LANE_BLOCKS:
+            raise RuntimeError("floorplan: lane %d has %d list blocks" % (lane, len(cells)))
+        split = (len(cells) + 1) // 2
+        for y, part in zip(EBR_ROWS, (cells[:split], cells[split:])):
+            share = len(ebr[y]) // LANES
+            sites = ebr[y][lane * share:(lane + 1) * share]
+            if len(sites) < len(part):
+                raise RuntimeError("floorplan: lane %d has %d blocks for %d sites in row %d"
+                                   % (lane, len(part), len(sites), y))
+            start = (len(sites) - len(part)) // 2
+            bound_ebr += bind(zip(sites[start:start + len(part)], part))
+
+    print("floorplan: %d peak-list block RAMs bound by lane quarters in rows %s" % (bound_ebr, EBR_ROWS))
 
 
 def pin_centre(prefix):
@@ -250,13 +286,17 @@ def constrain_ports():
               % ((letter, len(groups[index])) + box + (edge,)))
 
 
-unknown = set(PARTS) - {"multipliers", "lists", "buffers", "profile", "ports"}
+unknown = set(PARTS) - {"multipliers", "lists", "quarters", "buffers", "profile", "ports"}
+if "lists" in PARTS and "quarters" in PARTS:
+    raise RuntimeError("floorplan: lists and quarters place the same blocks")
 if unknown:
     raise RuntimeError("floorplan: unknown parts %s" % sorted(unknown))
 if "multipliers" in PARTS:
     bind_multipliers()
 if "lists" in PARTS:
     bind_lists()
+if "quarters" in PARTS:
+    bind_lists_quarters()
 if "buffers" in PARTS:
     bind_buffers()
 if "profile" in PARTS:

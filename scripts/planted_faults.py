@@ -427,6 +427,9 @@ def next_id(rows):
 
 # Copies of the tree
 
+SOURCE_FOLDERS = {"rtl", "sim", "tb", "tests", "scripts", "constraints", "flow", "model", "formal"}
+
+
 def tree_files():
     listed = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard", "-z"],
                             cwd=ROOT, capture_output=True, text=True, check=True).stdout.split("\0")
@@ -652,7 +655,9 @@ def run(args):
     # checks, when every check of the set has a result there that is newer than every file of the tree
     reused = {}
     if args.clean_results:
-        newest = max(os.path.getmtime(os.path.join(ROOT, path)) for path in files)
+        # the sources only: a log that a wrapper writes beside the tree while the run goes on is no input
+        sources = [path for path in files if path == "Makefile" or path.split("/")[0] in SOURCE_FOLDERS]
+        newest = max(os.path.getmtime(os.path.join(ROOT, path)) for path in sources)
         for group in groups:
             paths = [os.path.join(args.clean_results, check + ".result") for check in group]
             if all(os.path.isfile(path) and os.path.getmtime(path) > newest for path in paths):

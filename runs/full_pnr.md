@@ -1063,8 +1063,79 @@ stages and width units in block RAM rows 70 and 82, whose half rows are now 23 o
 full, and the wider list and pending words. The next runs must take these one at a time, with
 the congestion map, on an idle machine.
 
+## Run AF: where the width netlist congests, `multipliers lists profile` and a lane-quarter floorplan
+
+Run AF placed the same width netlist as run AE (9963174) on a clean checkout, one core a run,
+beside CI runs (load 4 to 33), to find where the routing demand lies rather than to route it.
+Every run was stopped; none routed. "Overused" is nextpnr's count of wires with more than one net
+at the last progress line before the stop.
+
+| Run | Seed | Floorplan | Placer, router | Placement | Last progress line |
+|---|---|---|---|---|---|
+| af1nl | 1 | multipliers | static, router1 | SA 1,434 s | 156,425 overused at 270,000 arcs |
+| af1r2 | 1 | multipliers lists | static, router2 | SA 1,035 s | iteration 9: 36,593 overused |
+| af2r2 | 2 | multipliers lists | static, router2 | SA 1,490 s | iteration 12: 26,520 overused |
+| af1r2p, g1 | 1 | multipliers lists profile | static, router2 | SA 1,411 s | iteration 12: 20,671 overused, flat from iteration 9 (20,816) |
+| g2 | 1 | multipliers lists profile | HeAP, density 0.7, router1 | SA 1,621 s | 144,800 overused at 313,000 arcs |
+| g3 | 1 | multipliers lists profile | HeAP, density 0.7, router2 | SA 1,686 s | iteration 9: 25,083 overused |
+| q1 | 1 | multipliers quarters profile | static, router1 | SA 1,196 s | Q1_LINE |
+| q2 | 2 | multipliers quarters profile | static, router1 | SA 1,155 s | Q2_LINE |
+| q3 | 1 | multipliers quarters profile | static, router2 | SA 1,333 s | iteration 10: 18,084 overused, iteration 15: 22,360 |
+
+For comparison, run AE's seeds stood at 138,069 to 161,543 overused at 374,000 arcs of router1.
+Router2 falls fast and then stalls at about 20,000, as it stalled on release 1.0 without the
+multipliers bound. Lower placement density (HeAP at 0.7) does not help, and without the list
+blocks bound router1 is worse, as in run XL.
+
+Run g1 wrote router2's congestion heatmaps (`--router2-heatmap`), summarized by
+`scripts/heatmap_summary.py`, iteration 2:
+
+```
+iteration 2: overuse 128805 over 128 x 97 tiles
+tile rows y with the most overuse: 81 (2760), 71 (2684), 72 (2572), 83 (2487), 80 (2479), 69 (2382), 35 (2281), 70 (2219)
+nets grouped to depth 3, share of 146276:
+   32.4%  core.u_back.g_lane[]
+   16.2%  core.u_front.g_deriv[]
+   13.4%  core.u_front.g_eigen[]
+nets grouped to depth 5, share of 146276:
+    7.2%  core.u_back.g_lane[].u_lane.list_rd_data[]
+    6.4%  core.u_back.g_lane[].u_lane.u_width
+    3.8%  core.u_front.g_deriv[].u_deriv.horz_product[][]
+    3.8%  core.u_back.g_lane[].u_lane.write_list[]
+    2.8%  core.u_back.g_lane[].u_lane.solve_rd_en[]
+    2.7%  core.u_back.g_lane[].u_lane.hold[]
+```
+
+The overuse sits in the tile rows of block RAM rows 70 and 82 and the rows next to them, where
+the four peak lanes keep their 92 list, pending and table blocks, and a third of it is on the
+peak lanes' own nets: the two list banks' read data into the insert, the written list back to
+both banks, the solver's read enable into every list block, the hold stages that carry the
+decision beside the width unit, and the width unit itself. The front's rows (DSP row 34) come
+next, as they did on release 1.0, which routed.
+
+The part `quarters` of `flow/floorplan.py` (not the default) puts lane j's blocks in the j-th
+quarter of both rows, list bank 0 and the pending word in row 70 and the tables and list bank 1
+in row 82, as the derivative lanes take the j-th quarter of the DSP rows. It shortened the
+annealed wire length on seed 1 (693,478 against 725,971 at SA iteration 25) and lowered the
+overuse by a tenth to a sixth at the same point of routing (router1 123,985 and 133,319 at
+374,000 arcs against run AE's 138,069 to 161,543; router2 18,084 at iteration 10 against
+20,477), which is not enough.
+
+The cause is then the lanes' wiring within their rows rather than the floorplan of the die: each
+lane's list entry grew with the width, and the list is read from two banks, merged and written
+back to both every clock in the same few tiles, beside the width unit and the 13 hold stages of
+the whole decision. The next step is in the RTL, with the congestion map of each try:
+the hold stages carrying only what the write stage needs (or kept in a small memory rather than
+flops), the list read and write through one bank's width rather than two, and the solver's read
+enable registered per bank near its blocks.
+
 ## What comes next
 
+0. The width netlist does not route (runs AE and AF). The peak lanes' list read, insert and write
+   path, the hold stages and the width unit carry a third of the overuse in block RAM rows 70 and
+   82, so the next change is to the lanes' RTL (run AF), measured each time with
+   `--router2-heatmap` and `scripts/heatmap_summary.py` before a full router1 run. The items below
+   are from release 1.0 and apply once the width netlist routes.
 1. `mem_clk` margin. Run Y keeps 4.1 to 4.9% on three seeds and misses on the fourth, and every
    RTL change of runs Z to AD moved the worst path rather than removing it. The families seen on
    the 28 seeds of runs Y to AD are a write queue's pop into its head buffer enables, the core
