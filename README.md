@@ -43,7 +43,7 @@ nextpnr-ecp5, checks the LPF against the pin, bank and clock tables, checks in t
 every derivative multiplier takes its kernel from its own lane's registers and that no kept copy
 flop was merged into its original, and runs the planted-fault check. `tests/checks.txt` lists the
 checks, each with the checks it waits for, and `scripts/run_checks.py` starts each one as soon as
-those have ended. `.ci/run` installs what it needs and calls it. The tools used are Yosys 0.69
+those have ended and prints its wall time and the CPU time of its whole process tree. `.ci/run` installs what it needs and calls it. The tools used are Yosys 0.69
 with `read_slang`, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5.046, Icarus Verilog 13
 and Python 3 with NumPy and pytest.
 
@@ -106,12 +106,12 @@ run through keep their release 1.0 figures and say so.
 | ASIC cell models against FPGA wrappers | met | identical profile streams, headers and widths included, at the top level in CI for live mode, link loss, a core reset, capture, live and replay, and the slanted line (`*_cells` checks, `runs/top_ring_tests.md`) |
 | Line coverage of `rtl/` | met at release 1.0, not run on the width RTL | 98.9% at d488905 (`runs/coverage.md`) |
 | Four-state run | met on the width RTL | both cell sets pass with the configuration's six initial values loaded, on 9963174 with the bench of d7b63d9; the strict run is the listed miss on the same 19 signals (`doc/four_state.rst`) |
-| Full-size place and route | met at release 1.0, open for the width RTL | the width netlist does not route: runs AE and AF stopped with 18,000 to 160,000 wires overused on seeds 1 and 2 under six floorplans, placers and routers, with a third of router2's overuse on the peak lanes' list, hold and width nets in block RAM rows 70 and 82 (`runs/full_pnr.md`); the release netlist routes on all four seeds in 1,132 to 1,658 s of routing after 195 to 368 s of annealing, with a core for each seed (`make seeds` at d488905, load 2 to 8), and within 1,774 s of routing in the release run beside the other release checks; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
+| Full-size place and route | met at release 1.0, open for the width RTL | the width netlist routed once: seed 1 with the lane-quarter floorplan (`FLOORPLAN="multipliers quarters profile"`, not the default) in 9,479 s of routing, `mem_clk` 124.22 MHz against 133.33, the other clocks met, hold clean; seed 2 and every run with the default floorplan stopped unrouted, a third of router2's overuse on the peak lanes' list, hold and width nets in block RAM rows 70 and 82 (runs AE and AF, `runs/full_pnr.md`); the release netlist routes on all four seeds in 1,132 to 1,658 s of routing after 195 to 368 s of annealing, with a core for each seed (`make seeds` at d488905, load 2 to 8), and within 1,774 s of routing in the release run beside the other release checks; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
 | Routed timing, every clock | met at release 1.0 on the committed seed and two others, below the 5% aim on `mem_clk`; open for the width RTL | seed 4 (committed): `mem_clk` 139.28 MHz against 133.33, `sensor_sclk` 128.06 against 120, `eth_clk` 139.78 against 125, `core_clk` 80.01 against 55; seed 2 misses `mem_clk` by 0.024 ns (`runs/release.md`) |
 | Routed crossing check and I/O registers | met at release 1.0 | 65 of 65 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell, on every seed (`runs/release.md`, review row D10) |
 | Frame ring and commit pipeline model check | met | all fifteen `make model` runs pass within five minutes at 0d40232, five planted faults caught; the commit-pipeline model follows the bridge RTL of 2685182 (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard and every clock with its frequency; eight planted faults caught, one in the LPF, two in the width unit and two in the datagram builder (`lpf_check`, `planted_faults`) |
-| CI (`make test`, 84 checks) | passes, but over the 20-minute aim | on 69a6c3f with an empty HOME, beside three place-and-route runs: 83 passed, 1 known miss, 1,663 s and 19,375 CPU seconds summed over the checks, against 1,794 s and 25,150 CPU seconds on an idle machine at 3a8fd2f (`runs/ci_time.md`, known issue 11) |
+| CI (`make test`, 84 checks) | passes, but over the 20-minute aim | on 1f75b14 with an empty HOME, beside two place-and-route runs: 83 passed, 1 known miss, 1,699 s and 21,477 CPU seconds summed over the checks (1,663 s and 19,375 on 69a6c3f), against 1,794 s and 25,150 CPU seconds on an idle machine at 3a8fd2f (`runs/ci_time.md`, known issue 11) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
 | Out-of-context timing, a third above each clock | not met for the bridge | see the table below |
 
@@ -151,8 +151,8 @@ holds the detail.
     - the reader's rules for a core FIFO reset around a frame end (review row D23) are swept in the bridge testbench only, and the cleared `took_seen` of review row D19 is reached by no scenario;
     - 22 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures and search cap, and the PHY start-up sequencer's default arm, at d488905 (`runs/coverage.md`); coverage has not been run on the width RTL;
     - the kept-copy check covers the bridge, the Hessian front, the aligner and the link only, and the kept copies are written out as small processes in five places rather than one shared cell.
-11. **CI takes more than the 20-minute aim.** The checks sum to 19,375 CPU seconds at 69a6c3f (25,150 at 3a8fd2f), which 15 cores cannot finish in under 21.5 minutes; the CI run took 1,663 s beside three place-and-route runs. Waits on events instead of a trigger per inlined wait cut `tb_top_live_basic` from 234 to 181 CPU seconds, and shared builds and clean-copy results cut the rest. The top-level simulations (7,092 CPU s) are now bound by the number of time steps, most of them the 17 sensor lanes' transitions and their `DELAYF` copies; equal lane skews would cut them but stop exercising the aligner's per-lane taps, so that was not done (`runs/ci_time.md`).
-12. **The width netlist does not route at full size**, so every routed figure above is release 1.0's. Runs AE and AF stopped with 18,000 to 160,000 wires overused; router2's heatmap puts a third of the overuse on the peak lanes' list read, insert and write nets, hold stages and width unit in block RAM rows 70 and 82, and neither a lane-quarter floorplan, a lower placement density nor router2 made it route, so the next change is in the lanes' RTL (`runs/full_pnr.md`, run AF). The netlist smoke test and the release run have not been made on it either.
+11. **CI takes more than the 20-minute aim.** The checks sum to 19,375 and 21,477 CPU seconds in two runs at 69a6c3f and 1f75b14 (25,150 at 3a8fd2f), which 15 cores cannot finish in under 21.5 minutes; those CI runs took 1,663 s and 1,699 s beside place-and-route runs. Waits on events instead of a trigger per inlined wait cut `tb_top_live_basic` from 234 to 181 CPU seconds, and shared builds and clean-copy results cut the rest. The top-level simulations (7,092 CPU s) are now bound by the number of time steps, most of them the 17 sensor lanes' transitions and their `DELAYF` copies; equal lane skews would cut them but stop exercising the aligner's per-lane taps, so that was not done (`runs/ci_time.md`).
+12. **The width netlist routes on one seed only and misses `mem_clk`**, so every routed figure above is release 1.0's. Only seed 1 with the lane-quarter floorplan routed (9,479 s of routing, `mem_clk` 124.22 MHz against 133.33); seed 2 and the default floorplan stayed unrouted. Router2's heatmap puts a third of the overuse on the peak lanes' list read, insert and write nets, hold stages and width unit in block RAM rows 70 and 82, so the next change is in the lanes' RTL; the routed crossing and I/O register checks, the netlist smoke test and the release run have not been made on it (`runs/full_pnr.md`, run AF).
 13. **The line width grows the peak lanes far beyond the requirements' estimate of a tenth**: the peak lanes and the solver grow from 7,601 to 13,688 LUT sites (80%) and from 6,520 to 16,704 flops, and use 94 block RAMs and 25 multipliers against 66 and 5; the formatter grows by 7.3% in LUT sites but by half in block RAM (16 to 24). The device now needs 180 of 208 block RAMs and 133 of 156 multipliers (`runs/width_utilization.md`, design review W5).
 14. **Widths against the true line width under speckle**: the fixed point is within 0.0432 px RMS of the float64 reference (target 0.125 px), but with the release 1.0 speckle both read wide lines far too narrow (2.07 px RMS against the true FWHM, 7 to 8 px lines reading 5 px narrow) and give only 20.1% of true-line columns a width; without speckle the error is 0.196 px RMS and 62.7% get a width (`runs/accuracy.md`). The requirements set no figure against the true width.
 15. **Width spread over the row phase at 8 px**: a line sliding over one row spreads by 0 to 3 codes up to 6 px FWHM but by 6 to 7 codes at 8 px, in the float64 reference as much as in the fixed point, so design review W1 is met up to 6 px only. Steep wide lines get no width (38.9% of columns at 60 to 75 degrees, speckle off) and clipped lines never do (`runs/accuracy.md`).

@@ -77,15 +77,20 @@ The top-level builds get 1,200 s, since two CI runs beside place-and-route runs 
 | 92dccbf | idle, after the session's stop | 12 | passed | 1,829 s | not measured |
 | 82bad2a | three place-and-route runs beside | 8 | 83 passed, 1 known miss | 2,137 s | 19,363 |
 | 69a6c3f | three place-and-route runs beside | 12 | 83 passed, 1 known miss | 1,663 s | 19,375 |
+| 1f75b14 | two place-and-route runs beside | 12 | 83 passed, 1 known miss; the planted faults took all four clean copies from the run | 1,699 s | 21,477 |
 
 On 69a6c3f the largest were the planted faults (1,476 CPU s), the four top-level builds (929 to
 979 each), `crossings_check` (895), the `core_back` parts (1,809 together), synthesis and pack
 (695), and the top-level simulations (7,092 together). CPU time grows with the load of the
 machine, so the builds read higher here than on an idle machine.
 
+The sums differ by a tenth between runs of the same checks: on 1f75b14 the top-level simulations
+summed to 9,136 CPU s against 7,092 on 69a6c3f, with the machine loaded differently, so a
+difference of that size between two runs says nothing by itself.
+
 ## Where it stands
 
-19,375 CPU seconds on 15 cores is 21.5 minutes with a perfect schedule, so the 20-minute aim is
+19,375 to 21,477 CPU seconds on 15 cores is 21.5 to 23.9 minutes with a perfect schedule, so the 20-minute aim is
 still missed, by less than before. The top-level simulations are still the largest part, and
 their cost is now the number of time steps, most of them the sensor lanes' transitions and their
 delayed copies. Cutting those without weakening the stimulus means changing the `DELAYF` model

@@ -1078,8 +1078,8 @@ at the last progress line before the stop.
 | af1r2p, g1 | 1 | multipliers lists profile | static, router2 | SA 1,411 s | iteration 12: 20,671 overused, flat from iteration 9 (20,816) |
 | g2 | 1 | multipliers lists profile | HeAP, density 0.7, router1 | SA 1,621 s | 144,800 overused at 313,000 arcs |
 | g3 | 1 | multipliers lists profile | HeAP, density 0.7, router2 | SA 1,686 s | iteration 9: 25,083 overused |
-| q1 | 1 | multipliers quarters profile | static, router1 | SA 1,196 s | Q1_LINE |
-| q2 | 2 | multipliers quarters profile | static, router1 | SA 1,155 s | Q2_LINE |
+| q1 | 1 | multipliers quarters profile | static, router1 | SA 1,196 s | **routed** after 9,479 s of routing: `mem_clk` 124.22 MHz against 133.33 (missed by 0.55 ns), `sensor_sclk` 120.92, `eth_clk` 131.58, `core_clk` 72.59, 0 hold violations |
+| q2 | 2 | multipliers quarters profile | static, router1 | SA 1,155 s | 29,748 overused at 925,000 arcs after 10,023 s, stopped at the session's end |
 | q3 | 1 | multipliers quarters profile | static, router2 | SA 1,333 s | iteration 10: 18,084 overused, iteration 15: 22,360 |
 
 For comparison, run AE's seeds stood at 138,069 to 161,543 overused at 374,000 arcs of router1.
@@ -1121,7 +1121,7 @@ overuse by a tenth to a sixth at the same point of routing (router1 123,985 and 
 374,000 arcs against run AE's 138,069 to 161,543; router2 18,084 at iteration 10 against
 20,477), which is not enough.
 
-The cause is then the lanes' wiring within their rows rather than the floorplan of the die: each
+The remaining cause is the lanes' wiring within their rows: each
 lane's list entry grew with the width, and the list is read from two banks, merged and written
 back to both every clock in the same few tiles, beside the width unit and the 13 hold stages of
 the whole decision. The next step is in the RTL, with the congestion map of each try:
@@ -1131,7 +1131,7 @@ enable registered per bank near its blocks.
 
 ## What comes next
 
-0. The width netlist does not route (runs AE and AF). The peak lanes' list read, insert and write
+0. The width netlist routes on one seed of two with the `quarters` floorplan and misses `mem_clk` by 0.55 ns (run AF). The peak lanes' list read, insert and write
    path, the hold stages and the width unit carry a third of the overuse in block RAM rows 70 and
    82, so the next change is to the lanes' RTL (run AF), measured each time with
    `--router2-heatmap` and `scripts/heatmap_summary.py` before a full router1 run. The items below
