@@ -21,7 +21,7 @@
 # The part "quarters", not in the default and in place of "lists", gives lane j the j-th quarter of
 # both rows 70 and 82 instead of one half row, list bank 0 and the pending word in row 70 and the
 # tables and list bank 1 in row 82. On the width netlist it lowered the routing overuse by a tenth
-# to a sixth against "lists", which did not make it route (run AF).
+# to a sixth against "lists" and routed seed 1 of two, missing mem_clk (run AF).
 #
 # The part "buffers", not in the default, puts each SDRAM channel's write and read
 # buffer blocks at the free block RAM sites nearest its pins. On seed 2 of run Y the
