@@ -1,4 +1,3 @@
-import csv
 import subprocess
 import sys
 from pathlib import Path
@@ -10,6 +9,7 @@ CASES = ROOT / "tests" / "cases" / "run_checks"
 RUNNER = ROOT / "scripts" / "run_checks.py"
 
 sys.path.insert(0, str(ROOT / "scripts"))
+import planted_faults  # noqa: E402
 import run_checks  # noqa: E402
 
 
@@ -116,9 +116,8 @@ def test_ci_manifest_waits():
         # the planted faults wait for synthesis and for the checks whose results stand for their clean copies
         elif "planted_faults" in command:
             assert "--clean-results build/checks" in command, name
-            with open(ROOT / "tests" / "planted_faults.csv") as table:
-                planted = {name for row in csv.DictReader(line for line in table if not line.startswith("#"))
-                           for name in row["checks"].split()}
+            planted = {name for row in planted_faults.read_table(ROOT / planted_faults.TABLE)
+                       for name in row["checks"].split()}
             assert check["after"][0] == "synth_pack" and set(check["after"][1:]) == planted, name
         # and everything that reads the netlist waits for synthesis
         elif "kinabalu_top.json" in command or "lpf-check" in command:
