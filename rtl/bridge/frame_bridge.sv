@@ -55,6 +55,7 @@ module frame_bridge
   // configuration, sampled once at the input
   mem_cfg_t   cfg_q, cfg_prev;
   logic       cfg_moved;
+  logic       enter_live;
   logic [8:0] capture_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,11 +63,13 @@ module frame_bridge
       cfg_q         <= MEM_CFG_RESET;
       cfg_prev      <= MEM_CFG_RESET;
       cfg_moved     <= 1'b0;
+      enter_live    <= 1'b0;
       capture_count <= 9'd1;
     end else begin
       cfg_q         <= cfg;
       cfg_prev      <= cfg_q;
       cfg_moved     <= cfg_q != cfg_prev;
+      enter_live    <= cfg.mode == MODE_LIVE && cfg_q.mode != MODE_LIVE;
       if (cfg_q.capture_count == 9'd0)
         capture_count <= 9'd1;
       else if (cfg_q.capture_count > 9'(RING_SLOTS))
@@ -524,7 +527,7 @@ module frame_bridge
       pick_queued      <= '0;
       pick_held        <= '0;
     end else begin
-      pick_ready       <= can_pick && all_ready && reader_mode == cfg_q.mode
+      pick_ready       <= can_pick && all_ready && reader_mode == cfg_q.mode && !enter_live
                           && ((pick_live && {1'b0, live_held} < live_count_queued)
                               || (reader_mode == MODE_REPLAY && replay_ready));
       pick_slot        <= pick_live ? live_queue[live_held] : replay_slot;
@@ -646,6 +649,9 @@ module frame_bridge
       // live queue: push on commit, pop on release or on an aborted head. The count before
       // the pop and the entry a push lands in, with and without a pop, come from flops only,
       // so the release from the reader meets them in the last mux.
+      // Stale live slots go in the clock the mode turns live, before the reader can pick one,
+      // and again at the writer's first live decision, which drops what the earlier period
+      // committed meanwhile.
       begin
         logic pop_live, push_live;
         logic [2:0] n;
@@ -653,7 +659,7 @@ module frame_bridge
                     || (abort_started && held_mode[0] == MODE_LIVE);
         push_live = commit && pending_mode == MODE_LIVE;
         n = live_count_queued;
-        if (decide && entering && prep_mode == MODE_LIVE)
+        if (enter_live || (decide && entering && prep_mode == MODE_LIVE))
           n = {1'b0, live_held};
         if (decide && prep_mode == MODE_CAPTURE && start_q)
           n = '0;
