@@ -14,6 +14,7 @@ package kinabalu_pkg;
   localparam int        LINK_SLOTS_PER_ROW  = 144;
   localparam int        LINK_BLANK_SLOTS    = 16;
   localparam logic [9:0] LINK_TRAINING_WORD = 10'h3E0;
+  localparam logic [9:0] LINK_ROW_END_WORD  = 10'h0E3;
   localparam logic [9:0] CTRL_BLANK         = 10'h3E0;
   localparam logic [9:0] CTRL_SOF           = 10'h02F;
   localparam logic [9:0] CTRL_SOL           = 10'h057;

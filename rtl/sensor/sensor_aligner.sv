@@ -573,7 +573,7 @@ module sensor_aligner
             runs        <= '0;
           end
 
-        // lock when every lane has one delay that kept training through a whole run
+        // lock when every lane has one delay that kept the blanking words through a whole run
         ST_SLOT: begin
           if (slot_valid) begin
             candidate  <= next_candidate;

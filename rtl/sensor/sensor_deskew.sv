@@ -13,12 +13,14 @@ module sensor_deskew
   output logic                  slot_valid,
   output logic [4:0]            frame_code,      // BLANK, SOF, SOL, DATA, EOF
   output logic [15:0][9:0]      data_word,
-  output logic [15:0]           data_training,
+  output logic [15:0]           data_training,   // blanking word as expected
   output logic [15:0][DEPTH-1:0] training          // per lane and tap
 );
 
   logic [16:0][DEPTH-1:0][9:0] line;
   logic [15:0][DEPTH-1:0]      line_training;
+  logic [15:0][DEPTH-1:0]      line_row_end;
+  logic                        row_end_slot;
   logic                        shifted;
   logic [9:0]                  frame_word;
 
@@ -29,12 +31,23 @@ module sensor_deskew
     if (!rst_n) begin
       line          <= '0;
       line_training <= '0;
+      line_row_end  <= '0;
     end else if (slot_strobe) begin
       for (int lane = 0; lane < 17; lane++)
         line[lane] <= {line[lane][DEPTH-2:0], word[lane]};
-      for (int lane = 0; lane < 16; lane++)
+      for (int lane = 0; lane < 16; lane++) begin
         line_training[lane] <= {line_training[lane][DEPTH-2:0], word[lane] == LINK_TRAINING_WORD};
+        line_row_end[lane]  <= {line_row_end[lane][DEPTH-2:0], word[lane] == LINK_ROW_END_WORD};
+      end
     end
+
+  // The first blanking slot after a data slot expects the row-end word on the data lanes. It is
+  // decoded from the frame words one slot ahead, so the selection below sees a flop.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      row_end_slot <= 1'b0;
+    else if (slot_strobe)
+      row_end_slot <= line[16][FRAME_TAP-1] == CTRL_BLANK && line[16][FRAME_TAP] != CTRL_BLANK;
 
   // selected slot
   always_ff @(posedge clk or negedge rst_n)
@@ -53,8 +66,8 @@ module sensor_deskew
                        frame_word == CTRL_SOF, frame_word == CTRL_BLANK};
         for (int lane = 0; lane < 16; lane++) begin
           data_word[lane]     <= line[lane][tap[lane]];
-          data_training[lane] <= line_training[lane][tap[lane]];
-          training[lane]      <= line_training[lane];
+          data_training[lane] <= row_end_slot ? line_row_end[lane][tap[lane]] : line_training[lane][tap[lane]];
+          training[lane]      <= row_end_slot ? line_row_end[lane] : line_training[lane];
         end
       end
     end

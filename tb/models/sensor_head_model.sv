@@ -251,7 +251,7 @@ module sensor_head_model
           else if (slot == 0)                            words[FRAME_LANE] = row == 0 ? CTRL_SOF : CTRL_SOL;
           else                                           words[FRAME_LANE] = CTRL_DATA;
         end else begin
-          for (int k = 0; k < 16; k++) words[k] = LINK_TRAINING_WORD;
+          for (int k = 0; k < 16; k++) words[k] = (in_frame && slot == DATA_SLOTS) ? LINK_ROW_END_WORD : LINK_TRAINING_WORD;
           words[FRAME_LANE] = CTRL_BLANK;
         end
 

@@ -72,7 +72,8 @@ module tb_sensor_head_model;
           if (index >= words[16].size()) continue;
           if (words[16][index] != expected_frame) errors++;
           for (int k = 0; k < 16; k++) begin
-            automatic logic [9:0] expected = (r == ROWS || s >= COLS / 16) ? LINK_TRAINING_WORD : head.pixel(frames, r, 16 * s + k);
+            automatic logic [9:0] expected = (r < ROWS && s == COLS / 16) ? LINK_ROW_END_WORD :
+                                             (r == ROWS || s > COLS / 16) ? LINK_TRAINING_WORD : head.pixel(frames, r, 16 * s + k);
             if (words[k].size() <= index || words[k][index] != expected) errors++;
           end
         end

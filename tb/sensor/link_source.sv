@@ -79,6 +79,9 @@ module link_source
       at_frame_start = row == 0 && slot == 0;
     end else begin
       words = {17{LINK_TRAINING_WORD}};
+      if (row < ROWS && slot == GROUPS)
+        for (int lane = 0; lane < 16; lane++)
+          words[lane] = LINK_ROW_END_WORD;
       at_tail_start = row == ROWS - 1 && slot == GROUPS;
     end
 
