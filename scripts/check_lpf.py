@@ -16,7 +16,7 @@ def read_csv(path):
 
 
 def parse_lpf(path):
-    locate, io_type, frequency = {}, {}, {}
+    locate, io_type, frequency, attributes = {}, {}, {}, {}
     problems = []
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
@@ -35,6 +35,7 @@ def parse_lpf(path):
                 if "IO_TYPE" not in fields:
                     problems.append(f"line {number}: IOBUF without IO_TYPE")
                 io_type[match[1]] = fields.get("IO_TYPE")
+                attributes[match[1]] = fields
                 continue
             match = re.fullmatch(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9.]+) MHz;', line)
             if match:
@@ -43,7 +44,14 @@ def parse_lpf(path):
             if line in ("BLOCK RESETPATHS;", "BLOCK ASYNCPATHS;"):
                 continue
             problems.append(f"line {number}: unparsed: {line}")
-    return locate, io_type, frequency, problems
+    return locate, io_type, frequency, attributes, problems
+
+
+def termination_problems(attributes):
+    """Every LVDS port is a sensor-head input and needs the on-chip 100 ohm across its pair."""
+    return [f"{port}: LVDS input without DIFFRESISTOR=100"
+            for port, fields in attributes.items()
+            if fields.get("IO_TYPE") == "LVDS" and fields.get("DIFFRESISTOR") != "100"]
 
 
 def top_ports(netlist, top):
@@ -84,7 +92,8 @@ def main():
     meta = {(m["row"], m["col"], m["pio"]): m for m in iodb["pio_metadata"]}
     package = iodb["packages"]["CABGA756"]
 
-    locate, io_type, frequency, problems = parse_lpf(args.lpf)
+    locate, io_type, frequency, attributes, problems = parse_lpf(args.lpf)
+    problems += termination_problems(attributes)
     pins = {row["port"]: row for row in read_csv(args.pins)}
     banks = {int(row["bank"]): row for row in read_csv(args.banks)}
     clocks = {row["name"]: row for row in read_csv(args.clocks)}

@@ -146,6 +146,9 @@ def write_lpf(rows, clocks, path):
         for row in members:
             lines.append(f'LOCATE COMP "{row["port"]}" SITE "{row["ball"]}";')
             extra = " SLEWRATE=FAST DRIVE=8" if fast_output(row) else ""
+            # sensor pairs end in the on-chip 100 ohm, so the board needs no resistor
+            if row["io_type"] == "LVDS":
+                extra = " DIFFRESISTOR=100"
             lines.append(f'IOBUF PORT "{row["port"]}" IO_TYPE={row["io_type"]}{extra};')
         lines.append("")
     with open(path, "w") as handle:
