@@ -1,20 +1,21 @@
 Floorplan
 =========
 
-The design is placed by nextpnr-ecp5's static placer, and by default only two groups of cells
-get fixed sites: the derivative lanes' multipliers and the peak lanes' list block RAM. Each was
-bound because the placer, left to itself, put it where its nets had to cross the die, and the
-place-and-route record (``runs/full_pnr.md``) holds the runs that showed it. Two more parts, the
-SDRAM channels' buffer blocks and the profile buffer, can be added; they were placed in runs AA
-to AD and are not in the default, for the reasons given below. Every other cell is left to the
-placer.
+The design is placed by nextpnr-ecp5's static placer, and by default three groups of cells get
+fixed sites: the derivative lanes' multipliers, the peak lanes' list block RAM, one quarter of
+two block RAM rows a lane, and the profile buffer next to the RGMII pins. Each was bound because
+the placer, left to itself, put it where its nets had to cross the die, and the place-and-route
+record (``runs/full_pnr.md``) holds the runs that showed it. Release 1.0 bound the lists half a
+row a lane (``lists``) and left the profile buffer to the placer. The SDRAM channels' buffer
+blocks and the placement bands of the bridge ports can be added and are not in the default, for
+the reasons given below. Every other cell is left to the placer.
 
 ``flow/floorplan.py`` does the binding. ``flow/pnr.sh`` hands it to nextpnr with ``--pre-place``,
 so it runs on the packed netlist before placement, and it binds each cell to its site with user
 strength, which the placer never moves. The environment variable ``FLOORPLAN`` lists the parts
-to apply, and the default is ``multipliers lists``, the floorplan of runs XL and Y and of the
-release. ``FLOORPLAN="multipliers lists profile" make seeds`` is the flow of run AC, and ``ports``
-adds the placement bands described at the end. Each part prints what it bound to the
+to apply, and the default is ``multipliers quarters profile``, the floorplan that routed the
+line-width netlist in run AF. ``FLOORPLAN="multipliers lists" make seeds`` is the floorplan of
+runs XL and Y and of release 1.0, and ``ports`` adds the placement bands described at the end. Each part prints what it bound to the
 nextpnr log, for example ``floorplan: 104 multipliers bound in rows (34, 58)``. A part raises an
 error, which stops nextpnr, if a site is already taken or if it finds a different number of cells
 than it expects (at least 26 multipliers a lane, 23 list, pending and width-table blocks a lane,
@@ -48,13 +49,13 @@ the pin and bank plan).
    * - ``lists``
      - the peak lanes' 92 list, pending and width-table DP16KD (64 in release 1.0)
      - block RAM rows 70 and 82, half a row a lane
-     - b26bbe8
+     - b26bbe8 to release 1.0
      - runs E1, F, X, XL and Y
    * - ``quarters``
      - the same 92 DP16KD as ``lists``, in its place
      - block RAM rows 70 and 82, lane j in the j-th quarter of both rows
-     - not in the default
-     - run AF
+     - the line-width layout
+     - runs AF and AG
    * - ``buffers``
      - each SDRAM channel's three buffer DP16KD
      - the free block RAM sites nearest the channel's pins
@@ -63,8 +64,8 @@ the pin and bank plan).
    * - ``profile``
      - the profile buffer's 24 DP16KD (16 in release 1.0)
      - the free block RAM sites nearest the RGMII transmit pins
-     - not in the default
-     - runs Y, AA to AD
+     - the line-width layout
+     - runs Y, AA to AD, AF and AG
    * - ``ports``
      - the frame bridge's channel-end port flops
      - a 14 by 6 tile region inside the I/O ring at each channel's pins

@@ -33,8 +33,8 @@
 # The part "profile", not in the default either, puts the profile buffer's blocks
 # (16 in release 1.0, 24 with the widths) at the free sites nearest the RGMII pins. Left to the placer they spread along the
 # whole of block RAM row 46 (run Y seed 4) and pull the MAC across the die. Bound,
-# eth_clk rose to 143 to 164 MHz on three seeds of run AA, but with the RTL of runs AA
-# to AD no run met mem_clk on the committed seed, so the default stays that of run Y.
+# eth_clk rose to 143 to 164 MHz on three seeds of run AA, although with the RTL of
+# runs AA to AD no run met mem_clk on the committed seed.
 #
 # The four SDRAM channels sit at the corners of the die. Each bridge port ends in
 # a register slice (g_channel[c].port) that must sit next to its channel, so that
@@ -44,8 +44,13 @@
 # static placer's strict legaliser can search for ever for a cell whose global
 # position lies far from its region (seed 1 of run J never left it). The bands
 # did raise mem_clk on seeds 3 and 4 (runs J and K), but a flow that can hang on
-# the committed seed is worse, so the default binds only the multipliers and the
-# lists, and for example FLOORPLAN="multipliers lists profile ports" adds the rest.
+# the committed seed is worse, so the bands are not in the default.
+#
+# With the line width, the lists bound half a row a lane left a third of router2's
+# overuse on the peak lanes' nets, and no seed routed (runs AE and AF). Lane j in
+# quarter j of both rows, with the profile buffer at the RGMII pins, routed seed 1
+# of run AF, so the default is FLOORPLAN="multipliers quarters profile", and for
+# example FLOORPLAN="multipliers lists" gives release 1.0's floorplan.
 import csv
 import os
 import re
@@ -58,7 +63,7 @@ PROFILE_BLOCKS = 24
 PORT_CHANNELS = "abcd"
 PORT_SPAN = 14
 PORT_DEPTH = 6
-PARTS = os.environ.get("FLOORPLAN", "multipliers lists").split()
+PARTS = os.environ.get("FLOORPLAN", "multipliers quarters profile").split()
 
 
 def sites_by_row(bel_type, rows):
