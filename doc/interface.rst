@@ -174,7 +174,7 @@ responses leave in command order.
    * - 0
      - 0x5A
    * - 1
-     - status: [7:4] opcode of the command (1 or 2), [3:2] zero, [1] write to a read-only register, ignored, [0] address not mapped
+     - status: [7:4] opcode of the command (1 or 2), [3:2] zero, [1] write to a read-only register, ignored (set only for a mapped register, so a write to an unmapped address is answered with status 0x21), [0] address not mapped
    * - 2 to 5
      - data[31:0], big-endian
 
@@ -222,12 +222,12 @@ cleared only by the power-on delay (``sensor_stat_rst_n``, also asserted by the 
 keep counting across link losses and sensor resets.
 
 All values are read through the core domain. Status registers are snapshots sent by their
-domain, at most a few microseconds old while that domain runs. While a domain is in reset or
+domain, at most 1 us old while that domain runs. While a domain is in reset or
 its clock is absent, its snapshot is not refreshed and keeps the last value sent. For example,
 ``SENSOR_DECODE_ERRORS`` keeps its last value while the sensor clock is gone. ``SENSOR_STATE[0]``
 is the exception: it is taken from the link monitor in the mem domain through a two-flop
 synchronizer, not from a snapshot, so it follows the link state while the sensor clock is gone.
-It shows the same state as ``MEM_STATE[0]``, whose snapshot can lag it by a few microseconds.
+It shows the same state as ``MEM_STATE[0]``, whose snapshot can lag it by up to 1 us.
 After a core reset every snapshot reads 0 until its domain has sent the next one.
 
 Identity and host link
@@ -437,8 +437,9 @@ Status
    * - 0x0112
      - ``MEM_FRAMES_DROPPED``
      - R
-     - [15:0] live frames not stored, frames abandoned by the writer and frames aborted toward the
-       core. A reset of the core FIFO counts one frame if a frame is open at the FIFO, that is if
+     - [15:0] frames that live would have stored but dropped, frames abandoned by the writer and
+       frames aborted toward the core. Frames that live skips by its one-in-four rule are not
+       counted. A reset of the core FIFO counts one frame if a frame is open at the FIFO, that is if
        its first group has been written into the FIFO and its last has not.
    * - 0x0113
      - ``MEM_GAPS``
@@ -460,11 +461,13 @@ Status
    * - 0x0121
      - ``SENSOR_DECODE_ERRORS``
      - R
-     - [15:0] control words that failed to decode
+     - [15:0] decode losses in which the frame-lane word is no control code or a code out of
+       sequence. Each decode loss counts once, here or in ``SENSOR_TRAINING_ERRORS``, because the
+       decoder stops checking until the sensor reset.
    * - 0x0122
      - ``SENSOR_TRAINING_ERRORS``
      - R
-     - [15:0] wrong training words in blanking
+     - [15:0] the other decode losses, caused by a wrong word in a blanking slot
    * - 0x0123
      - ``SENSOR_ALIGNMENTS``
      - R
@@ -687,7 +690,8 @@ Payload
      - 1
      - flags
      - frame header flags, zero-extended ([0] a link loss happened since the previous committed
-       frame, [1] a live frame was not stored or a frame was abandoned since then)
+       frame, [1] a frame that live would have stored was dropped, or a frame was abandoned, since
+       the previous committed frame. Frames that live skips by its one-in-four rule set no flag.)
    * - 11
      - 1
      - index
@@ -750,13 +754,15 @@ the buffer never refuses a profile.
 
 The core itself drops profiles when frames follow each other too closely. The solver reads
 a frame's lists in 8 x COLS core clocks, and a list bank stays busy from the frame's first
-output pixel until the solver has read it. Two banks alternate, so the period between frame
-starts at the core must exceed 8 x COLS clocks by the few clocks of lane tail and solver
-start. A frame takes ROWS x COLS/4 clocks at the core input, so back-to-back frames of 32 rows
-or fewer lose profiles by design. For example, at COLS 2,048 a 32-row frame takes 16,384
-clocks, exactly the solver's time, so a run of them drops profiles, while 33 rows (16,896
-clocks) leave 512 clocks to spare. A full-size frame takes 65,536 clocks against the
-solver's 16,384, a margin of more than 49,000 clocks.
+output pixel until the solver has read it. Two banks alternate, so every frame is kept when
+each period between frame starts at the core is at least 8 x COLS + 17 clocks. Back-to-back
+frames lose profiles at 8 x COLS + 15 clocks or fewer, and at 8 x COLS + 16 the phase of the
+solver's divided clock decides, as the specification derives in section Short frames. A frame
+takes ROWS x COLS/4 clocks at the core input, so back-to-back frames of 32 rows or fewer lose
+profiles by design. For example, at COLS 2,048 a 32-row frame takes 16,384 clocks, exactly the
+solver's time, so a run of them drops profiles, while 33 rows (16,896 clocks) leave 495 clocks
+to spare. A full-size frame takes 65,536 clocks against the solver's 16,384, a margin of more
+than 49,000 clocks.
 
 Latency
 ~~~~~~~

@@ -41,6 +41,9 @@ measured on a board.
    * - Word and slot
      - 10 bits MSB first, slot 20.83 ns (48 Mslot/s)
      - word boundary, slot strobes
+   * - Data lanes in blanking
+     - 0x0E3 in the first blanking slot after a data row, 0x3E0 in the others
+     - slot alignment, training check
    * - Static skew of a data lane against the frame lane
      - up to 10 bit periods (20.8 ns) either way
      - word boundary and deskew lines
@@ -55,6 +58,9 @@ measured on a board.
      - recovery within 1 ms
    * - Jitter and duty-cycle distortion
      - not known
+     - eye at the IDDRX2F
+   * - Termination
+     - on chip, 100 ohm across each pair (``DIFFRESISTOR=100``), none on the board
      - eye at the IDDRX2F
 
 .. list-table:: FPGA figures (assumed)

@@ -48,7 +48,9 @@ depends on all of it.
        in the other data slots and ``CTRL_BLANK`` (0x3E0) in blanking slots and between frames.
        Any other word is a decode error.
    * - Blanking slot
-     - all data lanes send ``LINK_TRAINING_WORD`` (0x3E0), whose ten rotations are distinct
+     - all data lanes send ``LINK_ROW_END_WORD`` (0x0E3) in the first blanking slot after a data
+       row and ``LINK_TRAINING_WORD`` (0x3E0), whose ten rotations are distinct, in every other
+       blanking slot
    * - Between frames
      - whole blanking rows
    * - Skew
@@ -159,14 +161,23 @@ starts the search over.
 
 After word alignment a lane can still be one or two slots early or late. For each data lane we keep
 five candidate delays, and in each slot in which the frame lane shows ``CTRL_BLANK`` a candidate
-survives only if the lane shows the training word at that delay. When a blanking run has been seen
-from its first slot to its end and each lane has one candidate left, the delays are taken and the
-link is up. A pixel equal to 0x3E0 next to the blanking can keep two candidates alive for one row,
-and the next run then decides. The search restarts after eight runs without a decision, when a lane
-has no candidate left, or when a frame word is not a control code.
+survives only if the lane shows the word expected there at that delay: the row-end word in the
+first blanking slot after a data slot, and the training word in the others. When a blanking run
+has been seen from its first slot to its end and each lane has one candidate left, the delays are
+taken. The link is up from the next slot, so a frame whose ``CTRL_SOF`` ends that run is not
+received.
+
+A pixel can take any value, 0x3E0 and 0x0E3 included, so a pixel next to the blanking can look
+like a blanking word at a wrong delay. The run itself cannot, because a delay one or two slots
+off reads a training word where the row-end word is due or the row-end word where a training word
+is due. Every wrong candidate is therefore gone by the third slot of the first whole run after a
+data row, whatever the pixels, and that run decides. The search restarts after eight runs without
+a decision, which a working link never shows, when a lane has no candidate left, or when a frame
+word is not a control code.
 
 Note that the slot search needs a data row, because all delays look alike during pure training. A
-head that is only training brings the link up at the end of its first data row.
+head that is only training brings the link up at the end of the blanking run after its first data
+row.
 
 With frames running, each tap can take a whole row, which gives the worst case:
 
@@ -224,16 +235,19 @@ at most every second clock and cannot be held back.
      - a group without pixels that closes a frame cut off by an error
 
 The training check runs in each blanking slot while the link is aligned, including the blanking
-rows between frames, and all data lanes must show 0x3E0 there. This is how we find a lost data
+rows between frames, and all data lanes must show the word expected there (0x0E3 in the first
+blanking slot after a data row, 0x3E0 in the others). This is how we find a lost data
 pair, because pixel words cannot be checked. The last group of a frame is held back until the 16
 blanking slots after the last row have passed the check, so it leaves 16 slots (333 ns) late. If
 the check fails, an abort group goes out instead and the frame is not committed.
 
-The receiver counts decode errors, training-check failures that were not also decode errors,
-completed alignments and frames whose ``eof`` group was released (the ``SENSOR_*`` registers). These
-statistics are cleared only by ``sensor_stat_rst_n``, which the power-on delay and the reset button
-assert and which is released on ``sensor_clk``, so they survive the link-loss resets. The
-clock-alive toggle has no reset and runs whenever ``sensor_clk`` does. The PHY itself is started
+The receiver counts decode losses, completed alignments and frames whose ``eof`` group was released
+(the ``SENSOR_*`` registers). Each decode loss counts once, because the decoder stops checking until
+the sensor reset. It goes to ``SENSOR_DECODE_ERRORS`` when the frame-lane word is no control code or
+a code out of sequence, and otherwise to ``SENSOR_TRAINING_ERRORS`` (a wrong word in a blanking
+slot). These statistics are cleared only by ``sensor_stat_rst_n``, which the power-on delay and the
+reset button assert and which is released on ``sensor_clk``, so they survive the link-loss resets.
+The clock-alive toggle has no reset and runs whenever ``sensor_clk`` does. The PHY itself is started
 by the sequence described in the clock and reset plan (Sensor PHY start-up).
 
 Frame store
@@ -377,7 +391,8 @@ The header (``frame_hdr_t``) travels beside the pixels to the profile.
    * - ``flags[0]``
      - a link loss happened since the previous committed frame
    * - ``flags[1]``
-     - a frame was dropped or abandoned since the previous committed frame
+     - a frame that live would have stored was dropped, or a frame was abandoned, since the
+       previous committed frame. Frames that live skips by its one-in-four rule set no flag.
 
 Modes
 ~~~~~
@@ -419,8 +434,8 @@ extends the run.
      - picks nothing
    * - Replay
      - drops frames
-     - plays the captured slots 0 to captured-1 in order, from slot 0 again if ``replay_loop`` is
-       set
+     - plays the captured slots 0 to captured-1 in order, from slot 0 each time replay is
+       entered, and from slot 0 again after the last if ``replay_loop`` is set
 
 Ring rules
 ~~~~~~~~~~
@@ -436,17 +451,20 @@ These rules hold in all modes and are the ones the ring model checks.
    consecutive (R2). Starting a capture discards the old capture and all queued live slots.
 #. A capture is held while ``capture_keep`` is set and at least one frame is captured, and live
    mode does not write into a held capture (R10). With up to 405 captured frames the live ring takes
-   the four slots after the capture. With more, live drops each frame and sets ``live_wait`` until
-   ``capture_keep`` is cleared. Once the capture is released, the ring moves to slot 0, and the
-   capture is given up as a whole when live writes into it.
+   the four slots after the capture. With more, live stores nothing, drops and counts each frame it
+   would have taken, and sets ``live_wait`` until ``capture_keep`` is cleared. Once the capture
+   is released, the ring moves to slot 0, and the capture is given up as a whole when live writes
+   into it.
 #. Live takes a frame when the count of live frame starts is a multiple of four. The count restarts
    on entering live, while the link is down and after an abandoned frame, so the first whole frame
    after the link returns is always stored.
 #. A live frame is dropped and counted in ``MEM_FRAMES_DROPPED`` when its slot is not free or the
    ring already holds four frames, counting the one waiting to commit.
 #. While a capture frame waits for its commit, live stores nothing.
-#. On entering live, committed live slots of an earlier live period that the reader does not hold
-   are dropped, so live does not play an old frame first.
+#. On entering live, committed live slots that the reader does not hold are dropped, so live does
+   not play an old frame first. They go in the clock the mode turns live, before the reader can
+   pick one, and a live frame of the earlier period that commits after that goes at the writer's
+   first live frame start. They are not counted in ``MEM_FRAMES_DROPPED``.
 #. ``flush`` is clear on an ``eof`` only when the reader already holds the next slot. The reader
    gives up a held slot only on a reset of the core FIFO, so the core is not left waiting for a frame
    start that does not come.
@@ -459,8 +477,9 @@ nothing, and a later replay still plays the 409 captured frames.
 
 Groups that arrive from the sensor FIFO while ``link_up`` is low are dropped, and no slot is
 opened or picked until all four channels report ``ready``. ``MEM_CAPTURE_COUNT`` values of 0 and
-above 409 are taken as 1 and 409. ``MEM_FRAMES_DROPPED`` counts live frames not stored, abandoned
-frames and frames aborted toward the core, and ``MEM_STATE`` shows the held capture, its length, the
+above 409 are taken as 1 and 409. ``MEM_FRAMES_DROPPED`` counts frames that live would have stored
+but dropped, abandoned frames and frames aborted toward the core. The frames that live skips by
+its one-in-four rule are not counted. ``MEM_STATE`` shows the held capture, its length, the
 channels' ``ready`` bits and the mode that the writer last sampled.
 
 The ring model
@@ -1052,6 +1071,16 @@ frames of 32 rows or fewer arrive faster than the solver drains them. A bank is 
 frame's first output pixel until the solver has read it. A frame whose first output pixel finds
 both banks busy is not kept, and its profile is dropped and counted in
 ``CORE_PROFILES_DROPPED``. At full size a frame takes 65,536 clocks against 16,384 in the solver.
+
+A bank is released 8 x COLS + 17 or 18 clocks after its frame's last output pixel. The lanes finish
+the last row 15 clocks after that pixel, the bank controller marks the bank ready a clock later,
+the solver starts on the next edge of its divided clock one or two clocks after that, and it reads
+the bank in 8 x COLS clocks. Unless a frame ends with ``flush``, its last three rows ride on the
+first rows of the next frame, so its last output pixel leaves one clock before the next frame's
+first. Every frame is therefore kept when each frame starts at the core input at least
+8 x COLS + 17 clocks after the one before. A frame that starts 8 x COLS + 15 clocks or fewer after
+the one before is lost if the two frames ahead of it were kept and the earlier of them ended
+without ``flush``. At 8 x COLS + 16 the phase of the divided clock decides.
 
 Profiles and datagrams
 ----------------------
@@ -1862,13 +1891,6 @@ SDRAM model reports.
 ``!wr_in_reset`` from the async FIFO's ``wr_ready``, builds the testbench on the copy and runs
 ``tb_top_first_cycle_mem`` until the first report, and it passes only if a FIFO write check
 reports a transfer.
-
-The check on the profile buffer's core side fails in ``tb_top_reset_eth_alone``. An eth reset
-reaches the core side through its synchronizers, and in the third core clock after it the side's
-``in_reset`` is already high while ``filling`` is still set, so a column of the profile in progress
-is written. ``store_wr_en`` follows ``filling``, which ``core_clear`` drops only on that edge. The
-column is lost with the rest of the buffer and no profile leaves damaged, but the port breaks the
-rule. Gating ``store_wr_en`` with ``!core_in_reset`` would remove the write.
 
 What is not yet run
 ~~~~~~~~~~~~~~~~~~~
