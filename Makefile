@@ -35,6 +35,7 @@ pnr: synth
 	$(PYTHON) scripts/pnr_report.py $$run || status=1; \
 	$(PYTHON) scripts/check_crossings.py $$run || status=1; \
 	$(PYTHON) scripts/check_io_registers.py $$run/routed.json --out $$run/io_registers.txt || status=1; \
+	$(PYTHON) scripts/check_termination.py $$run/kinabalu_top.config > $$run/termination.txt || status=1; \
 	PICTURE_OUT=$$run/placement.png nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 	  --json $$run/routed.json --run scripts/placement_picture.py > $$run/picture.log 2>&1 || status=1; \
 	exit $$status

@@ -13,7 +13,8 @@ mkdir -p "$out"
 
 # outputs of an earlier run must not reach the report checks if this one fails
 rm -f "$out/report.json" "$out/routed.json" "$out/kinabalu_top.config" "$out/nextpnr.log" \
-  "$out/summary.md" "$out/crossings.txt" "$out/io_registers.txt" "$out/placement.png" "$out/picture.log"
+  "$out/summary.md" "$out/crossings.txt" "$out/io_registers.txt" "$out/termination.txt" "$out/placement.png" \
+  "$out/picture.log"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json build/synth/kinabalu_top.json --lpf constraints/kinabalu.lpf \
