@@ -73,9 +73,9 @@ the pin and bank plan).
      - runs J and K
 
 The parts are applied in this order, and the buffers and the profile buffer take the sites
-nearest their pins among those still free, so the order matters. With the default, 64 of the 144
-block RAMs are bound and 80 are placed freely on the 144 sites left (with every part, 92 are
-bound). Of the 113 multipliers, 104 are bound.
+nearest their pins among those still free, so the order matters. With the default, 116 of the 180
+block RAMs of the line-width netlist are bound (92 list blocks and 24 profile blocks) and 64 are
+placed freely on the 92 sites left. Of the 133 multipliers, 104 are bound (synthesis of 205d42f).
 
 Derivative multipliers
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -489,8 +489,9 @@ We checked the ring in Murphi (``make model``) before the bridge RTL was written
 two channels, three slots, a live ring of two that takes every second frame, link loss, all four
 modes with looping replay, ``capture_keep`` toggled at any time, and a reset of the mem or core
 domain alone. It checks ownership, data (the reader takes only committed slots, and each word it
-reads was written by the frame that owns the slot), order, that a pending core tail always has a
-frame behind it, write and read accounting, and that the bridge settles once its environment stops.
+reads was written by the frame that owns the slot), order, that the reader never picks a live slot
+that was queued when live was last entered (rule 8), that a pending core tail always has a frame
+behind it, write and read accounting, and that the bridge settles once its environment stops.
 
 Two counterexamples changed the design. In the first, a capture frame was still waiting for its
 commit when live, with the capture released, wrote slot 0 and gave up the capture, so the pending
@@ -509,8 +510,8 @@ mem reset are each checked alone and not together. Replay is left out of the lin
 reset runs start from a held capture and leave out capture mode, and the live-waits run leaves out
 idle and link loss. Frames are abstracted to one write and one read command a channel, the core
 FIFO is folded into the core, and header contents and pixel data are not modelled. All five
-configurations finish without an error (``make model`` at commit 0d40232, 449 s of checking for
-the five in sequence), and the frame ring model record has their state counts.
+configurations finish without an error, each within 167 s, and a sixth run without the rule-8 trim
+fails at once, as it must (the frame ring model record has their state counts).
 
 A second model steps the commit pipeline one ``mem_clk`` edge at a time and follows the bridge RTL
 register by register: the four queues closing a slot, each with its three-entry head buffer, the

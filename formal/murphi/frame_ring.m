@@ -9,6 +9,7 @@ const
   CAPTURE_COUNT: 1;        -- 1: the live ring follows the capture, SLOTS: live waits
   LOOP: true;
   PRELOAD: false;          -- start with a held capture of CAPTURE_COUNT frames
+  ENTRY_TRIM: true;        -- stale live slots go when the mode turns live
 
   SLOTS: 3;
   RING: 2;                 -- live ring, scaled down from 4
@@ -82,6 +83,7 @@ var
 
   -- slot table
   committed: array [slot_t] of boolean;
+  stale: array [slot_t] of boolean;    -- live slot queued when live was last entered
   captured: count_t;
   live_queue: array [ring_t] of slot_t;
   live_n: ring_count_t;
@@ -220,6 +222,7 @@ end;
 procedure clear_slot(s: slot_t);
 begin
   committed[s] := false;
+  stale[s] := false;
 end;
 
 procedure open_frame(s: slot_t; m: mode_t);
@@ -403,6 +406,19 @@ end;
 
 ruleset m: mode_t do
   rule "host sets mode" !env_stop & cfg_mode != m & (MODES_OFF & mode_bit(m)) = 0 ==>
+    -- committed live slots the reader does not hold are stale once live is entered again
+    if m = LIVE then
+      for k: ring_t do
+        if k >= r_live & k < live_n then stale[live_queue[k]] := true; endif;
+      endfor;
+      if ENTRY_TRIM then
+        while live_n > r_live do
+          clear_slot(live_queue[live_n - 1]);
+          live_n := live_n - 1;
+          undefine live_queue[live_n];
+        endwhile;
+      endif;
+    endif;
     cfg_mode := m;
     -- leaving capture ends the capture run without waiting for a frame start
     if m != CAPTURE then capture_started := false; endif;
@@ -597,6 +613,7 @@ begin
     replay_next := s + 1;
   endif;
   assert committed[s] "reader picks an uncommitted slot";
+  assert !stale[s] "reader picks a live slot committed before live was entered";
   r_frame[r_n].slot := s;
   r_frame[r_n].mode := r_mode;
   for c: channel_t do r_frame[r_n].sent[c] := false; endfor;

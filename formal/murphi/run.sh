@@ -70,6 +70,10 @@ check frame_ring link_loss            CORE_RESET=false MEM_RESET=false LINK_LOSS
 check frame_ring core_reset           CORE_RESET=true  MEM_RESET=false LINK_LOSS=false CAPTURE_COUNT=2 LOOP=true  MODES_OFF=4 PRELOAD=true
 check frame_ring mem_reset            CORE_RESET=false MEM_RESET=true  LINK_LOSS=false CAPTURE_COUNT=2 LOOP=true  MODES_OFF=4 PRELOAD=true
 
+# planted fault: no trim of the live queue when the mode turns live
+check_fault frame_ring ring_fault_no_entry_trim "reader picks a live slot committed before live was entered" \
+  CORE_RESET=false MEM_RESET=false LINK_LOSS=false CAPTURE_COUNT=1 LOOP=true ENTRY_TRIM=false
+
 # commit pipeline
 check commit_pipeline commit_live            MODES_OFF=13
 check commit_pipeline commit_live_capture    MODES_OFF=9  KEEP_FIXED=true CAPTURE_COUNT=1 SENSOR_GAPS=false CHANNEL_SKEW=false

@@ -49,16 +49,30 @@ reader's position instead of the live position) and was corrected there.
 
 | Run | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| modes_ring_follows | 4,737,984 | 25,774,694 | 110 s | no error |
-| link_loss | 8,740,452 | 48,139,598 | 201 s | no error |
-| modes_live_waits | 8,711,344 | 42,277,778 | 187 s | no error |
-| core_reset | 1,981,680 | 11,246,508 | 46 s | no error |
-| mem_reset | 346,812 | 1,801,048 | 8 s | no error |
+| modes_ring_follows | 4,590,312 | 24,930,630 | 82 s | no error |
+| modes_live_waits | 8,033,632 | 38,789,998 | 147 s | no error |
+| link_loss | 8,865,516 | 48,789,314 | 167 s | no error |
+| core_reset | 2,299,840 | 13,114,892 | 43 s | no error |
+| mem_reset | 345,724 | 1,793,280 | 6 s | no error |
+| ring_fault_no_entry_trim | 6,218 | 24,833 | 0 s | caught "reader picks a live slot committed before live was entered" |
 
-The last three rows come from a later run of `make model` end to end (all five configurations
-in sequence, two threads each, 530 s in all), which printed PASS for each. The first two rows are
-from single runs before it; the end-to-end run gave 104 s and 185 s for them. The commit pipeline has its own
-model, described in the last section.
+These are from one run of `make model` end to end with the rule-8 check below (all sixteen runs
+of both models in sequence, two threads each, 1,307 s in all, load 14 to 16), each printing PASS.
+The commit pipeline has its own model, described in the last section.
+
+## Rule 8: stale live slots on entering live
+
+The model checked ownership and order but not the age of what the reader plays, so it passed a
+bridge whose reader, back in live, picked a slot committed before the change, since the writer
+trimmed the live queue only at its next frame start. The top level showed it with a change to idle
+just after a stored frame's start and back to live 2.5 ms later: the old frame left 3.2 ms after its
+last pixel. The model now marks every queued live slot that the reader does not hold as stale when
+the host sets live, and the reader asserts that it never picks a stale slot. With
+`ENTRY_TRIM=false` (the trim only at the writer's frame start, as before the fix) the
+modes_ring_follows configuration fails at once; with the trim in the host's mode change, which is
+what the RTL now does in the clock `cfg_q` turns live, every configuration passes. Idle mode is in
+modes_ring_follows, and a change out of live and back with no frame start between is one of its
+paths.
 
 An earlier form of the live-waits run (idle included, loop on) was stopped at the five-minute limit
 without an error, which is why idle is left out of it now.
