@@ -37,11 +37,16 @@ module link_source
   logic [16:0] bit_line = '0;
   logic [16:0] pad;
 
+  // same image in every frame, when loaded
+  logic [9:0] image [];
+
   initial
     for (int lane = 0; lane < 17; lane++)
       skew[lane] = 0.0;
 
   function automatic logic [9:0] pixel(int frame, int r, int s, int lane);
+    if (image.size() != 0)
+      return image[r * COLS + 16 * s + lane];
     if (r == 0 && s == 0 && lane == 0)
       return 10'(frame);
     return 10'((frame * 1103 + r * 977 + s * 131 + lane * 29) ^ (s * lane * 7) ^ (r * lane));

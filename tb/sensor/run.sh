@@ -16,6 +16,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb
   -GROWS=128 -GBLANK_ROWS=0 -GSCENARIO=2 -f tb/sensor/files.f --Mdir $out/tb_head_swap -o tb_sensor_rx
 $out/tb_head_swap/tb_sensor_rx
 
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx_columns \
+  -f tb/sensor/files_columns.f --Mdir $out/tb_columns -o tb_sensor_rx_columns
+$out/tb_columns/tb_sensor_rx_columns
+
 # The PHY reset released with the edge clock running must break the link in the models.
 # The run ends with $finish whether it fails or not, so it is judged by its lines: the model
 # error, the testbench failure and the end line, which a crash or a time-out never prints.

@@ -71,6 +71,7 @@ short_tests=(
   tb_top_kernels_widths_off
   tb_top_width_slant
   tb_top_width_saturated
+  tb_top_link_edge_column
 )
 replay_tests=(
   tb_top_capture_replay
@@ -186,9 +187,9 @@ for test in "${tests[@]}"; do
 
   # every dumped profile must also be the model's profile of some case frame
   if [[ $result == PASS* ]]; then
-    # register and trace tests take no profiles
+    # register, trace and edge-column tests take no profiles
     min_profiles=1
-    [[ $test == tb_top_registers* || $test == tb_top_trace* ]] && min_profiles=0
+    [[ $test == tb_top_registers* || $test == tb_top_trace* || $test == tb_top_link_edge_column ]] && min_profiles=0
     if ! check=$(python3 tb/top/check_profiles.py --case "tests/cases/$this_case" --received "$build/$test" \
                    --min-profiles $min_profiles 2>&1); then
       result="FAIL $test: $(echo "$check" | tail -1)"
