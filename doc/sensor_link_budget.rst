@@ -190,10 +190,11 @@ two lanes, and that difference adds to the skew at the pins.
    * - Reach of boundary and slots together, less the tap spread
      - about 18.5 bit periods (38.5 ns) either way
    * - Skew simulated
-     - up to 7.5 ns (3.6 bit periods)
+     - up to 20.8 ns (10 bit periods), in ``sensor_rx_columns``
 
 The assumed 10 bit periods, with the tap spread added, need at most two slots, so they fit the
-deskew lines in every case. The larger reach is derived and has not been simulated.
+deskew lines in every case. The larger reach is derived and has not been simulated, and the
+simulated skews chose slot delays 1 to 3 only, so the ends of the deskew lines are not reached.
 
 Clock frequency and drift
 -------------------------
@@ -255,14 +256,14 @@ before the receiver was aligned. The first usable frame is therefore the second 
 A frame takes 384 us on the link, and its ``eof`` group waits 0.3 us for the 16 blanking slots
 after the last row to pass the training check. The 215 us column is why the first frame start must
 come within 215 us of the clock. Training shorter than 150 us has not been simulated. On training
-words alone the delay search took 16.6 us in the head-swap test below.
+words alone the delay search took 24.3 us in the head-swap test below.
 
 Figures for verification
 ------------------------
 
 The receiver tests check the time from the return of the pairs to the ``eof`` of the first
 complete frame, against 990 us, which leaves the 10 us commit allowance. The figures below were
-measured with the receiver testbenches (``tb/sensor/run.sh``).
+measured with the receiver testbenches (``tb/sensor/run.sh`` at 8cdc701).
 
 .. list-table:: Receiver tests
    :header-rows: 1
@@ -273,14 +274,18 @@ measured with the receiver testbenches (``tb/sensor/run.sh``).
      - Measured
    * - ``sensor_rx_live_loss`` (ROWS 128)
      - bad control word in row 64 with frames running, skews up to 7.5 ns
-     - search done after 49.7 us, first frame after 574.5 us
+     - search done after 73.7 us, first frame after 574.6 us
    * - ``sensor_rx_head_swap`` (ROWS 128)
      - clock gone for 30 us in row 64, new skews, 150 us of training
-     - search done after 16.6 us, first frame after 918.0 us
+     - search done after 24.3 us, first frame after 918.0 us
    * - ``sensor_rx_head`` (ROWS 8)
      - head model 120 ppm fast, skews of 1 to 5 ns, corrupted word, open lane for 20 us, head
        swap with 30 us without clock and 150 us of training
-     - first frame after 84.3 us, 100.3 us and 213.1 us
+     - first frame after 120.3 us, 100.3 us and 213.1 us
+   * - ``sensor_rx_columns`` (ROWS 16, 12 blank rows)
+     - 0x3E0 in pixel column 0, then column 2047, in every row, skews up to 20.8 ns, three
+       seeds each, head clock started with 150 us of training
+     - link up after 153.2 us, first frame after 282.1 us, on all six
 
 The head swap at ROWS 128 comes within 1 us of the 918.9 us budgeted for its ``eof``. The live
 loss is well inside its budget because an error in row 64 leaves only half a frame to the next
@@ -299,5 +304,5 @@ What is not checked
 * The 240 MHz edge clock, which exists only inside the PHY and was not timed out of context. It is
   constrained (240 MHz on the clock port) for the top-level place and route, whose figures are not
   part of this budget.
-* Skew beyond 7.5 ns, frequency offsets beyond 120 ppm in the receiver tests, and training shorter
-  than 150 us.
+* Skew beyond 20.8 ns, slot delays of 0 and 4, frequency offsets beyond 120 ppm in the receiver
+  tests, and training shorter than 150 us.
