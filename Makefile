@@ -64,10 +64,11 @@ io-registers-test:
 four-state:
 	tb/four_state/run.sh
 
-# tb_top_live_basic on the synthesized netlist, after the DP16KD model check (build/netlist/)
+# tb_top_live_basic on the synthesized netlist, after the DP16KD model checks (build/netlist/)
 .PHONY: netlist-smoke
 netlist-smoke:
 	tb/netlist/dp16kd_compare.sh
+	tb/netlist/rom_check.sh
 	tb/netlist/run.sh
 
 # line coverage of rtl/ over the simulated checks, outside CI

@@ -4,7 +4,8 @@
 // Yosys 0.69 installs DP16KD as a blackbox, so the netlist needs this model. It was written
 // from the primitive's pins and parameters apart from rtl/cells/fpga/DP16KD.sv. It covers one
 // width on both ports (1, 2, 4, 9, 18, or 36 with port A writing and port B reading), the three
-// write modes, the port B output register and inverted clocks. Anything else is an error.
+// write modes, the port B output register, inverted clocks and initial contents (INITVAL) in the
+// x18 form, which is what synth_ecp5 gives a ROM. Anything else is an error.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 module DP16KD #(
@@ -91,8 +92,8 @@ module DP16KD #(
       $error("DP16KD %m: unknown write mode");
     if (!(CLKAMUX inside {"CLKA", "INV"}) || !(CLKBMUX inside {"CLKB", "INV"}))
       $error("DP16KD %m: the model takes a clock or its inverse only");
-    if (|INITVAL_ALL)
-      $error("DP16KD %m: the model starts every block empty and takes no INITVAL");
+    if (|INITVAL_ALL && WIDTH != 18)
+      $error("DP16KD %m: the model takes INITVAL in the x18 form only");
   end
 
   // pins
@@ -116,7 +117,8 @@ module DP16KD #(
   logic [35:0]      read_a, read_b;
 
   initial begin
-    foreach (mem[i]) mem[i] = '0;
+    // INITVAL_nn holds words 16nn to 16nn+15, each in 20 bits of which the low 18 are used
+    foreach (mem[i]) mem[i] = WIDTH == 18 ? WIDTH'(INITVAL_ALL[(i / 16) * 320 + (i % 16) * 20 +: 18]) : '0;
     latch_a    = '0;
     latch_b    = '0;
     register_b = '0;
