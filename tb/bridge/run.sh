@@ -13,7 +13,7 @@ status=0
 for test in ${TESTS:-live_basic capture_replay live_recovery capture_live_replay replay_to_idle \
             replay_to_capture core_reset mem_reset capture_commit_live ring_relocation \
             replay_back_to_capture gap_count capture_full core_reset_ahead decide_window core_reset_sweep \
-            core_reset_phase capture_count_raised}; do
+            core_reset_phase capture_count_raised live_reenter live_reenter_no_start live_reenter_sweep}; do
   timeout 120 $out/obj/Vtb_frame_bridge +TEST=$test > $out/$test.log 2>&1
   line=$(grep -E "^(PASS|FAIL) " $out/$test.log | tail -1)
   [ -n "$line" ] || line="FAIL tb_frame_bridge_$test: no result"

@@ -64,6 +64,7 @@ module tb_frame_bridge;
   int  source_frame = 0;
   int  source_group = 0;
   int  source_gap = 0;
+  int  frame_gap = 200;
   int  source_pace = 0;
   bit  source_on = 1'b0;
   int  sensor_fifo_peak = 0;
@@ -94,7 +95,7 @@ module tb_frame_bridge;
         if (source_group == GROUPS - 1) begin
           source_group = 0;
           source_frame++;
-          source_gap = 200;
+          source_gap = frame_gap;
         end else begin
           source_group++;
         end
@@ -349,6 +350,58 @@ module tb_frame_bridge;
       fail("write queue head buffer overflow");
     if (rst_n && dut.commit && !(&dut.queue_closed))
       fail("commit while a queue is not closed");
+  end
+
+  // Live entry watch
+  // Every live pick must be of a slot committed since live was last entered. The commits,
+  // decisions and sof arrivals are kept here for the re-entry scenarios.
+  realtime live_entry_time = 0.0;
+  bit      live_before = 1'b0;
+  realtime commit_time [int];
+  int      slot_seq [int];
+  int      live_picks = 0;
+  int      last_pick_seq = -1;
+  int      decisions = 0;
+  bit      decide_took = 1'b0;
+  int      decide_seq = -1;
+  realtime sof_in_time = 0.0;
+  int      commits = 0;
+  int      last_commit_seq = -1;
+  logic [1:0] last_commit_reader_mode;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.cfg_q.mode == MODE_LIVE && !live_before)
+      live_entry_time = $realtime;
+    live_before = rst_n && dut.cfg_q.mode == MODE_LIVE;
+
+    if (rst_n && dut.commit) begin
+      commit_time[int'(dut.pending_slot)] = $realtime;
+      slot_seq[int'(dut.pending_slot)] = int'(dut.pending_meta[52:21]);
+      last_commit_seq = int'(dut.pending_meta[52:21]);
+      last_commit_reader_mode = dut.reader_mode;
+      commits++;
+    end
+
+    if (rst_n && dut.pick && dut.pick_live) begin
+      int slot;
+      slot = int'(dut.pick_target);
+      if (!commit_time.exists(slot))
+        fail($sformatf("live pick of slot %0d, which never committed", slot));
+      else if (commit_time[slot] < live_entry_time)
+        fail($sformatf("live pick of slot %0d (frame %0d), committed at %0t before live was entered at %0t",
+                       slot, slot_seq[slot], commit_time[slot], live_entry_time));
+      live_picks++;
+      last_pick_seq = slot_seq.exists(slot) ? slot_seq[slot] : -1;
+    end
+
+    if (rst_n && dut.decide) begin
+      decisions++;
+      decide_took = dut.take_q && dut.prep_mode == MODE_LIVE;
+      decide_seq  = int'(dut.seq);
+    end
+
+    if (rst_n && in_valid && in_ready && in_data.sof)
+      sof_in_time = $realtime;
   end
 
   // helpers
@@ -935,6 +988,237 @@ module tb_frame_bridge;
     check_replay(5);
   endtask
 
+  // Live re-entry
+  // The writer takes a live frame, idle is written while that frame is still coming in, so it
+  // commits with the reader in idle, and live is written again later. That frame is stale and
+  // must never be picked, the first frame played after the change is the first one the writer
+  // decides on in live, and dropping the stale slot is not counted in MEM_FRAMES_DROPPED.
+  task automatic wait_live_take(output int seq);
+    int seen;
+    do begin
+      seen = decisions;
+      while (decisions == seen) @(negedge clk);
+    end while (!decide_took);
+    seq = decide_seq;
+  endtask
+
+  task automatic wait_commit_of(input int seq, input int limit, output bit found);
+    int seen, waited;
+    waited = 0;
+    found = 1'b0;
+    while (!found && waited < limit) begin
+      seen = commits;
+      while (commits == seen && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      found = commits != seen && last_commit_seq == seq;
+    end
+  endtask
+
+  // Writes live and checks that the next live pick is of the first frame the writer takes after
+  // that. When the writer has not seen the idle mode at a frame start, its count of live frame
+  // starts goes on, so that frame can be up to four frames away.
+  task automatic enter_live_check(input int stale, input string label);
+    int seen_picks, seen_decisions, expected, waited;
+    @(negedge clk);
+    seen_picks = live_picks;
+    seen_decisions = decisions;
+    expected = -1;
+    cfg.mode = MODE_LIVE;
+    waited = 0;
+    while (live_picks == seen_picks && waited < 6 * FRAME_CLOCKS) begin
+      @(negedge clk);
+      if (decisions != seen_decisions) begin
+        seen_decisions = decisions;
+        if (decide_took && expected < 0) expected = decide_seq;
+      end
+      waited++;
+    end
+    if (live_picks == seen_picks)
+      fail($sformatf("%s: nothing picked after live was written again", label));
+    else if (last_pick_seq == stale)
+      fail($sformatf("%s: stale frame %0d picked after live was written again", label, stale));
+    else if (last_pick_seq != expected)
+      fail($sformatf("%s: first pick after live was written again is frame %0d, expected %0d", label,
+                     last_pick_seq, expected));
+  endtask
+
+  task automatic run_live_reenter();
+    int  stale, dropped, first;
+    bit  found;
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    source_on = 1'b1;
+    wait_delivered(1, 12 * FRAME_CLOCKS);
+
+    // idle with a live frame under way
+    wait_live_take(stale);
+    cycles(100);
+    set_cfg(MODE_IDLE, 409, 1'b0, 1'b1);
+    dropped = int'(stat.frames_dropped);
+    wait_commit_of(stale, 2 * FRAME_CLOCKS, found);
+    if (!found) begin
+      fail($sformatf("frame %0d taken in live never committed", stale));
+      return;
+    end
+    if (last_commit_reader_mode != MODE_IDLE)
+      fail($sformatf("frame %0d committed with the reader in mode %0d, not idle", stale, last_commit_reader_mode));
+
+    // live again three frames later, half-way through a frame
+    wait_frames_sent(3);
+    wait_group(GROUPS / 2);
+    first = delivered.size();
+    enter_live_check(stale, "live re-entry");
+    wait_delivered(2, 12 * FRAME_CLOCKS);
+
+    for (int i = first; i < delivered.size(); i++)
+      if (delivered[i].frame == stale) fail($sformatf("stale frame %0d delivered", stale));
+    if (int'(stat.frames_dropped) != dropped)
+      fail($sformatf("MEM_FRAMES_DROPPED went from %0d to %0d", dropped, stat.frames_dropped));
+    if (stat.frames_committed != 32'(commits))
+      fail($sformatf("MEM_FRAMES_COMMITTED reads %0d after %0d commits", stat.frames_committed, commits));
+    $display("live re-entry: frame %0d committed in idle, delivered after live again:%s", stale,
+             delivered_list(first));
+  endtask
+
+  function automatic string delivered_list(input int first);
+    string text = "";
+    for (int i = first; i < delivered.size(); i++)
+      text = {text, $sformatf(" %0d", delivered[i].frame)};
+    return text;
+  endfunction
+
+  // Live, idle and live again inside one frame, so the writer never sees idle. The core is held
+  // so that committed live slots wait unpicked behind the reader's head at the change. They
+  // must never be picked, and the held head still plays.
+  task automatic run_live_reenter_no_start();
+    int  stale [$];
+    int  dropped, decided, first, waited, held_seq;
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    source_on = 1'b1;
+    wait_delivered(1, 12 * FRAME_CLOCKS);
+
+    // committed slots queued behind the held head
+    sink_hold = 1'b1;
+    waited = 0;
+    while (!(dut.live_count_queued > {1'b0, dut.live_held} && dut.held_count != 2'd0)
+           && waited < 12 * FRAME_CLOCKS) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(dut.live_count_queued > {1'b0, dut.live_held})) begin
+      fail("no committed live slot queued behind the held head");
+      return;
+    end
+    wait_group(GROUPS / 4);
+    held_seq = slot_seq[int'(dut.held_slot[0])];
+    for (int i = int'(dut.live_held); i < int'(dut.live_count_queued); i++)
+      stale.push_back(slot_seq[int'(dut.live_queue[i])]);
+
+    // idle for 20 clocks in mid-frame
+    dropped = int'(stat.frames_dropped);
+    decided = decisions;
+    first = delivered.size();
+    set_cfg(MODE_IDLE, 409, 1'b0, 1'b1);
+    cycles(20);
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    cycles(10);
+    if (decisions != decided) fail("a frame start fell inside the idle pulse");
+    if (int'(stat.frames_dropped) != dropped)
+      fail($sformatf("MEM_FRAMES_DROPPED went from %0d to %0d across the idle pulse", dropped, stat.frames_dropped));
+
+    sink_hold = 1'b0;
+    wait_delivered(3, 20 * FRAME_CLOCKS);
+    for (int i = first; i < delivered.size(); i++)
+      foreach (stale[j])
+        if (delivered[i].frame == stale[j]) fail($sformatf("stale frame %0d delivered", stale[j]));
+    if (delivered.size() > first && delivered[first].frame != held_seq)
+      fail($sformatf("held head frame %0d not delivered first, got %0d", held_seq, delivered[first].frame));
+    $display("live re-entry without a frame start: head %0d, %0d stale (%s), delivered after:%s", held_seq,
+             stale.size(), int_list(stale), delivered_list(first));
+  endtask
+
+  function automatic string int_list(input int values [$]);
+    string text = "";
+    foreach (values[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  // Idle written from 8 clocks (60 ns) before to 93 clocks (700 ns) after a stored live frame's
+  // sof enters the bridge, one offset a run. Where the writer stores the frame, it commits in
+  // idle, and live is written again either before the next frame start or after the writer has
+  // decided on one in idle.
+  // A commit comes about 320 clocks after the last group, so the blank between frames is made
+  // 602 clocks, which leaves room to write live before the next sof. The blank must stay at
+  // 2 mod 3 clocks, so that the sof is pushed exactly 21 clocks after the gap count reads 20.
+  task automatic run_live_reenter_sweep();
+    int dropped;
+    int stored = 0;
+    int first_stored = 999;
+    int writer_idle_entries = 0;
+    int writer_live_entries = 0;
+    frame_gap = 602;
+    set_cfg(MODE_LIVE, 409, 1'b0, 1'b1);
+    source_on = 1'b1;
+    wait_delivered(1, 12 * FRAME_CLOCKS);
+    dropped = int'(stat.frames_dropped);
+
+    for (int offset = -8; offset <= 93; offset++) begin
+      realtime landed;
+      int      seen, stale;
+      bit      found;
+      string   label;
+
+      // gap before a frame the writer will take
+      do @(negedge clk);
+      while (!(source_gap == 20 && dut.cfg_q.mode == MODE_LIVE
+               && (dut.live_phase == 2'd0 || dut.writer_mode != MODE_LIVE)));
+
+      // the sof is pushed 21 clocks on and enters the bridge a clock later
+      seen = decisions;
+      repeat (21 + offset) @(negedge clk);
+      cfg.mode = MODE_IDLE;
+      landed = $realtime + 3.75;
+      while (decisions == seen) @(negedge clk);
+      label = $sformatf("idle %0d clocks after the sof", offset);
+      if (landed - sof_in_time != 7.5 * offset)
+        fail($sformatf("%s landed %.2f ns after it", label, landed - sof_in_time));
+      if (!decide_took) begin
+        @(negedge clk);
+        cfg.mode = MODE_LIVE;
+        continue;
+      end
+
+      // stored before idle took effect
+      stale = decide_seq;
+      stored++;
+      if (offset < first_stored) first_stored = offset;
+      wait_commit_of(stale, 2 * FRAME_CLOCKS, found);
+      if (!found) begin
+        fail($sformatf("%s: frame %0d never committed", label, stale));
+        return;
+      end
+      // odd offsets let the writer see idle at a frame start first
+      if (offset % 2 != 0) begin
+        seen = decisions;
+        while (decisions == seen) @(negedge clk);
+      end
+      if (dut.writer_mode == MODE_IDLE) writer_idle_entries++;
+      else                              writer_live_entries++;
+      enter_live_check(stale, label);
+    end
+
+    if (int'(stat.frames_dropped) != dropped)
+      fail($sformatf("MEM_FRAMES_DROPPED went from %0d to %0d in the sweep", dropped, stat.frames_dropped));
+    if (stored == 0) fail("no offset of the sweep left a stored frame to commit in idle");
+    if (writer_idle_entries == 0 || writer_live_entries == 0)
+      fail($sformatf("live written again %0d times with the writer in idle and %0d in live, both are needed",
+                     writer_idle_entries, writer_live_entries));
+    $display("live re-entry sweep: %0d of 102 offsets stored the frame (from %0d clocks), %0d re-entries with the writer in idle, %0d in live",
+             stored, first_stored, writer_idle_entries, writer_live_entries);
+  endtask
+
   initial begin
     if (!$value$plusargs("TEST=%s", test_name))
       test_name = "live_basic";
@@ -965,6 +1249,9 @@ module tb_frame_bridge;
       "decide_window":      run_decide_window();
       "core_reset_sweep":   run_core_reset_sweep();
       "core_reset_phase":   run_core_reset_phase();
+      "live_reenter":       run_live_reenter();
+      "live_reenter_no_start": run_live_reenter_no_start();
+      "live_reenter_sweep": run_live_reenter_sweep();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -45,6 +45,7 @@ short_tests=(
   tb_top_phy_100m
   tb_top_capture_commit_live
   tb_top_live_recovery
+  tb_top_live_reenter
   tb_top_registers
   tb_top_registers_domains
   tb_top_registers_count_upper_bits

@@ -386,6 +386,7 @@ module tb_top;
   `include "tb_top_full.svh"
   `include "tb_top_widths.svh"
   `include "tb_top_link_columns.svh"
+  `include "tb_top_live_reenter.svh"
 
   // Start
   // A test may raise the time-out while it runs

@@ -703,6 +703,7 @@
       "tb_top_sensor_fifo_overflow", "tb_top_sensor_state_clock_loss", "tb_top_mem_reset_eth_rx",
       "tb_top_gaps_link_losses", "tb_top_replay_capture_idle_head": return 1;
       "tb_top_link_edge_column": return 1;
+      "tb_top_live_reenter": return 1;
       default: return full_test(name) || width_test(name);
     endcase
   endfunction
