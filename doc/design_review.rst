@@ -257,6 +257,21 @@ Found during design
      - low
      - The test was wrong. The RTL follows the specification and the interface description (both under Reset of one domain alone), in which a mem reset leaves the host, eth and eth_rx domains out of reset and a host command in progress completes. ``HOST_ERRORS`` is a host-domain counter and restarts only with its own domain. The test now expects 2 after the mem reset and 0x00010002 after the later time-out, and still expects 0 after the host reset.
      - ``tb_top_registers_domains``, passing. It fails with ``HOST_ERRORS`` at 0 after the mem reset on a copy whose host clock monitor is also reset by ``mem_rst_n``.
+   * - D25
+     - Live entered again after idle played a frame committed in the idle period first. With ``MEM_MODE`` set to idle 2 us into a stored live frame, the frame committed with the reader idle, and 2.5 ms later, back in live, the reader picked it before the writer's next frame start, where the trim of ring rule 8 happened. Its profile left 3.2 ms after its last pixel, and it kept a list bank busy, so a later short frame lost its profile.
+     - high
+     - The live queue is trimmed to the reader's held slots in the clock ``cfg_q`` turns live (``enter_live``), and no pick is offered in that clock, so the reader never sees the untrimmed queue. This also covers a change out of live and back with no frame start between. The ring model marks the unheld queued slots stale at the host's change to live and asserts that the reader never picks one.
+     - ``bridge_units`` (``live_reenter``, ``live_reenter_no_start``, and ``live_reenter_sweep`` over an idle write 60 ns before to 700 ns after a stored frame's start, with a watch in every scenario that each live pick was committed since live was entered), ``tb_top_live_reenter`` (the case above at ROWS 16, every live profile within 2 ms), and the frame ring model's ``ring_fault_no_entry_trim`` run, all failing on the bridge without the trim and passing.
+   * - D26
+     - The link never came up when pixel column 0 or 2047 held 0x3E0 in every row. A delay one slot off read that pixel as the training word in every blanking run, two candidates stayed alive on the edge lane, and the slot search restarted after eight runs, over and over.
+     - high
+     - No check on training words alone can tell the two delays apart while the pixel stays. The assumed head sends the row-end word 0x0E3 on every data lane in the first blanking slot after a data row, and the deskew stage checks the word expected in each blanking slot, so every delay one or two slots off fails in the first whole run after a data row, whatever the pixels. A head must be checked against this format before it is connected (Sensor-head link).
+     - ``sensor_units`` (``sensor_rx_columns``: column 0, then column 2047, at 0x3E0 with skews up to 10 bit periods, three seeds each, link within 1 ms) and ``tb_top_link_edge_column``, both failing before the change with the link not up after 1 ms and passing with the link up 153 to 159 us after the clock starts.
+   * - D27
+     - The 18 sensor LVDS pairs had no termination. The LPF set ``IO_TYPE=LVDS`` only, so the bitstream left the on-chip 100 ohm off, and no document asked the board for one.
+     - high
+     - ``scripts/pin_plan.py`` writes ``DIFFRESISTOR=100`` on every sensor pair, the LPF check fails on an LVDS port without it, the pin plan states that the board needs no resistor, and ``make pnr`` checks the routed bitstream config for the setting on every pair.
+     - ``lpf_check``, ``model_pytest`` (``test_check_lpf.py``, ``test_check_termination.py``, each failing on a pair without the setting), and ``scripts/check_termination.py`` on the routed seeds of the release run.
 
 Review of the line-width change
 -------------------------------

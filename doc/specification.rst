@@ -456,15 +456,18 @@ These rules hold in all modes and are the ones the ring model checks.
    is released, the ring moves to slot 0, and the capture is given up as a whole when live writes
    into it.
 #. Live takes a frame when the count of live frame starts is a multiple of four. The count restarts
-   on entering live, while the link is down and after an abandoned frame, so the first whole frame
-   after the link returns is always stored.
+   at the first frame start in live after another mode, while the link is down and after an
+   abandoned frame, so the first whole frame after the link returns is always stored. A change out
+   of live and back with no frame start between does not restart it, because the writer samples
+   the mode only at frame starts.
 #. A live frame is dropped and counted in ``MEM_FRAMES_DROPPED`` when its slot is not free or the
    ring already holds four frames, counting the one waiting to commit.
 #. While a capture frame waits for its commit, live stores nothing.
 #. On entering live, committed live slots that the reader does not hold are dropped, so live does
    not play an old frame first. They go in the clock the mode turns live, before the reader can
-   pick one, and a live frame of the earlier period that commits after that goes at the writer's
-   first live frame start. They are not counted in ``MEM_FRAMES_DROPPED``.
+   pick one. A live frame of the earlier period that commits after that is recent, and it is
+   played if the reader picks it before the writer's first frame start in live, which drops it
+   otherwise. Dropped slots are not counted in ``MEM_FRAMES_DROPPED``.
 #. ``flush`` is clear on an ``eof`` only when the reader already holds the next slot. The reader
    gives up a held slot only on a reset of the core FIFO, so the core is not left waiting for a frame
    start that does not come.
