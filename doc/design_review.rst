@@ -176,7 +176,7 @@ Found during design
      - Found by the commit-pipeline model: the frame-start decision could fire in the clock after a mode change with the slot chosen for the old mode, so the writer opened the slot the reader had just picked and a torn frame reached the core.
      - high
      - The decision waits while the configuration has just moved (``cfg_moved``). The ring update now uses the same registered decision as the writer, where a combinational copy could clear a released capture with nothing written into it.
-     - ``make model`` (commit-pipeline configurations, and the race kept as a planted fault that must fire): the fault fires, two configurations run past five minutes at 14ccc3b (``runs/murphi.md``). ``tb_top_decide_cfg_race_live`` (CI) and ``tb_top_decide_cfg_race_capture`` (CI, both cell sets) hit the race window at the top level and pass; both fail with the ``cfg_moved`` gate removed.
+     - ``make model`` (commit-pipeline configurations, and the race kept as a planted fault that must fire): the fault fires, two configurations run past five minutes at 14ccc3b (``runs/murphi.md``). ``tb_top_decide_cfg_race_live`` (CI) and ``tb_top_decide_cfg_race_capture`` (CI, both cell sets) hit the race window at the top level and pass; both fail with the ``cfg_moved`` gate removed. Since ring rule 8 drops the live test's stale slot at the change to live (D25), that test checks that the writer does not leave its decision state in the window.
    * - D9
      - The full design would not finish routing: router1 still had 48,684 overused wires after 144 minutes and router2 stalled near 18,000. The placer scattered each Hessian lane's 27 multipliers along the whole width of two DSP rows, so the lanes' operand and product buses crossed the die over their own adder trees.
      - high

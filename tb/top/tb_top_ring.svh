@@ -45,12 +45,20 @@
   int unsigned race_queued;
   int unsigned race_queue_head;
   int unsigned race_captured;
+  int          race_next_state = -1;
+  bit          race_pending = 1'b0;
 
-  always @(posedge dut.mem_clk)
+  // The writer's state in the clock after the window shows whether it acted on the stale decision
+  always @(posedge dut.mem_clk) begin
+    if (race_pending) begin
+      race_next_state = int'(dut.bridge.writer_state);
+      race_pending    = 1'b0;
+    end
     if (dut.mem_rst_n && int'(dut.bridge.writer_state) == WRITER_DECIDE && int'(dut.bridge.decide_step) == decide_last_step
         && dut.bridge.cfg_moved && dut.bridge.sof_seen && dut.bridge.link_up && dut.bridge.take_q
         && dut.bridge.prep_mode == MODE_LIVE) begin
       race_hits++;
+      race_pending    = 1'b1;
       race_slot       = dut.bridge.take_slot_q;
       race_held       = dut.bridge.held_count;
       race_queued     = dut.bridge.live_count_queued;
@@ -59,6 +67,7 @@
       $display("%t decision window: stale slot %0d, reader holds %0d, %0d live queued (head %0d), %0d captured",
                $realtime, race_slot, race_held, race_queued, race_queue_head, race_captured);
     end
+  end
 
   // Decision pipeline trace around the race, with +race_trace
   bit race_trace = 0;
@@ -91,8 +100,8 @@
     if ($realtime >= limit) fail("no frame start met the held capture mode");
   endtask
 
-  // Live frame committed and queued in slot 0 while the reader, held in capture, has not
-  // picked it. The writer must not open slot 0 for the next frame.
+  // Live frame committed in slot 0 while the reader, held in capture, has not picked it, then
+  // live again in the clock before the writer's decision acts
   task automatic test_decide_cfg_race_live();
     start_live();
     send_frames(12 * CASE_FRAMES);
@@ -101,9 +110,14 @@
           && dut.bridge.frame_mode == MODE_LIVE);
     note_event("race");
     race_mode_change(1 * MS);
+    // The frame committed in slot 0 while the mode was capture is stale once live is entered
+    // again, so ring rule 8 has dropped it by the window, and the stale capture decision for
+    // slot 0 must not act.
     if (race_hits == 0) fail("the decision window was never reached");
-    else if (race_slot != 0 || race_held != 0 || race_queued == 0 || race_queue_head != 0)
-      fail("the decision window did not find slot 0 queued and unpicked");
+    else if (race_slot != 0 || race_held != 0 || race_queued != 0)
+      fail("the decision window did not find the stale decision for slot 0 with the live queue trimmed");
+    else if (race_next_state == WRITER_START)
+      fail("the writer acted on the stale decision in the window");
     take_profiles(3, MODE_LIVE, 3 * MS);
   endtask
 

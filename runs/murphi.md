@@ -316,7 +316,7 @@ keep the old behaviour as the planted fault `commit_fault_cfg_moved` (`CFG_MOVED
 
 | Top-level test | Case |
 |---|---|
-| tb_top_decide_cfg_race_live | live frame committed and queued in slot 0, mode written to capture and back to live so that `cfg_q.mode` turns live in the clock before `decide`; no write may reach slot 0 while the reader plays it |
+| tb_top_decide_cfg_race_live | live frame committed in slot 0 while the mode is held in capture, then live so that `cfg_q.mode` turns live in the clock before `decide`; rule 8 has dropped slot 0 by then, and the writer must not act on the stale decision |
 | tb_top_decide_cfg_race_capture | capture of one held with `capture_keep` set, one idle frame start, then capture and live written the same way; slot 0 must still hold the captured frame at the next replay |
 
 ## A second finding

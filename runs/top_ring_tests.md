@@ -23,10 +23,23 @@ live and `take_q` computed for capture. Both runs reached it:
 1932335000 decision window: stale slot 0, reader holds 0, 1 live queued (head 0), 0 captured
 ```
 
-With `!cfg_moved` taken out of `decide` in a scratch copy of the RTL, both tests fail:
+With `!cfg_moved` taken out of `decide` in a scratch copy of the RTL, both tests failed:
 `tb_top_decide_cfg_race_live` with "write into slot 0 held by the reader", and
 `tb_top_decide_cfg_race_capture` with "capture not held after live, MEM_STATE 00000f11" and no
 replay profile, because live wrote slot 0 and gave the capture up.
+
+Since the bridge drops stale live slots in the clock the mode turns live (ring rule 8, review row
+D25), the frame that the live test leaves in slot 0 during the forced capture is dropped before
+the window, so there is no queued slot left for the stale decision to hit:
+
+```
+1932350000 decision window: stale slot 0, reader holds 0, 0 live queued (head 0), 0 captured
+```
+
+The live test now expects the live queue trimmed at the window and fails if the writer leaves its
+decision state in the clock after it, which is what acting on the stale decision looks like. At
+b76be8e with the new test it passes, and with `!cfg_moved` taken out of `decide` it fails with
+"the writer acted on the stale decision in the window".
 
 ## The aligner bench
 
