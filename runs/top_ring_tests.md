@@ -37,8 +37,8 @@ the window, so there is no queued slot left for the stale decision to hit:
 ```
 
 The live test now expects the live queue trimmed at the window and fails if the writer leaves its
-decision state in the clock after it, which is what acting on the stale decision looks like. At
-b76be8e with the new test it passes, and with `!cfg_moved` taken out of `decide` it fails with
+decision state in the clock after it, which is what acting on the stale decision looks like. With
+the test of 627140c it passes, and with `!cfg_moved` taken out of `decide` it fails with
 "the writer acted on the stale decision in the window".
 
 ## The aligner bench
