@@ -1,7 +1,8 @@
 // Frame decoder for the aligned link.
-// The frame lane's codes are followed row by row, and every blanking slot must carry the training
-// word on all data lanes. A frame's last group is held back until the blanking after the last row
-// has passed that check, and any error inside a frame sends one abort group in its place.
+// The frame lane's codes are followed row by row, and every blanking slot must carry its expected
+// word (row-end or training) on all data lanes. A frame's last group is held back until the
+// blanking after the last row has passed that check, and any error inside a frame sends one abort
+// group in its place.
 module sensor_decoder
   import kinabalu_pkg::*;
 #(
