@@ -254,6 +254,7 @@ wait for the receive queues, review rows D22 and D23):
 |---|---|---|---|
 | 22 (1c3d315) | 172.98 MHz | 161.13 MHz | write queue block RAM output into its head buffer; `aborting` through the assembly into a reader clock enable, five LUTs |
 | 23 (b26bbe8) | 160.41 MHz | 149.75 MHz | write queue 0: head buffer through the drain's pop into the head buffer's enables, six LUTs; `aborting` through the assembly and the output into `queued_hit`'s enable, five LUTs |
+| 24 (157d720) | 164.39 MHz | 165.32 MHz | `aborting` into `queued_hit`, 4.79 ns of routing; write queue 1's pop into its head buffer's enable, 4.57 ns of routing |
 
 The reader's new terms add one AND to the assembly's word take (`primed`), which is on the seed 2
 path of run 23. The write queue path of seed 1 is the one named below, and its logic did not
@@ -266,9 +267,18 @@ run 23 seed 1: ERROR: Max frequency for clock 'clk': 160.41 MHz (FAIL at 178.00 
 run 23 seed 2: ERROR: Max frequency for clock 'clk': 149.75 MHz (FAIL at 178.00 MHz)
 ```
 
+Run 24 adds the live queue's trim in the clock the mode turns live (`enter_live`, one more term
+in the select of the queue count, review row D25), synthesized from the working tree at
+d34795d, whose bridge is that of 157d720. Neither seed's worst path passes through the new term.
+
+```
+run 24 seed 1: ERROR: Max frequency for clock 'clk': 164.39 MHz (FAIL at 178.00 MHz)
+run 24 seed 2: ERROR: Max frequency for clock 'clk': 165.32 MHz (FAIL at 178.00 MHz)
+```
+
 ## Not met or not checked
 
-178 MHz is not met. The current RTL (run 23) gives 160.4 and 149.8 MHz; the best figures of all
+178 MHz is not met. The current RTL (run 24) gives 164.4 and 165.3 MHz; the best figures of all
 runs are those of run 20, 173.3 and 171.2 MHz. The seeds differ by up to 17 MHz on one
 netlist, and about three quarters of every remaining path is routing. The remaining paths no
 longer run from one unit into another across the bridge, and since run 19 no longer through the

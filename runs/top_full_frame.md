@@ -9,11 +9,26 @@ make full-frame                       # FULL_JOBS=5 simulations at a time, FULL_
 ROWS=128 tb/top/run.sh <test>         # one of them, as make full-frame starts it
 ```
 
-With the line width (9963174) `make full-frame` passes all 18 tests (section "Line width,
-9963174"). On Release 1.0 (d488905) `make full-frame` passed all 18 tests from a clean checkout, and the
+With the line width and the three repairs of review rows D25 to D27 (716de7c, whose RTL is that of
+205d42f) `make full-frame` passes all 18 tests (section "Line width with the repairs, 716de7c"),
+as it did on the width RTL alone (section "Line width, 9963174"). On Release 1.0 (d488905) `make full-frame` passed all 18 tests from a clean checkout, and the
 replay of the whole store passed with all 409 slots and with 128 (section "Release 1.0, d488905" and "Replay of the whole store through the host registers" below). The
 sections after it keep the history: `make full-frame` at 7735dec passed all 18 tests in 75
 minutes (`full-frame: 18 of 18 passed`), with the figures below.
+
+## Line width with the repairs, 716de7c
+
+`make full-frame` (five at a time) on a clean clone of 716de7c, whose RTL, head model and tests
+are those of 205d42f with the row-end word in the head model, beside the four seeds of run AG,
+the whole-store replay and the unit runs, at a load of 7 to 16: `full-frame: 18 of 18 passed`,
+exit 0 after 4,509 s. The figures are those of 9963174 to the tenth of a microsecond:
+
+| Test | Result | Figure | Wall |
+|---|---|---|---|
+| `tb_top_full_capture_replay` | pass | 409 frames committed at 2,604.2 frames/s, 4.68 us after their last pixel, every slot checked; replay at 839.2 frames/s from slot 0 and through the last slot, 15 profiles equal to the model with widths | 4,385 s |
+| `tb_top_full_latency` | pass | live latency 1,736.3 us over the committed frames, last pixel to the 24th datagram, against 2 ms | 940 s |
+| `tb_top_full_loss_clock_0` to `_3`, `_swap_0` to `_3` | pass | recovery 988.2 to 988.3 us against 1 ms | 261 to 385 s |
+| `tb_top_full_loss_decode_0` to `_3`, `_pair_0` to `_3` | pass | recovery 554.7 to 579.3 us | 242 to 317 s |
 
 ## Line width, 9963174
 
