@@ -224,3 +224,21 @@ The lowest seed rises from 166.61 to 171.20 MHz and the spread between seeds shr
 through the choice of the next target into `delay_direction`, 5.8 ns with 4.1 ns of routing. After
 the change tb/sensor/run.sh, tb/sensor/run_aligner.sh (with the re-timing checks bound in, which
 compare the whole 17-bit strobe vectors) and scripts/lint.sh pass.
+
+## Row-end word in the deskew
+
+Step 22 adds the row-end word (review row D26): the deskew stage tags each incoming word as the
+training word and as the row-end word, and selects per slot, from a flop, which tag the aligner and
+the decoder see. Same commands, seeds 1 to 4 side by side, from the working tree at d34795d:
+
+| Step | Change | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|---|---|
+| 22 | row-end word tagged and selected in the deskew | 75494ac | 177.12 | 166.56 | 174.28 | 179.69 | 7,579 | 4,609 |
+
+Every seed meets 160 MHz. The worst paths of seeds 2 and 3 are the aligner's, from the target
+logic into `delay_direction` through a carry chain, 6.00 and 5.74 ns, the family of step 21, and
+the deskew's new flops are on no reported path. The lowest seed falls from 171.20 to 166.56 MHz
+on a netlist whose aligner is unchanged. The LUT4 figure here is the placed count
+(`Total LUT4s`), not the synthesized one of the table above. In the full design of run AG seed 1
+the same aligner path misses `sensor_sclk` (`runs/full_pnr.md`).
+
