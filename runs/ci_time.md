@@ -97,3 +97,20 @@ delayed copies. Cutting those without weakening the stimulus means changing the 
 or the lane model; making the lanes' skews equal would cut them most and would also stop
 exercising the aligner's per-lane taps in every test that is not about the link, so it was not
 done.
+
+## 9b07c7c and 436de68, a later machine
+
+`.ci/run` on clean clones with an empty HOME (`JOBS=12`), on a machine of the
+same kind that replaced the earlier one, beside the four seeds of run AG, the whole-store replay,
+the full-frame tests and, for the second, coverage (load 7 to 16):
+
+| Commit | Checks | Wall | CPU s summed over the checks |
+|---|---|---|---|
+| 9b07c7c | 84 passed, 1 failed (`tb_top_decide_cfg_race_live`, fixed in 627140c), 1 known miss | 765 s | 8,478 |
+| 436de68 | 85 passed, 1 known miss | 884 s | 8,849 |
+
+The checks are those above plus four new ones (`tb_top_live_reenter`, `tb_top_link_edge_column`,
+the bridge's re-entry scenarios and the sensor edge-column bench), and they cost under half the CPU
+time they took on the earlier machine, so the difference is the machine and not the checks. The
+CI run that landed 7b934e4 took 1,211 s. No idle-machine run was made here.
+
