@@ -225,6 +225,16 @@ begin
   stale[s] := false;
 end;
 
+-- queued live slots the reader does not hold
+procedure drop_unheld_live();
+begin
+  while live_n > r_live do
+    clear_slot(live_queue[live_n - 1]);
+    live_n := live_n - 1;
+    undefine live_queue[live_n];
+  endwhile;
+end;
+
 procedure open_frame(s: slot_t; m: mode_t);
 begin
   assert !held(s) "writer opens a slot the reader holds";
@@ -411,13 +421,7 @@ ruleset m: mode_t do
       for k: ring_t do
         if k >= r_live & k < live_n then stale[live_queue[k]] := true; endif;
       endfor;
-      if ENTRY_TRIM then
-        while live_n > r_live do
-          clear_slot(live_queue[live_n - 1]);
-          live_n := live_n - 1;
-          undefine live_queue[live_n];
-        endwhile;
-      endif;
+      if ENTRY_TRIM then drop_unheld_live(); endif;
     endif;
     cfg_mode := m;
     -- leaving capture ends the capture run without waiting for a frame start
@@ -469,11 +473,7 @@ begin
     if entering then
       live_count := 0;
       -- stale committed frames of an earlier live period are dropped
-      while live_n > r_live do
-        clear_slot(live_queue[live_n - 1]);
-        live_n := live_n - 1;
-        undefine live_queue[live_n];
-      endwhile;
+      drop_unheld_live();
     endif;
     if !base_ok then
       undefine live_base;

@@ -17,4 +17,3 @@ rtl/sensor/sensor_phy_start.sv
 tb/sensor/transport_delay.sv
 tb/sensor/aligner_checks.sv
 tb/sensor/link_source.sv
-tb/sensor/tb_sensor_rx.sv

@@ -5,26 +5,26 @@ out=build/sensor
 mkdir -p $out
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
-  -f tb/sensor/files.f --Mdir $out/tb_short -o tb_sensor_rx
+  -f tb/sensor/files.f tb/sensor/tb_sensor_rx.sv --Mdir $out/tb_short -o tb_sensor_rx
 $out/tb_short/tb_sensor_rx
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
-  -GROWS=128 -GBLANK_ROWS=0 -GSCENARIO=1 -f tb/sensor/files.f --Mdir $out/tb_live_loss -o tb_sensor_rx
+  -GROWS=128 -GBLANK_ROWS=0 -GSCENARIO=1 -f tb/sensor/files.f tb/sensor/tb_sensor_rx.sv --Mdir $out/tb_live_loss -o tb_sensor_rx
 $out/tb_live_loss/tb_sensor_rx
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
-  -GROWS=128 -GBLANK_ROWS=0 -GSCENARIO=2 -f tb/sensor/files.f --Mdir $out/tb_head_swap -o tb_sensor_rx
+  -GROWS=128 -GBLANK_ROWS=0 -GSCENARIO=2 -f tb/sensor/files.f tb/sensor/tb_sensor_rx.sv --Mdir $out/tb_head_swap -o tb_sensor_rx
 $out/tb_head_swap/tb_sensor_rx
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx_columns \
-  -f tb/sensor/files_columns.f --Mdir $out/tb_columns -o tb_sensor_rx_columns
+  -f tb/sensor/files.f tb/sensor/tb_sensor_rx_columns.sv --Mdir $out/tb_columns -o tb_sensor_rx_columns
 $out/tb_columns/tb_sensor_rx_columns
 
 # The PHY reset released with the edge clock running must break the link in the models.
 # The run ends with $finish whether it fails or not, so it is judged by its lines: the model
 # error, the testbench failure and the end line, which a crash or a time-out never prints.
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
-  -GROWS=4 -GWRONG_ORDER=1 -f tb/sensor/files.f --Mdir $out/tb_wrong_order -o tb_sensor_rx
+  -GROWS=4 -GWRONG_ORDER=1 -f tb/sensor/files.f tb/sensor/tb_sensor_rx.sv --Mdir $out/tb_wrong_order -o tb_sensor_rx
 status=0
 $out/tb_wrong_order/tb_sensor_rx > $out/wrong_order.log 2>&1 || status=$?
 log=$out/wrong_order.log
