@@ -34,6 +34,41 @@ Toggle coverage was left off. It is not the target, and it adds a point per sign
 four top-level builds, which already take about 290 s each with line coverage on three cores.
 `--coverage-max-width` only limits toggle points, so it does not matter here.
 
+## Line width with the three repairs, 436de68
+
+`make coverage` from a clean clone of 436de68, whose RTL is that of 205d42f (the line width and
+review rows D25 to D27), on three jobs beside run AG's seeds, the whole-store replay, the
+top-level lists and a CI run. The checks took 2,497 s, and every check passed apart from the
+listed known miss, but the report stopped: coverage had not been run since the line width, and
+nine exclusions no longer matched their lines, which the width and bridge changes had moved by
+2 to 43 lines. Each was moved to the line that reads the same text (the nearest one where the text
+appears twice), the range lengths kept, and `--report-only` on the same data gave:
+
+```
+| total | 3366 | 3330 | 98.9%, meets the 90% target | 97.9% |
+| total without the 15 excluded lines | 3351 | 3328 | 99.3% | |
+coverage: 36 uncovered lines in build/coverage/uncovered.txt, tables in build/coverage/summary.md
+```
+
+| Unit | Lines | Covered | Line coverage | Points reached |
+|---|---|---|---|---|
+| sensor | 652 | 637 | 97.7% | 98.1% |
+| bridge | 757 | 747 | 98.7% | 96.9% |
+| sdram | 252 | 252 | 100.0% | 100.0% |
+| core | 930 | 923 | 99.2% | 98.2% |
+| eth | 210 | 209 | 99.5% | 98.2% |
+| host | 375 | 372 | 99.2% | 98.1% |
+| cells | 152 | 152 | 100.0% | 95.3% |
+| top | 38 | 38 | 100.0% | 100.0% |
+
+The 23 uncovered lines outside the exclusions are the reader's pick in the clock its frame
+finishes (7), the capture count of 0 (2), the aligner (12) and the PHY start-up sequencer's
+default arm (2). The aligner's are its slot-search failures, a lost candidate and eight runs
+without a decision, which no test reaches now that the row-end word decides the first run, its
+search cap, and the last arm of the parking fallback (`fallback` of 0). The reasons of the exclusions were read again against the moved lines and still
+hold; the committed exclusion file matches 436de68 apart from the decoder's `default`, which a
+comment of d34795d moved down by one line.
+
 ## Release 1.0, d488905
 
 `make coverage` (`PYTHON=/usr/bin/python3`) from a clean checkout of d488905, the release
