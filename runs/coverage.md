@@ -65,8 +65,8 @@ The 23 uncovered lines outside the exclusions are the reader's pick in the clock
 finishes (7), the capture count of 0 (2), the aligner (12) and the PHY start-up sequencer's
 default arm (2). The aligner's are its slot-search failures, a lost candidate and eight runs
 without a decision, which no test reaches now that the row-end word decides the first run, its
-search cap, and the last arm of the parking fallback (`fallback` of 0). The reasons of the exclusions were read again against the moved lines and still
-hold; the committed exclusion file matches 436de68 apart from the decoder's `default`, which a
+search cap, and the last arm of the parking fallback (`fallback` of 0). The moved lines read the same text as before, but their reasons were not derived again against
+the width RTL; the committed exclusion file matches 436de68 apart from the decoder's `default`, which a
 comment of d34795d moved down by one line.
 
 ## Release 1.0, d488905
