@@ -13,6 +13,12 @@ make seeds             # seeds 1 to 4 side by side
 
 ## Result
 
+Main with the line width and the repairs of review rows D25 to D27 (205d42f, run AG below) routes
+on all four seeds with the lane-quarter floorplan, now the default, but misses `mem_clk` on every
+seed (115.54 to 126.53 MHz against 133.33) and `sensor_sclk` on three (98.98 to 113.97 MHz against
+120), so `make release` fails its rule. Crossings, I/O registers, hold and the sensor termination
+pass on every seed.
+
 Release 1.0 (d488905) has run Y's netlist (a598a28, SHA-256 f709f05b...) and floorplan, the
 multipliers and the peak lists bound. `make release` on a clean checkout of d488905 repeated run Y
 seed for seed, with the same placement and routing checksums, as the runs on 79abe44 and 63ef385
@@ -1129,14 +1135,86 @@ the hold stages carrying only what the write stage needs (or kept in a small mem
 flops), the list read and write through one bank's width rather than two, and the solver's read
 enable registered per bank near its blocks.
 
+## Run AG: the release run of the line width with the three repairs, `make release` at 205d42f
+
+`make release` on a clean clone of 205d42f, whose RTL is the width RTL of run AF with the three
+repairs of review rows D25 to D27 (the live queue trimmed when the mode turns live, the row-end
+word in the sensor deskew, `DIFFRESISTOR=100` on the sensor pairs), and whose default floorplan is
+`multipliers quarters profile`, the floorplan of run AF's routed seed. The four seeds ran side by
+side after synthesis (291 s, netlist SHA-256 bde26504...), beside the full-frame tests, the
+whole-store replay, the netlist smoke test, coverage and two CI runs (load 7 to 16).
+
+| Seed | Placement (SA) | Routing | Result |
+|---|---|---|---|
+| 1 | 716 s | routed, router1 3,300 s | `mem_clk` 126.53 MHz (**-0.40 ns**), `sensor_sclk` 107.93 MHz (**-0.93 ns**), `core_clk` 70.22, `eth_clk` 139.31, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 sensor pairs with `DIFFRESISTOR 100` in the bitstream config |
+| 2 | 512 s | routed, router1 5,904 s | `mem_clk` 122.85 MHz (**-0.64 ns**), `sensor_sclk` 98.98 MHz (**-1.77 ns**), `core_clk` 72.23, `eth_clk` 140.86, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 sensor pairs terminated |
+| 3 | 535 s | routed, router1 5,519 s | `mem_clk` 125.33 MHz (**-0.48 ns**), `sensor_sclk` 113.97 MHz (**-0.44 ns**), `core_clk` 65.50, `eth_clk` 145.50, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 sensor pairs terminated |
+| 4 (committed) | 600 s | routed, router1 6,414 s | `mem_clk` 115.54 MHz (**-1.15 ns**), `sensor_sclk` 123.76, `core_clk` 72.95, `eth_clk` 135.63, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 sensor pairs terminated; bitstream packed |
+
+All four seeds routed, in 3,300 to 6,414 s of router1, where run AF routed one seed of two in
+9,479 s, and none meets every clock, so `make release` ends in FAIL ("committed seed 4 not clean,
+0 of 4 seeds clean") after 8,080 s. Every seed meets `core_clk`, `eth_clk` and the slower clocks,
+with no hold violation, every crossing group and every budgeted I/O register in place, and the
+termination on all 18 sensor pairs.
+
+The worst paths, read from each seed's `nextpnr.log` (cell names traced to RTL lines through the
+`src` attributes of `routed.json`):
+
+| Seed | `sensor_sclk` | `mem_clk` |
+|---|---|---|
+| 1 | aligner sequencer flop at (28,16) into a lane's `next_target` at (5,45), 9.27 ns, 7.61 ns routing | sensor FIFO read enable from the read side at (51,9) through five LUTs into the block RAM's `CEB` at (10,22), 7.90 ns, 6.17 ns routing |
+| 2 | the same aligner family, 10.10 ns, 8.34 ns routing | the link monitor's `link_state` at (68,11) into channel c's precharge flag at (2,92), 8.14 ns, 7.28 ns routing |
+| 3 | the same aligner family, 8.77 ns, 7.01 ns routing | `link_state` at (68,8) into channel d's settle flag at (119,6), 7.98 ns, 7.12 ns routing |
+| 4 | met (8.08 ns, the same family) | write queue 3's pop through its `wack` into its head buffer's enable, 8.65 ns, 7.00 ns routing (the release 1.0 family of runs Z to AD) |
+
+The aligner path starts at the sequencer (`sensor_aligner.sv` line 424, `pass` and `point`) and
+ends in `next_target` (line 378) of a lane placed down the left edge; the aligner met 166.6 to
+179.7 MHz out of context (`runs/sensor_rx_ooc.md`), so the miss is the spread of the 17 lanes'
+logic beside their pins, tile rows 16 to 48. Two of the `mem_clk` paths are a single flop
+driving one load at the far corner of the die.
+
+```
+Info: Max frequency for clock '$glbnet$sensor_sclk': 107.93 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock '$glbnet$mem_clk': 126.53 MHz (FAIL at 133.33 MHz)
+Info: Max frequency for clock '$glbnet$core_clk': 70.22 MHz (PASS at 55.00 MHz)
+Info: Max frequency for clock '$glbnet$eth_clk': 139.31 MHz (PASS at 125.00 MHz)
+crossings: 67 passed, 0 failed
+io_registers: 265 of 265 budgeted pins have every register in the I/O cell
+PASS check_termination: 18 LVDS pairs with DIFFRESISTOR 100
+```
+
+![placement, run AG seed 1](full_pnr_placement_ag.png)
+
+Seed 1 of run AG, in the colours of the placement section above: the peak lanes (pink) fill the
+lower third around block RAM rows 70 and 82, lane by lane in quarters, the Hessian front (orange)
+the middle, and the sensor receiver (amber) and the frame bridge (dark blue) share the upper left
+and middle, with the receiver reaching down the left edge to tile row 48.
+
+The netlist smoke test of the release run stopped at the first width-table block, because the
+netlist's DP16KD model took no initial contents. With INITVAL loaded in the x18 form (27496d8,
+checked by `rom_check` on both width ROMs), `make netlist-smoke` on a clean clone of 27496d8
+passes: `tb_top_live_basic` on the synthesized ROWS 16 netlist gives 4 profiles with widths equal
+to the model's.
+
 ## What comes next
 
-0. The width netlist routes on one seed of two with the `quarters` floorplan and misses `mem_clk` by 0.55 ns (run AF). The peak lanes' list read, insert and write
+0. Run AG (205d42f) routes all four seeds with the `quarters` floorplan, now the default, and
+   misses `mem_clk` on all four and `sensor_sclk` on three. The `sensor_sclk` path of seeds 1 and 3
+   runs from the aligner's sequencer (`pass` and `point`, `sensor_aligner.sv` line 424) into every
+   lane's `next_target` (line 378), whose lanes sit along the left edge from tile row 16 to 48;
+   each lane should take its own registered copy of the pass and point decode, as the eval and plan
+   strobes already do, which is safe because both hold from ST_COMPARE to the first clock of
+   ST_PLAN. The `mem_clk` paths differ by seed: the sensor FIFO's read enable into its block RAM
+   at the receiver (seed 1), the link monitor's `link_state` into a channel's settle or precharge
+   flag at the far corner (seeds 2 and 3, over 7 ns of routing), which needs a registered copy per
+   channel, and the write queue's pop into its head buffer (seed 4), the family of item 2. Run AF's
+   item follows.
+1. The width netlist routes on one seed of two with the `quarters` floorplan and misses `mem_clk` by 0.55 ns (run AF). The peak lanes' list read, insert and write
    path, the hold stages and the width unit carry a third of the overuse in block RAM rows 70 and
    82, so the next change is to the lanes' RTL (run AF), measured each time with
    `--router2-heatmap` and `scripts/heatmap_summary.py` before a full router1 run. The items below
    are from release 1.0 and apply once the width netlist routes.
-1. `mem_clk` margin. Run Y keeps 4.1 to 4.9% on three seeds and misses on the fourth, and every
+2. `mem_clk` margin. Run Y keeps 4.1 to 4.9% on three seeds and misses on the fourth, and every
    RTL change of runs Z to AD moved the worst path rather than removing it. The families seen on
    the 28 seeds of runs Y to AD are a write queue's pop into its head buffer enables, the core
    FIFO's full flag, the SDRAM buffer enables, the input slice's loop through the writer's decode,
@@ -1145,7 +1223,7 @@ enable registered per bank near its blocks.
    to add the profile binding (which alone lifted `eth_clk` to 143 to 164 MHz on three seeds of
    run AA), rather than one path a round. The head-kind flags must not read the queue block RAM's
    output through logic (run AA).
-2. `eth_clk` margin: run Y seed 3 keeps 0.15% on the MAC's count compare into the sequencer. With
+3. `eth_clk` margin: run Y seed 3 keeps 0.15% on the MAC's count compare into the sequencer. With
    the profile buffer bound next to the RGMII pins (runs AA and AC) the MAC stays compact.
-3. The sensor FIFO's block RAM output (run O seed 1, review row D18) did not reach the worst path
+4. The sensor FIFO's block RAM output (run O seed 1, review row D18) did not reach the worst path
    of any seed of runs S to AD.

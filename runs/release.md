@@ -1,7 +1,57 @@
-# Release 1.0
+# Release runs
+
+The release run of main with the line width and the three repairs (205d42f) fails its rule on
+timing; release 1.0 (d488905) passed. Both are below, newest first.
 
 Release 1.0 is d488905. Its design files (`rtl/`, `flow/`, `constraints/`, `sim/`) are those of
 63ef385, and its RTL is run Y's (a598a28) apart from two comments.
+
+## `make release` on 205d42f, the line width with the three repairs
+
+`make release` on a clean clone of 205d42f with `build/` empty, started 11:56:28 and finished
+14:11:08 UTC, exit 2 after 8,080 s, beside the full-frame tests, the whole-store replay, coverage,
+the top-level lists and two CI runs (load 7 to 16). The RTL of main's later commits differs from
+205d42f only in comments (d34795d), and the netlist smoke test and the tests changed after it.
+
+| Stage | Wall time (s) | Exit |
+|---|---|---|
+| synth | 291 | 0 |
+| kept_copies | 4 | 0 |
+| four_state | 391 | 0 |
+| netlist_smoke | 1,667 | 2 |
+| pnr_seed1 | 5,318 | 2 |
+| pnr_seed3 | 6,803 | 2 |
+| pnr_seed2 | 7,154 | 2 |
+| pnr_seed4 | 7,781 | 2 |
+| seed_table | 0 | 1 |
+| bitstream | 4 | 0 |
+
+```
+release: FAIL (committed seed 4 not clean, 0 of 4 seeds clean)
+```
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
+|---|---|---|---|---|---|
+| `sensor_sclk` | 120.00 | **107.93 (-10.1%)** | **98.98 (-17.5%)** | **113.97 (-5.0%)** | 123.76 (+3.1%) |
+| `mem_clk` | 133.33 | **126.53 (-5.1%)** | **122.85 (-7.9%)** | **125.33 (-6.0%)** | **115.54 (-13.3%)** |
+| `core_clk` | 55.00 | 70.22 (+27.7%) | 72.23 (+31.3%) | 65.50 (+19.1%) | 72.95 (+32.6%) |
+| `eth_clk` | 125.00 | 139.31 (+11.4%) | 140.86 (+12.7%) | 145.50 (+16.4%) | 135.63 (+8.5%) |
+| `eth_rx_clk` | 125.00 | 322.48 | 290.70 | 326.37 | 331.35 |
+| `host_clk` | 60.00 | 139.49 | 142.69 | 142.63 | 144.13 |
+| `clk_ref_25` | 25.00 | 253.55 | 255.43 | 230.10 | 213.77 |
+| Hold violations | | 0 | 0 | 0 | 0 |
+| Crossings | | 67 of 67 | 67 of 67 | 67 of 67 | 67 of 67 |
+| I/O registers | | 265 of 265 | 265 of 265 | 265 of 265 | 265 of 265 |
+| Sensor pairs terminated | | 18 of 18 | 18 of 18 | 18 of 18 | 18 of 18 |
+
+The seeds annealed for 512 to 716 s and routed in 3,300 to 6,414 s. The termination row comes
+from `scripts/check_termination.py` run by hand on each seed's config after the release, because
+205d42f's `make pnr` did not yet call it (ea9444d added it). The four-state run passed on both
+cell sets with the strict run the listed miss. The netlist smoke test stopped at the width unit's
+ROMs, which the netlist's DP16KD model could not load; with INITVAL loading (27496d8),
+`make netlist-smoke` on a clean clone of 27496d8 passed in 1,845 s. The bitstream of seed 4 was
+packed (1,795,015 bytes) but does not meet the release rule. The worst paths of each seed are in
+the place-and-route record, run AG.
 
 ## `make release` on d488905
 
