@@ -583,3 +583,23 @@ running. A watcher continued it (SIGCONT) at 02:49:27, when the simulation had e
 `run.sh` then took the result line and ran the profile check as always. The simulation itself
 ran for 16,232 s, past the 16,200 s that it was given; the Makefile's default, 72,000 s, covers
 it.
+
+### 409 slots on the line width with the repairs
+
+`make full-replay` on a clean clone of 205d42f (the RTL of main apart from comments), started
+11:53 UTC beside run AG, the full-frame tests, coverage, the top-level lists and CI runs: pass,
+exit 0 after 14,129 s, 647 ms simulated at 47.2 us/s (13,703 s of CPU), inside the default
+time-out. Every profile is in version 2 with its widths.
+
+```
+157653818401 store after the capture: 409 slots summed, 0 differ from their case frame
+SDRAM reads: 410, 410, 410 and 410 whole slots in order on channels a to d
+replayed slots at the core input: 0 to 408, then 0 and 1
+core input: 410 frame periods, 65536 to 65536 core clocks, mean 65536.00 clocks
+replay over the store: mean 1191.576 us a frame (839.23 frames/s), worst frame slot 0 at 1191.576 us
+bubbles at the core input: 0 inside frames, 0 between frames (0 without valid, 0 without ready)
+replayed frames: 410 checked, 0 with wrong pixels, 0 with sums unlike their slot, 0 of wrong length
+410 profiles match the model (410 with widths, 0 of positions only)
+PASS tb_top_full_replay_store (13978 s)
+```
+
