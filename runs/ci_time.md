@@ -108,9 +108,12 @@ the full-frame tests and, for the second, coverage (load 7 to 16):
 |---|---|---|---|
 | 9b07c7c | 84 passed, 1 failed (`tb_top_decide_cfg_race_live`, fixed in 627140c), 1 known miss | 765 s | 8,478 |
 | 436de68 | 85 passed, 1 known miss | 884 s | 8,849 |
+| b30883a, idle machine | 85 passed, 1 known miss | 1,047 s | 14,547 |
 
 The checks are those above plus four new ones (`tb_top_live_reenter`, `tb_top_link_edge_column`,
 the bridge's re-entry scenarios and the sensor edge-column bench), and they cost under half the CPU
 time they took on the earlier machine, so the difference is the machine and not the checks. The
-CI run that landed 7b934e4 took 1,211 s. No idle-machine run was made here.
+CI run that landed 7b934e4 took 1,211 s. The run on b30883a had the machine to itself (load
+below 1 at its start) and still summed more CPU time than the two loaded runs; we did not find
+out why, so the sums here vary by more than the tenth seen on the earlier machine.
 
