@@ -17,3 +17,4 @@ rtl/sensor/sensor_phy_start.sv
 tb/sensor/transport_delay.sv
 tb/sensor/aligner_checks.sv
 tb/sensor/link_source.sv
+tb/sensor/rx_harness.sv

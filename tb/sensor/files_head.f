@@ -15,4 +15,5 @@ rtl/sensor/sensor_rx.sv
 rtl/sensor/link_monitor.sv
 rtl/sensor/sensor_phy_start.sv
 tb/models/sensor_head_model.sv
+tb/sensor/rx_harness.sv
 tb/sensor/tb_sensor_rx_head.sv

@@ -37,78 +37,16 @@ module tb_sensor_rx
 
   // receiver with its monitor, reset as the top does it
   logic          sensor_clk;
-  logic          sensor_rst_n;
-  logic          clk_toggle;
   logic          grp_valid;
   sensor_group_t grp_data;
-  logic          link_ok;
-  logic          link_fault;
   sensor_stat_t  stat;
-  logic          sensor_hold;
-  sensor_cfg_t   cfg = SENSOR_CFG_RESET;
   logic          link_up;
   logic          link_loss;
   logic [15:0]   losses;
+  logic          sensor_hold;
+  sensor_cfg_t   cfg = SENSOR_CFG_RESET;
 
-  logic          stat_rst_n;
-  logic          phy_ready;
-  logic          phy_restart;
-  logic          start_stop;
-  logic          start_reset;
-
-  reset_sync sensor_reset (
-    .clk       (sensor_clk),
-    .rst_in_n  (!sensor_hold),
-    .rst_out_n (sensor_rst_n)
-  );
-
-  reset_sync stat_reset (
-    .clk       (sensor_clk),
-    .rst_in_n  (!phy_rst),
-    .rst_out_n (stat_rst_n)
-  );
-
-  sensor_phy_start phy_start (
-    .clk       (ref_clk),
-    .rst_n     (!phy_rst),
-    .restart   (phy_restart),
-    .eclk_stop (start_stop),
-    .phy_reset (start_reset),
-    .ready     (phy_ready)
-  );
-
-  // the wrong order keeps the edge clock running and releases the PHY with the power-on reset
-  sensor_rx #(.COLS(COLS), .ROWS(ROWS)) dut (
-    .sensor_clk_pad   (clk_pad),
-    .sensor_frame_pad (frame_pad),
-    .sensor_data_pad  (data_pad),
-    .eclk_stop        (WRONG_ORDER ? 1'b0 : start_stop),
-    .phy_reset        (WRONG_ORDER ? phy_rst : start_reset),
-    .stat_rst_n       (stat_rst_n),
-    .rst_n            (sensor_rst_n),
-    .cfg              (cfg),
-    .sensor_clk       (sensor_clk),
-    .clk_toggle       (clk_toggle),
-    .grp_valid        (grp_valid),
-    .grp_data         (grp_data),
-    .link_ok          (link_ok),
-    .link_fault       (link_fault),
-    .stat             (stat)
-  );
-
-  link_monitor monitor (
-    .clk         (mem_clk),
-    .rst_n       (mem_rst_n),
-    .clk_toggle  (clk_toggle),
-    .link_ok     (link_ok),
-    .link_fault  (link_fault),
-    .phy_ready   (phy_ready),
-    .phy_restart (phy_restart),
-    .sensor_hold (sensor_hold),
-    .link_up     (link_up),
-    .link_loss   (link_loss),
-    .losses      (losses)
-  );
+  rx_harness #(.COLS(COLS), .ROWS(ROWS), .WRONG_ORDER(WRONG_ORDER)) rx (.*);
 
   // failure reporting
   string test_name;
@@ -227,10 +165,10 @@ module tb_sensor_rx
   // delay search and word alignment, up to the slot search
   task automatic wait_search(real limit_us, output real took_us);
     realtime start = $realtime;
-    while (dut.link.aligner.state != dut.link.aligner.ST_SLOT && ($realtime - start) < limit_us * 1000.0)
+    while (rx.dut.link.aligner.state != rx.dut.link.aligner.ST_SLOT && ($realtime - start) < limit_us * 1000.0)
       @(posedge mem_clk);
     took_us = ($realtime - start) / 1000.0;
-    if (dut.link.aligner.state != dut.link.aligner.ST_SLOT)
+    if (rx.dut.link.aligner.state != rx.dut.link.aligner.ST_SLOT)
       fail($sformatf("delay search and word alignment not done within %0.1f us", limit_us));
   endtask
 
@@ -261,7 +199,7 @@ module tb_sensor_rx
   task automatic report_alignment(string label);
     string line = "";
     for (int lane = 0; lane < 17; lane++)
-      line = {line, $sformatf(" %0d/%0d", dut.link.aligner.tap[lane], dut.link.aligner.offset[lane])};
+      line = {line, $sformatf(" %0d/%0d", rx.dut.link.aligner.tap[lane], rx.dut.link.aligner.offset[lane])};
     $display("  %s taps/offsets:%s", label, line);
   endtask
 
@@ -282,8 +220,8 @@ module tb_sensor_rx
     int changed_taps = 0;
     int changed_offsets = 0;
     for (int lane = 0; lane < 17; lane++) begin
-      changed_taps    += int'(dut.link.aligner.tap[lane] != taps_before[lane]);
-      changed_offsets += int'(dut.link.aligner.offset[lane] != offsets_before[lane]);
+      changed_taps    += int'(rx.dut.link.aligner.tap[lane] != taps_before[lane]);
+      changed_offsets += int'(rx.dut.link.aligner.offset[lane] != offsets_before[lane]);
     end
     if (changed_taps == 0 || changed_offsets == 0)
       fail($sformatf("%s: head swap left taps or boundaries unchanged", where));
@@ -388,7 +326,7 @@ module tb_sensor_rx
       wait_link_down(5.0);
       wait_us(40.0);
       expect_one_abort(aborts_before, "receiver disabled");
-      if (link_up || dut.link.aligner.aligned)
+      if (link_up || rx.dut.link.aligner.aligned)
         fail("link up with the receiver disabled");
       if (frames_good != frames_before)
         fail("frame received with the receiver disabled");
@@ -399,8 +337,8 @@ module tb_sensor_rx
 
       // head swap with the clock running: new skews, head starts again with training
       aborts_before = aborts;
-      taps_before    = dut.link.aligner.tap;
-      offsets_before = dut.link.aligner.offset;
+      taps_before    = rx.dut.link.aligner.tap;
+      offsets_before = rx.dut.link.aligner.offset;
       wait_slot_position(4, 20);
       set_skews(1234);
       source.restart(HEAD_TRAINING_SLOTS);
@@ -421,8 +359,8 @@ module tb_sensor_rx
       realtime back;
       int      losses_before;
       losses_before  = losses;
-      taps_before    = dut.link.aligner.tap;
-      offsets_before = dut.link.aligner.offset;
+      taps_before    = rx.dut.link.aligner.tap;
+      offsets_before = rx.dut.link.aligner.offset;
       wait_slot_position(ROWS / 2, 7);
       source.running = 1'b0;
       wait_us(30.0);

@@ -36,76 +36,15 @@ module tb_sensor_rx_columns
 
   // receiver with its monitor, reset as the top does it
   logic          sensor_clk;
-  logic          sensor_rst_n;
-  logic          clk_toggle;
   logic          grp_valid;
   sensor_group_t grp_data;
-  logic          link_ok;
-  logic          link_fault;
   sensor_stat_t  stat;
-  logic          sensor_hold;
   logic          link_up;
   logic          link_loss;
   logic [15:0]   losses;
+  logic          sensor_hold;
 
-  logic          stat_rst_n;
-  logic          eclk_stop;
-  logic          phy_reset;
-  logic          phy_ready;
-  logic          phy_restart;
-
-  reset_sync sensor_reset (
-    .clk       (sensor_clk),
-    .rst_in_n  (!sensor_hold),
-    .rst_out_n (sensor_rst_n)
-  );
-
-  reset_sync stat_reset (
-    .clk       (sensor_clk),
-    .rst_in_n  (!phy_rst),
-    .rst_out_n (stat_rst_n)
-  );
-
-  sensor_phy_start phy_start (
-    .clk       (ref_clk),
-    .rst_n     (!phy_rst),
-    .restart   (phy_restart),
-    .eclk_stop (eclk_stop),
-    .phy_reset (phy_reset),
-    .ready     (phy_ready)
-  );
-
-  sensor_rx #(.COLS(COLS), .ROWS(ROWS)) dut (
-    .sensor_clk_pad   (clk_pad),
-    .sensor_frame_pad (frame_pad),
-    .sensor_data_pad  (data_pad),
-    .eclk_stop        (eclk_stop),
-    .phy_reset        (phy_reset),
-    .stat_rst_n       (stat_rst_n),
-    .rst_n            (sensor_rst_n),
-    .cfg              (SENSOR_CFG_RESET),
-    .sensor_clk       (sensor_clk),
-    .clk_toggle       (clk_toggle),
-    .grp_valid        (grp_valid),
-    .grp_data         (grp_data),
-    .link_ok          (link_ok),
-    .link_fault       (link_fault),
-    .stat             (stat)
-  );
-
-  link_monitor monitor (
-    .clk         (mem_clk),
-    .rst_n       (mem_rst_n),
-    .clk_toggle  (clk_toggle),
-    .link_ok     (link_ok),
-    .link_fault  (link_fault),
-    .phy_ready   (phy_ready),
-    .phy_restart (phy_restart),
-    .sensor_hold (sensor_hold),
-    .link_up     (link_up),
-    .link_loss   (link_loss),
-    .losses      (losses)
-  );
+  rx_harness #(.COLS(COLS), .ROWS(ROWS)) rx (.*, .cfg(SENSOR_CFG_RESET));
 
   // failure reporting
   string name = "sensor_rx_columns";
@@ -237,7 +176,7 @@ module tb_sensor_rx_columns
     else begin
       string slots = "";
       for (int lane = 0; lane < 16; lane++)
-        slots = {slots, $sformatf(" %0d", dut.link.aligner.slot_tap[lane])};
+        slots = {slots, $sformatf(" %0d", rx.dut.link.aligner.slot_tap[lane])};
       $display("  %s: link up after %0.1f us, first frame after %0.1f us, slots%s", run_name,
                (link_time - start) / 1000.0, (first_frame_time - start) / 1000.0, slots);
       if (first_frame_time - start > FRAME_LIMIT_US * 1000.0)
