@@ -753,8 +753,9 @@ send, far less than the 1,192 us in which the core produces the next, so at the 
 the buffer never refuses a profile.
 
 The core itself drops profiles when frames follow each other too closely. The solver reads
-a frame's lists in 8 x COLS core clocks, and a list bank stays busy from the frame's first
-output pixel until the solver has read it. Two banks alternate, so every frame is kept when
+a frame's lists in 8 x COLS core clocks, and a list bank is busy from the frame's last output
+pixel until the solver has read it. A frame cut off at the core leaves its bank free. Two banks
+alternate, so every frame is kept when
 each period between frame starts at the core is at least 8 x COLS + 17 clocks. Back-to-back
 frames lose profiles at 8 x COLS + 15 clocks or fewer, and at 8 x COLS + 16 the phase of the
 solver's divided clock decides, as the specification derives in section Short frames. A frame

@@ -95,7 +95,8 @@ the word boundary in the fabric.
      - everything behind the PHY, with the clock-alive toggle and the statistics
 
 Slots leave the gearboxes on two fixed phases of a five-clock cycle (2.5 clocks a slot). The phases
-are the same for all lanes, so one slot strobe serves them all.
+are the same for all lanes, so the strobes are decoded once from a common phase count, and each lane
+takes its own registered copy of them, since the lanes sit apart along the pins.
 
 Alignment
 ~~~~~~~~~
@@ -1071,10 +1072,12 @@ Short frames
 ~~~~~~~~~~~~
 
 The solver needs 8 x COLS core clocks a frame, and a frame enters in ROWS x COLS/4 clocks, so
-frames of 32 rows or fewer arrive faster than the solver drains them. A bank is busy from its
-frame's first output pixel until the solver has read it. A frame whose first output pixel finds
-both banks busy is not kept, and its profile is dropped and counted in
-``CORE_PROFILES_DROPPED``. At full size a frame takes 65,536 clocks against 16,384 in the solver.
+frames of 32 rows or fewer arrive faster than the solver drains them. A bank becomes busy at its
+frame's last output pixel and stays busy until the solver has read it; while its frame fills it,
+it is not busy. A frame whose first output pixel finds both banks busy is not kept, and its
+profile is dropped and counted in ``CORE_PROFILES_DROPPED``. A frame cut off at the core leaves its
+bank free: the next frame takes the other bank if that one is free, and otherwise the bank of the
+cut-off frame. At full size a frame takes 65,536 clocks against 16,384 in the solver.
 
 A bank is released 8 x COLS + 17 or 18 clocks after its frame's last output pixel. The lanes finish
 the last row 15 clocks after that pixel, the bank controller marks the bank ready a clock later,

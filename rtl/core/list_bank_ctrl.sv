@@ -1,6 +1,7 @@
 // Assigns a list bank to each frame and hands finished banks to the solver.
-// A bank is busy from its frame start until the solver has read it back. A frame
-// that starts while both banks are busy is not kept and costs its profile.
+// A bank is busy from its frame's last output pixel until the solver has read it
+// back. A frame whose first output pixel finds both banks busy is not kept and
+// costs its profile. A frame cut off at the core leaves its bank free.
 module list_bank_ctrl
   import kinabalu_pkg::*;
 (

@@ -57,6 +57,7 @@ module sensor_aligner
   logic [2:0]  runs;
   logic        prev_blank;
   logic        run_started;
+  logic        search_last;
 
   logic [16:0][6:0] tap;
   logic [16:0][6:0] target;
@@ -207,6 +208,13 @@ module sensor_aligner
   // point hold from ST_COMPARE through ST_EVAL, so the strobes also stand in for their decode.
   // Each lane's copy is a process of its own with keep, since synthesis merges the bits of one
   // replicated vector into a single flop.
+  //
+  // Each lane also keeps a copy of pass and point, a clock old, and of plan_entry. pass and point
+  // change only on leaving ST_PLAN and in ST_LOAD, and the copies are read only in ST_EVAL and in
+  // the first two clocks of ST_PLAN, with ST_SETTLE and ST_MEASURE between, so there they equal the
+  // originals (checked in every such clock by the bound re-timing check). The lanes sit apart along
+  // the pins, and one decode of the sequencer's pass and point fanned out to all of them set the
+  // clock period in the full layout.
   logic [16:0] eval_first, eval_coarse, eval_fine, eval_close, plan_fine, plan_close;
   logic        eval_first_d, eval_coarse_d, eval_fine_d, eval_close_d, plan_fine_d, plan_close_d;
 
@@ -229,6 +237,23 @@ module sensor_aligner
 
     assign {eval_first[lane], eval_coarse[lane], eval_fine[lane], eval_close[lane], plan_fine[lane],
             plan_close[lane]} = copy;
+  end
+
+  logic [16:0][1:0] lane_pass;
+  logic [16:0][2:0] lane_point;
+  logic [16:0]      lane_plan_entry;
+
+  for (genvar lane = 0; lane < 17; lane++) begin : g_sequence
+    logic [5:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        copy <= {PASS_COARSE, 3'd0, 1'b0};
+      else
+        copy <= {pass, point, state == ST_EVAL && !search_last && enable};
+
+    assign {lane_pass[lane], lane_point[lane], lane_plan_entry[lane]} = copy;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -255,10 +280,10 @@ module sensor_aligner
           edge_tap[lane]   <= '0;
         end else if (eval_coarse[lane] && !edge_found[lane] && differs[lane]) begin
           edge_found[lane] <= 1'b1;
-          hit[lane]        <= point;
-          edge_tap[lane]   <= {point, 4'd0};
+          hit[lane]        <= lane_point[lane];
+          edge_tap[lane]   <= {lane_point[lane], 4'd0};
         end else if (eval_fine[lane] && hit[lane] != 0 && !fine_done[lane] && differs[lane])
-          edge_tap[lane] <= {hit[lane] - 3'd1, point, 1'b0};
+          edge_tap[lane] <= {hit[lane] - 3'd1, lane_point[lane], 1'b0};
         if (eval_fine[lane] && hit[lane] != 0 && differs[lane])
           fine_done[lane] <= 1'b1;
 
@@ -276,11 +301,11 @@ module sensor_aligner
         if (eval_coarse[lane]) begin
           if (open_hit[lane] == 0) begin
             if (new_eye[lane] && (edge_found[lane] || differs[lane])) begin
-              open_hit[lane]  <= point;
+              open_hit[lane]  <= lane_point[lane];
               eye_value[lane] <= run_value[lane];
             end
           end else if (close_hit[lane] == 0 && !in_eye[lane])
-            close_hit[lane] <= 4'(point);
+            close_hit[lane] <= 4'(lane_point[lane]);
         end
 
         // An eye that opens at the edge's own coarse point is refined in the fine pass. One that
@@ -297,7 +322,7 @@ module sensor_aligner
 
         // opening edge, fine: the eye starts two taps after the last point outside it
         if (eval_fine[lane] && open_hit[lane] != 0 && open_hit[lane] == hit[lane] && !in_eye[lane])
-          open_tap[lane] <= {hit[lane] - 3'd1, point, 1'b0} + 7'd2;
+          open_tap[lane] <= {hit[lane] - 3'd1, lane_point[lane], 1'b0} + 7'd2;
 
         // a close found at a coarse point stands unless a fine point comes first
         if (plan_close[lane] && close_hit[lane] != 0) begin
@@ -307,7 +332,7 @@ module sensor_aligner
 
         // closing edge, fine: the first point outside the eye
         if (eval_close[lane] && close_hit[lane] != 0 && !close_done[lane] && !in_eye[lane]) begin
-          close_tap[lane]   <= {1'b0, close_hit[lane][2:0] - 3'd1, point, 1'b0};
+          close_tap[lane]   <= {1'b0, close_hit[lane][2:0] - 3'd1, lane_point[lane], 1'b0};
           close_found[lane] <= 1'b1;
           close_done[lane]  <= 1'b1;
         end
@@ -316,7 +341,6 @@ module sensor_aligner
   // The search cap is flagged from the count's next value, so that its 14-bit compare stays off the
   // state register.
   logic searching;
-  logic search_last;
 
   assign searching = state inside {ST_LOAD, ST_MOVE, ST_SETTLE, ST_MEASURE, ST_COMPARE, ST_EVAL, ST_PLAN};
 
@@ -371,9 +395,17 @@ module sensor_aligner
         if (word_load[lane])
           offset[lane] <= run_value[lane];
 
-  // tap targets
+  // tap targets, from each lane's own copy of pass, point and plan_entry
   (* keep *) logic [16:0] target_load;
   logic [16:0][6:0] next_target;
+  logic [16:0]      lane_first;
+  logic [16:0][2:0] lane_next_point;
+
+  always_comb
+    for (int lane = 0; lane < 17; lane++) begin
+      lane_first[lane]      = lane_plan_entry[lane] && !search_last && enable;
+      lane_next_point[lane] = lane_point[lane] + 3'd1;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -383,32 +415,32 @@ module sensor_aligner
     end else
       for (int lane = 0; lane < 17; lane++) begin
         target_load[lane] <= 1'b0;
-        case (pass)
+        case (pass_e'(lane_pass[lane]))
           PASS_COARSE:
-            if (point == 3'(COARSE_POINTS - 1)) begin
-              target_load[lane] <= plan_first && hit[lane] != 0;
+            if (lane_point[lane] == 3'(COARSE_POINTS - 1)) begin
+              target_load[lane] <= lane_first[lane] && hit[lane] != 0;
               next_target[lane] <= {hit[lane] - 3'd1, 4'd2};
             end else begin
-              target_load[lane] <= plan_first;
-              next_target[lane] <= {next_point, 4'd0};
+              target_load[lane] <= lane_first[lane];
+              next_target[lane] <= {lane_next_point[lane], 4'd0};
             end
 
           PASS_FINE:
-            if (point == 3'(FINE_POINTS - 1)) begin
-              target_load[lane] <= plan_first && close_hit[lane] != 0;
+            if (lane_point[lane] == 3'(FINE_POINTS - 1)) begin
+              target_load[lane] <= lane_first[lane] && close_hit[lane] != 0;
               next_target[lane] <= {close_hit[lane][2:0] - 3'd1, 4'd2};
             end else begin
-              target_load[lane] <= plan_first && hit[lane] != 0;
-              next_target[lane] <= {hit[lane] - 3'd1, next_point, 1'b0};
+              target_load[lane] <= lane_first[lane] && hit[lane] != 0;
+              next_target[lane] <= {hit[lane] - 3'd1, lane_next_point[lane], 1'b0};
             end
 
           PASS_CLOSE:
-            if (point == 3'(FINE_POINTS - 1)) begin
-              target_load[lane] <= plan_first;
+            if (lane_point[lane] == 3'(FINE_POINTS - 1)) begin
+              target_load[lane] <= lane_first[lane];
               next_target[lane] <= (eye_open[lane] && close_found[lane]) ? eye_sum[lane][7:1] : fallback[lane];
             end else begin
-              target_load[lane] <= plan_first && close_hit[lane] != 0;
-              next_target[lane] <= {close_hit[lane][2:0] - 3'd1, next_point, 1'b0};
+              target_load[lane] <= lane_first[lane] && close_hit[lane] != 0;
+              next_target[lane] <= {close_hit[lane][2:0] - 3'd1, lane_next_point[lane], 1'b0};
             end
 
           default: ;
@@ -476,12 +508,16 @@ module sensor_aligner
             2'd0:
               for (int lane = 0; lane < 17; lane++)
                 delay_direction[lane] <= (target[lane] < tap[lane]) ? DECREASE : !DECREASE;
-            2'd1:
+            // A lane at its target gets no pulse, so each lane's pulse reads its own flag only.
+            // delay_move is low in this clock (bound re-timing check), so the lanes all at their
+            // targets leave it low as before.
+            2'd1: begin
               if (&at_target) begin
                 state <= ST_SETTLE;
                 timer <= '0;
-              end else
-                delay_move <= ~at_target;
+              end
+              delay_move <= ~at_target;
+            end
             2'd2:
               delay_move <= '0;
             default:

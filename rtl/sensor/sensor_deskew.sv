@@ -7,7 +7,7 @@ module sensor_deskew
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  slot_strobe,
+  input  logic [16:0]           slot_strobe,     // per lane, all equal
   input  logic [16:0][9:0]      word,            // [16] frame lane
   input  logic [15:0][2:0]      tap,
   output logic                  slot_valid,
@@ -21,24 +21,29 @@ module sensor_deskew
   logic [15:0][DEPTH-1:0]      line_training;
   logic [15:0][DEPTH-1:0]      line_row_end;
   logic                        row_end_slot;
-  logic                        shifted;
+  logic [16:0]                 shifted;
   logic [9:0]                  frame_word;
 
   assign frame_word = line[16][FRAME_TAP];
 
-  // delay lines, [0] newest, each word tagged once on entry
+  // Delay lines, [0] newest, each word tagged once on entry. Each lane shifts on its own copy of
+  // the slot strobe, and selects a clock later on its own flop.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       line          <= '0;
       line_training <= '0;
       line_row_end  <= '0;
-    end else if (slot_strobe) begin
+      shifted       <= '0;
+    end else begin
+      shifted <= slot_strobe;
       for (int lane = 0; lane < 17; lane++)
-        line[lane] <= {line[lane][DEPTH-2:0], word[lane]};
-      for (int lane = 0; lane < 16; lane++) begin
-        line_training[lane] <= {line_training[lane][DEPTH-2:0], word[lane] == LINK_TRAINING_WORD};
-        line_row_end[lane]  <= {line_row_end[lane][DEPTH-2:0], word[lane] == LINK_ROW_END_WORD};
-      end
+        if (slot_strobe[lane])
+          line[lane] <= {line[lane][DEPTH-2:0], word[lane]};
+      for (int lane = 0; lane < 16; lane++)
+        if (slot_strobe[lane]) begin
+          line_training[lane] <= {line_training[lane][DEPTH-2:0], word[lane] == LINK_TRAINING_WORD};
+          line_row_end[lane]  <= {line_row_end[lane][DEPTH-2:0], word[lane] == LINK_ROW_END_WORD};
+        end
     end
 
   // The first blanking slot after a data slot expects the row-end word on the data lanes. It is
@@ -46,30 +51,28 @@ module sensor_deskew
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       row_end_slot <= 1'b0;
-    else if (slot_strobe)
+    else if (slot_strobe[16])
       row_end_slot <= line[16][FRAME_TAP-1] == CTRL_BLANK && line[16][FRAME_TAP] != CTRL_BLANK;
 
   // selected slot
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      shifted    <= 1'b0;
       slot_valid    <= 1'b0;
       frame_code    <= '0;
       data_word     <= '0;
       data_training <= '0;
       training      <= '0;
     end else begin
-      shifted    <= slot_strobe;
-      slot_valid <= shifted;
-      if (shifted) begin
+      slot_valid <= shifted[16];
+      if (shifted[16])
         frame_code <= {frame_word == CTRL_EOF, frame_word == CTRL_DATA, frame_word == CTRL_SOL,
                        frame_word == CTRL_SOF, frame_word == CTRL_BLANK};
-        for (int lane = 0; lane < 16; lane++) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (shifted[lane]) begin
           data_word[lane]     <= line[lane][tap[lane]];
           data_training[lane] <= row_end_slot ? line_row_end[lane][tap[lane]] : line_training[lane][tap[lane]];
           training[lane]      <= row_end_slot ? line_row_end[lane] : line_training[lane];
         end
-      end
     end
 
 endmodule

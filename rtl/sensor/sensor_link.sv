@@ -34,38 +34,36 @@ module sensor_link
   // slot timing, two words every five clocks, strobes decoded a clock ahead
   logic [2:0] phase;
 
-  // One load strobe per gearbox, because a single flop drove the enables of all 17 and set the
-  // clock period once the aligner grew. Each copy is a process of its own with keep, since
-  // synthesis merges the bits of one replicated vector into a single flop.
+  // One set of strobes per lane: the gearbox's pair load and word select and the deskew line's
+  // shift. A single flop drove the enables of all 17 gearboxes and set the clock period once the
+  // aligner grew, and the deskew lines' shift enable alone reaches about a thousand flops along the
+  // spread lanes. Each copy is a process of its own with keep, since synthesis merges the bits of
+  // one replicated vector into a single flop.
   logic [16:0] pair_load_lane;
-  logic       slot_strobe;
-  logic       second_word;
-  logic       reading_strobe;
+  logic [16:0] second_word_lane;
+  logic [16:0] slot_strobe_lane;
+  logic        reading_strobe;
 
   always_ff @(posedge sensor_clk or negedge rst_n)
     if (!rst_n) begin
       phase          <= '0;
-      slot_strobe    <= 1'b0;
-      second_word    <= 1'b0;
       reading_strobe <= 1'b0;
     end else begin
       phase          <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
-      slot_strobe    <= phase == 3'd4 || phase == 3'd1;
-      second_word    <= phase == 3'd1;
       reading_strobe <= phase == 3'd4;
     end
 
-  for (genvar lane = 0; lane < 17; lane++) begin : g_pair_load
-    logic load_copy;
+  for (genvar lane = 0; lane < 17; lane++) begin : g_strobes
+    logic [2:0] copy;
 
     (* keep *)
     always_ff @(posedge sensor_clk or negedge rst_n)
       if (!rst_n)
-        load_copy <= 1'b0;
+        copy <= '0;
       else
-        load_copy <= phase == 3'd3;
+        copy <= {phase == 3'd3, phase == 3'd1, phase == 3'd4 || phase == 3'd1};
 
-    assign pair_load_lane[lane] = load_copy;
+    assign {pair_load_lane[lane], second_word_lane[lane], slot_strobe_lane[lane]} = copy;
   end
 
   // gearboxes
@@ -80,7 +78,7 @@ module sensor_link
       .rst_n        (rst_n),
       .nibble       (nibble[lane]),
       .pair_load    (pair_load_lane[lane]),
-      .second_word  (second_word),
+      .second_word  (second_word_lane[lane]),
       .offset       (offset[lane]),
       .found        (found[lane]),
       .found_offset (found_offset[lane]),
@@ -99,7 +97,7 @@ module sensor_link
   sensor_deskew deskew (
     .clk         (sensor_clk),
     .rst_n       (rst_n),
-    .slot_strobe (slot_strobe),
+    .slot_strobe (slot_strobe_lane),
     .word        (word),
     .tap         (slot_tap),
     .slot_valid  (slot_valid),

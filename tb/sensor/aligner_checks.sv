@@ -33,6 +33,18 @@ module aligner_retime_check #(
   input logic [16:0]      eval_fine,
   input logic [16:0]      eval_close,
 
+  // each lane's copy of pass, point and plan_entry, read in ST_EVAL and the first two clocks of
+  // ST_PLAN
+  input logic             copies_read,
+  input logic [1:0]       pass,
+  input logic [16:0][1:0] lane_pass,
+  input logic [16:0][2:0] lane_point,
+  input logic [16:0]      lane_plan_entry,
+
+  // a move pulse is decided with every pulse low
+  input logic             move_decision,
+  input logic [16:0]      delay_move,
+
   // planning clock
   input logic             plan_start,
   input logic             plan_entry,
@@ -102,6 +114,16 @@ module aligner_retime_check #(
       if (plan_entry != plan_start)
         violation($sformatf("plan_entry %b in the first clock of ST_PLAN %b", plan_entry, plan_start));
 
+      if (copies_read)
+        for (int lane = 0; lane < 17; lane++)
+          if (lane_pass[lane] != pass || lane_point[lane] != point || lane_plan_entry[lane] != plan_entry)
+            violation($sformatf("lane %0d copies pass %0d point %0d plan_entry %b, the sequencer has %0d %0d %b",
+                                lane, lane_pass[lane], lane_point[lane], lane_plan_entry[lane], pass, point,
+                                plan_entry));
+
+      if (move_decision && delay_move != '0)
+        violation($sformatf("move pulses %h already high when the next pulse is decided", delay_move));
+
       if (eval_first != {17{was_compare && first_point}} ||
           eval_coarse != {17{was_compare && coarse_point}} ||
           eval_fine != {17{was_compare && fine_pass}} ||
@@ -168,6 +190,13 @@ bind sensor_aligner aligner_retime_check #(
   .eval_coarse  (eval_coarse),
   .eval_fine    (eval_fine),
   .eval_close   (eval_close),
+  .copies_read     (state == ST_EVAL || (state == ST_PLAN && timer <= 9'd1)),
+  .pass            (pass),
+  .lane_pass       (lane_pass),
+  .lane_point      (lane_point),
+  .lane_plan_entry (lane_plan_entry),
+  .move_decision   (state == ST_MOVE && step == 2'd1),
+  .delay_move      (delay_move),
   .plan_start   (state == ST_PLAN && timer == 9'd0),
   .plan_entry   (plan_entry),
   .in_load      (state == ST_LOAD),
