@@ -1532,10 +1532,13 @@ either side empties it, and neither side transfers until both sides have left re
      - the reader drops its head if it was started, that is if its first group is in the core FIFO,
        counts a frame as aborted if one is open at the FIFO (the head, or the frame before it cut
        off in its last groups), discards read words in
-       flight and gives back its other slot. It picks again after the reset, in live from the oldest
-       queued slot and in replay from the first slot not yet started. A datagram on the wire ends
-       with a byte carrying TX_ER and its profile is counted in ``ETH_PROFILES_DROPPED``. The mem,
-       sensor and eth domains receive the reset copies, so the bridge returns to idle.
+       flight and gives back its other slot. A datagram on the wire ends with a byte carrying TX_ER
+       and its profile is counted in ``ETH_PROFILES_DROPPED``. The mem, sensor and eth domains
+       receive the reset copies, so the bridge returns to idle. The idle copy reaches the mem
+       domain before the core FIFO leaves reset (about one core clock and four mem clocks after
+       the reset ends, against three core clocks and three mem clocks), so the reader picks
+       nothing in the old mode after the reset. When the host sets ``MEM_MODE`` again, replay
+       starts at slot 0, and live drops the slots queued before the reset (ring rule 8).
      - the core takes the next frame start once both sides of its FIFO have left reset. Live or
        replay resumes when the host sets ``MEM_MODE`` again. The first profile after the reset is
        ranked on strength alone.
