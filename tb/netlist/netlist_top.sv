@@ -160,10 +160,12 @@ module netlist_bridge_view
   logic            sof_seen = 1'b0, take = 1'b0, take_q = 1'b0;
   mem_cfg_t        cfg_q = '0;
   logic [1:0]      frame_mode = '0, pending_mode = '0, prep_mode = '0, held_count = '0, live_phase = '0;
+  logic [1:0]      reader_mode = '0;
+  logic [52:0]     pending_meta = '0;
   logic [2:0]      decide_step = '0, live_count_queued = '0, writer_state = '0;
   logic [8:0]      captured = '0, replay_next = '0, take_slot_q = '0, writer_slot = '0;
   logic [3:0][8:0] live_queue = '0;
-  logic [31:0]     seq = '0;
+  logic [31:0]     seq = '0, frame_seq = '0;
 
   netlist_reader_view reader ();
 endmodule
