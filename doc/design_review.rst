@@ -272,6 +272,11 @@ Found during design
      - high
      - ``scripts/pin_plan.py`` writes ``DIFFRESISTOR=100`` on every sensor pair, the LPF check fails on an LVDS port without it, the pin plan states that the board needs no resistor, and ``make pnr`` checks the routed bitstream config for the setting on every pair.
      - ``lpf_check``, ``model_pytest`` (``test_check_lpf.py``, ``test_check_termination.py``, each failing on a pair without the setting), and ``scripts/check_termination.py`` on the routed seeds of the release run.
+   * - D28
+     - ``sensor_sclk`` missed 120 MHz on three of four routed seeds (98.98 to 113.97 MHz, run AG). One decode of the aligner's ``pass`` and ``point`` in the sequencer fed the target logic and edge bookkeeping of all 17 lanes, which the full layout spreads beside their pins, so the path crossed the lanes three times (7.0 to 8.3 ns of routing), while the aligner met 166.6 to 179.7 MHz out of context.
+     - medium
+     - Each lane keeps registered copies of ``pass``, ``point`` and ``plan_entry``, read only in ST_EVAL and the first two clocks of ST_PLAN, where they equal the sequencer's; each lane's move pulse reads only its own ``at_target``; the gearboxes' word select and the deskew lines' shift enable are copied per lane like the pair load. Every copy is a kept flop with 16 twins.
+     - ``sensor_units`` and ``sensor_aligner_eye`` with the re-timing check bound, which compares the copies with the sequencer in every clock they are read and fails on three planted faults; the kept-copy check (1,024 kept flops); ``sensor_link`` out of context 175.22 to 186.99 MHz; routed (run AH, ``runs/full_pnr.md``): ``sensor_sclk`` 121.27 to 130.48 MHz on all four seeds, hold clean.
 
 Review of the line-width change
 -------------------------------

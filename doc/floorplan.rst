@@ -235,13 +235,13 @@ flops to fixed sites instead made nextpnr abort in its annealing refinement (an 
 Placement picture
 -----------------
 
-.. image:: ../runs/full_pnr_placement_ag.png
-   :alt: placement of run AG seed 1, one coloured square a tile
+.. image:: ../runs/full_pnr_placement_ah.png
+   :alt: placement of run AH seed 4, one coloured square a tile
 
-The picture is run AG seed 1 (205d42f, the default floorplan with the lists a quarter row a lane
-and the profile buffer bound). The peak lanes fill the lower third around block RAM rows 70 and
-82, the Hessian front the middle, and the sensor receiver and the frame bridge share the upper
-left and middle. Release 1.0's committed seed, run Y seed 4, is in the place-and-route record
+The picture is run AH seed 4, the committed seed (fd72c9a, the default floorplan with the lists a
+quarter row a lane and the profile buffer bound). The peak lanes fill the lower third around block
+RAM rows 70 and 82, the Hessian front the middle, and the sensor receiver and the frame bridge
+share the upper left and middle. Release 1.0's committed seed, run Y seed 4, is in the place-and-route record
 (``runs/full_pnr_placement.png``).
 ``make pnr`` draws one for every run (``build/pnr/seedN/placement.png``) with
 ``scripts/placement_picture.py``, which runs inside nextpnr on the routed netlist. Each tile of

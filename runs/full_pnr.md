@@ -1163,15 +1163,18 @@ The worst paths, read from each seed's `nextpnr.log` (cell names traced to RTL l
 | Seed | `sensor_sclk` | `mem_clk` |
 |---|---|---|
 | 1 | aligner sequencer flop at (28,16) into a lane's `next_target` at (5,45), 9.27 ns, 7.61 ns routing | sensor FIFO read enable from the read side at (51,9) through five LUTs into the block RAM's `CEB` at (10,22), 7.90 ns, 6.17 ns routing |
-| 2 | the same aligner family, 10.10 ns, 8.34 ns routing | the link monitor's `link_state` at (68,11) into channel c's precharge flag at (2,92), 8.14 ns, 7.28 ns routing |
-| 3 | the same aligner family, 8.77 ns, 7.01 ns routing | `link_state` at (68,8) into channel d's settle flag at (119,6), 7.98 ns, 7.12 ns routing |
+| 2 | the same aligner family, 10.10 ns, 8.34 ns routing | the mem reset: the `mem_reset` synchronizer's output flop at (68,11) through one inverter onto the `LSR` of 6,356 mem-domain flops, here channel c's precharge flag at (2,92) (reset removal), 8.14 ns, 7.28 ns routing |
+| 3 | the same aligner family, 8.77 ns, 7.01 ns routing | the same mem reset net at (68,8) into channel d's settle flag at (119,6), 7.98 ns, 7.12 ns routing |
 | 4 | met (8.08 ns, the same family) | write queue 3's pop through its `wack` into its head buffer's enable, 8.65 ns, 7.00 ns routing (the release 1.0 family of runs Z to AD) |
 
 The aligner path starts at the sequencer (`sensor_aligner.sv` line 424, `pass` and `point`) and
 ends in `next_target` (line 378) of a lane placed down the left edge; the aligner met 166.6 to
 179.7 MHz out of context (`runs/sensor_rx_ooc.md`), so the miss is the spread of the 17 lanes'
-logic beside their pins, tile rows 16 to 48. Two of the `mem_clk` paths are a single flop
-driving one load at the far corner of the die.
+logic beside their pins, tile rows 16 to 48. Two of the `mem_clk` paths are the mem domain's
+reset net reaching a channel at the far corner of the die. (These two rows first read the source
+flop's cell name, which Yosys derives from a neighbouring net, as the link monitor's `link_state`;
+the `src` attribute of the flop in `routed.json` and the net's 6,356 `LSR` loads show the
+`reset_sync` of `mem_rst_n`.)
 
 ```
 Info: Max frequency for clock '$glbnet$sensor_sclk': 107.93 MHz (FAIL at 120.00 MHz)
@@ -1183,9 +1186,8 @@ io_registers: 265 of 265 budgeted pins have every register in the I/O cell
 PASS check_termination: 18 LVDS pairs with DIFFRESISTOR 100
 ```
 
-![placement, run AG seed 1](full_pnr_placement_ag.png)
-
-Seed 1 of run AG, in the colours of the placement section above: the peak lanes (pink) fill the
+The placement picture of seed 1 of run AG (replaced in `runs/` by run AH's below), in the colours
+of the placement section above: the peak lanes (pink) fill the
 lower third around block RAM rows 70 and 82, lane by lane in quarters, the Hessian front (orange)
 the middle, and the sensor receiver (amber) and the frame bridge (dark blue) share the upper left
 and middle, with the receiver reaching down the left edge to tile row 48.
@@ -1196,19 +1198,77 @@ checked by `rom_check` on both width ROMs), `make netlist-smoke` on a clean clon
 passes: `tb_top_live_basic` on the synthesized ROWS 16 netlist gives 4 profiles with widths equal
 to the model's.
 
+## Run AH: per-lane copies in the receiver, `make release` at fd72c9a
+
+Cause, from run AG: the `sensor_sclk` path of seeds 1 to 3 ran from the aligner's sequencer
+through one shared decode of `pass` and `point` (and the `next_point` adder) into every lane's
+`next_target`, three long hops across the lanes spread beside the pins. Fix (fd72c9a, review row
+D28): each lane keeps registered copies of `pass`, `point` and `plan_entry` and decodes its target
+and its edge bookkeeping from them; each lane's move pulse reads only its own `at_target`; the
+gearboxes' word select and the deskew lines' shift enable take per-lane copies like the pair load.
+Out of context `sensor_link` went from 166.56 to 179.69 MHz to 175.22 to 186.99 MHz on four seeds
+(`runs/sensor_rx_ooc.md`, step 23).
+
+`make release` on a clean clone of fd72c9a, same floorplan and flow as run AG (`runs/release.md`):
+
+| Seed | Placement (SA) | Routing | Result |
+|---|---|---|---|
+| 1 | 524 s | routed, router1 3,388 s | `sensor_sclk` 124.66 MHz, `mem_clk` 124.16 MHz (**-0.55 ns**), `core_clk` 64.61, `eth_clk` 132.01, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 sensor pairs terminated |
+| 2 | 364 s | routed, router1 3,537 s | `sensor_sclk` 130.48 MHz, `mem_clk` 126.79 MHz (**-0.39 ns**), `core_clk` 72.38, `eth_clk` 152.53, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 terminated |
+| 3 | 489 s | routed, router1 3,254 s | `sensor_sclk` 124.86 MHz, `mem_clk` 112.78 MHz (**-1.37 ns**), `core_clk` 69.66, `eth_clk` 146.33, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 terminated |
+| 4 (committed) | 594 s | routed, router1 3,201 s | `sensor_sclk` 121.27 MHz, `mem_clk` 120.55 MHz (**-0.80 ns**), `core_clk` 69.86, `eth_clk` 131.82, no hold violation, crossings 67 of 67, I/O registers 265 of 265, 18 of 18 terminated; bitstream packed |
+
+`sensor_sclk` meets 120 MHz on all four seeds, where run AG met it on seed 4 only, and every seed
+routes in under an hour of router1 (run AG: 3,300 to 6,414 s). `mem_clk` stays the one miss on
+every seed; its best seed is 126.79 MHz (run AG: 126.53). The placer's estimates after annealing
+were 86.76 to 97.34 MHz for `sensor_sclk` against run AG's 79.03 to 88.53.
+
+Worst paths, read from each seed's `nextpnr.log`, with the source and sink flops traced to RTL
+lines through the `src` attributes of `routed.json`:
+
+| Seed | `sensor_sclk` | `mem_clk` |
+|---|---|---|
+| 1 | a lane's `at_target` flop (`sensor_aligner.sv` line 199) at (61,35) through the 17-lane AND into the sequencer (line 456) at (34,25), 8.02 ns, 6.37 ns routing | inside channel d, from one channel flop (`sdram_channel.sv` line 450) at (124,47) to another at (122,47), 8.05 ns, 6.40 ns routing |
+| 2 | the same `at_target` family, (3,63) to (4,42), 7.66 ns, 6.01 ns routing | the mem reset net, from the `mem_reset` synchronizer at (54,8) through its inverter to the `LSR` of a channel c flop at (2,88), 7.89 ns, 7.03 ns routing |
+| 3 | the same `at_target` family, (53,30) to (23,18), 8.00 ns, 6.35 ns routing | inside write queue 3 (`bridge_write_queue.sv` line 101), (63,45) to (61,50), 8.87 ns, 7.39 ns routing, the family of item 2 |
+| 4 | the sensor domain's copy of `rx_enable` (`domain_link.sv` line 66) at (66,7) through `plan_first` and `word_load_d` into a lane's word-load copy at (16,9), 8.25 ns, 7.31 ns routing | the mem reset net, from the synchronizer at (82,12) to the `LSR` of a channel c flop at (2,89), 8.29 ns, 7.43 ns routing |
+
+No path of any seed passes the decode of `pass` and `point`. What is left in `sensor_sclk` is
+two single signals still gathered or fanned out across the lanes: the AND of the 17 `at_target`
+flags into the sequencer, and the aligner's `enable` from the configuration link.
+
+```
+Info: Max frequency for clock '$glbnet$sensor_sclk': 121.27 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock '$glbnet$mem_clk': 120.55 MHz (FAIL at 133.33 MHz)
+Info: Max frequency for clock '$glbnet$core_clk': 69.86 MHz (PASS at 55.00 MHz)
+Info: Max frequency for clock '$glbnet$eth_clk': 131.82 MHz (PASS at 125.00 MHz)
+crossings: 67 passed, 0 failed
+io_registers: 265 of 265 budgeted pins have every register in the I/O cell
+PASS check_termination: 18 LVDS pairs with DIFFRESISTOR 100
+```
+
+![placement, run AH seed 4](full_pnr_placement_ah.png)
+
+Seed 4 of run AH, the committed seed, in the colours of the placement section above: the peak
+lanes (pink) fill the lower third, the Hessian front (orange) the middle, and the sensor receiver
+(amber) and the frame bridge (dark blue) the upper left and middle.
+
+A second release run, with the lanes' `done` and `at_target` ANDs ending in flops (ST_MEASURE and
+each move a clock longer; `sensor_units` and `sensor_aligner_eye` passed on it), was started 22
+minutes before run AH ended and stopped after synthesis and 20 minutes of placement, once run AH
+had met `sensor_sclk` on every seed. It is not in main and gave no timing figure.
+
 ## What comes next
 
-0. Run AG (205d42f) routes all four seeds with the `quarters` floorplan, now the default, and
-   misses `mem_clk` on all four and `sensor_sclk` on three. The `sensor_sclk` path of seeds 1 and 3
-   runs from the aligner's sequencer (`pass` and `point`, `sensor_aligner.sv` line 424) into every
-   lane's `next_target` (line 378), whose lanes sit along the left edge from tile row 16 to 48;
-   each lane should take its own registered copy of the pass and point decode, as the eval and plan
-   strobes already do, which is safe because both hold from ST_COMPARE to the first clock of
-   ST_PLAN. The `mem_clk` paths differ by seed: the sensor FIFO's read enable into its block RAM
-   at the receiver (seed 1), the link monitor's `link_state` into a channel's settle or precharge
-   flag at the far corner (seeds 2 and 3, over 7 ns of routing), which needs a registered copy per
-   channel, and the write queue's pop into its head buffer (seed 4), the family of item 2. Run AF's
-   item follows.
+0. Run AH (fd72c9a) meets `sensor_sclk` on all four seeds, with 1.1 to 8.7% to spare. Its worst
+   `sensor_sclk` paths are the 17-lane AND of `at_target` into the sequencer (seeds 1 to 3), which
+   a flop at the AND would take off the sequencer at the cost of a clock per move, and the aligner's
+   `enable` from the configuration link into every lane's plan and word-load strobes (seed 4),
+   which a registered copy in the aligner would shorten. `mem_clk` misses on all four seeds: the
+   mem reset net (the `mem_reset` synchronizer's one flop through an inverter onto the `LSR` of
+   6,356 flops) into a far channel on seeds 2 and 4 of run AH and 2 and 3 of run AG, which needs a
+   reset synchronizer per channel, channel d's own flops (seed 1) and the write queue (seed 3),
+   the family of item 2. Run AF's item follows.
 1. The width netlist routes on one seed of two with the `quarters` floorplan and misses `mem_clk` by 0.55 ns (run AF). The peak lanes' list read, insert and write
    path, the hold stages and the width unit carry a third of the overuse in block RAM rows 70 and
    82, so the next change is to the lanes' RTL (run AF), measured each time with

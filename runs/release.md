@@ -1,10 +1,63 @@
 # Release runs
 
-The release run of main with the line width and the three repairs (205d42f) fails its rule on
-timing; release 1.0 (d488905) passed. Both are below, newest first.
+The release runs of main with the line width (205d42f, and fd72c9a with the receiver's per-lane
+copies) fail their rule on `mem_clk`; release 1.0 (d488905) passed. All are below, newest first.
 
 Release 1.0 is d488905. Its design files (`rtl/`, `flow/`, `constraints/`, `sim/`) are those of
 63ef385, and its RTL is run Y's (a598a28) apart from two comments.
+
+## `make release` on fd72c9a, the receiver's per-lane copies (run AH)
+
+`make release` on a clean clone of fd72c9a with `build/` empty, started 19:46:06 and finished
+21:05:11 UTC, exit 2 after 4,745 s, beside the full-frame tests, the whole-store replay, the
+top-level lists and, for its last 22 minutes, a second release run of an aligner variant that was
+stopped unfinished (load 6 to 21). fd72c9a gives each receiver lane registered copies of the
+aligner's `pass`, `point` and `plan_entry` and of the slot strobes (review row D28). Main's later
+commits change no RTL file but the header comment of `list_bank_ctrl`.
+
+| Stage | Wall time (s) | Exit |
+|---|---|---|
+| synth | 249 | 0 |
+| kept_copies | 3 | 0 |
+| four_state | 251 | 0 |
+| netlist_smoke | 429 | 2 |
+| pnr_seed3 | 4,308 | 2 |
+| pnr_seed4 | 4,386 | 2 |
+| pnr_seed1 | 4,481 | 2 |
+| pnr_seed2 | 4,489 | 2 |
+| seed_table | 0 | 1 |
+| bitstream | 4 | 0 |
+
+```
+release: FAIL (committed seed 4 not clean, 0 of 4 seeds clean)
+```
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
+|---|---|---|---|---|---|
+| `sensor_sclk` | 120.00 | 124.66 (+3.9%) | 130.48 (+8.7%) | 124.86 (+4.0%) | 121.27 (+1.1%) |
+| `mem_clk` | 133.33 | **124.16 (-6.9%)** | **126.79 (-4.9%)** | **112.78 (-15.4%)** | **120.55 (-9.6%)** |
+| `core_clk` | 55.00 | 64.61 (+17.5%) | 72.38 (+31.6%) | 69.66 (+26.7%) | 69.86 (+27.0%) |
+| `eth_clk` | 125.00 | 132.01 (+5.6%) | 152.53 (+22.0%) | 146.33 (+17.1%) | 131.82 (+5.5%) |
+| `eth_rx_clk` | 125.00 | 293.51 | 248.32 | 240.27 | 253.23 |
+| `host_clk` | 60.00 | 144.63 | 121.24 | 125.93 | 128.04 |
+| `clk_ref_25` | 25.00 | 230.15 | 252.84 | 227.07 | 257.20 |
+| Hold violations | | 0 | 0 | 0 | 0 |
+| Crossings | | 67 of 67 | 67 of 67 | 67 of 67 | 67 of 67 |
+| I/O registers | | 265 of 265 | 265 of 265 | 265 of 265 | 265 of 265 |
+| Sensor pairs terminated | | 18 of 18 | 18 of 18 | 18 of 18 | 18 of 18 |
+
+`sensor_sclk` now meets 120 MHz on every seed, and every seed misses only `mem_clk`, so the rule
+still fails. The seeds annealed for 364 to 594 s and routed in 3,201 to 3,537 s of router1. The
+kept-copy check found 1,024 kept flops, none without a twin; synthesis gave netlist SHA-256
+c8b81431... The four-state run passed on both cell sets with the configuration's initial values,
+and the strict run is the listed miss on the same 19 signals. The netlist smoke stage stopped at
+the Verilator build: the live re-entry test added in b76be8e reads three bridge names that the
+netlist's bridge view did not declare, so the smoke test had not built since that commit. With
+the stand-ins added (ca89d82), `make netlist-smoke` on a clean clone of ca89d82 passed in 1,526 s:
+both DP16KD models agree in 10 configurations, the width ROMs read back 4,100 times, and
+`tb_top_live_basic` on the synthesized ROWS 16 netlist gives 4 profiles with widths equal to the
+model's. The bitstream of seed 4 was packed (1,793,258 bytes) but does not meet the release rule.
+The worst paths of each seed are in the place-and-route record, run AH.
 
 ## `make release` on 205d42f, the line width with the three repairs
 

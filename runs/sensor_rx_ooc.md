@@ -242,3 +242,40 @@ on a netlist whose aligner is unchanged. The LUT4 figure here is the placed coun
 (`Total LUT4s`), not the synthesized one of the table above. In the full design of run AG seed 1
 the same aligner path misses `sensor_sclk` (`runs/full_pnr.md`).
 
+
+## Per-lane copies of the sequencer's pass and point
+
+In the full layout of run AG the worst `sensor_sclk` path of seeds 1 to 3 ran from the aligner's
+sequencer through one shared decode of `pass` and `point` (and the `next_point` adder) into every
+lane's `next_target`, with three long hops across the spread lanes (`runs/full_pnr.md`). Step 23
+gives each lane a kept copy of `pass`, `point` and `plan_entry`, a clock old, from which it decodes
+its target and its edge bookkeeping; each lane's move pulse reads only its own `at_target` flag,
+so the 17-lane AND that decides the end of a move no longer fans back out to the lanes; and the
+gearboxes' word select and the deskew lines' shift enable, which reaches about a thousand flops,
+take per-lane kept copies like the pair load. Same commands, seeds 1 to 4 side by side, from the
+working tree of fd72c9a:
+
+| Step | Change | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|---|---|
+| 23 | per-lane copies of `pass`, `point` and `plan_entry`, own-lane move pulse, per-lane slot strobes | fd72c9a | 184.33 | 186.99 | 175.22 | 186.43 | 7,746 | 4,756 |
+
+Every seed meets 160 MHz, the lowest rising from 166.56 to 175.22 MHz. The worst paths are now
+the decoder's frame-lane checks (seeds 3 and 4, `apply` and `sof_flag`), the slot search's
+candidate index (seed 1) and the `delay_direction` compare (seed 2). The copies add 147 flops.
+
+The bound re-timing check (`tb/sensor/aligner_checks.sv`) compares every lane's copies with the
+sequencer in each clock of ST_EVAL and the first two clocks of ST_PLAN, where they are read, and
+checks that every move pulse is low when the next is decided. Three planted faults, each run once
+through `tb/sensor/run_aligner.sh` and not committed, fail it: copies loaded only in ST_LOAD
+(plan_entry differs at the first plan clock), `pass` and `point` copied only in the clock that
+leaves ST_PLAN, so one point behind (`copies pass 0 point 0 ... the sequencer has 0 1`), and the
+move pulse not cleared at step 2 (`move pulses 1ffff already high`). With the change,
+`tb/sensor/run.sh` (every receiver bench, with the check bound), `tb/sensor/run_aligner.sh` and
+`scripts/lint.sh` pass, and the kept-copy check passes on the full netlist (1,024 kept flops, none
+without a twin).
+
+An attempt to reproduce the full layout's spread out of context, each gearbox held in a 11 x 7
+tile region beside its pin row, gave 159.59, 178.51 and 164.50 MHz on seeds 1 to 3 for the RTL of
+3a2620f, far from run AG's 98.98 to 113.97 MHz, so it was dropped: in the full layout the aligner's
+cells spread over tiles 2 to 59 in x and 2 to 66 in y (run AG seed 1), far beyond the gearboxes.
+With the change the static placer's legaliser did not finish these regions within 5 minutes.

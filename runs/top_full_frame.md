@@ -9,12 +9,25 @@ make full-frame                       # FULL_JOBS=5 simulations at a time, FULL_
 ROWS=128 tb/top/run.sh <test>         # one of them, as make full-frame starts it
 ```
 
-With the line width and the three repairs of review rows D25 to D27 (716de7c, whose RTL is that of
-205d42f) `make full-frame` passes all 18 tests (section "Line width with the repairs, 716de7c"),
+With the receiver's per-lane copies (fd72c9a, review row D28) `make full-frame` passes all 18
+tests with the same figures (section "Receiver copies, fd72c9a"). With the line width and the
+three repairs of review rows D25 to D27 (716de7c, whose RTL is that of
+205d42f) `make full-frame` passed all 18 tests (section "Line width with the repairs, 716de7c"),
 as it did on the width RTL alone (section "Line width, 9963174"). On Release 1.0 (d488905) `make full-frame` passed all 18 tests from a clean checkout, and the
 replay of the whole store passed with all 409 slots and with 128 (section "Release 1.0, d488905" and "Replay of the whole store through the host registers" below). The
 sections after it keep the history: `make full-frame` at 7735dec passed all 18 tests in 75
 minutes (`full-frame: 18 of 18 passed`), with the figures below.
+
+## Receiver copies, fd72c9a
+
+`make full-frame` (five at a time) on a clean clone of fd72c9a, beside the release run of the same
+commit (run AH), the whole-store replay and the top-level lists, at a load of 6 to 21:
+`full-frame: 18 of 18 passed`, exit 0 after 4,050 s. The figures are those of 716de7c to the
+tenth of a microsecond: 409 frames committed at 2,604.2 frames/s, 4.68 us after their last pixel;
+replay at 839.2 frames/s from slot 0 and through the last slot, 15 profiles equal to the model
+with widths (`tb_top_full_capture_replay`, 3,936 s); live latency 1,736.3 us to the 24th datagram
+(`tb_top_full_latency`, 861 s); recovery 988.2 to 988.3 us for the clock and swap losses, 574.7 to
+579.3 us for the decode losses and 554.7 to 559.3 us for the pair losses (190 to 307 s each).
 
 ## Line width with the repairs, 716de7c
 
