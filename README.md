@@ -110,7 +110,7 @@ run record is in `runs/`. Rows not yet run on this RTL keep their earlier figure
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command, a mem reset that keeps `HOST_ERRORS` (review row D24); 2,048-sample records compared bit for bit with the testbench's probe record (`runs/top_registers_trace.md`) |
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`runs/port_reset_checks.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams, headers and widths included, at the top level in CI for live mode, link loss, a core reset, capture, live and replay, and the slanted line (`*_cells` checks, `runs/top_ring_tests.md`) |
-| Line coverage of `rtl/` | met | 98.9% of 3,366 lines against 90% at 436de68 (RTL of 205d42f), every unit at 97.7% or more, 99.3% outside 15 excluded lines; the exclusions were moved to their lines in the width RTL (`runs/coverage.md`) |
+| Line coverage of `rtl/` | met | 98.9% of 3,373 lines against 90% at ca89d82 (RTL of fd72c9a), every unit at 97.7% or more, 99.3% outside 15 excluded lines (`runs/coverage.md`) |
 | Four-state run | met | both cell sets pass with the configuration's initial values loaded, in the release run of fd72c9a (run AH); the strict run is the listed miss on the same 19 signals (`doc/four_state.rst`) |
 | Netlist smoke test | met | `tb_top_live_basic` on the synthesized ROWS 16 width netlist gives 4 profiles with widths equal to the model's, after both width ROMs read back through the netlist's DP16KD model (4,100 reads), `make netlist-smoke` on a clean clone of ca89d82 in 1,526 s (`runs/release.md`, run AH) |
 | Full-size place and route | met at release 1.0; the width RTL routes on every seed | the release run of fd72c9a (run AH) routes all four seeds with the lane-quarter floorplan, the default, in 3,201 to 3,537 s of routing after 364 to 594 s of annealing, using 60,754 LUT4 (72.6%), 58,647 flops, 180 block RAMs (86.5%) and 133 multipliers (85.3%) (`runs/release.md`, `runs/full_pnr.md`); the release netlist routes on all four seeds in 1,132 to 1,658 s of routing after 195 to 368 s of annealing, with a core for each seed (`make seeds` at d488905, load 2 to 8), and within 1,774 s of routing in the release run beside the other release checks; seed 4 uses 54,131 LUT sites (65%), 48,229 flops (58%), 144 block RAMs (69%) and 113 multipliers (72%) (`runs/release.md`, utilization by unit in `doc/floorplan.rst`) |
@@ -118,7 +118,7 @@ run record is in `runs/`. Rows not yet run on this RTL keep their earlier figure
 | Routed crossing check and I/O registers | met on the routed seeds | 67 of 67 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell on every seed of run AH, with all 18 sensor pairs terminated in each bitstream config; 65 of 65 and 265 of 265 on every seed of release 1.0 (`runs/release.md`, review row D10) |
 | Frame ring and commit pipeline model check | met | all sixteen `make model` runs pass within five minutes, 1,307 s in all, six planted faults caught, one of them the ring without rule 8's trim at the change to live; the commit-pipeline model follows the bridge RTL of 2685182 (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard, every sensor pair with its termination and every clock with its frequency; eight planted faults caught, one in the LPF, two in the width unit and two in the datagram builder (`lpf_check`, `planted_faults`) |
-| CI (`make test`, 86 checks) | passes, within the 20-minute aim on this machine | on a clean clone of 436de68 with an empty HOME, beside three place-and-route runs, the whole-store replay, the full-frame tests and coverage: 85 passed, 1 known miss, 884 s and 8,849 CPU seconds summed over the checks; on a clean clone of b30883a on the idle machine, 85 passed, 1 known miss, 1,047 s and 14,547 CPU seconds; the landing CI of 7b934e4 took 1,211 s (`runs/ci_time.md`, known issue 11) |
+| CI (`make test`, 86 checks) | passes; within the 20-minute aim in the runs below, 11 s and 21 s over it in the last two landing runs | on a clean clone of 436de68 with an empty HOME, beside three place-and-route runs, the whole-store replay, the full-frame tests and coverage: 85 passed, 1 known miss, 884 s and 8,849 CPU seconds summed over the checks; on a clean clone of b30883a on the idle machine, 85 passed, 1 known miss, 1,047 s and 14,547 CPU seconds; on a clean clone of 160c817 beside coverage and the whole-store replay, 85 passed, 1 known miss, 990 s and 10,831 CPU seconds; the landing CIs of 7b934e4 and 3a2620f took 1,211 s and 1,221 s (`runs/ci_time.md`, known issue 11) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
 | Out-of-context timing, a third above each clock | not met for the bridge | see the table below |
 
@@ -156,11 +156,11 @@ holds the detail.
     - no committed test reaches the aligner's search cap (`runs/sensor_rx_ooc.md`), and removing the async FIFO's reset-handshake ordering passes `async_fifo_tb`, since the hazard it guards is physical;
     - the USB FIFO bridge writes a byte every other clock, so a trace record takes 5.2 ms to read;
     - the reader's rules for a core FIFO reset around a frame end (review row D23) are swept in the bridge testbench only, and the cleared `took_seen` of review row D19 is reached by no scenario;
-    - 23 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures (which the row-end word leaves to a broken link only), its search cap and one parking arm, and the PHY start-up sequencer's default arm, at 436de68 (`runs/coverage.md`);
+    - 23 RTL lines are reached by no test: the bridge reader's pick in the clock its frame finishes, the capture count of 0, the aligner's slot-search failures (which the row-end word leaves to a broken link only), its search cap and one parking arm, and the PHY start-up sequencer's default arm, at ca89d82 (`runs/coverage.md`);
     - the kept-copy check covers the bridge, the Hessian front, the aligner and the link only, and the kept copies are written out as small processes in five places rather than one shared cell;
     - the row-end word is part of the assumed head format: a head that sends 0x3E0 in every blanking slot never brings the link up, so a real head must be checked against the specification's Sensor-head link table, and the simulated skews chose slot delays 1 to 3 only, so the deskew lines' ends (0 and 4) are not reached (`doc/sensor_link_budget.rst`);
     - a live frame of the earlier period that commits after the change to live is played if the reader is free before the writer's next frame start, and a change out of live and back with no frame start between does not restart the one-in-four count (ring rules 5 and 8).
-11. **CI time is near the 20-minute aim and depends on the machine.** On the present machine the CI runs of 9b07c7c and 436de68 took 765 s and 884 s, with 8,478 and 8,849 CPU seconds summed over the checks, beside the place-and-route, full-frame, replay and coverage runs, and the run of b30883a on the idle machine 1,047 s with 14,547 CPU seconds; the landing CI of 7b934e4 took 1,211 s, over the aim. On the earlier machine the checks summed to 19,375 and 21,477 CPU seconds at 69a6c3f and 1f75b14 (25,150 at 3a8fd2f), which 15 cores could not finish in under 21.5 minutes, and those CI runs took 1,663 s and 1,699 s. Waits on events instead of a trigger per inlined wait cut `tb_top_live_basic` from 234 to 181 CPU seconds, and shared builds and clean-copy results cut the rest. The top-level simulations (7,092 CPU s) are now bound by the number of time steps, most of them the 17 sensor lanes' transitions and their `DELAYF` copies; equal lane skews would cut them but stop exercising the aligner's per-lane taps, so that was not done (`runs/ci_time.md`).
+11. **CI time is near the 20-minute aim and depends on the machine.** On the present machine the CI runs of 9b07c7c and 436de68 took 765 s and 884 s, with 8,478 and 8,849 CPU seconds summed over the checks, beside the place-and-route, full-frame, replay and coverage runs, and the run of b30883a on the idle machine 1,047 s with 14,547 CPU seconds; the landing CIs of 7b934e4 and 3a2620f took 1,211 s and 1,221 s, over the aim. On the earlier machine the checks summed to 19,375 and 21,477 CPU seconds at 69a6c3f and 1f75b14 (25,150 at 3a8fd2f), which 15 cores could not finish in under 21.5 minutes, and those CI runs took 1,663 s and 1,699 s. Waits on events instead of a trigger per inlined wait cut `tb_top_live_basic` from 234 to 181 CPU seconds, and shared builds and clean-copy results cut the rest. The top-level simulations (7,092 CPU s) are now bound by the number of time steps, most of them the 17 sensor lanes' transitions and their `DELAYF` copies; equal lane skews would cut them but stop exercising the aligner's per-lane taps, so that was not done (`runs/ci_time.md`).
 12. **The width netlist misses `mem_clk` on every routed seed, so `make release` fails its rule.** The release run of fd72c9a (run AH) routes all four seeds in 3,201 to 3,537 s and meets every other clock on all four, `sensor_sclk` with 1.1% to spare on the committed seed 4 and 3.9 to 8.7% on seeds 1 to 3, but `mem_clk` reaches only 112.78 to 126.79 MHz against 133.33, so no seed is clean. The `mem_clk` paths are the mem domain's reset net (one synchronizer flop through an inverter onto the reset of 6,356 flops) reaching a channel at the far corner of the die on seeds 2 and 4, flops inside channel d on seed 1 and inside write queue 3 on seed 3; a reset synchronizer per channel and the registering of item 2's families in `runs/full_pnr.md` are the next changes. The remaining `sensor_sclk` paths are the AND of the 17 lanes' `at_target` flags into the aligner's sequencer (seeds 1 to 3) and the aligner's `enable` from the configuration link into every lane (seed 4) (`runs/full_pnr.md`, runs AG and AH).
 13. **The line width grows the peak lanes far beyond the requirements' estimate of a tenth**: the peak lanes and the solver grow from 7,601 to 13,688 LUT sites (80%) and from 6,520 to 16,704 flops, and use 94 block RAMs and 25 multipliers against 66 and 5; the formatter grows by 7.3% in LUT sites but by half in block RAM (16 to 24). The device now needs 180 of 208 block RAMs and 133 of 156 multipliers (`runs/width_utilization.md`, design review W5).
 14. **Widths against the true line width under speckle**: the fixed point is within 0.0432 px RMS of the float64 reference (target 0.125 px), but with the release 1.0 speckle both read wide lines far too narrow (2.07 px RMS against the true FWHM, 7 to 8 px lines reading 5 px narrow) and give only 20.1% of true-line columns a width; without speckle the error is 0.196 px RMS and 62.7% get a width (`runs/accuracy.md`). The requirements set no figure against the true width.

@@ -109,6 +109,8 @@ the full-frame tests and, for the second, coverage (load 7 to 16):
 | 9b07c7c | 84 passed, 1 failed (`tb_top_decide_cfg_race_live`, fixed in 627140c), 1 known miss | 765 s | 8,478 |
 | 436de68 | 85 passed, 1 known miss | 884 s | 8,849 |
 | b30883a, idle machine | 85 passed, 1 known miss | 1,047 s | 14,547 |
+| 3a2620f, idle machine | 85 passed, 1 known miss | 1,133 s | |
+| 160c817, beside coverage and the whole-store replay | 85 passed, 1 known miss | 990 s | 10,831 |
 
 The checks are those above plus four new ones (`tb_top_live_reenter`, `tb_top_link_edge_column`,
 the bridge's re-entry scenarios and the sensor edge-column bench), and they cost under half the CPU
@@ -117,3 +119,6 @@ CI run that landed 7b934e4 took 1,211 s. The run on b30883a had the machine to i
 below 1 at its start) and still summed more CPU time than the two loaded runs; we did not find
 out why, so the sums here vary by more than the tenth seen on the earlier machine.
 
+The run on 160c817 (the receiver's per-lane copies, run AH) shared the machine with `make coverage`
+(three jobs) and the whole-store replay (load 4 to 15 during it). The CPU figure of the 3a2620f run
+was not recorded. The CI run that landed 3a2620f took 1,221 s.

@@ -34,6 +34,24 @@ Toggle coverage was left off. It is not the target, and it adds a point per sign
 four top-level builds, which already take about 290 s each with line coverage on three cores.
 `--coverage-max-width` only limits toggle points, so it does not matter here.
 
+## Receiver copies, ca89d82
+
+`make coverage` from a clean clone of ca89d82, whose RTL is that of fd72c9a (the receiver's
+per-lane copies, review row D28) apart from a header comment, on three jobs beside the whole-store
+replay and a CI run: exit 0 after 2,841 s, every check passed apart from the listed known miss,
+and every exclusion still matched its line.
+
+```
+| total | 3373 | 3337 | 98.9%, meets the 90% target | 97.9% |
+| total without the 15 excluded lines | 3358 | 3335 | 99.3% | |
+coverage: 36 uncovered lines in build/coverage/uncovered.txt, tables in build/coverage/summary.md
+```
+
+The sensor unit has 659 lines, 644 covered (97.7%); the other units are as at 436de68 below. The
+same 23 lines outside the exclusions stay uncovered, the aligner's 12 among them: the slot-search
+failures, the search cap and the last parking arm. The change adds seven lines to the sensor unit,
+all covered.
+
 ## Line width with the three repairs, 436de68
 
 `make coverage` from a clean clone of 436de68, whose RTL is that of 205d42f (the line width and
