@@ -42,7 +42,8 @@ top-level testbench, synthesizes the whole design with Yosys for the LFE5U-85F a
 nextpnr-ecp5, checks the LPF against the pin, bank and clock tables and the sensor pairs'
 termination, checks in the netlist that
 every derivative multiplier takes its kernel from its own lane's registers and that no kept copy
-flop was merged into its original, and runs the planted-fault check. `tests/checks.txt` lists the
+flop was merged into its original, checks that every name the top-level bench reads inside the
+design has a stand-in in the netlist smoke test's top, and runs the planted-fault check. `tests/checks.txt` lists the
 checks, each with the checks it waits for, and `scripts/run_checks.py` starts each one as soon as
 those have ended and prints its wall time and the CPU time of its whole process tree. `.ci/run` installs what it needs and calls it. The tools used are Yosys 0.69
 with `read_slang`, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5.046, Icarus Verilog 13
@@ -70,7 +71,7 @@ Outside CI:
 Release 1.0 is commit d488905. Its RTL is that of a598a28, the RTL of run Y, apart from two
 comments, and its synthesized netlist is the same file (SHA-256 f709f05b...). Its floorplan is run
 Y's, the multipliers and the peak lists bound. Every release check below ran from a clean checkout
-of d488905, on a machine shared among them. Main has since gained the line width and three
+of d488905, on a machine shared among them. Main has since gained the line width and four
 repairs, which are not yet a release (see Status).
 
 | Check | Result | Record |
@@ -118,7 +119,7 @@ run record is in `runs/`. Rows not yet run on this RTL keep their earlier figure
 | Routed crossing check and I/O registers | met on the routed seeds | 67 of 67 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell on every seed of run AH, with all 18 sensor pairs terminated in each bitstream config; 65 of 65 and 265 of 265 on every seed of release 1.0 (`runs/release.md`, review row D10) |
 | Frame ring and commit pipeline model check | met | all sixteen `make model` runs pass within five minutes, 1,307 s in all, six planted faults caught, one of them the ring without rule 8's trim at the change to live; the commit-pipeline model follows the bridge RTL of 2685182 (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard, every sensor pair with its termination and every clock with its frequency; eight planted faults caught, one in the LPF, two in the width unit and two in the datagram builder (`lpf_check`, `planted_faults`) |
-| CI (`make test`, 86 checks) | passes; within the 20-minute aim in the runs below, 11 s and 21 s over it in the last two landing runs | on a clean clone of 436de68 with an empty HOME, beside three place-and-route runs, the whole-store replay, the full-frame tests and coverage: 85 passed, 1 known miss, 884 s and 8,849 CPU seconds summed over the checks; on a clean clone of b30883a on the idle machine, 85 passed, 1 known miss, 1,047 s and 14,547 CPU seconds; on a clean clone of 160c817 beside coverage and the whole-store replay, 85 passed, 1 known miss, 990 s and 10,831 CPU seconds; the landing CIs of 7b934e4 and 3a2620f took 1,211 s and 1,221 s (`runs/ci_time.md`, known issue 11) |
+| CI (`make test`, 87 checks) | passes; within the 20-minute aim in the runs below, 11 s and 21 s over it in the last two landing runs | on a clean clone of 436de68 with an empty HOME, beside three place-and-route runs, the whole-store replay, the full-frame tests and coverage: 85 passed, 1 known miss, 884 s and 8,849 CPU seconds summed over the checks; on a clean clone of b30883a on the idle machine, 85 passed, 1 known miss, 1,047 s and 14,547 CPU seconds; on a clean clone of 160c817 beside coverage and the whole-store replay, 85 passed, 1 known miss, 990 s and 10,831 CPU seconds; the landing CIs of 7b934e4 and 3a2620f took 1,211 s and 1,221 s (`runs/ci_time.md`, known issue 11) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
 | Out-of-context timing, a third above each clock | not met for the bridge | see the table below |
 
@@ -146,7 +147,7 @@ holds the detail.
 4. **Utilization is above the estimate**: release 1.0 used 54,131 LUT sites against 48,800 and 144 block RAMs against 134, mostly in the receiver (three times its estimate) and the wider list entries (review row D2, `doc/floorplan.rst` for the table by unit); with the width, run AH uses 60,754 LUT4 (72.6%), 58,647 flops, 180 block RAMs and 133 multipliers.
 5. **Short frames**: back-to-back frames of 32 rows or fewer drop a profile by design (review row D1), so `tb_top_capture_replay_rows32` fails and is a listed known miss.
 6. **The strict four-state run is a listed miss**: the power-on counter and the clock-alive counters of the host, PHY receive and sensor clocks have a power-up value and no reset, so with no initial values 19 watched signals stay unknown. The configuration loads them on the FPGA, but an ASIC would need them reset. The run also showed that without a button press the button synchronizer leaves the power-on count unknown, and that the SDRAM bank and address pins are unknown while a channel's queue is empty, which no command reads (`doc/four_state.rst`).
-7. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device (its INITVAL loading, x18 only, is checked against the width ROMs' files through Yosys's own mapping, not against the device); the port reset checks and the tests that read internal signals do not run on the netlist, whose bridge view only declares the internal names that the bench reads, and a test that reads a new one stops the netlist build (`runs/release.md`, runs AG and AH).
+7. **What the netlist smoke test leaves out**: it synthesizes with the testbench's short frames and waits, so its netlist is not the release netlist byte for byte; Yosys 0.69 installs DP16KD and MULT18X18D only as blackboxes, so both models it uses were written here, and the project's DP16KD model is still unchecked against a vendor model or a device (its INITVAL loading, x18 only, is checked against the width ROMs' files through Yosys's own mapping, not against the device); the port reset checks and the tests that read internal signals do not run on the netlist, whose stand-ins declare only the internal names that the bench reads; `netlist_view` in CI fails when a test reads a name without a stand-in, which had stopped the netlist build of run AH (`runs/release.md`, runs AG and AH).
 8. **Model-check limits**: the frame-ring model checks link loss, core reset and mem reset each alone, and the age of a played live frame only as rule 8's "queued when live was entered"; the commit-pipeline model leaves out core and mem resets, metadata, abort groups, idle mode, the read buffers beside the reader, the core FIFO and the SDRAM channel's late read credit, and bounds link loss to five losses. The later re-timings are covered by bench assertions only (`runs/murphi.md`).
 9. **The bitstream has not been loaded into a device**, and the interface figures (DELAYF tap delay, eye width, jitter, SDRAM board delays, most RGMII and USB FIFO figures) are assumed. On them the RGMII transmit skew is 0.1 ns outside the plain RGMII window at the PHY, which must be strapped with transmit delay off and receive delay on (`doc/rgmii_budget.rst`).
 10. **Weaknesses found by reading and probing**:

@@ -56,7 +56,10 @@ netlist's bridge view did not declare, so the smoke test had not built since tha
 the stand-ins added (ca89d82), `make netlist-smoke` on a clean clone of ca89d82 passed in 1,526 s:
 both DP16KD models agree in 10 configurations, the width ROMs read back 4,100 times, and
 `tb_top_live_basic` on the synthesized ROWS 16 netlist gives 4 profiles with widths equal to the
-model's. The bitstream of seed 4 was packed (1,793,258 bytes) but does not meet the release rule.
+model's. CI now runs `scripts/check_netlist_view.py` (`netlist_view`), which resolves each of the
+115 `dut.` names of the top-level bench in the netlist top's stand-ins; on the view of 825d12d it
+fails with the same three names, and its pytest plants a missing name, a missing view level and an
+empty bench. The bitstream of seed 4 was packed (1,793,258 bytes) but does not meet the release rule.
 The worst paths of each seed are in the place-and-route record, run AH.
 
 ## `make release` on 205d42f, the line width with the three repairs
