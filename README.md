@@ -119,7 +119,7 @@ run record is in `runs/`. Rows not yet run on this RTL keep their earlier figure
 | Routed crossing check and I/O registers | met on the routed seeds | 67 of 67 crossing groups and 265 of 265 budgeted pins with every register in its I/O cell on every seed of run AH, with all 18 sensor pairs terminated in each bitstream config; 65 of 65 and 265 of 265 on every seed of release 1.0 (`runs/release.md`, review row D10) |
 | Frame ring and commit pipeline model check | met | all sixteen `make model` runs pass within five minutes, 1,307 s in all, six planted faults caught, one of them the ring without rule 8's trim at the change to live; the commit-pipeline model follows the bridge RTL of 2685182 (`runs/murphi.md`) |
 | Constraint check and planted faults | met | every port located with its I/O standard, every sensor pair with its termination and every clock with its frequency; eight planted faults caught, one in the LPF, two in the width unit and two in the datagram builder (`lpf_check`, `planted_faults`) |
-| CI (`make test`, 87 checks) | passes; within the 20-minute aim in the runs below, 11 s and 21 s over it in the last two landing runs | on a clean clone of 436de68 with an empty HOME, beside three place-and-route runs, the whole-store replay, the full-frame tests and coverage: 85 passed, 1 known miss, 884 s and 8,849 CPU seconds summed over the checks; on a clean clone of b30883a on the idle machine, 85 passed, 1 known miss, 1,047 s and 14,547 CPU seconds; on a clean clone of 160c817 beside coverage and the whole-store replay, 85 passed, 1 known miss, 990 s and 10,831 CPU seconds; the landing CIs of 7b934e4 and 3a2620f took 1,211 s and 1,221 s (`runs/ci_time.md`, known issue 11) |
+| CI (`make test`, 87 checks) | passes; within the 20-minute aim in the runs below, 11 s and 21 s over it in the last two landing runs | on a clean clone of 436de68 with an empty HOME, beside three place-and-route runs, the whole-store replay, the full-frame tests and coverage: 85 passed, 1 known miss, 884 s and 8,849 CPU seconds summed over the checks; on a clean clone of b30883a on the idle machine, 85 passed, 1 known miss, 1,047 s and 14,547 CPU seconds; on a clean clone of 160c817 beside coverage and the whole-store replay, 85 passed, 1 known miss, 990 s and 10,831 CPU seconds; on a clean clone of d6bbac7 with the new `netlist_view` beside the replay, 86 passed, 1 known miss, 791 s and 10,415 CPU seconds; the landing CIs of 7b934e4 and 3a2620f took 1,211 s and 1,221 s (`runs/ci_time.md`, known issue 11) |
 | Interface timing budgets | written | sensor link, SDRAM, RGMII and USB FIFO, each with its assumed figures marked (`doc/*_budget.rst`) |
 | Out-of-context timing, a third above each clock | not met for the bridge | see the table below |
 

@@ -111,6 +111,7 @@ the full-frame tests and, for the second, coverage (load 7 to 16):
 | b30883a, idle machine | 85 passed, 1 known miss | 1,047 s | 14,547 |
 | 3a2620f, idle machine | 85 passed, 1 known miss | 1,133 s | |
 | 160c817, beside coverage and the whole-store replay | 85 passed, 1 known miss | 990 s | 10,831 |
+| d6bbac7, beside the whole-store replay, with `netlist_view` | 86 passed, 1 known miss | 791 s | 10,415 |
 
 The checks are those above plus four new ones (`tb_top_live_reenter`, `tb_top_link_edge_column`,
 the bridge's re-entry scenarios and the sensor edge-column bench), and they cost under half the CPU
