@@ -58,7 +58,7 @@ Outside CI:
 | `make netlist-smoke` | the top-level smoke test on the synthesized netlist, with Yosys's installed ECP5 cell models, after a clock-by-clock comparison of the two DP16KD models and a read of both width ROMs through the netlist's DP16KD model |
 | `make four-state` | the RTL elaborated by Yosys and run in Icarus with X and Z through the power-on sequence, both cell sets (`doc/four_state.rst`) |
 | `make full-frame` | the full-frame top-level tests at ROWS 128, side by side: capture of 409 frames and replay through the last slot, 16 link-loss cases, live latency (`runs/top_full_frame.md`) |
-| `make full-replay` | the looping replay of the whole store, slot 0 to 408, through the host registers alone (3.9 hours on one core at 205d42f; `REPLAY_TIMEOUT` in seconds) |
+| `make full-replay` | the looping replay of the whole store, slot 0 to 408, through the host registers alone (3.7 hours on one core at fd72c9a; `REPLAY_TIMEOUT` in seconds) |
 | `make coverage` | Verilator line coverage of `rtl/` over every simulated check of `tests/checks.txt`, per unit and per file with the uncovered lines (`runs/coverage.md`) |
 | `make model` | the Murphi models of the frame ring and the bridge's commit pipeline (rumur from apt) |
 | `tb/top/planted_port_fault.sh` | plants a port that accepts in reset and passes only if the port reset check fires |
@@ -107,7 +107,7 @@ run record is in `runs/`. Rows not yet run on this RTL keep their earlier figure
 | Link start-up with any pixel content | met in CI | 0x3E0 in pixel column 0 or 2047 of every row, lane skews up to 10 bit periods either way: link up 153 to 159 us and the first whole frame within 302 us of the head's clock start, against 1 ms (`sensor_rx_columns` in `sensor_units`, six skew seeds; `tb_top_link_edge_column`); both never brought the link up before the row-end word (review row D26) |
 | Sensor pair termination | met | `DIFFRESISTOR=100` on all 18 sensor pairs in the LPF (`lpf_check` fails on a pair without it) and in the routed bitstream config of every seed of run AH, 18 of 18 (`scripts/check_termination.py`, review row D27) |
 | Line width at the top level | met in CI | `PROFILE_FORMAT` switched inside a profile in live and in replay, each profile whole in one format with 16 or 24 datagrams; kernels programmed away from their reset values set `CORE_STATE[0]` and give code 0, and written back restore the widths; a slanted line with widths, a saturated line with code 0 where clipped, and version 1 giving release 1.0's bytes; the probe's width field checked on every core clock in the width tests |
-| Full frame size (ROWS 128) with widths | met | all 18 full-frame tests at fd72c9a, every profile in version 2 and compared with its widths: 409 frames captured at 2,604.2 frames/s, replay at 839.2 frames/s through the last slot, recovery within 554.7 to 988.3 us, live latency 1,736.3 us to the 24th datagram against 2 ms, in 4,050 s (`runs/top_full_frame.md`); the whole-store replay passes at 205d42f, slot 0 to 408 and the wrap, 410 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, 410 profiles with widths equal to the model's, in 14,129 s |
+| Full frame size (ROWS 128) with widths | met | all 18 full-frame tests at fd72c9a, every profile in version 2 and compared with its widths: 409 frames captured at 2,604.2 frames/s, replay at 839.2 frames/s through the last slot, recovery within 554.7 to 988.3 us, live latency 1,736.3 us to the 24th datagram against 2 ms, in 4,050 s (`runs/top_full_frame.md`); the whole-store replay passes at fd72c9a, slot 0 to 408 and the wrap, 410 frame periods of exactly 65,536 core clocks, 839.23 frames/s, no bubble, 410 profiles with widths equal to the model's, in 13,254 s |
 | Host registers and trace at the top level | met | every register against its reset value and field rules, unmapped addresses, back-to-back commands, RXF# and TXE# withdrawn mid-command, a mem reset that keeps `HOST_ERRORS` (review row D24); 2,048-sample records compared bit for bit with the testbench's probe record (`runs/top_registers_trace.md`) |
 | No transfer while in reset, first clock after each reset | met | port reset checks bound to every port between domains in every top-level test, both cell sets; a transfer in the first clock after each domain's reset ends (`runs/port_reset_checks.md`) |
 | ASIC cell models against FPGA wrappers | met | identical profile streams, headers and widths included, at the top level in CI for live mode, link loss, a core reset, capture, live and replay, and the slanted line (`*_cells` checks, `runs/top_ring_tests.md`) |

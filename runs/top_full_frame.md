@@ -597,6 +597,24 @@ running. A watcher continued it (SIGCONT) at 02:49:27, when the simulation had e
 ran for 16,232 s, past the 16,200 s that it was given; the Makefile's default, 72,000 s, covers
 it.
 
+### 409 slots with the receiver copies
+
+`make full-replay` on a clean clone of fd72c9a (review row D28), started 19:50 UTC beside run AH,
+the full-frame tests, the top-level lists, coverage and two CI runs: pass, exit 0 after 13,254 s,
+647 ms simulated at 50.0 us/s, inside the default time-out. The figures are those of 205d42f:
+
+```
+157653818401 store after the capture: 409 slots summed, 0 differ from their case frame
+SDRAM reads: 410, 410, 410 and 410 whole slots in order on channels a to d
+replayed slots at the core input: 0 to 408, then 0 and 1
+core input: 410 frame periods, 65536 to 65536 core clocks, mean 65536.00 clocks
+replay over the store: mean 1191.576 us a frame (839.23 frames/s), worst frame slot 0 at 1191.576 us
+bubbles at the core input: 0 inside frames, 0 between frames (0 without valid, 0 without ready)
+replayed frames: 410 checked, 0 with wrong pixels, 0 with sums unlike their slot, 0 of wrong length
+410 profiles match the model (410 with widths, 0 of positions only)
+PASS tb_top_full_replay_store (13084 s)
+```
+
 ### 409 slots on the line width with the repairs
 
 `make full-replay` on a clean clone of 205d42f (the RTL of main apart from comments), started
