@@ -13,6 +13,12 @@ def run(*args):
     return result.returncode, result.stdout
 
 
+def run_bench(tmp_path, text):
+    bench = tmp_path / "bench.svh"
+    bench.write_text(text)
+    return run("--bench", str(bench))
+
+
 def test_committed_bench_passes():
     status, out = run()
     assert status == 0, out
@@ -20,25 +26,19 @@ def test_committed_bench_passes():
 
 
 def test_name_missing_from_the_bridge_view_fails(tmp_path):
-    bench = tmp_path / "bench.svh"
-    bench.write_text("if (dut.bridge.commit && dut.bridge.no_such_flag) fail(\"x\");\n")
-    status, out = run("--bench", str(bench))
+    status, out = run_bench(tmp_path, "if (dut.bridge.commit && dut.bridge.no_such_flag) fail(\"x\");\n")
     assert status == 1
     assert "FAIL dut.bridge.no_such_flag" in out
     assert "dut.bridge.commit " not in out
 
 
 def test_struct_fields_and_nested_views_resolve(tmp_path):
-    bench = tmp_path / "bench.svh"
-    bench.write_text("x = dut.bridge.cfg_q.mode; y = dut.profile_out.stream.buffer.ready; // dut.bridge.nothing\n")
-    status, out = run("--bench", str(bench))
+    status, out = run_bench(tmp_path, "x = dut.bridge.cfg_q.mode; y = dut.profile_out.stream.buffer.ready; // dut.bridge.nothing\n")
     assert status == 0, out
 
 
 def test_missing_instance_level_fails(tmp_path):
-    bench = tmp_path / "bench.svh"
-    bench.write_text("x = dut.profile_out.stream.missing_unit.ready;\n")
-    status, out = run("--bench", str(bench))
+    status, out = run_bench(tmp_path, "x = dut.profile_out.stream.missing_unit.ready;\n")
     assert status == 1
     assert "missing_unit is not declared in netlist_stream_view" in out
 
@@ -52,9 +52,7 @@ def test_view_without_top_fails(tmp_path):
 
 
 def test_bench_without_names_fails(tmp_path):
-    bench = tmp_path / "bench.svh"
-    bench.write_text("initial $display(\"nothing here\");\n")
-    status, out = run("--bench", str(bench))
+    status, out = run_bench(tmp_path, "initial $display(\"nothing here\");\n")
     assert status == 1
     assert "parser read nothing" in out
 

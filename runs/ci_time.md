@@ -74,7 +74,7 @@ The top-level builds get 1,200 s, since two CI runs beside place-and-route runs 
 | Commit | Machine | Jobs | Result | Wall | CPU s, sum of the checks |
 |---|---|---|---|---|---|
 | 3a8fd2f | idle, 15 cores | 12 | 82 passed, 1 known miss, 1 time-out (`crossings_check` at 900 s) | 1,794 s | 25,150 (`time`) |
-| 92dccbf | idle, after the session's stop | 12 | passed | 1,829 s | not measured |
+| 92dccbf | idle machine | 12 | passed | 1,829 s | not measured |
 | 82bad2a | three place-and-route runs beside | 8 | 83 passed, 1 known miss | 2,137 s | 19,363 |
 | 69a6c3f | three place-and-route runs beside | 12 | 83 passed, 1 known miss | 1,663 s | 19,375 |
 | 1f75b14 | two place-and-route runs beside | 12 | 83 passed, 1 known miss; the planted faults took all four clean copies from the run | 1,699 s | 21,477 |

@@ -1085,7 +1085,7 @@ at the last progress line before the stop.
 | g2 | 1 | multipliers lists profile | HeAP, density 0.7, router1 | SA 1,621 s | 144,800 overused at 313,000 arcs |
 | g3 | 1 | multipliers lists profile | HeAP, density 0.7, router2 | SA 1,686 s | iteration 9: 25,083 overused |
 | q1 | 1 | multipliers quarters profile | static, router1 | SA 1,196 s | **routed** after 9,479 s of routing: `mem_clk` 124.22 MHz against 133.33 (missed by 0.55 ns), `sensor_sclk` 120.92, `eth_clk` 131.58, `core_clk` 72.59, 0 hold violations |
-| q2 | 2 | multipliers quarters profile | static, router1 | SA 1,155 s | 29,748 overused at 925,000 arcs after 10,023 s, stopped at the session's end |
+| q2 | 2 | multipliers quarters profile | static, router1 | SA 1,155 s | 29,748 overused at 925,000 arcs after 10,023 s, stopped unfinished |
 | q3 | 1 | multipliers quarters profile | static, router2 | SA 1,333 s | iteration 10: 18,084 overused, iteration 15: 22,360 |
 
 For comparison, run AE's seeds stood at 138,069 to 161,543 overused at 374,000 arcs of router1.
